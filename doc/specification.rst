@@ -1,0 +1,684 @@
+=========================
+Alphorn-MRG specification
+=========================
+
+Alphorn-MRG builds VVC merge-candidate lists ahead of the encoder's mode decision. Mode
+decision sends a hypothesis for every split shape and depth of a 128x128 CTU before it decides
+any split, and the block answers each one with a six-entry merge list. When mode decision settles
+a split, it sends the winning motion on the commit channel. The block then drops the hypotheses
+that lost and rebuilds the lists that the new motion changed. The chip's thermal and droop sensor
+sits inside the block, and the 256-bit reference-pixel bus passes through it from north to south.
+
+The block is one flat level, ``alphorn_mrg``, on ASAP7 at 1.5 GHz, with 36 SRAM macros and about
+82,000 standard cells. The parameter ``LANES`` (even, 8 to 16, default 16) sets the number of build
+lanes, and the block delivers ``LANES``/8 lists per cycle. The ports, formats and registers are
+given bit by bit in the Alphorn-MRG interface specification. The RTL is not frozen, and no figure in
+this document is a measured result.
+
+Normal operation
+================
+
+Before the first CTU of a picture you write the picture registers and set ``CTRL.pic_load``. After
+a core reset the reset values are already loaded, so a bench can start without register writes.
+You then send the collocated motion of the first CTU and of the CTU to its right (one set of 512
+records) on the collocated port, and keep one set ahead from then on.
+
+For each candidate CU you send a hypothesis request on ``hyp0`` or ``hyp1``. It carries your tag,
+the CU's position and shape inside the CTU, and the neighbours that you assume coded. The block
+stores the request in a descriptor slot and returns one list for it on ``lst0`` or ``lst1``. The
+list header carries your tag, the slot, the number of commits that its context reflects, a rebuilt
+flag and a build sequence. You need the slot to name the hypothesis later.
+
+When you decide a split, you send its CUs as one commit, one CU beat (kind 0) each, with
+``cmt_last`` on the last beat. A CU beat names the winning hypothesis's slot and carries the CU's
+rectangle and motion. The block writes the motion into the CTU's motion field, ends the winner and
+the hypotheses whose origin lies inside the rectangle (the losers), and after the last beat
+rebuilds each live hypothesis that has a spatial neighbour inside one of the rectangles.
+
+You end a hypothesis that you no longer need with a release beat (kind 1). Release beats can form a
+commit of their own or travel with CU beats. A hypothesis that overlaps a committed CU without
+having its origin inside it is not detected as a loser, and you must release it.
+
+After the last commit of a CTU you send a CTU-end beat (kind 2) as a commit of its own, with the
+position of the next CTU. All live hypotheses end, the history table moves on, the above line
+and the left-column buffer take the CTU's edges, and the collocated store switches halves. Send the
+next CTU's requests after the CTU-end beat has been accepted. CTUs must follow in raster order.
+
+A rebuilt list reaches a list port at most 20 cycles after the last beat of its commit, when the
+list ports are ready and no other rebuild waits. You keep, for each hypothesis, the list with the
+newest build sequence (see `Which list is final`_).
+
+List building rules
+===================
+
+These rules are exact. The reference model and the testbench are written from them, and the RTL
+must match them bit for bit.
+
+Configuration
+-------------
+
+The lanes use the core's copy of the picture configuration: picture width and height in luma
+samples, ``slice_b``, ``col_from_l0``, ``no_backward_pred``, ``tmvp_enable``, ``num_ref_l0`` and
+``num_ref_l1`` (1 to 8), and the POC values. ``CTRL.pic_load`` copies the registers into the core
+and restarts the scale table, and a core reset restores the register reset values in the core.
+The CTU position (``ctu_x``, ``ctu_y``) is 0,0 after a core reset and is set by each CTU-end beat
+for the next CTU.
+
+A motion record is canonical when the fields of an unused list (mv, ref) are zero and a record with
+``dir`` = 0 is all zero. The block produces only canonical records, and commit and
+collocated records must be canonical (the block does not check). Two records have the same motion
+when bits [59:0] are equal.
+
+Neighbour positions
+-------------------
+
+Positions are in 4-sample units relative to the CTU origin. A CU has origin (x, y), width
+w = 1 << lw and height h = 1 << lh. Its spatial neighbours are:
+
+====  ==================
+B1    (x + w - 1, y - 1)
+A1    (x - 1, y + h - 1)
+B0    (x + w, y - 1)
+A0    (x - 1, y + h)
+B2    (x - 1, y - 1)
+====  ==================
+
+The record at a position (px, py) is read from:
+
+* the motion field for 0 <= px, py <= 31 (a position not written in this CTU reads ``dir`` = 0),
+* the above line for py = -1 and px >= 0, at picture column ctu_x*32 + px, which includes the
+  above-right CTU's bottom row for px >= 32,
+* the left-column buffer for px = -1 and 0 <= py <= 31 (the previous CTU's right column),
+* the corner record for px = -1 and py = -1 (the above-left record),
+* nothing for px >= 32 with py >= 0, or for py >= 32: such a record always reads ``dir`` = 0.
+
+A neighbour is usable when its ``avail`` bit in the request is 1, its picture position
+(ctu_x*128 + 4*px, ctu_y*128 + 4*py) lies inside the picture (0 <= X < width, 0 <= Y < height),
+and the record read there has ``dir`` != 0. At the start of a CTU row the left column lies outside
+the picture, and in the top CTU row the above row does.
+
+Spatial candidates
+------------------
+
+The neighbours are checked in the order B1, A1, B0, A0, B2. A comparison is made only with a
+neighbour that was usable.
+
+* B1 is added if usable.
+* A1 is added if usable and not the same motion as B1.
+* B0 is added if usable and not the same motion as B1.
+* A0 is added if usable and not the same motion as A1.
+* B2 is added if usable, not the same motion as A1 or B1, and fewer than four of B1, A1, B0 and A0
+  were added.
+
+Temporal candidate
+------------------
+
+The list gets at most one temporal candidate, after the spatial ones and without pruning. There is
+none when ``tmvp_enable`` is 0 or when w*h <= 2 (4x8 and 8x4 CUs).
+
+* C0 (bottom right) is the collocated 8x8 block cx = (x + w) >> 1, cy = (y + h) >> 1. It is valid
+  only if y + h < 32, ctu_x*128 + 4*(x + w) < width and ctu_y*128 + 4*(y + h) < height. A cx of 16
+  or more selects block cx - 16 of the right CTU's half of the collocated set.
+* C1 (centre) is the block cx = (x + (w >> 1)) >> 1, cy = (y + (h >> 1)) >> 1, always inside.
+* The collocated record is C0's if C0 is valid and its ``dir`` != 0, else C1's if its
+  ``dir`` != 0, else there is no temporal candidate.
+
+The candidate is derived for target list X = 0, and also X = 1 in a B slice. The collocated list L
+is 0 for ``dir`` = 1 and 1 for ``dir`` = 2. For ``dir`` = 3 it is X when ``no_backward_pred`` is 1,
+else ``col_from_l0`` (L = 1 when ``col_from_l0`` is 1). The motion vector and reference index
+``colRef`` of list L are taken, and each vector component m is scaled with
+f = factor[X][L][colRef]::
+
+    scaled = clip(-4096, 4095, sign(f*m) * ((|f*m| + 127) >> 8))
+
+The record has ``dir`` = 1 in a P slice and 3 in a B slice (both lists from the same collocated
+block), ref0 = ref1 = 0, bcw 0, hpel 0 and the unused list zero.
+
+Scale factors
+-------------
+
+The scale table holds 32 13-bit factors, computed once per ``pic_load`` and once after a core
+reset. For X and L in {0, 1} and r in 0 to 7, at index X*16 + L*8 + r::
+
+    tb = clip(-128, 127, poc_cur - poc_target[X])
+    td = clip(-128, 127, poc_col - poc_colref[L][r])
+    f  = 256                                          if td = 0
+    tx = (16384 + (|td| >> 1)) / td                  division truncates toward zero
+    f  = clip(-4096, 4095, (tb*tx + 32) >> 6)         arithmetic shift
+
+POC values are 16-bit signed, and their differences are taken at full precision before clipping.
+The scheduler starts no job while the table is being computed (``STATUS`` bit 0 low).
+
+History candidates
+------------------
+
+The block keeps a history table of up to five records at CTU granularity. The lists of a CTU use
+the table as it stood at the CTU's start (the current table). Each CU beat with ``dir`` != 0
+updates a second table (the next table) in beat order: an entry with the same motion as the new
+record is removed, or else the oldest entry is removed if the table holds five, and the new record
+is appended as the newest. At a CTU-end beat the next table becomes current. If the next CTU starts
+a CTU row (next ``ctu_x`` = 0), both tables are emptied instead. A core reset empties both.
+
+For i = 1 to n (n entries, i = 1 the newest), while the list has fewer than five entries, entry i
+is added. For i <= 2 it is skipped if it has the same motion as the added A1 or the added B1
+candidate.
+
+Pairwise average
+----------------
+
+If the list has at least two and fewer than six entries, entries 0 and 1 (p0, p1) are averaged,
+list by list. When both use list X, each vector component is the average of the two with
+s = a + b (14 bits), s >> 1 for s >= 0 and (s + 1) >> 1 for s < 0 (rounding toward zero), and the
+reference index is p0's. When one of them uses list X, its vector and reference index are taken.
+When neither does, list X is unused. ``dir`` follows from the lists used, bcw is 0, and hpel is
+p0's if p0 and p1 agree, else 0. The candidate is always added.
+
+Zero candidates
+---------------
+
+numRef is ``num_ref_l0`` in a P slice and the smaller of ``num_ref_l0`` and ``num_ref_l1`` in a B
+slice. For z = 0, 1, ... until the list holds six entries, a zero candidate is added with
+ref = z if z < numRef, else 0. In a P slice it has ``dir`` = 1 and ref0 = ref, in a B slice
+``dir`` = 3 and ref0 = ref1 = ref. Vectors, bcw and hpel are 0.
+
+Hypothesis lifecycle
+====================
+
+Slots
+-----
+
+The block holds 1,024 descriptor slots. A slot number is {region, index}, where the region
+(ry*8 + rx, with rx = x >> 2 and ry = y >> 2) is the 16x16 luma area that contains the CU's origin,
+and the index is 0 to 15. You may keep at most 16 live hypotheses per region. A request for a full
+region waits in its port's input buffer until a slot of that region is free, and the requests
+behind it on the same port wait too. A slot is free once its hypothesis has ended and all its
+lists have left the block or been purged.
+
+A hypothesis is live from the edge at which its request is accepted at the port, also while it
+still waits for a slot, until it ends. It ends at the edge that accepts
+
+* a CU beat that names its slot (it won),
+* a release beat that names its slot,
+* a CU beat whose rectangle contains its origin (x, y), other than its own (it lost),
+* a CTU-end beat (all live hypotheses end).
+
+A request accepted at the same edge as a beat counts as accepted after that beat. A beat affects
+only hypotheses that were live at the edge that accepted it.
+
+Lists
+-----
+
+Each live hypothesis gets a list. Lists of different hypotheses come in any order and on either
+port. A list enters a port's output register only if its hypothesis is still live and the list
+carries the slot's current build sequence, so once a hypothesis has ended, the only list of it that
+can still arrive is one that was presented on ``lst0`` or ``lst1`` at the ending edge and not taken
+at it. Once ``lstN_valid`` is high the word stays unchanged until it is taken.
+
+Commits are numbered in order, counting only those with at least one CU beat. A commit count n in a
+list header (modulo 256) means that the list's context reflects commits 1 to n, and
+perhaps later ones too. The first list of a hypothesis reflects all commits accepted before its
+request.
+
+Dependence and rebuild
+----------------------
+
+After the last beat of a commit, a hypothesis H is a dependant of the commit when H is still live
+and one of its five spatial neighbour positions lies inside the rectangle
+[xR, xR + wR) x [yR, yR + hR) of one of the commit's CU beats. Each dependence increments H's
+build sequence (modulo 4) and schedules one list with the rebuilt flag set and a commit count at
+least the commit's number. This holds also when H's earlier list has not been dispatched yet, or
+when H still waits for a slot. Two dependences before the rebuild is dispatched give one list with
+the newer sequence. An older list that has not reached a port's output register is purged.
+
+Which list is final
+-------------------
+
+Mode decision knows from the rule above how many commits each hypothesis depends on. The final
+list of a hypothesis is the one whose build sequence equals that number (modulo 4) and whose commit
+count is at least the number of its last such commit and at least the count at its request. It is
+always delivered unless the hypothesis ends first. Older lists can come before it, after it on the
+other port, or not at all.
+
+A tag can be used again once its hypothesis has ended and any word of it presented at the ending
+edge has been taken. Name a slot in a CU or release beat only while its hypothesis is live.
+
+Units and pipeline
+==================
+
+=====================  =================  ==========  =============================================
+unit                   module             cells       function
+=====================  =================  ==========  =============================================
+build lane (x LANES)   ``mrg_lane``       16 x 3,700  reads its snapshot or takes streamed records,
+                                                      builds one list every 8 cycles
+list output            ``mrg_list_out``   6,000       row chains, purge check, skid buffers, the two
+                                                      list ports
+context hub            ``mrg_ctx_hub``    8,000       shared memory reads, row buses, fills, streams,
+                                                      patches with forwarding, left-column buffer
+scheduler              ``mrg_sched``      9,000       slot table, descriptors, dispatch, loser and
+                                                      dependant search
+intake                 ``mrg_hyp_in``     1,500       two request ports with two-place buffers, slot
+                                                      allocation
+commit                 ``mrg_commit``     2,500       beat decode, field writes, patches, history,
+                                                      CTU end
+collocated input       ``mrg_col_in``     800         collocated port into the two halves
+relay station (x2)     ``mrg_relay``      2 x 900     pass-through stations
+scale factors          ``mrg_scale``      900         the 32 factors, one sequential divider
+registers              ``mrg_csr``        1,900       AXI4-Lite slave, configuration, status, counters
+sensor interface       ``mrg_sensor_if``  150         code capture, trim and enable, droop buffers
+=====================  =================  ==========  =============================================
+
+With 16 lanes the estimate totals 91,750 cells against the 82,000 planned. ``LANES`` is set
+after the first synthesis, within its range, to come nearest 82,000. Lanes 0 to ``LANES``/2 - 1
+feed ``lst0``, the others ``lst1``. The slot table keeps, per slot, the live bit, the build
+sequence, a dispatch-pending bit, the rebuilt bit and a 2-bit count of lists in flight, 7,168 flops
+in all, which the scheduler's estimate does not yet include.
+
+Intake and descriptors
+----------------------
+
+Each request port has a two-place input buffer with a registered ready. A request leaves its buffer
+when its region has a free slot. When both buffers hold a request for a region with one free slot,
+the ``hyp0`` request takes it. The descriptor (the request's fields) is written into one of four
+descriptor banks through a small FIFO. A slot group is the four slots of a region with the same
+index bits [3:2], one in each bank, so one bank access per bank reads a whole group. The banks are
+shared by priority: the commit search, then dispatch, then intake writes. Intake sustains two
+requests per cycle while no search runs. During a search the writes wait in the FIFO, and
+``hypN_ready`` falls when it is full.
+
+Contexts and dispatch
+---------------------
+
+A lane's snapshot holds two contexts of 64 words. A context holds what the CUs inside one 16x16
+region need: the 6x6 records around the region (words dy*6 + dx for position
+(4*rx - 1 + dx, 4*ry - 1 + dy)) and the 3x3 collocated blocks (words 36 + cy*3 + cx for block
+(2*rx + cx, 2*ry + cy)). The hub fills a context at one record per cycle, 45 records, while the
+lane reads the other one. A lane therefore stays busy when a context serves at least six lists.
+The five history records are not in the snapshot. Each lane holds the current table in registers
+(320 flops), loaded at the CTU's start, so a list needs at most seven reads and fits in 8 cycles.
+
+A CU that lies inside one region reads its region's context. Larger CUs, rebuilds and first lists
+whose hypothesis has a dependence before dispatch are streamed: the hub sends their seven records
+over the row bus in the order C0, C1, B1, A1, B0, A0, B2 straight into the lane's read-data
+register, each with a valid bit that the lane waits for. Streamed records never enter the
+snapshot, so they cannot overwrite a context.
+
+The scheduler dispatches rebuilds first, to the first lane that finishes its reads. It starts at
+most k*``LANES``/8 jobs (rounded up) in any k consecutive cycles, so when all lanes are busy one
+finishes its reads within a cycle. A first list read from a snapshot is dispatched only after all
+commits accepted so far have been patched into the snapshots. A streamed job takes its commit count
+at dispatch, before its first read. Dispatch skips a hypothesis ended by a beat that has been
+accepted, also while the search for that beat still runs.
+
+Commits, patches and the search
+-------------------------------
+
+The commit unit writes each CU beat's motion into the motion field and sends a patch for each
+written record that a lane context holds. Patches take the row bus ahead of fill and stream
+records. The hub compares each fill or stream read still on its way to a lane with the field
+writes that happened at or after the read, including a write at the same edge, and forwards the new
+record. Positions inside a rectangle of the commit in progress are served from the beat itself, so
+a rebuild does not wait for a large CU's writes.
+
+For each CU beat the scheduler searches the regions that can hold a loser (those overlapping the
+rectangle) or a dependant (origins with yR + 1 <= y <= yR + hR and x <= xR + wR, or with
+xR + 1 <= x <= xR + wR and y <= yR + hR). It reads only the slot groups that hold live slots, one
+group per cycle, nearest regions first. Losers end as their group comes back. Dependants are
+marked, and from the commit's last beat on each marked hypothesis that is still live gets one
+increment of its build sequence and one rebuild, however many of the commit's rectangles it
+touches. A search result wins over a dispatch of the same slot at the same edge. Until a beat's search has finished, the list output
+compares each list about to enter an output register with that beat's slot and rectangle, and
+purges the list of a hypothesis that the beat ended. ``cmt_ready`` goes low while field writes or
+searches are busy, and never depends on the list ports.
+
+A CTU-end beat copies the field's right column and the corner record into the left-column buffer
+(33 records), then writes the field's bottom row into the above line, clears the field, switches
+the collocated half and loads the lanes' history registers. Dispatch of the next CTU waits until
+its collocated set is complete.
+
+List output
+-----------
+
+A finished list moves from its lane's output register along the row chain to the east edge, then
+through the purge check into the port's skid buffer and output register. Rebuilt lists have
+priority in the row chain and at the port.
+
+Rebuild latency
+===============
+
+Cycle 0 is the cycle at whose closing edge the last beat of a commit is accepted. A step listed
+under cycle n is registered at the end of cycle n. The latency is the cycle in which ``lstN_valid``
+first carries the rebuilt list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - last beat accepted into the commit register
+   * - 1
+     - rectangle against the live slot groups of the affected regions, first group addressed
+   * - 2
+     - descriptor banks read, data registered next to the banks
+   * - 3
+     - neighbour positions compared with the rectangles, dependant found, build sequence
+       incremented, job formed
+   * - 4
+     - job dispatched to the first free lane, hub addresses C0
+   * - 5 to 10
+     - hub addresses C1, B1, A1, B0, A0, B2, one per cycle (C0 data registered in 5)
+   * - 6 to 12
+     - records on the row bus into the lane's read-data register, C0 first, with forwarding
+   * - 7 to 11
+     - temporal candidate: C0 checked, C1 if needed, four components through the one multiplier
+   * - 9 to 13
+     - spatial checks as B1, A1, B0, A0, B2 arrive, then history candidates
+   * - 14
+     - pairwise average and zero fill, lane output register
+   * - 15
+     - row chain
+   * - 16
+     - purge check, port output register
+   * - 17
+     - ``lstN_valid`` high with the rebuilt list
+
+The path takes 17 of the 20 cycles. The 3 cycles of margin take the wait for a lane (at most one
+cycle, see `Contexts and dispatch`_) and two more cycles. The bound holds when the first slot group
+read finds a dependant. Each group read that finds none adds a cycle, so a commit whose first
+dependant comes in the fourth group or later can miss the bound (see `Limitations`_). Any pipeline
+stage added to this path for timing comes out of the margin.
+
+Memories
+========
+
+=================  ======================  =========  ====================================================
+store              macro                   count      content and wrapper instances
+=================  ======================  =========  ====================================================
+motion field       ``sram_1r1w_128x64``    8          1,024 records at 4x4, the current CTU,
+                                                      ``u_hub/u_field_<b>``
+above line         ``fakeram_256x64``      4          1,024 records at 4x4 for a 4096-wide picture,
+                                                      ``u_hub/u_above_<b>``
+collocated store   ``fakeram_256x64``      4          two halves of 512 records at 8x8,
+                                                      ``u_hub/u_col_<b>``
+descriptors        ``fakeram_256x64``      4          1,024 descriptors of 64 bits, ``u_sched/u_desc_<b>``
+lane snapshots     ``sram_1r1w_128x64``    ``LANES``  two 64-record contexts, ``u_lane_<i>/u_snapshot``
+=================  ======================  =========  ====================================================
+
+Each macro sits behind a wrapper, as instance ``u_macro``. The wrappers register read data next to
+the macro, so data comes two cycles after the address. A read and a write of the same address at
+one edge return the old record. ``fakeram_256x64`` is the kit's macro (16.72 x 42.0 um, typical view
+only). ``sram_1r1w_128x64`` is the project's view, derived from the kit's ``fakeram7_128x64``
+with a second port. Its size (16.72 x 21.6 um) and timing are estimates. Sign-off derates the
+typical views by 10%, so a read takes about 240 ps (estimate) of the 666.7 ps period. The kit's
+simulation model of ``fakeram_256x64`` ORs written data into the old contents, so the bench uses the
+project's model, which writes plainly.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of width to height 1.3:1 at 56% starting utilization (standard-cell
+area plus macro area over core area). The estimate is about 14,500 um2 of cells and 18,900 um2 of
+macros::
+
+    core area  = (14,500 + 18,900) / 0.56 = 59,640 um2
+    height     = sqrt(59,640 / 1.3)       = 214.2 um
+    width      = 1.3 x 214.2              = 278.5 um
+
+The macro bodies come to 12 x 702.2 + 24 x 361.2 = 17,095 um2 (estimate, through the 1R1W view),
+so the 18,900 um2 leaves about 1,800 um2 for that view to grow, and with the bodies as
+estimated the starting utilization is 53%. The outline is fixed at RTL freeze from the synthesized
+cell area and the macro bodies.
+
+Zones
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 20 14
+
+   * - zone
+     - x from west
+     - contents
+     - macros, cells (um2)
+     - fill
+   * - hub
+     - 0 to 29%
+     - collocated store, above line, motion field, hub, collocated input, scale, registers, clock
+       and reset entry, scan ports, droop buffers
+     - 8,507, 1,857
+     - 60%
+   * - lane array
+     - 29% to 78%
+     - 16 lane tiles in four rows of four, the sensor between tile columns 0 and 1, the relay
+       stations
+     - 5,898, 9,640
+     - 53%
+   * - east
+     - 78% to 100%
+     - descriptors, intake, scheduler, commit, list output
+     - 2,809, 3,003
+     - 44%
+
+Cell areas are the unit estimates at 0.158 um2 per cell (14,500 um2 over 91,750 cells), and the
+macro figures rest on the estimated 1R1W view. The east zone keeps its spare area for the
+832 list bits that converge on the east edge. Each lane tile (about 34 x 54 um) holds its snapshot
+with the lane logic on the macro's pin side. Macro pins face the logic that uses them, and no macro
+pin edge faces another macro across less than 6 um. The context broadcast runs west to east along
+each lane row on M4 and M6, and each row's finished lists run east on a 416-bit chain in the same
+row.
+
+The sensor's centre lies at 40% of the width and 55% of the height (111.4, 117.8 um). A placement
+blockage covers its 2 um halo, a routing blockage covers M1 to M4 over the sensor and halo, and no
+clock buffer or clock gate may lie within 5 um of its edge.
+
+Pins
+----
+
+=====  =====  ==========================================================================
+edge   pins   ports, in order
+=====  =====  ==========================================================================
+east   1,067  ``lst0`` (north half), ``hyp0``, ``hyp1``, ``cmt``, ``lst1`` (south half)
+west   251    AXI4-Lite, clocks and resets, ``droop_alarm`` at the sensor's height,
+              collocated port, scan ports (north to south)
+north  259    ``pix_n_*`` and ``pix_rst_n`` at about 62% of the width, on M5 and M7
+south  258    ``pix_s_*`` at about 62% of the width, on M5 and M7
+=====  =====  ==========================================================================
+
+The east edge offers about 4,460 M4 tracks at 48 nm for its 1,067 pins. Signals route on M1 to M7.
+M8 and M9 carry power, and the M9 straps are the block's supply pins. The grid has M1 and M2 rails,
+M5 and M6 straps (denser over the lane array and the sensor) and M8 and M9 straps. The memories'
+M4 supply pins are strapped on M5.
+
+Clocks, resets and modes
+========================
+
+=============  ============  ==================================================================
+clock          period        use
+=============  ============  ==================================================================
+``clk``        666.667 ps    core, memories, pass-through
+``axi_clk``    1,333.333 ps  AXI4-Lite slave and registers, divided from ``clk`` outside, rising
+                             with every second ``clk`` rising edge
+``sns_clk``    40 ns         the sensor's reference pin only, asynchronous
+=============  ============  ==================================================================
+
+Paths between ``clk`` and ``axi_clk`` are timed as synchronous, within one core period. Each bit
+that crosses between the two is registered at both ends, and the two trees must end at the same
+insertion delay within 20 ps at SS and FF. The ``axi_clk`` tree gets a delay chain at its root,
+sized after clock-tree synthesis.
+
+Each domain has a reset synchronizer of two flops whose first flop samples the reset pin. The
+second flop drives both the domain's synchronous reset and the gating of its ports' ready and valid
+outputs, so the ports close in the same cycle as the logic enters reset. No flop has an
+asynchronous reset. All clock gates of a domain are enabled while it is in reset. Hold a reset pin low
+for at least 4 cycles of its clock with the clock running.
+
+If a reset pin falls in cycle k (between edges k and k+1), the first flop takes it at edge k+1, or
+at edge k+2 if the fall lands in its setup window. The ports close after the next edge, so the last
+transfer that the domain can take is at edge k+2 (k+3 at most). That transfer is taken by logic
+not yet in reset and then cleared by the reset. When the pin rises in cycle m, the domain leaves
+reset after edge m+2 (m+3 at most), and a transfer at the following edge is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - Hypothesis, commit and collocated ports close, and ``lst0_valid`` and ``lst1_valid`` fall
+       (the only case in which a presented list is withdrawn). Slots, descriptors, lanes, list
+       outputs, history tables and counters are cleared, the CTU position returns to 0,0 and the
+       collocated store waits for a first set into half 0. The core's picture configuration returns
+       to the register reset values and the scale table is computed again. The AXI registers keep
+       their values, so you set ``pic_load`` again to restore your configuration. The relay stations
+       and the sensor interface are not affected.
+   * - ``axi_rst_n``
+     - The AXI channels close, and a transaction in progress is lost without a response. The
+       registers return to their reset values. The core keeps its copy of the configuration until
+       the next ``pic_load``, so lists in flight are not affected. The sensor's enable pin falls at
+       the first reset edge and its trim returns to 0 one cycle later, and ``SENSOR_STATUS`` shows
+       no valid code until a new one is captured.
+   * - ``pix_rst_n``
+     - Both relay stations empty (beats in them are lost, as the bus owner's protocol expects),
+       ``pix_n_ready`` and ``pix_s_valid`` stay low. The core and the registers are not affected.
+
+Two modes are signed off: ``func`` (``scan_en`` 0, ``test_mode`` 0) and ``shift`` (``scan_en`` 1,
+``test_mode`` 1, ``clk`` and ``axi_clk`` at 100 MHz, ``sns_clk`` at 25 MHz). ``test_mode`` enables
+all clock gates through their test pins and bypasses the reset synchronizers, so hold the reset pins
+high while shifting. Scan uses 32 chains ordered by location, each inside one clock domain, and no
+chain ends on a synchronizer's first stage. Each lane, each relay station and the register bank has
+a clock gate.
+
+Sensor
+======
+
+The sensor is a 12 x 10 um black box, ``thermal_droop_sensor``, instance ``u_sensor``, drawing
+0.5 mA from VDD and VSS on M4 pins. Its code and toggle change together and are stable 4 ns after
+``sns_clk`` rises. The toggle passes a four-stage synchronizer in ``axi_clk``, and the code register
+loads at the edge at which the fourth stage takes the toggle's new value (stages 3 and 4 differing
+before it). That edge is three ``axi_clk`` periods (4.0 ns) after the first stage took the new
+toggle. Because the toggle moves no earlier than ``sns_clk``, the code is stable at the load edge by
+the toggle's delay (0.2 ns with a toggle at +0.1 ns and a code at +3.9 ns). ``SENSOR_STATUS``
+shows the last code, whether one was captured since the AXI reset, and the droop pin through a
+two-stage synchronizer.
+
+Trim and enable come from ``SENSOR_CTRL``. Their holding registers are not scanned and hold while
+``test_mode`` is 1. The trim pins take the trim field only at edges at which the enable pin is 0,
+so write the trim with enable 0 and set enable afterwards (a write of both applies the trim at the
+edge at which enable rises). The droop alarm runs from ``u_sensor/droop`` through buffers to
+``droop_alarm`` in at most 150 ps at SS and FF. The supply pins may see at most 1.5% static drop.
+
+Pass-through
+============
+
+The reference-pixel bus runs ``pix_n`` to ``u_relay_n`` to ``u_relay_s`` to ``pix_s``. Each
+station is a two-place buffer with a registered ready, as the latency-insensitive protocol of the
+reference documents (Theory of latency-insensitive design, relay stations) describes. A beat taken
+at a station's input edge appears at its output in the next cycle, so a beat that crosses ``pix_n``
+at edge t can cross ``pix_s`` at edge t+2 at the earliest. With ``pix_s_ready`` high the bus carries
+a beat every cycle, and under back-pressure nothing is lost, duplicated or reordered. The stations
+are reset only by ``pix_rst_n`` through a separate synchronizer, and their data registers are not
+reset. They are placed as fenced groups about a quarter of the height from the north and south
+edges, and the bus runs straight over the lane array on M5 and M7.
+
+Budgets
+=======
+
+===========================  ====================================================================
+path                         budget
+===========================  ====================================================================
+hypothesis and commit ports  270 ps outside, 376.7 ps inside after 20 ps uncertainty
+list ports                   300 ps outside, 346.7 ps inside
+collocated port              330 ps outside, 316.7 ps inside
+pass-through                 365 ps in (281.7 ps from pin to the first station), 330 ps out
+                             (316.7 ps from the second station to the pin)
+AXI4-Lite                    667 ps outside against ``axi_clk``, 646.3 ps inside
+other ports                  half the period of their clock
+droop alarm                  150 ps from the sensor pin to the port, at SS and FF
+memory read                  about 240 ps (estimate), data registered next to the macro
+rebuild                      20 cycles, 17 used (see `Rebuild latency`_)
+corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, 20 ps setup and
+                             8 ps hold uncertainty
+threshold voltage            SLVT at most 28% of cells, LVT unrestricted
+IR drop                      2.5% per rail, 1.5% at the sensor's supply pins, with 4 mA per 256x64
+                             and 3 mA per 128x64 macro
+port drivers and loads       ``BUFx4_ASAP7_75t_L`` and 5 fF on each port
+===========================  ====================================================================
+
+Port registers sit next to their pins. The targets that sign-off does not measure (outline
+and utilization, SLVT share, sensor keep-outs and IR drop, clock insertion and skew between the two
+trees, scan chains, pin sides and macro orientation) are measured by scripts of the project.
+
+Limitations
+===========
+
+* History is kept at CTU granularity. VVC updates the history table after every CU, so a list whose
+  history candidates would include a CU of the same CTU differs from a decoder's. In return a list
+  never depends on a commit through its history.
+* Losers are detected only by their origin. A hypothesis that overlaps a committed CU with its
+  origin outside it stays live, and you must release it.
+* The 20-cycle rebuild bound holds when the search finds a dependant in its first slot group read.
+  Each earlier group without one adds a cycle, and the margin takes two.
+* A core reset withdraws presented lists.
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` check the hypothesis protocol, and ``make model`` runs them. The
+message model (two slots of one region, two request ports, one list port with a one-place skid
+buffer, lanes as an unordered pool of two jobs, up to three commits, a CTU end and tag reuse)
+checks that each live hypothesis ends with its final list, that a presented list is not
+withdrawn, that no list of an earlier occupant of a slot or earlier user of a tag is taken for a
+later one, and that nothing deadlocks while mode decision holds the list port until its commit is
+accepted. The pipeline model runs the scheduler, hub, one lane and the port cycle by cycle, with
+one record, one context and up to three commits and three requests, and checks that a delivered
+list reflects all commits up to its count, that a patched snapshot record is not overwritten by
+an older one, that a slot's lists arrive in order, and that all work can drain.
+
+Both passed as finally written. Each rule below was settled while writing them, and the model run
+with the opposite choice fails. These counterexamples are cases for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - counterexample with the opposite choice
+   * - A request waiting for a slot is live, so a beat can make it lose or depend.
+     - A request waiting for a full region loses to a commit, then gets a slot and a list that mode
+       decision does not expect.
+   * - A dependence before the first dispatch still increments the build sequence.
+     - Mode decision waits for build sequence 1 and only sequence 0 comes.
+   * - ``cmt_ready`` never waits for the list ports.
+     - Mode decision holds the list port until its commit is accepted, the block holds the commit
+       until the port drains, and neither can move.
+   * - A presented list stays until taken.
+     - A CTU end purges the word under ``lstN_valid``.
+   * - Only the word presented at the ending edge can arrive late, and the check before the output
+       register includes beats still being searched.
+     - A list waiting in the skid buffer, or one whose hypothesis lost to a beat still being
+       searched, arrives after the end, and a reused tag takes it.
+   * - A slot is reused only after its lists have left.
+     - A new hypothesis's slot still has the old occupant's list in a lane.
+   * - A beat applies only to hypotheses live at its edge, and a request at the same edge comes
+       after it.
+     - The search marks a request taken at the commit's edge as a dependant, and its final list
+       does not come.
+   * - A first snapshot list waits until all accepted commits are patched in.
+     - A request taken at the commit's edge reads the old record, and no rebuild follows.
+   * - Forwarding covers field writes at the same edge as the fill read.
+     - A fill read at the commit's write edge writes the old record after the patch.
+   * - A search result wins over a dispatch at the same edge.
+     - The rebuild request is lost and the slot's final list does not come.
+   * - Dispatch skips hypotheses ended by a beat still being searched.
+     - A loser is dispatched after the beat that ended it.
+   * - A streamed job takes its commit count at dispatch.
+     - A commit accepted after the reads raises the count of a list that does not reflect it.
+
+The models leave out the geometry (a commit's effect on each hypothesis is chosen freely), the
+second list port, multi-beat commits, descriptor banks and the intake FIFO, more than one lane or
+context, the row chain, and build sequences that wrap.
