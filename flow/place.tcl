@@ -1,0 +1,30 @@
+# Placement of alphorn_mrg
+
+source flow/setup.tcl
+load_stage 2_pdn
+source flow/scan.tcl
+
+# Spread the cells once without timing, to order the scan chains by place
+global_placement -skip_io -density 0.62
+stitch_scan_chains
+
+# Place again with timing, the chains in
+global_placement -skip_io -timing_driven -density 0.62 -incremental
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded
+report_design_area
+
+save_stage 3_place

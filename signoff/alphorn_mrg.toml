@@ -1,0 +1,94 @@
+# Alphorn-MRG sign-off configuration
+
+include = "signoff/alphorn_mrg.limits.toml"
+design = "design.json"
+
+# The AXI clock is divided from the core clock outside the block and edge-aligned with it.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories and the sensor
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "sram_1r1w_128x64"
+lef = "views/sram_1r1w_128x64.lef"
+lib = { typical = "views/sram_1r1w_128x64_tt.lib" }
+model = ["models/sram_1r1w_128x64.v"]
+gds = "build/flow/views/sram_1r1w_128x64.gds"
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
+model = ["models/thermal_droop_sensor.v"]
+gds = "build/flow/views/thermal_droop_sensor.gds"
+
+# Macro power for the drop analysis, at the 0.70 V typical corner
+
+[power]
+macro_mw.fakeram_256x64 = 2.8
+macro_mw.sram_1r1w_128x64 = 2.1
+macro_mw.thermal_droop_sensor = 0.35
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.code_toggle"]
+stages = 4
+reason = "the sensor's code strobe, synchronized into axi_clk through four stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor.code"]
+reason = "the code register loads only when the toggle's change leaves its four-stage synchronizer, at least 5.33 ns after the toggle could first be sampled, so after the code has settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.droop"]
+reason = "the droop alarm has no clock and reaches the status register through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters its domain through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n", "pix_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives the reset pins on the shift clock"
+
+# Scan chains and their enable exist only in the layout
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their 32 chains are inserted after the floorplan, and test_mode opens the clock gates and bypasses the reset synchronizers"
+
+# The committed macro views equal those that their generator writes afresh
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
