@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module mrg_reset_sync (
+  input  logic clk,
+  input  logic rst_n_pin,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  mrg_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (rst_n_pin),
+    .q   (rst_n_sync)
+  );
+
+  // Bypass the synchronizer in test mode so that the pin controls reset directly
+  assign rst = test_mode ? ~rst_n_pin : ~rst_n_sync;
+
+endmodule
