@@ -1,0 +1,137 @@
+// Collocated record intake
+
+module mrg_col_in (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        col_valid,
+  output logic        col_ready,
+  input  logic        col_last,
+  input  logic [63:0] col_data,
+  input  logic        ctu_switch,
+  output logic        cur_half,
+  output logic        cur_complete,
+  output logic        wr_valid,
+  output logic [1:0]  wr_bank,
+  output logic [7:0]  wr_addr,
+  output logic [63:0] wr_data,
+  input  logic        wr_grant
+);
+
+  // Input buffer, two places so that ready can be a register
+  logic [63:0] buffer_data [2];
+  logic [1:0]  buffer_last;
+  logic [1:0]  buffer_count;
+  logic        ready_reg;
+  logic        take_in;
+  logic        take_out;
+  logic [1:0]  count_next;
+
+  // Store state
+  logic       fill_half;
+  logic [8:0] fill_index;
+  logic [1:0] complete;
+  logic [1:0] complete_next;
+  logic       fill_allowed;
+  logic       set_end;
+  logic       cur_half_next;
+
+  // Input side: the half that the next accepted record belongs to
+  logic       take_half;
+  logic       take_half_next;
+  logic [8:0] take_index;
+  logic       take_end;
+
+  assign take_in = col_valid & col_ready;
+  assign take_out = wr_valid & wr_grant;
+  assign count_next = buffer_count + {1'b0, take_in} - {1'b0, take_out};
+
+  // A half can be filled unless it is complete or still holds the current CTU's set
+  assign fill_allowed = ~complete[fill_half] & ((fill_half != cur_half) | ~complete[cur_half]);
+
+  // A set ends at its 512th record, or earlier at a record marked last
+  assign set_end = take_out & ((fill_index == 9'd511) | buffer_last[0]);
+
+  // Accept only records of a set whose half is free: one set ahead of the current CTU at most
+  assign take_end = take_in & ((take_index == 9'd511) | col_last);
+  assign take_half_next = take_half ^ take_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= 2'd0;
+      ready_reg <= 1'b0;
+      take_half <= 1'b0;
+      take_index <= 9'd0;
+    end else begin
+      buffer_count <= count_next;
+      ready_reg <= (count_next != 2'd2) & ~complete_next[take_half_next];
+      take_half <= take_half_next;
+      if (take_end) begin
+        take_index <= 9'd0;
+      end else if (take_in) begin
+        take_index <= take_index + 9'd1;
+      end
+    end
+  end
+
+  // Shift the buffer on a write, append on an accepted record
+  always_ff @(posedge clk) begin
+    if (take_out) begin
+      buffer_data[0] <= buffer_data[1];
+      buffer_last[0] <= buffer_last[1];
+    end
+    if (take_in) begin
+      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && take_out)) begin
+        buffer_data[0] <= col_data;
+        buffer_last[0] <= col_last;
+      end else begin
+        buffer_data[1] <= col_data;
+        buffer_last[1] <= col_last;
+      end
+    end
+  end
+
+  // Fill position and completed halves
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_half <= 1'b0;
+      fill_index <= 9'd0;
+      complete <= 2'b00;
+      cur_half <= 1'b0;
+    end else begin
+      if (set_end) begin
+        fill_index <= 9'd0;
+      end else if (take_out) begin
+        fill_index <= fill_index + 9'd1;
+      end
+      if (set_end) begin
+        fill_half <= ~fill_half;
+      end
+      cur_half <= cur_half_next;
+      complete <= complete_next;
+    end
+  end
+
+  assign cur_half_next = cur_half ^ ctu_switch;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      complete_next[h] = complete[h];
+      if (set_end && fill_half == 1'(h)) begin
+        complete_next[h] = 1'b1;
+      end else if (ctu_switch && cur_half == 1'(h)) begin
+        complete_next[h] = 1'b0;
+      end
+    end
+  end
+
+  assign cur_complete = complete[cur_half];
+
+  // Store address: bank (cx + cy) mod 4, word {half, part, cy, cx[3:2]}
+  assign wr_valid = (buffer_count != 2'd0) & fill_allowed & ~rst;
+  assign wr_bank = fill_index[1:0] + fill_index[5:4];
+  assign wr_addr = {fill_half, fill_index[8], fill_index[7:4], fill_index[3:2]};
+  assign wr_data = buffer_data[0];
+
+  assign col_ready = ready_reg & ~rst;
+
+endmodule

@@ -1,0 +1,519 @@
+// Commit unit
+
+module mrg_commit (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           cmt_valid,
+  output logic           cmt_ready,
+  input  logic           cmt_last,
+  input  logic [127:0]   cmt_data,
+  output logic           take_commit,
+  output logic           take_ctu_end,
+  output logic           take_end,
+  output logic [9:0]     take_slot,
+  output logic           end_valid,
+  output logic [9:0]     end_slot,
+  output logic           ctu_end,
+  output logic           effect_valid,
+  output logic [15:0]    effect_rect,
+  output logic           search_start,
+  output logic           search_skip,
+  output logic [7:0]     search_number,
+  output logic [11:0]    search_box,
+  output logic [4:0]     rect_count,
+  output logic [255:0]   rect_store,
+  input  logic           search_done,
+  output logic [7:0]     commit_count,
+  output logic           commit_pulse,
+  output logic           ctu_busy,
+  output logic [4:0]     ctu_x,
+  output logic [5:0]     ctu_y,
+  output logic           seq_start,
+  input  logic           seq_done,
+  output logic [319:0]   hist_table,
+  output logic [2:0]     hist_count,
+  output logic           col_switch,
+  output logic [7:0]     field_wr_en,
+  output logic [55:0]    field_wr_addr,
+  output logic [63:0]    field_wr_data,
+  output logic           forward_active,
+  output logic [19:0]    forward_rect,
+  output logic           forward_parity,
+  output logic [127:0]   forward_records,
+  output logic [1023:0]  committed
+);
+
+  localparam logic [1:0] KIND_CU = 2'd0;
+  localparam logic [1:0] KIND_RELEASE = 2'd1;
+  localparam logic [1:0] KIND_CTU_END = 2'd2;
+
+  // Region box of a rectangle, {ry1, rx1, ry0, rx0}; the far edge includes the next region
+  function automatic logic [11:0] rect_box(
+    input logic [4:0] x,
+    input logic [4:0] y,
+    input logic [2:0] lw,
+    input logic [2:0] lh
+  );
+    logic [3:0] x_end;
+    logic [3:0] y_end;
+    logic [2:0] rx1;
+    logic [2:0] ry1;
+    x_end = 4'(({1'b0, x} + (6'd1 << lw)) >> 2);
+    y_end = 4'(({1'b0, y} + (6'd1 << lh)) >> 2);
+    rx1 = x_end[3] ? 3'd7 : x_end[2:0];
+    ry1 = y_end[3] ? 3'd7 : y_end[2:0];
+    return {ry1, rx1, y[4:2], x[4:2]};
+  endfunction
+
+  function automatic logic [11:0] box_union(
+    input logic [11:0] a,
+    input logic [11:0] b
+  );
+    logic [11:0] u;
+    u[2:0] = (a[2:0] < b[2:0]) ? a[2:0] : b[2:0];
+    u[5:3] = (a[5:3] < b[5:3]) ? a[5:3] : b[5:3];
+    u[8:6] = (a[8:6] > b[8:6]) ? a[8:6] : b[8:6];
+    u[11:9] = (a[11:9] > b[11:9]) ? a[11:9] : b[11:9];
+    return u;
+  endfunction
+
+  // Input port fields
+  logic [1:0]  in_kind;
+  logic        take;
+  logic        in_cu_last;
+  logic [11:0] in_box;
+  logic [11:0] in_commit_box;
+
+  assign in_kind = cmt_data[1:0];
+  assign take = cmt_valid & cmt_ready;
+  assign in_box = rect_box(cmt_data[16:12], cmt_data[21:17], cmt_data[24:22], cmt_data[27:25]);
+
+  // Commit being received
+  logic        open_cu;
+  logic        open_first;
+  logic [11:0] open_box;
+  logic [7:0]  accept_number;
+  logic        accept_epoch;
+
+  assign in_commit_box = (open_cu && in_kind == KIND_CU) ? box_union(open_box, in_box) : (open_cu ? open_box : in_box);
+  assign in_cu_last = cmt_last & (open_cu | (in_kind == KIND_CU));
+  assign take_commit = take & in_cu_last;
+  assign take_ctu_end = take & (in_kind == KIND_CTU_END);
+
+  // The transfer itself, for the purge check of lists reaching a port in the same cycle
+  assign take_end = take & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
+  assign take_slot = cmt_data[11:2];
+
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_cu <= 1'b0;
+      open_first <= 1'b1;
+      open_box <= '0;
+      accept_number <= 8'd0;
+      accept_epoch <= 1'b0;
+    end else if (take) begin
+      if (cmt_last) begin
+        open_cu <= 1'b0;
+        open_first <= 1'b1;
+      end else begin
+        open_cu <= open_cu | (in_kind == KIND_CU);
+        open_first <= open_first & (in_kind != KIND_CU);
+        open_box <= in_commit_box;
+      end
+      if (in_cu_last) begin
+        accept_number <= accept_number + 8'd1;
+      end
+      if (in_kind == KIND_CTU_END) begin
+        accept_epoch <= ~accept_epoch;
+      end
+    end
+  end
+
+  // End slots named by a beat one cycle after the transfer, so that their lists stop at once
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_valid <= 1'b0;
+      ctu_end <= 1'b0;
+    end else begin
+      end_valid <= take_end;
+      ctu_end <= take_ctu_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      end_slot <= cmt_data[11:2];
+    end
+  end
+
+  // Beat queue
+  logic [127:0] queue_data [2];
+  logic [1:0]   queue_cu_last;
+  logic [1:0]   queue_first;
+  logic [1:0]   queue_epoch;
+  logic [11:0]  queue_box [2];
+  logic [7:0]   queue_number [2];
+  logic [1:0]   queue_count;
+  logic [1:0]   queue_count_next;
+  logic         ready_reg;
+  logic         head_done;
+
+  assign queue_count_next = queue_count + {1'b0, take} - {1'b0, head_done};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      ready_reg <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      ready_reg <= queue_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done) begin
+      queue_data[0] <= queue_data[1];
+      queue_cu_last[0] <= queue_cu_last[1];
+      queue_first[0] <= queue_first[1];
+      queue_epoch[0] <= queue_epoch[1];
+      queue_box[0] <= queue_box[1];
+      queue_number[0] <= queue_number[1];
+    end
+    if (take) begin
+      for (int e = 0; e < 2; e++) begin
+        if (queue_count_next == 2'(e + 1)) begin
+          queue_data[e] <= cmt_data;
+          queue_cu_last[e] <= in_cu_last;
+          queue_first[e] <= open_first & (in_kind == KIND_CU);
+          queue_epoch[e] <= accept_epoch;
+          queue_box[e] <= in_commit_box;
+          queue_number[e] <= accept_number + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign cmt_ready = ready_reg & ~rst;
+
+  // Head beat fields
+  logic [1:0]  head_kind;
+  logic [4:0]  head_x;
+  logic [4:0]  head_y;
+  logic [2:0]  head_lw;
+  logic [2:0]  head_lh;
+  logic [63:0] head_record;
+  logic        head_valid;
+  logic        head_stale;
+
+  assign head_valid = queue_count != 2'd0;
+  assign head_kind = queue_data[0][1:0];
+  assign head_x = queue_data[0][16:12];
+  assign head_y = queue_data[0][21:17];
+  assign head_lw = queue_data[0][24:22];
+  assign head_lh = queue_data[0][27:25];
+  assign head_record = queue_data[0][127:64];
+
+  // A CTU end accepted behind this beat makes its dependence search pointless
+  assign head_stale = queue_epoch[0] != accept_epoch;
+
+  // Processing states
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_WRITE,
+    STATE_CTU_WAIT,
+    STATE_CTU_SEQUENCE,
+    STATE_CTU_FINISH
+  } state_t;
+
+  state_t     state;
+  logic       store_busy;
+  logic [6:0] step;
+  logic [6:0] write_step;
+  logic [6:0] last_step;
+  logic [6:0] last_write;
+  logic       by_rows;
+  logic [1:0] part_log;
+  logic [2:0] line_log;
+  logic       head_start;
+  logic       writing;
+  logic       write_last;
+
+  // Write plan: lines along the longer side, up to eight records of a line per cycle, at least two cycles
+  assign by_rows = head_lw >= head_lh;
+  assign line_log = by_rows ? head_lh : head_lw;
+  assign part_log = by_rows ? ((head_lw > 3'd3) ? 2'(head_lw - 3'd3) : 2'd0) : ((head_lh > 3'd3) ? 2'(head_lh - 3'd3) : 2'd0);
+  assign last_write = (7'd1 << (line_log + {1'b0, part_log})) - 7'd1;
+  assign last_step = (last_write == 7'd0) ? 7'd1 : last_write;
+
+  // The first write goes out in the cycle the beat reaches the head
+  assign writing = (state == STATE_WRITE) | (head_start & (head_kind == KIND_CU));
+  assign write_step = (state == STATE_WRITE) ? step : 7'd0;
+  assign write_last = writing & (write_step == last_step);
+
+  // A first CU beat waits until the previous search has released the rectangle store
+  assign head_start = head_valid & (state == STATE_IDLE) & ~(queue_first[0] & store_busy & ~head_stale);
+
+  always_comb begin
+    head_done = 1'b0;
+    if (head_start && head_kind != KIND_CU && head_kind != KIND_CTU_END) begin
+      head_done = 1'b1;
+    end
+    if (write_last) begin
+      head_done = 1'b1;
+    end
+    if (state == STATE_CTU_FINISH) begin
+      head_done = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      step <= 7'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          step <= 7'd1;
+          if (head_start && head_kind == KIND_CU) begin
+            state <= STATE_WRITE;
+          end
+          if (head_start && head_kind == KIND_CTU_END) begin
+            state <= STATE_CTU_WAIT;
+          end
+        end
+        STATE_WRITE: begin
+          step <= step + 7'd1;
+          if (write_last) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_CTU_WAIT: begin
+          if (!store_busy) begin
+            state <= STATE_CTU_SEQUENCE;
+          end
+        end
+        STATE_CTU_SEQUENCE: begin
+          if (seq_done) begin
+            state <= STATE_CTU_FINISH;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Rectangle store for the dependence search
+  logic search_now;
+
+  assign search_now = head_start & queue_cu_last[0] & ~head_stale;
+  assign search_skip = head_start & queue_cu_last[0] & head_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_busy <= 1'b0;
+      rect_count <= 5'd0;
+    end else begin
+      if (search_now) begin
+        store_busy <= 1'b1;
+      end else if (search_done) begin
+        store_busy <= 1'b0;
+      end
+      if (head_start && head_kind == KIND_CU && !head_stale) begin
+        if (queue_first[0]) begin
+          rect_count <= 5'd1;
+        end else if (rect_count != 5'd16) begin
+          rect_count <= rect_count + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_start && head_kind == KIND_CU && !head_stale) begin
+      for (int r = 0; r < 16; r++) begin
+        if ((queue_first[0] && r == 0) || (!queue_first[0] && rect_count == 5'(r))) begin
+          rect_store[16*r +: 16] <= {head_lh, head_lw, head_y, head_x};
+        end
+      end
+    end
+  end
+
+  // The search starts in the cycle the last beat reaches the head
+  assign search_start = search_now;
+  assign search_number = queue_number[0];
+  assign search_box = queue_box[0];
+
+  // Commit count: a commit counts from the cycle its last beat reaches the head; the hub forwards
+  // the motion of a beat whose writes are still going on
+  logic count_now;
+
+  assign count_now = head_start & queue_cu_last[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_count <= 8'd0;
+      commit_pulse <= 1'b0;
+    end else begin
+      commit_pulse <= count_now;
+      if (count_now) begin
+        commit_count <= commit_count + 8'd1;
+      end
+    end
+  end
+
+  // Motion field writes of the whole rectangle; bank (x + y) mod 8, word {y, x[4:3]}
+  logic [4:0] x_end;
+  logic [4:0] y_end;
+  logic [5:0] width;
+  logic [5:0] height;
+  logic [4:0] line;
+  logic [1:0] part;
+
+  assign width = 6'd1 << head_lw;
+  assign height = 6'd1 << head_lh;
+  assign x_end = head_x + 5'(width - 6'd1);
+  assign y_end = head_y + 5'(height - 6'd1);
+  assign line = 5'(write_step >> part_log);
+  assign part = write_step[1:0] & ((2'd1 << part_log) - 2'd1);
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] offset;
+      logic [4:0] x_now;
+      logic [4:0] y_now;
+      if (by_rows) begin
+        y_now = head_y + line;
+        offset = 3'(b) - head_x[2:0] - y_now[2:0];
+        x_now = head_x + {part, offset};
+        field_wr_en[b] = writing & (write_step <= last_write) & ({3'd0, offset} < width);
+      end else begin
+        x_now = head_x + line;
+        offset = 3'(b) - x_now[2:0] - head_y[2:0];
+        y_now = head_y + {part, offset};
+        field_wr_en[b] = writing & (write_step <= last_write) & ({3'd0, offset} < height);
+      end
+      field_wr_addr[7*b +: 7] = {y_now, x_now[4:3]};
+    end
+  end
+
+  assign field_wr_data = head_record;
+
+  // The beat takes effect when it reaches the head: map, and context invalidation in the scheduler
+  assign effect_valid = head_start & (head_kind == KIND_CU);
+  assign effect_rect = {head_lh, head_lw, head_y, head_x};
+
+  // Records forwarded to reads while the writes go on; beats alternate between two places
+  logic [63:0] forward_record [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_parity <= 1'b0;
+    end else if (effect_valid) begin
+      forward_parity <= ~forward_parity;
+      forward_record[~forward_parity] <= head_record;
+    end
+  end
+
+  assign forward_active = state == STATE_WRITE;
+  assign forward_rect = {y_end, x_end, head_y, head_x};
+  assign forward_records = {forward_record[1], forward_record[0]};
+
+  // Committed map of the current CTU
+  logic [31:0] column_mask;
+  logic [31:0] row_mask;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      column_mask[i] = (5'(i) >= head_x) & (5'(i) <= x_end);
+      row_mask[i] = (5'(i) >= head_y) & (5'(i) <= y_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == STATE_CTU_FINISH) begin
+      committed <= '0;
+    end else if (effect_valid) begin
+      for (int py = 0; py < 32; py++) begin
+        for (int px = 0; px < 32; px++) begin
+          if (row_mask[py] && column_mask[px]) begin
+            committed[32*py + px] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // History table for the next CTU, newest entry first
+  logic [63:0] history [5];
+  logic [2:0]  history_count;
+  logic [4:0]  history_match;
+  logic [2:0]  remove_index;
+  logic        history_update;
+  logic        history_clear;
+
+  assign history_update = head_start & (head_kind == KIND_CU) & (head_record[59:58] != 2'd0);
+  assign history_clear = (state == STATE_CTU_WAIT) & ~store_busy & (queue_data[0][32:28] == 5'd0);
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      history_match[i] = (3'(i) < history_count) & (history[i][59:0] == head_record[59:0]);
+    end
+    remove_index = (history_count == 3'd5) ? 3'd4 : history_count;
+    for (int i = 4; i >= 0; i--) begin
+      if (history_match[i]) begin
+        remove_index = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || history_clear) begin
+      history_count <= 3'd0;
+    end else if (history_update && history_match == 5'd0 && history_count != 3'd5) begin
+      history_count <= history_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (history_update) begin
+      history[0] <= head_record;
+      for (int i = 1; i < 5; i++) begin
+        if (3'(i) <= remove_index) begin
+          history[i] <= history[i-1];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : gen_history_out
+    assign hist_table[64*i +: 64] = history[i];
+  end
+
+  assign hist_count = history_count;
+
+  // CTU change: the hub saves the left column and writes the above line, then broadcasts history
+  logic [1:0] ctu_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctu_pending <= 2'd0;
+      seq_start <= 1'b0;
+      ctu_x <= 5'd0;
+      ctu_y <= 6'd0;
+    end else begin
+      ctu_pending <= ctu_pending + {1'b0, take_ctu_end} - {1'b0, state == STATE_CTU_FINISH};
+      seq_start <= (state == STATE_CTU_WAIT) & ~store_busy;
+      if (state == STATE_CTU_FINISH) begin
+        ctu_x <= queue_data[0][32:28];
+        ctu_y <= queue_data[0][38:33];
+      end
+    end
+  end
+
+  assign ctu_busy = ctu_pending != 2'd0;
+  assign col_switch = state == STATE_CTU_FINISH;
+
+endmodule

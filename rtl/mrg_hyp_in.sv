@@ -1,0 +1,377 @@
+// Hypothesis intake
+
+module mrg_hyp_in (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           hyp0_valid,
+  output logic           hyp0_ready,
+  input  logic [47:0]    hyp0_data,
+  input  logic           hyp1_valid,
+  output logic           hyp1_ready,
+  input  logic [47:0]    hyp1_data,
+  input  logic           take_commit,
+  input  logic           take_ctu_end,
+  input  logic           ctu_end,
+  input  logic           search_start,
+  input  logic           search_skip,
+  output logic [5:0]     eval_valid,
+  output logic [95:0]    eval_geometry,
+  input  logic           eval_done,
+  input  logic [5:0]     eval_loser,
+  input  logic [5:0]     eval_dependant,
+  output logic [11:0]    query_region,
+  input  logic [31:0]    query_live,
+  output logic [19:0]    verify_slot,
+  input  logic [1:0]     verify_busy,
+  input  logic           large_room,
+  output logic [1:0]     alloc_valid,
+  output logic [19:0]    alloc_slot,
+  output logic [1:0]     alloc_pend,
+  output logic [1:0]     alloc_large,
+  output logic [3:0]     desc_wr_valid,
+  output logic [3:0]     desc_wr_old,
+  output logic [31:0]    desc_wr_addr,
+  output logic [255:0]   desc_wr_data,
+  input  logic [3:0]     desc_wr_grant
+);
+
+  localparam int DEPTH = 3;
+
+  // Request needs a streamed job: larger than a region side, or crossing a region edge
+  function automatic logic is_large(
+    input logic [1:0] x_low,
+    input logic [1:0] y_low,
+    input logic [2:0] lw,
+    input logic [2:0] lh
+  );
+    logic [3:0] x_reach;
+    logic [3:0] y_reach;
+    x_reach = {2'b00, x_low} + (4'd1 << lw[1:0]);
+    y_reach = {2'b00, y_low} + (4'd1 << lh[1:0]);
+    return (lw > 3'd2) | (lh > 3'd2) | (x_reach > 4'd4) | (y_reach > 4'd4);
+  endfunction
+
+  // A request accepted before the commit whose search starts now (its number is behind the search
+  // count) is evaluated against that commit; a request accepted after it is not
+  function automatic logic behind(input logic [7:0] number, input logic [7:0] started);
+    logic [7:0] difference;
+    difference = started - number;
+    return (difference != 8'd0) & ~difference[7];
+  endfunction
+
+  // Commit and CTU numbering
+  logic [7:0] commits_taken;
+  logic [7:0] commits_taken_next;
+  logic [7:0] searches_started;
+  logic [7:0] searches_started_next;
+  logic [1:0] ctu_taken;
+  logic [1:0] ctu_taken_next;
+  logic [1:0] ctu_flushed;
+  logic [1:0] ctu_flushed_next;
+
+  assign commits_taken_next = commits_taken + {7'd0, take_commit};
+  assign searches_started_next = searches_started + {7'd0, search_start | search_skip};
+  assign ctu_taken_next = ctu_taken + {1'b0, take_ctu_end};
+  assign ctu_flushed_next = ctu_flushed + {1'b0, ctu_end};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commits_taken <= 8'd0;
+      searches_started <= 8'd0;
+      ctu_taken <= 2'd0;
+      ctu_flushed <= 2'd0;
+    end else begin
+      commits_taken <= commits_taken_next;
+      searches_started <= searches_started_next;
+      ctu_taken <= ctu_taken_next;
+      ctu_flushed <= ctu_flushed_next;
+    end
+  end
+
+  // Request queues, entry 0 is the oldest
+  logic        port_valid [2];
+  logic [36:0] port_data [2];
+  logic        port_take [2];
+  logic        ready_reg [2];
+
+  logic [36:0] entry_data [2][DEPTH];
+  logic [7:0]  entry_commit [2][DEPTH];
+  logic [1:0]  entry_ctu [2][DEPTH];
+  logic        entry_dependant [2][DEPTH];
+  logic        entry_loser [2][DEPTH];
+  logic        entry_eval [2][DEPTH];
+  logic [1:0]  entry_count [2];
+  logic [1:0]  count_next [2];
+  logic        head_pop [2];
+  logic        head_drop [2];
+
+  assign port_valid[0] = hyp0_valid;
+  assign port_valid[1] = hyp1_valid;
+  assign port_data[0] = hyp0_data[36:0];
+  assign port_data[1] = hyp1_data[36:0];
+  assign hyp0_ready = ready_reg[0] & ~rst;
+  assign hyp1_ready = ready_reg[1] & ~rst;
+
+  // Pick stage: a free slot is chosen for the head and checked and taken one cycle later.
+  // While the head holds a pick, the next request is picked for, assuming the head is taken.
+  logic        pick_valid [2];
+  logic [3:0]  pick_index [2];
+  logic [15:0] exclude [2];
+  logic        pick_next [2];
+  logic [5:0]  pick_region [2];
+  logic [15:0] free_mask [2];
+  logic        found [2];
+  logic [3:0]  found_index [2];
+
+  // Allocation checks
+  logic [5:0]  head_region [2];
+  logic        head_large [2];
+  logic        head_allowed [2];
+  logic        head_frozen [2];
+  logic        bank_free [2];
+  logic        slot_clash [2];
+  logic        slot_failed [2];
+  logic        take_slot [2];
+  logic [1:0]  pick_bank [2];
+
+  // Descriptor write places
+  logic        place_valid [4];
+  logic        place_old [4];
+  logic [7:0]  place_addr [4];
+  logic [63:0] place_data [4];
+
+  for (genvar p = 0; p < 2; p++) begin : gen_port
+    logic [2:0] waiting;
+
+    assign port_take[p] = port_valid[p] & ready_reg[p] & ~rst;
+    assign head_region[p] = {entry_data[p][0][19:17], entry_data[p][0][14:12]};
+    assign head_large[p] = is_large(entry_data[p][0][11:10], entry_data[p][0][16:15], entry_data[p][0][22:20], entry_data[p][0][25:23]);
+    assign pick_bank[p] = pick_index[p][1:0];
+
+    // Entries keep their places while the evaluators look at them
+    for (genvar e = 0; e < DEPTH; e++) begin : gen_waiting
+      assign waiting[e] = entry_eval[p][e];
+    end
+    assign head_frozen[p] = search_start | (|waiting);
+
+    // Requests of the next CTU wait for the flush; those after a commit wait for its search
+    assign head_allowed[p] = (entry_count[p] != 2'd0) & ~head_frozen[p] & ~entry_loser[p][0] &
+                             (entry_ctu[p][0] == ctu_flushed) & (entry_commit[p][0] == searches_started) &
+                             (~head_large[p] | large_room);
+
+    assign bank_free[p] = ~place_valid[pick_bank[p]];
+    assign slot_failed[p] = verify_busy[p] | ~bank_free[p] | slot_clash[p];
+    assign take_slot[p] = pick_valid[p] & head_allowed[p] & ~slot_failed[p];
+    assign head_drop[p] = (entry_count[p] != 2'd0) & entry_loser[p][0] & ~head_frozen[p];
+    assign head_pop[p] = take_slot[p] | head_drop[p];
+    assign count_next[p] = entry_count[p] + {1'b0, port_take[p]} - {1'b0, head_pop[p]};
+
+    assign verify_slot[10*p +: 10] = {head_region[p], pick_index[p]};
+
+    assign pick_next[p] = pick_valid[p] & (entry_count[p] > 2'd1);
+    assign pick_region[p] = pick_next[p] ? {entry_data[p][1][19:17], entry_data[p][1][14:12]} : head_region[p];
+    assign query_region[6*p +: 6] = pick_region[p];
+  end
+
+  // Port 1 gives way to port 0 on a bank or a slot
+  assign slot_clash[0] = 1'b0;
+  assign slot_clash[1] = take_slot[0] & ((pick_bank[0] == pick_bank[1]) |
+                         ((head_region[0] == head_region[1]) & (pick_index[0] == pick_index[1])));
+
+  // Lowest free slot of a mask
+  function automatic logic [4:0] first_free(input logic [15:0] mask);
+    logic [4:0] result;
+    result = 5'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (mask[i]) begin
+        result = {1'b1, 4'(i)};
+      end
+    end
+    return result;
+  endfunction
+
+  // Free slots: not live, not excluded, not picked by either port; port 1 also avoids port 0's pick
+  logic [15:0] free_base [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      free_base[p] = ~query_live[16*p +: 16];
+      if (!pick_next[p]) begin
+        free_base[p] = free_base[p] & ~exclude[p];
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (pick_valid[q] && head_region[q] == pick_region[p]) begin
+          free_base[p][pick_index[q]] = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [4:0] first_pick;
+  logic [4:0] second_pick;
+
+  assign free_mask[0] = free_base[0];
+  assign first_pick = first_free(free_base[0]);
+  assign free_mask[1] = free_base[1] & ~(((pick_region[0] == pick_region[1]) & first_pick[4]) ? (16'd1 << first_pick[3:0]) : 16'd0);
+  assign second_pick = first_free(free_mask[1]);
+  assign found[0] = first_pick[4];
+  assign found_index[0] = first_pick[3:0];
+  assign found[1] = second_pick[4];
+  assign found_index[1] = second_pick[3:0];
+
+  // Pick registers; a slot that failed its check is excluded for the head
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst || ctu_end) begin
+        pick_valid[p] <= 1'b0;
+        exclude[p] <= 16'd0;
+      end else begin
+        if (head_pop[p]) begin
+          exclude[p] <= 16'd0;
+        end else if (pick_valid[p] && head_allowed[p] && slot_failed[p]) begin
+          exclude[p][pick_index[p]] <= 1'b1;
+        end else if (!pick_next[p] && !found[p]) begin
+          exclude[p] <= 16'd0;
+        end
+        if (head_pop[p]) begin
+          pick_valid[p] <= found[p] & pick_next[p];
+        end else if (pick_next[p]) begin
+          pick_valid[p] <= 1'b0;
+        end else begin
+          pick_valid[p] <= found[p] & (entry_count[p] != 2'd0);
+        end
+        pick_index[p] <= found_index[p];
+      end
+    end
+  end
+
+  // Queue contents
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        entry_count[p] <= 2'd0;
+        ready_reg[p] <= 1'b0;
+      end else begin
+        entry_count[p] <= count_next[p];
+        ready_reg[p] <= count_next[p] != 2'(DEPTH);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        logic [36:0] data_now;
+        logic [7:0]  commit_now;
+        logic [1:0]  ctu_now;
+        logic        dependant_now;
+        logic        loser_now;
+        logic        eval_now;
+        logic        from_port;
+        int          source;
+        source = head_pop[p] ? e + 1 : e;
+        from_port = port_take[p] && (source == int'(entry_count[p]));
+        if (source < DEPTH) begin
+          data_now = entry_data[p][source];
+          commit_now = entry_commit[p][source];
+          ctu_now = entry_ctu[p][source];
+          dependant_now = entry_dependant[p][source];
+          loser_now = entry_loser[p][source];
+          eval_now = entry_eval[p][source];
+        end else begin
+          data_now = port_data[p];
+          commit_now = commits_taken_next;
+          ctu_now = ctu_taken_next;
+          dependant_now = 1'b0;
+          loser_now = 1'b0;
+          eval_now = 1'b0;
+        end
+        if (from_port) begin
+          data_now = port_data[p];
+          commit_now = commits_taken_next;
+          ctu_now = ctu_taken_next;
+          dependant_now = 1'b0;
+          loser_now = 1'b0;
+          eval_now = 1'b0;
+        end else if (source < DEPTH && source < int'(entry_count[p])) begin
+          // Search start: older requests go to the evaluators
+          if (search_start && behind(commit_now, searches_started_next)) begin
+            eval_now = 1'b1;
+          end
+          // Evaluation results
+          if (eval_done && eval_now) begin
+            eval_now = 1'b0;
+            loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
+            dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
+            commit_now = searches_started;
+          end
+        end
+        // A CTU end drops the requests of the CTU that ends
+        if (ctu_end && ctu_now != ctu_flushed_next) begin
+          loser_now = 1'b1;
+          eval_now = 1'b0;
+        end
+        if (ctu_end) begin
+          eval_now = 1'b0;
+        end
+        entry_data[p][e] <= data_now;
+        entry_commit[p][e] <= commit_now;
+        entry_ctu[p][e] <= ctu_now;
+        entry_dependant[p][e] <= dependant_now;
+        entry_loser[p][e] <= loser_now;
+        entry_eval[p][e] <= eval_now;
+      end
+    end
+  end
+
+  // Requests shown to the evaluators at a search start
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        eval_valid[3*p + e] = search_start & (e < int'(entry_count[p])) & behind(entry_commit[p][e], searches_started_next) & ~entry_loser[p][e];
+        eval_geometry[16*(3*p + e) +: 16] = {entry_data[p][e][25:20], entry_data[p][e][19:15], entry_data[p][e][14:10]};
+      end
+    end
+  end
+
+  // Allocation
+  for (genvar p = 0; p < 2; p++) begin : gen_alloc
+    assign alloc_valid[p] = take_slot[p];
+    assign alloc_slot[10*p +: 10] = {head_region[p], pick_index[p]};
+    assign alloc_large[p] = head_large[p];
+    assign alloc_pend[p] = ~head_large[p];
+  end
+
+  // Descriptor places, one per bank, drained by the scheduler
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst || ctu_end) begin
+        place_valid[b] <= 1'b0;
+        place_old[b] <= 1'b0;
+      end else begin
+        if (desc_wr_grant[b]) begin
+          place_valid[b] <= 1'b0;
+          place_old[b] <= 1'b0;
+        end else if (search_start) begin
+          place_old[b] <= place_valid[b];
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (take_slot[p] && pick_bank[p] == 2'(b)) begin
+            place_valid[b] <= 1'b1;
+            place_old[b] <= 1'b0;
+            place_addr[b] <= {head_region[p], pick_index[p][3:2]};
+            place_data[b] <= {16'd0, searches_started, entry_dependant[p][0], 2'b00, entry_data[p][0]};
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : gen_place_out
+    assign desc_wr_valid[b] = place_valid[b];
+    assign desc_wr_old[b] = place_old[b] | search_start;
+    assign desc_wr_addr[8*b +: 8] = place_addr[b];
+    assign desc_wr_data[64*b +: 64] = place_data[b];
+  end
+
+endmodule

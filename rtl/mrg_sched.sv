@@ -1,0 +1,2024 @@
+// Hypothesis scheduler
+
+module mrg_sched #(
+  parameter int LANES = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [12:0]                cfg_pic_width,
+  input  logic [12:0]                cfg_pic_height,
+  input  logic                       cfg_tmvp_enable,
+  input  logic                       scale_ready,
+  input  logic                       end_valid,
+  input  logic [9:0]                 end_slot,
+  input  logic                       ctu_end,
+  input  logic                       take_end,
+  input  logic [9:0]                 take_slot,
+  input  logic                       take_ctu_end,
+  input  logic                       effect_valid,
+  input  logic [15:0]                effect_rect,
+  input  logic                       search_start,
+  input  logic                       search_skip,
+  input  logic [7:0]                 search_number,
+  input  logic [11:0]                search_box,
+  input  logic [4:0]                 rect_count,
+  input  logic [255:0]               rect_store,
+  output logic                       search_done,
+  input  logic [7:0]                 commit_count,
+  input  logic                       ctu_busy,
+  input  logic [4:0]                 ctu_x,
+  input  logic [5:0]                 ctu_y,
+  input  logic                       col_complete,
+  input  logic [5:0]                 eval_valid,
+  input  logic [95:0]                eval_geometry,
+  output logic                       eval_done,
+  output logic [5:0]                 eval_loser,
+  output logic [5:0]                 eval_dependant,
+  input  logic [11:0]                query_region,
+  output logic [31:0]                query_live,
+  input  logic [19:0]                verify_slot,
+  output logic [1:0]                 verify_busy,
+  output logic                       large_room,
+  input  logic [1:0]                 alloc_valid,
+  input  logic [19:0]                alloc_slot,
+  input  logic [1:0]                 alloc_pend,
+  input  logic [1:0]                 alloc_large,
+  input  logic [3:0]                 desc_wr_valid,
+  input  logic [3:0]                 desc_wr_old,
+  input  logic [31:0]                desc_wr_addr,
+  input  logic [255:0]               desc_wr_data,
+  output logic [3:0]                 desc_wr_grant,
+  output logic                       fill_valid,
+  output logic [3:0]                 fill_lane,
+  output logic                       fill_context,
+  output logic [5:0]                 fill_region,
+  output logic [LANES-1:0]           fill_abort,
+  input  logic [LANES-1:0]           fill_done,
+  input  logic [(LANES+3)/4-1:0]     fill_room,
+  output logic                       rebuild_stream_valid,
+  output logic [3:0]                 rebuild_stream_lane,
+  output logic [15:0]                rebuild_stream_geometry,
+  output logic                       large_stream_valid,
+  output logic [3:0]                 large_stream_lane,
+  output logic [15:0]                large_stream_geometry,
+  input  logic                       large_stream_accept,
+  input  logic [(LANES+3)/4-1:0]     rebuild_room,
+  input  logic [(LANES+3)/4-1:0]     large_room_row,
+  input  logic [LANES-1:0]           lane_streaming,
+  output logic [LANES-1:0]           job_valid,
+  input  logic [LANES-1:0]           job_ready,
+  input  logic [LANES-1:0]           lane_stalled,
+  output logic [63:0]                job_header,
+  output logic [1:0]                 job_stream,
+  output logic [1:0]                 job_context,
+  output logic [83:0]                job_words,
+  output logic [13:0]                job_usable,
+  input  logic [1:0]                 taken_valid,
+  input  logic [19:0]                taken_slot,
+  input  logic [3:0]                 taken_seq,
+  output logic [1:0]                 kill_valid,
+  output logic [19:0]                kill_slot,
+  output logic                       kill_all,
+  output logic [10:0]                live_slots
+);
+
+  localparam int HALF = LANES / 2;
+  localparam int CAM = 2 * LANES + 8;
+  localparam int CAM_BITS = $clog2(CAM);
+  localparam int REBUILD_DEPTH = 8;
+  localparam int LARGE_DEPTH = 16;
+  localparam int LOSER_DEPTH = 8;
+  localparam int HOLD_DEPTH = 3;
+  localparam int ARRIVE_DEPTH = 3;
+  localparam int CAM_MARGIN = 12;
+
+  // Descriptor word: [36:0] request, [38:37] build sequence, [39] rebuild wanted
+  localparam int DESC = 40;
+
+  localparam logic [1:0] CTX_EMPTY = 2'd0;
+  localparam logic [1:0] CTX_FILLING = 2'd1;
+  localparam logic [1:0] CTX_READY = 2'd2;
+
+  localparam logic [1:0] KIND_SNAPSHOT = 2'd0;
+  localparam logic [1:0] KIND_LARGE = 2'd1;
+
+  // ---------------------------------------------------------------------------
+  // Geometry
+
+  // Candidate regions of a box {ry1, rx1, ry0, rx0}: the box, the regions left of it, those above it
+  function automatic logic in_box(
+    input logic [5:0]  region,
+    input logic [11:0] box
+  );
+    logic [2:0] gx;
+    logic [2:0] gy;
+    gx = region[2:0];
+    gy = region[5:3];
+    return ((gy >= box[5:3]) & (gy <= box[11:9]) & (gx <= box[8:6])) |
+           ((gx >= box[2:0]) & (gx <= box[8:6]) & (gy <= box[11:9]));
+  endfunction
+
+  // Loser and dependant tests of a hypothesis {lh, lw, y, x} against a committed rectangle
+  function automatic logic [1:0] judge(
+    input logic [15:0] geometry,
+    input logic [15:0] rect
+  );
+    logic [6:0] x;
+    logic [6:0] y;
+    logic [6:0] x_far;
+    logic [6:0] y_far;
+    logic [6:0] rx;
+    logic [6:0] ry;
+    logic [6:0] rx_end;
+    logic [6:0] ry_end;
+    logic       loser;
+    logic       above_row;
+    logic       left_column;
+    logic       right_pair;
+    logic       below_pair;
+    x = {2'b00, geometry[4:0]};
+    y = {2'b00, geometry[9:5]};
+    x_far = x + (7'd1 << geometry[12:10]);
+    y_far = y + (7'd1 << geometry[15:13]);
+    rx = {2'b00, rect[4:0]};
+    ry = {2'b00, rect[9:5]};
+    rx_end = rx + (7'd1 << rect[12:10]);
+    ry_end = ry + (7'd1 << rect[15:13]);
+    loser = (x >= rx) & (x < rx_end) & (y >= ry) & (y < ry_end);
+    // Row above (B1, B0, B2) and column left (A1, A0, B2), with positions shifted by one
+    above_row = (y >= ry + 7'd1) & (y <= ry_end);
+    left_column = (x >= rx + 7'd1) & (x <= rx_end);
+    right_pair = ((x_far >= rx + 7'd1) & (x_far <= rx_end)) | ((x_far >= rx) & (x_far < rx_end));
+    below_pair = ((y_far >= ry + 7'd1) & (y_far <= ry_end)) | ((y_far >= ry) & (y_far < ry_end));
+    return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
+  endfunction
+
+  // Regions whose 6x6 window overlaps a commit rectangle, as masks over the region columns
+  // (bits 15:8) and rows (bits 23:16)
+  function automatic logic [23:0] touch_masks(input logic [15:0] rect);
+    logic [6:0]  x;
+    logic [6:0]  y;
+    logic [6:0]  x_last;
+    logic [6:0]  y_last;
+    logic [23:0] masks;
+    x = {2'b00, rect[4:0]};
+    y = {2'b00, rect[9:5]};
+    x_last = x + (7'd1 << rect[12:10]) - 7'd1;
+    y_last = y + (7'd1 << rect[15:13]) - 7'd1;
+    masks = '0;
+    for (int g = 0; g < 8; g++) begin
+      logic [6:0] low;
+      logic [6:0] high;
+      // Window g spans 4g-1 .. 4g+4; compared one higher to stay unsigned
+      low = 7'(4 * g);
+      high = 7'(4 * g + 5);
+      masks[8+g] = (x_last + 7'd1 >= low) & (x + 7'd1 <= high);
+      masks[16+g] = (y_last + 7'd1 >= low) & (y + 7'd1 <= high);
+    end
+    return masks;
+  endfunction
+
+  // Slots of a quarter that an end removes from a batch in flight
+  function automatic logic [3:0] ended_in(
+    input logic [7:0] quarter,
+    input logic       ending,
+    input logic [9:0] slot
+  );
+    return (ending && slot[9:2] == quarter) ? (4'd1 << slot[1:0]) : 4'd0;
+  endfunction
+
+  // Round-robin pick: the first set bit at or after start, else the first set bit
+  function automatic logic [4:0] rotate_pick(
+    input logic [15:0] eligible,
+    input logic [3:0]  start
+  );
+    logic [4:0] any;
+    logic [4:0] later;
+    any = 5'd0;
+    later = 5'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (eligible[i]) begin
+        any = {1'b1, 4'(i)};
+        if (4'(i) >= start) begin
+          later = {1'b1, 4'(i)};
+        end
+      end
+    end
+    return later[4] ? later : any;
+  endfunction
+
+  // Jobs waiting in the dispatch pipelines lose their list once the slot ends or is rebuilt
+  function automatic logic superseded(
+    input logic [9:0]  slot,
+    input logic        end_now,
+    input logic [9:0]  end_slot_now,
+    input logic [1:0]  kill_now,
+    input logic [19:0] kill_slots_now,
+    input logic        issue_now,
+    input logic [9:0]  issue_slot_now
+  );
+    return (end_now & (slot == end_slot_now)) | (kill_now[0] & (slot == kill_slots_now[9:0])) |
+           (kill_now[1] & (slot == kill_slots_now[19:10])) | (issue_now & (slot == issue_slot_now));
+  endfunction
+
+  // Picture limits of the current CTU in 4-sample units
+  logic signed [11:0] limit_x;
+  logic signed [11:0] limit_y;
+
+  always_ff @(posedge clk) begin
+    limit_x <= 12'(({1'b0, cfg_pic_width} + 14'd3) >> 2) - 12'({ctu_x, 5'd0});
+    limit_y <= 12'(({1'b0, cfg_pic_height} + 14'd3) >> 2) - 12'({ctu_y, 5'd0});
+  end
+
+  // Spatial positions of a CU in the order B1, A1, B0, A0, B2
+  function automatic logic [79:0] neighbours(input logic [15:0] geometry);
+    logic signed [7:0] x;
+    logic signed [7:0] y;
+    logic signed [7:0] w;
+    logic signed [7:0] h;
+    x = {3'b000, geometry[4:0]};
+    y = {3'b000, geometry[9:5]};
+    w = 8'sd1 <<< geometry[12:10];
+    h = 8'sd1 <<< geometry[15:13];
+    return {y - 8'sd1, x - 8'sd1, y + h, x - 8'sd1, y - 8'sd1, x + w, y + h - 8'sd1, x - 8'sd1, y - 8'sd1, x + w - 8'sd1};
+  endfunction
+
+  // Usable flags of a job in the order C0, C1, B1, A1, B0, A0, B2
+  function automatic logic [6:0] job_usable_of(
+    input logic [15:0]        geometry,
+    input logic [4:0]         avail,
+    input logic signed [11:0] lim_x,
+    input logic signed [11:0] lim_y,
+    input logic               left_inside,
+    input logic               above_inside,
+    input logic               tmvp
+  );
+    logic [79:0]       place;
+    logic signed [7:0] px;
+    logic signed [7:0] py;
+    logic signed [7:0] x_far;
+    logic signed [7:0] y_far;
+    logic [6:0]        usable;
+    logic              temporal;
+    place = neighbours(geometry);
+    x_far = place[39:32];
+    y_far = place[63:56];
+    temporal = tmvp & ({1'b0, geometry[12:10]} + {1'b0, geometry[15:13]} > 4'd1);
+    usable[0] = temporal & (y_far < 8'sd32) & (12'(x_far) < lim_x) & (12'(y_far) < lim_y);
+    usable[1] = temporal;
+    for (int k = 0; k < 5; k++) begin
+      px = place[16*k +: 8];
+      py = place[16*k + 8 +: 8];
+      usable[2+k] = avail[k] & (12'(px) < lim_x) & (12'(py) < lim_y) &
+                    ((px >= 8'sd0) | left_inside) & ((py >= 8'sd0) | above_inside) &
+                    ~((px >= 8'sd32) & (py >= 8'sd0)) & (py < 8'sd32);
+    end
+    return usable;
+  endfunction
+
+  // Snapshot words of a job: spatial word (py - oy) * 6 + (px - ox), collocated word 36 + cy * 3 + cx
+  function automatic logic [41:0] job_words_of(
+    input logic [15:0] geometry,
+    input logic [5:0]  region
+  );
+    logic [79:0]       place;
+    logic signed [7:0] ox;
+    logic signed [7:0] oy;
+    logic [4:0]        x;
+    logic [4:0]        y;
+    logic [5:0]        w;
+    logic [5:0]        h;
+    logic [4:0]        cx [2];
+    logic [4:0]        cy [2];
+    logic [41:0]       words;
+    place = neighbours(geometry);
+    ox = {2'b00, region[2:0], 2'b00} - 8'sd1;
+    oy = {2'b00, region[5:3], 2'b00} - 8'sd1;
+    for (int k = 0; k < 5; k++) begin
+      words[6*(2+k) +: 6] = 6'((place[16*k + 8 +: 8] - oy) * 8'sd6 + (place[16*k +: 8] - ox));
+    end
+    x = geometry[4:0];
+    y = geometry[9:5];
+    w = 6'd1 << geometry[12:10];
+    h = 6'd1 << geometry[15:13];
+    cx[0] = 5'(({1'b0, x} + w) >> 1);
+    cy[0] = 5'(({1'b0, y} + h) >> 1);
+    cx[1] = 5'(({1'b0, x} + (w >> 1)) >> 1);
+    cy[1] = 5'(({1'b0, y} + (h >> 1)) >> 1);
+    for (int k = 0; k < 2; k++) begin
+      words[6*k +: 6] = 6'd36 + 6'((cy[k] - {1'b0, region[5:3], 1'b0}) * 5'd3) + 6'(cx[k] - {1'b0, region[2:0], 1'b0});
+    end
+    return words;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane state, declared ahead of its users
+
+  logic [1:0]       ctx_state [LANES][2];
+  logic [5:0]       ctx_region [LANES][2];
+  logic             ctx_retire [LANES][2];
+  logic             active [LANES];
+  logic             reserved [LANES];
+  logic [3:0]       hold [LANES];
+  logic             hold_context [LANES];
+  logic [3:0]       ready_in [LANES];
+  logic             work [LANES];
+  logic [LANES-1:0] job_take;
+  logic [LANES-1:0] job_drop;
+  logic [LANES-1:0] job_take_snapshot;
+  logic [LANES-1:0] job_take_context;
+  logic [LANES-1:0] reserve_now;
+  logic             standby_valid;
+  logic [3:0]       standby_lane;
+  logic             dispatch_open;
+
+  assign dispatch_open = ~ctu_busy & col_complete & scale_ready;
+
+  // ---------------------------------------------------------------------------
+  // Slot table: live and pending bits of 1,024 slots, 16 per region
+
+  logic [1023:0] live;
+  logic [1023:0] pend;
+  logic [15:0]   live_word [64];
+  logic [15:0]   pend_word [64];
+  logic [63:0]   any_live;
+  logic [63:0]   any_pend;
+
+  for (genvar g = 0; g < 64; g++) begin : gen_words
+    assign live_word[g] = live[16*g +: 16];
+    assign pend_word[g] = pend[16*g +: 16];
+    assign any_live[g] = |live_word[g];
+    assign any_pend[g] = |pend_word[g];
+  end
+
+  // Slot operation port: ends by name first, then marks after a descriptor update, then losers
+  logic       op_valid;
+  logic [9:0] op_slot;
+  logic       op_mark;
+  logic       op_end;
+  logic       op_was_live;
+  logic       mark_request;
+  logic [9:0] mark_slot;
+  logic       mark_taken;
+  logic       loser_valid;
+  logic [9:0] loser_slot;
+  logic       loser_pop;
+  logic       dependant_kill;
+
+  assign op_valid = end_valid | mark_request | loser_valid;
+  assign op_slot = end_valid ? end_slot : (mark_request ? mark_slot : loser_slot);
+  assign op_mark = ~end_valid & mark_request;
+  assign op_end = op_valid & ~op_mark;
+  assign mark_taken = ~end_valid & mark_request;
+  assign loser_pop = ~end_valid & ~mark_request & loser_valid;
+  assign op_was_live = live[op_slot];
+
+  // Pending bits cleared by the dispatch pipelines, one port per half
+  logic [1:0] clear_valid;
+  logic [9:0] clear_slot [2];
+
+  logic [1023:0] hit_alloc0;
+  logic [1023:0] hit_alloc1;
+  logic [1023:0] hit_op;
+  logic [1023:0] hit_clear0;
+  logic [1023:0] hit_clear1;
+
+  assign hit_alloc0 = alloc_valid[0] ? (1024'd1 << alloc_slot[9:0]) : 1024'd0;
+  assign hit_alloc1 = alloc_valid[1] ? (1024'd1 << alloc_slot[19:10]) : 1024'd0;
+  assign hit_op = op_valid ? (1024'd1 << op_slot) : 1024'd0;
+  assign hit_clear0 = clear_valid[0] ? (1024'd1 << clear_slot[0]) : 1024'd0;
+  assign hit_clear1 = clear_valid[1] ? (1024'd1 << clear_slot[1]) : 1024'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      live <= '0;
+      pend <= '0;
+    end else begin
+      for (int i = 0; i < 1024; i++) begin
+        if (hit_op[i] && !op_mark) begin
+          live[i] <= 1'b0;
+          pend[i] <= 1'b0;
+        end else begin
+          if (hit_alloc0[i] || hit_alloc1[i]) begin
+            live[i] <= 1'b1;
+          end
+          if ((hit_alloc0[i] && alloc_pend[0]) || (hit_alloc1[i] && alloc_pend[1]) || (hit_op[i] && live[i])) begin
+            pend[i] <= 1'b1;
+          end else if (hit_clear0[i] || hit_clear1[i]) begin
+            pend[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Live count for the status register
+  logic [10:0] live_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      live_count <= 11'd0;
+    end else begin
+      live_count <= live_count + 11'(alloc_valid[0]) + 11'(alloc_valid[1]) - 11'(op_end & op_was_live);
+    end
+  end
+
+  assign live_slots = live_count;
+
+  // Intake queries
+  assign query_live[15:0] = live_word[query_region[5:0]];
+  assign query_live[31:16] = live_word[query_region[11:6]];
+
+  // ---------------------------------------------------------------------------
+  // Lists in flight: one entry per list from its job until the list is taken or killed;
+  // a slot is reused only once it has none
+
+  logic                entry_valid [CAM];
+  logic [9:0]          entry_slot [CAM];
+  logic [1:0]          entry_seq [CAM];
+  logic [CAM_BITS:0]   free_entries;
+  logic                cam_room;
+
+  logic [1:0]          cam_take;
+  logic [9:0]          cam_take_slot [2];
+  logic [1:0]          cam_take_seq [2];
+  logic [CAM_BITS-1:0] cam_free_index [2];
+  logic                taken_found [2];
+  logic [CAM_BITS-1:0] taken_index [2];
+
+  // Kill events, from flops; a kill of slot s takes every list of s in the lanes
+  logic [1:0]          kill_next;
+  logic [9:0]          kill_next_slot [2];
+  logic                kill_all_next;
+
+  always_comb begin
+    cam_free_index[0] = '0;
+    cam_free_index[1] = '0;
+    for (int e = CAM - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        cam_free_index[0] = CAM_BITS'(e);
+      end
+    end
+    for (int e = CAM - 1; e >= 0; e--) begin
+      if (!entry_valid[e] && CAM_BITS'(e) != cam_free_index[0]) begin
+        cam_free_index[1] = CAM_BITS'(e);
+      end
+    end
+    // A list taken by a port frees the entry of its slot and sequence
+    for (int p = 0; p < 2; p++) begin
+      taken_found[p] = 1'b0;
+      taken_index[p] = '0;
+      for (int e = CAM - 1; e >= 0; e--) begin
+        if (taken_valid[p] && entry_valid[e] && entry_slot[e] == taken_slot[10*p +: 10] &&
+            entry_seq[e] == taken_seq[2*p +: 2] && !(p == 1 && taken_found[0] && taken_index[0] == CAM_BITS'(e))) begin
+          taken_found[p] = 1'b1;
+          taken_index[p] = CAM_BITS'(e);
+        end
+      end
+    end
+    verify_busy = 2'b00;
+    for (int e = 0; e < CAM; e++) begin
+      if (entry_valid[e] && entry_slot[e] == verify_slot[9:0]) begin
+        verify_busy[0] = 1'b1;
+      end
+      if (entry_valid[e] && entry_slot[e] == verify_slot[19:10]) begin
+        verify_busy[1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CAM; e++) begin
+      if (rst || kill_all) begin
+        entry_valid[e] <= 1'b0;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if ((kill_valid[p] && entry_slot[e] == kill_slot[10*p +: 10]) || (taken_found[p] && taken_index[p] == CAM_BITS'(e))) begin
+            entry_valid[e] <= 1'b0;
+          end
+        end
+        for (int t = 0; t < 2; t++) begin
+          if (cam_take[t] && cam_free_index[t] == CAM_BITS'(e)) begin
+            entry_valid[e] <= 1'b1;
+            entry_slot[e] <= cam_take_slot[t];
+            entry_seq[e] <= cam_take_seq[t];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_entries = '0;
+    for (int e = 0; e < CAM; e++) begin
+      free_entries = free_entries + (CAM_BITS + 1)'(!entry_valid[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cam_room <= 1'b0;
+    end else begin
+      cam_room <= free_entries >= (CAM_BITS + 1)'(CAM_MARGIN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kill_valid <= 2'b00;
+      kill_all <= 1'b0;
+    end else begin
+      kill_valid <= kill_next;
+      kill_all <= kill_all_next;
+    end
+    kill_slot <= {kill_next_slot[1], kill_next_slot[0]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor banks
+
+  logic        bank_en [4];
+  logic        bank_we [4];
+  logic [7:0]  bank_addr [4];
+  logic [63:0] bank_wdata [4];
+  logic [63:0] bank_rdata [4];
+
+  for (genvar b = 0; b < 4; b++) begin : gen_desc
+    mrg_sram_1rw u_desc (
+      .clk     (clk),
+      .en      (bank_en[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wr_data (bank_wdata[b]),
+      .rd_data (bank_rdata[b])
+    );
+  end
+
+  logic [3:0]  scan_request;
+  logic [7:0]  scan_addr;
+  logic        scan_go;
+  logic        wb_valid;
+  logic [9:0]  wb_slot;
+  logic [63:0] wb_data;
+  logic        wb_grant;
+  logic [1:0]  disp_request;
+  logic [9:0]  disp_slot [2];
+  logic [1:0]  disp_grant;
+  logic [2:0]  write_age [4];
+
+  // Priority per bank: intake writes older than a search start, descriptor updates, search reads,
+  // dispatch reads, then new intake writes, which move ahead of dispatch reads after seven cycles
+  always_comb begin
+    logic [3:0] old_write;
+    logic [3:0] wb_bank;
+    old_write = desc_wr_valid & desc_wr_old;
+    wb_bank = (wb_valid ? (4'd1 << wb_slot[1:0]) : 4'd0);
+    scan_go = ((scan_request & (old_write | wb_bank)) == 4'd0) & (scan_request != 4'd0);
+    wb_grant = 1'b0;
+    disp_grant = 2'b00;
+    desc_wr_grant = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      logic taken;
+      taken = 1'b0;
+      bank_en[b] = 1'b0;
+      bank_we[b] = 1'b0;
+      bank_addr[b] = scan_addr;
+      bank_wdata[b] = desc_wr_data[64*b +: 64];
+      if (old_write[b]) begin
+        taken = 1'b1;
+        desc_wr_grant[b] = 1'b1;
+        bank_en[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = desc_wr_addr[8*b +: 8];
+      end else if (wb_valid && wb_slot[1:0] == 2'(b)) begin
+        taken = 1'b1;
+        wb_grant = 1'b1;
+        bank_en[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = wb_slot[9:2];
+        bank_wdata[b] = wb_data;
+      end else if (scan_go && scan_request[b]) begin
+        taken = 1'b1;
+        bank_en[b] = 1'b1;
+      end else if (desc_wr_valid[b] && write_age[b] == 3'd7) begin
+        taken = 1'b1;
+        desc_wr_grant[b] = 1'b1;
+        bank_en[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = desc_wr_addr[8*b +: 8];
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (!taken && disp_request[h] && disp_slot[h][1:0] == 2'(b)) begin
+          taken = 1'b1;
+          disp_grant[h] = 1'b1;
+          bank_en[b] = 1'b1;
+          bank_addr[b] = disp_slot[h][9:2];
+        end
+      end
+      if (!taken && desc_wr_valid[b]) begin
+        desc_wr_grant[b] = 1'b1;
+        bank_en[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = desc_wr_addr[8*b +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst || !desc_wr_valid[b] || desc_wr_grant[b]) begin
+        write_age[b] <= 3'd0;
+      end else if (write_age[b] != 3'd7) begin
+        write_age[b] <= write_age[b] + 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dependence search: walk the candidate regions, read the quarters with live slots
+
+  logic        scan_active;
+  logic        scan_walking;
+  logic        lock_active;
+  logic [11:0] lock_box;
+  logic [1:0]  scan_phase;
+  logic [2:0]  scan_row;
+  logic [2:0]  scan_col;
+  logic        scan_col_valid;
+  logic [3:0]  scan_quarters;
+  logic [11:0] scan_box;
+  logic [7:0]  scan_number;
+  logic [7:0]  search_id;
+  logic        scan_room;
+  logic        first_batch;
+
+  // Walk position; the first cycle takes the box of the starting commit
+  logic [11:0] walk_box;
+  logic [1:0]  walk_phase;
+  logic [2:0]  walk_row;
+  logic [2:0]  walk_col;
+  logic        walk_col_valid;
+  logic [3:0]  walk_quarters;
+  logic        walk_on;
+
+  assign walk_on = search_start | (scan_active & scan_walking);
+  assign walk_box = search_start ? search_box : scan_box;
+  assign walk_phase = search_start ? 2'd0 : scan_phase;
+  assign walk_row = search_start ? search_box[5:3] : scan_row;
+  assign walk_col = search_start ? search_box[2:0] : scan_col;
+  assign walk_col_valid = search_start | scan_col_valid;
+  assign walk_quarters = search_start ? 4'd0 : scan_quarters;
+
+  // Columns of the phase with live slots in the current row
+  logic [7:0] row_columns;
+  logic [2:0] row_first;
+  logic [2:0] row_next;
+  logic       row_has_first;
+  logic       row_has_next;
+
+  always_comb begin
+    logic [7:0] phase_columns;
+    for (int c = 0; c < 8; c++) begin
+      if (walk_phase == 2'd1) begin
+        phase_columns[c] = 3'(c) < walk_box[2:0];
+      end else begin
+        phase_columns[c] = (3'(c) >= walk_box[2:0]) & (3'(c) <= walk_box[8:6]);
+      end
+    end
+    row_columns = phase_columns & any_live[8*walk_row +: 8];
+    row_has_first = 1'b0;
+    row_first = 3'd0;
+    row_has_next = 1'b0;
+    row_next = 3'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (row_columns[c]) begin
+        row_has_first = 1'b1;
+        row_first = 3'(c);
+      end
+      if (row_columns[c] && 3'(c) > walk_col) begin
+        row_has_next = 1'b1;
+        row_next = 3'(c);
+      end
+    end
+  end
+
+  // Quarters of the current region with live slots
+  logic [5:0]  walk_region;
+  logic [15:0] walk_live;
+  logic [3:0]  quarter_left;
+  logic [1:0]  quarter;
+  logic        quarter_found;
+  logic        region_last;
+
+  assign walk_region = {walk_row, walk_col};
+  assign walk_live = live_word[walk_region];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_left[q] = (|walk_live[4*q +: 4]) & ~walk_quarters[q];
+    end
+    quarter_found = 1'b0;
+    quarter = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (quarter_left[q]) begin
+        quarter_found = 1'b1;
+        quarter = 2'(q);
+      end
+    end
+    region_last = (quarter_left & ~(4'd1 << quarter)) == 4'd0;
+  end
+
+  // Slots whose descriptor still waits in the intake were allocated after the search started
+  logic [3:0] scan_buffered;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      scan_buffered[b] = desc_wr_valid[b] & (desc_wr_addr[8*b +: 8] == {walk_region, quarter});
+    end
+  end
+
+  assign scan_request = (walk_on && walk_col_valid && quarter_found && scan_room) ? (walk_live[4*quarter +: 4] & ~scan_buffered) : 4'd0;
+  assign scan_addr = {walk_region, quarter};
+
+  // Next region, row and phase
+  logic       step_region;
+  logic       walk_finished;
+  logic [1:0] next_phase;
+  logic [2:0] next_row;
+  logic       next_exists;
+
+  assign step_region = walk_on & (~walk_col_valid | ~quarter_found | (scan_go & region_last));
+
+  always_comb begin
+    next_phase = walk_phase;
+    next_row = walk_row;
+    next_exists = 1'b1;
+    if (walk_phase == 2'd2) begin
+      if (walk_row == 3'd0) begin
+        next_exists = 1'b0;
+      end else begin
+        next_row = walk_row - 3'd1;
+      end
+    end else if (walk_row != walk_box[11:9]) begin
+      next_row = walk_row + 3'd1;
+    end else if (walk_phase == 2'd0 && walk_box[2:0] != 3'd0) begin
+      next_phase = 2'd1;
+      next_row = walk_box[5:3];
+    end else if (walk_box[5:3] != 3'd0) begin
+      next_phase = 2'd2;
+      next_row = walk_box[5:3] - 3'd1;
+    end else begin
+      next_exists = 1'b0;
+    end
+  end
+
+  assign walk_finished = step_region & ((walk_col_valid & ~row_has_next) | (~walk_col_valid & ~row_has_first)) & ~next_exists;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      scan_walking <= 1'b0;
+      scan_col_valid <= 1'b0;
+      scan_quarters <= 4'd0;
+    end else if (walk_on) begin
+      scan_box <= walk_box;
+      scan_walking <= ~walk_finished;
+      scan_phase <= walk_phase;
+      scan_row <= walk_row;
+      scan_col <= walk_col;
+      scan_col_valid <= walk_col_valid;
+      scan_quarters <= scan_go ? (walk_quarters | (4'd1 << quarter)) : walk_quarters;
+      if (step_region) begin
+        scan_quarters <= 4'd0;
+        if (walk_col_valid ? row_has_next : row_has_first) begin
+          scan_col <= walk_col_valid ? row_next : row_first;
+          scan_col_valid <= 1'b1;
+        end else begin
+          scan_col_valid <= 1'b0;
+          scan_phase <= next_phase;
+          scan_row <= next_row;
+        end
+      end
+    end
+  end
+
+  // Read pipeline, then places holding batches that wait for the evaluators
+  logic       read_valid [2];
+  logic [7:0] read_quarter [2];
+  logic [3:0] read_live [2];
+
+  logic [7:0]      hold_quarter [HOLD_DEPTH];
+  logic [3:0]      hold_live [HOLD_DEPTH];
+  logic [DESC-1:0] hold_desc [HOLD_DEPTH][4];
+  logic [1:0]      hold_count;
+
+  // At most three batches between the read and the evaluators
+  assign scan_room = ({1'b0, read_valid[0]} + {1'b0, read_valid[1]} + hold_count) < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      read_valid[0] <= 1'b0;
+      read_valid[1] <= 1'b0;
+    end else begin
+      read_valid[0] <= scan_go;
+      read_valid[1] <= read_valid[0];
+    end
+    read_quarter[0] <= scan_addr;
+    read_quarter[1] <= read_quarter[0];
+    read_live[0] <= scan_request & ~ended_in(scan_addr, op_end, op_slot);
+    read_live[1] <= read_live[0] & ~ended_in(read_quarter[0], op_end, op_slot);
+  end
+
+  logic [DESC-1:0] arrive_desc [4];
+  logic [3:0]      arrive_live;
+
+  // A slot allocated after the search started was not live at the commit
+  always_comb begin
+    logic [3:0] ended;
+    ended = ended_in(read_quarter[1], op_end, op_slot);
+    for (int b = 0; b < 4; b++) begin
+      arrive_desc[b] = bank_rdata[b][DESC-1:0];
+      arrive_live[b] = read_live[1][b] & (bank_rdata[b][47:40] != search_id) & ~ended[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_id <= 8'd0;
+    end else if (search_start || search_skip) begin
+      search_id <= search_id + 8'd1;
+    end
+  end
+
+  // Requests waiting in the intake, judged in idle cycles, one port per batch
+  logic        hyp_wait;
+  logic [1:0]  hyp_pending;
+  logic [5:0]  hyp_valid;
+  logic [95:0] hyp_geometry;
+  logic [5:0]  hyp_loser;
+  logic [5:0]  hyp_dependant;
+  logic        hyp_port;
+
+  assign hyp_port = ~hyp_pending[0];
+
+  // Batch under evaluation: a batch already started, a held one, the one arriving, or intake requests
+  localparam logic [1:0] SOURCE_HOLD = 2'd0;
+  localparam logic [1:0] SOURCE_ARRIVE = 2'd1;
+  localparam logic [1:0] SOURCE_HYP = 2'd2;
+
+  logic            batch_valid;
+  logic [1:0]      batch_source;
+  logic [1:0]      batch_owner;
+  logic [4:0]      batch_rect;
+  logic [7:0]      batch_quarter;
+  logic [3:0]      batch_live;
+  logic [DESC-1:0] batch_desc [4];
+  logic [15:0]     batch_geometry [4];
+  logic [3:0]      batch_loser;
+  logic [3:0]      batch_dependant;
+  logic            batch_last;
+  logic            batch_advance;
+  logic            batch_finish;
+  logic            batch_scan;
+  logic [3:0]      acc_loser;
+  logic [3:0]      acc_dependant;
+
+  always_comb begin
+    batch_valid = 1'b0;
+    batch_source = SOURCE_HOLD;
+    if (batch_rect != 5'd0) begin
+      batch_valid = 1'b1;
+      batch_source = batch_owner;
+    end else if (read_valid[1] && first_batch && hold_count == 2'd0) begin
+      batch_valid = 1'b1;
+      batch_source = SOURCE_ARRIVE;
+    end else if (!hyp_wait && hyp_pending != 2'b00) begin
+      batch_valid = 1'b1;
+      batch_source = SOURCE_HYP;
+    end else if (hold_count != 2'd0) begin
+      batch_valid = 1'b1;
+      batch_source = SOURCE_HOLD;
+    end else if (read_valid[1]) begin
+      batch_valid = 1'b1;
+      batch_source = SOURCE_ARRIVE;
+    end
+    batch_scan = batch_source != SOURCE_HYP;
+    batch_quarter = hold_quarter[0];
+    batch_live = hold_live[0];
+    for (int b = 0; b < 4; b++) begin
+      batch_desc[b] = hold_desc[0][b];
+    end
+    if (batch_source == SOURCE_ARRIVE) begin
+      batch_quarter = read_quarter[1];
+      batch_live = arrive_live;
+      for (int b = 0; b < 4; b++) begin
+        batch_desc[b] = arrive_desc[b];
+      end
+    end
+    if (batch_source == SOURCE_HYP) begin
+      batch_live = {1'b0, hyp_valid[3*hyp_port +: 3]};
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (batch_source == SOURCE_HYP) begin
+        batch_geometry[b] = (b < 3) ? hyp_geometry[16*(3*int'(hyp_port) + b) +: 16] : 16'd0;
+      end else begin
+        batch_geometry[b] = {batch_desc[b][25:20], batch_desc[b][19:15], batch_desc[b][14:10]};
+      end
+    end
+  end
+
+  // Four rectangles per cycle for each of the four hypotheses of a batch
+  logic [3:0] rect_loser;
+  logic [3:0] rect_dependant;
+
+  always_comb begin
+    rect_loser = 4'd0;
+    rect_dependant = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      for (int r = 0; r < 4; r++) begin
+        logic [4:0] index;
+        logic [1:0] verdict;
+        index = batch_rect + 5'(r);
+        verdict = judge(batch_geometry[b], rect_store[16*index[3:0] +: 16]);
+        if (index < rect_count) begin
+          rect_loser[b] = rect_loser[b] | verdict[0];
+          rect_dependant[b] = rect_dependant[b] | verdict[1];
+        end
+      end
+    end
+    batch_loser = (acc_loser | rect_loser) & batch_live;
+    batch_dependant = (acc_dependant | rect_dependant) & ~batch_loser & batch_live;
+    batch_last = (batch_rect + 5'd4) >= rect_count;
+  end
+
+  // A search batch finishes when its losers fit the queue and the result place is free
+  logic       result_valid;
+  logic       result_free;
+  logic [3:0] loser_count;
+  logic [2:0] batch_loser_count;
+
+  always_comb begin
+    batch_loser_count = 3'd0;
+    for (int b = 0; b < 4; b++) begin
+      batch_loser_count = batch_loser_count + 3'(batch_loser[b]);
+    end
+  end
+
+  assign batch_advance = batch_valid & (~batch_last | ~batch_scan |
+                         (result_free & ({1'b0, batch_loser_count} <= 4'(LOSER_DEPTH) - loser_count)));
+  assign batch_finish = batch_advance & batch_last;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end || batch_finish) begin
+      batch_rect <= 5'd0;
+      acc_loser <= 4'd0;
+      acc_dependant <= 4'd0;
+    end else if (batch_advance) begin
+      batch_rect <= batch_rect + 5'd4;
+      batch_owner <= (batch_source == SOURCE_ARRIVE) ? SOURCE_HOLD : batch_source;
+      acc_loser <= acc_loser | rect_loser;
+      acc_dependant <= acc_dependant | rect_dependant;
+    end
+  end
+
+  // Hold places: data that is not finished in its arrival cycle waits, oldest first
+  logic hold_push;
+  logic hold_pop;
+
+  assign hold_push = read_valid[1] & ~((batch_source == SOURCE_ARRIVE) & batch_finish);
+  assign hold_pop = (batch_source == SOURCE_HOLD) & batch_finish;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      hold_count <= 2'd0;
+    end else begin
+      hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+    end
+    for (int s = 0; s < HOLD_DEPTH; s++) begin
+      logic [1:0] target;
+      target = hold_count - {1'b0, hold_pop};
+      if (hold_pop && s < HOLD_DEPTH - 1) begin
+        hold_quarter[s] <= hold_quarter[s+1];
+        hold_live[s] <= hold_live[s+1] & ~ended_in(hold_quarter[s+1], op_end, op_slot);
+        for (int b = 0; b < 4; b++) begin
+          hold_desc[s][b] <= hold_desc[s+1][b];
+        end
+      end else begin
+        hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_slot);
+      end
+      if (hold_push && target == 2'(s)) begin
+        hold_quarter[s] <= read_quarter[1];
+        hold_live[s] <= arrive_live;
+        for (int b = 0; b < 4; b++) begin
+          hold_desc[s][b] <= arrive_desc[b];
+        end
+      end
+    end
+  end
+
+  // Intake requests: latched at the search start, judged once the rectangle store is complete
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      hyp_wait <= 1'b0;
+      hyp_pending <= 2'b00;
+      eval_done <= 1'b0;
+    end else begin
+      eval_done <= 1'b0;
+      hyp_wait <= 1'b0;
+      if (search_start) begin
+        hyp_wait <= 1'b1;
+        hyp_pending <= {|eval_valid[5:3], |eval_valid[2:0]};
+        hyp_valid <= eval_valid;
+        hyp_geometry <= eval_geometry;
+        hyp_loser <= 6'd0;
+        hyp_dependant <= 6'd0;
+      end else if (batch_source == SOURCE_HYP && batch_finish) begin
+        hyp_loser[3*hyp_port +: 3] <= batch_loser[2:0];
+        hyp_dependant[3*hyp_port +: 3] <= batch_dependant[2:0];
+        hyp_pending[hyp_port] <= 1'b0;
+        if ((hyp_pending & ~(2'd1 << hyp_port)) == 2'b00) begin
+          eval_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign eval_loser = hyp_loser;
+  assign eval_dependant = hyp_dependant;
+
+  // Result place: dependants of one batch, handled one per cycle
+  logic [7:0]      result_quarter;
+  logic [3:0]      result_dependant;
+  logic [DESC-1:0] result_desc [4];
+  logic            serial_valid;
+  logic [1:0]      serial_index;
+  logic            serial_take;
+  logic            serial_done;
+  logic            result_load;
+
+  assign result_load = batch_finish & batch_scan & (batch_dependant != 4'd0);
+
+  always_comb begin
+    serial_valid = 1'b0;
+    serial_index = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (result_valid && result_dependant[b]) begin
+        serial_valid = 1'b1;
+        serial_index = 2'(b);
+      end
+    end
+  end
+
+  assign serial_done = result_valid & ((result_dependant & ~({3'd0, serial_take} << serial_index)) == 4'd0);
+
+  // The lists of a dependant are killed one cycle before its rebuild is issued or queued
+  logic [3:0] result_killed;
+  logic [3:0] killed_now;
+  logic [3:0] next_dependant;
+  logic [3:0] next_killed;
+  logic [7:0] next_quarter;
+  logic       serial_killed;
+  logic [9:0] dependant_slot;
+
+  always_comb begin
+    killed_now = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      killed_now[b] = kill_valid[1] & (kill_slot[19:10] == {result_quarter, 2'(b)});
+    end
+  end
+
+  assign serial_killed = result_killed[serial_index] | killed_now[serial_index];
+
+  always_comb begin
+    next_quarter = result_load ? batch_quarter : result_quarter;
+    next_dependant = result_load ? batch_dependant :
+                     (result_dependant & ~({3'd0, serial_take} << serial_index) & ~ended_in(result_quarter, op_end, op_slot));
+    next_killed = result_load ? 4'd0 : (result_killed | killed_now);
+    dependant_kill = 1'b0;
+    dependant_slot = {next_quarter, 2'd0};
+    for (int b = 3; b >= 0; b--) begin
+      if (next_dependant[b] && !next_killed[b]) begin
+        dependant_kill = 1'b1;
+        dependant_slot = {next_quarter, 2'(b)};
+      end
+    end
+  end
+
+  // Port 1 kills the loser leaving the queue (an ended slot first), else the next dependant;
+  // port 0 kills a slot named by a beat
+  assign kill_next[1] = loser_pop | dependant_kill;
+  assign kill_next_slot[1] = loser_pop ? loser_slot : dependant_slot;
+  assign kill_next[0] = take_end;
+  assign kill_next_slot[0] = take_slot;
+  assign kill_all_next = take_ctu_end;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end || result_load) begin
+      result_killed <= 4'd0;
+    end else begin
+      result_killed <= result_killed | killed_now;
+    end
+  end
+  assign result_free = ~result_valid | serial_done;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      result_valid <= 1'b0;
+    end else if (result_load) begin
+      result_valid <= 1'b1;
+    end else if (serial_done) begin
+      result_valid <= 1'b0;
+    end
+    if (result_load) begin
+      result_quarter <= batch_quarter;
+      result_dependant <= batch_dependant;
+      for (int b = 0; b < 4; b++) begin
+        result_desc[b] <= batch_desc[b];
+      end
+    end else begin
+      result_dependant <= result_dependant & ~({3'd0, serial_take} << serial_index) &
+                          ~ended_in(result_quarter, op_end, op_slot);
+    end
+  end
+
+  // Loser queue
+  logic [9:0] loser_entry [LOSER_DEPTH];
+  logic [2:0] loser_head;
+  logic       loser_load;
+
+  assign loser_load = batch_finish & batch_scan;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      loser_count <= 4'd0;
+      loser_head <= 3'd0;
+    end else begin
+      loser_count <= loser_count + (loser_load ? {1'b0, batch_loser_count} : 4'd0) - {3'd0, loser_pop};
+      if (loser_pop) begin
+        loser_head <= loser_head + 3'd1;
+      end
+    end
+    if (loser_load) begin
+      logic [2:0] position;
+      position = loser_head + loser_count[2:0];
+      for (int b = 0; b < 4; b++) begin
+        if (batch_loser[b]) begin
+          loser_entry[position] <= {batch_quarter, 2'(b)};
+          position = position + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign loser_valid = loser_count != 4'd0;
+  assign loser_slot = loser_entry[loser_head];
+
+  // ---------------------------------------------------------------------------
+  // Dependants: rebuilt at once when a lane is free, else queued; on overflow the
+  // descriptor is marked so that a dispatch pipeline finds the rebuild later
+
+  logic [DESC-1:0] serial_desc;
+  logic [9:0]      serial_slot;
+  logic            serial_direct;
+  logic            serial_queue;
+  logic            serial_overflow;
+  logic            serial_known;
+  logic            serial_ready;
+  logic            issue_valid;
+  logic [9:0]      issue_slot;
+
+  assign serial_desc = result_desc[serial_index];
+  assign serial_slot = {result_quarter, serial_index};
+
+  logic            rq_valid [REBUILD_DEPTH];
+  logic [9:0]      rq_slot [REBUILD_DEPTH];
+  logic [DESC-1:0] rq_desc [REBUILD_DEPTH];
+  logic [7:0]      rq_number [REBUILD_DEPTH];
+  logic [3:0]      rq_count;
+  logic [2:0]      rq_head;
+  logic            rq_pop;
+  logic            rq_push;
+  logic            rq_full;
+  logic            rq_head_ready;
+
+  always_comb begin
+    serial_known = 1'b0;
+    for (int e = 0; e < REBUILD_DEPTH; e++) begin
+      if (rq_valid[e] && rq_slot[e] == serial_slot) begin
+        serial_known = 1'b1;
+      end
+    end
+  end
+
+  assign rq_full = rq_count == 4'(REBUILD_DEPTH);
+  assign rq_head_ready = (rq_count != 4'd0) & rq_valid[rq_head] & ((commit_count - rq_number[rq_head]) < 8'd128) &
+                         ~(lock_active & (rq_number[rq_head] != scan_number) & in_box(rq_slot[rq_head][9:4], lock_box));
+
+  // Rebuild issue: a lane chosen one cycle ahead, a stream and a job in the same cycle
+  logic            standby_ok;
+  logic            standby_half;
+  logic            rebuild_go;
+  logic            rebuild_from_queue;
+  logic [38:0]     rebuild_desc;
+  logic            wb_room;
+  logic            job_free [2];
+  logic            number_reached;
+  logic            pipe_issue;
+  logic [9:0]      pipe_issue_slot;
+  logic [38:0]     pipe_issue_desc;
+
+  assign standby_half = standby_lane >= 4'(HALF);
+  assign number_reached = (commit_count - scan_number) < 8'd128;
+  assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & cam_room &
+                      job_free[standby_half];
+  assign serial_ready = serial_valid & serial_killed;
+  assign serial_direct = serial_ready & (rq_count == 4'd0) & standby_ok & number_reached & ~serial_known;
+  assign rebuild_from_queue = ~serial_direct & rq_head_ready & standby_ok;
+  assign rebuild_go = serial_direct | rebuild_from_queue;
+  assign serial_queue = serial_ready & ~serial_direct & (serial_known | ~rq_full);
+  assign serial_overflow = serial_ready & ~serial_direct & ~serial_known & rq_full & wb_room & ~rebuild_go & ~pipe_issue;
+  assign serial_take = serial_direct | serial_queue | serial_overflow;
+  assign rq_push = serial_queue & ~serial_known;
+  assign rq_pop = rebuild_from_queue | ((rq_count != 4'd0) & ~rq_valid[rq_head]);
+
+  assign rebuild_desc = serial_direct ? serial_desc[38:0] : rq_desc[rq_head][38:0];
+  assign issue_slot = serial_direct ? serial_slot : (rebuild_from_queue ? rq_slot[rq_head] : pipe_issue_slot);
+  assign issue_valid = rebuild_go | pipe_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rq_count <= 4'd0;
+      rq_head <= 3'd0;
+      for (int e = 0; e < REBUILD_DEPTH; e++) begin
+        rq_valid[e] <= 1'b0;
+      end
+    end else begin
+      logic [2:0] tail;
+      tail = rq_head + rq_count[2:0];
+      rq_count <= rq_count + {3'd0, rq_push} - {3'd0, rq_pop};
+      if (rq_pop) begin
+        rq_head <= rq_head + 3'd1;
+        rq_valid[rq_head] <= 1'b0;
+      end
+      for (int e = 0; e < REBUILD_DEPTH; e++) begin
+        if ((op_end && rq_slot[e] == op_slot) || (pipe_issue && rq_slot[e] == pipe_issue_slot)) begin
+          rq_valid[e] <= 1'b0;
+        end
+      end
+      if (rq_push) begin
+        rq_valid[tail] <= 1'b1;
+        rq_slot[tail] <= serial_slot;
+        rq_desc[tail] <= serial_desc;
+        rq_number[tail] <= scan_number;
+      end
+    end
+  end
+
+  // Descriptor updates: the new build sequence after a rebuild, or a rebuild wanted on overflow
+  logic        wq_valid [2];
+  logic [9:0]  wq_slot [2];
+  logic [63:0] wq_data [2];
+  logic        wq_mark [2];
+  logic        wq_push;
+  logic [9:0]  wq_push_slot;
+  logic [63:0] wq_push_data;
+  logic        wq_push_mark;
+  logic [1:0]  rebuild_seq;
+  logic [1:0]  pipe_rebuild_seq;
+
+  assign rebuild_seq = rebuild_desc[38:37] + 2'd1;
+  assign pipe_rebuild_seq = pipe_issue_desc[38:37] + 2'd1;
+  assign wb_room = ~wq_valid[1];
+  assign wb_valid = wq_valid[0];
+  assign wb_slot = wq_slot[0];
+  assign wb_data = wq_data[0];
+
+  always_comb begin
+    wq_push = 1'b0;
+    wq_push_slot = serial_slot;
+    wq_push_data = {24'd0, 1'b1, serial_desc[38:0]};
+    wq_push_mark = 1'b0;
+    if (rebuild_go) begin
+      wq_push = 1'b1;
+      wq_push_slot = issue_slot;
+      wq_push_data = {24'd0, 1'b0, rebuild_seq, rebuild_desc[36:0]};
+    end else if (pipe_issue) begin
+      wq_push = 1'b1;
+      wq_push_slot = pipe_issue_slot;
+      wq_push_data = {24'd0, 1'b0, pipe_rebuild_seq, pipe_issue_desc[36:0]};
+    end else if (serial_overflow) begin
+      wq_push = 1'b1;
+      wq_push_mark = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wq_valid[0] <= 1'b0;
+      wq_valid[1] <= 1'b0;
+      mark_request <= 1'b0;
+    end else begin
+      if (mark_taken) begin
+        mark_request <= 1'b0;
+      end
+      if (wb_grant && wq_mark[0]) begin
+        mark_request <= 1'b1;
+        mark_slot <= wq_slot[0];
+      end
+      if (wb_grant) begin
+        wq_valid[0] <= wq_valid[1] | wq_push;
+        wq_valid[1] <= wq_valid[1] & wq_push;
+        wq_slot[0] <= wq_valid[1] ? wq_slot[1] : wq_push_slot;
+        wq_data[0] <= wq_valid[1] ? wq_data[1] : wq_push_data;
+        wq_mark[0] <= wq_valid[1] ? wq_mark[1] : wq_push_mark;
+        wq_slot[1] <= wq_push_slot;
+        wq_data[1] <= wq_push_data;
+        wq_mark[1] <= wq_push_mark;
+      end else if (wq_push) begin
+        if (!wq_valid[0]) begin
+          wq_valid[0] <= 1'b1;
+          wq_slot[0] <= wq_push_slot;
+          wq_data[0] <= wq_push_data;
+          wq_mark[0] <= wq_push_mark;
+        end else begin
+          wq_valid[1] <= 1'b1;
+          wq_slot[1] <= wq_push_slot;
+          wq_data[1] <= wq_push_data;
+          wq_mark[1] <= wq_push_mark;
+        end
+      end
+    end
+  end
+
+  // Search completion: the walk, the batches, the losers and the marks are all done
+  logic search_idle;
+
+  assign search_idle = ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & (batch_rect == 5'd0) &
+                       ~result_valid & (loser_count == 4'd0) & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
+
+  // The first batch of a search goes ahead of the intake requests, for the rebuild latency
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      first_batch <= 1'b0;
+    end else if (search_start) begin
+      first_batch <= 1'b1;
+    end else if (read_valid[1]) begin
+      first_batch <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_active <= 1'b0;
+      search_done <= 1'b0;
+    end else begin
+      search_done <= 1'b0;
+      if (ctu_end) begin
+        search_done <= scan_active;
+        scan_active <= 1'b0;
+      end else if (search_start) begin
+        scan_active <= 1'b1;
+        scan_number <= search_number;
+      end else if (scan_active && search_idle) begin
+        scan_active <= 1'b0;
+        search_done <= 1'b1;
+      end
+    end
+  end
+
+  assign lock_active = scan_active | search_start;
+  assign lock_box = search_start ? search_box : scan_box;
+
+  // ---------------------------------------------------------------------------
+  // Lanes and their snapshot contexts
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_work
+    assign work[l] = (ctx_state[l][active[l]] == CTX_READY) & ~ctx_retire[l][active[l]] &
+                     any_pend[ctx_region[l][active[l]]];
+  end
+
+  // Fill assignment: a region with pending slots, checked against the resident contexts
+  logic [5:0] fill_start;
+  logic [5:0] fill_pick;
+  logic       fill_pick_found;
+  logic       fill_resident;
+  logic [3:0] fill_lane_start;
+  logic [3:0] fill_pick_lane;
+  logic       fill_pick_lane_found;
+  logic       fill_pick_context;
+  logic [15:0] fill_lane_ok;
+  logic [15:0] fill_lane_other;
+
+  always_comb begin
+    fill_pick_found = 1'b0;
+    fill_pick = 6'd0;
+    for (int k = 63; k >= 0; k--) begin
+      logic [5:0] g;
+      g = fill_start + 6'(k);
+      if (any_pend[g]) begin
+        fill_pick_found = 1'b1;
+        fill_pick = g;
+      end
+    end
+    fill_resident = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (ctx_state[l][c] != CTX_EMPTY && !ctx_retire[l][c] && ctx_region[l][c] == fill_pick) begin
+          fill_resident = 1'b1;
+        end
+      end
+    end
+    for (int l = 0; l < 16; l++) begin
+      fill_lane_ok[l] = 1'b0;
+      fill_lane_other[l] = 1'b0;
+      if (l < LANES) begin
+        logic filling;
+        filling = (ctx_state[l][0] == CTX_FILLING) | (ctx_state[l][1] == CTX_FILLING);
+        fill_lane_other[l] = (ctx_state[l][~active[l]] == CTX_EMPTY) & ~ctx_retire[l][~active[l]];
+        fill_lane_ok[l] = ~filling & fill_room[l/4] &
+                          (fill_lane_other[l] | ((ctx_state[l][active[l]] == CTX_EMPTY) & ~ctx_retire[l][active[l]]));
+      end
+    end
+    {fill_pick_lane_found, fill_pick_lane} = rotate_pick(fill_lane_ok, fill_lane_start);
+    fill_pick_context = fill_lane_other[fill_pick_lane] ? ~active[fill_pick_lane] : active[fill_pick_lane];
+  end
+
+  assign fill_valid = dispatch_open & fill_pick_found & ~fill_resident & fill_pick_lane_found & ~effect_valid;
+  assign fill_lane = fill_pick_lane;
+  assign fill_context = fill_pick_context;
+  assign fill_region = fill_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_start <= 6'd0;
+      fill_lane_start <= 4'd0;
+    end else begin
+      if (fill_valid || (fill_pick_found && fill_resident)) begin
+        fill_start <= fill_pick + 6'd1;
+      end
+      if (fill_valid) begin
+        fill_lane_start <= fill_pick_lane + 4'd1;
+      end
+    end
+  end
+
+  // Contexts whose window a commit touches; their fill stops at once
+  logic [23:0] effect_masks;
+  logic        touched [LANES][2];
+
+  assign effect_masks = touch_masks(effect_rect);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      fill_abort[l] = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        logic [2:0] gx;
+        logic [2:0] gy;
+        gx = ctx_region[l][c][2:0];
+        gy = ctx_region[l][c][5:3];
+        touched[l][c] = effect_valid & (ctx_state[l][c] != CTX_EMPTY) &
+                        effect_masks[{2'b01, gx}] & effect_masks[{2'b10, gy}];
+        if (touched[l][c] && ctx_state[l][c] == CTX_FILLING) begin
+          fill_abort[l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Context states
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst || ctu_end) begin
+        ctx_state[l][0] <= CTX_EMPTY;
+        ctx_state[l][1] <= CTX_EMPTY;
+        ctx_retire[l][0] <= 1'b0;
+        ctx_retire[l][1] <= 1'b0;
+        active[l] <= 1'b0;
+      end else begin
+        logic switch_now;
+        // Move to the other context once the active one has no work and the other is ready
+        switch_now = ~work[l] & (ctx_state[l][~active[l]] == CTX_READY) & ~ctx_retire[l][~active[l]];
+        if (switch_now) begin
+          active[l] <= ~active[l];
+        end
+        for (int c = 0; c < 2; c++) begin
+          // An active context without work is given up, to free it for another region
+          if (active[l] == 1'(c) && ctx_state[l][c] == CTX_READY && !work[l]) begin
+            ctx_retire[l][c] <= 1'b1;
+          end
+          // A retired context is emptied once no job of the lane can still read it
+          if (ctx_retire[l][c] && !reserved[l] && (hold[l] == 4'd0 || hold_context[l] != 1'(c))) begin
+            ctx_state[l][c] <= CTX_EMPTY;
+            ctx_retire[l][c] <= 1'b0;
+          end
+          if (fill_done[l] && ctx_state[l][c] == CTX_FILLING) begin
+            ctx_state[l][c] <= CTX_READY;
+          end
+          if (fill_valid && fill_lane == 4'(l) && fill_context == 1'(c)) begin
+            ctx_state[l][c] <= CTX_FILLING;
+            ctx_region[l][c] <= fill_region;
+          end
+          if (touched[l][c]) begin
+            if (ctx_state[l][c] == CTX_FILLING) begin
+              ctx_state[l][c] <= CTX_EMPTY;
+            end else begin
+              ctx_retire[l][c] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Lane bookkeeping: reservation, snapshot read hold and the expected ready time
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst || ctu_end) begin
+        reserved[l] <= 1'b0;
+        hold[l] <= 4'd0;
+        hold_context[l] <= 1'b0;
+        ready_in[l] <= 4'd15;
+      end else begin
+        if (job_take[l] || job_drop[l]) begin
+          reserved[l] <= 1'b0;
+        end else if (reserve_now[l]) begin
+          reserved[l] <= 1'b1;
+        end
+        if (job_take[l] && job_take_snapshot[l]) begin
+          hold[l] <= 4'd10;
+          hold_context[l] <= job_take_context[l];
+        end else if (hold[l] != 4'd0) begin
+          hold[l] <= hold[l] - 4'd1;
+        end
+        // A snapshot job lets the lane take the next one eight cycles later
+        if (job_take[l]) begin
+          ready_in[l] <= job_take_snapshot[l] ? 4'd7 : 4'd15;
+        end else if (ready_in[l] != 4'd15 && ready_in[l] != 4'd0) begin
+          ready_in[l] <= ready_in[l] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // Rebuild lane chosen one cycle ahead among idle lanes
+  logic [3:0] standby_start;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      standby_valid <= 1'b0;
+      standby_lane <= 4'd0;
+      standby_start <= 4'd0;
+    end else begin
+      logic [15:0] eligible;
+      logic        found_lane;
+      logic [3:0]  lane_pick;
+      for (int l = 0; l < 16; l++) begin
+        eligible[l] = 1'b0;
+        if (l < LANES) begin
+          eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
+                        rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4)));
+        end
+      end
+      {found_lane, lane_pick} = rotate_pick(eligible, standby_start);
+      standby_valid <= found_lane;
+      standby_lane <= lane_pick;
+      if (rebuild_go) begin
+        standby_start <= standby_lane + 4'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch pipelines, one per half of the lanes: choose, read the descriptor, form the job
+
+  logic        d0_valid [2];
+  logic        d0_go [2];
+  logic [3:0]  d0_lane [2];
+  logic [1:0]  d0_kind [2];
+  logic [9:0]  d0_slot [2];
+  logic        d0_context [2];
+  logic [1:0]  lq_take;
+
+  // Stage fields: lane, kind, slot, context, rebuilt, sequence, commit count at the choice
+  typedef struct packed {
+    logic [3:0] lane;
+    logic [1:0] kind;
+    logic [9:0] slot;
+    logic       ctx;
+    logic [7:0] count;
+    logic       dead;
+  } stage_t;
+
+  stage_t      d0_stage [2];
+  logic        d1_valid [2];
+  stage_t      d1_stage [2];
+  logic        d2_valid [2];
+  stage_t      d2_stage [2];
+
+  // Arrival queue: jobs whose descriptor arrived but could not be formed yet
+  stage_t          aq_stage [2][ARRIVE_DEPTH];
+  logic [DESC-1:0] aq_desc [2][ARRIVE_DEPTH];
+  logic [1:0]      aq_count [2];
+
+  // Job registers
+  logic        jr_valid [2];
+  logic [3:0]  jr_lane [2];
+  logic [31:0] jr_header [2];
+  logic        jr_stream [2];
+  logic        jr_context [2];
+  logic [41:0] jr_words [2];
+  logic [6:0]  jr_usable [2];
+  logic [1:0]  jr_seq [2];
+  logic [9:0]  jr_slot [2];
+  logic        jr_leave [2];
+
+  // Streamed job of a half offered to the hub in this cycle
+  logic        large_claim [2];
+
+  // Large queue and the half allowed to take shared work in this cycle
+  logic        lq_valid [LARGE_DEPTH];
+  logic [9:0]  lq_slot [LARGE_DEPTH];
+  logic [4:0]  lq_count;
+  logic [3:0]  lq_head;
+  logic        lq_pop;
+  logic        lq_head_buffered;
+  logic        shared_turn;
+
+  // A large CU's descriptor may still wait in the intake when it reaches the head of the queue
+  assign lq_head_buffered = desc_wr_valid[lq_slot[lq_head][1:0]] & (desc_wr_addr[8*lq_slot[lq_head][1:0] +: 8] == lq_slot[lq_head][9:2]);
+
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    localparam int FIRST = h * HALF;
+
+    logic [3:0]  snap_lane;
+    logic        snap_found;
+    logic [3:0]  stream_pick;
+    logic        stream_found;
+    logic [5:0]  snap_region;
+    logic [15:0] snap_mask;
+    logic [3:0]  snap_index;
+    logic        snap_index_found;
+    logic [3:0]  start;
+    logic        credit;
+    logic [15:0] snap_ok;
+    logic [15:0] stream_ok;
+
+    // At most three jobs between the choice and the job register
+    assign credit = ({1'b0, d1_valid[h]} + {1'b0, d2_valid[h]} + aq_count[h]) < 3'd3;
+
+    always_comb begin
+      for (int l = 0; l < 16; l++) begin
+        snap_ok[l] = 1'b0;
+        stream_ok[l] = 1'b0;
+        if (l >= FIRST && l < FIRST + HALF) begin
+          logic lane_ok;
+          lane_ok = ~reserved[l] & ~lane_stalled[l] &
+                    ~(standby_valid & (standby_lane == 4'(l)) & (serial_valid | (rq_count != 4'd0)));
+          snap_ok[l] = lane_ok & work[l] & (job_ready[l] | (ready_in[l] <= 4'd3)) &
+                       ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
+          stream_ok[l] = lane_ok & ~work[l] & job_ready[l] & ~lane_streaming[l] & large_room_row[l/4];
+        end
+      end
+      {snap_found, snap_lane} = rotate_pick(snap_ok, start);
+      {stream_found, stream_pick} = rotate_pick(stream_ok, start);
+      snap_region = ctx_region[snap_lane][active[snap_lane]];
+      snap_mask = pend_word[snap_region];
+      // A descriptor still waiting in the intake is not read yet
+      for (int b = 0; b < 4; b++) begin
+        if (desc_wr_valid[b] && desc_wr_addr[8*b+2 +: 6] == snap_region) begin
+          snap_mask[{desc_wr_addr[8*b +: 2], 2'(b)}] = 1'b0;
+        end
+      end
+      snap_index_found = 1'b0;
+      snap_index = 4'd0;
+      for (int i = 15; i >= 0; i--) begin
+        if (snap_mask[i]) begin
+          snap_index_found = 1'b1;
+          snap_index = 4'(i);
+        end
+      end
+    end
+
+    // Snapshot work first, then large CUs
+    always_comb begin
+      d0_valid[h] = 1'b0;
+      d0_lane[h] = snap_lane;
+      d0_kind[h] = KIND_SNAPSHOT;
+      d0_slot[h] = {snap_region, snap_index};
+      d0_context[h] = active[snap_lane];
+      lq_take[h] = 1'b0;
+      if (dispatch_open && cam_room && credit && !(rebuild_go && standby_half == 1'(h))) begin
+        // A marked rebuild found by this half uses its pending-clear port in this cycle
+        if (snap_found && snap_index_found && !(pipe_issue && large_claim[h])) begin
+          d0_valid[h] = 1'b1;
+        end else if (stream_found && shared_turn == 1'(h) && lq_count != 5'd0 && lq_valid[lq_head] && !lq_head_buffered &&
+                     !(lock_active && in_box(lq_slot[lq_head][9:4], lock_box))) begin
+          d0_valid[h] = 1'b1;
+          d0_lane[h] = stream_pick;
+          d0_kind[h] = KIND_LARGE;
+          d0_slot[h] = lq_slot[lq_head];
+          lq_take[h] = 1'b1;
+        end
+      end
+      d0_stage[h] = '{lane: d0_lane[h], kind: d0_kind[h], slot: d0_slot[h], ctx: d0_context[h],
+                      count: commit_count, dead: 1'b0};
+    end
+
+    assign disp_request[h] = d0_valid[h];
+    assign disp_slot[h] = d0_slot[h];
+    assign d0_go[h] = d0_valid[h] & disp_grant[h];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        start <= 4'(FIRST);
+      end else if (d0_go[h]) begin
+        start <= d0_lane[h] + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    reserve_now = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (d0_go[h]) begin
+        reserve_now[d0_lane[h]] = 1'b1;
+      end
+    end
+    if (rebuild_go) begin
+      reserve_now[standby_lane] = 1'b1;
+    end
+  end
+
+  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 5'd0) & ~lq_valid[lq_head]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shared_turn <= 1'b0;
+    end else begin
+      shared_turn <= ~shared_turn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst || ctu_end) begin
+        d1_valid[h] <= 1'b0;
+        d2_valid[h] <= 1'b0;
+      end else begin
+        d1_valid[h] <= d0_go[h];
+        d2_valid[h] <= d1_valid[h];
+      end
+      d1_stage[h] <= d0_stage[h];
+      d2_stage[h] <= d1_stage[h];
+      d1_stage[h].dead <= superseded(d0_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+      d2_stage[h].dead <= d1_stage[h].dead |
+                          superseded(d1_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+    end
+  end
+
+  // Job formation from the oldest arrival: snapshot jobs go to the job register; streamed jobs also
+  // need the hub to take the stream, one per cycle; a descriptor marked for a rebuild also needs
+  // the build-sequence lookup, which a rebuild issue uses first
+  stage_t          form_stage [2];
+  logic [DESC-1:0] form_desc [2];
+  logic            form_valid [2];
+  logic            form_from_queue [2];
+  logic            form_snapshot [2];
+  logic            form_rebuild [2];
+  logic            form_room [2];
+  logic            form_done [2];
+  logic            form_dead [2];
+  logic [6:0]      form_usable [2];
+  logic [41:0]     form_words [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      form_from_queue[h] = aq_count[h] != 2'd0;
+      form_valid[h] = form_from_queue[h] | d2_valid[h];
+      form_stage[h] = form_from_queue[h] ? aq_stage[h][0] : d2_stage[h];
+      form_desc[h] = form_from_queue[h] ? aq_desc[h][0] : bank_rdata[d2_stage[h].slot[1:0]][DESC-1:0];
+      form_rebuild[h] = form_desc[h][39];
+      form_snapshot[h] = (form_stage[h].kind == KIND_SNAPSHOT) & ~form_rebuild[h];
+      form_room[h] = jr_leave[h] & ~(rebuild_go & (standby_half == 1'(h)));
+      form_usable[h] = job_usable_of(form_desc[h][25:10], form_desc[h][36:32], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
+      form_words[h] = job_words_of(form_desc[h][25:10], ctx_region[form_stage[h].lane][form_stage[h].ctx]);
+    end
+    large_claim[0] = form_valid[0] & ~form_snapshot[0] & form_room[0];
+    large_claim[1] = form_valid[1] & ~form_snapshot[1] & form_room[1] & ~large_claim[0];
+    large_stream_valid = 1'b0;
+    large_stream_lane = form_stage[0].lane;
+    large_stream_geometry = {form_desc[0][25:20], form_desc[0][19:15], form_desc[0][14:10]};
+    pipe_issue_slot = form_stage[0].slot;
+    pipe_issue_desc = form_desc[0][38:0];
+    for (int h = 0; h < 2; h++) begin
+      if (large_claim[h]) begin
+        large_stream_lane = form_stage[h].lane;
+        large_stream_geometry = {form_desc[h][25:20], form_desc[h][19:15], form_desc[h][14:10]};
+        pipe_issue_slot = form_stage[h].slot;
+        pipe_issue_desc = form_desc[h][38:0];
+        if (form_rebuild[h]) begin
+          large_stream_valid = ~rebuild_go & wb_room;
+        end else begin
+          large_stream_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The hub's answer completes a streamed job
+  always_comb begin
+    pipe_issue = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      if (large_claim[h] && form_rebuild[h]) begin
+        pipe_issue = large_stream_valid & large_stream_accept;
+      end
+      form_done[h] = form_valid[h] & form_room[h] &
+                     (form_snapshot[h] | (large_claim[h] & large_stream_valid & large_stream_accept));
+    end
+  end
+
+  // A job superseded in this cycle loses its list
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      // The rebuild issue of this very job does not count against it
+      form_dead[h] = form_stage[h].dead |
+                     superseded(form_stage[h].slot, op_end, op_slot, kill_valid, kill_slot,
+                                issue_valid & ~(pipe_issue & large_claim[h]), issue_slot);
+    end
+  end
+
+  // Pending bits: the choice clears its slot; a rebuild issue or a marked rebuild clears theirs
+  for (genvar h = 0; h < 2; h++) begin : gen_clear
+    logic rebuild_here;
+    logic pipe_here;
+    assign rebuild_here = rebuild_go & (standby_half == 1'(h));
+    assign pipe_here = pipe_issue & large_claim[h];
+    assign clear_valid[h] = (d0_go[h] & (d0_kind[h] == KIND_SNAPSHOT)) | rebuild_here | pipe_here;
+    assign clear_slot[h] = rebuild_here ? issue_slot : (pipe_here ? pipe_issue_slot : d0_slot[h]);
+  end
+
+  // Arrival queues
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst || ctu_end) begin
+        aq_count[h] <= 2'd0;
+      end else begin
+        logic pop;
+        logic push;
+        logic [1:0] target;
+        pop = form_from_queue[h] & form_done[h];
+        push = d2_valid[h] & (form_from_queue[h] | ~form_done[h]);
+        target = aq_count[h] - {1'b0, pop};
+        aq_count[h] <= aq_count[h] + {1'b0, push} - {1'b0, pop};
+        for (int e = 0; e < ARRIVE_DEPTH; e++) begin
+          if (pop && e < ARRIVE_DEPTH - 1) begin
+            aq_stage[h][e] <= aq_stage[h][e+1];
+            aq_desc[h][e] <= aq_desc[h][e+1];
+            aq_stage[h][e].dead <= aq_stage[h][e+1].dead |
+                                   superseded(aq_stage[h][e+1].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+          end else begin
+            aq_stage[h][e].dead <= aq_stage[h][e].dead |
+                                   superseded(aq_stage[h][e].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+          end
+          if (push && target == 2'(e)) begin
+            aq_stage[h][e] <= d2_stage[h];
+            aq_stage[h][e].dead <= d2_stage[h].dead |
+                                   superseded(d2_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+            aq_desc[h][e] <= bank_rdata[d2_stage[h].slot[1:0]][DESC-1:0];
+          end
+        end
+      end
+    end
+  end
+
+  // Job registers: a rebuild issue takes its half's register directly
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      jr_leave[h] = ~jr_valid[h] | job_ready[jr_lane[h]];
+      job_free[h] = jr_leave[h];
+    end
+  end
+
+  // A job whose slot ends, is killed or is rebuilt in the meantime is dropped and its lane freed
+  logic jr_gone [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      jr_gone[h] = jr_valid[h] & superseded(jr_slot[h], op_end, op_slot, kill_valid, kill_slot, 1'b0, 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst || ctu_end) begin
+        jr_valid[h] <= 1'b0;
+      end else begin
+        if ((jr_valid[h] && job_ready[jr_lane[h]]) || jr_gone[h]) begin
+          jr_valid[h] <= 1'b0;
+        end
+        if (rebuild_go && standby_half == 1'(h)) begin
+          jr_valid[h] <= ~(op_end & (op_slot == issue_slot));
+          jr_lane[h] <= standby_lane;
+          jr_header[h] <= {1'b0, rebuild_seq, 1'b1, commit_count, issue_slot, rebuild_desc[9:0]};
+          jr_stream[h] <= 1'b1;
+          jr_context[h] <= 1'b0;
+          jr_words[h] <= 42'd0;
+          jr_usable[h] <= job_usable_of(rebuild_desc[25:10], rebuild_desc[36:32], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
+          jr_seq[h] <= rebuild_seq;
+          jr_slot[h] <= issue_slot;
+        end else if (form_done[h] && !form_dead[h]) begin
+          logic [1:0] seq;
+          logic       rebuilt;
+          if (form_rebuild[h]) begin
+            seq = pipe_rebuild_seq;
+            rebuilt = 1'b1;
+          end else begin
+            seq = form_desc[h][38:37];
+            rebuilt = 1'b0;
+          end
+          jr_valid[h] <= 1'b1;
+          jr_lane[h] <= form_stage[h].lane;
+          jr_header[h] <= {1'b0, seq, rebuilt, form_stage[h].count, form_stage[h].slot, form_desc[h][9:0]};
+          jr_stream[h] <= ~form_snapshot[h];
+          jr_context[h] <= form_stage[h].ctx;
+          jr_words[h] <= form_snapshot[h] ? form_words[h] : 42'd0;
+          jr_usable[h] <= form_usable[h];
+          jr_seq[h] <= seq;
+          jr_slot[h] <= form_stage[h].slot;
+        end
+      end
+    end
+  end
+
+  // Job buses, one per half
+  always_comb begin
+    job_valid = '0;
+    job_take = '0;
+    job_drop = '0;
+    job_take_snapshot = '0;
+    job_take_context = '0;
+    for (int h = 0; h < 2; h++) begin
+      if (jr_valid[h] && !jr_gone[h]) begin
+        job_valid[jr_lane[h]] = 1'b1;
+        job_take[jr_lane[h]] = job_ready[jr_lane[h]];
+        job_take_snapshot[jr_lane[h]] = ~jr_stream[h];
+        job_take_context[jr_lane[h]] = jr_context[h];
+      end
+      if (jr_gone[h]) begin
+        job_drop[jr_lane[h]] = 1'b1;
+      end
+      if (form_done[h] && form_dead[h]) begin
+        job_drop[form_stage[h].lane] = 1'b1;
+      end
+      job_header[32*h +: 32] = jr_header[h];
+      job_stream[h] = jr_stream[h];
+      job_context[h] = jr_context[h];
+      job_words[42*h +: 42] = jr_words[h];
+      job_usable[7*h +: 7] = jr_usable[h];
+      cam_take[h] = jr_valid[h] & ~jr_gone[h] & job_ready[jr_lane[h]];
+      cam_take_slot[h] = jr_slot[h];
+      cam_take_seq[h] = jr_seq[h];
+    end
+  end
+
+  // Rebuild stream: the hub starts reading in the issue cycle
+  assign rebuild_stream_valid = rebuild_go;
+  assign rebuild_stream_lane = standby_lane;
+  assign rebuild_stream_geometry = {rebuild_desc[25:20], rebuild_desc[19:15], rebuild_desc[14:10]};
+
+  // Large queue
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      lq_count <= 5'd0;
+      lq_head <= 4'd0;
+      large_room <= 1'b0;
+      for (int e = 0; e < LARGE_DEPTH; e++) begin
+        lq_valid[e] <= 1'b0;
+      end
+    end else begin
+      logic [4:0] count;
+      logic [3:0] tail;
+      count = lq_count - {4'd0, lq_pop};
+      tail = lq_head + lq_count[3:0];
+      if (lq_pop) begin
+        lq_head <= lq_head + 4'd1;
+        lq_valid[lq_head] <= 1'b0;
+      end
+      for (int e = 0; e < LARGE_DEPTH; e++) begin
+        if ((op_end && lq_slot[e] == op_slot) || (issue_valid && lq_slot[e] == issue_slot)) begin
+          lq_valid[e] <= 1'b0;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (alloc_valid[p] && alloc_large[p]) begin
+          lq_valid[tail] <= 1'b1;
+          lq_slot[tail] <= alloc_slot[10*p +: 10];
+          tail = tail + 4'd1;
+          count = count + 5'd1;
+        end
+      end
+      lq_count <= count;
+      large_room <= count <= 5'(LARGE_DEPTH - 4);
+    end
+  end
+
+endmodule
