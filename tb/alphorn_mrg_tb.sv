@@ -1,0 +1,3102 @@
+// Alphorn-MRG testbench
+
+`timescale 1ns / 1ps
+
+module alphorn_mrg_tb;
+  import mrg_ref_model::*;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  int lanes = 16;
+  real period_ns = 0.666667;
+  real sns_period_ns = 40.0;
+  real sns_phase_ns = 13.579;
+  longint max_cycles = 120000;
+  longint trace_from = -1;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic sns_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic pix_rst_n = 1'b0;
+
+  // Core ports
+  logic [1:0]   hyp_valid = '0;
+  wire  [1:0]   hyp_ready;
+  logic [47:0]  hyp_data [2];
+  logic         cmt_valid = 1'b0;
+  wire          cmt_ready;
+  logic         cmt_last = 1'b0;
+  logic [127:0] cmt_data = '0;
+  wire  [1:0]   lst_valid;
+  logic [1:0]   lst_ready = '0;
+  wire  [415:0] lst_data [2];
+  logic         col_valid = 1'b0;
+  wire          col_ready;
+  logic         col_last = 1'b0;
+  logic [63:0]  col_data = '0;
+
+  // AXI4-Lite
+  logic         s_axi_awvalid = 1'b0;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic [2:0]   s_axi_awprot = '0;
+  logic         s_axi_wvalid = 1'b0;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic [2:0]   s_axi_arprot = '0;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  // Sensor, test and pass-through
+  wire          droop_alarm;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  wire  [31:0]  scan_out;
+  logic         pix_n_valid = 1'b0;
+  wire          pix_n_ready;
+  logic [255:0] pix_n_data = '0;
+  wire          pix_s_valid;
+  logic         pix_s_ready = 1'b0;
+  wire  [255:0] pix_s_data;
+
+  alphorn_mrg dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .sns_clk       (sns_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .pix_rst_n     (pix_rst_n),
+    .hyp0_valid    (hyp_valid[0]),
+    .hyp0_ready    (hyp_ready[0]),
+    .hyp0_data     (hyp_data[0]),
+    .hyp1_valid    (hyp_valid[1]),
+    .hyp1_ready    (hyp_ready[1]),
+    .hyp1_data     (hyp_data[1]),
+    .cmt_valid     (cmt_valid),
+    .cmt_ready     (cmt_ready),
+    .cmt_last      (cmt_last),
+    .cmt_data      (cmt_data),
+    .lst0_valid    (lst_valid[0]),
+    .lst0_ready    (lst_ready[0]),
+    .lst0_data     (lst_data[0]),
+    .lst1_valid    (lst_valid[1]),
+    .lst1_ready    (lst_ready[1]),
+    .lst1_data     (lst_data[1]),
+    .col_valid     (col_valid),
+    .col_ready     (col_ready),
+    .col_last      (col_last),
+    .col_data      (col_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .droop_alarm   (droop_alarm),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .pix_n_valid   (pix_n_valid),
+    .pix_n_ready   (pix_n_ready),
+    .pix_n_data    (pix_n_data),
+    .pix_s_valid   (pix_s_valid),
+    .pix_s_ready   (pix_s_ready),
+    .pix_s_data    (pix_s_data)
+  );
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_PIC_SIZE = 12'h008;
+  localparam logic [11:0] REG_SLICE = 12'h00C;
+  localparam logic [11:0] REG_POC_CUR = 12'h010;
+  localparam logic [11:0] REG_POC_COL = 12'h014;
+  localparam logic [11:0] REG_POC_TARGET = 12'h018;
+  localparam logic [11:0] REG_COL_REF_POC = 12'h020;
+  localparam logic [11:0] REG_SENSOR_CTRL = 12'h040;
+  localparam logic [11:0] REG_SENSOR_STATUS = 12'h044;
+  localparam logic [11:0] REG_STATUS = 12'h048;
+  localparam logic [11:0] REG_LIST_COUNT = 12'h04C;
+  localparam logic [11:0] REG_REBUILD_COUNT = 12'h050;
+  localparam logic [11:0] REG_COMMIT_COUNT = 12'h054;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_4701;
+
+  // Domains for the reset checks
+  localparam int CORE = 0;
+  localparam int AXI = 1;
+  localparam int PIX = 2;
+
+  // ---------------------------------------------------------------------------
+  // Bookkeeping common to every part of the bench
+
+  mrg_model model;
+  int errors = 0;
+  int messages = 0;
+  longint cycle = -1;
+  bit axi_edge = 0;
+  event sample_ev;
+  event drive_ev;
+  event tick_ev;
+
+  function void fail(string s);
+    errors++;
+    if (messages < 40) begin
+      $display("ERROR bench: cycle %0d: %s", cycle, s);
+    end else if (messages == 40) begin
+      $display("ERROR bench: further messages suppressed");
+    end
+    messages++;
+  endfunction
+
+  function automatic bit tracing();
+    return trace_from >= 0 && cycle >= trace_from;
+  endfunction
+
+  function void note(string s);
+    $display("[%0d] %s", cycle, s);
+  endfunction
+
+  // Random numbers (xorshift, so both simulators see the same stimulus)
+  longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    if (hi <= lo) begin
+      return lo;
+    end
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  function automatic int unsigned mix(int unsigned a, int unsigned b, int unsigned c, int unsigned d);
+    int unsigned h;
+    h = a * 32'h9E37_79B1 ^ b * 32'h85EB_CA77 ^ c * 32'hC2B2_AE3D ^ d * 32'h27D4_EB2F;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A_2D39;
+    h = h ^ (h >> 15);
+    return h;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks: axi_clk rises with every second clk edge; sns_clk is free running
+
+  initial begin : core_clock
+    real t;
+    longint k;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    k = 0;
+    forever begin
+      t = 2.0 + k * period_ns;
+      #(t - 0.025 - $realtime);
+      ->sample_ev;
+      #(t - $realtime);
+      clk = 1'b1;
+      axi_clk = (k % 2 == 0);
+      #(t + 0.040 - $realtime);
+      ->drive_ev;
+      #(t + period_ns / 2.0 - $realtime);
+      clk = 1'b0;
+      k++;
+    end
+  end
+
+  longint sns_edges = 0;
+
+  initial begin : sensor_clock
+    real t;
+    longint k;
+    #1;
+    k = 0;
+    forever begin
+      t = sns_phase_ns + k * sns_period_ns;
+      #(t - $realtime);
+      sns_clk = 1'b1;
+      sns_edges++;
+      #(t + sns_period_ns / 2.0 - $realtime);
+      sns_clk = 1'b0;
+      k++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset tracking: ready and valid outputs are low from the second rising edge
+  // after a reset pin falls until the domain leaves reset
+
+  int rst_fall[3] = '{default: 0};
+  int rst_rise[3] = '{default: 0};
+  bit core_reset_pending = 0;
+
+  // First access after a reset: presented from the first cycle, it must be accepted by
+  // the fourth domain edge after the pin rose
+  longint rise_cycle[4] = '{-1, -1, -1, -1};
+
+  function automatic void first_access(int k, bit presented, bit taken, string name);
+    int limit;
+    if (rise_cycle[k] < 0) begin
+      return;
+    end
+    limit = (k == AXI) ? 9 : 4;
+    if (taken) begin
+      rise_cycle[k] = -1;
+    end else if (presented && cycle - rise_cycle[k] > limit) begin
+      fail($sformatf("%s not accepted %0d cycles after its reset pin rose", name, cycle - rise_cycle[k]));
+      rise_cycle[k] = -1;
+    end else if (!presented && cycle - rise_cycle[k] > limit) begin
+      rise_cycle[k] = -1;
+    end
+  endfunction
+
+  function automatic bit pin_of(int d);
+    case (d)
+      CORE: return rst_n;
+      AXI: return axi_rst_n;
+      default: return pix_rst_n;
+    endcase
+  endfunction
+
+  function automatic void track_reset(int d);
+    if (pin_of(d) !== 1'b1) begin
+      rst_fall[d]++;
+      rst_rise[d] = 0;
+    end else if (rst_fall[d] > 0) begin
+      rst_rise[d]++;
+      if (rst_rise[d] > 3) begin
+        rst_fall[d] = 0;
+        rst_rise[d] = 0;
+      end
+    end
+  endfunction
+
+  function automatic bit forced_low(int d);
+    if (pin_of(d) !== 1'b1) begin
+      return rst_fall[d] >= 3;
+    end
+    return rst_fall[d] >= 2 && rst_rise[d] >= 1 && rst_rise[d] <= 2;
+  endfunction
+
+  function automatic bit exempt(int d);
+    return rst_fall[d] > 0;
+  endfunction
+
+  function automatic void expect_low(int d, string name, logic v);
+    if (v !== 1'b0) begin
+      fail($sformatf("%s is %b while its domain is in reset", name, v));
+    end
+  endfunction
+
+  // Ready and valid outputs are registered, so they move only at clock edges; inputs are
+  // driven 40 ps after the edge, where a combinational path would show
+  realtime last_edge = 0.0;
+  int between_edges = 0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(hyp_ready or cmt_ready or col_ready or lst_valid or pix_n_ready or pix_s_valid or s_axi_awready or
+           s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+    if ($realtime > 1.0 && $realtime != last_edge && between_edges < 5) begin
+      between_edges++;
+      fail($sformatf("a ready or valid output moved between clock edges at %0.3f ns", $realtime));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mode decision side: hypothesis ports, commit port, collocated port
+
+  mrg_hyp hyp_q[2][$];
+  mrg_hyp hyp_cur[2];
+  int hyp_gap_pct = 0;
+  bit md_avoid = 1;
+  bit core_enable = 0;
+  longint hyps_accepted = 0;
+  int serial = 0;
+
+  logic [127:0] cmt_q_data[$];
+  bit cmt_q_last[$];
+  bit cmt_presenting = 0;
+  int cmt_gap_pct = 0;
+  longint beats_accepted = 0;
+  longint commits_sent = 0;
+  longint cmt_wait_start = -1;
+  longint cmt_wait_max = 0;
+
+  int plan_x[$];
+  int plan_y[$];
+  mrg_colset col_cur;
+  int col_set_index = 0;
+  int col_record = 0;
+  int col_next = 0;
+  bit col_presenting = 0;
+  bit col_enable = 0;
+  int col_gap_pct = 0;
+  int col_picture = 0;
+  longint set_done_cycle[int];
+  longint col_records = 0;
+  rec_t col_override[int];
+
+  int tag_pool[$];
+  longint tag_ready[1024] = '{default: 0};
+
+  // List sinks
+  int lst_ready_pct[2] = '{100, 100};
+  bit lst_hold[2] = '{default: 0};
+  bit prev_lst_valid[2] = '{default: 0};
+  bit prev_lst_taken[2] = '{default: 0};
+  logic [415:0] prev_lst_data[2] = '{default: '0};
+  longint lst_first[2] = '{default: 0};
+  longint lists_port[2] = '{default: 0};
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_lists = 0;
+  longint window_idle[2] = '{default: 0};
+  longint window_refused[2] = '{default: 0};
+
+  // Motion for commits
+  bit uniform_motion = 0;
+  rec_t uniform_rec = '0;
+  int intra_pct = 8;
+
+  function automatic void tags_reset();
+    tag_pool.delete();
+    for (int t = 0; t < 1024; t++) begin
+      tag_pool.push_back(t);
+      tag_ready[t] = 0;
+    end
+  endfunction
+
+  // Tags come back a few cycles after their hypothesis ends
+  function automatic void recycle_tags();
+    int t;
+    while (model.ended_tags.size() > 0) begin
+      t = model.ended_tags.pop_front();
+      tag_ready[t] = cycle + 1;
+      tag_pool.push_back(t);
+    end
+  endfunction
+
+  // A tag is free again once no word of its last hypothesis waits at a list port
+  function automatic bit tag_presented(int t);
+    for (int p = 0; p < 2; p++) begin
+      if (lst_valid[p] === 1'b1 && int'(lst_data[p][9:0]) == t) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic take_tag(output int t);
+    forever begin
+      for (int i = 0; i < tag_pool.size() && i < 8; i++) begin
+        if (tag_ready[tag_pool[i]] <= cycle && !tag_presented(tag_pool[i])) begin
+          t = tag_pool[i];
+          tag_pool.delete(i);
+          return;
+        end
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  function automatic mrg_hyp make_hyp(int x, int y, int lw, int lh, logic [4:0] avail = 5'h1F);
+    mrg_hyp h;
+    h = new();
+    h.x = x;
+    h.y = y;
+    h.lw = lw;
+    h.lh = lh;
+    h.avail = avail;
+    h.qt = urange(0, 4);
+    h.mtt = urange(0, 3);
+    h.serial = serial++;
+    h.tag = -1;
+    return h;
+  endfunction
+
+  // Queue a hypothesis on a port (-1: the shorter queue)
+  task automatic send_hyp(mrg_hyp h, int port = -1);
+    int t;
+    take_tag(t);
+    h.tag = t;
+    if (port < 0) begin
+      port = (hyp_q[0].size() <= hyp_q[1].size()) ? 0 : 1;
+    end
+    hyp_q[port].push_back(h);
+  endtask
+
+  function automatic int queued_hyps();
+    return hyp_q[0].size() + hyp_q[1].size();
+  endfunction
+
+  function automatic void beat_rect(logic [127:0] b, output int x, output int y, output int w, output int h);
+    x = int'(b[16:12]);
+    y = int'(b[21:17]);
+    w = 1 << int'(b[24:22]);
+    h = 1 << int'(b[27:25]);
+  endfunction
+
+  // The mode decision never presents a request inside a CU it is about to commit
+  function automatic bit hyp_allowed(mrg_hyp h, int p);
+    int others;
+    int x;
+    int y;
+    int w;
+    int hh;
+    others = 0;
+    if (hyp_cur[1 - p] != null) begin
+      if (hyp_cur[1 - p].region() == h.region()) begin
+        others = 1;
+      end
+    end
+    if (model.live_in_region(h.region()) + others >= 16) begin
+      return 0;
+    end
+    if (!md_avoid) begin
+      return 1;
+    end
+    if (cmt_presenting) begin
+      if (cmt_data[1:0] == 2'd2) begin
+        return 0;
+      end
+      if (cmt_data[1:0] == 2'd0) begin
+        beat_rect(cmt_data, x, y, w, hh);
+        if (h.origin_in(x, y, w, hh)) begin
+          return 0;
+        end
+      end
+    end
+    foreach (cmt_q_data[i]) begin
+      if (cmt_q_data[i][1:0] == 2'd2) begin
+        return 0;
+      end
+      if (cmt_q_data[i][1:0] == 2'd0) begin
+        beat_rect(cmt_q_data[i], x, y, w, hh);
+        if (h.origin_in(x, y, w, hh)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit beat_allowed(logic [127:0] b);
+    int x;
+    int y;
+    int w;
+    int h;
+    if (!md_avoid) begin
+      return 1;
+    end
+    if (b[1:0] == 2'd2) begin
+      return hyp_cur[0] == null && hyp_cur[1] == null;
+    end
+    if (b[1:0] == 2'd0) begin
+      beat_rect(b, x, y, w, h);
+      for (int p = 0; p < 2; p++) begin
+        if (hyp_cur[p] != null) begin
+          if (hyp_cur[p].origin_in(x, y, w, h)) begin
+            return 0;
+          end
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Commit beats
+  function automatic logic [127:0] beat_cu(mrg_hyp h, rec_t r);
+    logic [127:0] b;
+    b = '0;
+    b[1:0] = 2'd0;
+    b[11:2] = 10'(h.slot);
+    b[16:12] = 5'(h.x);
+    b[21:17] = 5'(h.y);
+    b[24:22] = 3'(h.lw);
+    b[27:25] = 3'(h.lh);
+    b[127:64] = r;
+    return b;
+  endfunction
+
+  function automatic logic [127:0] beat_release(mrg_hyp h);
+    logic [127:0] b;
+    b = '0;
+    b[1:0] = 2'd1;
+    b[11:2] = 10'(h.slot);
+    return b;
+  endfunction
+
+  function automatic logic [127:0] beat_ctu_end(int nx, int ny);
+    logic [127:0] b;
+    b = '0;
+    b[1:0] = 2'd2;
+    b[32:28] = 5'(nx);
+    b[38:33] = 6'(ny);
+    return b;
+  endfunction
+
+  function automatic void send_commit(logic [127:0] beats[$]);
+    foreach (beats[i]) begin
+      cmt_q_data.push_back(beats[i]);
+      cmt_q_last.push_back(i == beats.size() - 1);
+    end
+  endfunction
+
+  function automatic bit commit_idle();
+    return cmt_q_data.size() == 0 && !cmt_presenting;
+  endfunction
+
+  // Motion records for commits
+  function automatic rec_t random_motion(int range = 4095, int intra = -1);
+    int dir;
+    int r0;
+    int r1;
+    if (intra < 0) begin
+      intra = intra_pct;
+    end
+    if (uniform_motion) begin
+      return uniform_rec;
+    end
+    if (chance(intra)) begin
+      return '0;
+    end
+    dir = model.cfg.slice_b ? urange(1, 3) : 1;
+    r0 = urange(0, model.cfg.num_ref_l0 - 1);
+    r1 = urange(0, model.cfg.num_ref_l1 - 1);
+    return make_rec(dir, urange(-range, range), urange(-range, range), urange(-range, range),
+                    urange(-range, range), r0, r1, (dir == 3) ? urange(0, 4) : 0, chance(25));
+  endfunction
+
+  // Collocated picture at 8x8 granularity
+  function automatic rec_t col_motion(int gx8, int gy8);
+    int unsigned h;
+    int dir;
+    int range;
+    if (col_override.exists(gy8 * 1024 + gx8)) begin
+      return col_override[gy8 * 1024 + gx8];
+    end
+    if (gx8 * 8 >= model.cfg.width || gy8 * 8 >= model.cfg.height) begin
+      return '0;
+    end
+    h = mix(seed, col_picture, gx8, gy8);
+    if (h % 7 == 0) begin
+      return '0;
+    end
+    dir = 1 + int'((h >> 3) % 3);
+    range = ((h >> 6) % 4 == 0) ? 4095 : 96;
+    return make_rec(dir, int'(mix(h, 1, 0, 0) % (2 * range + 1)) - range,
+                    int'(mix(h, 2, 0, 0) % (2 * range + 1)) - range,
+                    int'(mix(h, 3, 0, 0) % (2 * range + 1)) - range,
+                    int'(mix(h, 4, 0, 0) % (2 * range + 1)) - range,
+                    int'((h >> 9) % 8), int'((h >> 12) % 8), int'((h >> 15) % 5), int'((h >> 18) % 2));
+  endfunction
+
+  function automatic mrg_colset make_set(int cx, int cy);
+    mrg_colset s;
+    s = new();
+    for (int y8 = 0; y8 < 16; y8++) begin
+      for (int x8 = 0; x8 < 16; x8++) begin
+        s.r[y8 * 16 + x8] = col_motion(cx * 16 + x8, cy * 16 + y8);
+        s.r[256 + y8 * 16 + x8] = col_motion((cx + 1) * 16 + x8, cy * 16 + y8);
+      end
+    end
+    return s;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pass-through source and sink
+
+  class pix_beat;
+    longint serial = 0;
+    longint accepted = 0;
+    bit empty_ahead = 0;
+    bit may_lose = 0;
+  endclass
+
+  pix_beat pix_expect[$];
+  longint pix_serial = 0;
+  bit pix_presenting = 0;
+  bit pix_enable = 0;
+  int pix_valid_pct = 100;
+  int pix_ready_pct = 100;
+  longint pix_sent = 0;
+  longint pix_received = 0;
+  longint pix_lost = 0;
+  bit prev_pix_valid = 0;
+  bit prev_pix_taken = 0;
+  logic [255:0] prev_pix_data = '0;
+  longint pix_first = 0;
+  longint pix_in_cycles = 0;
+  longint pix_out_cycles = 0;
+
+  function automatic logic [255:0] pix_word(longint s);
+    logic [255:0] w;
+    for (int i = 0; i < 8; i++) begin
+      w[32 * i +: 32] = mix(32'(s), 32'(s >> 32), i, 7);
+    end
+    return w;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  class axi_req;
+    bit write = 0;
+    logic [11:0] addr = '0;
+    logic [31:0] data = '0;
+    logic [3:0] strb = '0;
+    bit done = 0;
+    bit aborted = 0;
+    logic [31:0] rdata = '0;
+    logic [1:0] resp = '0;
+  endclass
+
+  axi_req axi_q[$];
+  axi_req axi_cur;
+  bit aw_open = 0;
+  bit w_open = 0;
+  bit b_open = 0;
+  bit ar_open = 0;
+  bit r_open = 0;
+  int axi_ready_pct = 70;
+  bit prev_bvalid = 0;
+  bit prev_btaken = 0;
+  logic [1:0] prev_bresp = '0;
+  bit prev_rvalid = 0;
+  bit prev_rtaken = 0;
+  logic [33:0] prev_rword = '0;
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_req r;
+    r = new();
+    r.write = 1;
+    r.addr = addr;
+    r.data = data;
+    r.strb = strb;
+    axi_q.push_back(r);
+    while (!r.done && !r.aborted) begin
+      @(tick_ev);
+    end
+    if (r.done && r.resp !== 2'b00) begin
+      fail($sformatf("write to 0x%03h answered %b", addr, r.resp));
+    end
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output bit ok);
+    axi_req r;
+    r = new();
+    r.write = 0;
+    r.addr = addr;
+    axi_q.push_back(r);
+    while (!r.done && !r.aborted) begin
+      @(tick_ev);
+    end
+    data = r.rdata;
+    ok = r.done;
+    if (r.done && r.resp !== 2'b00) begin
+      fail($sformatf("read of 0x%03h answered %b", addr, r.resp));
+    end
+  endtask
+
+  task automatic axi_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] v;
+    bit ok;
+    axi_read(addr, v, ok);
+    if (!ok) begin
+      fail($sformatf("read of 0x%03h aborted", addr));
+    end else if ((v & mask) !== (value & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, v, value, mask));
+    end
+  endtask
+
+  // Poll STATUS until the scale table is ready
+  task automatic wait_scale_ready();
+    logic [31:0] v;
+    bit ok;
+    int polls;
+    polls = 0;
+    do begin
+      axi_read(REG_STATUS, v, ok);
+      polls++;
+      if (polls > 400) begin
+        fail("scale table never became ready");
+        break;
+      end
+    end while (v[0] !== 1'b1);
+  endtask
+
+  // Load a picture configuration into the core and wait for its scale table
+  task automatic load_picture(mrg_config c);
+    logic [31:0] reg_pic_size;
+    logic [31:0] reg_slice;
+    logic [31:0] reg_poc_cur;
+    logic [31:0] reg_poc_col;
+    logic [31:0] reg_poc_target;
+    logic [31:0] reg_colref[8];
+    reg_pic_size = {3'd0, 13'(c.height), 3'd0, 13'(c.width)};
+    reg_slice = {20'd0, 4'(c.num_ref_l1), 4'(c.num_ref_l0), c.tmvp_enable, c.no_backward_pred,
+                 c.col_from_l0, c.slice_b};
+    reg_poc_cur = {16'd0, 16'(c.poc_cur)};
+    reg_poc_col = {16'd0, 16'(c.poc_col)};
+    reg_poc_target = {16'(c.poc_target[1]), 16'(c.poc_target[0])};
+    for (int k = 0; k < 8; k++) begin
+      reg_colref[k] = {16'(c.poc_colref[1][k]), 16'(c.poc_colref[0][k])};
+    end
+    axi_write(REG_PIC_SIZE, reg_pic_size);
+    axi_write(REG_SLICE, reg_slice);
+    axi_write(REG_POC_CUR, reg_poc_cur);
+    axi_write(REG_POC_COL, reg_poc_col);
+    axi_write(REG_POC_TARGET, reg_poc_target);
+    for (int k = 0; k < 8; k++) begin
+      axi_write(REG_COL_REF_POC + 12'(4 * k), reg_colref[k]);
+    end
+    axi_write(REG_CTRL, 32'd1);
+    model.load_config(c.copy());
+    repeat (40) @(tick_ev);
+    wait_scale_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sampling, just before each rising clk edge
+
+  longint last_progress = 0;
+
+  function automatic void sample_core();
+    bit v;
+    bit taken;
+    int sidx;
+
+    // Commit port; a request accepted at the same edge counts after the beat
+    if (cmt_valid) begin
+      if (cmt_wait_start < 0) begin
+        cmt_wait_start = cycle;
+      end
+      if (cmt_ready === 1'b1) begin
+        if (tracing()) begin
+          $display("[%0d] beat kind %0d slot %0d rect %0d,%0d %0dx%0d last %0d", cycle, cmt_data[1:0],
+                   cmt_data[11:2], cmt_data[16:12], cmt_data[21:17], 4 << cmt_data[24:22],
+                   4 << cmt_data[27:25], cmt_last);
+        end
+        model.beat_accepted(cmt_data, cmt_last, cycle);
+        beats_accepted++;
+        if (cmt_last) begin
+          commits_sent++;
+        end
+        if (cycle - cmt_wait_start > cmt_wait_max) begin
+          cmt_wait_max = cycle - cmt_wait_start;
+        end
+        cmt_wait_start = -1;
+        cmt_presenting = 0;
+        last_progress = cycle;
+      end
+    end
+
+    // Hypothesis ports
+    for (int p = 0; p < 2; p++) begin
+      if (cycle >= window_start && cycle < window_end) begin
+        if (!hyp_valid[p]) begin
+          window_idle[p]++;
+        end else if (hyp_ready[p] !== 1'b1) begin
+          window_refused[p]++;
+        end
+      end
+      if (hyp_valid[p] && hyp_ready[p] === 1'b1) begin
+        model.hyp_accepted(hyp_cur[p], p, cycle);
+        if (tracing()) begin
+          $display("[%0d] hyp%0d %s", cycle, p, hyp_cur[p].describe());
+        end
+        hyps_accepted++;
+        hyp_cur[p] = null;
+        last_progress = cycle;
+      end
+    end
+
+    first_access(CORE, hyp_valid[0], hyp_valid[0] && hyp_ready[0] === 1'b1, "hyp0 request");
+    first_access(3, col_valid, col_valid && col_ready === 1'b1, "collocated record");
+
+    // Collocated port: exactly one set ahead of the current CTU
+    if (col_valid && col_ready === 1'b1) begin
+      if (col_set_index > model.ctu.index + 1) begin
+        fail($sformatf("collocated record of set %0d accepted while CTU %0d is current", col_set_index,
+                       model.ctu.index));
+      end
+      col_record++;
+      col_records++;
+      col_presenting = 0;
+      if (col_record == 512) begin
+        set_done_cycle[col_set_index] = cycle;
+        col_cur = null;
+        col_record = 0;
+      end
+    end
+
+    // List ports
+    for (int p = 0; p < 2; p++) begin
+      v = lst_valid[p] === 1'b1;
+      if (!exempt(CORE) && lst_valid[p] !== 1'b0 && lst_valid[p] !== 1'b1) begin
+        fail($sformatf("lst%0d_valid is unknown", p));
+      end
+      if (prev_lst_valid[p] && !prev_lst_taken[p] && !exempt(CORE)) begin
+        if (!v) begin
+          fail($sformatf("lst%0d withdrew a list (tag %0d) before it was taken", p, prev_lst_data[p][9:0]));
+        end else if (lst_data[p] !== prev_lst_data[p]) begin
+          fail($sformatf("lst%0d data changed while waiting for ready", p));
+        end
+      end
+      if (v && (!prev_lst_valid[p] || prev_lst_taken[p])) begin
+        lst_first[p] = cycle;
+      end
+      taken = v && lst_ready[p];
+      if (taken) begin
+        if (model.by_tag[lst_data[p][9:0]] != null) begin
+          sidx = model.by_tag[lst_data[p][9:0]].ctu_index;
+          if (!set_done_cycle.exists(sidx) || set_done_cycle[sidx] >= lst_first[p]) begin
+            fail($sformatf("list for tag %0d before the collocated set of its CTU was complete",
+                           lst_data[p][9:0]));
+          end
+        end
+        if (tracing()) begin
+          $display("[%0d] lst%0d tag %0d slot %0d count %0d rebuilt %0d seq %0d (presented from %0d)", cycle, p,
+                   lst_data[p][9:0], lst_data[p][19:10], lst_data[p][27:20], lst_data[p][28],
+                   lst_data[p][30:29], lst_first[p]);
+        end
+        model.list_seen(p, lst_data[p], lst_first[p], cycle);
+        lists_port[p]++;
+        last_progress = cycle;
+        if (cycle >= window_start && cycle < window_end) begin
+          window_lists++;
+        end
+      end
+      if (v && !lst_ready[p]) begin
+        model.note_stall();
+      end
+      prev_lst_valid[p] = v;
+      prev_lst_taken[p] = taken;
+      prev_lst_data[p] = lst_data[p];
+    end
+  endfunction
+
+  function automatic void sample_pix();
+    bit v;
+    bit taken;
+    pix_beat b;
+
+    // South end first, so that a beat leaving in this cycle is not counted ahead
+    v = pix_s_valid === 1'b1;
+    if (prev_pix_valid && !prev_pix_taken && !exempt(PIX)) begin
+      if (!v) begin
+        fail("pix_s_valid dropped before the beat was taken");
+      end else if (pix_s_data !== prev_pix_data) begin
+        fail("pix_s_data changed while waiting for ready");
+      end
+    end
+    if (v && (!prev_pix_valid || prev_pix_taken)) begin
+      pix_first = cycle;
+    end
+    taken = v && pix_s_ready;
+    if (taken) begin
+      pix_out_cycles++;
+      while (pix_expect.size() > 0) begin
+        if (!pix_expect[0].may_lose || pix_s_data === pix_word(pix_expect[0].serial)) begin
+          break;
+        end
+        void'(pix_expect.pop_front());
+        pix_lost++;
+      end
+      if (pix_expect.size() == 0) begin
+        fail("pass-through delivered a beat that was never sent");
+      end else begin
+        b = pix_expect.pop_front();
+        if (pix_s_data !== pix_word(b.serial)) begin
+          fail($sformatf("pass-through beat %0d lost or out of order", b.serial));
+        end
+        if (pix_first - b.accepted < 2) begin
+          fail($sformatf("pass-through beat %0d out after %0d cycles", b.serial, pix_first - b.accepted));
+        end
+        if (b.empty_ahead && !b.may_lose && pix_first - b.accepted != 2) begin
+          fail($sformatf("pass-through beat %0d through an empty path in %0d cycles", b.serial,
+                         pix_first - b.accepted));
+        end
+        pix_received++;
+      end
+    end
+    prev_pix_valid = v;
+    prev_pix_taken = taken;
+    prev_pix_data = pix_s_data;
+
+    // North end
+    first_access(PIX, pix_n_valid, pix_n_valid && pix_n_ready === 1'b1, "pass-through beat");
+    if (pix_n_valid && pix_n_ready === 1'b1) begin
+      b = new();
+      b.serial = pix_serial;
+      b.accepted = cycle;
+      b.empty_ahead = pix_expect.size() == 0;
+      b.may_lose = exempt(PIX);
+      pix_expect.push_back(b);
+      pix_serial++;
+      pix_sent++;
+      pix_in_cycles++;
+      pix_presenting = 0;
+    end
+  endfunction
+
+  function automatic void sample_axi();
+    bit bv;
+    bit rv;
+    bv = s_axi_bvalid === 1'b1;
+    rv = s_axi_rvalid === 1'b1;
+    if (prev_bvalid && !prev_btaken && !exempt(AXI) && (!bv || s_axi_bresp !== prev_bresp)) begin
+      fail("bvalid dropped or bresp changed before bready");
+    end
+    if (prev_rvalid && !prev_rtaken && !exempt(AXI) && (!rv || {s_axi_rresp, s_axi_rdata} !== prev_rword)) begin
+      fail("rvalid dropped or rdata changed before rready");
+    end
+    first_access(AXI, s_axi_arvalid || s_axi_awvalid,
+                 (s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_awvalid && s_axi_awready === 1'b1), "AXI access");
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      aw_open = 0;
+    end
+    if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      w_open = 0;
+    end
+    if (bv && s_axi_bready) begin
+      if (axi_cur == null || !b_open || aw_open || w_open) begin
+        fail("write response without a write");
+      end else begin
+        axi_cur.resp = s_axi_bresp;
+        b_open = 0;
+      end
+    end
+    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      ar_open = 0;
+    end
+    if (rv && s_axi_rready) begin
+      if (axi_cur == null || !r_open || ar_open) begin
+        fail("read data without a read");
+      end else begin
+        axi_cur.rdata = s_axi_rdata;
+        axi_cur.resp = s_axi_rresp;
+        r_open = 0;
+      end
+    end
+    prev_bvalid = bv;
+    prev_btaken = bv && s_axi_bready;
+    prev_bresp = s_axi_bresp;
+    prev_rvalid = rv;
+    prev_rtaken = rv && s_axi_rready;
+    prev_rword = {s_axi_rresp, s_axi_rdata};
+    if (axi_cur != null && !aw_open && !w_open && !b_open && !ar_open && !r_open) begin
+      axi_cur.done = 1;
+      axi_cur = null;
+    end
+  endfunction
+
+  function automatic void sample_all();
+    cycle++;
+    axi_edge = (cycle % 2 == 0);
+
+    // Reset windows and forced-low outputs
+    track_reset(CORE);
+    track_reset(PIX);
+    if (axi_edge) begin
+      track_reset(AXI);
+    end
+    if (forced_low(CORE)) begin
+      expect_low(CORE, "hyp0_ready", hyp_ready[0]);
+      expect_low(CORE, "hyp1_ready", hyp_ready[1]);
+      expect_low(CORE, "cmt_ready", cmt_ready);
+      expect_low(CORE, "col_ready", col_ready);
+      expect_low(CORE, "lst0_valid", lst_valid[0]);
+      expect_low(CORE, "lst1_valid", lst_valid[1]);
+    end
+    if (forced_low(PIX)) begin
+      expect_low(PIX, "pix_n_ready", pix_n_ready);
+      expect_low(PIX, "pix_s_valid", pix_s_valid);
+    end
+    if (axi_edge && forced_low(AXI)) begin
+      expect_low(AXI, "s_axi_awready", s_axi_awready);
+      expect_low(AXI, "s_axi_wready", s_axi_wready);
+      expect_low(AXI, "s_axi_bvalid", s_axi_bvalid);
+      expect_low(AXI, "s_axi_arready", s_axi_arready);
+      expect_low(AXI, "s_axi_rvalid", s_axi_rvalid);
+    end
+
+    // The core forgets everything once its reset has taken hold
+    if (rst_fall[CORE] == 3 && core_reset_pending) begin
+      core_reset_pending = 0;
+      model.reset();
+      set_done_cycle.delete();
+      tags_reset();
+    end
+
+    sample_core();
+    sample_pix();
+    if (axi_edge) begin
+      sample_axi();
+    end
+    recycle_tags();
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Driving, just after each rising clk edge
+
+  function automatic void drive_core();
+    mrg_hyp h;
+
+    // Hypotheses
+    for (int p = 0; p < 2; p++) begin
+      if (hyp_cur[p] == null) begin
+        hyp_valid[p] = 1'b0;
+        if (core_enable && hyp_q[p].size() > 0 && !chance(hyp_gap_pct)) begin
+          h = hyp_q[p][0];
+          if (hyp_allowed(h, p)) begin
+            void'(hyp_q[p].pop_front());
+            hyp_cur[p] = h;
+            h.presented = 1;
+            hyp_valid[p] = 1'b1;
+            hyp_data[p] = h.pack();
+          end
+        end
+      end
+    end
+
+    // Commit beats
+    if (!cmt_presenting) begin
+      cmt_valid = 1'b0;
+      if (core_enable && cmt_q_data.size() > 0 && !chance(cmt_gap_pct) && beat_allowed(cmt_q_data[0])) begin
+        cmt_data = cmt_q_data.pop_front();
+        cmt_last = cmt_q_last.pop_front();
+        cmt_valid = 1'b1;
+        cmt_presenting = 1;
+      end
+    end
+
+    // Collocated records
+    if (!col_presenting) begin
+      col_valid = 1'b0;
+      if (core_enable && col_enable) begin
+        if (col_cur == null && col_next < plan_x.size()) begin
+          col_cur = make_set(plan_x[col_next], plan_y[col_next]);
+          col_set_index = col_next;
+          model.add_set(col_cur);
+          col_next++;
+          col_record = 0;
+        end
+        if (col_cur != null && !chance(col_gap_pct)) begin
+          col_valid = 1'b1;
+          col_data = col_cur.r[col_record];
+          col_last = col_record == 511;
+          col_presenting = 1;
+        end
+      end
+    end
+
+    // List sinks
+    for (int p = 0; p < 2; p++) begin
+      lst_ready[p] = !lst_hold[p] && chance(lst_ready_pct[p]);
+    end
+  endfunction
+
+  function automatic void drive_pix();
+    if (!pix_presenting) begin
+      pix_n_valid = 1'b0;
+      if (pix_enable && chance(pix_valid_pct)) begin
+        pix_n_valid = 1'b1;
+        pix_n_data = pix_word(pix_serial);
+        pix_presenting = 1;
+      end
+    end
+    pix_s_ready = chance(pix_ready_pct);
+  endfunction
+
+  function automatic void drive_axi();
+    if (axi_rst_n !== 1'b1) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      return;
+    end
+    if (axi_cur == null && axi_q.size() > 0) begin
+      axi_cur = axi_q.pop_front();
+      if (axi_cur.write) begin
+        s_axi_awaddr = axi_cur.addr;
+        s_axi_awprot = 3'(urange(0, 7));
+        s_axi_wdata = axi_cur.data;
+        s_axi_wstrb = axi_cur.strb;
+        aw_open = 1;
+        w_open = 1;
+        b_open = 1;
+      end else begin
+        s_axi_araddr = axi_cur.addr;
+        s_axi_arprot = 3'(urange(0, 7));
+        ar_open = 1;
+        r_open = 1;
+      end
+    end
+    s_axi_awvalid = aw_open;
+    s_axi_wvalid = w_open;
+    s_axi_arvalid = ar_open;
+    s_axi_bready = b_open ? chance(axi_ready_pct) : 1'b0;
+    s_axi_rready = r_open ? chance(axi_ready_pct) : 1'b0;
+  endfunction
+
+  function automatic void drive_all();
+    drive_core();
+    drive_pix();
+    if (axi_edge) begin
+      drive_axi();
+    end
+  endfunction
+
+  initial begin : cycle_loop
+    forever begin
+      @(sample_ev);
+      sample_all();
+      @(drive_ev);
+      drive_all();
+      ->tick_ev;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets, each asserted between clock edges
+
+  function automatic void core_flush();
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < hyp_q[p].size(); i++) begin
+        hyp_q[p][i].ended = 1;
+      end
+      if (hyp_cur[p] != null) begin
+        hyp_cur[p].ended = 1;
+      end
+      hyp_q[p].delete();
+      hyp_cur[p] = null;
+      hyp_valid[p] = 1'b0;
+    end
+    cmt_q_data.delete();
+    cmt_q_last.delete();
+    cmt_presenting = 0;
+    cmt_valid = 1'b0;
+    cmt_wait_start = -1;
+    col_cur = null;
+    col_presenting = 0;
+    col_valid = 1'b0;
+    col_next = 0;
+    col_record = 0;
+    plan_x.delete();
+    plan_y.delete();
+  endfunction
+
+  task automatic pulse_reset(int d, int cycles_low, real fraction = 0.37);
+    int k;
+    @(tick_ev);
+    #(period_ns * fraction);
+    case (d)
+      CORE: begin
+        rst_n = 1'b0;
+        core_enable = 0;
+        core_flush();
+        core_reset_pending = 1;
+      end
+      AXI: begin
+        axi_rst_n = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        if (axi_cur != null) begin
+          axi_cur.aborted = 1;
+          axi_cur = null;
+        end
+        while (axi_q.size() > 0) begin
+          axi_q[0].aborted = 1;
+          void'(axi_q.pop_front());
+        end
+        aw_open = 0;
+        w_open = 0;
+        b_open = 0;
+        ar_open = 0;
+        r_open = 0;
+      end
+      default: begin
+        pix_rst_n = 1'b0;
+        foreach (pix_expect[i]) begin
+          pix_expect[i].may_lose = 1;
+        end
+      end
+    endcase
+    k = (d == AXI) ? 2 * cycles_low : cycles_low;
+    repeat (k) @(tick_ev);
+    #(period_ns * (1.0 - fraction) * 0.5);
+    case (d)
+      CORE: begin
+        rst_n = 1'b1;
+        core_enable = 1;
+        rise_cycle[CORE] = cycle;
+        rise_cycle[3] = cycle;
+      end
+      AXI: begin
+        axi_rst_n = 1'b1;
+        rise_cycle[AXI] = cycle;
+      end
+      default: begin
+        pix_rst_n = 1'b1;
+        rise_cycle[PIX] = cycle;
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick_ev);
+  endtask
+
+  function automatic bit hyps_have_lists(mrg_hyp hs[$]);
+    foreach (hs[i]) begin
+      if (!hs[i].ended && (!hs[i].accepted || hs[i].lists == 0)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_lists(mrg_hyp hs[$], int timeout = 8000, string what = "lists");
+    longint start;
+    start = cycle;
+    while (!hyps_have_lists(hs)) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("no progress waiting for %s", what));
+        foreach (hs[i]) begin
+          if (!hs[i].ended && hs[i].lists == 0) begin
+            fail($sformatf("  waiting for %s accepted=%0d", hs[i].describe(), hs[i].accepted));
+            break;
+          end
+        end
+        finish_run();
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  task automatic wait_commits(int timeout = 8000);
+    longint start;
+    start = cycle;
+    while (!commit_idle()) begin
+      if (cycle - start > timeout) begin
+        fail("commit port stuck");
+        finish_run();
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  // Every live hypothesis has its lists and rebuilds, and the ports are empty
+  function automatic bit core_settled();
+    if (queued_hyps() > 0 || hyp_cur[0] != null || hyp_cur[1] != null || !commit_idle()) begin
+      return 0;
+    end
+    foreach (model.live[i]) begin
+      if (model.live[i].lists == 0 || model.live[i].pending() > 0) begin
+        return 0;
+      end
+    end
+    return lst_valid === 2'b00;
+  endfunction
+
+  task automatic wait_settled(int quiet = 40, int timeout = 8000);
+    longint start;
+    int calm;
+    start = cycle;
+    calm = 0;
+    while (calm < quiet) begin
+      calm = core_settled() ? calm + 1 : 0;
+      if (cycle - start > timeout) begin
+        fail("core never settled");
+        foreach (model.live[i]) begin
+          if (model.live[i].lists == 0 || model.live[i].pending() > 0) begin
+            fail($sformatf("  %s lists %0d pending rebuilds %0d", model.live[i].describe(),
+                           model.live[i].lists, model.live[i].pending()));
+            break;
+          end
+        end
+        finish_run();
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CTU sequencing
+
+  function automatic void plan_ctu(int x, int y);
+    plan_x.push_back(x);
+    plan_y.push_back(y);
+  endfunction
+
+  task automatic end_ctu();
+    int k;
+    logic [127:0] beats[$];
+    k = model.ctu.index + 1;
+    if (k >= plan_x.size()) begin
+      fail("bench: CTU plan too short");
+      return;
+    end
+    wait_commits();
+    beats.push_back(beat_ctu_end(plan_x[k], plan_y[k]));
+    send_commit(beats);
+    wait_commits();
+  endtask
+
+  // Commit CUs of live hypotheses (disjoint rectangles), one commit
+  task automatic commit_cus(mrg_hyp winners[$], int range = 4095);
+    logic [127:0] beats[$];
+    foreach (winners[i]) begin
+      beats.push_back(beat_cu(winners[i], random_motion(range)));
+    end
+    send_commit(beats);
+  endtask
+
+  // Cover the CTU with the given CUs, get their lists and commit them in order
+  task automatic partition_ctu(int style, int per_commit = 4);
+    mrg_hyp hs[$];
+    mrg_hyp group[$];
+    int rx;
+    int ry;
+    for (int r = 0; r < 64; r++) begin
+      rx = r % 8;
+      ry = r / 8;
+      if (style == 1 && ry == 7 && rx == 7) begin
+        for (int j = 0; j < 2; j++) begin
+          for (int i = 0; i < 4; i++) begin
+            hs.push_back(make_hyp(28 + i, 28 + 2 * j, 0, 1));
+          end
+        end
+      end else if (style == 1 && ry == 7) begin
+        for (int i = 0; i < 4; i++) begin
+          hs.push_back(make_hyp(4 * rx + i, 28, 0, 2));
+        end
+      end else if (style == 1 && rx == 7) begin
+        for (int i = 0; i < 4; i++) begin
+          hs.push_back(make_hyp(28, 4 * ry + i, 2, 0));
+        end
+      end else begin
+        hs.push_back(make_hyp(4 * rx, 4 * ry, 2, 2));
+      end
+    end
+    foreach (hs[i]) begin
+      send_hyp(hs[i]);
+    end
+    wait_lists(hs, 20000, "partition lists");
+    foreach (hs[i]) begin
+      group.push_back(hs[i]);
+      if (group.size() == per_commit || i == hs.size() - 1) begin
+        commit_cus(group);
+        group.delete();
+      end
+    end
+    wait_commits();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waves: groups of hypotheses in one 16x16 region, committed together
+
+  class wave_t;
+    int region = 0;
+    bit quiet = 0;
+    bit split = 0;
+    longint hold_until = -1;
+    mrg_hyp hyps[$];
+    mrg_hyp origin8;
+    mrg_hyp whole;
+    mrg_hyp quarters[$];
+  endclass
+
+  // Shapes of a region with their origin at the region's top-left corner
+  int origin_lw[8] = '{2, 2, 1, 1, 2, 0, 1, 0};
+  int origin_lh[8] = '{2, 1, 2, 1, 0, 2, 0, 1};
+
+  // Waves are sent in reverse raster order of regions. Their CUs keep every neighbour
+  // that a commit can write in younger regions, so a commit only ever makes older
+  // hypotheses (which already have their lists) depend on it: quiet waves sit at the
+  // region's corner and commit its top-left 8x8, other waves keep to the top two rows and
+  // commit the top 16x8 or its two 8x8 halves.
+  function automatic wave_t make_wave(int region, bit quiet, int size);
+    wave_t w;
+    mrg_hyp h;
+    int x0;
+    int y0;
+    int lw;
+    int lh;
+    int x;
+    int y;
+    w = new();
+    w.region = region;
+    w.quiet = quiet;
+    x0 = 4 * (region % 8);
+    y0 = 4 * (region / 8);
+    if (quiet) begin
+      w.origin8 = make_hyp(x0, y0, 1, 1);
+      w.hyps.push_back(w.origin8);
+      while (w.hyps.size() < size) begin
+        lw = urange(0, 1);
+        lh = (lw == 0) ? 1 : urange(0, 1);
+        w.hyps.push_back(make_hyp(x0, y0, lw, lh, chance(85) ? 5'h1F : 5'(rnd())));
+      end
+    end else begin
+      w.whole = make_hyp(x0, y0, 2, 1);
+      w.hyps.push_back(w.whole);
+      if (chance(50)) begin
+        for (int q = 0; q < 2; q++) begin
+          h = make_hyp(x0 + 2 * q, y0, 1, 1);
+          w.quarters.push_back(h);
+          w.hyps.push_back(h);
+        end
+        w.split = chance(50);
+      end
+      while (w.hyps.size() < size) begin
+        lw = urange(0, 2);
+        lh = urange(0, 1);
+        y = y0 + urange(0, 1);
+        if (lw + lh == 0 || (y > y0 && lw == 2)) begin
+          continue;
+        end
+        x = x0 + urange(0, 4 - (1 << lw) - ((y > y0) ? 1 : 0));
+        if (y + (1 << lh) > y0 + 3) begin
+          continue;
+        end
+        w.hyps.push_back(make_hyp(x, y, lw, lh, chance(85) ? 5'h1F : 5'(rnd())));
+      end
+    end
+    return w;
+  endfunction
+
+  function automatic bit wave_ready(wave_t w);
+    foreach (w.hyps[i]) begin
+      if (!w.hyps[i].ended && (!w.hyps[i].accepted || w.hyps[i].lists == 0)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Commit a finished wave; returns 0 to wait while a hypothesis that would depend
+  // on it has no list yet, so that no list in flight is made stale
+  function automatic bit commit_wave(wave_t w);
+    mrg_hyp winners[$];
+    logic [127:0] beats[$];
+    mrg_hyp h;
+    if (w.quiet) begin
+      winners.push_back(w.origin8);
+    end else if (w.split) begin
+      winners = w.quarters;
+    end else begin
+      winners.push_back(w.whole);
+    end
+    foreach (model.live[i]) begin
+      h = model.live[i];
+      if (h.region() != w.region && (h.lists == 0 || h.pending() > 0)) begin
+        foreach (winners[k]) begin
+          if (h.depends_on(winners[k].x, winners[k].y, winners[k].w(), winners[k].h())) begin
+            return 0;
+          end
+        end
+      end
+    end
+    foreach (winners[i]) begin
+      if (winners[i].ended) begin
+        return 1;
+      end
+      beats.push_back(beat_cu(winners[i], random_motion()));
+    end
+    send_commit(beats);
+    return 1;
+  endfunction
+
+  int waves_done = 0;
+  int hold_pct = 25;
+  bit waves_stop = 0;
+  int waves_running = 0;
+
+  // Keep up to target waves in flight over the allowed regions until stop_cycle
+  task automatic run_waves(longint stop_cycle, int target, int quiet_pct, bit allowed[64],
+                           int min_size = 8, int max_size = 16);
+    wave_t active[$];
+    wave_t w;
+    int order[$];
+    int next;
+    int r;
+    bit busy[64];
+    bit found;
+    last_progress = cycle;
+    for (int i = 63; i >= 0; i--) begin
+      if (allowed[i]) begin
+        order.push_back(i);
+      end
+    end
+    next = 0;
+    waves_running++;
+    forever begin
+      for (int i = active.size() - 1; i >= 0; i--) begin
+        // Some waves wait before their commit, so that the next region's commit finds
+        // them live and they get rebuilt
+        if (wave_ready(active[i]) && active[i].hold_until < 0) begin
+          active[i].hold_until = cycle + (chance(hold_pct) ? 60 : 0);
+        end
+        if (wave_ready(active[i]) && cycle >= active[i].hold_until && cmt_q_data.size() < 8) begin
+          if (commit_wave(active[i])) begin
+            busy[active[i].region] = 0;
+            active.delete(i);
+            waves_done++;
+          end
+        end
+      end
+      while (cycle < stop_cycle && !waves_stop && active.size() < target && queued_hyps() < 48 && tag_pool.size() > 40) begin
+        found = 0;
+        for (int k = 0; k < order.size(); k++) begin
+          r = order[(next + k) % order.size()];
+          if (!busy[r] && model.live_in_region(r) == 0) begin
+            next = (next + k + 1) % order.size();
+            found = 1;
+            break;
+          end
+        end
+        if (!found) begin
+          break;
+        end
+        w = make_wave(r, chance(quiet_pct), urange(min_size, max_size));
+        busy[r] = 1;
+        active.push_back(w);
+        foreach (w.hyps[i]) begin
+          send_hyp(w.hyps[i], i % 2);
+        end
+      end
+      if ((cycle >= stop_cycle || waves_stop) && active.size() == 0) begin
+        break;
+      end
+      if (cycle - last_progress > 5000) begin
+        fail("no progress in the wave engine");
+        finish_run();
+      end
+      @(tick_ev);
+    end
+    waves_running--;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run end
+
+  bit finished = 0;
+  string figures[$];
+
+  function automatic void figure(string name, string value);
+    figures.push_back($sformatf("FIGURE %s %s", name, value));
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    model.final_check();
+    $display("lists %0d (rebuilt %0d; %0d on lst0, %0d on lst1), hypotheses %0d, commits %0d, pass-through beats %0d",
+             model.lists_total, model.lists_rebuilt, lists_port[0], lists_port[1], hyps_accepted, commits_sent,
+             pix_received);
+    $display("longest wait of a commit beat for cmt_ready: %0d cycles, collocated records %0d, sets complete %0d",
+             cmt_wait_max, col_records, set_done_cycle.size());
+    $display("lists with records newer than their commit count: %0d", model.newer_matches);
+    $display("candidates checked: spatial %0d temporal %0d history %0d pairwise %0d zero %0d",
+             model.source_count[SRC_SPATIAL], model.source_count[SRC_TEMPORAL],
+             model.source_count[SRC_HISTORY], model.source_count[SRC_PAIRWISE], model.source_count[SRC_ZERO]);
+    $display("rebuilds timed: %0d uncontended (longest %0d cycles), %0d contended", model.rebuild_samples,
+             model.rebuild_max, model.contended_samples);
+    if (model.rebuild_samples > 0) begin
+      figure("rebuild_cycles", $sformatf("%0d", model.rebuild_max));
+    end
+    foreach (figures[i]) begin
+      $display("%s", figures[i]);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors + model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d bench errors, %0d scoreboard errors", errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  // ---------------------------------------------------------------------------
+  // Test utilities
+
+  function automatic mrg_config picture(int width, int height);
+    mrg_config c;
+    c = new();
+    c.width = width;
+    c.height = height;
+    c.compute_scale();
+    return c;
+  endfunction
+
+  function automatic void all_regions(output bit allowed[64]);
+    foreach (allowed[i]) begin
+      allowed[i] = 1;
+    end
+  endfunction
+
+  // Random CU inside the CTU; large ones have a side of 32 samples or more
+  function automatic mrg_hyp random_hyp(int large_pct);
+    int lw;
+    int lh;
+    int x;
+    int y;
+    do begin
+      if (chance(large_pct)) begin
+        lw = urange(2, 5);
+        lh = urange(2, 5);
+        if (lw < 3 && lh < 3) begin
+          lw = 3;
+        end
+      end else begin
+        lw = urange(0, 2);
+        lh = urange(0, 2);
+      end
+    end while (lw + lh == 0);
+    if (chance(70)) begin
+      x = urange(0, 32 / (1 << lw) - 1) * (1 << lw);
+      y = urange(0, 32 / (1 << lh) - 1) * (1 << lh);
+    end else begin
+      x = urange(0, 32 - (1 << lw));
+      y = urange(0, 32 - (1 << lh));
+    end
+    return make_hyp(x, y, lw, lh, chance(80) ? 5'h1F : 5'(rnd()));
+  endfunction
+
+  function automatic int queued_in_region(int r);
+    int n;
+    n = 0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < hyp_q[p].size(); i++) begin
+        if (hyp_q[p][i].region() == r) begin
+          n++;
+        end
+      end
+      if (hyp_cur[p] != null) begin
+        if (hyp_cur[p].region() == r) begin
+          n++;
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  // Send n random hypotheses that keep every region within its 16 slots
+  task automatic send_random(int n, int large_pct, ref mrg_hyp hs[$]);
+    mrg_hyp h;
+    int tries;
+    for (int i = 0; i < n; i++) begin
+      tries = 0;
+      do begin
+        h = random_hyp(large_pct);
+        tries++;
+      end while (model.live_in_region(h.region()) + queued_in_region(h.region()) >= 16 && tries < 50);
+      if (tries >= 50) begin
+        continue;
+      end
+      send_hyp(h);
+      hs.push_back(h);
+    end
+  endtask
+
+  function automatic bit rects_overlap(mrg_hyp a, mrg_hyp b);
+    return a.x < b.x + b.w() && b.x < a.x + a.w() && a.y < b.y + b.h() && b.y < a.y + a.h();
+  endfunction
+
+  // Commit some live CUs with disjoint rectangles, sometimes with releases and
+  // reserved beats in the same commit
+  task automatic random_commits(int count, int releases);
+    mrg_hyp pool[$];
+    mrg_hyp winners[$];
+    mrg_hyp released[$];
+    logic [127:0] beats[$];
+    logic [127:0] reserved;
+    bit ok;
+    foreach (model.live[i]) begin
+      if (model.live[i].slot >= 0 && model.live[i].lists > 0) begin
+        pool.push_back(model.live[i]);
+      end
+    end
+    pool.shuffle();
+    foreach (pool[i]) begin
+      if (winners.size() >= count) begin
+        break;
+      end
+      ok = 1;
+      foreach (winners[j]) begin
+        if (rects_overlap(pool[i], winners[j])) begin
+          ok = 0;
+        end
+      end
+      if (ok) begin
+        winners.push_back(pool[i]);
+      end
+    end
+    foreach (pool[i]) begin
+      if (released.size() >= releases) begin
+        break;
+      end
+      ok = 1;
+      foreach (winners[j]) begin
+        if (pool[i] == winners[j] || pool[i].origin_in(winners[j].x, winners[j].y, winners[j].w(), winners[j].h())) begin
+          ok = 0;
+        end
+      end
+      if (ok) begin
+        released.push_back(pool[i]);
+      end
+    end
+    reserved = '0;
+    reserved[1:0] = 2'd3;
+    reserved[127:64] = 64'(rnd());
+    foreach (winners[i]) begin
+      beats.push_back(beat_cu(winners[i], random_motion()));
+      if (chance(15)) begin
+        beats.push_back(reserved);
+      end
+    end
+    if (beats.size() > 0) begin
+      if (chance(20)) begin
+        beats.push_back(reserved);
+      end
+      send_commit(beats);
+    end
+    beats.delete();
+    foreach (released[i]) begin
+      beats.push_back(beat_release(released[i]));
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+    wait_commits();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=workload: sustained lists from waves in every region of one CTU
+
+  task automatic test_workload();
+    bit allowed[64];
+    longint t0;
+    real rate;
+    load_picture(picture(384, 256));
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    plan_ctu(2, 0);
+    plan_ctu(0, 1);
+    plan_ctu(1, 1);
+    plan_ctu(2, 1);
+    col_enable = 1;
+
+    // Row above, left CTU and history tables
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("setting up CTU (%0d,%0d)", plan_x[k], plan_y[k]));
+      partition_ctu(1);
+      end_ctu();
+    end
+
+    // Sustained phase: uniform motion first, varied motion later
+    note("sustained phase in CTU (1,1)");
+    if (model.ctu.hist.size() != 5) begin
+      fail($sformatf("history table holds %0d records at the sustained phase", model.ctu.hist.size()));
+    end
+    all_regions(allowed);
+    t0 = cycle;
+    window_start = t0 + 1000;
+    window_end = window_start + 4000;
+    uniform_motion = 1;
+    uniform_rec = make_rec(3, 37, -12, -90, 5, 0, 0, 2, 0);
+    fork
+      begin
+        while (cycle < window_start + 2000) begin
+          @(tick_ev);
+        end
+        uniform_motion = 0;
+        note("varied motion");
+      end
+    join_none
+    run_waves(window_end + 200, 48, 50, allowed);
+    wait_settled();
+    rate = 100.0 * window_lists / (4000.0 * lanes / 8.0);
+    note($sformatf("%0d lists in the 4000-cycle window, %0d waves", window_lists, waves_done));
+    note($sformatf("request ports in the window: idle %0d and %0d cycles, refused %0d and %0d cycles",
+                   window_idle[0], window_idle[1], window_refused[0], window_refused[1]));
+    figure("list_rate_pct", $sformatf("%0.1f", rate));
+    note("snapshot reads per list and row-bus occupancy are internal and not measured at the ports");
+    end_ctu();
+    wait_cycles(50);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=rebuild: commits against every lane phase under load, and after all
+  // lists of the CTU are out
+
+  mrg_hyp targets[$];
+
+  // Keep background waves away from the directed area
+  function automatic void rebuild_regions(int wx[$], int wy[$], int ww[$], int wh[$], output bit allowed[64]);
+    int x0;
+    int y0;
+    int px[5];
+    int py[5];
+    bit clash;
+    for (int r = 0; r < 64; r++) begin
+      x0 = 4 * (r % 8);
+      y0 = 4 * (r / 8);
+      clash = 0;
+      foreach (wx[i]) begin
+        // Footprint of a wave at the region's origin
+        for (int x = x0 - 1; x <= x0 + 4; x++) begin
+          if (x >= wx[i] && x < wx[i] + ww[i] && y0 - 1 >= wy[i] && y0 - 1 < wy[i] + wh[i]) begin
+            clash = 1;
+          end
+        end
+        for (int y = y0 - 1; y <= y0 + 4; y++) begin
+          if (x0 - 1 >= wx[i] && x0 - 1 < wx[i] + ww[i] && y >= wy[i] && y < wy[i] + wh[i]) begin
+            clash = 1;
+          end
+        end
+        if (wx[i] >= x0 && wx[i] < x0 + 4 && wy[i] >= y0 && wy[i] < y0 + 4) begin
+          clash = 1;
+        end
+      end
+      foreach (targets[i]) begin
+        targets[i].positions(px, py);
+        for (int k = 0; k < 5; k++) begin
+          if (px[k] >= x0 && px[k] < x0 + 2 && py[k] >= y0 && py[k] < y0 + 2) begin
+            clash = 1;
+          end
+        end
+        if (targets[i].region() == r) begin
+          clash = 1;
+        end
+      end
+      allowed[r] = !clash;
+    end
+  endfunction
+
+  // Commit a winner next to the target and wait for the target's rebuilt list; the winner
+  // was sent earlier so that its own list is normally already out
+  task automatic rebuild_once(mrg_hyp target, mrg_hyp w, int phase);
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    longint start;
+    one.push_back(w);
+    wait_lists(one, 8000, "the winner's list");
+    if (phase >= 0) begin
+      while (cycle % 8 != phase) begin
+        @(tick_ev);
+      end
+    end
+    beats.push_back(beat_cu(w, random_motion(2000, 0)));
+    send_commit(beats);
+    wait_commits();
+    start = cycle;
+    while (target.pending() > 0) begin
+      if (cycle - start > 5000) begin
+        fail($sformatf("no rebuild for %s", target.describe()));
+        finish_run();
+      end
+      @(tick_ev);
+    end
+    if (model.last_contended) begin
+      note($sformatf("rebuild of %s after %0d cycles, contended", target.describe(), model.last_latency));
+    end else begin
+      note($sformatf("rebuild of %s after %0d cycles", target.describe(), model.last_latency));
+    end
+  endtask
+
+  // A series of commits next to one target, cycling through the winner shapes given;
+  // each winner is sent as soon as the previous one of its shape has been committed
+  task automatic rebuild_series(mrg_hyp target, int wx[$], int wy[$], int wlw[$], int wlh[$], int count,
+                                bit phased, bit idle);
+    mrg_hyp winners[$];
+    int n;
+    n = wx.size();
+    for (int k = 0; k < count && k < n; k++) begin
+      winners.push_back(make_hyp(wx[k], wy[k], wlw[k], wlh[k]));
+      if (!idle) begin
+        send_hyp(winners[k]);
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      if (idle) begin
+        wait_settled(100);
+        send_hyp(winners[k]);
+        wait_lists(winners[k:k]);
+        wait_settled(60);
+      end
+      rebuild_once(target, winners[k], phased ? k % 8 : -1);
+      if (k + n < count) begin
+        winners.push_back(make_hyp(wx[k % n], wy[k % n], wlw[k % n], wlh[k % n]));
+        if (!idle) begin
+          send_hyp(winners[k + n]);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_rebuild();
+    mrg_hyp h1;
+    mrg_hyp h2;
+    mrg_hyp first[$];
+    int wx[$];
+    int wy[$];
+    int wlw[$];
+    int wlh[$];
+    int ww[$];
+    int wh[$];
+    bit allowed[64];
+
+    // Two targets with C0 unusable and a bi-predicted C1 that needs scaling
+    h1 = make_hyp(24, 30, 1, 1);
+    h2 = make_hyp(16, 24, 2, 2);
+    targets.push_back(h1);
+    targets.push_back(h2);
+    col_override[15 * 1024 + 12] = make_rec(3, 301, -77, -1000, 460, 1, 2, 0, 0);
+    col_override[14 * 1024 + 10] = '0;
+    col_override[13 * 1024 + 9] = make_rec(3, -2222, 999, 17, -4000, 2, 1, 0, 1);
+
+    // Winners next to each target (A1, A1, B1, B2 of h1; A1, B1, B2 of h2)
+    wx = '{23, 22, 25, 23, 15, 19, 14};
+    wy = '{30, 31, 28, 28, 26, 22, 23};
+    wlw = '{0, 1, 0, 0, 0, 0, 1};
+    wlh = '{1, 0, 1, 1, 1, 1, 0};
+    foreach (wx[i]) begin
+      ww.push_back(1 << wlw[i]);
+      wh.push_back(1 << wlh[i]);
+    end
+    rebuild_regions(wx, wy, ww, wh, allowed);
+
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    col_enable = 1;
+    send_hyp(h1);
+    send_hyp(h2);
+    first.push_back(h1);
+    first.push_back(h2);
+    wait_lists(first);
+
+    // Full load from quiet waves elsewhere
+    fork
+      run_waves(64'h7FFF_FFFF_FFFF, 40, 100, allowed, 12, 16);
+    join_none
+    wait_cycles(600);
+    note("commits against every lane phase under load");
+    rebuild_series(h1, wx[0:3], wy[0:3], wlw[0:3], wlh[0:3], 16, 1, 0);
+    rebuild_series(h2, wx[4:6], wy[4:6], wlw[4:6], wlh[4:6], 6, 1, 0);
+
+    // Every list of the CTU is out before each commit
+    waves_stop = 1;
+    while (waves_running > 0) begin
+      @(tick_ev);
+    end
+    wait_settled();
+    note("commits after all lists are out");
+    rebuild_series(h1, wx[0:3], wy[0:3], wlw[0:3], wlh[0:3], 2, 0, 1);
+    rebuild_series(h2, wx[4:6], wy[4:6], wlw[4:6], wlh[4:6], 2, 0, 1);
+    wait_settled();
+    end_ctu();
+    wait_cycles(50);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=passthrough
+
+  task automatic test_passthrough();
+    longint in0;
+    longint out0;
+    longint sent0;
+    longint lost0;
+    pix_enable = 1;
+
+    // Random back-pressure
+    note("random back-pressure");
+    pix_valid_pct = 70;
+    pix_ready_pct = 60;
+    wait_cycles(1500);
+
+    // Full rate
+    note("full rate");
+    pix_valid_pct = 100;
+    pix_ready_pct = 100;
+    wait_cycles(10);
+    in0 = pix_in_cycles;
+    out0 = pix_out_cycles;
+    wait_cycles(400);
+    if (pix_in_cycles - in0 != 400 || pix_out_cycles - out0 != 400) begin
+      fail($sformatf("pass-through moved %0d in and %0d out in 400 cycles at full rate",
+                     pix_in_cycles - in0, pix_out_cycles - out0));
+    end
+
+    // Bursts of back-pressure
+    for (int k = 0; k < 10; k++) begin
+      pix_ready_pct = 0;
+      wait_cycles(urange(1, 20));
+      pix_ready_pct = 100;
+      wait_cycles(urange(1, 20));
+    end
+
+    // Pass-through reset alone, mid-stream
+    note("pix_rst_n alone");
+    pix_valid_pct = 85;
+    pix_ready_pct = 75;
+    wait_cycles(37);
+    fork
+      axi_expect(REG_ID, ID_VALUE);
+    join_none
+    pulse_reset(PIX, 6);
+    wait_cycles(300);
+
+    // Core reset alone with the south end stalled: the stations keep their beats
+    note("rst_n alone with pix_s_ready low");
+    pix_valid_pct = 100;
+    pix_ready_pct = 0;
+    wait_cycles(20);
+    sent0 = pix_sent;
+    lost0 = pix_lost;
+    if (pix_n_ready !== 1'b0) begin
+      fail("stations not full after 20 stalled cycles");
+    end
+    note($sformatf("%0d beats in the stations at the core reset", pix_expect.size()));
+    pulse_reset(CORE, 8);
+    wait_cycles(12);
+    pix_valid_pct = 0;
+    pix_enable = 0;
+    pix_ready_pct = 100;
+    wait_cycles(20);
+    if (pix_expect.size() != 0 || pix_lost != lost0) begin
+      fail($sformatf("%0d beats missing after a core reset", pix_expect.size() + pix_lost - lost0));
+    end
+    pix_enable = 1;
+    pix_valid_pct = 60;
+    pix_ready_pct = 60;
+    wait_cycles(200);
+    pix_enable = 0;
+    pix_ready_pct = 100;
+    wait_cycles(20);
+    if (pix_expect.size() != 0) begin
+      fail("beats left in the pass-through");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=resets
+
+  bit axi_bg_stop = 0;
+
+  task automatic axi_background();
+    logic [31:0] v;
+    bit ok;
+    while (!axi_bg_stop) begin
+      axi_read(REG_ID, v, ok);
+      if (ok && v !== ID_VALUE) begin
+        fail($sformatf("ID reads 0x%08h during background traffic", v));
+      end
+      repeat (urange(0, 6)) @(tick_ev);
+    end
+  endtask
+
+  task automatic check_register_defaults();
+    axi_expect(REG_ID, ID_VALUE);
+    axi_expect(REG_CTRL, 32'd0);
+    axi_expect(REG_PIC_SIZE, {3'd0, 13'd1080, 3'd0, 13'd1920}, 32'h1FFF_1FFF);
+    axi_expect(REG_SLICE, 32'h119, 32'hFFF);
+    axi_expect(REG_POC_CUR, 32'd8, 32'hFFFF);
+    axi_expect(REG_POC_COL, 32'd16, 32'hFFFF);
+    axi_expect(REG_POC_TARGET, {16'd12, 16'd4});
+    for (int k = 0; k < 8; k++) begin
+      axi_expect(REG_COL_REF_POC + 12'(4 * k), {16'(20 + 4 * k), 16'(12 - 4 * k)});
+    end
+    axi_expect(REG_SENSOR_CTRL, 32'd0, 32'h3F01);
+  endtask
+
+  task automatic test_resets();
+    mrg_config c;
+    bit allowed[64];
+    mrg_hyp first[$];
+    logic [127:0] beats[$];
+    logic [31:0] v;
+    bit ok;
+
+    // Non-default picture in the core, traffic in all three domains
+    c = picture(1920, 1080);
+    c.poc_cur = 21;
+    c.poc_target[0] = 13;
+    c.poc_target[1] = 30;
+    c.num_ref_l0 = 3;
+    c.num_ref_l1 = 2;
+    c.col_from_l0 = 1;
+    c.compute_scale();
+    load_picture(c);
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    col_enable = 1;
+    lst_ready_pct = '{80, 70};
+    pix_enable = 1;
+    pix_valid_pct = 80;
+    pix_ready_pct = 80;
+    all_regions(allowed);
+    fork
+      axi_background();
+      run_waves(64'h7FFF_FFFF_FFFF, 24, 50, allowed, 8, 12);
+    join_none
+    wait_cycles(500);
+
+    // Pass-through reset alone
+    note("pix_rst_n alone");
+    pulse_reset(PIX, 5, 0.2);
+    wait_cycles(300);
+
+    // AXI reset alone, with the sensor enabled and a trim applied; the core keeps its picture
+    note("axi_rst_n alone");
+    axi_bg_stop = 1;
+    wait_cycles(40);
+    axi_write(REG_SENSOR_CTRL, 32'h2A00);
+    axi_write(REG_SENSOR_CTRL, 32'h2A01);
+    axi_bg_stop = 0;
+    fork
+      axi_background();
+    join_none
+    wait_cycles(57);
+    pulse_reset(AXI, 6, 0.61);
+    axi_bg_stop = 1;
+    axi_expect(REG_ID, ID_VALUE);
+    check_register_defaults();
+    axi_expect(REG_SENSOR_STATUS, 32'd0, 32'h1_0000);
+    wait_cycles(400);
+
+    // Core reset alone, with lists, requests and commits in flight
+    note("rst_n alone");
+    waves_stop = 1;
+    wait_cycles(20);
+    fork
+      begin
+        wait_cycles(6);
+        axi_read(REG_STATUS, v, ok);
+        if (ok && v[1] !== 1'b1) begin
+          fail($sformatf("STATUS 0x%08h does not show the core in reset", v));
+        end
+      end
+    join_none
+    pulse_reset(CORE, 30);
+
+    // Accesses in the first cycle after the reset: a reserved commit beat, the
+    // collocated set and a request; the core is back on the reset picture
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    beats.push_back('0);
+    beats[0][1:0] = 2'd3;
+    send_commit(beats);
+    first.push_back(make_hyp(8, 8, 1, 2));
+    send_hyp(first[0]);
+    wait_scale_ready();
+    while (waves_running > 0) begin
+      @(tick_ev);
+    end
+    wait_lists(first);
+    axi_expect(REG_STATUS, 32'd0, 32'h2);
+    waves_stop = 0;
+    fork
+      run_waves(cycle + 700, 24, 50, allowed, 8, 12);
+    join_none
+    wait_cycles(100);
+    while (waves_running > 0) begin
+      @(tick_ev);
+    end
+    pix_enable = 0;
+    pix_ready_pct = 100;
+    lst_ready_pct = '{100, 100};
+    wait_settled();
+    if (pix_expect.size() != 0) begin
+      fail("beats left in the pass-through");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=axi_sensor
+
+  int sensor_seed = 1;
+  int droop_period = 0;
+  int droop_width = 1;
+  int lfsr_index[int];
+  int sensor_last_index = -1;
+  longint sensor_enable_edges = -1;
+  int sensor_codes_seen = 0;
+  bit droop_expected = 0;
+  int droop_left = 0;
+  longint droop_checks = 0;
+
+  function automatic logic [9:0] lfsr_next(logic [9:0] s);
+    return {s[8:0], s[9] ^ s[6]};
+  endfunction
+
+  function automatic void sensor_prepare();
+    logic [9:0] s;
+    s = 10'(sensor_seed);
+    if (s == 0) begin
+      s = 1;
+    end
+    for (int i = 0; i < 1023; i++) begin
+      s = lfsr_next(s);
+      if (!lfsr_index.exists(int'(s))) begin
+        lfsr_index[int'(s)] = i;
+      end
+    end
+  endfunction
+
+  // Every captured code is one the sensor presented, in order
+  function automatic void sensor_check(logic [9:0] code);
+    int k;
+    longint bound;
+    if (!lfsr_index.exists(int'(code))) begin
+      fail($sformatf("sensor code 0x%03h was never presented", code));
+      return;
+    end
+    k = lfsr_index[int'(code)];
+    bound = (sns_edges - sensor_enable_edges) / 8 + 1;
+    if (k < sensor_last_index || k > bound) begin
+      fail($sformatf("sensor code 0x%03h is code %0d of the sequence, expected %0d to %0d", code, k,
+                     sensor_last_index, bound));
+    end
+    if (k != sensor_last_index) begin
+      sensor_codes_seen++;
+    end
+    sensor_last_index = k;
+  endfunction
+
+  // Droop alarm follows the sensor pin without a clock
+  initial begin : droop_monitor
+    longint edges;
+    #2;
+    void'($value$plusargs("sensor_droop_period=%d", droop_period));
+    void'($value$plusargs("sensor_droop_width=%d", droop_width));
+    edges = 0;
+    forever begin
+      @(posedge sns_clk);
+      edges++;
+      if (droop_period > 0 && edges % droop_period == 0) begin
+        droop_left = droop_width;
+      end
+      if (droop_left > 0) begin
+        droop_expected = 1;
+        droop_left--;
+      end else begin
+        droop_expected = 0;
+      end
+      #(sns_period_ns / 2.0);
+      if (droop_alarm !== droop_expected) begin
+        fail($sformatf("droop_alarm %b, sensor droop %b", droop_alarm, droop_expected));
+      end
+      droop_checks++;
+    end
+  end
+
+  task automatic test_axi_sensor();
+    logic [31:0] v;
+    logic [31:0] image[int];
+    logic [31:0] mask[int];
+    logic [11:0] addrs[$];
+    logic [11:0] a;
+    logic [31:0] d;
+    logic [3:0] s;
+    bit ok;
+    mrg_config c;
+    bit allowed[64];
+    longint start;
+    bit trim_moved;
+    bit disabled_once;
+
+    void'($value$plusargs("sensor_seed=%d", sensor_seed));
+    sensor_prepare();
+
+    // Identity, defaults and unmapped addresses
+    note("register map");
+    check_register_defaults();
+    wait_scale_ready();
+    axi_expect(REG_STATUS, 32'd1, 32'h07FF_0003);
+    axi_expect(REG_SENSOR_STATUS, 32'd0, 32'h1_0000);
+    axi_expect(REG_LIST_COUNT, 32'd0);
+    axi_expect(REG_REBUILD_COUNT, 32'd0);
+    axi_expect(REG_COMMIT_COUNT, 32'd0);
+    axi_expect(12'h01C, 32'd0);
+    axi_expect(12'h058, 32'd0);
+    axi_expect(12'h100, 32'd0);
+    axi_expect(12'hFFC, 32'd0);
+    axi_write(12'h100, 32'hFFFF_FFFF);
+    axi_expect(12'h100, 32'd0);
+    axi_write(REG_ID, 32'h1234_5678);
+    axi_expect(REG_ID, ID_VALUE);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    axi_expect(REG_CTRL, 32'd0);
+
+    // Strobed writes to every read-write register
+    note("strobes");
+    image[REG_PIC_SIZE] = {3'd0, 13'd1080, 3'd0, 13'd1920};
+    mask[REG_PIC_SIZE] = 32'h1FFF_1FFF;
+    image[REG_SLICE] = 32'h119;
+    mask[REG_SLICE] = 32'h0000_0FFF;
+    image[REG_POC_CUR] = 32'd8;
+    mask[REG_POC_CUR] = 32'h0000_FFFF;
+    image[REG_POC_COL] = 32'd16;
+    mask[REG_POC_COL] = 32'h0000_FFFF;
+    image[REG_POC_TARGET] = {16'd12, 16'd4};
+    mask[REG_POC_TARGET] = 32'hFFFF_FFFF;
+    for (int k = 0; k < 8; k++) begin
+      image[REG_COL_REF_POC + 4 * k] = {16'(20 + 4 * k), 16'(12 - 4 * k)};
+      mask[REG_COL_REF_POC + 4 * k] = 32'hFFFF_FFFF;
+    end
+    image[REG_SENSOR_CTRL] = 32'd0;
+    mask[REG_SENSOR_CTRL] = 32'h0000_3F00;
+    foreach (image[k]) begin
+      addrs.push_back(12'(k));
+    end
+    for (int i = 0; i < 48; i++) begin
+      a = addrs[urange(0, addrs.size() - 1)];
+      d = rnd();
+      s = 4'(urange(0, 15));
+      axi_write(a, d, s);
+      for (int b = 0; b < 4; b++) begin
+        if (s[b]) begin
+          image[int'(a)][8 * b +: 8] = d[8 * b +: 8];
+        end
+      end
+      axi_expect(a, image[int'(a)], mask[int'(a)]);
+    end
+    foreach (image[k]) begin
+      axi_expect(12'(k), image[k], mask[k]);
+    end
+    axi_write(REG_SENSOR_CTRL, 32'd0);
+
+    // Sensor: every captured code is one that the sensor presented
+    note("sensor");
+    axi_write(REG_SENSOR_CTRL, 32'h1500);
+    axi_expect(REG_SENSOR_CTRL, 32'h1500, 32'h3F01);
+    sensor_enable_edges = sns_edges;
+    axi_write(REG_SENSOR_CTRL, 32'h1501);
+    start = cycle;
+    while (sensor_codes_seen < 10) begin
+      repeat (urange(20, 140)) @(tick_ev);
+      axi_read(REG_SENSOR_STATUS, v, ok);
+      if (v[16]) begin
+        sensor_check(v[9:0]);
+      end
+      if (cycle - start > 40000) begin
+        fail($sformatf("only %0d sensor codes captured", sensor_codes_seen));
+        break;
+      end
+      if (sensor_codes_seen >= 4 && !trim_moved) begin
+        // Trim moves only while the sensor is disabled
+        axi_write(REG_SENSOR_CTRL, 32'h0B01);
+        axi_expect(REG_SENSOR_CTRL, 32'h0B01, 32'h3F01);
+        trim_moved = 1;
+      end
+      if (sensor_codes_seen >= 7 && !disabled_once) begin
+        axi_write(REG_SENSOR_CTRL, 32'h0B00);
+        wait_cycles(200);
+        axi_write(REG_SENSOR_CTRL, 32'h0B01);
+        disabled_once = 1;
+      end
+    end
+    note($sformatf("%0d sensor codes checked, %0d droop samples", sensor_codes_seen, droop_checks));
+    if (droop_period > 0 && droop_checks < 100) begin
+      fail("droop alarm hardly checked");
+    end
+
+    // Pictures loaded through pic_load; the lists check every scale factor used
+    note("pic_load");
+    c = picture(768, 512);
+    c.slice_b = 0;
+    c.num_ref_l0 = 3;
+    c.col_from_l0 = 1;
+    c.poc_cur = 100;
+    c.poc_col = 90;
+    c.poc_target[0] = 96;
+    for (int k = 0; k < 8; k++) begin
+      c.poc_colref[0][k] = 90 - 7 * k + 3;
+      c.poc_colref[1][k] = 90 + 50 * k;
+    end
+    c.poc_colref[0][1] = 90;
+    c.compute_scale();
+    load_picture(c);
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    plan_ctu(2, 0);
+    col_enable = 1;
+    all_regions(allowed);
+    waves_stop = 0;
+    run_waves(cycle + 500, 16, 30, allowed, 8, 12);
+    wait_settled();
+    end_ctu();
+    wait_settled();
+    c = picture(768, 512);
+    c.slice_b = 1;
+    c.no_backward_pred = 1;
+    c.num_ref_l0 = 3;
+    c.num_ref_l1 = 2;
+    c.poc_cur = -40;
+    c.poc_col = -60;
+    c.poc_target[0] = -44;
+    c.poc_target[1] = 200;
+    for (int k = 0; k < 8; k++) begin
+      c.poc_colref[0][k] = -60 + 5 * k - 200 * (k / 4);
+      c.poc_colref[1][k] = -64 - 9 * k;
+    end
+    c.compute_scale();
+    load_picture(c);
+    run_waves(cycle + 500, 16, 30, allowed, 8, 12);
+    wait_settled();
+
+    // Counters at rest
+    note("status and counters");
+    axi_expect(REG_LIST_COUNT, 32'(model.lists_total));
+    axi_expect(REG_REBUILD_COUNT, 32'(model.lists_rebuilt));
+    axi_read(REG_COMMIT_COUNT, v, ok);
+    if (v !== 32'(commits_sent) && v !== 32'(model.commits_total)) begin
+      fail($sformatf("COMMIT_COUNT %0d; %0d commits sent, %0d with CU beats", v, commits_sent, model.commits_total));
+    end else if (v !== 32'(model.commits_total)) begin
+      note($sformatf("COMMIT_COUNT counts every commit (%0d), not only those with CU beats (%0d)", v,
+                     model.commits_total));
+    end
+    axi_expect(REG_STATUS, {5'd0, 11'(model.live.size()), 14'd0, 2'b01});
+
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=ctu_boundary: second CTU row, left column buffer, corner and above line
+
+  task automatic test_ctu_boundary();
+    mrg_hyp hs[$];
+    mrg_hyp late[$];
+    mrg_hyp intra[$];
+    mrg_hyp quadrant[$];
+    mrg_hyp h;
+    logic [127:0] beats[$];
+    load_picture(picture(384, 256));
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    plan_ctu(2, 0);
+    plan_ctu(0, 1);
+    plan_ctu(1, 1);
+    plan_ctu(2, 1);
+    plan_ctu(0, 0);
+    col_enable = 1;
+
+    // First row: narrow CUs along the bottom, some intra
+    intra_pct = 25;
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("CTU (%0d,%0d)", plan_x[k], plan_y[k]));
+      partition_ctu(1);
+      end_ctu();
+    end
+
+    // CTU n: distinct inter motion in every row of the right column
+    note("CTU n = (0,1)");
+    intra_pct = 0;
+    partition_ctu(1);
+    end_ctu();
+
+    // CTU n+1: top row against the above line and corner, left edge against the left column
+    note("CTU n+1 = (1,1)");
+    for (int x = 0; x < 32; x++) begin
+      hs.push_back(make_hyp(x, 0, 0, 1));
+    end
+    for (int x = 0; x < 32; x += 2) begin
+      hs.push_back(make_hyp(x, 0, 1, 0));
+    end
+    hs.push_back(make_hyp(28, 0, 2, 2));
+    hs.push_back(make_hyp(24, 0, 3, 1));
+    for (int y = 1; y < 32; y++) begin
+      hs.push_back(make_hyp(0, y, 1, 0));
+    end
+    for (int y = 0; y < 31; y += 3) begin
+      hs.push_back(make_hyp(0, y, 0, 1));
+    end
+    intra.push_back(make_hyp(0, 0, 2, 2));
+    quadrant.push_back(make_hyp(16, 0, 4, 4));
+    quadrant.push_back(make_hyp(28, 16, 2, 4));
+    foreach (intra[i]) begin
+      hs.push_back(intra[i]);
+    end
+    foreach (quadrant[i]) begin
+      hs.push_back(quadrant[i]);
+    end
+    foreach (hs[i]) begin
+      send_hyp(hs[i]);
+    end
+    wait_lists(hs);
+
+    // Intra CU at the top-left, then the top-right quadrant and the right column
+    beats.push_back(beat_cu(intra[0], '0));
+    send_commit(beats);
+    wait_commits();
+    commit_cus(quadrant);
+    wait_commits();
+
+    // Left edge below the intra CU and bottom-left quadrant: B1 intra, A1 from the left column
+    for (int y = 4; y < 32; y++) begin
+      if (y % 2 == 0 || y == 31) begin
+        late.push_back(make_hyp(0, y, 1, 0));
+      end else begin
+        late.push_back(make_hyp(0, y, 0, 1));
+      end
+    end
+    for (int y = 4; y < 32; y += 4) begin
+      late.push_back(make_hyp(0, y, 2, 2));
+      late.push_back(make_hyp(1, y, 1, 2));
+    end
+    foreach (late[i]) begin
+      if (model.live_in_region(late[i].region()) + queued_in_region(late[i].region()) < 16) begin
+        send_hyp(late[i]);
+      end else begin
+        late[i].ended = 1;
+      end
+    end
+    wait_lists(late);
+    wait_settled();
+    random_commits(6, 4);
+    wait_settled();
+    end_ctu();
+
+    // CTU (2,1): above-right beyond the picture, left column from (1,1)
+    note("CTU (2,1)");
+    hs.delete();
+    for (int x = 24; x < 32; x++) begin
+      hs.push_back(make_hyp(x, 0, 0, 1));
+    end
+    hs.push_back(make_hyp(16, 0, 4, 3));
+    for (int y = 0; y < 32; y += 2) begin
+      hs.push_back(make_hyp(0, y, 1, 1));
+    end
+    foreach (hs[i]) begin
+      send_hyp(hs[i]);
+    end
+    wait_lists(hs);
+    wait_settled();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=collision
+
+  task automatic take_one(int p);
+    lst_hold[p] = 0;
+    @(tick_ev);
+    lst_hold[p] = 1;
+    @(tick_ev);
+  endtask
+
+  task automatic test_collision();
+    mrg_hyp hs[$];
+    mrg_hyp a;
+    mrg_hyp b;
+    mrg_hyp pair[$];
+    mrg_hyp w;
+    mrg_hyp big;
+    mrg_hyp wave1[$];
+    mrg_hyp wave2[$];
+    mrg_hyp one[$];
+    mrg_hyp h;
+    wave_t wv;
+    logic [127:0] beats[$];
+    longint start;
+    longint t_sent;
+    int x0;
+    int y0;
+    int y;
+    int lh;
+    int region;
+    bit allowed[64];
+    longint accepted0;
+    int taken;
+    int held;
+
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    plan_ctu(2, 0);
+    plan_ctu(3, 0);
+    plan_ctu(4, 0);
+    col_enable = 1;
+
+    // Both request ports on one region with one free slot: a released hypothesis
+    // whose list still waits at a port keeps its slot until the word is taken
+    note("both ports, one free slot");
+    lst_hold = '{1, 1};
+    for (int i = 0; i < 16; i++) begin
+      if (i == 15) begin
+        hs.push_back(make_hyp(7, 6, 0, 1));
+      end else begin
+        hs.push_back(make_hyp(4 + i % 4, 4 + i / 4, (i % 4 == 3) ? 0 : 1, (i / 4 == 3) ? 0 : 1));
+      end
+      send_hyp(hs[i]);
+    end
+    start = cycle;
+    taken = 0;
+    while (taken < 15 && cycle - start < 5000) begin
+      for (int p = 0; p < 2; p++) begin
+        if (lst_valid[p] === 1'b1 && taken < 15) begin
+          take_one(p);
+          taken++;
+        end
+      end
+      @(tick_ev);
+    end
+    while (lst_valid === 2'b00 && cycle - start < 5000) begin
+      @(tick_ev);
+    end
+    held = lst_valid[0] === 1'b1 ? 0 : 1;
+    h = model.by_tag[lst_data[held][9:0]];
+    a = null;
+    foreach (hs[i]) begin
+      if (a == null) begin
+        if (hs[i] != h && hs[i].lists > 0) begin
+          a = hs[i];
+        end
+      end
+    end
+    if (h == null || a == null) begin
+      fail("could not set up the one-free-slot case");
+    end else begin
+      model.bind_slot(h, int'(lst_data[held][19:10]));
+      beats.push_back(beat_release(h));
+      beats.push_back(beat_release(a));
+      send_commit(beats);
+      wait_commits();
+      lst_hold[1 - held] = 0;
+      a = make_hyp(4, 4, 1, 1);
+      b = make_hyp(5, 4, 0, 1);
+      send_hyp(a, 0);
+      send_hyp(b, 1);
+      wait_cycles(120);
+      if (!a.accepted || !b.accepted) begin
+        fail("requests for a region with 14 live hypotheses were refused");
+      end
+      note($sformatf("one free slot: hyp0 request has %0d list(s), hyp1 request %0d, before the held word is taken",
+                     a.lists, b.lists));
+      lst_hold = '{0, 0};
+      pair.push_back(a);
+      pair.push_back(b);
+      wait_lists(pair, 2000, "both requests after the held word was taken");
+    end
+    lst_hold = '{0, 0};
+    wait_settled();
+    beats.delete();
+    foreach (model.live[i]) begin
+      if (model.live[i].region() == 9) begin
+        beats.push_back(beat_release(model.live[i]));
+      end
+    end
+    send_commit(beats);
+    wait_commits();
+    wait_settled();
+
+    // Two free slots: both requests go in together
+    hs.delete();
+    for (int i = 0; i < 14; i++) begin
+      hs.push_back(make_hyp(8, 4, origin_lw[i % 8], origin_lh[i % 8]));
+      send_hyp(hs[i]);
+    end
+    wait_lists(hs);
+    pair.delete();
+    pair.push_back(make_hyp(8, 4, 1, 1));
+    pair.push_back(make_hyp(8, 4, 1, 0));
+    send_hyp(pair[0], 0);
+    send_hyp(pair[1], 1);
+    wait_lists(pair);
+    note($sformatf("two requests for one region accepted %0d cycle(s) apart",
+                   pair[1].accept_cycle - pair[0].accept_cycle));
+    beats.delete();
+    beats.push_back(beat_cu(pair[0], random_motion()));
+    send_commit(beats);
+    wait_commits();
+    wait_settled();
+
+    // Commits around the fill reads of a fresh region context
+    note("commits against fill reads");
+    for (int d = -4; d <= 44; d += 2) begin
+      region = 9 + ((d + 4) / 2) % 6 + 8 * (((d + 4) / 12) % 5);
+      x0 = 4 * (region % 8);
+      y0 = 4 * (region / 8);
+      if ((d + 4) % 24 == 0 && d > -4) begin
+        wait_settled();
+        end_ctu();
+      end
+      one.delete();
+      w = make_hyp(x0 - 4, y0, 2, 2);
+      send_hyp(w);
+      one.push_back(w);
+      wait_lists(one);
+      wait_settled(20);
+      wave1.delete();
+      wave2.delete();
+      wave1.push_back(make_hyp(x0, y0, 0, 2));
+      for (int i = 0; i < 7; i++) begin
+        y = y0 + urange(0, 3);
+        lh = urange(0, 2);
+        while (y + (1 << lh) > y0 + 4) begin
+          lh--;
+        end
+        wave1.push_back(make_hyp(x0, y, (lh == 0) ? 1 : 0, lh));
+      end
+      t_sent = cycle;
+      foreach (wave1[i]) begin
+        send_hyp(wave1[i], i % 2);
+      end
+      while (cycle < t_sent + 2 + d) begin
+        @(tick_ev);
+      end
+      beats.delete();
+      beats.push_back(beat_cu(w, random_motion(1000, 0)));
+      send_commit(beats);
+      wait_commits();
+      for (int i = 0; i < 6; i++) begin
+        h = make_hyp(x0, y0 + i % 4, (i % 4 == 3) ? 1 : 0, (i % 4 == 3) ? 0 : 1);
+        wave2.push_back(h);
+        send_hyp(h, i % 2);
+      end
+      wait_lists(wave1);
+      wait_lists(wave2);
+      wait_settled(10);
+      beats.delete();
+      beats.push_back(beat_cu(wave1[0], random_motion(1000, 0)));
+      send_commit(beats);
+      wait_commits();
+    end
+    wait_settled();
+
+    // A release of a slot whose list waits at the port, and purges behind it
+    note("release at the port, purge behind");
+    lst_hold = '{1, 1};
+    wv = make_wave(37, 0, 16);
+    foreach (wv.hyps[i]) begin
+      send_hyp(wv.hyps[i], i % 2);
+    end
+    start = cycle;
+    while (lst_valid !== 2'b11 && cycle - start < 2000) begin
+      @(tick_ev);
+    end
+    wait_cycles(80);
+    if (lst_valid[0] === 1'b1) begin
+      h = model.by_tag[lst_data[0][9:0]];
+      if (h == null) begin
+        fail("no hypothesis for the list at lst0");
+      end else if (!h.ended) begin
+        model.bind_slot(h, int'(lst_data[0][19:10]));
+        beats.delete();
+        beats.push_back(beat_release(h));
+        send_commit(beats);
+        wait_commits();
+      end
+    end
+    start = cycle;
+    while (wv.whole.lists == 0 && !wv.whole.ended && cycle - start < 4000) begin
+      take_one(1);
+      if (wv.whole.lists == 0) begin
+        take_one(0);
+      end
+    end
+    if (!wv.whole.ended && wv.whole.lists > 0) begin
+      beats.delete();
+      beats.push_back(beat_cu(wv.whole, random_motion()));
+      send_commit(beats);
+      wait_commits();
+    end
+    wait_cycles(60);
+    lst_hold = '{0, 0};
+    wait_settled();
+
+    // List ports held until the commits are accepted
+    note("list ports held across commits");
+    big = make_hyp(0, 0, 5, 5);
+    send_hyp(big);
+    one.delete();
+    one.push_back(big);
+    wait_lists(one);
+    lst_hold = '{1, 1};
+    hs.delete();
+    wv = make_wave(45, 0, 16);
+    foreach (wv.hyps[i]) begin
+      send_hyp(wv.hyps[i], i % 2);
+      hs.push_back(wv.hyps[i]);
+    end
+    wv = make_wave(54, 1, 16);
+    foreach (wv.hyps[i]) begin
+      send_hyp(wv.hyps[i], i % 2);
+      hs.push_back(wv.hyps[i]);
+    end
+    wait_cycles(300);
+    beats.delete();
+    pair.delete();
+    for (int p = 0; p < 2; p++) begin
+      if (lst_valid[p] === 1'b1) begin
+        h = model.by_tag[lst_data[p][9:0]];
+        if (h == null) begin
+          fail($sformatf("no hypothesis for the list at lst%0d", p));
+        end else if (!h.ended) begin
+          foreach (pair[i]) begin
+            if (h == pair[i] || h.origin_in(pair[i].x, pair[i].y, pair[i].w(), pair[i].h())) begin
+              h = null;
+              break;
+            end
+          end
+          if (h != null) begin
+            model.bind_slot(h, int'(lst_data[p][19:10]));
+            pair.push_back(h);
+            beats.push_back(beat_cu(h, random_motion()));
+            send_commit(beats);
+            beats.delete();
+          end
+        end
+      end
+    end
+    beats.push_back(beat_cu(big, random_motion()));
+    send_commit(beats);
+    start = cycle;
+    while (!commit_idle()) begin
+      if (cycle - start > 3000) begin
+        fail("commit not accepted while the list ports are held");
+        break;
+      end
+      @(tick_ev);
+    end
+    note($sformatf("commits taken in %0d cycles with both list ports held", cycle - start));
+    end_ctu();
+    wait_cycles(40);
+    lst_hold = '{0, 0};
+    wait_settled();
+
+    // Same-bank requests from both ports at 75% slot occupancy during dispatch
+    note("same-bank requests at 75% occupancy");
+    hs.delete();
+    for (int r = 16; r < 64; r++) begin
+      for (int i = 0; i < 16; i++) begin
+        h = make_hyp(4 * (r % 8), 4 * (r / 8), origin_lw[i % 8], origin_lh[i % 8]);
+        hs.push_back(h);
+        send_hyp(h, i % 2);
+      end
+    end
+    wait_lists(hs);
+    for (int r = 0; r < 64; r++) begin
+      allowed[r] = r < 16;
+    end
+    accepted0 = hyps_accepted;
+    start = cycle;
+    run_waves(cycle + 1000, 12, 100, allowed, 12, 16);
+    note($sformatf("intake %0d requests in %0d cycles", hyps_accepted - accepted0, cycle - start));
+    figure("intake_rate_pct", $sformatf("%0.1f", 100.0 * (hyps_accepted - accepted0) / (2.0 * (cycle - start))));
+    wait_settled();
+    end_ctu();
+    wait_cycles(40);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=ports: every candidate type, large CUs, double-buffered collocated
+  // sets, random ready on both list ports
+
+  task automatic ports_ctu(int rounds, int large_pct);
+    mrg_hyp hs[$];
+    for (int r = 0; r < rounds; r++) begin
+      hs.delete();
+      send_random(40, large_pct, hs);
+      wait_lists(hs);
+      random_commits(urange(2, 5), urange(0, 3));
+    end
+    wait_settled();
+  endtask
+
+  task automatic test_ports();
+    mrg_config c;
+    mrg_hyp hs[$];
+    longint t0;
+    md_avoid = 0;
+    lst_ready_pct = '{60, 75};
+    col_gap_pct = 20;
+    hyp_gap_pct = 10;
+    cmt_gap_pct = 20;
+
+    for (int k = 0; k < 4; k++) begin
+      c = picture(256, 256);
+      case (k)
+        1: begin
+          c.slice_b = 0;
+          c.num_ref_l0 = 4;
+          c.poc_cur = 40;
+          c.poc_col = 32;
+          c.poc_target[0] = 36;
+          for (int r = 0; r < 8; r++) begin
+            c.poc_colref[0][r] = 32 - 3 * r;
+            c.poc_colref[1][r] = 33 + 40 * r;
+          end
+        end
+        2: begin
+          c.no_backward_pred = 1;
+          c.col_from_l0 = 1;
+          c.num_ref_l0 = 3;
+          c.num_ref_l1 = 4;
+          c.poc_cur = -5;
+          c.poc_col = -20;
+          c.poc_target[0] = -9;
+          c.poc_target[1] = 7;
+          for (int r = 0; r < 8; r++) begin
+            c.poc_colref[0][r] = -20 + 11 * r;
+            c.poc_colref[1][r] = 200 - 300 * (r % 2);
+          end
+        end
+        3: begin
+          c.tmvp_enable = 0;
+          c.num_ref_l0 = 2;
+          c.num_ref_l1 = 2;
+        end
+        default: begin
+          c.col_from_l0 = 1;
+        end
+      endcase
+      c.compute_scale();
+      if (k > 0) begin
+        wait_settled();
+      end
+      load_picture(c);
+      col_picture++;
+      note($sformatf("picture %0d", k));
+      if (k == 0) begin
+        plan_ctu(0, 0);
+      end
+      plan_ctu(1, 0);
+      plan_ctu(0, 1);
+      plan_ctu(1, 1);
+      plan_ctu(0, 0);
+      col_enable = 1;
+      for (int j = 0; j < 4; j++) begin
+        if (k == 1 && j == 1) begin
+          // Hold the next CTU's set part way, so that its requests have to wait
+          t0 = cycle;
+          while (!(set_done_cycle.exists(model.ctu.index) && col_set_index == model.ctu.index + 1 &&
+                   col_cur != null && col_record >= 100)) begin
+            if (cycle - t0 > 3000) begin
+              fail("could not stop the collocated port inside the next CTU's set");
+              finish_run();
+            end
+            @(tick_ev);
+          end
+          col_enable = 0;
+          ports_ctu(2, 25);
+          end_ctu();
+          hs.delete();
+          send_random(12, 0, hs);
+          wait_cycles(300);
+          col_enable = 1;
+          wait_lists(hs);
+          wait_settled();
+          continue;
+        end
+        ports_ctu(2, (j == 1) ? 60 : 25);
+        end_ctu();
+      end
+    end
+    wait_settled();
+    for (int s = 0; s < 5; s++) begin
+      if (model.source_count[s] == 0) begin
+        fail($sformatf("no list had a candidate of source %0d", s));
+      end
+    end
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    model = new();
+    tags_reset();
+    hyp_data[0] = '0;
+    hyp_data[1] = '0;
+    if (test_name == "axi_sensor") begin
+      sns_period_ns = 40.0371;
+    end
+    $display("test %s, seed %0d, clk period %0.6f ns, %0d lanes", test_name, seed, period_ns, lanes);
+
+    // Power-on reset, all three domains
+    repeat (10) @(tick_ev);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    @(tick_ev);
+    #(period_ns * 0.29);
+    axi_rst_n = 1'b1;
+    repeat (4) @(tick_ev);
+    core_enable = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "rebuild": test_rebuild();
+      "passthrough": test_passthrough();
+      "resets": test_resets();
+      "axi_sensor": test_axi_sensor();
+      "ctu_boundary": test_ctu_boundary();
+      "collision": test_collision();
+      "ports": test_ports();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+tb/mrg_ref_model.sv
+tb/alphorn_mrg_tb.sv
