@@ -168,8 +168,8 @@ module alphorn_mrg #(
     .cfg_load             (cfg_load),
     .scale_ready          (scale_ready),
     .live_slots           (live_slots),
-    .list_pulse           (|list_pulses),
-    .rebuild_pulse        (|rebuild_pulses),
+    .list_pulse           (list_pulses),
+    .rebuild_pulse        (rebuild_pulses),
     .commit_pulse         (commit_pulse),
     .sensor_code          (sensor_code),
     .sensor_code_valid    (sensor_code_valid),
@@ -259,6 +259,10 @@ module alphorn_mrg #(
   logic           ctu_end;
   logic           effect_valid;
   logic [15:0]    effect_rect;
+  logic           take_cu;
+  logic [15:0]    take_rect;
+  logic [1:0]     wait_valid;
+  logic [31:0]    wait_rect;
   logic           search_start;
   logic           search_skip;
   logic [7:0]     search_number;
@@ -300,6 +304,10 @@ module alphorn_mrg #(
     .ctu_end        (ctu_end),
     .effect_valid   (effect_valid),
     .effect_rect    (effect_rect),
+    .take_cu        (take_cu),
+    .take_rect      (take_rect),
+    .wait_valid     (wait_valid),
+    .wait_rect      (wait_rect),
     .search_start   (search_start),
     .search_skip    (search_skip),
     .search_number  (search_number),
@@ -344,6 +352,7 @@ module alphorn_mrg #(
   logic [19:0]  alloc_slot;
   logic [1:0]   alloc_pend;
   logic [1:0]   alloc_large;
+  logic [7:0]   alloc_reach;
   logic [3:0]   desc_wr_valid;
   logic [3:0]   desc_wr_old;
   logic [31:0]  desc_wr_addr;
@@ -378,6 +387,7 @@ module alphorn_mrg #(
     .alloc_slot     (alloc_slot),
     .alloc_pend     (alloc_pend),
     .alloc_large    (alloc_large),
+    .alloc_reach    (alloc_reach),
     .desc_wr_valid  (desc_wr_valid),
     .desc_wr_old    (desc_wr_old),
     .desc_wr_addr   (desc_wr_addr),
@@ -459,6 +469,10 @@ module alphorn_mrg #(
     .take_ctu_end            (take_ctu_end),
     .effect_valid            (effect_valid),
     .effect_rect             (effect_rect),
+    .take_cu                 (take_cu),
+    .take_rect               (take_rect),
+    .wait_valid              (wait_valid),
+    .wait_rect               (wait_rect),
     .search_start            (search_start),
     .search_skip             (search_skip),
     .search_number           (search_number),
@@ -485,6 +499,7 @@ module alphorn_mrg #(
     .alloc_slot              (alloc_slot),
     .alloc_pend              (alloc_pend),
     .alloc_large             (alloc_large),
+    .alloc_reach             (alloc_reach),
     .desc_wr_valid           (desc_wr_valid),
     .desc_wr_old             (desc_wr_old),
     .desc_wr_addr            (desc_wr_addr),

@@ -11,6 +11,10 @@ module mrg_commit (
   output logic           take_ctu_end,
   output logic           take_end,
   output logic [9:0]     take_slot,
+  output logic           take_cu,
+  output logic [15:0]    take_rect,
+  output logic [1:0]     wait_valid,
+  output logic [31:0]    wait_rect,
   output logic           end_valid,
   output logic [9:0]     end_slot,
   output logic           ctu_end,
@@ -103,6 +107,8 @@ module mrg_commit (
   // The transfer itself, for the purge check of lists reaching a port in the same cycle
   assign take_end = take & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
   assign take_slot = cmt_data[11:2];
+  assign take_cu = take & (in_kind == KIND_CU);
+  assign take_rect = cmt_data[27:12];
 
 
   always_ff @(posedge clk) begin
@@ -238,6 +244,12 @@ module mrg_commit (
   logic       head_start;
   logic       writing;
   logic       write_last;
+
+  // CU beats accepted that have not reached the head yet: every live slot whose origin they cover
+  // is a loser (or the winner), whatever the search later finds
+  assign wait_valid[0] = (queue_count != 2'd0) & (state == STATE_IDLE) & (head_kind == KIND_CU);
+  assign wait_valid[1] = (queue_count == 2'd2) & (queue_data[1][1:0] == KIND_CU);
+  assign wait_rect = {queue_data[1][27:12], queue_data[0][27:12]};
 
   // Write plan: lines along the longer side, up to eight records of a line per cycle, at least two cycles
   assign by_rows = head_lw >= head_lh;

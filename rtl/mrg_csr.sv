@@ -47,8 +47,8 @@ module mrg_csr (
 
   input  logic         scale_ready,
   input  logic [10:0]  live_slots,
-  input  logic         list_pulse,
-  input  logic         rebuild_pulse,
+  input  logic [1:0]   list_pulse,
+  input  logic [1:0]   rebuild_pulse,
   input  logic         commit_pulse,
 
   input  logic [9:0]   sensor_code,
@@ -429,16 +429,16 @@ module mrg_csr (
   always_ff @(posedge clk) begin
     if (rst) begin
       list_count <= 32'd0;
-    end else if (list_pulse) begin
-      list_count <= list_count + 32'd1;
+    end else if (|list_pulse) begin
+      list_count <= list_count + {30'd0, list_pulse[1] & list_pulse[0], list_pulse[1] ^ list_pulse[0]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rebuild_count <= 32'd0;
-    end else if (rebuild_pulse) begin
-      rebuild_count <= rebuild_count + 32'd1;
+    end else if (|rebuild_pulse) begin
+      rebuild_count <= rebuild_count + {30'd0, rebuild_pulse[1] & rebuild_pulse[0], rebuild_pulse[1] ^ rebuild_pulse[0]};
     end
   end
 

@@ -28,6 +28,7 @@ module mrg_hyp_in (
   output logic [19:0]    alloc_slot,
   output logic [1:0]     alloc_pend,
   output logic [1:0]     alloc_large,
+  output logic [7:0]     alloc_reach,
   output logic [3:0]     desc_wr_valid,
   output logic [3:0]     desc_wr_old,
   output logic [31:0]    desc_wr_addr,
@@ -57,6 +58,16 @@ module mrg_hyp_in (
     logic [7:0] difference;
     difference = started - number;
     return (difference != 8'd0) & ~difference[7];
+  endfunction
+
+  // How far a CU reaches past its region along one axis: {crosses the far edge, reaches it}
+  function automatic logic [1:0] reach(
+    input logic [1:0] low,
+    input logic [2:0] l
+  );
+    logic [3:0] far;
+    far = {2'b00, low} + (4'd1 << l[1:0]);
+    return {(l > 3'd2) | (far > 4'd4), (l > 3'd2) | (far >= 4'd4)};
   endfunction
 
   // Commit and CTU numbering
@@ -212,7 +223,8 @@ module mrg_hyp_in (
 
   assign free_mask[0] = free_base[0];
   assign first_pick = first_free(free_base[0]);
-  assign free_mask[1] = free_base[1] & ~(((pick_region[0] == pick_region[1]) & first_pick[4]) ? (16'd1 << first_pick[3:0]) : 16'd0);
+  assign free_mask[1] = free_base[1] & ~(((entry_count[0] != 2'd0) & (pick_region[0] == pick_region[1]) & first_pick[4]) ?
+                                          (16'd1 << first_pick[3:0]) : 16'd0);
   assign second_pick = first_free(free_mask[1]);
   assign found[0] = first_pick[4];
   assign found_index[0] = first_pick[3:0];
@@ -340,6 +352,9 @@ module mrg_hyp_in (
     assign alloc_slot[10*p +: 10] = {head_region[p], pick_index[p]};
     assign alloc_large[p] = head_large[p];
     assign alloc_pend[p] = ~head_large[p];
+    // {down: crosses, reaches; right: crosses, reaches}
+    assign alloc_reach[4*p +: 4] = {reach(entry_data[p][0][16:15], entry_data[p][0][25:23]),
+                                    reach(entry_data[p][0][11:10], entry_data[p][0][22:20])};
   end
 
   // Descriptor places, one per bank, drained by the scheduler

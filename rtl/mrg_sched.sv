@@ -17,6 +17,10 @@ module mrg_sched #(
   input  logic                       take_ctu_end,
   input  logic                       effect_valid,
   input  logic [15:0]                effect_rect,
+  input  logic                       take_cu,
+  input  logic [15:0]                take_rect,
+  input  logic [1:0]                 wait_valid,
+  input  logic [31:0]                wait_rect,
   input  logic                       search_start,
   input  logic                       search_skip,
   input  logic [7:0]                 search_number,
@@ -43,6 +47,7 @@ module mrg_sched #(
   input  logic [19:0]                alloc_slot,
   input  logic [1:0]                 alloc_pend,
   input  logic [1:0]                 alloc_large,
+  input  logic [7:0]                 alloc_reach,
   input  logic [3:0]                 desc_wr_valid,
   input  logic [3:0]                 desc_wr_old,
   input  logic [31:0]                desc_wr_addr,
@@ -87,7 +92,7 @@ module mrg_sched #(
   localparam int CAM_BITS = $clog2(CAM);
   localparam int REBUILD_DEPTH = 8;
   localparam int LARGE_DEPTH = 16;
-  localparam int LOSER_DEPTH = 8;
+  localparam int LOSER_DEPTH = 4;
   localparam int HOLD_DEPTH = 3;
   localparam int ARRIVE_DEPTH = 3;
   localparam int CAM_MARGIN = 12;
@@ -182,9 +187,20 @@ module mrg_sched #(
   function automatic logic [3:0] ended_in(
     input logic [7:0] quarter,
     input logic       ending,
-    input logic [9:0] slot
+    input logic [7:0] end_quarter,
+    input logic [3:0] end_mask
   );
-    return (ending && slot[9:2] == quarter) ? (4'd1 << slot[1:0]) : 4'd0;
+    return (ending && end_quarter == quarter) ? end_mask : 4'd0;
+  endfunction
+
+  // A slot ended by the slot operation of this cycle
+  function automatic logic ends_slot(
+    input logic [9:0] slot,
+    input logic       ending,
+    input logic [7:0] end_quarter,
+    input logic [3:0] end_mask
+  );
+    return ending & (slot[9:2] == end_quarter) & end_mask[slot[1:0]];
   endfunction
 
   // Round-robin pick: the first set bit at or after start, else the first set bit
@@ -211,14 +227,31 @@ module mrg_sched #(
   function automatic logic superseded(
     input logic [9:0]  slot,
     input logic        end_now,
-    input logic [9:0]  end_slot_now,
+    input logic [7:0]  end_quarter_now,
+    input logic [3:0]  end_mask_now,
     input logic [1:0]  kill_now,
     input logic [19:0] kill_slots_now,
     input logic        issue_now,
     input logic [9:0]  issue_slot_now
   );
-    return (end_now & (slot == end_slot_now)) | (kill_now[0] & (slot == kill_slots_now[9:0])) |
+    return ends_slot(slot, end_now, end_quarter_now, end_mask_now) | (kill_now[0] & (slot == kill_slots_now[9:0])) |
            (kill_now[1] & (slot == kill_slots_now[19:10])) | (issue_now & (slot == issue_slot_now));
+  endfunction
+
+  // Origin of a slot covered by a CU beat accepted but not yet at the commit unit's head
+  function automatic logic covered(
+    input logic [9:0]  origin,
+    input logic [1:0]  rect_valid,
+    input logic [31:0] rects
+  );
+    logic hit;
+    hit = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      if (rect_valid[r] && judge({6'd0, origin}, rects[16*r +: 16])[0]) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
   endfunction
 
   // Picture limits of the current CTU in 4-sample units
@@ -351,27 +384,32 @@ module mrg_sched #(
     assign any_pend[g] = |pend_word[g];
   end
 
-  // Slot operation port: ends by name first, then marks after a descriptor update, then losers
+  // Slot operation port, on one quarter (four slots) per cycle: ends by name first, then marks
+  // after a descriptor update, then the losers of one search batch
   logic       op_valid;
-  logic [9:0] op_slot;
+  logic [7:0] op_quarter;
+  logic [3:0] op_mask;
   logic       op_mark;
   logic       op_end;
-  logic       op_was_live;
+  logic [3:0] op_was_live;
   logic       mark_request;
   logic [9:0] mark_slot;
   logic       mark_taken;
   logic       loser_valid;
-  logic [9:0] loser_slot;
+  logic [7:0] loser_quarter;
+  logic [3:0] loser_mask;
+  logic       loser_room;
   logic       loser_pop;
   logic       dependant_kill;
 
-  assign op_valid = end_valid | mark_request | loser_valid;
-  assign op_slot = end_valid ? end_slot : (mark_request ? mark_slot : loser_slot);
+  assign op_valid = end_valid | mark_request | (loser_valid & loser_room);
+  assign op_quarter = end_valid ? end_slot[9:2] : (mark_request ? mark_slot[9:2] : loser_quarter);
+  assign op_mask = end_valid ? (4'd1 << end_slot[1:0]) : (mark_request ? (4'd1 << mark_slot[1:0]) : loser_mask);
   assign op_mark = ~end_valid & mark_request;
   assign op_end = op_valid & ~op_mark;
   assign mark_taken = ~end_valid & mark_request;
-  assign loser_pop = ~end_valid & ~mark_request & loser_valid;
-  assign op_was_live = live[op_slot];
+  assign loser_pop = ~end_valid & ~mark_request & loser_valid & loser_room;
+  assign op_was_live = live[4*op_quarter +: 4] & op_mask;
 
   // Pending bits cleared by the dispatch pipelines, one port per half
   logic [1:0] clear_valid;
@@ -385,7 +423,9 @@ module mrg_sched #(
 
   assign hit_alloc0 = alloc_valid[0] ? (1024'd1 << alloc_slot[9:0]) : 1024'd0;
   assign hit_alloc1 = alloc_valid[1] ? (1024'd1 << alloc_slot[19:10]) : 1024'd0;
-  assign hit_op = op_valid ? (1024'd1 << op_slot) : 1024'd0;
+  for (genvar g = 0; g < 256; g++) begin : gen_hit_op
+    assign hit_op[4*g +: 4] = (op_valid && op_quarter == 8'(g)) ? op_mask : 4'd0;
+  end
   assign hit_clear0 = clear_valid[0] ? (1024'd1 << clear_slot[0]) : 1024'd0;
   assign hit_clear1 = clear_valid[1] ? (1024'd1 << clear_slot[1]) : 1024'd0;
 
@@ -412,6 +452,36 @@ module mrg_sched #(
     end
   end
 
+  // Per region: some live CU reaches (or crosses) the region's right or bottom edge; cleared once
+  // the region has no live slot. The search visits regions left of or above a commit only for these.
+  logic [63:0] reach_right;
+  logic [63:0] cross_right;
+  logic [63:0] reach_down;
+  logic [63:0] cross_down;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      reach_right <= '0;
+      cross_right <= '0;
+      reach_down <= '0;
+      cross_down <= '0;
+    end else begin
+      for (int r = 0; r < 64; r++) begin
+        logic [3:0] set;
+        set = 4'd0;
+        for (int p = 0; p < 2; p++) begin
+          if (alloc_valid[p] && alloc_slot[10*p+4 +: 6] == 6'(r)) begin
+            set = set | alloc_reach[4*p +: 4];
+          end
+        end
+        reach_right[r] <= set[0] | (reach_right[r] & any_live[r]);
+        cross_right[r] <= set[1] | (cross_right[r] & any_live[r]);
+        reach_down[r] <= set[2] | (reach_down[r] & any_live[r]);
+        cross_down[r] <= set[3] | (cross_down[r] & any_live[r]);
+      end
+    end
+  end
+
   // Live count for the status register
   logic [10:0] live_count;
 
@@ -419,7 +489,8 @@ module mrg_sched #(
     if (rst || ctu_end) begin
       live_count <= 11'd0;
     end else begin
-      live_count <= live_count + 11'(alloc_valid[0]) + 11'(alloc_valid[1]) - 11'(op_end & op_was_live);
+      live_count <= live_count + 11'(alloc_valid[0]) + 11'(alloc_valid[1]) -
+                    (op_end ? 11'($countones(op_was_live)) : 11'd0);
     end
   end
 
@@ -436,17 +507,22 @@ module mrg_sched #(
   logic                entry_valid [CAM];
   logic [9:0]          entry_slot [CAM];
   logic [1:0]          entry_seq [CAM];
+  logic [9:0]          entry_origin [CAM];
   logic [CAM_BITS:0]   free_entries;
   logic                cam_room;
 
   logic [1:0]          cam_take;
   logic [9:0]          cam_take_slot [2];
   logic [1:0]          cam_take_seq [2];
+  logic [9:0]          cam_take_origin [2];
   logic [CAM_BITS-1:0] cam_free_index [2];
   logic                taken_found [2];
   logic [CAM_BITS-1:0] taken_index [2];
 
   // Kill events, from flops; a kill of slot s takes every list of s in the lanes
+  logic                lk_valid [2];
+  logic [7:0]          lk_quarter [2];
+  logic [3:0]          lk_mask [2];
   logic [1:0]          kill_next;
   logic [9:0]          kill_next_slot [2];
   logic                kill_all_next;
@@ -477,6 +553,13 @@ module mrg_sched #(
       end
     end
     verify_busy = 2'b00;
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (lk_valid[k] && ends_slot(verify_slot[10*p +: 10], 1'b1, lk_quarter[k], lk_mask[k])) begin
+          verify_busy[p] = 1'b1;
+        end
+      end
+    end
     for (int e = 0; e < CAM; e++) begin
       if (entry_valid[e] && entry_slot[e] == verify_slot[9:0]) begin
         verify_busy[0] = 1'b1;
@@ -502,6 +585,7 @@ module mrg_sched #(
             entry_valid[e] <= 1'b1;
             entry_slot[e] <= cam_take_slot[t];
             entry_seq[e] <= cam_take_seq[t];
+            entry_origin[e] <= cam_take_origin[t];
           end
         end
       end
@@ -685,6 +769,15 @@ module mrg_sched #(
         phase_columns[c] = (3'(c) >= walk_box[2:0]) & (3'(c) <= walk_box[8:6]);
       end
     end
+    // Left of the box: CUs reaching the next region (the column next to the box) or crossing into
+    // it (further columns); above the box likewise downwards
+    for (int c = 0; c < 8; c++) begin
+      if (walk_phase == 2'd1) begin
+        phase_columns[c] = phase_columns[c] & ((3'(c) == walk_box[2:0] - 3'd1) ? reach_right[8*walk_row + c] : cross_right[8*walk_row + c]);
+      end else if (walk_phase == 2'd2) begin
+        phase_columns[c] = phase_columns[c] & ((walk_row == walk_box[5:3] - 3'd1) ? reach_down[8*walk_row + c] : cross_down[8*walk_row + c]);
+      end
+    end
     row_columns = phase_columns & any_live[8*walk_row +: 8];
     row_has_first = 1'b0;
     row_first = 3'd0;
@@ -728,12 +821,13 @@ module mrg_sched #(
     region_last = (quarter_left & ~(4'd1 << quarter)) == 4'd0;
   end
 
-  // Slots whose descriptor still waits in the intake were allocated after the search started
+  // Slots whose descriptor still waits in the intake were allocated after the search started (an
+  // older one is written first: it has priority over the read)
   logic [3:0] scan_buffered;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      scan_buffered[b] = desc_wr_valid[b] & (desc_wr_addr[8*b +: 8] == {walk_region, quarter});
+      scan_buffered[b] = desc_wr_valid[b] & ~desc_wr_old[b] & (desc_wr_addr[8*b +: 8] == {walk_region, quarter});
     end
   end
 
@@ -824,8 +918,8 @@ module mrg_sched #(
     end
     read_quarter[0] <= scan_addr;
     read_quarter[1] <= read_quarter[0];
-    read_live[0] <= scan_request & ~ended_in(scan_addr, op_end, op_slot);
-    read_live[1] <= read_live[0] & ~ended_in(read_quarter[0], op_end, op_slot);
+    read_live[0] <= scan_request & ~ended_in(scan_addr, op_end, op_quarter, op_mask);
+    read_live[1] <= read_live[0] & ~ended_in(read_quarter[0], op_end, op_quarter, op_mask);
   end
 
   logic [DESC-1:0] arrive_desc [4];
@@ -834,7 +928,7 @@ module mrg_sched #(
   // A slot allocated after the search started was not live at the commit
   always_comb begin
     logic [3:0] ended;
-    ended = ended_in(read_quarter[1], op_end, op_slot);
+    ended = ended_in(read_quarter[1], op_end, op_quarter, op_mask);
     for (int b = 0; b < 4; b++) begin
       arrive_desc[b] = bank_rdata[b][DESC-1:0];
       arrive_live[b] = read_live[1][b] & (bank_rdata[b][47:40] != search_id) & ~ended[b];
@@ -953,18 +1047,10 @@ module mrg_sched #(
   // A search batch finishes when its losers fit the queue and the result place is free
   logic       result_valid;
   logic       result_free;
-  logic [3:0] loser_count;
-  logic [2:0] batch_loser_count;
-
-  always_comb begin
-    batch_loser_count = 3'd0;
-    for (int b = 0; b < 4; b++) begin
-      batch_loser_count = batch_loser_count + 3'(batch_loser[b]);
-    end
-  end
+  logic [2:0] loser_count;
 
   assign batch_advance = batch_valid & (~batch_last | ~batch_scan |
-                         (result_free & ({1'b0, batch_loser_count} <= 4'(LOSER_DEPTH) - loser_count)));
+                         (result_free & ((batch_loser == 4'd0) | (loser_count != 3'(LOSER_DEPTH)))));
   assign batch_finish = batch_advance & batch_last;
 
   always_ff @(posedge clk) begin
@@ -998,12 +1084,12 @@ module mrg_sched #(
       target = hold_count - {1'b0, hold_pop};
       if (hold_pop && s < HOLD_DEPTH - 1) begin
         hold_quarter[s] <= hold_quarter[s+1];
-        hold_live[s] <= hold_live[s+1] & ~ended_in(hold_quarter[s+1], op_end, op_slot);
+        hold_live[s] <= hold_live[s+1] & ~ended_in(hold_quarter[s+1], op_end, op_quarter, op_mask);
         for (int b = 0; b < 4; b++) begin
           hold_desc[s][b] <= hold_desc[s+1][b];
         end
       end else begin
-        hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_slot);
+        hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_quarter, op_mask);
       end
       if (hold_push && target == 2'(s)) begin
         hold_quarter[s] <= read_quarter[1];
@@ -1082,7 +1168,8 @@ module mrg_sched #(
   always_comb begin
     killed_now = 4'd0;
     for (int b = 0; b < 4; b++) begin
-      killed_now[b] = kill_valid[1] & (kill_slot[19:10] == {result_quarter, 2'(b)});
+      killed_now[b] = (kill_valid[0] & (kill_slot[9:0] == {result_quarter, 2'(b)})) |
+                      (kill_valid[1] & (kill_slot[19:10] == {result_quarter, 2'(b)}));
     end
   end
 
@@ -1091,7 +1178,7 @@ module mrg_sched #(
   always_comb begin
     next_quarter = result_load ? batch_quarter : result_quarter;
     next_dependant = result_load ? batch_dependant :
-                     (result_dependant & ~({3'd0, serial_take} << serial_index) & ~ended_in(result_quarter, op_end, op_slot));
+                     (result_dependant & ~({3'd0, serial_take} << serial_index) & ~ended_in(result_quarter, op_end, op_quarter, op_mask));
     next_killed = result_load ? 4'd0 : (result_killed | killed_now);
     dependant_kill = 1'b0;
     dependant_slot = {next_quarter, 2'd0};
@@ -1103,12 +1190,177 @@ module mrg_sched #(
     end
   end
 
-  // Port 1 kills the loser leaving the queue (an ended slot first), else the next dependant;
-  // port 0 kills a slot named by a beat
-  assign kill_next[1] = loser_pop | dependant_kill;
-  assign kill_next_slot[1] = loser_pop ? loser_slot : dependant_slot;
-  assign kill_next[0] = take_end;
-  assign kill_next_slot[0] = take_slot;
+  // Losers with a job or list in a lane: kill set, two quarters, filled when the losers end (the
+  // lists in flight are known then: no job of an ended slot is accepted afterwards)
+  logic [3:0] lk_found;
+  logic [3:0] lk_first;
+  logic [3:0] lk_second;
+  logic       lk_push;
+
+  always_comb begin
+    lk_found = 4'd0;
+    for (int e = 0; e < CAM; e++) begin
+      if (entry_valid[e] && entry_slot[e][9:2] == loser_quarter) begin
+        lk_found[entry_slot[e][1:0]] = 1'b1;
+      end
+    end
+    lk_found = lk_found & loser_mask;
+    lk_first = lk_mask[0] & (~lk_mask[0] + 4'd1);
+    lk_second = (lk_mask[0] & ~lk_first) & (~(lk_mask[0] & ~lk_first) + 4'd1);
+  end
+
+  assign lk_push = loser_pop & (lk_found != 4'd0);
+  assign loser_room = ~lk_valid[1];
+
+  function automatic logic [1:0] bit_index(input logic [3:0] one_hot);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int b = 0; b < 4; b++) begin
+      if (one_hot[b]) begin
+        index = 2'(b);
+      end
+    end
+    return index;
+  endfunction
+
+  // Lists in flight of slots whose origin a committed CU covers (losers, found before the search
+  // reaches them): the entries are compared with each kind-0 beat in the cycle of its acceptance,
+  // and so is a job taken by a lane while such a beat waits; later jobs of such slots are dropped
+  // before they reach a lane (covered)
+  logic [CAM-1:0]  rk_mask;
+  logic [CAM-1:0]  rk_pending;
+  logic [CAM-1:0]  rk_hits;
+  logic [CAM-1:0]  rk_first;
+  logic [CAM-1:0]  rk_second;
+  logic [CAM-1:0]  cam_valid;
+
+  always_comb begin
+    for (int e = 0; e < CAM; e++) begin
+      cam_valid[e] = entry_valid[e];
+      rk_hits[e] = take_cu & entry_valid[e] & (entry_slot[e] != take_slot) &
+                   judge({6'd0, entry_origin[e]}, take_rect)[0];
+    end
+    // A job taken by a lane while a CU beat covering its origin waits is killed as well
+    for (int t = 0; t < 2; t++) begin
+      for (int e = 0; e < CAM; e++) begin
+        if (cam_take[t] && cam_free_index[t] == CAM_BITS'(e) &&
+            (covered(cam_take_origin[t], wait_valid, wait_rect) | (take_cu & judge({6'd0, cam_take_origin[t]}, take_rect)[0]))) begin
+          rk_hits[e] = 1'b1;
+        end
+      end
+    end
+    rk_pending = rk_mask & cam_valid;
+    rk_first = rk_pending & (~rk_pending + CAM'(1));
+    rk_second = (rk_pending & ~rk_first) & (~(rk_pending & ~rk_first) + CAM'(1));
+  end
+
+  function automatic logic [9:0] entry_pick(input logic [CAM-1:0] one_hot, input logic [9:0] slots [CAM]);
+    logic [9:0] slot;
+    slot = 10'd0;
+    for (int e = 0; e < CAM; e++) begin
+      if (one_hot[e]) begin
+        slot = slots[e];
+      end
+    end
+    return slot;
+  endfunction
+
+  // Kill ports: a slot named by a beat (port 0), then covered lists, then losers, then the next
+  // dependant
+  logic [1:0] free_ports;
+  logic [1:0] rk_avail;
+  logic [1:0] rk_use;
+  logic [1:0] lk_avail;
+  logic [1:0] lk_use;
+  logic       dep_use;
+  logic [9:0] kill_order [5];
+  logic [4:0] kill_order_valid;
+
+  always_comb begin
+    free_ports = take_end ? 2'd1 : 2'd2;
+    rk_avail = {1'b0, rk_first != '0} + {1'b0, rk_second != '0};
+    lk_avail = lk_valid[0] ? ((lk_second != 4'd0) ? 2'd2 : 2'd1) : 2'd0;
+    rk_use = (rk_avail < free_ports) ? rk_avail : free_ports;
+    lk_use = (lk_avail < free_ports - rk_use) ? lk_avail : (free_ports - rk_use);
+    dep_use = dependant_kill & ((free_ports - rk_use - lk_use) != 2'd0);
+    kill_order[0] = take_slot;
+    kill_order[1] = entry_pick(rk_first, entry_slot);
+    kill_order[2] = entry_pick(rk_second, entry_slot);
+    kill_order[3] = {lk_quarter[0], bit_index(lk_first)};
+    kill_order[4] = {lk_quarter[0], bit_index(lk_second)};
+    kill_order_valid = {lk_use == 2'd2, lk_use != 2'd0, rk_use == 2'd2, rk_use != 2'd0, take_end};
+    kill_next = 2'b00;
+    kill_next_slot[0] = dependant_slot;
+    kill_next_slot[1] = dependant_slot;
+    for (int k = 4; k >= 0; k--) begin
+      if (kill_order_valid[k]) begin
+        kill_next_slot[1] = kill_next_slot[0];
+        kill_next[1] = kill_next[0];
+        kill_next_slot[0] = kill_order[k];
+        kill_next[0] = 1'b1;
+      end
+    end
+    if (dep_use) begin
+      if (kill_next[0]) begin
+        kill_next[1] = 1'b1;
+        kill_next_slot[1] = dependant_slot;
+      end else begin
+        kill_next[0] = 1'b1;
+        kill_next_slot[0] = dependant_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rk_mask <= '0;
+    end else begin
+      rk_mask <= (rk_pending & ~((rk_use != 2'd0) ? rk_first : '0) & ~((rk_use == 2'd2) ? rk_second : '0)) | rk_hits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      lk_valid[0] <= 1'b0;
+      lk_valid[1] <= 1'b0;
+    end else begin
+      logic       done;
+      logic [3:0] mask_after;
+      mask_after = lk_mask[0] & ~((lk_use != 2'd0) ? lk_first : 4'd0) & ~((lk_use == 2'd2) ? lk_second : 4'd0);
+      done = lk_valid[0] & (mask_after == 4'd0);
+      if (lk_valid[0]) begin
+        lk_mask[0] <= mask_after;
+      end
+      if (done) begin
+        lk_valid[0] <= lk_valid[1];
+        lk_quarter[0] <= lk_quarter[1];
+        lk_mask[0] <= lk_mask[1];
+        lk_valid[1] <= 1'b0;
+        if (lk_push) begin
+          if (lk_valid[1]) begin
+            lk_valid[1] <= 1'b1;
+            lk_quarter[1] <= loser_quarter;
+            lk_mask[1] <= lk_found;
+          end else begin
+            lk_valid[0] <= 1'b1;
+            lk_quarter[0] <= loser_quarter;
+            lk_mask[0] <= lk_found;
+          end
+        end
+      end else if (lk_push) begin
+        if (lk_valid[0]) begin
+          lk_valid[1] <= 1'b1;
+          lk_quarter[1] <= loser_quarter;
+          lk_mask[1] <= lk_found;
+        end else begin
+          lk_valid[0] <= 1'b1;
+          lk_quarter[0] <= loser_quarter;
+          lk_mask[0] <= lk_found;
+        end
+      end
+    end
+  end
+
   assign kill_all_next = take_ctu_end;
 
   always_ff @(posedge clk) begin
@@ -1136,41 +1388,41 @@ module mrg_sched #(
       end
     end else begin
       result_dependant <= result_dependant & ~({3'd0, serial_take} << serial_index) &
-                          ~ended_in(result_quarter, op_end, op_slot);
+                          ~ended_in(result_quarter, op_end, op_quarter, op_mask);
     end
   end
 
-  // Loser queue
-  logic [9:0] loser_entry [LOSER_DEPTH];
-  logic [2:0] loser_head;
+  // Loser queue: the losers of one batch per entry, ended together; a slot ended by name in the
+  // meantime leaves its entry (it may be allocated again)
+  logic [7:0] lq_quarter_l [LOSER_DEPTH];
+  logic [3:0] lq_mask_l [LOSER_DEPTH];
+  logic [1:0] loser_head;
   logic       loser_load;
 
-  assign loser_load = batch_finish & batch_scan;
+  assign loser_load = batch_finish & batch_scan & (batch_loser != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      loser_count <= 4'd0;
-      loser_head <= 3'd0;
+      loser_count <= 3'd0;
+      loser_head <= 2'd0;
     end else begin
-      loser_count <= loser_count + (loser_load ? {1'b0, batch_loser_count} : 4'd0) - {3'd0, loser_pop};
+      loser_count <= loser_count + {2'd0, loser_load} - {2'd0, loser_pop};
       if (loser_pop) begin
-        loser_head <= loser_head + 3'd1;
+        loser_head <= loser_head + 2'd1;
       end
     end
+    for (int e = 0; e < LOSER_DEPTH; e++) begin
+      lq_mask_l[e] <= lq_mask_l[e] & ~ended_in(lq_quarter_l[e], end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
+    end
     if (loser_load) begin
-      logic [2:0] position;
-      position = loser_head + loser_count[2:0];
-      for (int b = 0; b < 4; b++) begin
-        if (batch_loser[b]) begin
-          loser_entry[position] <= {batch_quarter, 2'(b)};
-          position = position + 3'd1;
-        end
-      end
+      lq_quarter_l[2'(loser_head + loser_count[1:0])] <= batch_quarter;
+      lq_mask_l[2'(loser_head + loser_count[1:0])] <= batch_loser & ~ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
     end
   end
 
-  assign loser_valid = loser_count != 4'd0;
-  assign loser_slot = loser_entry[loser_head];
+  assign loser_valid = loser_count != 3'd0;
+  assign loser_quarter = lq_quarter_l[loser_head];
+  assign loser_mask = lq_mask_l[loser_head];
 
   // ---------------------------------------------------------------------------
   // Dependants: rebuilt at once when a lane is free, else queued; on overflow the
@@ -1230,15 +1482,23 @@ module mrg_sched #(
   assign number_reached = (commit_count - scan_number) < 8'd128;
   assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & cam_room &
                       job_free[standby_half];
+  // A dependant covered by a waiting CU beat is a loser of that commit: its rebuild is dropped
+  logic serial_covered;
+  logic serial_discard;
+  logic rq_head_covered;
+
+  assign serial_covered = covered(serial_desc[19:10], wait_valid, wait_rect);
+  assign rq_head_covered = covered(rq_desc[rq_head][19:10], wait_valid, wait_rect);
   assign serial_ready = serial_valid & serial_killed;
-  assign serial_direct = serial_ready & (rq_count == 4'd0) & standby_ok & number_reached & ~serial_known;
-  assign rebuild_from_queue = ~serial_direct & rq_head_ready & standby_ok;
+  assign serial_discard = serial_ready & serial_covered;
+  assign serial_direct = serial_ready & ~serial_covered & (rq_count == 4'd0) & standby_ok & number_reached & ~serial_known;
+  assign rebuild_from_queue = ~serial_direct & rq_head_ready & ~rq_head_covered & standby_ok;
   assign rebuild_go = serial_direct | rebuild_from_queue;
-  assign serial_queue = serial_ready & ~serial_direct & (serial_known | ~rq_full);
-  assign serial_overflow = serial_ready & ~serial_direct & ~serial_known & rq_full & wb_room & ~rebuild_go & ~pipe_issue;
-  assign serial_take = serial_direct | serial_queue | serial_overflow;
+  assign serial_queue = serial_ready & ~serial_covered & ~serial_direct & (serial_known | ~rq_full);
+  assign serial_overflow = serial_ready & ~serial_covered & ~serial_direct & ~serial_known & rq_full & wb_room & ~rebuild_go & ~pipe_issue;
+  assign serial_take = serial_direct | serial_queue | serial_overflow | serial_discard;
   assign rq_push = serial_queue & ~serial_known;
-  assign rq_pop = rebuild_from_queue | ((rq_count != 4'd0) & ~rq_valid[rq_head]);
+  assign rq_pop = rebuild_from_queue | ((rq_count != 4'd0) & (~rq_valid[rq_head] | (rq_head_covered & ~serial_direct)));
 
   assign rebuild_desc = serial_direct ? serial_desc[38:0] : rq_desc[rq_head][38:0];
   assign issue_slot = serial_direct ? serial_slot : (rebuild_from_queue ? rq_slot[rq_head] : pipe_issue_slot);
@@ -1260,7 +1520,7 @@ module mrg_sched #(
         rq_valid[rq_head] <= 1'b0;
       end
       for (int e = 0; e < REBUILD_DEPTH; e++) begin
-        if ((op_end && rq_slot[e] == op_slot) || (pipe_issue && rq_slot[e] == pipe_issue_slot)) begin
+        if (ends_slot(rq_slot[e], op_end, op_quarter, op_mask) || (pipe_issue && rq_slot[e] == pipe_issue_slot)) begin
           rq_valid[e] <= 1'b0;
         end
       end
@@ -1353,7 +1613,7 @@ module mrg_sched #(
   logic search_idle;
 
   assign search_idle = ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & (batch_rect == 5'd0) &
-                       ~result_valid & (loser_count == 4'd0) & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
+                       ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
 
   // The first batch of a search goes ahead of the intake requests, for the rebuild latency
   always_ff @(posedge clk) begin
@@ -1629,6 +1889,7 @@ module mrg_sched #(
   logic [6:0]  jr_usable [2];
   logic [1:0]  jr_seq [2];
   logic [9:0]  jr_slot [2];
+  logic [9:0]  jr_origin [2];
   logic        jr_leave [2];
 
   // Streamed job of a half offered to the hub in this cycle
@@ -1769,9 +2030,9 @@ module mrg_sched #(
       end
       d1_stage[h] <= d0_stage[h];
       d2_stage[h] <= d1_stage[h];
-      d1_stage[h].dead <= superseded(d0_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+      d1_stage[h].dead <= superseded(d0_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
       d2_stage[h].dead <= d1_stage[h].dead |
-                          superseded(d1_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+                          superseded(d1_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
     end
   end
 
@@ -1840,8 +2101,8 @@ module mrg_sched #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       // The rebuild issue of this very job does not count against it
-      form_dead[h] = form_stage[h].dead |
-                     superseded(form_stage[h].slot, op_end, op_slot, kill_valid, kill_slot,
+      form_dead[h] = form_stage[h].dead | covered(form_desc[h][19:10], wait_valid, wait_rect) |
+                     superseded(form_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot,
                                 issue_valid & ~(pipe_issue & large_claim[h]), issue_slot);
     end
   end
@@ -1874,15 +2135,15 @@ module mrg_sched #(
             aq_stage[h][e] <= aq_stage[h][e+1];
             aq_desc[h][e] <= aq_desc[h][e+1];
             aq_stage[h][e].dead <= aq_stage[h][e+1].dead |
-                                   superseded(aq_stage[h][e+1].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+                                   superseded(aq_stage[h][e+1].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
           end else begin
             aq_stage[h][e].dead <= aq_stage[h][e].dead |
-                                   superseded(aq_stage[h][e].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+                                   superseded(aq_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
           end
           if (push && target == 2'(e)) begin
             aq_stage[h][e] <= d2_stage[h];
             aq_stage[h][e].dead <= d2_stage[h].dead |
-                                   superseded(d2_stage[h].slot, op_end, op_slot, kill_valid, kill_slot, issue_valid, issue_slot);
+                                   superseded(d2_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
             aq_desc[h][e] <= bank_rdata[d2_stage[h].slot[1:0]][DESC-1:0];
           end
         end
@@ -1903,7 +2164,8 @@ module mrg_sched #(
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      jr_gone[h] = jr_valid[h] & superseded(jr_slot[h], op_end, op_slot, kill_valid, kill_slot, 1'b0, 10'd0);
+      jr_gone[h] = jr_valid[h] & (superseded(jr_slot[h], op_end, op_quarter, op_mask, kill_valid, kill_slot, 1'b0, 10'd0) |
+                                  (~jr_stream[h] & covered(jr_origin[h], wait_valid, wait_rect)));
     end
   end
 
@@ -1916,7 +2178,7 @@ module mrg_sched #(
           jr_valid[h] <= 1'b0;
         end
         if (rebuild_go && standby_half == 1'(h)) begin
-          jr_valid[h] <= ~(op_end & (op_slot == issue_slot));
+          jr_valid[h] <= ~ends_slot(issue_slot, op_end, op_quarter, op_mask);
           jr_lane[h] <= standby_lane;
           jr_header[h] <= {1'b0, rebuild_seq, 1'b1, commit_count, issue_slot, rebuild_desc[9:0]};
           jr_stream[h] <= 1'b1;
@@ -1925,6 +2187,7 @@ module mrg_sched #(
           jr_usable[h] <= job_usable_of(rebuild_desc[25:10], rebuild_desc[36:32], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
           jr_seq[h] <= rebuild_seq;
           jr_slot[h] <= issue_slot;
+          jr_origin[h] <= rebuild_desc[19:10];
         end else if (form_done[h] && !form_dead[h]) begin
           logic [1:0] seq;
           logic       rebuilt;
@@ -1944,6 +2207,7 @@ module mrg_sched #(
           jr_usable[h] <= form_usable[h];
           jr_seq[h] <= seq;
           jr_slot[h] <= form_stage[h].slot;
+          jr_origin[h] <= form_desc[h][19:10];
         end
       end
     end
@@ -1977,6 +2241,7 @@ module mrg_sched #(
       cam_take[h] = jr_valid[h] & ~jr_gone[h] & job_ready[jr_lane[h]];
       cam_take_slot[h] = jr_slot[h];
       cam_take_seq[h] = jr_seq[h];
+      cam_take_origin[h] = jr_origin[h];
     end
   end
 
@@ -2004,7 +2269,7 @@ module mrg_sched #(
         lq_valid[lq_head] <= 1'b0;
       end
       for (int e = 0; e < LARGE_DEPTH; e++) begin
-        if ((op_end && lq_slot[e] == op_slot) || (issue_valid && lq_slot[e] == issue_slot)) begin
+        if (ends_slot(lq_slot[e], op_end, op_quarter, op_mask) || (issue_valid && lq_slot[e] == issue_slot)) begin
           lq_valid[e] <= 1'b0;
         end
       end
