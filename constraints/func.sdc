@@ -93,22 +93,26 @@ set_output_delay {*}$axi -max 666.7 $outputs
 set_output_delay {*}$axi -min 0.0 $outputs
 
 # Resets
-# Each reset pin is asynchronous and enters through its own two-stage synchronizer, so
-# only the wire to the first stage is bounded and its hold check is dropped.
+# Each reset pin is asynchronous and enters its domain through a two-stage synchronizer. The pin
+# takes its domain's clock at the pin only so that the first stage is a timed endpoint. The wire
+# to that stage is bounded instead of timed, and its hold check is dropped.
 set resets [get_ports {rst_n axi_rst_n pix_rst_n}]
+set_input_delay 0.0 -clock clk [get_ports {rst_n pix_rst_n}]
+set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay 666.667 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Sensor
 # The code and its toggle are read only after the toggle has passed four axi_clk stages, so
-# their arcs from the sensor's clock are cut and the wires from its pins are bounded instead.
-# With the arcs cut these pins start no clocked path, and no hold check is left to drop.
+# their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
+# the timer takes it without a clock, and is bounded there. The toggle and the droop alarm enter
+# synchronizers. The code must settle at its register within the 0.2 ns that the toggle's own
+# delay leaves, so its wires get 200 ps.
 foreach pin {code[0] code[1] code[2] code[3] code[4] code[5] code[6] code[7] code[8] code[9] code_toggle} {
     set_disable_timing -from ref_clk -to $pin [get_cells u_sensor]
 }
-set_max_delay 666.667 -ignore_clock_latency -from [get_pins {u_sensor/code[*] u_sensor/code_toggle}]
+set_max_delay 666.667 -ignore_clock_latency -from [get_pins {u_sensor/code_toggle u_sensor/droop}] -to [get_clocks axi_clk]
+set_max_delay 200.0 -ignore_clock_latency -from [get_pins {u_sensor/code[*]}] -to [get_clocks axi_clk]
 
-# The droop alarm has no clock. Its wire to the status synchronizer is bounded like the code,
-# and the clock-stretch controller needs it at the pin within 150 ps.
-set_max_delay 666.667 -ignore_clock_latency -from [get_pins u_sensor/droop]
-set_max_delay 150.0 -from [get_pins u_sensor/droop] -to [get_ports droop_alarm]
+# The clock-stretch controller needs the droop alarm at the pin within 150 ps
+set_max_delay 150.0 -ignore_clock_latency -from [get_pins u_sensor/droop] -to [get_ports droop_alarm]

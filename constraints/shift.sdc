@@ -54,14 +54,15 @@ set_output_delay {*}$axi -min 0.0 $outputs
 
 # Sensor
 # The code and its toggle are read only after the toggle has passed four axi_clk stages, so
-# their arcs from the sensor's clock are cut and the wires from its pins are bounded instead.
-# With the arcs cut these pins start no clocked path, and no hold check is left to drop.
+# their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
+# the timer takes it without a clock, and is bounded there. The toggle and the droop alarm enter
+# synchronizers. The code must settle at its register within the 0.2 ns that the toggle's own
+# delay leaves, so its wires get 200 ps.
 foreach pin {code[0] code[1] code[2] code[3] code[4] code[5] code[6] code[7] code[8] code[9] code_toggle} {
     set_disable_timing -from ref_clk -to $pin [get_cells u_sensor]
 }
-set_max_delay 666.667 -ignore_clock_latency -from [get_pins {u_sensor/code[*] u_sensor/code_toggle}]
+set_max_delay 666.667 -ignore_clock_latency -from [get_pins {u_sensor/code_toggle u_sensor/droop}] -to [get_clocks axi_clk]
+set_max_delay 200.0 -ignore_clock_latency -from [get_pins {u_sensor/code[*]}] -to [get_clocks axi_clk]
 
-# The droop alarm has no clock. Its wire to the status synchronizer is bounded like the code,
-# and the clock-stretch controller needs it at the pin within 150 ps.
-set_max_delay 666.667 -ignore_clock_latency -from [get_pins u_sensor/droop]
-set_max_delay 150.0 -from [get_pins u_sensor/droop] -to [get_ports droop_alarm]
+# The clock-stretch controller needs the droop alarm at the pin within 150 ps
+set_max_delay 150.0 -ignore_clock_latency -from [get_pins u_sensor/droop] -to [get_ports droop_alarm]

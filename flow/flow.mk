@@ -15,7 +15,7 @@ VIEW_LIBS := views/sram_1r1w_128x64_tt.lib views/thermal_droop_sensor_ss.lib vie
 VIEW_LEFS := views/sram_1r1w_128x64.lef views/thermal_droop_sensor.lef
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
 
-.PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-route flow-final flow-image flow-checks flow-check-cases FORCE
+.PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-image flow-checks flow-check-cases FORCE
 FORCE:
 
 define digest
@@ -57,13 +57,19 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.digest
 	$(LAYOUT) flow/place.tcl > $(FLOW_BUILD)/3_place.log 2>&1
 flow-place: $(FLOW_BUILD)/3_place.def
 
-$(FLOW_BUILD)/4_cts.digest: $(FLOW_BUILD)/3_place.def flow/setup.tcl flow/cts.tcl tools/layout_hooks.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/4_cts.digest: $(FLOW_BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/report.tcl tools/layout_hooks.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/4_cts.digest
 	$(LAYOUT) flow/cts.tcl > $(FLOW_BUILD)/4_cts.log 2>&1
 flow-cts: $(FLOW_BUILD)/4_cts.def
 
-$(FLOW_BUILD)/5_route.digest: $(FLOW_BUILD)/4_cts.def flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/5_grt.digest: $(FLOW_BUILD)/4_cts.def flow/setup.tcl flow/grt.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+	$(digest)
+$(FLOW_BUILD)/5_grt.def: $(FLOW_BUILD)/5_grt.digest
+	$(LAYOUT) flow/grt.tcl > $(FLOW_BUILD)/5_grt.log 2>&1
+flow-grt: $(FLOW_BUILD)/5_grt.def
+
+$(FLOW_BUILD)/5_route.digest: $(FLOW_BUILD)/5_grt.def flow/setup.tcl flow/route.tcl flow/clocks.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.digest
 	$(LAYOUT) flow/route.tcl > $(FLOW_BUILD)/5_route.log 2>&1
@@ -80,10 +86,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/merge_gds.py $(FLOW_BU
 		--macros $(FLOW_BUILD)/views/sram_1r1w_128x64.gds $(FLOW_BUILD)/views/thermal_droop_sensor.gds
 flow-final: $(FLOW_BUILD)/6_final.gds
 
-# Picture of the placed block
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
-flow-image: $(FLOW_BUILD)/3_place.png
+# Picture of a stage, and the README's small copy of the latest one
+IMAGE_STAGE ?= $(shell bash scripts/latest_stage.sh $(FLOW_BUILD) def 2>/dev/null || echo 3_place)
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(FLOW_BUILD)/$*_image.log 2>&1
+flow-image: $(FLOW_BUILD)/$(IMAGE_STAGE).png
+	convert $< -resize 640x -colors 128 -strip doc/images/layout.png
+	@echo "doc/images/layout.png drawn from $(IMAGE_STAGE), $$(stat -c %s doc/images/layout.png) bytes"
 
 # The project's own checks of the placed block
 flow-checks: $(FLOW_BUILD)/3_place.def

@@ -10,5 +10,6 @@ read_lef views/sram_1r1w_128x64.lef
 read_lef views/thermal_droop_sensor.lef
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and blockages, leave out the power grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+# Draw macros, cells and the clock trees; leave out the power grid, signal wires and fill
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE_PNG)

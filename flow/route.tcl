@@ -1,30 +1,49 @@
-# Routing of alphorn_mrg
+# Detailed routing of alphorn_mrg
 
 source flow/setup.tcl
+source flow/report.tcl
+source flow/clocks.tcl
 set ::clock_tree_built 1
-load_stage 4_cts
+load_stage 5_grt
 set_propagated_clock [all_clocks]
 
-# Signals on M2 to M7, clocks from M4; M8 and M9 carry the supply alone
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-global_route -congestion_report_file $build/5_route_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt
-
-# Report on the routed wires
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt}
+detailed_route {*}[subst $route_options]
 save_stage 5_route
+
+# Time the block on its extracted wires
+proc read_extraction {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/5_route.spef
+    read_spef $::build/5_route.spef
+}
+read_extraction
+set lags [axi_lags]
+puts [format "route: axi_clk arrives %.1f ps before clk at ss, %.1f ps at ff, on extracted wires" {*}$lags]
+report_worst_slack -min
+
+# The estimates that balanced the two trees miss the extracted insertion by about 15 ps, so the
+# AXI tree's delay chain is set again on the extracted wires. Hold is repaired in the same
+# round, where the extracted wires show new misses.
+set hold [worst_slack_value min]
+if {[worse_lag $lags] > 10.0 || $hold < 0.0} {
+    global_route -start_incremental
+    set added [rebalance_axi_chain $lags]
+    puts "route: $added delay buffers added to the AXI tree"
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}[subst $route_options]
+    save_stage 5_route
+    read_extraction
+}
+
+# Report
+foreach corner {ss ff} {
+    puts [format "route: mean insertion at %s: clk %.1f ps, axi_clk %.1f ps" $corner \
+        [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
+report_memory_clocks
+report_clock_skew
+report_stage_timing
+report_design_area

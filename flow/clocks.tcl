@@ -1,0 +1,66 @@
+# Insertion delay of the AXI tree against the core tree
+
+# Lag of the AXI tree's mean insertion behind the core tree's, at SS and FF, in ps
+proc axi_lags {} {
+    lmap corner {ss ff} { expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]} }
+}
+
+proc worse_lag {lags} {
+    tcl::mathfunc::max {*}[lmap lag $lags { expr {abs($lag)} }]
+}
+
+# Add or remove delay buffers at the AXI tree's root until the worse corner is nearest zero.
+# A buffer adds more at SS than at FF, so the chain stops where the worse corner would grow
+# again. The estimate command runs after each change.
+proc balance_axi_tree {estimate} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[$block findBTerm axi_clk] getBBox]
+    set location [list [expr {[$pin xMax] / double($dbu) + 4.0}] [expr {[$pin yMin] / double($dbu)}]]
+    set step {24.0 14.0}
+    set lags [axi_lags]
+    for {set count 0} {$count < 40} {incr count} {
+        puts [format "clocks: axi_clk arrives %.1f ps before clk at ss, %.1f ps at ff" {*}$lags]
+        set chain [get_cells -quiet axi_clk_delay*]
+        set later [lmap lag $lags delay $step { expr {$lag - $delay} }]
+        set earlier [lmap lag $lags delay $step { expr {$lag + $delay} }]
+        if {[lindex $lags 0] > 0.0 && [worse_lag $later] < [worse_lag $lags]} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports axi_clk]] \
+                -location $location -buffer_name axi_clk_delay -net_name axi_clk_delayed
+        } elseif {[lindex $lags 0] < 0.0 && [llength $chain] && [worse_lag $earlier] < [worse_lag $lags]} {
+            remove_buffers [lindex $chain 0]
+        } else {
+            break
+        }
+        {*}$estimate
+        set now [axi_lags]
+        set step [lmap before $lags after $now { expr {abs($before - $after)} }]
+        set lags $now
+    }
+    puts [format "clocks: %d delay buffers on axi_clk" [llength [get_cells -quiet axi_clk_delay*]]]
+}
+
+# Change the AXI tree's delay chain of a routed block by the number of buffers that brings the
+# worse corner nearest zero, inside an incremental routing session. Returns the number added,
+# negative where buffers were taken out.
+proc rebalance_axi_chain {lags {step {24.0 14.0}}} {
+    set best 0
+    foreach count {-3 -2 -1 1 2 3} {
+        set after [lmap lag $lags delay $step { expr {$lag - $count * $delay} }]
+        set now [lmap lag $lags delay $step { expr {$lag - $best * $delay} }]
+        if {[worse_lag $after] < [worse_lag $now]} { set best $count }
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[$block findBTerm axi_clk] getBBox]
+    set location [list [expr {[$pin xMax] / double($dbu) + 4.0}] [expr {[$pin yMin] / double($dbu)}]]
+    for {set count 0} {$count < abs($best)} {incr count} {
+        if {$best > 0} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports axi_clk]] \
+                -location $location -buffer_name axi_clk_delay -net_name axi_clk_delayed
+        } else {
+            remove_buffers [lindex [get_cells axi_clk_delay*] 0]
+        }
+    }
+    return $best
+}
