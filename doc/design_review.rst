@@ -5,8 +5,11 @@ Design review
 The plan was reviewed twice against the requirements, and the protocol models then checked the
 hypothesis protocol (rows M1 to M4). Each row gives the failing case as it was worked through the
 plan, its severity, the change made and the test or run that covers it. The column *covered by*
-names the test that is planned, and a row is closed only once that test passes. Apart from the two
-protocol models, which pass, nothing has been run yet.
+names the test that covers the row, and a row is closed only once that test passes. The protocol
+models pass. Of the bench runs, test=passthrough, test=rebuild, test=ctu_boundary, test=collision
+and test=ports pass, and test=workload, test=resets and test=axi_sensor fail (see the sign-off
+pending list). test=rebuild passes as a run, but the rebuild latency that it and test=workload
+measure misses its 20-cycle bound under load, so R3 and S3 stay open.
 
 .. list-table::
    :header-rows: 1

@@ -682,3 +682,32 @@ with the opposite choice fails. These counterexamples are cases for the testbenc
 The models leave out the geometry (a commit's effect on each hypothesis is chosen freely), the
 second list port, multi-beat commits, descriptor banks and the intake FIFO, more than one lane or
 context, the row chain, and build sequences that wrap.
+
+Status of the RTL
+=================
+
+The RTL is complete at full size (16 lanes, 36 memories) and is not frozen. It differs from this
+specification in the points below, each of which is listed as open in the sign-off pending list or
+in the run records. The figures come from the bench runs and the first synthesis of the commit that
+adds this section.
+
+* Stale lists are removed by kills rather than by a check against the slot table at the port. The
+  scheduler sends up to two killed slots a cycle to every lane, and a lane drops a job or a list of
+  a killed slot. A kill leaves the scheduler one cycle after the beat that causes it, so a list can
+  still reach a port's output register at the edge after its hypothesis ended. This breaks the
+  rule in `Which list is final`_, and the bench reports it.
+* A lane accepts a snapshot job and offers its list 11 cycles later, and takes a new job every 8
+  cycles. Streamed records are written into unused snapshot words (120 to 126) and read back, so a
+  streamed list is offered 5 cycles after its last record.
+* The rebuild path measures 18 cycles from the last beat to ``lstN_valid`` when the block is idle.
+  Under load the dependence search of a commit waits for the searches of earlier commits, and
+  uncontended rebuilds measure up to 49 cycles.
+* The sustained rate is about a third of ``LANES``/8 lists per cycle. Intake waits for serial
+  dependence searches, and the four descriptor banks have no access left for the search at full
+  rate.
+* Commits write the whole CU rectangle into the motion field, not only its right column and bottom
+  row. ``cmt_ready`` is low for at least two cycles for each beat of a CU wider than 8 records.
+* The first synthesis gives about 204,000 cells against the plan's 82,000. The scheduler (about
+  57,000 cells) and the hub (about 30,000) are far over their estimates, and synthesis estimates
+  that the core clock is missed by about 1.1 ns. The sign-off command fits about 110,000 cells, so
+  the scheduler and the hub must be restructured before the outline can be fixed.

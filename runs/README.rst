@@ -1,0 +1,151 @@
+Layout runs
+===========
+
+Each run is the flow of ``flow/flow.mk`` on the netlist that synthesis gave at the time, in a build
+folder of its own. A stage runs again only when the content of its inputs changes, so a run that
+starts from an unchanged netlist reuses the earlier stages. Setup slack is the worst at SS and hold
+the worst at FF. Placement and clock tree figures rest on estimated wires, global routing figures
+on the global routes, and detailed routing figures on extracted wires read back as SPEF. Every
+figure rests on the typical-only memory views, derated by 10%, and is an estimate in that sense.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1
+     - placement
+     - -2056
+     - -26870
+     - -1.3
+     -
+     -
+     - 48712
+   * - place-2
+     - placement
+     - -2151
+     - -28825
+     - -1.1
+     -
+     -
+     - not kept
+   * - cts-1
+     - clock tree
+     - -1351
+     - -8781
+     - +0.7
+     -
+     -
+     - 50212
+   * - grt-1
+     - global route
+     - -1340
+     - -8778
+     - +0.9
+     - 0
+     -
+     - 50802
+   * - route-1
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 50802
+   * - cts-2
+     - clock tree
+     - -1323
+     - -8695
+     - +0.9
+     -
+     -
+     - 51080
+   * - grt-2
+     - global route
+     - -1339
+     - -8611
+     - +1.0
+     - 0
+     -
+     - 51630
+   * - place-3
+     - placement
+     - -1898
+     - -17377
+     - -1.5
+     -
+     -
+     - 49339
+   * - cts-3
+     - clock tree
+     - -1307
+     - -8203
+     - +0.9
+     -
+     -
+     - 51015
+   * - grt-3
+     - global route
+     - -1294
+     - -8306
+     - -34.7
+     - 0
+     -
+     - 51560
+   * - route-2
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 51560
+   * - route-3
+     - detailed route, trial on grt-2
+     - -1291
+     - -8423
+     - +0.9
+     - 0
+     - 0
+     - 51862
+   * - route-4
+     - detailed route
+     - -1250
+     - -8103
+     - +1.1
+     - 0
+     - 0
+     - 51707
+   * - final-1
+     - fill and GDS
+     - -1250
+     - -8103
+     - +1.1
+     - 0
+     - 0
+     - 51707
+
+place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
+later ones, and place-3 to final-1 on the netlist of 205,796 cells that the current RTL gives.
+cts-4 and grt-4, on the way to route-4, repeated cts-3 and grt-3 with the same result. "Not timed"
+marks a routed run whose extraction never reached the timer (see route-1). Overflow counts the
+gcell edges with more wires than free tracks.
+
+Records
+-------
+
+- ``place-1.rst``: unconstrained endpoints and refused start points in the first placed design.
+- ``place-2.rst``: clocks given to the sensor's pins, which sign-off refuses.
+- ``place-3.rst``: the constraints as they stand, against sign-off and against OpenSTA.
+- ``cts-1.rst``: the first clock trees, and a multicycle that broke hold.
+- ``grt-1.rst``: the congestion map, judged before any detailed routing.
+- ``route-1.rst``: a clean route whose timing was read without its wires.
+- ``route-3.rst``: the AXI tree set again on extracted wires.
+- ``route-4.rst``: the block through routing, fill and GDS, with the worst paths by unit.
