@@ -40,8 +40,9 @@ of `sram_1r1w_128x64`, so every timing figure is an estimate.
 | SLVT share | 28% of cells at most | 9.3% synthesized, 1.4% routed | route-4 |
 | Outline, 1.3:1 at 56% starting utilization | 278 x 214 um (plan) | 1.30:1 and 56.0%, on the synthesized area | `make checks` |
 | Sensor position, halo and M1-M4 blockage, no clock buffer within 5 um | as specified | pass | `make checks`, `make clock-insertion` |
-| Router DRC | 0 | 0 | route-4 |
-| Equivalence of the layout netlist with the RTL | proved | proved on the placed netlist | CI trial |
+| Router DRC | 0 | 0 | route-4, and `make ci` on this commit |
+| Scan shift through the 32 chains | every chain | pass | `make ci` on this commit |
+| Equivalence of the layout netlist with the RTL | proved | proved on the routed netlist, 204 s | `make ci` on this commit |
 | IR drop, 2.5% per rail, 1.5% at the sensor | as specified | not run | |
 | Sign-off (whole run) | SIGNOFF PASS | not run | |
 
@@ -79,11 +80,12 @@ which CI runs on a clean clone, is:
 
     bash .ci/run
 
-It runs `make ci`: sign-off's lock, design and bench checks, the layout flow at full size as far
-as it goes (synthesis, floorplan, power grid, scan, placement), the project's gate on the flow's
-results, sign-off's early checks on the placed DEF, the floorplan and threshold-voltage checks
-with their failing cases, and the equivalence of the placed netlist with the RTL. The summary
-line gives the number of passed and failed steps. Other targets:
+It runs `make ci`: sign-off's lock, design and bench checks, the layout flow at full size
+through detailed routing, the project's gate on the flow's results, sign-off's early checks on
+the placed DEF, the floorplan and threshold-voltage checks with their failing cases, the
+equivalence of the routed netlist with the RTL, the four-state run, the clock-insertion check and
+the scan shift through every chain. It took about an hour on this machine. The summary line gives
+the number of passed and failed steps. Other targets:
 
 | target | what it does |
 |---|---|
