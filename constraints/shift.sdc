@@ -7,9 +7,11 @@ create_clock -name sns_clk -period 40000.0 [get_ports sns_clk]
 set_clock_uncertainty -setup 20.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
-# Shift the chains with every clock gate open and the reset synchronizers bypassed
+# Shift the chains with scan_en held high. test_mode is high throughout a shift as well, which
+# opens every clock gate and bypasses the reset synchronizers, but it is left free here: held
+# at 1 on the clock gates' test pins, it stops their clocks in OpenSTA, and the registers behind
+# them go untimed. Free, both of its values are timed.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -124,19 +124,44 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - 0
      - 51707
    * - final-1
-     - fill and GDS
+     - fill and GDS of route-4
      - -1250
      - -8103
      - +1.1
      - 0
      - 0
      - 51707
+   * - route-5
+     - detailed route
+     - -1250
+     - -8104
+     - +1.1
+     - 0
+     - 0
+     - 51807
+   * - route-6
+     - detailed route
+     - -1250
+     - -8104
+     - +8.0
+     - 0
+     - 0
+     - 51810
+   * - final-2
+     - fill and GDS of route-6
+     - -1250
+     - -8104
+     - +8.0
+     - 0
+     - 0
+     - 51810
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
-later ones, and place-3 to final-1 on the netlist of 205,796 cells that the current RTL gives.
-cts-4 and grt-4, on the way to route-4, repeated cts-3 and grt-3 with the same result. "Not timed"
-marks a routed run whose extraction never reached the timer (see route-1). Overflow counts the
-gcell edges with more wires than free tracks.
+later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
+cts-4 and grt-4, on the way to route-4, repeated cts-3 and grt-3 with the same result, and
+route-5 and route-6 start from the same global routes. "Not timed" marks a routed run whose
+extraction never reached the timer (see route-1). Overflow counts the gcell edges with more wires
+than free tracks.
 
 Records
 -------
@@ -149,3 +174,4 @@ Records
 - ``route-1.rst``: a clean route whose timing was read without its wires.
 - ``route-3.rst``: the AXI tree set again on extracted wires.
 - ``route-4.rst``: the block through routing, fill and GDS, with the worst paths by unit.
+- ``route-6.rst``: hold padded at the scan inputs that repair leaves short.

@@ -2,10 +2,10 @@ place-3: the constraints as they stand
 ======================================
 
 place-3 is the placement of the current netlist (205,796 cells). Its DEF was checked twice, with
-the constraints of the last commit and with those of the working tree, by sign-off's early check
-and by OpenSTA's ``check_setup`` in OpenROAD.
+the constraints as first committed (02dd7b1) and with the current ones, by sign-off's early
+check and by OpenSTA's ``check_setup`` in OpenROAD.
 
-The working tree's constraints differ in four places:
+The current constraints differ in four places:
 
 - Each reset port takes its own domain's clock at the pin, keeps its 666.667 ps bound and drops
   its hold check (place-1).
@@ -20,8 +20,8 @@ The working tree's constraints differ in four places:
    :header-rows: 1
 
    * - Check on place-3
-     - last commit
-     - working tree
+     - first committed
+     - current
    * - sign-off early check (placement, exceptions, constrained, sdc)
      - PASS, 11.5 min
      - PASS, 12 min
