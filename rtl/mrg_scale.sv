@@ -216,10 +216,14 @@ module mrg_scale (
   // Write both factors, held inverted so that the table leaves without inverters
   logic [415:0] table_n;
 
+  // Decode the entry rather than index the table with it. Yosys writes a variable part-select write as a
+  // select at a negative offset, which Verilator misplaces, so the translated RTL would lose the table.
   always_ff @(posedge clk) begin
-    if (state == STATE_WRITE) begin
-      table_n[13*entry +: 13] <= ~factor[0];
-      table_n[13*(entry + 5'd16) +: 13] <= ~factor[1];
+    for (int e = 0; e < 16; e++) begin
+      if (state == STATE_WRITE && entry == 4'(e)) begin
+        table_n[13*e +: 13] <= ~factor[0];
+        table_n[13*(e + 16) +: 13] <= ~factor[1];
+      end
     end
   end
 
