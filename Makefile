@@ -16,7 +16,8 @@ help:
 	@echo "make checks     own floorplan and threshold-voltage checks, and their failing cases"
 	@echo "make model      the Murphi protocol models (not in CI)"
 	@echo "make ci         everything that CI runs"
-	@echo "make signoff    the whole sign-off run"
+	@echo "make signoff    the block to GDS, the whole sign-off run and the own checks"
+	@echo "make handoff    GDS, netlists, abstract, parasitics, constraints and timing models"
 
 # Tools the project needs
 tools-check:
@@ -43,12 +44,12 @@ ci:
 	bash scripts/ci_steps.sh
 
 signoff:
-	signoff run $(CONFIG)
+	bash scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(FLOW_BUILD)
 
-.PHONY: equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault check-cases
+.PHONY: equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-routed clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault check-cases
 equivalence: run-equivalence
 equivalence-fault: run-equivalence-fault
 xprop: run-xprop
@@ -57,6 +58,8 @@ scan-shift: check-netlist ; bash scripts/scan_shift.sh $(NETLIST_DIR) $(FLOW_BUI
 scan-shift-fault: ; $(MAKE) --no-print-directory check-netlist NETLIST_DIR=$(CHECK_BUILD)/scan_fault/netlist NETLIST_EDIT=tests/faults/scan_chain_bypass.tcl && bash scripts/expect_failure.sh $(CHECK_BUILD)/scan_fault/run.log 'chain  5: FAIL' bash scripts/scan_shift.sh $(CHECK_BUILD)/scan_fault/netlist $(FLOW_BUILD) $(CHECK_BUILD)/scan_fault
 clock-insertion: clock-insertion-ss clock-insertion-ff
 clock-insertion-ss clock-insertion-ff: ; CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_CORNER=$(subst clock-insertion-,,$@) openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl
+clock-insertion-routed: $(FLOW_BUILD)/handoff/alphorn_mrg.spef
+	for corner in ss ff; do CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_SPEF=$< CHECK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl || exit 1; done
 clock-insertion-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/clock_insertion_fault.log 'FAIL SS clk minus axi_clk' env CHECK_EDIT=tests/faults/clock_insertion_axi_delay.tcl CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_CORNER=ss openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl
 flow-gate: ; bash scripts/flow_gate.sh
 flow-gate-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/flow_gate_fault.log 'FAIL flow:macros' env GATE_EDIT=tests/faults/flow_gate_macro.tcl GATE_PENDING=tests/cases/flow_gate/pending GATE_OUT=$(CHECK_BUILD)/flow_gate_fault bash scripts/flow_gate.sh

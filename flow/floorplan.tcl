@@ -107,12 +107,14 @@ place_column [macros_matching {^u_hub\..*(?:u_|gen_)col(?:_|\\?\[)(\d+)}] $collo
 place_column [macros_matching {^u_hub\..*(?:u_|gen_)above(?:_|\\?\[)(\d+)}] $above_x $core_y up R0
 place_column [macros_matching {^u_hub\..*(?:u_|gen_)field(?:_|\\?\[)(\d+)}] $field_x $core_y up MY
 
-# Lane array: four rows of four tiles, lane i in row i/4 from the north and column i%4;
+# Lane array: rows of four tiles, lane i in row i/4 from the north and column i%4;
 # each snapshot memory stands at its tile's north-west corner with pins facing the lane logic.
+set snapshots [macros_matching {^(?:u_lane_|gen_lane\\?\[)(\d+)\D.*snapshot}]
+set lane_rows [expr {[llength $snapshots] / 4}]
 set tile_w [expr {($lanes_end - $hub_end) / 4.0}]
-set tile_h [expr {$core_h / 4.0}]
+set tile_h [expr {$core_h / $lane_rows}]
 set lane 0
-foreach name [macros_matching {^(?:u_lane_|gen_lane\\?\[)(\d+)\D.*snapshot}] {
+foreach name $snapshots {
     set x [expr {$hub_end + ($lane % 4) * $tile_w + 2.0}]
     set top [expr {$core_y + $core_h - ($lane / 4) * $tile_h - 1.0}]
     place_column [list $name] $x $top down MY

@@ -15,7 +15,7 @@ VIEW_LIBS := views/sram_1r1w_128x64_tt.lib views/thermal_droop_sensor_ss.lib vie
 VIEW_LEFS := views/sram_1r1w_128x64.lef views/thermal_droop_sensor.lef
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
 
-.PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-image flow-checks flow-check-cases FORCE
+.PHONY: handoff flow-views flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-image flow-checks flow-check-cases FORCE
 FORCE:
 
 define digest
@@ -85,6 +85,22 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/merge_gds.py $(FLOW_BU
 	$(PYTHON) flow/merge_gds.py $< $@ --lefs $(VIEW_LEFS) \
 		--macros $(FLOW_BUILD)/views/sram_1r1w_128x64.gds $(FLOW_BUILD)/views/thermal_droop_sensor.gds
 flow-final: $(FLOW_BUILD)/6_final.gds
+
+# Hand-off views: GDS, netlists, abstract, parasitics, constraints and a timing model per corner.
+# The models come from the functional constraints without the port drivers, which would
+# otherwise be counted into every arc.
+HANDOFF = $(FLOW_BUILD)/handoff
+$(HANDOFF)/views.sdc: constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	sed '/set_driving_cell/d' $< > $@
+$(HANDOFF)/alphorn_mrg.spef: $(FLOW_BUILD)/6_final.def flow/extract.tcl
+	$(LAYOUT) flow/extract.tcl > $(HANDOFF)/extract.log 2>&1
+$(HANDOFF)/alphorn_mrg_%.lib: $(HANDOFF)/alphorn_mrg.spef $(HANDOFF)/views.sdc flow/handoff.tcl
+	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1
+handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF)/alphorn_mrg_tt.lib $(HANDOFF)/alphorn_mrg_ss.lib $(HANDOFF)/alphorn_mrg_ff.lib
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/alphorn_mrg.gds
+	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_*.lib models/thermal_droop_sensor_stub.v $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # Picture of a stage, and the README's small copy of the latest one
 IMAGE_STAGE ?= $(shell bash scripts/latest_stage.sh $(FLOW_BUILD) def 2>/dev/null || echo 3_place)

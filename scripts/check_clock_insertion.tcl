@@ -1,6 +1,6 @@
 # Insertion delay of the core and AXI clock trees, and their keep-out at the sensor
 #
-# CHECK_DEF=4_cts.def CHECK_CORNER=ss|ff [CHECK_EDIT=EDIT.tcl] openroad -exit -no_splash scripts/check_clock_insertion.tcl
+# CHECK_DEF=4_cts.def CHECK_CORNER=ss|ff [CHECK_SPEF=WIRES.spef] [CHECK_EDIT=EDIT.tcl] openroad -exit -no_splash scripts/check_clock_insertion.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CHECK_CORNER)
@@ -38,10 +38,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
-# Time the trees as the clock tree stage does, with clock wires on M5
+# Time the trees on extracted wires when a SPEF is given, else as the clock tree stage
+# does, with clock wires on M5
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    puts "check_clock_insertion: reading $::env(CHECK_SPEF)"
+    read_spef $::env(CHECK_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # Mean arrival at each tree's registers, midway between early and late, without macros and
 # clock gates

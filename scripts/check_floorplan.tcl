@@ -254,7 +254,14 @@ foreach inst [$block getInsts] {
     }
     if {!$matched} { lappend turned "[$inst getName] (no rule)" }
 }
-verdict [expr {[llength $macros] == 36}] "[llength $macros] memories (36 at 16 lanes)"
+# Twenty shared memories and one snapshot memory for each of 8 to 16 lanes
+set lanes [expr {[llength $macros] - 20}]
+set snapshots 0
+foreach inst $macros {
+    if {[regexp {^(?:u_lane_|gen_lane\\?\[)\d+\D.*snapshot} [$inst getName]]} { incr snapshots }
+}
+verdict [expr {$snapshots == $lanes && $lanes >= 8 && $lanes <= 16 && $lanes % 2 == 0}] \
+    "[llength $macros] memories, $snapshots of them snapshots (20 shared and one for each of 8 to 16 lanes)"
 verdict [expr {![llength $turned]}] "memory orientations ([llength $turned] wrong [lrange $turned 0 2])"
 
 # No pin edge faces another macro across less than 6 um
