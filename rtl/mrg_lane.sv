@@ -70,52 +70,9 @@ module mrg_lane (
     return list;
   endfunction
 
-  // Combine carries over bits i down to 0
-  function automatic logic [25:0] prefix_spans(
-    input logic [12:0] generate_bits,
-    input logic [12:0] propagate_bits
-  );
-    logic [12:0] group_generate;
-    logic [12:0] group_propagate;
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 12; i >= 0; i--) begin
-        if (i >= (1 << level)) begin
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
-          group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
-        end
-      end
-    end
-    return {group_propagate, group_generate};
-  endfunction
-
-  // Average two components toward zero
-  // The rounding carry selects between two sums taken from one prefix tree, to keep the pairwise path short.
-  function automatic logic [12:0] average(
-    input logic [12:0] a,
-    input logic [12:0] b
-  );
-    logic [12:0] half_a;
-    logic [12:0] half_b;
-    logic [12:0] propagate;
-    logic [25:0] spans;
-    logic        carry_in;
-    logic [12:0] result;
-    half_a = {a[12], a[12:1]};
-    half_b = {b[12], b[12:1]};
-    propagate = half_a ^ half_b;
-    spans = prefix_spans(half_a & half_b, propagate);
-    carry_in = (a[0] & b[0]) | ((a[0] ^ b[0]) & (propagate[12] ^ spans[11]));
-    result[0] = propagate[0] ^ carry_in;
-    for (int i = 1; i < 13; i++) begin
-      result[i] = propagate[i] ^ (spans[i-1] | (carry_in & spans[13+i-1]));
-    end
-    return result;
-  endfunction
-
   // Average two list entries
-  // Records are canonical, so an unused list contributes zeros to the OR.
+  // Records are canonical, so a list that only one entry uses takes the plain sum, which is that entry's
+  // motion. The average rounds toward zero; both sums are formed at once, so the rounding only selects.
   function automatic logic [63:0] pairwise(
     input logic [63:0] first,
     input logic [63:0] second
@@ -127,10 +84,16 @@ module mrg_lane (
     second_lists = second[REC_DIR +: 2];
     record = '0;
     for (int c = 0; c < 4; c++) begin
-      if (first_lists[c/2] && second_lists[c/2]) begin
-        record[13*c +: 13] = average(first[13*c +: 13], second[13*c +: 13]);
+      logic [13:0] sum;
+      logic [12:0] half_up;
+      sum = {first[13*c+12], first[13*c +: 13]} + {second[13*c+12], second[13*c +: 13]};
+      half_up = 13'(({first[13*c+12], first[13*c +: 13]} + {second[13*c+12], second[13*c +: 13]} + 14'd1) >> 1);
+      if (!(first_lists[c/2] && second_lists[c/2])) begin
+        record[13*c +: 13] = sum[12:0];
+      end else if (sum[13]) begin
+        record[13*c +: 13] = half_up;
       end else begin
-        record[13*c +: 13] = first[13*c +: 13] | second[13*c +: 13];
+        record[13*c +: 13] = sum[13:1];
       end
     end
     record[REC_REF0 +: 3] = first_lists[0] ? first[REC_REF0 +: 3] : second[REC_REF0 +: 3];
@@ -168,7 +131,7 @@ module mrg_lane (
   logic lane_busy;
   logic clock_enable;
 
-  assign clock_enable = rst | job_valid | hist_wr_en | snap_wr_en | stream_valid | lane_busy;
+  assign clock_enable = rst | job_valid | snap_wr_en | stream_valid | lane_busy;
 
   mrg_clock_gate u_clock_gate (
     .clk       (clk),
@@ -191,15 +154,27 @@ module mrg_lane (
   end
 
   // Write the history table
+  // Each entry has its own clock gate, so that an entry that is not written needs no hold path. Like
+  // every gate of the lane it is open during reset, which leaves the table to be written again.
   logic [63:0] history [5];
   logic [2:0]  history_entries;
 
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 5; i++) begin
-      if (hist_wr_en && (hist_wr_index == 3'(i))) begin
-        history[i] <= hist_wr_data;
-      end
+  for (genvar i = 0; i < 5; i++) begin : gen_history
+    logic        history_clock;
+    logic [63:0] held;
+
+    mrg_clock_gate u_history_gate (
+      .clk       (clk),
+      .enable    (rst | (hist_wr_en & (hist_wr_index == 3'(i)))),
+      .test_mode (test_mode),
+      .gclk      (history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      held <= hist_wr_data;
     end
+
+    assign history[i] = held;
   end
 
   assign history_entries = (hist_count > 3'd5) ? 3'd5 : hist_count;
@@ -276,14 +251,22 @@ module mrg_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (job_fire) begin
-      read_stream <= job_stream;
-      read_context <= job_context;
-      read_header <= job_header;
-      read_words <= job_words;
-      read_usable <= job_usable;
-    end
+  // Keep the job, which comes only in the cycle of its acceptance
+  logic job_clock;
+
+  mrg_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (rst | job_fire),
+    .test_mode (test_mode),
+    .gclk      (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    read_stream <= job_stream;
+    read_context <= job_context;
+    read_header <= job_header;
+    read_words <= job_words;
+    read_usable <= job_usable;
   end
 
   // Count the streamed records of the job
@@ -312,13 +295,11 @@ module mrg_lane (
   logic [6:0]  write_addr;
 
   always_comb begin
-    read_word = read_words[5:0];
-    read_usable_bit = read_usable[0];
-    for (int k = 1; k < 7; k++) begin
-      if (read_next == 3'(k)) begin
-        read_word = read_words[6*k +: 6];
-        read_usable_bit = read_usable[k];
-      end
+    read_word = '0;
+    read_usable_bit = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      read_word = read_word | (read_words[6*k +: 6] & {6{read_next == 3'(k)}});
+      read_usable_bit = read_usable_bit | (read_usable[k] & (read_next == 3'(k)));
     end
   end
 
@@ -447,6 +428,7 @@ module mrg_lane (
   logic [2:0] history_pick;
   logic       history_found;
   logic [3:0] history_position;
+  logic       history_ready;
   logic       history_insert;
   logic       delete_first;
   logic       own;
@@ -467,8 +449,9 @@ module mrg_lane (
   assign known_b1 = decided_b1 | step[2];
   assign known_a1 = decided_a1 | step[3];
   assign history_position = {1'b0, spatial} + {3'd0, temporal} + {1'b0, history_length};
-  assign history_insert = own & temporal_known & history_found & (history_position < 4'd5) & ~add_spatial &
-                          ((history_pick == 3'd0) ? known_b1 : known_a1);
+  assign history_ready = own & temporal_known & history_found & (history_position < 4'd5) &
+                         ((history_pick == 3'd0) ? known_b1 : known_a1);
+  assign history_insert = history_ready & ~add_spatial;
   assign delete_first = add_a1 & same_other & history_first_in;
 
   // Track the list contents of the job
@@ -524,7 +507,10 @@ module mrg_lane (
   end
 
   // Scale the temporal candidate, one component per cycle
-  logic [38:0] collocated;
+  // The components go in the order mv0x, mv0y, mv1x, mv1y of the target lists. The queue holds the raw
+  // components still to launch and takes the scaled ones behind them, so that after the fourth result it
+  // holds the first three.
+  logic [12:0] queue [3];
   logic [3:0]  collocated_index [2];
   logic        launch_first;
   logic [1:0]  launch_next;
@@ -535,6 +521,7 @@ module mrg_lane (
   logic [12:0] component;
   logic [4:0]  factor_index;
   logic [12:0] factor;
+  logic [12:0] temporal_component;
 
   assign record_list0 = collocated_list(record[REC_DIR +: 2], 1'b0, no_backward_pred, col_from_l0);
   assign record_list1 = collocated_list(record[REC_DIR +: 2], 1'b1, no_backward_pred, col_from_l0);
@@ -552,24 +539,30 @@ module mrg_lane (
     end
   end
 
-  // Keep the three components still to scale
+  // Shift the component queue every cycle
+  // Each raw component leaves the queue head the cycle after it is launched, in time for the scaled ones.
   always_ff @(posedge gclk) begin
     if (launch_first) begin
-      collocated[12:0] <= record_list0 ? record[REC_MV1Y +: 13] : record[REC_MV0Y +: 13];
-      collocated[25:13] <= record_list1 ? record[REC_MV1X +: 13] : record[REC_MV0X +: 13];
-      collocated[38:26] <= record_list1 ? record[REC_MV1Y +: 13] : record[REC_MV0Y +: 13];
+      queue[0] <= record_list0 ? record[REC_MV1Y +: 13] : record[REC_MV0Y +: 13];
+      queue[1] <= record_list1 ? record[REC_MV1X +: 13] : record[REC_MV0X +: 13];
+      queue[2] <= record_list1 ? record[REC_MV1Y +: 13] : record[REC_MV0Y +: 13];
+    end else begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+      queue[2] <= temporal_component;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (launch_first) begin
       collocated_index[0] <= {record_list0, record_list0 ? record[REC_REF1 +: 3] : record[REC_REF0 +: 3]};
       collocated_index[1] <= {record_list1, record_list1 ? record[REC_REF1 +: 3] : record[REC_REF0 +: 3]};
     end
   end
 
+  assign component = launch_first ? (record_list0 ? record[REC_MV1X +: 13] : record[REC_MV0X +: 13]) : queue[0];
+
   always_comb begin
-    case (launch_index)
-      2'd0: component = record_list0 ? record[REC_MV1X +: 13] : record[REC_MV0X +: 13];
-      2'd1: component = collocated[12:0];
-      2'd2: component = collocated[25:13];
-      default: component = collocated[38:26];
-    endcase
     case (launch_index)
       2'd0: factor_index = {1'b0, record_list0, record_list0 ? record[REC_REF1 +: 3] : record[REC_REF0 +: 3]};
       2'd1: factor_index = {1'b0, collocated_index[0]};
@@ -628,8 +621,6 @@ module mrg_lane (
   logic [51:0] reduce_d;
   logic [51:0] reduce_e;
   logic [51:0] reduce_f;
-  logic [7:0]  low_generate;
-  logic [7:1]  low_propagate;
 
   assign product_sign = operand_factor[12] ^ operand_negative[6];
 
@@ -651,17 +642,13 @@ module mrg_lane (
   assign reduce_d = carry_save(reduce_b[51:26], partial_row[6], partial_row[7]);
   assign reduce_e = carry_save(reduce_c[25:0], reduce_c[51:26], reduce_d[25:0]);
   assign reduce_f = carry_save(reduce_e[25:0], reduce_e[51:26], reduce_d[51:26]);
-  assign low_generate = reduce_f[7:0] & reduce_f[33:26];
-  assign low_propagate = reduce_f[7:1] | reduce_f[33:27];
 
-  // Register the upper rows and the carry groups of the eight dropped bits
+  // Register the two rows in full
+  // The carry out of the eight dropped bits is left to the last stage, which has time for it.
   logic        product_valid;
   logic [1:0]  product_index;
-  logic [17:0] product_sum;
-  logic [17:0] product_carry;
-  logic        low_upper_generate;
-  logic        low_upper_propagate;
-  logic        low_lower_generate;
+  logic [25:0] product_sum;
+  logic [25:0] product_carry;
 
   always_ff @(posedge gclk) begin
     if (rst || abort) begin
@@ -673,24 +660,17 @@ module mrg_lane (
 
   always_ff @(posedge gclk) begin
     product_index <= operand_index;
-    product_sum <= reduce_f[25:8];
-    product_carry <= reduce_f[51:34];
-    low_lower_generate <= low_generate[3] | (low_propagate[3] & low_generate[2]) |
-                          (low_propagate[3] & low_propagate[2] & low_generate[1]) |
-                          (low_propagate[3] & low_propagate[2] & low_propagate[1] & low_generate[0]);
-    low_upper_generate <= low_generate[7] | (low_propagate[7] & low_generate[6]) |
-                          (low_propagate[7] & low_propagate[6] & low_generate[5]) |
-                          (low_propagate[7] & low_propagate[6] & low_propagate[5] & low_generate[4]);
-    low_upper_propagate <= &low_propagate[7:4];
+    product_sum <= reduce_f[25:0];
+    product_carry <= reduce_f[51:26];
   end
 
   // Add, scale by 1/256 and clip
   logic [17:0] scaled;
   logic [12:0] scaled_clipped;
-  logic [12:0] temporal_component;
   logic        temporal_write;
+  logic [63:0] temporal_record;
 
-  assign scaled = product_sum + product_carry + {17'd0, low_upper_generate | (low_upper_propagate & low_lower_generate)};
+  assign scaled = 18'((product_sum + product_carry) >> 8);
 
   always_comb begin
     scaled_clipped = scaled[12:0];
@@ -703,7 +683,10 @@ module mrg_lane (
   end
 
   assign temporal_component = (product_index[1] && !slice_b) ? 13'd0 : scaled_clipped;
-  assign temporal_write = product_valid & own;
+
+  // Write the temporal candidate whole with its last component
+  assign temporal_write = product_valid & (product_index == 2'd3) & own;
+  assign temporal_record = {4'd0, slice_b, 1'b1, 6'd0, temporal_component, queue[2], queue[1], queue[0]};
 
   // Finish the list the cycle after B2
   logic [3:0]  count;
@@ -713,7 +696,7 @@ module mrg_lane (
   logic [3:0]  zero_start;
   logic [63:0] pair_record;
 
-  assign count = {1'b0, spatial} + {3'd0, temporal} + {1'b0, history_length} + {3'd0, history_insert};
+  assign count = history_position + {3'd0, history_ready};
   assign filled = (count > 4'd5) ? 4'd5 : count;
   assign pair_present = filled > 4'd1;
   assign pair_position = filled[2:0];
@@ -723,7 +706,6 @@ module mrg_lane (
   // Select the candidate bus
   logic [63:0] history_record;
   logic [63:0] bus;
-  logic [2:0]  insert_position;
 
   always_comb begin
     history_record = history[0];
@@ -734,63 +716,104 @@ module mrg_lane (
     end
   end
 
-  assign bus = add_spatial ? record : (history_insert ? history_record : pair_record);
-  assign insert_position = add_spatial ? spatial : history_position[2:0];
+  assign bus = add_spatial ? record : (history_ready ? history_record : pair_record);
 
   // Write the entries
   // A candidate goes in at its position and moves the entries above it up by one; an A1 that replaces H1
-  // moves only the entries up to H1. The temporal components go straight into the entry after the
-  // spatial candidates.
-  logic [2:0]  temporal_entry;
-  logic [3:0]  shift_top;
+  // moves only the entries up to H1. The temporal candidate goes into the entry after the spatial ones.
+  // The decision to add a spatial candidate comes late, so it selects last.
   logic [11:0] pattern [6];
-
-  assign temporal_entry = spatial + {2'd0, add_spatial};
-  assign shift_top = delete_first ? {1'b0, spatial} + {3'd0, temporal} : 4'd4;
+  logic [4:0]  write_bus;
+  logic [4:0]  write_shift;
+  logic [4:0]  write_temporal;
+  logic [4:0]  write_zero;
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
       logic [2:0] zero_index;
       logic [2:0] zero_ref;
       zero_index = 3'(4'(p) - zero_start);
-      zero_ref = (fixup && ({1'b0, zero_index} < num_ref)) ? zero_index : 3'd0;
+      zero_ref = ({1'b0, zero_index} < num_ref) ? zero_index : 3'd0;
       pattern[p] = {4'd0, slice_b, 1'b1, {3{slice_b}} & zero_ref, zero_ref};
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_comb begin
     for (int p = 0; p < 5; p++) begin
-      logic take_bus;
-      logic take_shift;
-      logic take_temporal;
-      logic take_zero;
-      take_bus = own & (((add_spatial | history_insert) & (insert_position == 3'(p))) |
-                        (fixup & pair_present & (pair_position == 3'(p))));
-      take_shift = (p > 0) & own & add_spatial & (3'(p) > spatial) & (4'(p) <= shift_top);
-      take_temporal = temporal_write & (temporal_entry == 3'(p));
-      take_zero = fixup & (4'(p) >= zero_start);
-      for (int f = 0; f < 4; f++) begin
-        logic take_component;
-        take_component = take_temporal & (product_index == 2'(f));
-        if (take_bus || take_shift || take_component || take_zero) begin
-          list_held_n[32 + 64*p + 13*f +: 13] <= ~(({13{take_bus}} & bus[13*f +: 13]) |
-                                                   ({13{take_shift & ~take_component}} & entry[(p > 0) ? p - 1 : 0][13*f +: 13]) |
-                                                   ({13{take_component}} & temporal_component));
-        end
-      end
-      if (take_bus || take_shift || take_temporal || take_zero) begin
-        list_held_n[32 + 64*p + REC_UPPER +: 12] <= ~(({12{take_bus}} & bus[REC_UPPER +: 12]) |
-                                                     ({12{take_shift & ~take_temporal}} & entry[(p > 0) ? p - 1 : 0][REC_UPPER +: 12]) |
-                                                     ({12{take_temporal | take_zero}} & pattern[p]));
-      end
-    end
-    if (fixup) begin
-      list_held_n[32 + 64*5 +: 64] <= ~((filled == 4'd5) ? pair_record : {pattern[5], 52'd0});
-    end
-    if (checkpoint_good) begin
-      list_held_n[31:0] <= ~read_header;
+      logic at_spatial;
+      logic above_spatial;
+      logic above_temporal;
+      at_spatial = spatial == 3'(p);
+      above_spatial = 3'(p) > spatial;
+      above_temporal = 4'(p) > {1'b0, spatial} + {3'd0, temporal};
+      write_bus[p] = own & (add_spatial ? at_spatial :
+                                          ((history_ready & (history_position == 4'(p))) |
+                                           (fixup & pair_present & (pair_position == 3'(p)))));
+      write_shift[p] = own & add_spatial & above_spatial & ~(delete_first & above_temporal);
+      write_temporal[p] = temporal_write & (add_spatial ? (spatial == 3'(p - 1)) : at_spatial);
+      write_zero[p] = fixup & (4'(p) >= zero_start);
     end
   end
+
+  // Load each entry through its own clock gate
+  // An entry that is not written then needs no hold path, which would cost a multiplexer for every bit.
+  for (genvar p = 0; p < 5; p++) begin : gen_entry_write
+    logic        entry_clock;
+    logic        take_previous;
+    logic [63:0] held_n;
+
+    assign take_previous = write_shift[p] & ~write_temporal[p];
+
+    mrg_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (rst | write_bus[p] | write_shift[p] | write_temporal[p] | write_zero[p]),
+      .test_mode (test_mode),
+      .gclk      (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      held_n[51:0] <= ~(({52{write_bus[p]}} & bus[51:0]) |
+                        ({52{take_previous}} & entry[(p > 0) ? p - 1 : 0][51:0]) |
+                        ({52{write_temporal[p]}} & temporal_record[51:0]));
+      held_n[REC_UPPER +: 12] <= ~(({12{write_bus[p]}} & bus[REC_UPPER +: 12]) |
+                                   ({12{take_previous}} & entry[(p > 0) ? p - 1 : 0][REC_UPPER +: 12]) |
+                                   ({12{write_temporal[p]}} & temporal_record[REC_UPPER +: 12]) |
+                                   ({12{write_zero[p]}} & pattern[p]));
+    end
+
+    assign list_held_n[32 + 64*p +: 64] = held_n;
+  end
+
+  // Write the last entry and the header
+  logic        last_clock;
+  logic        header_clock;
+  logic [63:0] last_held_n;
+  logic [31:0] header_held_n;
+
+  mrg_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (rst | fixup),
+    .test_mode (test_mode),
+    .gclk      (last_clock)
+  );
+
+  mrg_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (rst | checkpoint_good),
+    .test_mode (test_mode),
+    .gclk      (header_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
+    last_held_n <= ~((filled == 4'd5) ? pair_record : {pattern[5], 52'd0});
+  end
+
+  always_ff @(posedge header_clock) begin
+    header_held_n <= ~read_header;
+  end
+
+  assign list_held_n[32 + 64*5 +: 64] = last_held_n;
+  assign list_held_n[31:0] = header_held_n;
 
   // Offer the list once complete
   always_ff @(posedge gclk) begin
