@@ -551,7 +551,9 @@ Two modes are signed off: ``func`` (``scan_en`` 0, ``test_mode`` 0) and ``shift`
 all clock gates through their test pins and bypasses the reset synchronizers, so hold the reset pins
 high while shifting. Scan uses 32 chains ordered by location, each inside one clock domain, and no
 chain ends on a synchronizer's first stage. Each lane, each relay station and the register bank has
-a clock gate.
+a clock gate. Inside a lane, the history table (one gate per entry), the list entries, the list
+header and the job registers have gates of their own, so that a register that is not written
+needs no hold multiplexer.
 
 Sensor
 ======
