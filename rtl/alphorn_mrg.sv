@@ -556,6 +556,7 @@ module alphorn_mrg #(
   ) u_hub (
     .clk                     (clk),
     .rst                     (rst),
+    .test_mode               (test_mode),
     .field_wr_en             (field_wr_en),
     .field_wr_addr           (field_wr_addr),
     .field_wr_data           (field_wr_data),

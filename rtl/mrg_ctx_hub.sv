@@ -5,6 +5,7 @@ module mrg_ctx_hub #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_mode,
   input  logic [7:0]              field_wr_en,
   input  logic [55:0]             field_wr_addr,
   input  logic [63:0]             field_wr_data,
@@ -54,48 +55,62 @@ module mrg_ctx_hub #(
 
   localparam int ROWS = (LANES + 3) / 4;
   localparam int CHANNELS = 2 * ROWS;
-  localparam int UNITS = 16;
 
-  // Source units: 0-7 motion field banks (with the left column), 8-11 above line, 12-15 collocated
-  localparam int UNIT_ABOVE = 8;
-  localparam int UNIT_COL = 12;
+  // Source kinds; the above line and the left column share one read a cycle (the edge port)
+  localparam logic [1:0] KIND_FIELD = 2'd0;
+  localparam logic [1:0] KIND_COL = 2'd1;
+  localparam logic [1:0] KIND_ABOVE = 2'd2;
+  localparam logic [1:0] KIND_LEFT = 2'd3;
 
-  // Word source: {zero, unit, left, entry, address}
+  localparam logic [3:0] PORT_EDGE = 4'b1100;
+
+  // Record source; left entry 32 is the corner
   typedef struct packed {
     logic       zero;
-    logic [3:0] unit;
-    logic       left;
-    logic [2:0] entry;
+    logic [1:0] kind;
+    logic [2:0] unit;
     logic [7:0] addr;
   } source_t;
 
-  // Source of a spatial position in 4-sample units relative to the CTU, -1 .. 32
+  // Read port that a source needs: field bank 0-7, collocated bank 8-11, edge 12
+  function automatic logic [3:0] source_port(input source_t s);
+    logic [3:0] port;
+    if (s.kind == KIND_FIELD) begin
+      port = {1'b0, s.unit};
+    end else if (s.kind == KIND_COL) begin
+      port = {2'b10, s.unit[1:0]};
+    end else begin
+      port = PORT_EDGE;
+    end
+    return port;
+  endfunction
+
+  // Source of a spatial position in 4-sample units relative to the CTU, -1 to 32
   function automatic source_t spatial_source(
-    input logic signed [7:0] px,
-    input logic signed [7:0] py,
-    input logic [4:0]        column_base
+    input logic signed [6:0] px,
+    input logic signed [6:0] py,
+    input logic [4:0]        column_base,
+    input logic [4:0]        column_next
   );
     source_t s;
-    logic [7:0] column;
-    s = '{zero: 1'b0, unit: 4'd0, left: 1'b0, entry: 3'd0, addr: 8'd0};
-    column = {column_base, 3'b000} + {2'b00, px[7:2]};
-    if (py < 8'sd0) begin
-      if (px < 8'sd0) begin
-        s.unit = 4'd6;
-        s.left = 1'b1;
-        s.entry = 3'd4;
+    s = '0;
+    if (py < 7'sd0) begin
+      if (px < 7'sd0) begin
+        s.kind = KIND_LEFT;
+        s.addr = 8'd32;
       end else begin
-        s.unit = 4'(UNIT_ABOVE) + {2'b00, px[1:0]};
-        s.addr = column;
+        s.kind = KIND_ABOVE;
+        s.unit = {1'b0, px[1:0]};
+        s.addr = {px[5] ? column_next : column_base, px[4:2]};
       end
-    end else if (py >= 8'sd32 || px >= 8'sd32) begin
+    end else if (py >= 7'sd32 || px >= 7'sd32) begin
       s.zero = 1'b1;
-    end else if (px < 8'sd0) begin
-      s.unit = {1'b0, 3'(py[2:0] - 3'd1)};
-      s.left = 1'b1;
-      s.entry = {1'b0, py[4:3]};
+    end else if (px < 7'sd0) begin
+      s.kind = KIND_LEFT;
+      s.addr = {3'b000, py[4:0]};
     end else begin
-      s.unit = {1'b0, 3'(px[2:0] + py[2:0])};
+      s.kind = KIND_FIELD;
+      s.unit = 3'(px[2:0] + py[2:0]);
       s.addr = {1'b0, py[4:0], px[4:3]};
     end
     return s;
@@ -108,11 +123,12 @@ module mrg_ctx_hub #(
     input logic       half
   );
     source_t s;
-    s = '{zero: 1'b0, unit: 4'd0, left: 1'b0, entry: 3'd0, addr: 8'd0};
+    s = '0;
     if (cy >= 6'd16) begin
       s.zero = 1'b1;
     end else begin
-      s.unit = 4'(UNIT_COL) + {2'b00, 2'(cx[1:0] + cy[1:0])};
+      s.kind = KIND_COL;
+      s.unit = {1'b0, 2'(cx[1:0] + cy[1:0])};
       s.addr = {half, cx[4], cy[3:0], cx[3:2]};
     end
     return s;
@@ -123,27 +139,74 @@ module mrg_ctx_hub #(
     input logic [15:0] geometry,
     input logic [2:0]  k,
     input logic [4:0]  column_base,
+    input logic [4:0]  column_next,
     input logic        half
   );
-    logic signed [7:0] x;
-    logic signed [7:0] y;
-    logic signed [7:0] w;
-    logic signed [7:0] h;
-    source_t s;
-    x = {3'b000, geometry[4:0]};
-    y = {3'b000, geometry[9:5]};
-    w = 8'sd1 <<< geometry[12:10];
-    h = 8'sd1 <<< geometry[15:13];
+    logic signed [6:0] x;
+    logic signed [6:0] y;
+    logic signed [6:0] w;
+    logic signed [6:0] h;
+    logic signed [6:0] step_x;
+    logic signed [6:0] step_y;
+    logic signed [6:0] px;
+    logic signed [6:0] py;
+    logic [5:0]        cx;
+    logic [5:0]        cy;
+    x = {2'b00, geometry[4:0]};
+    y = {2'b00, geometry[9:5]};
+    w = 7'sd1 <<< geometry[12:10];
+    h = 7'sd1 <<< geometry[15:13];
+    cx = 6'(x + ((k == 3'd0) ? w : (w >>> 1)));
+    cy = 6'(y + ((k == 3'd0) ? h : (h >>> 1)));
     case (k)
-      3'd0: s = col_source(5'((x + w) >>> 1), 6'((y + h) >>> 1), half);
-      3'd1: s = col_source(5'((x + (w >>> 1)) >>> 1), 6'((y + (h >>> 1)) >>> 1), half);
-      3'd2: s = spatial_source(x + w - 8'sd1, y - 8'sd1, column_base);
-      3'd3: s = spatial_source(x - 8'sd1, y + h - 8'sd1, column_base);
-      3'd4: s = spatial_source(x + w, y - 8'sd1, column_base);
-      3'd5: s = spatial_source(x - 8'sd1, y + h, column_base);
-      default: s = spatial_source(x - 8'sd1, y - 8'sd1, column_base);
+      3'd2: step_x = w - 7'sd1;
+      3'd4: step_x = w;
+      default: step_x = -7'sd1;
     endcase
-    return s;
+    case (k)
+      3'd3: step_y = h - 7'sd1;
+      3'd5: step_y = h;
+      default: step_y = -7'sd1;
+    endcase
+    px = x + step_x;
+    py = y + step_y;
+    if (k < 3'd2) begin
+      return col_source(cx[5:1], {1'b0, cy[5:1]}, half);
+    end
+    return spatial_source(px, py, column_base, column_next);
+  endfunction
+
+  // Abort flag of lane {row, lane} from the scheduler
+  function automatic logic lane_abort(
+    input logic [LANES-1:0] abort,
+    input int               row,
+    input logic [1:0]       lane
+  );
+    logic hit;
+    hit = 1'b0;
+    for (int l = 4 * row; l < 4 * row + 4 && l < LANES; l++) begin
+      if (lane == 2'(l)) begin
+        hit = abort[l];
+      end
+    end
+    return hit;
+  endfunction
+
+  // Fill word: 6x6 positions around the region in raster order, then its 3x3 collocated blocks
+  function automatic source_t fill_source(
+    input logic [5:0] region,
+    input logic [2:0] dx,
+    input logic [2:0] dy,
+    input logic       collocated,
+    input logic [4:0] column_base,
+    input logic [4:0] column_next,
+    input logic       half
+  );
+    if (collocated) begin
+      return col_source({1'b0, region[2:0], 1'b0} + {2'd0, dx}, {2'b00, region[5:3], 1'b0} + {3'd0, dy}, half);
+    end
+    return spatial_source({2'b00, region[2:0], 2'b00} - 7'sd1 + {4'd0, dx},
+                          {2'b00, region[5:3], 2'b00} - 7'sd1 + {4'd0, dy}, column_base, column_next);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -224,32 +287,31 @@ module mrg_ctx_hub #(
     end
   end
 
-  // Reads: right column at steps 0-3, bottom row at steps 4, 6, 8, 10, corner at step 0
+  // Reads: right column at steps 0-3, bottom row at steps 4-11, corner at step 0
   logic       seq_field_read;
   logic [6:0] seq_field_addr [8];
   logic       seq_corner_read;
-
   logic [1:0] seq_row_group;
   logic [2:0] seq_write_group;
 
   assign seq_row_group = 2'((seq_step - 5'd4) >> 1);
   assign seq_write_group = 3'((seq_step - 5'd6) >> 1);
 
+  // Each group of the bottom row is read twice, once for each half of its above write
+  assign seq_field_read = seq_active & (seq_step <= 5'd11);
+  assign seq_corner_read = seq_active & (seq_step == 5'd0);
+
   always_comb begin
-    seq_field_read = seq_active & ((seq_step < 5'd4) | ((seq_step >= 5'd4) & (seq_step <= 5'd10) & ~seq_step[0]));
-    seq_corner_read = seq_active & (seq_step == 5'd0);
     for (int b = 0; b < 8; b++) begin
-      logic [4:0] row;
-      row = {seq_step[1:0], 3'(b + 1)};
       if (seq_step < 5'd4) begin
-        seq_field_addr[b] = {row, 2'b11};
+        seq_field_addr[b] = {seq_step[1:0], 3'(b + 1), 2'b11};
       end else begin
         seq_field_addr[b] = {5'd31, seq_row_group};
       end
     end
   end
 
-  // Writes of the bottom row: the two halves of a group of eight, two and three steps after the read
+  // Writes of the bottom row: the two halves of a group of eight, two steps after their reads
   logic       seq_above_write;
   logic [7:0] seq_above_addr;
   logic       seq_above_upper;
@@ -261,18 +323,19 @@ module mrg_ctx_hub #(
   // ---------------------------------------------------------------------------
   // Channels: two per row of four lanes, each with a fill task and a stream task
 
-  logic            ch_fill [CHANNELS];
-  logic [3:0]      ch_fill_lane [CHANNELS];
-  logic            ch_fill_context [CHANNELS];
-  logic [5:0]      ch_fill_region [CHANNELS];
-  logic [5:0]      ch_fill_word [CHANNELS];
-  logic [2:0]      ch_fill_dx [CHANNELS];
-  logic [2:0]      ch_fill_dy [CHANNELS];
-  logic            ch_stream [CHANNELS];
-  logic            ch_stream_rebuild [CHANNELS];
-  logic [3:0]      ch_stream_lane [CHANNELS];
-  logic [15:0]     ch_stream_geometry [CHANNELS];
-  logic [2:0]      ch_stream_word [CHANNELS];
+  logic        stream_active [CHANNELS];
+  logic        stream_rebuild [CHANNELS];
+  logic [1:0]  stream_lane [CHANNELS];
+  logic [15:0] stream_geometry [CHANNELS];
+  logic [2:0]  stream_word [CHANNELS];
+  source_t     offer_source [CHANNELS];
+  logic        fill_active [CHANNELS];
+  logic [1:0]  fill_task_lane [CHANNELS];
+  logic        fill_task_context [CHANNELS];
+  logic [5:0]  fill_task_region [CHANNELS];
+  logic [5:0]  fill_word [CHANNELS];
+  logic [2:0]  fill_dx [CHANNELS];
+  logic [2:0]  fill_dy [CHANNELS];
 
   // Task starts in this cycle
   logic [CHANNELS-1:0] start_rebuild;
@@ -280,28 +343,26 @@ module mrg_ctx_hub #(
   logic [CHANNELS-1:0] start_fill;
 
   always_comb begin
-    int r;
     start_rebuild = '0;
     start_large = '0;
     start_fill = '0;
-    r = int'(rebuild_stream_lane[3:2]);
-    if (rebuild_stream_valid) begin
-      if (!ch_stream[2*r]) begin
-        start_rebuild[2*r] = 1'b1;
-      end else if (!ch_stream[2*r+1]) begin
-        start_rebuild[2*r+1] = 1'b1;
+    for (int r = 0; r < ROWS; r++) begin
+      if (rebuild_stream_valid && rebuild_stream_lane[3:2] == 2'(r)) begin
+        if (!stream_active[2*r]) begin
+          start_rebuild[2*r] = 1'b1;
+        end else if (!stream_active[2*r+1]) begin
+          start_rebuild[2*r+1] = 1'b1;
+        end
       end
-    end
-    r = int'(large_stream_lane[3:2]);
-    if (large_stream_valid && !ch_stream[2*r+1] && !start_rebuild[2*r+1]) begin
-      start_large[2*r+1] = 1'b1;
-    end
-    r = int'(fill_lane[3:2]);
-    if (fill_valid) begin
-      if (!ch_fill[2*r]) begin
-        start_fill[2*r] = 1'b1;
-      end else if (!ch_fill[2*r+1]) begin
-        start_fill[2*r+1] = 1'b1;
+      if (large_stream_valid && large_stream_lane[3:2] == 2'(r) && !stream_active[2*r+1] && !start_rebuild[2*r+1]) begin
+        start_large[2*r+1] = 1'b1;
+      end
+      if (fill_valid && fill_lane[3:2] == 2'(r)) begin
+        if (!fill_active[2*r]) begin
+          start_fill[2*r] = 1'b1;
+        end else if (!fill_active[2*r+1]) begin
+          start_fill[2*r+1] = 1'b1;
+        end
       end
     end
   end
@@ -309,102 +370,114 @@ module mrg_ctx_hub #(
   assign large_stream_accept = |start_large;
 
   for (genvar r = 0; r < ROWS; r++) begin : gen_rooms
-    assign fill_room[r] = ~ch_fill[2*r] | ~ch_fill[2*r+1];
-    assign rebuild_room[r] = ~ch_stream[2*r] | ~ch_stream[2*r+1];
-    assign large_room_row[r] = ~ch_stream[2*r+1];
+    assign fill_room[r] = ~fill_active[2*r] | ~fill_active[2*r+1];
+    assign rebuild_room[r] = ~stream_active[2*r] | ~stream_active[2*r+1];
+    assign large_room_row[r] = ~stream_active[2*r+1];
   end
 
-  // The word each channel wants in this cycle; a stream goes before a fill
+  // Compute the first words of tasks that can start
+  logic [4:0] ctu_next;
+  source_t    rebuild_first [2];
+  source_t    large_first [2];
+  source_t    fill_first;
+
+  assign ctu_next = ctu_x + 5'd1;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      rebuild_first[k] = stream_source(rebuild_stream_geometry, 3'(k), ctu_x, ctu_next, cur_half);
+      large_first[k] = stream_source(large_stream_geometry, 3'(k), ctu_x, ctu_next, cur_half);
+    end
+    fill_first = fill_source(fill_region, 3'd0, 3'd0, 1'b0, ctu_x, ctu_next, cur_half);
+  end
+
+  // The word each channel offers in this cycle; a stream goes before a fill
+  logic            stream_now [CHANNELS];
+  logic [1:0]      stream_now_lane [CHANNELS];
   logic            want [CHANNELS];
-  logic            want_stream [CHANNELS];
   logic [1:0]      want_class [CHANNELS];
   source_t         want_source [CHANNELS];
-  logic [3:0]      want_lane [CHANNELS];
-  logic [6:0]      want_addr [CHANNELS];
+  logic [3:0]      want_port [CHANNELS];
   logic            want_last [CHANNELS];
-  logic [15:0]     cur_geometry [CHANNELS];
-  logic [2:0]      cur_word [CHANNELS];
-  logic            cur_stream [CHANNELS];
-  logic            cur_rebuild [CHANNELS];
-  logic [3:0]      cur_stream_lane [CHANNELS];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      cur_stream[c] = ch_stream[c] | start_rebuild[c] | start_large[c];
-      cur_rebuild[c] = ch_stream[c] ? ch_stream_rebuild[c] : start_rebuild[c];
-      cur_geometry[c] = ch_stream[c] ? ch_stream_geometry[c] : (start_rebuild[c] ? rebuild_stream_geometry : large_stream_geometry);
-      cur_word[c] = ch_stream[c] ? ch_stream_word[c] : 3'd0;
-      cur_stream_lane[c] = ch_stream[c] ? ch_stream_lane[c] : (start_rebuild[c] ? rebuild_stream_lane : large_stream_lane);
+      stream_now[c] = stream_active[c] | start_rebuild[c] | start_large[c];
+      stream_now_lane[c] = stream_active[c] ? stream_lane[c] : (start_rebuild[c] ? rebuild_stream_lane[1:0] : large_stream_lane[1:0]);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       logic conflict;
-      logic signed [7:0] px;
-      logic signed [7:0] py;
-      // A fill word waits while a stream of the same row goes to the same lane
+      // Hold a fill word while a stream of the same row goes to the same lane
       conflict = 1'b0;
       for (int d = 0; d < CHANNELS; d++) begin
-        if (d / 2 == c / 2 && d != c && cur_stream[d] && cur_stream_lane[d] == ch_fill_lane[c]) begin
+        if (d / 2 == c / 2 && d != c && stream_now[d] && stream_now_lane[d] == fill_task_lane[c]) begin
           conflict = 1'b1;
         end
       end
-      px = {2'b00, ch_fill_region[c][2:0], 2'b00} - 8'sd1 + {5'd0, ch_fill_dx[c]};
-      py = {2'b00, ch_fill_region[c][5:3], 2'b00} - 8'sd1 + {5'd0, ch_fill_dy[c]};
-      want[c] = 1'b0;
-      want_stream[c] = 1'b0;
-      want_class[c] = 2'd0;
-      want_source[c] = spatial_source(px, py, ctu_x);
-      want_lane[c] = ch_fill_lane[c];
-      want_addr[c] = {ch_fill_context[c], ch_fill_word[c]};
-      want_last[c] = ch_fill_word[c] == 6'd44;
-      if (ch_fill_word[c] >= 6'd36) begin
-        want_source[c] = col_source({1'b0, ch_fill_region[c][2:0], 1'b0} + {2'd0, ch_fill_dx[c]},
-                                    {2'b00, ch_fill_region[c][5:3], 1'b0} + {3'd0, ch_fill_dy[c]}, cur_half);
+      if (start_rebuild[c]) begin
+        want_source[c] = rebuild_first[0];
+      end else if (start_large[c]) begin
+        want_source[c] = large_first[0];
+      end else begin
+        want_source[c] = offer_source[c];
       end
-      if (cur_stream[c]) begin
+      if (stream_now[c]) begin
         want[c] = 1'b1;
-        want_stream[c] = 1'b1;
-        want_class[c] = cur_rebuild[c] ? 2'd2 : 2'd1;
-        want_source[c] = stream_source(cur_geometry[c], cur_word[c], ctu_x, cur_half);
-        want_lane[c] = cur_stream_lane[c];
-        want_last[c] = cur_word[c] == 3'd6;
-      end else if (ch_fill[c] && !conflict && !fill_abort[ch_fill_lane[c]]) begin
-        want[c] = 1'b1;
+        want_class[c] = (stream_active[c] ? stream_rebuild[c] : start_rebuild[c]) ? 2'd2 : 2'd1;
+        want_last[c] = stream_active[c] & (stream_word[c] == 3'd6);
+      end else begin
+        want[c] = fill_active[c] & ~conflict & ~lane_abort(fill_abort, c / 2, fill_task_lane[c]);
+        want_class[c] = 2'd0;
+        want_last[c] = fill_word[c] == 6'd44;
       end
+      want_port[c] = source_port(want_source[c]);
     end
   end
 
-  // Unit arbitration: the CTU sequence, then rebuild streams, large streams and fills
+  // Arbitrate the read ports: the CTU sequence first, then rebuild streams, large streams and
+  // fills, each class in channel order
   logic [CHANNELS-1:0] grant;
-  logic [CHANNELS-1:0] unit_grant [UNITS];
-  logic                unit_busy [UNITS];
 
   always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      logic taken;
-      unit_grant[u] = '0;
-      taken = 1'b0;
-      if (u < 8) begin
-        taken = seq_field_read;
-      end else if (u == UNIT_ABOVE + 3) begin
-        taken = seq_corner_read | seq_above_write;
-      end else if (u < UNIT_COL) begin
-        taken = seq_above_write;
-      end
-      for (int cls = 2; cls >= 0; cls--) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          if (!taken && want[c] && !want_source[c].zero && want_source[c].unit == 4'(u) && want_class[c] == 2'(cls)) begin
-            taken = 1'b1;
-            unit_grant[u][c] = 1'b1;
-          end
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic blocked;
+      blocked = (~want_port[c][3] & seq_field_read) | ((want_port[c] == PORT_EDGE) & (seq_corner_read | seq_above_write));
+      for (int d = 0; d < CHANNELS; d++) begin
+        if (d != c && want[d] && !want_source[d].zero && want_port[d] == want_port[c] &&
+            (want_class[d] > want_class[c] || (want_class[d] == want_class[c] && d < c))) begin
+          blocked = 1'b1;
         end
       end
-      unit_busy[u] = taken;
+      grant[c] = want[c] & (want_source[c].zero | ~blocked);
     end
+  end
+
+  // Compute the stream's next word and the fill's word due in the next cycle
+  source_t    stream_next [CHANNELS];
+  source_t    fill_due [CHANNELS];
+  logic       fill_advance [CHANNELS];
+  logic       fill_next_collocated [CHANNELS];
+  logic [2:0] fill_next_dx [CHANNELS];
+  logic [2:0] fill_next_dy [CHANNELS];
+
+  always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      grant[c] = want[c] & want_source[c].zero;
-      for (int u = 0; u < UNITS; u++) begin
-        grant[c] = grant[c] | unit_grant[u][c];
+      // Spatial words in raster order, then the 3x3 collocated words
+      fill_next_collocated[c] = fill_word[c] >= 6'd35;
+      if (fill_word[c] == 6'd35 || (fill_word[c] > 6'd35 && fill_dx[c] == 3'd2)) begin
+        fill_next_dx[c] = 3'd0;
+        fill_next_dy[c] = (fill_word[c] == 6'd35) ? 3'd0 : fill_dy[c] + 3'd1;
+      end else if (fill_word[c] < 6'd36 && fill_dx[c] == 3'd5) begin
+        fill_next_dx[c] = 3'd0;
+        fill_next_dy[c] = fill_dy[c] + 3'd1;
+      end else begin
+        fill_next_dx[c] = fill_dx[c] + 3'd1;
+        fill_next_dy[c] = fill_dy[c];
       end
+      fill_advance[c] = fill_active[c] & grant[c] & ~stream_now[c];
+      fill_due[c] = fill_source(fill_task_region[c], fill_advance[c] ? fill_next_dx[c] : fill_dx[c], fill_advance[c] ? fill_next_dy[c] : fill_dy[c],
+                             fill_advance[c] ? fill_next_collocated[c] : (fill_word[c] >= 6'd36), ctu_x, ctu_next, cur_half);
+      stream_next[c] = stream_source(stream_geometry[c], stream_word[c] + 3'd1, ctu_x, ctu_next, cur_half);
     end
   end
 
@@ -412,48 +485,65 @@ module mrg_ctx_hub #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (rst || ctu_end) begin
-        ch_fill[c] <= 1'b0;
-        ch_stream[c] <= 1'b0;
+        stream_active[c] <= 1'b0;
+        fill_active[c] <= 1'b0;
       end else begin
-        // Streams
         if (start_rebuild[c] || start_large[c]) begin
-          ch_stream[c] <= 1'b1;
-          ch_stream_rebuild[c] <= start_rebuild[c];
-          ch_stream_lane[c] <= start_rebuild[c] ? rebuild_stream_lane : large_stream_lane;
-          ch_stream_geometry[c] <= start_rebuild[c] ? rebuild_stream_geometry : large_stream_geometry;
-          ch_stream_word[c] <= grant[c] ? 3'd1 : 3'd0;
-        end else if (ch_stream[c] && grant[c]) begin
-          ch_stream_word[c] <= ch_stream_word[c] + 3'd1;
-          if (ch_stream_word[c] == 3'd6) begin
-            ch_stream[c] <= 1'b0;
-          end
+          stream_active[c] <= 1'b1;
+        end else if (stream_active[c] && grant[c] && stream_word[c] == 3'd6) begin
+          stream_active[c] <= 1'b0;
         end
-        // Fills: spatial words in raster order, then the 3x3 collocated words
         if (start_fill[c]) begin
-          ch_fill[c] <= 1'b1;
-          ch_fill_lane[c] <= fill_lane;
-          ch_fill_context[c] <= fill_context;
-          ch_fill_region[c] <= fill_region;
-          ch_fill_word[c] <= 6'd0;
-          ch_fill_dx[c] <= 3'd0;
-          ch_fill_dy[c] <= 3'd0;
-        end else if (ch_fill[c] && fill_abort[ch_fill_lane[c]]) begin
-          ch_fill[c] <= 1'b0;
-        end else if (ch_fill[c] && grant[c] && !cur_stream[c]) begin
-          ch_fill_word[c] <= ch_fill_word[c] + 6'd1;
-          if (ch_fill_word[c] == 6'd35 || (ch_fill_word[c] > 6'd35 && ch_fill_dx[c] == 3'd2)) begin
-            ch_fill_dx[c] <= 3'd0;
-            ch_fill_dy[c] <= (ch_fill_word[c] == 6'd35) ? 3'd0 : ch_fill_dy[c] + 3'd1;
-          end else if (ch_fill_word[c] < 6'd36 && ch_fill_dx[c] == 3'd5) begin
-            ch_fill_dx[c] <= 3'd0;
-            ch_fill_dy[c] <= ch_fill_dy[c] + 3'd1;
-          end else begin
-            ch_fill_dx[c] <= ch_fill_dx[c] + 3'd1;
-          end
-          if (ch_fill_word[c] == 6'd44) begin
-            ch_fill[c] <= 1'b0;
-          end
+          fill_active[c] <= 1'b1;
+        end else if (fill_active[c] && lane_abort(fill_abort, c / 2, fill_task_lane[c])) begin
+          fill_active[c] <= 1'b0;
+        end else if (fill_active[c] && grant[c] && !stream_now[c] && fill_word[c] == 6'd44) begin
+          fill_active[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (start_rebuild[c] || start_large[c]) begin
+        stream_rebuild[c] <= start_rebuild[c];
+        stream_lane[c] <= start_rebuild[c] ? rebuild_stream_lane[1:0] : large_stream_lane[1:0];
+        stream_geometry[c] <= start_rebuild[c] ? rebuild_stream_geometry : large_stream_geometry;
+        stream_word[c] <= {2'b00, grant[c]};
+      end else if (stream_active[c] && grant[c]) begin
+        stream_word[c] <= stream_word[c] + 3'd1;
+      end
+      if (start_fill[c]) begin
+        fill_task_lane[c] <= fill_lane[1:0];
+        fill_task_context[c] <= fill_context;
+        fill_task_region[c] <= fill_region;
+        fill_word[c] <= 6'd0;
+        fill_dx[c] <= 3'd0;
+        fill_dy[c] <= 3'd0;
+      end else if (fill_advance[c]) begin
+        fill_word[c] <= fill_word[c] + 6'd1;
+        fill_dx[c] <= fill_next_dx[c];
+        fill_dy[c] <= fill_next_dy[c];
+      end
+    end
+  end
+
+  // Offer the stream's word while a stream runs, else the fill's
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (start_rebuild[c]) begin
+        offer_source[c] <= grant[c] ? rebuild_first[1] : rebuild_first[0];
+      end else if (start_large[c]) begin
+        offer_source[c] <= grant[c] ? large_first[1] : large_first[0];
+      end else if (stream_active[c] && grant[c] && stream_word[c] != 3'd6) begin
+        offer_source[c] <= stream_next[c];
+      end else if (stream_active[c] && !grant[c]) begin
+        offer_source[c] <= offer_source[c];
+      end else if (start_fill[c]) begin
+        offer_source[c] <= fill_first;
+      end else begin
+        offer_source[c] <= fill_due[c];
       end
     end
   end
@@ -461,162 +551,57 @@ module mrg_ctx_hub #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_streaming[l] = 1'b0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (ch_stream[c] && ch_stream_lane[c] == 4'(l)) begin
+      for (int c = 2 * (l / 4); c < 2 * (l / 4) + 2; c++) begin
+        if (stream_active[c] && stream_lane[c] == 2'(l)) begin
           lane_streaming[l] = 1'b1;
         end
       end
     end
   end
 
-  // Channel pipelines, matching the two-cycle memory read
-  logic        pipe_valid [2][CHANNELS];
-  logic        pipe_stream [2][CHANNELS];
-  logic        pipe_last [2][CHANNELS];
-  logic [3:0]  pipe_lane [2][CHANNELS];
-  logic [6:0]  pipe_addr [2][CHANNELS];
-  logic [3:0]  pipe_unit [2][CHANNELS];
-  logic        pipe_zero [2][CHANNELS];
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (rst || ctu_end) begin
-        pipe_valid[0][c] <= 1'b0;
-        pipe_valid[1][c] <= 1'b0;
-      end else begin
-        pipe_valid[0][c] <= grant[c];
-        pipe_valid[1][c] <= pipe_valid[0][c] & ~(~pipe_stream[0][c] & fill_abort[pipe_lane[0][c]]);
-      end
-      pipe_stream[0][c] <= want_stream[c];
-      pipe_last[0][c] <= want_last[c];
-      pipe_lane[0][c] <= want_lane[c];
-      pipe_addr[0][c] <= want_addr[c];
-      pipe_unit[0][c] <= want_source[c].unit;
-      pipe_zero[0][c] <= want_source[c].zero;
-      pipe_stream[1][c] <= pipe_stream[0][c];
-      pipe_last[1][c] <= pipe_last[0][c];
-      pipe_lane[1][c] <= pipe_lane[0][c];
-      pipe_addr[1][c] <= pipe_addr[0][c];
-      pipe_unit[1][c] <= pipe_unit[0][c];
-      pipe_zero[1][c] <= pipe_zero[0][c];
-    end
-  end
-
   // ---------------------------------------------------------------------------
-  // Unit reads
+  // Port reads
 
-  source_t unit_source [UNITS];
-
+  // Motion field banks
   always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      unit_source[u] = '{zero: 1'b0, unit: 4'(u), left: 1'b0, entry: 3'd0, addr: 8'd0};
+    for (int b = 0; b < 8; b++) begin
+      field_rd_en[b] = seq_field_read;
+      field_rd_addr[b] = seq_field_read ? seq_field_addr[b] : 7'd0;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (unit_grant[u][c]) begin
-          unit_source[u] = want_source[c];
+        if (grant[c] && !want_source[c].zero && want_port[c] == 4'(b)) begin
+          field_rd_en[b] = 1'b1;
+          field_rd_addr[b] = field_rd_addr[b] | want_source[c].addr[6:0];
         end
       end
     end
   end
 
-  // Motion field banks: committed map looked up with the read, left column entries in flops
-  logic [63:0] left_entry [8][5];
-  logic        field_left [2][8];
-  logic [2:0]  field_entry [2][8];
-  logic        field_valid_bit [2][8];
-  logic        field_forward [2][8];
-  logic        field_parity [2][8];
-  logic        field_hit [8];
-  logic [63:0] field_out [8];
-
-  // A read inside the CU whose writes are still going on takes the CU's record
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [4:0] row;
-      logic [4:0] column;
-      row = field_rd_addr[b][6:2];
-      column = {field_rd_addr[b][1:0], 3'(3'(b) - row[2:0])};
-      field_hit[b] = forward_active & (column >= forward_rect[4:0]) & (column <= forward_rect[14:10]) &
-                     (row >= forward_rect[9:5]) & (row <= forward_rect[19:15]);
-    end
-  end
+  // Edge port: one above bank or the left column
+  logic       edge_read;
+  logic       edge_left;
+  logic [1:0] edge_unit;
+  logic [7:0] edge_addr;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      field_rd_en[b] = 1'b0;
-      field_rd_addr[b] = unit_source[b].addr[6:0];
-      if (seq_field_read) begin
-        field_rd_en[b] = 1'b1;
-        field_rd_addr[b] = seq_field_addr[b];
-      end else if (unit_busy[b] && !unit_source[b].left) begin
-        field_rd_en[b] = 1'b1;
+    edge_read = 1'b0;
+    edge_left = 1'b0;
+    edge_unit = 2'd0;
+    edge_addr = 8'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (grant[c] && !want_source[c].zero && want_port[c] == PORT_EDGE) begin
+        edge_read = 1'b1;
+        edge_left = edge_left | want_source[c].kind[0];
+        edge_unit = edge_unit | want_source[c].unit[1:0];
+        edge_addr = edge_addr | want_source[c].addr;
       end
     end
   end
 
-  // Committed map seen per bank: word {y, x[4:3]} of bank b holds x[2:0] = b - y
-  logic         field_map [8];
-  logic [127:0] bank_map [8];
-
-  for (genvar b = 0; b < 8; b++) begin : gen_bank_map
-    for (genvar a = 0; a < 128; a++) begin : gen_word
-      localparam int Y = a / 4;
-      localparam int X = (a % 4) * 8 + ((b - Y) & 7);
-      assign bank_map[b][a] = committed[32 * Y + X];
-    end
-    assign field_map[b] = bank_map[b][field_rd_addr[b]];
-  end
-
-  // The flags follow the last access, so that a record read once can be used for two cycles
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (field_rd_en[b] || (unit_busy[b] && unit_source[b].left)) begin
-        field_left[0][b] <= unit_busy[b] & unit_source[b].left & ~seq_field_read;
-        field_entry[0][b] <= unit_source[b].entry;
-        field_valid_bit[0][b] <= field_map[b];
-        field_forward[0][b] <= field_hit[b];
-        field_parity[0][b] <= forward_parity;
-      end
-      field_left[1][b] <= field_left[0][b];
-      field_entry[1][b] <= field_entry[0][b];
-      field_valid_bit[1][b] <= field_valid_bit[0][b];
-      field_forward[1][b] <= field_forward[0][b];
-      field_parity[1][b] <= field_parity[0][b];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      if (field_left[1][b]) begin
-        field_out[b] = left_entry[b][field_entry[1][b]];
-      end else if (field_forward[1][b]) begin
-        field_out[b] = forward_records[64*field_parity[1][b] +: 64];
-      end else if (field_valid_bit[1][b]) begin
-        field_out[b] = field_rd_data[b];
-      end else begin
-        field_out[b] = 64'd0;
-      end
-    end
-  end
-
-  // Left column: row y sits with bank (y - 1) mod 8, entry y / 8; the corner is entry 4 of bank 6
-  always_ff @(posedge clk) begin
-    if (seq_active && seq_step >= 5'd2 && seq_step <= 5'd5) begin
-      for (int b = 0; b < 8; b++) begin
-        left_entry[b][{1'b0, seq_step[1:0] - 2'd2}] <= field_out[b];
-      end
-    end
-    if (seq_active && seq_step == 5'd2) begin
-      left_entry[6][4] <= above_rdata[3];
-    end
-  end
-
-  // Above line banks
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       above_en[j] = 1'b0;
       above_we[j] = 1'b0;
-      above_addr[j] = unit_source[UNIT_ABOVE + j].addr;
-      above_wdata[j] = field_out[seq_above_upper ? ((j + 3) % 8) : ((j + 7) % 8)];
+      above_addr[j] = edge_addr;
       if (seq_above_write) begin
         above_en[j] = 1'b1;
         above_we[j] = 1'b1;
@@ -624,22 +609,31 @@ module mrg_ctx_hub #(
       end else if (seq_corner_read && j == 3) begin
         above_en[j] = 1'b1;
         above_addr[j] = {ctu_x, 3'b111};
-      end else if (unit_busy[UNIT_ABOVE + j]) begin
+      end else if (edge_read && !edge_left && edge_unit == 2'(j)) begin
         above_en[j] = 1'b1;
       end
     end
   end
 
   // Collocated banks: reads first, the intake writes into idle banks
+  logic       col_read [4];
+  logic [7:0] col_read_addr [4];
+
   always_comb begin
     col_wr_grant = 1'b0;
     for (int j = 0; j < 4; j++) begin
-      col_en[j] = 1'b0;
+      col_read[j] = 1'b0;
+      col_read_addr[j] = 8'd0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (grant[c] && !want_source[c].zero && want_port[c] == {2'b10, 2'(j)}) begin
+          col_read[j] = 1'b1;
+          col_read_addr[j] = col_read_addr[j] | want_source[c].addr;
+        end
+      end
+      col_en[j] = col_read[j];
       col_we[j] = 1'b0;
-      col_addr[j] = unit_source[UNIT_COL + j].addr;
-      if (unit_busy[UNIT_COL + j]) begin
-        col_en[j] = 1'b1;
-      end else if (col_wr_valid && col_wr_bank == 2'(j)) begin
+      col_addr[j] = col_read_addr[j];
+      if (!col_read[j] && col_wr_valid && col_wr_bank == 2'(j)) begin
         col_en[j] = 1'b1;
         col_we[j] = 1'b1;
         col_addr[j] = col_wr_addr;
@@ -648,27 +642,209 @@ module mrg_ctx_hub #(
     end
   end
 
-  // Unit outputs in the data cycle
-  logic [63:0] unit_out [UNITS];
+  // ---------------------------------------------------------------------------
+  // Read pipelines, matching the two-cycle memory read
+
+  logic        pipe_valid [2][CHANNELS];
+  logic        pipe_stream [2][CHANNELS];
+  logic        pipe_last [2][CHANNELS];
+  logic [1:0]  pipe_lane [2][CHANNELS];
+  logic [6:0]  pipe_addr [2][CHANNELS];
+  logic        pipe_zero [2][CHANNELS];
+  logic [1:0]  pipe_kind [2][CHANNELS];
+  logic [2:0]  pipe_unit [2][CHANNELS];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst || ctu_end) begin
+        pipe_valid[0][c] <= 1'b0;
+        pipe_valid[1][c] <= 1'b0;
+      end else begin
+        pipe_valid[0][c] <= grant[c];
+        pipe_valid[1][c] <= pipe_valid[0][c] & ~(~pipe_stream[0][c] & lane_abort(fill_abort, c / 2, pipe_lane[0][c]));
+      end
+      pipe_stream[0][c] <= stream_now[c];
+      pipe_last[0][c] <= want_last[c];
+      pipe_lane[0][c] <= stream_now[c] ? stream_now_lane[c] : fill_task_lane[c];
+      pipe_addr[0][c] <= {fill_task_context[c], fill_word[c]};
+      pipe_zero[0][c] <= want_source[c].zero;
+      pipe_kind[0][c] <= want_source[c].kind;
+      pipe_unit[0][c] <= want_source[c].unit;
+      pipe_stream[1][c] <= pipe_stream[0][c];
+      pipe_last[1][c] <= pipe_last[0][c];
+      pipe_lane[1][c] <= pipe_lane[0][c];
+      pipe_addr[1][c] <= pipe_addr[0][c];
+      pipe_zero[1][c] <= pipe_zero[0][c];
+      pipe_kind[1][c] <= pipe_kind[0][c];
+      pipe_unit[1][c] <= pipe_unit[0][c];
+    end
+  end
+
+  logic       edge_left_pipe [2];
+  logic [1:0] edge_unit_pipe [2];
+  logic [5:0] edge_entry;
+
+  always_ff @(posedge clk) begin
+    edge_left_pipe[0] <= edge_left;
+    edge_unit_pipe[0] <= edge_unit;
+    edge_entry <= edge_addr[5:0];
+    edge_left_pipe[1] <= edge_left_pipe[0];
+    edge_unit_pipe[1] <= edge_unit_pipe[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Field read checks, one cycle after the read: committed map and forwarding
+
+  // A read at cycle t sees the writes up to the edge before t. Its check runs in t+1 against the beat
+  // writing in t+1 or, when that beat ended at t, against the registered beat of t, so a write at the
+  // read's own edge is forwarded as well.
+  logic        forward_was;
+  logic [19:0] forward_rect_was;
+  logic        forward_parity_was;
+  logic        check_active;
+  logic [19:0] check_rect;
+  logic        check_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_was <= 1'b0;
+    end else begin
+      forward_was <= forward_active;
+    end
+    forward_rect_was <= forward_rect;
+    forward_parity_was <= forward_parity;
+  end
+
+  assign check_active = forward_active | forward_was;
+  assign check_rect = forward_active ? forward_rect : forward_rect_was;
+  assign check_parity = forward_active ? forward_parity : forward_parity_was;
+
+  logic [6:0]  field_check_addr [8];
+  logic        field_use [8];
+  logic        field_hit [8];
+  logic        forward_select;
+  logic [63:0] forward_record;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      field_check_addr[b] <= field_rd_addr[b];
+    end
+    forward_select <= check_parity;
+  end
+
+  // Committed map seen per bank: word {y, x[4:3]} of bank b holds x[2:0] = b - y
+  logic [127:0] bank_map [8];
+
+  for (genvar b = 0; b < 8; b++) begin : gen_bank_map
+    for (genvar a = 0; a < 128; a++) begin : gen_word
+      localparam int Y = a / 4;
+      localparam int X = (a % 4) * 8 + ((b - Y) & 7);
+      assign bank_map[b][a] = committed[32 * Y + X];
+    end
+  end
+
+  // Check every bank's last address; the flags come out with the wrapper's read data
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic [4:0] row;
+      logic [4:0] column;
+      logic       hit;
+      row = field_check_addr[b][6:2];
+      column = {field_check_addr[b][1:0], 3'(3'(b) - row[2:0])};
+      hit = check_active & (column >= check_rect[4:0]) & (column <= check_rect[14:10]) &
+            (row >= check_rect[9:5]) & (row <= check_rect[19:15]);
+      field_use[b] <= bank_map[b][field_check_addr[b]] & ~hit;
+      field_hit[b] <= hit;
+    end
+  end
+
+  assign forward_record = forward_records[64*forward_select +: 64];
+
+  // Gate each bank's record for the CTU-end sequence, which no commit write overlaps
+  logic [63:0] field_record [8];
 
   always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      unit_out[u] = field_out[u];
-    end
-    for (int j = 0; j < 4; j++) begin
-      unit_out[UNIT_ABOVE + j] = above_rdata[j];
-      unit_out[UNIT_COL + j] = col_rdata[j];
+    for (int b = 0; b < 8; b++) begin
+      field_record[b] = field_use[b] ? field_rd_data[b] : 64'd0;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lane outputs: each lane takes the channel of its row that addresses it
+  // Left column: row y in entry y, and the corner
+  // Rows 8k to 8k+7 come in together at step 2 + k, each group behind a clock gate of its own, so
+  // that the 2,048 flops need no hold multiplexers and are clocked only then.
+  logic [63:0] left_entry [32];
+  logic [63:0] left_corner;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_left
+    logic gclk;
+
+    mrg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst | (seq_active & (seq_step == 5'(2 + k)))),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      for (int i = 0; i < 8; i++) begin
+        left_entry[8*k + i] <= field_record[(8*k + i + 7) % 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_active && seq_step == 5'd2) begin
+      left_corner <= above_rdata[3];
+    end
+  end
+
+  logic [5:0] edge_slot;
+
+  always_ff @(posedge clk) begin
+    edge_slot <= edge_entry;
+  end
+
+  logic [63:0] edge_record;
+
+  always_comb begin
+    if (!edge_left_pipe[1]) begin
+      edge_record = above_rdata[edge_unit_pipe[1]];
+    end else begin
+      edge_record = edge_slot[5] ? left_corner : left_entry[edge_slot[4:0]];
+    end
+  end
+
+  // Above line data: the bottom row's two halves of each group
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      above_wdata[j] = seq_above_upper ? field_record[(j + 3) % 8] : field_record[(j + 7) % 8];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Channel data in the data cycle, then each lane takes the channel of its row that addresses it
 
   logic [63:0] channel_data [CHANNELS];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      channel_data[c] = pipe_zero[1][c] ? 64'd0 : unit_out[pipe_unit[1][c]];
+      logic [2:0] unit;
+      unit = pipe_unit[1][c];
+      channel_data[c] = 64'd0;
+      if (!pipe_zero[1][c]) begin
+        case (pipe_kind[1][c])
+          KIND_FIELD: begin
+            if (field_hit[unit]) begin
+              channel_data[c] = forward_record;
+            end else if (field_use[unit]) begin
+              channel_data[c] = field_rd_data[unit];
+            end
+          end
+          KIND_COL: channel_data[c] = col_rdata[unit[1:0]];
+          default: channel_data[c] = edge_record;
+        endcase
+      end
     end
   end
 
@@ -678,11 +854,11 @@ module mrg_ctx_hub #(
       int   r;
       logic pick;
       r = l / 4;
-      pick = pipe_valid[1][2*r+1] & (pipe_lane[1][2*r+1] == 4'(l));
+      pick = pipe_valid[1][2*r+1] & (pipe_lane[1][2*r+1] == 2'(l));
       snap_wr_en[l] = 1'b0;
       stream_valid[l] = 1'b0;
       for (int k = 0; k < 2; k++) begin
-        if (pipe_valid[1][2*r+k] && pipe_lane[1][2*r+k] == 4'(l)) begin
+        if (pipe_valid[1][2*r+k] && pipe_lane[1][2*r+k] == 2'(l)) begin
           if (pipe_stream[1][2*r+k]) begin
             stream_valid[l] = 1'b1;
           end else begin
@@ -715,12 +891,14 @@ module mrg_ctx_hub #(
     end
   end
 
-  logic [2:0] hist_index;
-
-  assign hist_index = (seq_step >= 5'd14 && seq_step <= 5'd18) ? 3'(seq_step - 5'd14) : 3'd0;
-
-  always_ff @(posedge clk) begin
-    hist_wr_data <= hist_table[64*hist_index +: 64];
+  // The commit unit holds its table still while the sequence runs, so the entry is read directly
+  always_comb begin
+    hist_wr_data = hist_table[63:0];
+    for (int i = 1; i < 5; i++) begin
+      if (hist_wr_index == 3'(i)) begin
+        hist_wr_data = hist_table[64*i +: 64];
+      end
+    end
   end
 
 endmodule
