@@ -1,7 +1,7 @@
 // Merge-candidate list engine, top level
 
 module alphorn_mrg #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic           clk,
   input  logic           axi_clk,
@@ -254,6 +254,9 @@ module alphorn_mrg #(
   logic           take_ctu_end;
   logic           take_end;
   logic [9:0]     take_slot;
+  logic           waiting_end;
+  logic           waiting_cu;
+  logic [9:0]     waiting_slot;
   logic           end_valid;
   logic [9:0]     end_slot;
   logic           ctu_end;
@@ -299,6 +302,9 @@ module alphorn_mrg #(
     .take_ctu_end   (take_ctu_end),
     .take_end       (take_end),
     .take_slot      (take_slot),
+    .waiting_end    (waiting_end),
+    .waiting_cu     (waiting_cu),
+    .waiting_slot   (waiting_slot),
     .end_valid      (end_valid),
     .end_slot       (end_slot),
     .ctu_end        (ctu_end),
@@ -445,6 +451,7 @@ module alphorn_mrg #(
   logic [1:0]        job_context;
   logic [83:0]       job_words;
   logic [13:0]       job_usable;
+  logic [19:0]       job_origin;
   logic [1:0]        taken_valid;
   logic [19:0]       taken_slot;
   logic [3:0]        taken_seq;
@@ -466,6 +473,9 @@ module alphorn_mrg #(
     .ctu_end                 (ctu_end),
     .take_end                (take_end),
     .take_slot               (take_slot),
+    .waiting_end             (waiting_end),
+    .waiting_cu              (waiting_cu),
+    .waiting_slot            (waiting_slot),
     .take_ctu_end            (take_ctu_end),
     .effect_valid            (effect_valid),
     .effect_rect             (effect_rect),
@@ -530,6 +540,7 @@ module alphorn_mrg #(
     .job_context             (job_context),
     .job_words               (job_words),
     .job_usable              (job_usable),
+    .job_origin              (job_origin),
     .taken_valid             (taken_valid),
     .taken_slot              (taken_slot),
     .taken_seq               (taken_seq),
@@ -611,6 +622,7 @@ module alphorn_mrg #(
   logic [LANES-1:0]     lane_next;
   logic [LANES-1:0]     lane_ready;
   logic [LANES*416-1:0] lane_data;
+  logic [LANES*10-1:0]  lane_origin;
 
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     localparam int H = (i < HALF) ? 0 : 1;
@@ -634,6 +646,7 @@ module alphorn_mrg #(
       .job_context          (job_context[H]),
       .job_words            (job_words[42*H +: 42]),
       .job_usable           (job_usable[7*H +: 7]),
+      .job_origin           (job_origin[10*H +: 10]),
       .kill_valid           (kill_valid),
       .kill_slot            (kill_slot),
       .kill_all             (kill_all),
@@ -646,26 +659,11 @@ module alphorn_mrg #(
       .list_valid           (lane_valid[i]),
       .list_next            (lane_next[i]),
       .list_ready           (lane_ready[i]),
-      .list_data            (lane_data[416*i +: 416])
+      .list_data            (lane_data[416*i +: 416]),
+      .list_origin          (lane_origin[10*i +: 10])
     );
 
     assign lane_stalled[i] = lane_valid[i] & ~lane_ready[i];
-  end
-
-  // Lists taken from the lanes of each half, at most one per half and cycle
-  always_comb begin
-    taken_valid = 2'b00;
-    taken_slot = 20'd0;
-    taken_seq = 4'd0;
-    for (int i = 0; i < LANES; i++) begin
-      int h;
-      h = (i < HALF) ? 0 : 1;
-      if (lane_valid[i] && lane_ready[i]) begin
-        taken_valid[h] = 1'b1;
-        taken_slot[10*h +: 10] = lane_data[416*i + 10 +: 10];
-        taken_seq[2*h +: 2] = lane_data[416*i + 29 +: 2];
-      end
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -680,12 +678,22 @@ module alphorn_mrg #(
     .lane_next     (lane_next),
     .lane_ready    (lane_ready),
     .lane_data     (lane_data),
+    .lane_origin   (lane_origin),
+    .kill_valid    (kill_valid),
+    .kill_slot     (kill_slot),
+    .kill_all      (kill_all),
+    .cmt_valid     (cmt_valid),
+    .cmt_ready     (cmt_ready),
+    .cmt_data      (cmt_data[27:0]),
     .lst0_valid    (lst0_valid),
     .lst0_ready    (lst0_ready),
     .lst0_data     (lst0_data),
     .lst1_valid    (lst1_valid),
     .lst1_ready    (lst1_ready),
     .lst1_data     (lst1_data),
+    .taken_valid   (taken_valid),
+    .taken_slot    (taken_slot),
+    .taken_seq     (taken_seq),
     .list_pulse    (list_pulses),
     .rebuild_pulse (rebuild_pulses)
   );

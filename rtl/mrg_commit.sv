@@ -11,6 +11,9 @@ module mrg_commit (
   output logic           take_ctu_end,
   output logic           take_end,
   output logic [9:0]     take_slot,
+  output logic           waiting_end,
+  output logic           waiting_cu,
+  output logic [9:0]     waiting_slot,
   output logic           take_cu,
   output logic [15:0]    take_rect,
   output logic [1:0]     wait_valid,
@@ -81,6 +84,23 @@ module mrg_commit (
     return u;
   endfunction
 
+  // Plan the writes of a CU along its longer side, up to eight records of a line per cycle and at
+  // least two cycles. The result is {last step, last write, part log, by rows}.
+  function automatic logic [16:0] write_plan(
+    input logic [2:0] lw,
+    input logic [2:0] lh
+  );
+    logic       rows;
+    logic [2:0] line;
+    logic [1:0] part;
+    logic [6:0] last;
+    rows = lw >= lh;
+    line = rows ? lh : lw;
+    part = rows ? ((lw > 3'd3) ? 2'(lw - 3'd3) : 2'd0) : ((lh > 3'd3) ? 2'(lh - 3'd3) : 2'd0);
+    last = (7'd1 << (line + {1'b0, part})) - 7'd1;
+    return {(last == 7'd0) ? 7'd1 : last, last, part, rows};
+  endfunction
+
   // Input port fields
   logic [1:0]  in_kind;
   logic        take;
@@ -108,6 +128,13 @@ module mrg_commit (
   assign take_end = take & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
   assign take_slot = cmt_data[11:2];
   assign take_cu = take & (in_kind == KIND_CU);
+
+  // A beat that waits for cmt_ready will end the slot that it names and, for a CU beat, the slots
+  // whose origin its rectangle covers, because valid holds until the transfer. Their lists can be
+  // killed while it waits.
+  assign waiting_end = cmt_valid & ~cmt_ready & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
+  assign waiting_slot = cmt_data[11:2];
+  assign waiting_cu = cmt_valid & ~cmt_ready & (in_kind == KIND_CU);
   assign take_rect = cmt_data[27:12];
 
 
@@ -153,8 +180,10 @@ module mrg_commit (
     end
   end
 
-  // Beat queue
-  logic [127:0] queue_data [2];
+  // Queue the beats with kind, rectangle and record. A CTU-end beat keeps the next CTU's position
+  // in the record field.
+  logic [81:0]  queue_data [2];
+  logic [16:0]  queue_plan [2];
   logic [1:0]   queue_cu_last;
   logic [1:0]   queue_first;
   logic [1:0]   queue_epoch;
@@ -180,6 +209,7 @@ module mrg_commit (
   always_ff @(posedge clk) begin
     if (head_done) begin
       queue_data[0] <= queue_data[1];
+      queue_plan[0] <= queue_plan[1];
       queue_cu_last[0] <= queue_cu_last[1];
       queue_first[0] <= queue_first[1];
       queue_epoch[0] <= queue_epoch[1];
@@ -189,7 +219,8 @@ module mrg_commit (
     if (take) begin
       for (int e = 0; e < 2; e++) begin
         if (queue_count_next == 2'(e + 1)) begin
-          queue_data[e] <= cmt_data;
+          queue_data[e] <= {(in_kind == KIND_CTU_END) ? {53'd0, cmt_data[38:28]} : cmt_data[127:64], cmt_data[27:12], in_kind};
+          queue_plan[e] <= write_plan(cmt_data[24:22], cmt_data[27:25]);
           queue_cu_last[e] <= in_cu_last;
           queue_first[e] <= open_first & (in_kind == KIND_CU);
           queue_epoch[e] <= accept_epoch;
@@ -214,11 +245,11 @@ module mrg_commit (
 
   assign head_valid = queue_count != 2'd0;
   assign head_kind = queue_data[0][1:0];
-  assign head_x = queue_data[0][16:12];
-  assign head_y = queue_data[0][21:17];
-  assign head_lw = queue_data[0][24:22];
-  assign head_lh = queue_data[0][27:25];
-  assign head_record = queue_data[0][127:64];
+  assign head_x = queue_data[0][6:2];
+  assign head_y = queue_data[0][11:7];
+  assign head_lw = queue_data[0][14:12];
+  assign head_lh = queue_data[0][17:15];
+  assign head_record = queue_data[0][81:18];
 
   // A CTU end accepted behind this beat makes its dependence search pointless
   assign head_stale = queue_epoch[0] != accept_epoch;
@@ -240,7 +271,6 @@ module mrg_commit (
   logic [6:0] last_write;
   logic       by_rows;
   logic [1:0] part_log;
-  logic [2:0] line_log;
   logic       head_start;
   logic       writing;
   logic       write_last;
@@ -249,19 +279,31 @@ module mrg_commit (
   // is a loser (or the winner), whatever the search later finds
   assign wait_valid[0] = (queue_count != 2'd0) & (state == STATE_IDLE) & (head_kind == KIND_CU);
   assign wait_valid[1] = (queue_count == 2'd2) & (queue_data[1][1:0] == KIND_CU);
-  assign wait_rect = {queue_data[1][27:12], queue_data[0][27:12]};
+  assign wait_rect = {queue_data[1][17:2], queue_data[0][17:2]};
 
   // Write plan: lines along the longer side, up to eight records of a line per cycle, at least two cycles
-  assign by_rows = head_lw >= head_lh;
-  assign line_log = by_rows ? head_lh : head_lw;
-  assign part_log = by_rows ? ((head_lw > 3'd3) ? 2'(head_lw - 3'd3) : 2'd0) : ((head_lh > 3'd3) ? 2'(head_lh - 3'd3) : 2'd0);
-  assign last_write = (7'd1 << (line_log + {1'b0, part_log})) - 7'd1;
-  assign last_step = (last_write == 7'd0) ? 7'd1 : last_write;
+  assign by_rows = queue_plan[0][0];
+  assign part_log = queue_plan[0][2:1];
+  assign last_write = queue_plan[0][9:3];
+  assign last_step = queue_plan[0][16:10];
 
   // The first write goes out in the cycle the beat reaches the head
   assign writing = (state == STATE_WRITE) | (head_start & (head_kind == KIND_CU));
   assign write_step = (state == STATE_WRITE) ? step : 7'd0;
-  assign write_last = writing & (write_step == last_step);
+  // Find the last write step a cycle ahead, so that the queue moves on from a flop
+  logic final_step;
+
+  assign write_last = final_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_step <= 1'b0;
+    end else if (state == STATE_IDLE) begin
+      final_step <= head_start & (head_kind == KIND_CU) & (last_step == 7'd1);
+    end else begin
+      final_step <= (state == STATE_WRITE) & ~final_step & (step + 7'd1 == last_step);
+    end
+  end
 
   // A first CU beat waits until the previous search has released the rectangle store
   assign head_start = head_valid & (state == STATE_IDLE) & ~(queue_first[0] & store_busy & ~head_stale);
@@ -433,27 +475,25 @@ module mrg_commit (
   assign forward_rect = {y_end, x_end, head_y, head_x};
   assign forward_records = {forward_record[1], forward_record[0]};
 
-  // Committed map of the current CTU
+  // Keep the committed map of the current CTU. The clear is folded into the row selects, so each
+  // bit needs one gate in front of its flop.
   logic [31:0] column_mask;
-  logic [31:0] row_mask;
+  logic [31:0] row_set;
+  logic        map_clear;
+
+  assign map_clear = rst | (state == STATE_CTU_FINISH);
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       column_mask[i] = (5'(i) >= head_x) & (5'(i) <= x_end);
-      row_mask[i] = (5'(i) >= head_y) & (5'(i) <= y_end);
+      row_set[i] = effect_valid & ~map_clear & (5'(i) >= head_y) & (5'(i) <= y_end);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || state == STATE_CTU_FINISH) begin
-      committed <= '0;
-    end else if (effect_valid) begin
-      for (int py = 0; py < 32; py++) begin
-        for (int px = 0; px < 32; px++) begin
-          if (row_mask[py] && column_mask[px]) begin
-            committed[32*py + px] <= 1'b1;
-          end
-        end
+    for (int py = 0; py < 32; py++) begin
+      for (int px = 0; px < 32; px++) begin
+        committed[32*py + px] <= (committed[32*py + px] & ~map_clear) | (row_set[py] & column_mask[px]);
       end
     end
   end
@@ -467,7 +507,7 @@ module mrg_commit (
   logic        history_clear;
 
   assign history_update = head_start & (head_kind == KIND_CU) & (head_record[59:58] != 2'd0);
-  assign history_clear = (state == STATE_CTU_WAIT) & ~store_busy & (queue_data[0][32:28] == 5'd0);
+  assign history_clear = (state == STATE_CTU_WAIT) & ~store_busy & (queue_data[0][22:18] == 5'd0);
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -519,8 +559,8 @@ module mrg_commit (
       ctu_pending <= ctu_pending + {1'b0, take_ctu_end} - {1'b0, state == STATE_CTU_FINISH};
       seq_start <= (state == STATE_CTU_WAIT) & ~store_busy;
       if (state == STATE_CTU_FINISH) begin
-        ctu_x <= queue_data[0][32:28];
-        ctu_y <= queue_data[0][38:33];
+        ctu_x <= queue_data[0][22:18];
+        ctu_y <= queue_data[0][28:23];
       end
     end
   end

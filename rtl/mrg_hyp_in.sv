@@ -375,7 +375,7 @@ module mrg_hyp_in (
             place_valid[b] <= 1'b1;
             place_old[b] <= 1'b0;
             place_addr[b] <= {head_region[p], pick_index[p][3:2]};
-            place_data[b] <= {16'd0, searches_started, entry_dependant[p][0], 2'b00, entry_data[p][0]};
+            place_data[b] <= {22'd0, searches_started, entry_dependant[p][0], 2'b00, entry_data[p][0][36:32], entry_data[p][0][25:0]};
           end
         end
       end

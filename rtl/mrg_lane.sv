@@ -19,6 +19,7 @@ module mrg_lane (
   input  logic         job_context,
   input  logic [41:0]  job_words,
   input  logic [6:0]   job_usable,
+  input  logic [9:0]   job_origin,
   input  logic [1:0]   kill_valid,
   input  logic [19:0]  kill_slot,
   input  logic         kill_all,
@@ -31,7 +32,8 @@ module mrg_lane (
   output logic         list_valid,
   output logic         list_next,
   input  logic         list_ready,
-  output logic [415:0] list_data
+  output logic [415:0] list_data,
+  output logic [9:0]   list_origin
 );
 
   // Locate record fields
@@ -207,6 +209,7 @@ module mrg_lane (
   logic [31:0] read_header;
   logic [41:0] read_words;
   logic [6:0]  read_usable;
+  logic [9:0]  read_origin;
   logic [2:0]  read_next;
   logic [2:0]  stream_count;
   logic        read_go;
@@ -267,6 +270,7 @@ module mrg_lane (
     read_header <= job_header;
     read_words <= job_words;
     read_usable <= job_usable;
+    read_origin <= job_origin;
   end
 
   // Count the streamed records of the job
@@ -810,6 +814,7 @@ module mrg_lane (
 
   always_ff @(posedge header_clock) begin
     header_held_n <= ~read_header;
+    list_origin <= read_origin;
   end
 
   assign list_held_n[32 + 64*5 +: 64] = last_held_n;

@@ -12,19 +12,20 @@ module mrg_relay (
   output logic [255:0] out_data
 );
 
-  logic         gclk;
-  logic         clock_enable;
-  logic         main_valid;
-  logic         aux_valid;
-  logic         ready_reg;
-  logic [255:0] main_data;
-  logic [255:0] aux_data;
-  logic         take_in;
-  logic         take_out;
-  logic         main_free;
-  logic         main_load;
-  logic         aux_load;
-  logic         aux_valid_next;
+  localparam int SLICES = 16;
+  localparam int SLICE_BITS = 256 / SLICES;
+
+  logic gclk;
+  logic clock_enable;
+  logic main_valid;
+  logic aux_valid;
+  logic ready_reg;
+  logic take_in;
+  logic take_out;
+  logic main_free;
+  logic aux_load;
+  logic main_valid_next;
+  logic aux_valid_next;
 
   // Run the clock only while in reset, offered a beat or holding one
   assign clock_enable = rst | in_valid | main_valid | aux_valid;
@@ -42,8 +43,8 @@ module mrg_relay (
 
   // Steer beats between the two places
   assign main_free = ~main_valid | take_out;
-  assign main_load = main_free & (aux_valid | take_in);
   assign aux_load = take_in & ~main_free;
+  assign main_valid_next = ~main_free | aux_valid | take_in;
   assign aux_valid_next = aux_load | (aux_valid & ~main_free);
 
   // Occupancy and registered ready
@@ -53,28 +54,48 @@ module mrg_relay (
       aux_valid <= 1'b0;
       ready_reg <= 1'b1;
     end else begin
-      main_valid <= ~main_free | aux_valid | take_in;
+      main_valid <= main_valid_next;
       aux_valid <= aux_valid_next;
       ready_reg <= ~aux_valid_next;
     end
   end
 
-  // Data places
-  always_ff @(posedge gclk) begin
-    if (main_load) begin
-      main_data <= aux_valid ? aux_data : in_data;
-    end
-  end
+  // Data places, with a copy of the occupancy bits per slice
+  // No register drives more than one slice of enables. The places load whenever they are free, so that
+  // in_valid reaches only the occupancy registers.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    logic                  main_full;
+    logic                  aux_full;
+    logic [SLICE_BITS-1:0] main_data;
+    logic [SLICE_BITS-1:0] aux_data;
 
-  always_ff @(posedge gclk) begin
-    if (aux_load) begin
-      aux_data <= in_data;
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        main_full <= 1'b0;
+        aux_full <= 1'b0;
+      end else begin
+        main_full <= main_valid_next;
+        aux_full <= aux_valid_next;
+      end
     end
+
+    always_ff @(posedge gclk) begin
+      if (~main_full | out_ready) begin
+        main_data <= aux_full ? aux_data : in_data[s*SLICE_BITS +: SLICE_BITS];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (~aux_full) begin
+        aux_data <= in_data[s*SLICE_BITS +: SLICE_BITS];
+      end
+    end
+
+    assign out_data[s*SLICE_BITS +: SLICE_BITS] = main_data;
   end
 
   // Refuse transfers while in reset
   assign in_ready = ready_reg & ~rst;
   assign out_valid = main_valid & ~rst;
-  assign out_data = main_data;
 
 endmodule

@@ -14,6 +14,9 @@ module mrg_sched #(
   input  logic                       ctu_end,
   input  logic                       take_end,
   input  logic [9:0]                 take_slot,
+  input  logic                       waiting_end,
+  input  logic                       waiting_cu,
+  input  logic [9:0]                 waiting_slot,
   input  logic                       take_ctu_end,
   input  logic                       effect_valid,
   input  logic [15:0]                effect_rect,
@@ -78,6 +81,7 @@ module mrg_sched #(
   output logic [1:0]                 job_context,
   output logic [83:0]                job_words,
   output logic [13:0]                job_usable,
+  output logic [19:0]                job_origin,
   input  logic [1:0]                 taken_valid,
   input  logic [19:0]                taken_slot,
   input  logic [3:0]                 taken_seq,
@@ -88,17 +92,17 @@ module mrg_sched #(
 );
 
   localparam int HALF = LANES / 2;
-  localparam int CAM = 2 * LANES + 8;
-  localparam int CAM_BITS = $clog2(CAM);
-  localparam int REBUILD_DEPTH = 8;
-  localparam int LARGE_DEPTH = 16;
+  localparam int CAM = 2 * LANES;
+  localparam int REBUILD_DEPTH = 4;
+  localparam int LARGE_DEPTH = 8;
   localparam int LOSER_DEPTH = 4;
   localparam int HOLD_DEPTH = 3;
-  localparam int ARRIVE_DEPTH = 3;
-  localparam int CAM_MARGIN = 12;
+  localparam int ARRIVE_DEPTH = 4;
 
-  // Descriptor word: [36:0] request, [38:37] build sequence, [39] rebuild wanted
-  localparam int DESC = 40;
+  // Descriptor word fields, low to high: tag [9:0], geometry {lh, lw, y, x} [25:10], avail [30:26],
+  // build sequence [32:31], rebuild wanted [33], and the number of searches started at the
+  // allocation [41:34]
+  localparam int DESC = 34;
 
   localparam logic [1:0] CTX_EMPTY = 2'd0;
   localparam logic [1:0] CTX_FILLING = 2'd1;
@@ -155,6 +159,40 @@ module mrg_sched #(
     left_column = (x >= rx + 7'd1) & (x <= rx_end);
     right_pair = ((x_far >= rx + 7'd1) & (x_far <= rx_end)) | ((x_far >= rx) & (x_far < rx_end));
     below_pair = ((y_far >= ry + 7'd1) & (y_far <= ry_end)) | ((y_far >= ry) & (y_far < ry_end));
+    return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
+  endfunction
+
+  // The same tests against a rectangle given as {y_end, x_end, y, x}, ends exclusive
+  function automatic logic [1:0] judge_bounds(
+    input logic [15:0] geometry,
+    input logic [23:0] bounds
+  );
+    logic [6:0] x;
+    logic [6:0] y;
+    logic [6:0] x_far;
+    logic [6:0] y_far;
+    logic [6:0] rx;
+    logic [6:0] ry;
+    logic [6:0] rx_end;
+    logic [6:0] ry_end;
+    logic       loser;
+    logic       above_row;
+    logic       left_column;
+    logic       right_pair;
+    logic       below_pair;
+    x = {2'b00, geometry[4:0]};
+    y = {2'b00, geometry[9:5]};
+    x_far = x + (7'd1 << geometry[12:10]);
+    y_far = y + (7'd1 << geometry[15:13]);
+    rx = {2'b00, bounds[4:0]};
+    ry = {2'b00, bounds[9:5]};
+    rx_end = bounds[16:10];
+    ry_end = bounds[23:17];
+    loser = (x >= rx) & (x < rx_end) & (y >= ry) & (y < ry_end);
+    above_row = (y > ry) & (y <= ry_end);
+    left_column = (x > rx) & (x <= rx_end);
+    right_pair = (x_far > rx) & (x_far <= rx_end) | ((x_far >= rx) & (x_far < rx_end));
+    below_pair = (y_far > ry) & (y_far <= ry_end) | ((y_far >= ry) & (y_far < ry_end));
     return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
   endfunction
 
@@ -364,22 +402,27 @@ module mrg_sched #(
   logic             standby_valid;
   logic [3:0]       standby_lane;
   logic             dispatch_open;
+  logic             jr_leave [2];
+  logic             rb_valid;
+  logic             rb_dead;
+  logic             rb_go;
+  logic             rb_issue;
+  logic             rb_half;
+  logic [3:0]       rb_lane;
+  logic [9:0]       rb_slot;
+  logic [32:0]      rb_desc;
+  logic [1:0]       rb_seq;
 
   assign dispatch_open = ~ctu_busy & col_complete & scale_ready;
 
   // ---------------------------------------------------------------------------
-  // Slot table: live and pending bits of 1,024 slots, 16 per region
-
-  logic [1023:0] live;
-  logic [1023:0] pend;
-  logic [15:0]   live_word [64];
-  logic [15:0]   pend_word [64];
-  logic [63:0]   any_live;
-  logic [63:0]   any_pend;
+  // Keep one word of live and one of pending bits per region
+  logic [15:0] live_word [64];
+  logic [15:0] pend_word [64];
+  logic [63:0] any_live;
+  logic [63:0] any_pend;
 
   for (genvar g = 0; g < 64; g++) begin : gen_words
-    assign live_word[g] = live[16*g +: 16];
-    assign pend_word[g] = pend[16*g +: 16];
     assign any_live[g] = |live_word[g];
     assign any_pend[g] = |pend_word[g];
   end
@@ -391,7 +434,12 @@ module mrg_sched #(
   logic [3:0] op_mask;
   logic       op_mark;
   logic       op_end;
-  logic [3:0] op_was_live;
+  logic       op_loser;
+  logic [63:0] op_hot;
+  logic [15:0] op_bits;
+  logic [7:0]  next_quarter_op;
+  logic        next_op_end;
+  logic [3:0]  next_mask_op;
   logic       mark_request;
   logic [9:0] mark_slot;
   logic       mark_taken;
@@ -402,53 +450,78 @@ module mrg_sched #(
   logic       loser_pop;
   logic       dependant_kill;
 
-  assign op_valid = end_valid | mark_request | (loser_valid & loser_room);
-  assign op_quarter = end_valid ? end_slot[9:2] : (mark_request ? mark_slot[9:2] : loser_quarter);
-  assign op_mask = end_valid ? (4'd1 << end_slot[1:0]) : (mark_request ? (4'd1 << mark_slot[1:0]) : loser_mask);
-  assign op_mark = ~end_valid & mark_request;
+  // Choose the operation in one cycle and apply it in the next
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      op_valid <= 1'b0;
+      op_mark <= 1'b0;
+    end else begin
+      op_valid <= end_valid | mark_request | (loser_valid & loser_room);
+      op_mark <= ~end_valid & mark_request;
+    end
+    op_loser <= loser_pop;
+    op_quarter <= next_quarter_op;
+    op_mask <= next_mask_op;
+    op_hot <= 64'd1 << next_quarter_op[7:2];
+    op_bits <= 16'({12'd0, next_mask_op} << {next_quarter_op[1:0], 2'b00});
+  end
+
+  assign next_quarter_op = end_valid ? end_slot[9:2] : (mark_request ? mark_slot[9:2] : loser_quarter);
+  assign next_op_end = end_valid | (~mark_request & loser_valid & loser_room);
+  assign next_mask_op = end_valid ? (4'd1 << end_slot[1:0]) : (mark_request ? (4'd1 << mark_slot[1:0]) : loser_mask);
+
   assign op_end = op_valid & ~op_mark;
   assign mark_taken = ~end_valid & mark_request;
   assign loser_pop = ~end_valid & ~mark_request & loser_valid & loser_room;
-  assign op_was_live = live[4*op_quarter +: 4] & op_mask;
 
   // Pending bits cleared by the dispatch pipelines, one port per half
   logic [1:0] clear_valid;
   logic [9:0] clear_slot [2];
 
-  logic [1023:0] hit_alloc0;
-  logic [1023:0] hit_alloc1;
-  logic [1023:0] hit_op;
-  logic [1023:0] hit_clear0;
-  logic [1023:0] hit_clear1;
+  // Decode each port once into a region hit and a bit mask. A flush hits every bit through the
+  // end port, so the table needs no separate reset term.
+  logic        flush;
+  logic [63:0] alloc_hit [2];
+  logic [63:0] alloc_pend_hit [2];
+  logic [15:0] alloc_bits [2];
+  logic [63:0] clear_hit [2];
+  logic [15:0] clear_bits [2];
+  logic [63:0] end_hit;
+  logic [63:0] mark_hit;
+  logic [15:0] end_bits;
 
-  assign hit_alloc0 = alloc_valid[0] ? (1024'd1 << alloc_slot[9:0]) : 1024'd0;
-  assign hit_alloc1 = alloc_valid[1] ? (1024'd1 << alloc_slot[19:10]) : 1024'd0;
-  for (genvar g = 0; g < 256; g++) begin : gen_hit_op
-    assign hit_op[4*g +: 4] = (op_valid && op_quarter == 8'(g)) ? op_mask : 4'd0;
+  assign flush = rst | ctu_end;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      alloc_bits[p] = 16'd1 << alloc_slot[10*p +: 4];
+      clear_bits[p] = 16'd1 << clear_slot[p][3:0];
+      for (int r = 0; r < 64; r++) begin
+        alloc_hit[p][r] = alloc_valid[p] & (alloc_slot[10*p+4 +: 6] == 6'(r));
+        alloc_pend_hit[p][r] = alloc_hit[p][r] & alloc_pend[p];
+        clear_hit[p][r] = clear_valid[p] & (clear_slot[p][9:4] == 6'(r));
+      end
+    end
+    end_bits = op_bits | {16{flush}};
+    for (int r = 0; r < 64; r++) begin
+      end_hit[r] = (op_end & op_hot[r]) | flush;
+      mark_hit[r] = op_mark & op_hot[r];
+    end
   end
-  assign hit_clear0 = clear_valid[0] ? (1024'd1 << clear_slot[0]) : 1024'd0;
-  assign hit_clear1 = clear_valid[1] ? (1024'd1 << clear_slot[1]) : 1024'd0;
 
   always_ff @(posedge clk) begin
-    if (rst || ctu_end) begin
-      live <= '0;
-      pend <= '0;
-    end else begin
-      for (int i = 0; i < 1024; i++) begin
-        if (hit_op[i] && !op_mark) begin
-          live[i] <= 1'b0;
-          pend[i] <= 1'b0;
-        end else begin
-          if (hit_alloc0[i] || hit_alloc1[i]) begin
-            live[i] <= 1'b1;
-          end
-          if ((hit_alloc0[i] && alloc_pend[0]) || (hit_alloc1[i] && alloc_pend[1]) || (hit_op[i] && live[i])) begin
-            pend[i] <= 1'b1;
-          end else if (hit_clear0[i] || hit_clear1[i]) begin
-            pend[i] <= 1'b0;
-          end
-        end
-      end
+    for (int r = 0; r < 64; r++) begin
+      logic [15:0] set_live;
+      logic [15:0] set_pend;
+      logic [15:0] clear_pend;
+      logic [15:0] ended;
+      set_live = (alloc_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_hit[1][r] ? alloc_bits[1] : 16'd0);
+      set_pend = (alloc_pend_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_pend_hit[1][r] ? alloc_bits[1] : 16'd0) |
+                 (mark_hit[r] ? (op_bits & live_word[r]) : 16'd0);
+      clear_pend = (clear_hit[0][r] ? clear_bits[0] : 16'd0) | (clear_hit[1][r] ? clear_bits[1] : 16'd0);
+      ended = end_hit[r] ? end_bits : 16'd0;
+      live_word[r] <= (live_word[r] | set_live) & ~ended;
+      pend_word[r] <= ((pend_word[r] & ~clear_pend) | set_pend) & ~ended;
     end
   end
 
@@ -484,13 +557,26 @@ module mrg_sched #(
 
   // Live count for the status register
   logic [10:0] live_count;
+  logic [15:0] op_region_live;
+  logic [3:0]  op_was_live;
+  logic [3:0]  op_was_live_q;
+
+  assign op_region_live = live_word[op_quarter[7:2]];
+  assign op_was_live = op_end ? (op_region_live[4*op_quarter[1:0] +: 4] & op_mask) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      op_was_live_q <= 4'd0;
+    end else begin
+      op_was_live_q <= op_was_live;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       live_count <= 11'd0;
     end else begin
-      live_count <= live_count + 11'(alloc_valid[0]) + 11'(alloc_valid[1]) -
-                    (op_end ? 11'($countones(op_was_live)) : 11'd0);
+      live_count <= live_count + 11'(alloc_valid[0]) + 11'(alloc_valid[1]) - 11'($countones(op_was_live_q));
     end
   end
 
@@ -501,55 +587,45 @@ module mrg_sched #(
   assign query_live[31:16] = live_word[query_region[11:6]];
 
   // ---------------------------------------------------------------------------
-  // Lists in flight: one entry per list from its job until the list is taken or killed;
-  // a slot is reused only once it has none
+  // Track the lists in flight in two entries per lane, one for the job that the lane reads and one
+  // for the list that it holds, until the list is taken or killed. A slot is reused only once it
+  // has none. A lane takes a job only while it holds at most one list, so two entries suffice.
+  logic             entry_valid [CAM];
+  logic [9:0]       entry_slot [CAM];
+  logic [1:0]       entry_seq [CAM];
+  logic [9:0]       entry_origin [CAM];
 
-  logic                entry_valid [CAM];
-  logic [9:0]          entry_slot [CAM];
-  logic [1:0]          entry_seq [CAM];
-  logic [9:0]          entry_origin [CAM];
-  logic [CAM_BITS:0]   free_entries;
-  logic                cam_room;
-
-  logic [1:0]          cam_take;
-  logic [9:0]          cam_take_slot [2];
-  logic [1:0]          cam_take_seq [2];
-  logic [9:0]          cam_take_origin [2];
-  logic [CAM_BITS-1:0] cam_free_index [2];
-  logic                taken_found [2];
-  logic [CAM_BITS-1:0] taken_index [2];
+  logic [1:0]       cam_take;
+  logic [9:0]       cam_take_slot [2];
+  logic [1:0]       cam_take_seq [2];
+  logic [9:0]       cam_take_origin [2];
+  logic [3:0]       cam_take_lane [2];
+  logic [CAM-1:0]   cam_take_entry [2];
+  logic [CAM-1:0]   taken_entry [2];
 
   // Kill events, from flops; a kill of slot s takes every list of s in the lanes
-  logic                lk_valid [2];
-  logic [7:0]          lk_quarter [2];
-  logic [3:0]          lk_mask [2];
-  logic [1:0]          kill_next;
-  logic [9:0]          kill_next_slot [2];
-  logic                kill_all_next;
+  logic             lk_valid [2];
+  logic [7:0]       lk_quarter [2];
+  logic [3:0]       lk_mask [2];
+  logic [1:0]       kill_next;
+  logic [9:0]       kill_next_slot [2];
+  logic             kill_all_next;
 
   always_comb begin
-    cam_free_index[0] = '0;
-    cam_free_index[1] = '0;
-    for (int e = CAM - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        cam_free_index[0] = CAM_BITS'(e);
-      end
-    end
-    for (int e = CAM - 1; e >= 0; e--) begin
-      if (!entry_valid[e] && CAM_BITS'(e) != cam_free_index[0]) begin
-        cam_free_index[1] = CAM_BITS'(e);
-      end
-    end
-    // A list taken by a port frees the entry of its slot and sequence
-    for (int p = 0; p < 2; p++) begin
-      taken_found[p] = 1'b0;
-      taken_index[p] = '0;
-      for (int e = CAM - 1; e >= 0; e--) begin
-        if (taken_valid[p] && entry_valid[e] && entry_slot[e] == taken_slot[10*p +: 10] &&
-            entry_seq[e] == taken_seq[2*p +: 2] && !(p == 1 && taken_found[0] && taken_index[0] == CAM_BITS'(e))) begin
-          taken_found[p] = 1'b1;
-          taken_index[p] = CAM_BITS'(e);
+    // A job taken by lane l goes into the lane's first free entry
+    for (int t = 0; t < 2; t++) begin
+      cam_take_entry[t] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (cam_take[t] && cam_take_lane[t] == 4'(l)) begin
+          cam_take_entry[t][2*l + int'(entry_valid[2*l])] = 1'b1;
         end
+      end
+    end
+    // A list taken by a port frees the entry of its slot and sequence among the lanes of the half
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < CAM; e++) begin
+        taken_entry[p][e] = (e / LANES == p) & taken_valid[p] & entry_valid[e] &
+                            (entry_slot[e] == taken_slot[10*p +: 10]) & (entry_seq[e] == taken_seq[2*p +: 2]);
       end
     end
     verify_busy = 2'b00;
@@ -576,12 +652,12 @@ module mrg_sched #(
         entry_valid[e] <= 1'b0;
       end else begin
         for (int p = 0; p < 2; p++) begin
-          if ((kill_valid[p] && entry_slot[e] == kill_slot[10*p +: 10]) || (taken_found[p] && taken_index[p] == CAM_BITS'(e))) begin
+          if ((kill_valid[p] && entry_slot[e] == kill_slot[10*p +: 10]) || taken_entry[p][e]) begin
             entry_valid[e] <= 1'b0;
           end
         end
         for (int t = 0; t < 2; t++) begin
-          if (cam_take[t] && cam_free_index[t] == CAM_BITS'(e)) begin
+          if (cam_take_entry[t][e]) begin
             entry_valid[e] <= 1'b1;
             entry_slot[e] <= cam_take_slot[t];
             entry_seq[e] <= cam_take_seq[t];
@@ -589,21 +665,6 @@ module mrg_sched #(
           end
         end
       end
-    end
-  end
-
-  always_comb begin
-    free_entries = '0;
-    for (int e = 0; e < CAM; e++) begin
-      free_entries = free_entries + (CAM_BITS + 1)'(!entry_valid[e]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cam_room <= 1'b0;
-    end else begin
-      cam_room <= free_entries >= (CAM_BITS + 1)'(CAM_MARGIN);
     end
   end
 
@@ -931,7 +992,7 @@ module mrg_sched #(
     ended = ended_in(read_quarter[1], op_end, op_quarter, op_mask);
     for (int b = 0; b < 4; b++) begin
       arrive_desc[b] = bank_rdata[b][DESC-1:0];
-      arrive_live[b] = read_live[1][b] & (bank_rdata[b][47:40] != search_id) & ~ended[b];
+      arrive_live[b] = read_live[1][b] & (bank_rdata[b][41:34] != search_id) & ~ended[b];
     end
   end
 
@@ -1024,16 +1085,34 @@ module mrg_sched #(
   logic [3:0] rect_loser;
   logic [3:0] rect_dependant;
 
+  // The four rectangles of the next step are registered with their far edges, so that the
+  // evaluation starts from flops
+  logic [24:0] step_rect [4];
+  logic [4:0]  step_next;
+  logic        step_last;
+
+  assign step_next = (batch_finish || rst || ctu_end) ? 5'd0 : (batch_advance ? batch_rect + 5'd4 : batch_rect);
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      logic [4:0]  index;
+      logic [15:0] rect;
+      index = step_next + 5'(r);
+      rect = rect_store[16*index[3:0] +: 16];
+      step_rect[r] <= {index < rect_count, 7'({2'b00, rect[9:5]} + (7'd1 << rect[15:13])),
+                       7'({2'b00, rect[4:0]} + (7'd1 << rect[12:10])), rect[9:5], rect[4:0]};
+    end
+    step_last <= (step_next + 5'd4) >= rect_count;
+  end
+
   always_comb begin
     rect_loser = 4'd0;
     rect_dependant = 4'd0;
     for (int b = 0; b < 4; b++) begin
       for (int r = 0; r < 4; r++) begin
-        logic [4:0] index;
         logic [1:0] verdict;
-        index = batch_rect + 5'(r);
-        verdict = judge(batch_geometry[b], rect_store[16*index[3:0] +: 16]);
-        if (index < rect_count) begin
+        verdict = judge_bounds(batch_geometry[b], step_rect[r][23:0]);
+        if (step_rect[r][24]) begin
           rect_loser[b] = rect_loser[b] | verdict[0];
           rect_dependant[b] = rect_dependant[b] | verdict[1];
         end
@@ -1041,7 +1120,7 @@ module mrg_sched #(
     end
     batch_loser = (acc_loser | rect_loser) & batch_live;
     batch_dependant = (acc_dependant | rect_dependant) & ~batch_loser & batch_live;
-    batch_last = (batch_rect + 5'd4) >= rect_count;
+    batch_last = step_last;
   end
 
   // A search batch finishes when its losers fit the queue and the result place is free
@@ -1049,8 +1128,7 @@ module mrg_sched #(
   logic       result_free;
   logic [2:0] loser_count;
 
-  assign batch_advance = batch_valid & (~batch_last | ~batch_scan |
-                         (result_free & ((batch_loser == 4'd0) | (loser_count != 3'(LOSER_DEPTH)))));
+  assign batch_advance = batch_valid & (~batch_last | ~batch_scan | (result_free & (loser_count != 3'(LOSER_DEPTH))));
   assign batch_finish = batch_advance & batch_last;
 
   always_ff @(posedge clk) begin
@@ -1118,8 +1196,15 @@ module mrg_sched #(
         hyp_loser <= 6'd0;
         hyp_dependant <= 6'd0;
       end else if (batch_source == SOURCE_HYP && batch_finish) begin
-        hyp_loser[3*hyp_port +: 3] <= batch_loser[2:0];
-        hyp_dependant[3*hyp_port +: 3] <= batch_dependant[2:0];
+        // Select the half by constants: Yosys writes a variable part-select write as a select at a
+        // negative offset, which Verilator misplaces
+        if (hyp_port) begin
+          hyp_loser[5:3] <= batch_loser[2:0];
+          hyp_dependant[5:3] <= batch_dependant[2:0];
+        end else begin
+          hyp_loser[2:0] <= batch_loser[2:0];
+          hyp_dependant[2:0] <= batch_dependant[2:0];
+        end
         hyp_pending[hyp_port] <= 1'b0;
         if ((hyp_pending & ~(2'd1 << hyp_port)) == 2'b00) begin
           eval_done <= 1'b1;
@@ -1141,7 +1226,9 @@ module mrg_sched #(
   logic            serial_done;
   logic            result_load;
 
-  assign result_load = batch_finish & batch_scan & (batch_dependant != 4'd0);
+  // Every finished search batch is written into the result place, which holds it only if it has
+  // dependants, so that the write enables do not wait for the verdicts
+  assign result_load = batch_finish & batch_scan;
 
   always_comb begin
     serial_valid = 1'b0;
@@ -1160,8 +1247,8 @@ module mrg_sched #(
   logic [3:0] result_killed;
   logic [3:0] killed_now;
   logic [3:0] next_dependant;
+  logic       dep_use;
   logic [3:0] next_killed;
-  logic [7:0] next_quarter;
   logic       serial_killed;
   logic [9:0] dependant_slot;
 
@@ -1173,21 +1260,30 @@ module mrg_sched #(
     end
   end
 
-  assign serial_killed = result_killed[serial_index] | killed_now[serial_index];
+  assign serial_killed = result_killed[serial_index] | killed_now[serial_index] |
+                         (dep_use & (dependant_index == serial_index));
+
+  // Kill the next dependant of the result that has not been killed yet
+  logic [1:0] dependant_index;
+
+  // A batch that arrives at an empty result place has its first dependant killed at once, so that
+  // it can be rebuilt in the next cycle
+  logic       direct_candidate;
+  logic       direct_go;
 
   always_comb begin
-    next_quarter = result_load ? batch_quarter : result_quarter;
-    next_dependant = result_load ? batch_dependant :
-                     (result_dependant & ~({3'd0, serial_take} << serial_index) & ~ended_in(result_quarter, op_end, op_quarter, op_mask));
-    next_killed = result_load ? 4'd0 : (result_killed | killed_now);
+    next_dependant = result_valid ? result_dependant : (result_load ? batch_dependant : 4'd0);
+    next_killed = result_valid ? (result_killed | killed_now) : 4'd0;
     dependant_kill = 1'b0;
-    dependant_slot = {next_quarter, 2'd0};
+    dependant_index = 2'd0;
     for (int b = 3; b >= 0; b--) begin
       if (next_dependant[b] && !next_killed[b]) begin
         dependant_kill = 1'b1;
-        dependant_slot = {next_quarter, 2'(b)};
+        dependant_index = 2'(b);
       end
     end
+    dependant_slot = {result_valid ? result_quarter : batch_quarter, dependant_index};
+    direct_candidate = ~result_valid & result_load & dependant_kill;
   end
 
   // Losers with a job or list in a lane: kill set, two quarters, filled when the losers end (the
@@ -1200,17 +1296,19 @@ module mrg_sched #(
   always_comb begin
     lk_found = 4'd0;
     for (int e = 0; e < CAM; e++) begin
-      if (entry_valid[e] && entry_slot[e][9:2] == loser_quarter) begin
+      if (entry_valid[e] && entry_slot[e][9:2] == op_quarter) begin
         lk_found[entry_slot[e][1:0]] = 1'b1;
       end
     end
-    lk_found = lk_found & loser_mask;
+    lk_found = lk_found & op_mask;
     lk_first = lk_mask[0] & (~lk_mask[0] + 4'd1);
     lk_second = (lk_mask[0] & ~lk_first) & (~(lk_mask[0] & ~lk_first) + 4'd1);
   end
 
-  assign lk_push = loser_pop & (lk_found != 4'd0);
-  assign loser_room = ~lk_valid[1];
+  // The lists of losers are looked up when the slot operation ends them, so that a job taken
+  // by a lane in the cycle before is found too
+  assign lk_push = op_end & op_loser & (lk_found != 4'd0);
+  assign loser_room = ~lk_valid[1] & ~(lk_valid[0] & op_valid & op_loser);
 
   function automatic logic [1:0] bit_index(input logic [3:0] one_hot);
     logic [1:0] index;
@@ -1223,10 +1321,9 @@ module mrg_sched #(
     return index;
   endfunction
 
-  // Lists in flight of slots whose origin a committed CU covers (losers, found before the search
-  // reaches them): the entries are compared with each kind-0 beat in the cycle of its acceptance,
-  // and so is a job taken by a lane while such a beat waits; later jobs of such slots are dropped
-  // before they reach a lane (covered)
+  // Kill the lists in flight of slots whose origin a CU beat covers, before the search finds these
+  // losers. The entries are compared with each CU beat while it waits at the port and in the cycle
+  // that accepts it, and so is a job that a lane takes while such a beat waits in the commit unit.
   logic [CAM-1:0]  rk_mask;
   logic [CAM-1:0]  rk_pending;
   logic [CAM-1:0]  rk_hits;
@@ -1237,14 +1334,15 @@ module mrg_sched #(
   always_comb begin
     for (int e = 0; e < CAM; e++) begin
       cam_valid[e] = entry_valid[e];
-      rk_hits[e] = take_cu & entry_valid[e] & (entry_slot[e] != take_slot) &
+      rk_hits[e] = (take_cu | waiting_cu) & entry_valid[e] & (entry_slot[e] != take_slot) &
                    judge({6'd0, entry_origin[e]}, take_rect)[0];
     end
     // A job taken by a lane while a CU beat covering its origin waits is killed as well
     for (int t = 0; t < 2; t++) begin
       for (int e = 0; e < CAM; e++) begin
-        if (cam_take[t] && cam_free_index[t] == CAM_BITS'(e) &&
-            (covered(cam_take_origin[t], wait_valid, wait_rect) | (take_cu & judge({6'd0, cam_take_origin[t]}, take_rect)[0]))) begin
+        if (cam_take_entry[t][e] &&
+            (covered(cam_take_origin[t], wait_valid, wait_rect) |
+             ((take_cu | waiting_cu) & judge({6'd0, cam_take_origin[t]}, take_rect)[0]))) begin
           rk_hits[e] = 1'b1;
         end
       end
@@ -1266,13 +1364,15 @@ module mrg_sched #(
   endfunction
 
   // Kill ports: a slot named by a beat (port 0), then covered lists, then losers, then the next
-  // dependant
+  // dependant, then a slot named by a beat that still waits (once per beat)
   logic [1:0] free_ports;
+  logic       waiting_use;
+  logic       waiting_done;
+  logic [9:0] waiting_done_slot;
   logic [1:0] rk_avail;
   logic [1:0] rk_use;
   logic [1:0] lk_avail;
   logic [1:0] lk_use;
-  logic       dep_use;
   logic [9:0] kill_order [5];
   logic [4:0] kill_order_valid;
 
@@ -1283,6 +1383,8 @@ module mrg_sched #(
     rk_use = (rk_avail < free_ports) ? rk_avail : free_ports;
     lk_use = (lk_avail < free_ports - rk_use) ? lk_avail : (free_ports - rk_use);
     dep_use = dependant_kill & ((free_ports - rk_use - lk_use) != 2'd0);
+    waiting_use = waiting_end & ~(waiting_done & (waiting_done_slot == waiting_slot)) &
+                  ((free_ports - rk_use - lk_use - {1'b0, dep_use}) != 2'd0);
     kill_order[0] = take_slot;
     kill_order[1] = entry_pick(rk_first, entry_slot);
     kill_order[2] = entry_pick(rk_second, entry_slot);
@@ -1308,6 +1410,24 @@ module mrg_sched #(
         kill_next[0] = 1'b1;
         kill_next_slot[0] = dependant_slot;
       end
+    end
+    if (waiting_use) begin
+      if (kill_next[0]) begin
+        kill_next[1] = 1'b1;
+        kill_next_slot[1] = waiting_slot;
+      end else begin
+        kill_next[0] = 1'b1;
+        kill_next_slot[0] = waiting_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end || take_end) begin
+      waiting_done <= 1'b0;
+    end else if (waiting_use) begin
+      waiting_done <= 1'b1;
+      waiting_done_slot <= waiting_slot;
     end
   end
 
@@ -1339,22 +1459,22 @@ module mrg_sched #(
         if (lk_push) begin
           if (lk_valid[1]) begin
             lk_valid[1] <= 1'b1;
-            lk_quarter[1] <= loser_quarter;
+            lk_quarter[1] <= op_quarter;
             lk_mask[1] <= lk_found;
           end else begin
             lk_valid[0] <= 1'b1;
-            lk_quarter[0] <= loser_quarter;
+            lk_quarter[0] <= op_quarter;
             lk_mask[0] <= lk_found;
           end
         end
       end else if (lk_push) begin
         if (lk_valid[0]) begin
           lk_valid[1] <= 1'b1;
-          lk_quarter[1] <= loser_quarter;
+          lk_quarter[1] <= op_quarter;
           lk_mask[1] <= lk_found;
         end else begin
           lk_valid[0] <= 1'b1;
-          lk_quarter[0] <= loser_quarter;
+          lk_quarter[0] <= op_quarter;
           lk_mask[0] <= lk_found;
         end
       end
@@ -1364,25 +1484,27 @@ module mrg_sched #(
   assign kill_all_next = take_ctu_end;
 
   always_ff @(posedge clk) begin
-    if (rst || ctu_end || result_load) begin
+    if (rst || ctu_end) begin
       result_killed <= 4'd0;
+    end else if (result_load) begin
+      result_killed <= dep_use ? (4'd1 << dependant_index) : 4'd0;
     end else begin
-      result_killed <= result_killed | killed_now;
+      result_killed <= result_killed | killed_now | (dep_use ? (4'd1 << dependant_index) : 4'd0);
     end
   end
-  assign result_free = ~result_valid | serial_done;
+  assign result_free = ~result_valid;
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       result_valid <= 1'b0;
     end else if (result_load) begin
-      result_valid <= 1'b1;
+      result_valid <= (batch_dependant & ~(direct_go ? (4'd1 << dependant_index) : 4'd0)) != 4'd0;
     end else if (serial_done) begin
       result_valid <= 1'b0;
     end
     if (result_load) begin
       result_quarter <= batch_quarter;
-      result_dependant <= batch_dependant;
+      result_dependant <= batch_dependant & ~(direct_go ? (4'd1 << dependant_index) : 4'd0);
       for (int b = 0; b < 4; b++) begin
         result_desc[b] <= batch_desc[b];
       end
@@ -1414,7 +1536,7 @@ module mrg_sched #(
     for (int e = 0; e < LOSER_DEPTH; e++) begin
       lq_mask_l[e] <= lq_mask_l[e] & ~ended_in(lq_quarter_l[e], end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
     end
-    if (loser_load) begin
+    if (batch_finish && batch_scan) begin
       lq_quarter_l[2'(loser_head + loser_count[1:0])] <= batch_quarter;
       lq_mask_l[2'(loser_head + loser_count[1:0])] <= batch_loser & ~ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
     end
@@ -1445,8 +1567,8 @@ module mrg_sched #(
   logic [9:0]      rq_slot [REBUILD_DEPTH];
   logic [DESC-1:0] rq_desc [REBUILD_DEPTH];
   logic [7:0]      rq_number [REBUILD_DEPTH];
-  logic [3:0]      rq_count;
-  logic [2:0]      rq_head;
+  logic [2:0]      rq_count;
+  logic [1:0]      rq_head;
   logic            rq_pop;
   logic            rq_push;
   logic            rq_full;
@@ -1461,27 +1583,23 @@ module mrg_sched #(
     end
   end
 
-  assign rq_full = rq_count == 4'(REBUILD_DEPTH);
-  assign rq_head_ready = (rq_count != 4'd0) & rq_valid[rq_head] & ((commit_count - rq_number[rq_head]) < 8'd128) &
+  assign rq_full = rq_count == 3'(REBUILD_DEPTH);
+  assign rq_head_ready = (rq_count != 3'd0) & rq_valid[rq_head] & ((commit_count - rq_number[rq_head]) < 8'd128) &
                          ~(lock_active & (rq_number[rq_head] != scan_number) & in_box(rq_slot[rq_head][9:4], lock_box));
 
   // Rebuild issue: a lane chosen one cycle ahead, a stream and a job in the same cycle
   logic            standby_ok;
-  logic            standby_half;
   logic            rebuild_go;
   logic            rebuild_from_queue;
-  logic [38:0]     rebuild_desc;
+  logic [32:0]     rebuild_desc;
   logic            wb_room;
-  logic            job_free [2];
   logic            number_reached;
   logic            pipe_issue;
   logic [9:0]      pipe_issue_slot;
-  logic [38:0]     pipe_issue_desc;
+  logic [32:0]     pipe_issue_desc;
 
-  assign standby_half = standby_lane >= 4'(HALF);
   assign number_reached = (commit_count - scan_number) < 8'd128;
-  assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & cam_room &
-                      job_free[standby_half];
+  assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & ~rb_valid;
   // A dependant covered by a waiting CU beat is a loser of that commit: its rebuild is dropped
   logic serial_covered;
   logic serial_discard;
@@ -1491,32 +1609,84 @@ module mrg_sched #(
   assign rq_head_covered = covered(rq_desc[rq_head][19:10], wait_valid, wait_rect);
   assign serial_ready = serial_valid & serial_killed;
   assign serial_discard = serial_ready & serial_covered;
-  assign serial_direct = serial_ready & ~serial_covered & (rq_count == 4'd0) & standby_ok & number_reached & ~serial_known;
+  assign serial_direct = serial_ready & ~serial_covered & (rq_count == 3'd0) & standby_ok & number_reached & ~serial_known;
   assign rebuild_from_queue = ~serial_direct & rq_head_ready & ~rq_head_covered & standby_ok;
-  assign rebuild_go = serial_direct | rebuild_from_queue;
+  // The first dependant of a batch goes straight to the rebuild register when nothing waits before it
+  assign direct_go = direct_candidate & dep_use & standby_ok & (rq_count == 3'd0);
+  assign rebuild_go = serial_direct | rebuild_from_queue | direct_go;
   assign serial_queue = serial_ready & ~serial_covered & ~serial_direct & (serial_known | ~rq_full);
-  assign serial_overflow = serial_ready & ~serial_covered & ~serial_direct & ~serial_known & rq_full & wb_room & ~rebuild_go & ~pipe_issue;
+  assign serial_overflow = serial_ready & ~serial_covered & ~serial_direct & ~serial_known & rq_full & wb_room & ~rb_go & ~pipe_issue;
   assign serial_take = serial_direct | serial_queue | serial_overflow | serial_discard;
   assign rq_push = serial_queue & ~serial_known;
-  assign rq_pop = rebuild_from_queue | ((rq_count != 4'd0) & (~rq_valid[rq_head] | (rq_head_covered & ~serial_direct)));
+  assign rq_pop = rebuild_from_queue | ((rq_count != 3'd0) & (~rq_valid[rq_head] | (rq_head_covered & ~serial_direct)));
 
-  assign rebuild_desc = serial_direct ? serial_desc[38:0] : rq_desc[rq_head][38:0];
-  assign issue_slot = serial_direct ? serial_slot : (rebuild_from_queue ? rq_slot[rq_head] : pipe_issue_slot);
-  assign issue_valid = rebuild_go | pipe_issue;
+  assign rebuild_desc = serial_direct ? serial_desc[32:0] : rq_desc[rq_head][32:0];
+
+  // Carry out a rebuild decision once the half's job register is free
+
+  assign rb_half = rb_lane >= 4'(HALF);
+  assign rb_seq = rb_desc[32:31] + 2'd1;
+  assign rb_go = rb_valid & jr_leave[rb_half] & wb_room;
+
+  // Mark the rebuild dead ahead of its issue: ends by the slot operation about to be applied, named
+  // ends, beats that wait to name the slot, and beats that cover its origin (a covered dependant is
+  // a loser of that commit)
+  logic rb_ending;
+
+  assign rb_ending = ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op) | (end_valid & (end_slot == rb_slot)) |
+                     (waiting_end & (waiting_slot == rb_slot)) |
+                     covered(rb_desc[19:10], wait_valid, wait_rect) | ((take_cu | waiting_cu) & judge({6'd0, rb_desc[19:10]}, take_rect)[0]);
+  // A named end reaches the slot operation a cycle after its kill, so it is matched here directly
+  // A dependant covered by a waiting CU beat is a loser of that commit, so its rebuild is dropped
+  assign rb_issue = rb_go & ~rb_dead & ~(end_valid & (end_slot == rb_slot));
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      rq_count <= 4'd0;
-      rq_head <= 3'd0;
+      rb_valid <= 1'b0;
+    end else if (rebuild_go) begin
+      logic [9:0] slot;
+      logic [3:0] batch_ended;
+      logic [3:0] batch_named;
+      logic [3:0] batch_next_ended;
+      // Ends of the batch's slots in this cycle, found ahead of the choice of the dependant
+      batch_ended = ended_in(batch_quarter, op_end, op_quarter, op_mask);
+      batch_named = ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
+      batch_next_ended = ended_in(batch_quarter, next_op_end, next_quarter_op, next_mask_op);
+      slot = direct_go ? dependant_slot : (serial_direct ? serial_slot : rq_slot[rq_head]);
+      rb_valid <= 1'b1;
+      if (direct_go) begin
+        rb_dead <= batch_ended[dependant_index] | batch_named[dependant_index] | batch_next_ended[dependant_index];
+      end else begin
+        rb_dead <= ends_slot(slot, op_end, op_quarter, op_mask) | (end_valid & (end_slot == slot)) |
+                   ends_slot(slot, next_op_end, next_quarter_op, next_mask_op);
+      end
+      rb_lane <= standby_lane;
+      rb_slot <= slot;
+      rb_desc <= direct_go ? batch_desc[dependant_index][32:0] : rebuild_desc;
+    end else begin
+      if (rb_go) begin
+        rb_valid <= 1'b0;
+      end
+      rb_dead <= rb_dead | rb_ending;
+    end
+  end
+
+  assign issue_slot = rb_go ? rb_slot : pipe_issue_slot;
+  assign issue_valid = rb_issue | pipe_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rq_count <= 3'd0;
+      rq_head <= 2'd0;
       for (int e = 0; e < REBUILD_DEPTH; e++) begin
         rq_valid[e] <= 1'b0;
       end
     end else begin
-      logic [2:0] tail;
-      tail = rq_head + rq_count[2:0];
-      rq_count <= rq_count + {3'd0, rq_push} - {3'd0, rq_pop};
+      logic [1:0] tail;
+      tail = rq_head + rq_count[1:0];
+      rq_count <= rq_count + {2'd0, rq_push} - {2'd0, rq_pop};
       if (rq_pop) begin
-        rq_head <= rq_head + 3'd1;
+        rq_head <= rq_head + 2'd1;
         rq_valid[rq_head] <= 1'b0;
       end
       for (int e = 0; e < REBUILD_DEPTH; e++) begin
@@ -1542,11 +1712,9 @@ module mrg_sched #(
   logic [9:0]  wq_push_slot;
   logic [63:0] wq_push_data;
   logic        wq_push_mark;
-  logic [1:0]  rebuild_seq;
   logic [1:0]  pipe_rebuild_seq;
 
-  assign rebuild_seq = rebuild_desc[38:37] + 2'd1;
-  assign pipe_rebuild_seq = pipe_issue_desc[38:37] + 2'd1;
+  assign pipe_rebuild_seq = pipe_issue_desc[32:31] + 2'd1;
   assign wb_room = ~wq_valid[1];
   assign wb_valid = wq_valid[0];
   assign wb_slot = wq_slot[0];
@@ -1555,16 +1723,16 @@ module mrg_sched #(
   always_comb begin
     wq_push = 1'b0;
     wq_push_slot = serial_slot;
-    wq_push_data = {24'd0, 1'b1, serial_desc[38:0]};
+    wq_push_data = {30'd0, 1'b1, serial_desc[32:0]};
     wq_push_mark = 1'b0;
-    if (rebuild_go) begin
+    if (rb_issue) begin
       wq_push = 1'b1;
-      wq_push_slot = issue_slot;
-      wq_push_data = {24'd0, 1'b0, rebuild_seq, rebuild_desc[36:0]};
+      wq_push_slot = rb_slot;
+      wq_push_data = {30'd0, 1'b0, rb_seq, rb_desc[30:0]};
     end else if (pipe_issue) begin
       wq_push = 1'b1;
       wq_push_slot = pipe_issue_slot;
-      wq_push_data = {24'd0, 1'b0, pipe_rebuild_seq, pipe_issue_desc[36:0]};
+      wq_push_data = {30'd0, 1'b0, pipe_rebuild_seq, pipe_issue_desc[30:0]};
     end else if (serial_overflow) begin
       wq_push = 1'b1;
       wq_push_mark = 1'b1;
@@ -1612,7 +1780,7 @@ module mrg_sched #(
   // Search completion: the walk, the batches, the losers and the marks are all done
   logic search_idle;
 
-  assign search_idle = ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & (batch_rect == 5'd0) &
+  assign search_idle = ~rb_valid & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & (batch_rect == 5'd0) &
                        ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
 
   // The first batch of a search goes ahead of the intake requests, for the rebuild latency
@@ -1656,33 +1824,65 @@ module mrg_sched #(
                      any_pend[ctx_region[l][active[l]]];
   end
 
-  // Fill assignment: a region with pending slots, checked against the resident contexts
-  logic [5:0] fill_start;
-  logic [5:0] fill_pick;
-  logic       fill_pick_found;
-  logic       fill_resident;
-  logic [3:0] fill_lane_start;
-  logic [3:0] fill_pick_lane;
-  logic       fill_pick_lane_found;
-  logic       fill_pick_context;
+  // Assign fills in three steps, first a region with pending slots, then the resident check and the
+  // lane, then the request to the hub
+  logic [5:0]  fill_start;
+  logic [5:0]  fill_pick;
+  logic        fill_pick_found;
+  logic        fill_cand_valid;
+  logic [5:0]  fill_cand;
+  logic        fill_resident;
+  logic [3:0]  fill_lane_start;
+  logic [3:0]  fill_pick_lane;
+  logic        fill_pick_lane_found;
+  logic        fill_pick_context;
   logic [15:0] fill_lane_ok;
   logic [15:0] fill_lane_other;
+  logic        fill_req;
+  logic [3:0]  fill_req_lane;
+  logic        fill_req_context;
+  logic [5:0]  fill_req_region;
+  logic        fill_accept;
 
+  // First region with pending slots at or after the start, else the first one
   always_comb begin
+    logic [63:0] later;
+    logic        later_found;
+    logic [5:0]  later_pick;
+    later = any_pend & ~((64'd1 << fill_start) - 64'd1);
+    later_found = 1'b0;
+    later_pick = 6'd0;
     fill_pick_found = 1'b0;
     fill_pick = 6'd0;
-    for (int k = 63; k >= 0; k--) begin
-      logic [5:0] g;
-      g = fill_start + 6'(k);
+    for (int g = 63; g >= 0; g--) begin
+      if (later[g]) begin
+        later_found = 1'b1;
+        later_pick = 6'(g);
+      end
       if (any_pend[g]) begin
         fill_pick_found = 1'b1;
-        fill_pick = g;
+        fill_pick = 6'(g);
       end
     end
-    fill_resident = 1'b0;
+    if (later_found) begin
+      fill_pick = later_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      fill_cand_valid <= 1'b0;
+    end else begin
+      fill_cand_valid <= fill_pick_found;
+    end
+    fill_cand <= fill_pick;
+  end
+
+  always_comb begin
+    fill_resident = fill_req & (fill_req_region == fill_cand);
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < 2; c++) begin
-        if (ctx_state[l][c] != CTX_EMPTY && !ctx_retire[l][c] && ctx_region[l][c] == fill_pick) begin
+        if (ctx_state[l][c] != CTX_EMPTY && !ctx_retire[l][c] && ctx_region[l][c] == fill_cand) begin
           fill_resident = 1'b1;
         end
       end
@@ -1694,7 +1894,7 @@ module mrg_sched #(
         logic filling;
         filling = (ctx_state[l][0] == CTX_FILLING) | (ctx_state[l][1] == CTX_FILLING);
         fill_lane_other[l] = (ctx_state[l][~active[l]] == CTX_EMPTY) & ~ctx_retire[l][~active[l]];
-        fill_lane_ok[l] = ~filling & fill_room[l/4] &
+        fill_lane_ok[l] = ~filling & fill_room[l/4] & ~(fill_req & (fill_req_lane[3:2] == 2'(l/4))) &
                           (fill_lane_other[l] | ((ctx_state[l][active[l]] == CTX_EMPTY) & ~ctx_retire[l][active[l]]));
       end
     end
@@ -1702,20 +1902,33 @@ module mrg_sched #(
     fill_pick_context = fill_lane_other[fill_pick_lane] ? ~active[fill_pick_lane] : active[fill_pick_lane];
   end
 
-  assign fill_valid = dispatch_open & fill_pick_found & ~fill_resident & fill_pick_lane_found & ~effect_valid;
-  assign fill_lane = fill_pick_lane;
-  assign fill_context = fill_pick_context;
-  assign fill_region = fill_pick;
+  // The request goes out in the next cycle unless a commit touches contexts then
+  assign fill_accept = fill_req & dispatch_open & ~effect_valid & fill_room[fill_req_lane[3:2]];
+  assign fill_valid = fill_accept;
+  assign fill_lane = fill_req_lane;
+  assign fill_context = fill_req_context;
+  assign fill_region = fill_req_region;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      fill_req <= 1'b0;
+    end else begin
+      fill_req <= fill_cand_valid & ~fill_resident & fill_pick_lane_found & dispatch_open;
+    end
+    fill_req_lane <= fill_pick_lane;
+    fill_req_context <= fill_pick_context;
+    fill_req_region <= fill_cand;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_start <= 6'd0;
       fill_lane_start <= 4'd0;
     end else begin
-      if (fill_valid || (fill_pick_found && fill_resident)) begin
-        fill_start <= fill_pick + 6'd1;
+      if (fill_cand_valid && (fill_resident || fill_pick_lane_found)) begin
+        fill_start <= fill_cand + 6'd1;
       end
-      if (fill_valid) begin
+      if (fill_cand_valid && !fill_resident && fill_pick_lane_found) begin
         fill_lane_start <= fill_pick_lane + 4'd1;
       end
     end
@@ -1835,7 +2048,8 @@ module mrg_sched #(
         eligible[l] = 1'b0;
         if (l < LANES) begin
           eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
-                        rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4)));
+                        rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
+                        ~(rb_valid & (rb_lane[3:2] == 2'(l/4)));
         end
       end
       {found_lane, lane_pick} = rotate_pick(eligible, standby_start);
@@ -1869,6 +2083,9 @@ module mrg_sched #(
   } stage_t;
 
   stage_t      d0_stage [2];
+  stage_t      b_stage [2][2];
+  logic [1:0]  b_count [2];
+  logic        b_go [2];
   logic        d1_valid [2];
   stage_t      d1_stage [2];
   logic        d2_valid [2];
@@ -1877,7 +2094,7 @@ module mrg_sched #(
   // Arrival queue: jobs whose descriptor arrived but could not be formed yet
   stage_t          aq_stage [2][ARRIVE_DEPTH];
   logic [DESC-1:0] aq_desc [2][ARRIVE_DEPTH];
-  logic [1:0]      aq_count [2];
+  logic [2:0]      aq_count [2];
 
   // Job registers
   logic        jr_valid [2];
@@ -1890,7 +2107,6 @@ module mrg_sched #(
   logic [1:0]  jr_seq [2];
   logic [9:0]  jr_slot [2];
   logic [9:0]  jr_origin [2];
-  logic        jr_leave [2];
 
   // Streamed job of a half offered to the hub in this cycle
   logic        large_claim [2];
@@ -1898,11 +2114,24 @@ module mrg_sched #(
   // Large queue and the half allowed to take shared work in this cycle
   logic        lq_valid [LARGE_DEPTH];
   logic [9:0]  lq_slot [LARGE_DEPTH];
-  logic [4:0]  lq_count;
-  logic [3:0]  lq_head;
+  logic [3:0]  lq_count;
+  logic [2:0]  lq_head;
   logic        lq_pop;
   logic        lq_head_buffered;
   logic        shared_turn;
+
+  // Register the lane flags for the choice
+  logic [LANES-1:0] lane_snap_ok;
+  logic [LANES-1:0] lane_stream_ok;
+  logic [5:0]       choice_region [2];
+  logic             choice_context [2];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_snap_ok[l] <= ~rst & ~lane_stalled[l] & work[l] & ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
+      lane_stream_ok[l] <= ~rst & ~lane_stalled[l] & ~work[l] & job_ready[l] & ~lane_streaming[l] & large_room_row[l/4];
+    end
+  end
 
   // A large CU's descriptor may still wait in the intake when it reaches the head of the queue
   assign lq_head_buffered = desc_wr_valid[lq_slot[lq_head][1:0]] & (desc_wr_addr[8*lq_slot[lq_head][1:0] +: 8] == lq_slot[lq_head][9:2]);
@@ -1911,37 +2140,59 @@ module mrg_sched #(
     localparam int FIRST = h * HALF;
 
     logic [3:0]  snap_lane;
-    logic        snap_found;
     logic [3:0]  stream_pick;
-    logic        stream_found;
     logic [5:0]  snap_region;
     logic [15:0] snap_mask;
     logic [3:0]  snap_index;
     logic        snap_index_found;
     logic [3:0]  start;
     logic        credit;
-    logic [15:0] snap_ok;
-    logic [15:0] stream_ok;
+    logic [15:0] snap_pick;
+    logic [15:0] stream_pick_ok;
+    logic        choice_snap;
+    logic        choice_stream;
+    logic [3:0]  choice_lane;
+    logic        choice_valid;
+    logic        choice_large;
+    logic        context_ok;
 
-    // At most three jobs between the choice and the job register
-    assign credit = ({1'b0, d1_valid[h]} + {1'b0, d2_valid[h]} + aq_count[h]) < 3'd3;
+    // Every job between the choice and the job register has a place in the arrival queue
+    assign credit = ({2'b00, d1_valid[h]} + {2'b00, d2_valid[h]} + aq_count[h]) < 3'd4;
 
+    // Choose the lane from the registered lane flags; the choice is checked again in the next cycle
     always_comb begin
       for (int l = 0; l < 16; l++) begin
-        snap_ok[l] = 1'b0;
-        stream_ok[l] = 1'b0;
+        snap_pick[l] = 1'b0;
+        stream_pick_ok[l] = 1'b0;
         if (l >= FIRST && l < FIRST + HALF) begin
-          logic lane_ok;
-          lane_ok = ~reserved[l] & ~lane_stalled[l] &
-                    ~(standby_valid & (standby_lane == 4'(l)) & (serial_valid | (rq_count != 4'd0)));
-          snap_ok[l] = lane_ok & work[l] & (job_ready[l] | (ready_in[l] <= 4'd3)) &
-                       ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
-          stream_ok[l] = lane_ok & ~work[l] & job_ready[l] & ~lane_streaming[l] & large_room_row[l/4];
+          logic free;
+          free = ~reserved[l] & ~(choice_valid & (choice_lane == 4'(l))) &
+                 ~(standby_valid & (standby_lane == 4'(l)) & (serial_valid | (rq_count != 3'd0)));
+          snap_pick[l] = free & lane_snap_ok[l] & (job_ready[l] | (ready_in[l] <= 4'd4));
+          stream_pick_ok[l] = free & lane_stream_ok[l] & job_ready[l];
         end
       end
-      {snap_found, snap_lane} = rotate_pick(snap_ok, start);
-      {stream_found, stream_pick} = rotate_pick(stream_ok, start);
-      snap_region = ctx_region[snap_lane][active[snap_lane]];
+      {choice_snap, snap_lane} = rotate_pick(snap_pick, start);
+      {choice_stream, stream_pick} = rotate_pick(stream_pick_ok, start);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || ctu_end) begin
+        choice_valid <= 1'b0;
+      end else begin
+        choice_valid <= choice_snap | choice_stream;
+      end
+      choice_large <= ~choice_snap;
+      choice_lane <= choice_snap ? snap_lane : stream_pick;
+      choice_region[h] <= ctx_region[snap_lane][active[snap_lane]];
+      choice_context[h] <= active[snap_lane];
+    end
+
+    assign context_ok = (ctx_state[choice_lane][choice_context[h]] == CTX_READY) &
+                        ~ctx_retire[choice_lane][choice_context[h]] & (active[choice_lane] == choice_context[h]);
+
+    always_comb begin
+      snap_region = choice_region[h];
       snap_mask = pend_word[snap_region];
       // A descriptor still waiting in the intake is not read yet
       for (int b = 0; b < 4; b++) begin
@@ -1962,19 +2213,24 @@ module mrg_sched #(
     // Snapshot work first, then large CUs
     always_comb begin
       d0_valid[h] = 1'b0;
-      d0_lane[h] = snap_lane;
+      d0_lane[h] = choice_lane;
       d0_kind[h] = KIND_SNAPSHOT;
       d0_slot[h] = {snap_region, snap_index};
-      d0_context[h] = active[snap_lane];
+      d0_context[h] = choice_context[h];
       lq_take[h] = 1'b0;
-      if (dispatch_open && cam_room && credit && !(rebuild_go && standby_half == 1'(h))) begin
+      if (dispatch_open && (b_count[h] != 2'd2) && choice_valid && !reserved[choice_lane] &&
+          !(rb_valid && rb_half == 1'(h))) begin
         // A marked rebuild found by this half uses its pending-clear port in this cycle
-        if (snap_found && snap_index_found && !(pipe_issue && large_claim[h])) begin
-          d0_valid[h] = 1'b1;
-        end else if (stream_found && shared_turn == 1'(h) && lq_count != 5'd0 && lq_valid[lq_head] && !lq_head_buffered &&
+        if (!choice_large) begin
+          if (context_ok && snap_index_found && !(pipe_issue && large_claim[h]) &&
+              (job_ready[choice_lane] || (ready_in[choice_lane] <= 4'd4)) &&
+              !(lock_active && in_box(snap_region, lock_box))) begin
+            d0_valid[h] = 1'b1;
+          end
+        end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_valid[lq_head] && !lq_head_buffered &&
+                     !lane_streaming[choice_lane] && job_ready[choice_lane] &&
                      !(lock_active && in_box(lq_slot[lq_head][9:4], lock_box))) begin
           d0_valid[h] = 1'b1;
-          d0_lane[h] = stream_pick;
           d0_kind[h] = KIND_LARGE;
           d0_slot[h] = lq_slot[lq_head];
           lq_take[h] = 1'b1;
@@ -1984,9 +2240,36 @@ module mrg_sched #(
                       count: commit_count, dead: 1'b0};
     end
 
-    assign disp_request[h] = d0_valid[h];
-    assign disp_slot[h] = d0_slot[h];
-    assign d0_go[h] = d0_valid[h] & disp_grant[h];
+    assign d0_go[h] = d0_valid[h];
+
+    // Bank requests wait in a two-place queue, so that a search read in the same bank delays
+    // only the read and not the choice
+    assign disp_request[h] = (b_count[h] != 2'd0) & credit;
+    assign disp_slot[h] = b_stage[h][0].slot;
+    assign b_go[h] = disp_request[h] & disp_grant[h];
+
+    always_ff @(posedge clk) begin
+      if (rst || ctu_end) begin
+        b_count[h] <= 2'd0;
+      end else begin
+        b_count[h] <= b_count[h] + {1'b0, d0_go[h]} - {1'b0, b_go[h]};
+      end
+      for (int e = 0; e < 2; e++) begin
+        logic [1:0] target;
+        target = b_count[h] - {1'b0, b_go[h]};
+        if (b_go[h] && e == 0) begin
+          b_stage[h][0] <= b_stage[h][1];
+          b_stage[h][0].dead <= b_stage[h][1].dead |
+                                superseded(b_stage[h][1].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+        end else begin
+          b_stage[h][e].dead <= b_stage[h][e].dead |
+                                superseded(b_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+        end
+        if (d0_go[h] && target == 2'(e)) begin
+          b_stage[h][e] <= d0_stage[h];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -2009,7 +2292,7 @@ module mrg_sched #(
     end
   end
 
-  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 5'd0) & ~lq_valid[lq_head]);
+  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 4'd0) & ~lq_valid[lq_head]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2025,12 +2308,13 @@ module mrg_sched #(
         d1_valid[h] <= 1'b0;
         d2_valid[h] <= 1'b0;
       end else begin
-        d1_valid[h] <= d0_go[h];
+        d1_valid[h] <= b_go[h];
         d2_valid[h] <= d1_valid[h];
       end
-      d1_stage[h] <= d0_stage[h];
+      d1_stage[h] <= b_stage[h][0];
       d2_stage[h] <= d1_stage[h];
-      d1_stage[h].dead <= superseded(d0_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+      d1_stage[h].dead <= b_stage[h][0].dead |
+                          superseded(b_stage[h][0].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
       d2_stage[h].dead <= d1_stage[h].dead |
                           superseded(d1_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
     end
@@ -2053,31 +2337,32 @@ module mrg_sched #(
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      form_from_queue[h] = aq_count[h] != 2'd0;
-      form_valid[h] = form_from_queue[h] | d2_valid[h];
-      form_stage[h] = form_from_queue[h] ? aq_stage[h][0] : d2_stage[h];
-      form_desc[h] = form_from_queue[h] ? aq_desc[h][0] : bank_rdata[d2_stage[h].slot[1:0]][DESC-1:0];
-      form_rebuild[h] = form_desc[h][39];
+      form_from_queue[h] = aq_count[h] != 3'd0;
+      form_valid[h] = form_from_queue[h];
+      form_stage[h] = aq_stage[h][0];
+      form_desc[h] = aq_desc[h][0];
+      form_rebuild[h] = form_desc[h][33];
       form_snapshot[h] = (form_stage[h].kind == KIND_SNAPSHOT) & ~form_rebuild[h];
-      form_room[h] = jr_leave[h] & ~(rebuild_go & (standby_half == 1'(h)));
-      form_usable[h] = job_usable_of(form_desc[h][25:10], form_desc[h][36:32], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
-      form_words[h] = job_words_of(form_desc[h][25:10], ctx_region[form_stage[h].lane][form_stage[h].ctx]);
+      form_room[h] = jr_leave[h] & ~(rb_valid & (rb_half == 1'(h)));
+      form_usable[h] = job_usable_of(form_desc[h][25:10], form_desc[h][30:26], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
+      form_words[h] = job_words_of(form_desc[h][25:10], form_stage[h].slot[9:4]);
     end
-    large_claim[0] = form_valid[0] & ~form_snapshot[0] & form_room[0];
-    large_claim[1] = form_valid[1] & ~form_snapshot[1] & form_room[1] & ~large_claim[0];
+    // A stream starts only for a lane that takes its job in the next cycle
+    large_claim[0] = form_valid[0] & ~form_snapshot[0] & form_room[0] & job_ready[form_stage[0].lane];
+    large_claim[1] = form_valid[1] & ~form_snapshot[1] & form_room[1] & job_ready[form_stage[1].lane] & ~large_claim[0];
     large_stream_valid = 1'b0;
     large_stream_lane = form_stage[0].lane;
     large_stream_geometry = {form_desc[0][25:20], form_desc[0][19:15], form_desc[0][14:10]};
     pipe_issue_slot = form_stage[0].slot;
-    pipe_issue_desc = form_desc[0][38:0];
+    pipe_issue_desc = form_desc[0][32:0];
     for (int h = 0; h < 2; h++) begin
       if (large_claim[h]) begin
         large_stream_lane = form_stage[h].lane;
         large_stream_geometry = {form_desc[h][25:20], form_desc[h][19:15], form_desc[h][14:10]};
         pipe_issue_slot = form_stage[h].slot;
-        pipe_issue_desc = form_desc[h][38:0];
+        pipe_issue_desc = form_desc[h][32:0];
         if (form_rebuild[h]) begin
-          large_stream_valid = ~rebuild_go & wb_room;
+          large_stream_valid = ~rb_go & wb_room;
         end else begin
           large_stream_valid = 1'b1;
         end
@@ -2111,7 +2396,7 @@ module mrg_sched #(
   for (genvar h = 0; h < 2; h++) begin : gen_clear
     logic rebuild_here;
     logic pipe_here;
-    assign rebuild_here = rebuild_go & (standby_half == 1'(h));
+    assign rebuild_here = rb_issue & (rb_half == 1'(h));
     assign pipe_here = pipe_issue & large_claim[h];
     assign clear_valid[h] = (d0_go[h] & (d0_kind[h] == KIND_SNAPSHOT)) | rebuild_here | pipe_here;
     assign clear_slot[h] = rebuild_here ? issue_slot : (pipe_here ? pipe_issue_slot : d0_slot[h]);
@@ -2125,11 +2410,11 @@ module mrg_sched #(
       end else begin
         logic pop;
         logic push;
-        logic [1:0] target;
+        logic [2:0] target;
         pop = form_from_queue[h] & form_done[h];
-        push = d2_valid[h] & (form_from_queue[h] | ~form_done[h]);
-        target = aq_count[h] - {1'b0, pop};
-        aq_count[h] <= aq_count[h] + {1'b0, push} - {1'b0, pop};
+        push = d2_valid[h];
+        target = aq_count[h] - {2'b00, pop};
+        aq_count[h] <= aq_count[h] + {2'b00, push} - {2'b00, pop};
         for (int e = 0; e < ARRIVE_DEPTH; e++) begin
           if (pop && e < ARRIVE_DEPTH - 1) begin
             aq_stage[h][e] <= aq_stage[h][e+1];
@@ -2140,7 +2425,7 @@ module mrg_sched #(
             aq_stage[h][e].dead <= aq_stage[h][e].dead |
                                    superseded(aq_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
           end
-          if (push && target == 2'(e)) begin
+          if (push && target == 3'(e)) begin
             aq_stage[h][e] <= d2_stage[h];
             aq_stage[h][e].dead <= d2_stage[h].dead |
                                    superseded(d2_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
@@ -2155,17 +2440,21 @@ module mrg_sched #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       jr_leave[h] = ~jr_valid[h] | job_ready[jr_lane[h]];
-      job_free[h] = jr_leave[h];
     end
   end
 
   // A job whose slot ends, is killed or is rebuilt in the meantime is dropped and its lane freed
   logic jr_gone [2];
 
+  // An end by the slot operation is looked up one cycle ahead, from the operation about to be
+  // registered. A job covered by a waiting beat still goes to its lane, where its list is killed
+  // with the other covered lists.
+  logic jr_ended [2];
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      jr_gone[h] = jr_valid[h] & (superseded(jr_slot[h], op_end, op_quarter, op_mask, kill_valid, kill_slot, 1'b0, 10'd0) |
-                                  (~jr_stream[h] & covered(jr_origin[h], wait_valid, wait_rect)));
+      jr_gone[h] = jr_valid[h] & (jr_ended[h] | (kill_valid[0] & (kill_slot[9:0] == jr_slot[h])) |
+                                  (kill_valid[1] & (kill_slot[19:10] == jr_slot[h])));
     end
   end
 
@@ -2177,17 +2466,19 @@ module mrg_sched #(
         if ((jr_valid[h] && job_ready[jr_lane[h]]) || jr_gone[h]) begin
           jr_valid[h] <= 1'b0;
         end
-        if (rebuild_go && standby_half == 1'(h)) begin
-          jr_valid[h] <= ~ends_slot(issue_slot, op_end, op_quarter, op_mask);
-          jr_lane[h] <= standby_lane;
-          jr_header[h] <= {1'b0, rebuild_seq, 1'b1, commit_count, issue_slot, rebuild_desc[9:0]};
+        jr_ended[h] <= jr_ended[h] | ends_slot(jr_slot[h], next_op_end, next_quarter_op, next_mask_op);
+        if (rb_issue && rb_half == 1'(h)) begin
+          jr_ended[h] <= ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op);
+          jr_valid[h] <= 1'b1;
+          jr_lane[h] <= rb_lane;
+          jr_header[h] <= {1'b0, rb_seq, 1'b1, commit_count, rb_slot, rb_desc[9:0]};
           jr_stream[h] <= 1'b1;
           jr_context[h] <= 1'b0;
           jr_words[h] <= 42'd0;
-          jr_usable[h] <= job_usable_of(rebuild_desc[25:10], rebuild_desc[36:32], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
-          jr_seq[h] <= rebuild_seq;
-          jr_slot[h] <= issue_slot;
-          jr_origin[h] <= rebuild_desc[19:10];
+          jr_usable[h] <= job_usable_of(rb_desc[25:10], rb_desc[30:26], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
+          jr_seq[h] <= rb_seq;
+          jr_slot[h] <= rb_slot;
+          jr_origin[h] <= rb_desc[19:10];
         end else if (form_done[h] && !form_dead[h]) begin
           logic [1:0] seq;
           logic       rebuilt;
@@ -2195,9 +2486,10 @@ module mrg_sched #(
             seq = pipe_rebuild_seq;
             rebuilt = 1'b1;
           end else begin
-            seq = form_desc[h][38:37];
+            seq = form_desc[h][32:31];
             rebuilt = 1'b0;
           end
+          jr_ended[h] <= ends_slot(form_stage[h].slot, next_op_end, next_quarter_op, next_mask_op);
           jr_valid[h] <= 1'b1;
           jr_lane[h] <= form_stage[h].lane;
           jr_header[h] <= {1'b0, seq, rebuilt, form_stage[h].count, form_stage[h].slot, form_desc[h][9:0]};
@@ -2233,39 +2525,44 @@ module mrg_sched #(
       if (form_done[h] && form_dead[h]) begin
         job_drop[form_stage[h].lane] = 1'b1;
       end
+      if (rb_go && !rb_issue && rb_half == 1'(h)) begin
+        job_drop[rb_lane] = 1'b1;
+      end
       job_header[32*h +: 32] = jr_header[h];
       job_stream[h] = jr_stream[h];
       job_context[h] = jr_context[h];
       job_words[42*h +: 42] = jr_words[h];
       job_usable[7*h +: 7] = jr_usable[h];
+      job_origin[10*h +: 10] = jr_origin[h];
       cam_take[h] = jr_valid[h] & ~jr_gone[h] & job_ready[jr_lane[h]];
       cam_take_slot[h] = jr_slot[h];
       cam_take_seq[h] = jr_seq[h];
       cam_take_origin[h] = jr_origin[h];
+      cam_take_lane[h] = jr_lane[h];
     end
   end
 
   // Rebuild stream: the hub starts reading in the issue cycle
-  assign rebuild_stream_valid = rebuild_go;
-  assign rebuild_stream_lane = standby_lane;
-  assign rebuild_stream_geometry = {rebuild_desc[25:20], rebuild_desc[19:15], rebuild_desc[14:10]};
+  assign rebuild_stream_valid = rb_issue;
+  assign rebuild_stream_lane = rb_lane;
+  assign rebuild_stream_geometry = {rb_desc[25:20], rb_desc[19:15], rb_desc[14:10]};
 
   // Large queue
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      lq_count <= 5'd0;
-      lq_head <= 4'd0;
+      lq_count <= 4'd0;
+      lq_head <= 3'd0;
       large_room <= 1'b0;
       for (int e = 0; e < LARGE_DEPTH; e++) begin
         lq_valid[e] <= 1'b0;
       end
     end else begin
-      logic [4:0] count;
-      logic [3:0] tail;
-      count = lq_count - {4'd0, lq_pop};
-      tail = lq_head + lq_count[3:0];
+      logic [3:0] count;
+      logic [2:0] tail;
+      count = lq_count - {3'd0, lq_pop};
+      tail = lq_head + lq_count[2:0];
       if (lq_pop) begin
-        lq_head <= lq_head + 4'd1;
+        lq_head <= lq_head + 3'd1;
         lq_valid[lq_head] <= 1'b0;
       end
       for (int e = 0; e < LARGE_DEPTH; e++) begin
@@ -2277,12 +2574,12 @@ module mrg_sched #(
         if (alloc_valid[p] && alloc_large[p]) begin
           lq_valid[tail] <= 1'b1;
           lq_slot[tail] <= alloc_slot[10*p +: 10];
-          tail = tail + 4'd1;
-          count = count + 5'd1;
+          tail = tail + 3'd1;
+          count = count + 4'd1;
         end
       end
       lq_count <= count;
-      large_room <= count <= 5'(LARGE_DEPTH - 4);
+      large_room <= count <= 4'(LARGE_DEPTH - 4);
     end
   end
 

@@ -8,7 +8,7 @@ module alphorn_mrg_tb;
   // Run options
   string test_name = "workload";
   int seed = 1;
-  int lanes = 16;
+  int lanes = 8;
   real period_ns = 0.666667;
   real sns_period_ns = 40.0;
   real sns_phase_ns = 13.579;
