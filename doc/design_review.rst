@@ -3,13 +3,13 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and the protocol models then checked the
-hypothesis protocol (rows M1 to M4). Each row gives the failing case as it was worked through the
-plan, its severity, the change made and the test or run that covers it. The column *covered by*
-names the test that covers the row, and a row is closed only once that test passes. The protocol
-models pass. Of the bench runs, test=passthrough, test=rebuild, test=ctu_boundary, test=collision
-and test=ports pass, and test=workload, test=resets and test=axi_sensor fail (see the sign-off
-pending list). test=rebuild passes as a run, but the rebuild latency that it and test=workload
-measure misses its 20-cycle bound under load, so R3 and S3 stay open.
+hypothesis protocol (rows M1 to M4). Rows L1 to L3 come from the testbench, the timing and the
+synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test
+or run that covers it. The column *covered by* names the test that covers the row, and a row is
+closed only once that test passes. The protocol models pass, and so do all eight bench runs. The
+rebuild latency that test=rebuild and test=workload measure still misses its 20-cycle bound under
+load, so R3 and S3 stay open, and the sustained rate of test=workload is below its bound for the
+same cause (see the Alphorn-MRG specification, Status of the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,8 @@ measure misses its 20-cycle bound under load, so R3 and S3 stay open.
        bank, and with two banks busy the intake stalls.
      - serious
      - The block chooses the slot inside the region, a slot group spans the four banks, state
-       bits live in flops, and writes drain through a FIFO into idle banks. Intake rate stated.
+       bits live in flops, and writes drain through one write place per bank into idle banks.
+       Intake rate stated.
      - test=collision
    * - R8
      - A fill that reads a record in the commit's cycle gets the old record and writes it into the
@@ -169,8 +170,9 @@ measure misses its 20-cycle bound under load, so R3 and S3 stay open.
      - A request taken at the commit's edge was searched as a dependant of that commit, and its
        first list read the record before the patch.
      - serious
-     - A beat applies only to hypotheses live at its edge. First snapshot lists wait until all
-       accepted commits are patched, and streamed jobs take their count at dispatch.
+     - A beat applies only to hypotheses live at its edge. A commit retires the contexts that it
+       touches, a first snapshot list is dispatched only from a ready context that is not retired,
+       and streamed jobs take their count at dispatch.
      - test=collision
    * - M3
      - During the search that ends a loser, its list can enter a port's output register and the
@@ -183,3 +185,20 @@ measure misses its 20-cycle bound under load, so R3 and S3 stay open.
      - serious
      - The search result wins.
      - test=rebuild
+   * - L1
+     - A list of a hypothesis ended by a beat can reach a list port one to four edges after the
+       beat, because the scheduler's kills lag the beat.
+     - serious
+     - Each port checks a list against the beat at the same edge, the beat at the previous edge,
+       older CU rectangles and the kills before it enters the output register.
+     - test=workload, test=resets, test=axi_sensor
+   * - L2
+     - ``lstN_ready`` drives the lanes and the scheduler through combinational logic.
+     - serious
+     - A skid register at each port, so ``lstN_ready`` drives only its port's registers.
+     - test=ports, flow timing
+   * - L3
+     - At 16 lanes the block synthesizes to far more cells than one sign-off run can take.
+     - serious
+     - ``LANES`` set to 8.
+     - synthesis cell count in the run records

@@ -159,10 +159,12 @@ in the same order, all zero beyond the picture. ``col_last`` is 1 on the 512th r
 Hypothesis ports
 ================
 
-Each port has a two-place input buffer, and ``hypN_ready`` is high when the buffer has room. A
+Each port has a three-place input buffer, and ``hypN_ready`` is high when the buffer has room. A
 hypothesis is live from the edge that transfers its request. Requests leave a buffer in order, each
 when its region (the 16x16 luma area containing the CU's origin) has a free slot. A slot is free
-when its hypothesis has ended and all its lists have left the block. The slot number
+when its hypothesis has ended and all its lists have left the block. A request accepted after a
+commit's last beat leaves its buffer only once the block has started that commit's dependence
+search, and a request of the next CTU only once the CTU end has been carried out. The slot number
 ({region, index}) comes back in the list header, and the block's choice of index is free.
 
 You must keep at most 16 live hypotheses per region. You must not hold ``lst0_ready`` or
@@ -197,11 +199,15 @@ one commit overlap, the later beat's motion is kept.
 List ports
 ==========
 
-Lists come in any order and on either port. A list is presented only for a hypothesis that is live
-when the list enters the port's output register, and then ``lstN_valid`` stays high with the word
-unchanged until you take it (only a core reset withdraws it). After a hypothesis has ended, the
-only list of it that can still arrive is a word presented on ``lst0`` or ``lst1`` at the ending
-edge and not taken at it. Discard such a word. You may use the tag again once it has been taken.
+Lists come in any order and on either port. A list is never offered for a hypothesis that a beat
+accepted at or before the edge at which the list would enter the port's output register ended. A
+list already in the output register stays, and ``lstN_valid`` stays high with the word unchanged
+until you take it (only a core reset withdraws it). After a hypothesis has ended, the only list of
+it that can still arrive is a word presented on ``lst0`` or ``lst1`` at the ending edge and not
+taken at it. Discard such a word. You may use the tag again once it has been taken.
+
+Each port has a skid register in front of its output register, and ``lst0_ready`` and
+``lst1_ready`` drive only the registers of their own port.
 
 For each live hypothesis count the commits of which it is a dependant (the Alphorn-MRG
 specification, Hypothesis lifecycle). Its final list has a build sequence equal to that number
@@ -286,8 +292,9 @@ Where requests meet
      - outcome
    * - two hypothesis ports in one cycle
      - Both transfers happen if both readies are high, and both hypotheses are live from that
-       edge. If their regions have room, both get slots in the same cycle. If both wait for one
-       free slot of the same region, the ``hyp0`` request takes it and the ``hyp1`` request waits.
+       edge. If their regions have room, both get slots, in the same cycle unless the two slots
+       fall in one descriptor bank. If both wait for one free slot of the same region, the
+       ``hyp0`` request takes it and the ``hyp1`` request waits.
    * - request and commit beat at one edge
      - The request counts as accepted after the beat. It is not a loser or dependant of that beat,
        and its first list reflects the commit.
@@ -301,9 +308,10 @@ Where requests meet
    * - commit against a first list
      - The first list of a hypothesis whose request is accepted after a commit's last beat, or at
        the same edge, reflects that commit.
-   * - patch against fill
-     - A context fill or streamed read of a record that a commit writes, before, at or after the
-       edge of the read, delivers the new record.
+   * - field write against a fill or stream
+     - A fill or streamed read at or after the edge of a commit's field write delivers the new
+       record. A context that a CU beat's rectangle touches is retired, or emptied while it is
+       being filled, so no later list reads an older record from it.
    * - dependence against dispatch
      - If the search marks a hypothesis for a rebuild at the edge that dispatches its list, the
        rebuild is kept and the dispatched list is purged.
@@ -329,8 +337,11 @@ Where requests meet
    * - sensor code against a status read
      - The read returns one whole captured code, the old or the new one.
    * - descriptor banks
-     - The commit search goes first, then dispatch, then intake writes. Intake writes wait in a FIFO,
-       and ``hypN_ready`` falls when it is full.
+     - Each bank serves one access a cycle, with priority in this order: intake writes older than a
+       running search, descriptor updates, search reads, intake writes that have waited seven
+       cycles, dispatch reads, then the other intake writes. Each bank has one write place, and a
+       request leaves its input buffer only when the place of its slot's bank is free, so
+       ``hypN_ready`` falls once writes wait and the buffer is full.
 
 Resets
 ======

@@ -9,11 +9,10 @@ a split, it sends the winning motion on the commit channel. The block then drops
 that lost and rebuilds the lists that the new motion changed. The chip's thermal and droop sensor
 sits inside the block, and the 256-bit reference-pixel bus passes through it from north to south.
 
-The block is one flat level, ``alphorn_mrg``, on ASAP7 at 1.5 GHz, with 36 SRAM macros and about
-82,000 standard cells. The parameter ``LANES`` (even, 8 to 16, default 16) sets the number of build
-lanes, and the block delivers ``LANES``/8 lists per cycle. The ports, formats and registers are
-given bit by bit in the Alphorn-MRG interface specification. The RTL is not frozen, and no figure in
-this document is a measured result.
+The block is one flat level, ``alphorn_mrg``, on ASAP7 at 1.5 GHz. The parameter ``LANES`` sets the
+number of build lanes, and the block delivers up to ``LANES``/8 lists per cycle, so with the default
+of 8 lanes it delivers up to one list per cycle (see `Lane count`_). The ports, formats and
+registers are given bit by bit in the Alphorn-MRG interface specification.
 
 Normal operation
 ================
@@ -209,10 +208,12 @@ Lists
 -----
 
 Each live hypothesis gets a list. Lists of different hypotheses come in any order and on either
-port. A list enters a port's output register only if its hypothesis is still live and the list
-carries the slot's current build sequence, so once a hypothesis has ended, the only list of it that
-can still arrive is one that was presented on ``lst0`` or ``lst1`` at the ending edge and not taken
-at it. Once ``lstN_valid`` is high the word stays unchanged until it is taken.
+port. A list enters a port's output register only if it carries the slot's current build sequence,
+and it is never offered for a hypothesis that a beat accepted at or before the edge at which the
+list would enter the output register ended. A list already in the output register stays, and
+``lstN_valid`` stays high with the word unchanged until it is taken. Once a hypothesis has ended,
+the only list of it that can still arrive is one that was presented on ``lst0`` or ``lst1`` at the
+ending edge and not taken at it.
 
 Commits are numbered in order, counting only those with at least one CU beat. A commit count n in a
 list header (modulo 256) means that the list's context reflects commits 1 to n, and
@@ -245,45 +246,83 @@ edge has been taken. Name a slot in a CU or release beat only while its hypothes
 Units and pipeline
 ==================
 
-=====================  =================  ==========  =============================================
-unit                   module             cells       function
-=====================  =================  ==========  =============================================
-build lane (x LANES)   ``mrg_lane``       16 x 3,700  reads its snapshot or takes streamed records,
-                                                      builds one list every 8 cycles
-list output            ``mrg_list_out``   6,000       row chains, purge check, skid buffers, the two
-                                                      list ports
-context hub            ``mrg_ctx_hub``    8,000       shared memory reads, row buses, fills, streams,
-                                                      patches with forwarding, left-column buffer
-scheduler              ``mrg_sched``      9,000       slot table, descriptors, dispatch, loser and
-                                                      dependant search
-intake                 ``mrg_hyp_in``     1,500       two request ports with two-place buffers, slot
-                                                      allocation
-commit                 ``mrg_commit``     2,500       beat decode, field writes, patches, history,
-                                                      CTU end
-collocated input       ``mrg_col_in``     800         collocated port into the two halves
-relay station (x2)     ``mrg_relay``      2 x 900     pass-through stations
-scale factors          ``mrg_scale``      900         the 32 factors, one sequential divider
-registers              ``mrg_csr``        1,900       AXI4-Lite slave, configuration, status, counters
-sensor interface       ``mrg_sensor_if``  150         code capture, trim and enable, droop buffers
-=====================  =================  ==========  =============================================
+=====================  =================  ========  =============================================
+unit                   module             estimate  function
+=====================  =================  ========  =============================================
+build lane (x LANES)   ``mrg_lane``       3,700     reads its snapshot or takes streamed records,
+                                                    builds one list every 8 cycles
+list output            ``mrg_list_out``   10,000    skid registers, checks against beats and kills,
+                                                    the two list ports
+context hub            ``mrg_ctx_hub``    8,000     shared memory reads, row channels, fills,
+                                                    streams, forwarding, left-column buffer
+scheduler              ``mrg_sched``      9,000     slot table, descriptors, dispatch, loser and
+                                                    dependant search
+intake                 ``mrg_hyp_in``     1,500     two request ports with three-place buffers,
+                                                    slot allocation
+commit                 ``mrg_commit``     2,500     beat decode, field writes, history, CTU end
+collocated input       ``mrg_col_in``     800       collocated port into the two halves
+relay station (x2)     ``mrg_relay``      900       pass-through stations
+scale factors          ``mrg_scale``      900       the 32 factors, one sequential divider
+registers              ``mrg_csr``        1,900     AXI4-Lite slave, configuration, status, counters
+sensor interface       ``mrg_sensor_if``  150       code capture, trim and enable, droop buffers
+=====================  =================  ========  =============================================
 
-With 16 lanes the estimate totals 91,750 cells against the 82,000 planned. ``LANES`` is set
-after the first synthesis, within its range, to come nearest 82,000. Lanes 0 to ``LANES``/2 - 1
-feed ``lst0``, the others ``lst1``. The slot table keeps, per slot, the live bit, the build
-sequence, a dispatch-pending bit, the rebuilt bit and a 2-bit count of lists in flight, 7,168 flops
-in all, which the scheduler's estimate does not yet include.
+Lanes 0 to ``LANES``/2 - 1 feed ``lst0``, the others ``lst1``. The slot table holds two 16-bit words
+per region, one of live bits and one of dispatch-pending bits, 2,048 flops in all. The build
+sequence and the rebuild mark of a slot are kept in its descriptor. The lists in flight are tracked
+per lane in two entries, one for the job that the lane reads and one for the list that it holds,
+each with the slot, the build sequence and the CU origin. A lane takes a job only while it holds at
+most one list, so the entries cannot overflow.
+
+Lane count
+----------
+
+``LANES`` is even and lies between 8 and 16, and its default is 8. One sign-off run of a flat ASAP7
+level takes about 110,000 synthesized cells on the team's machine. At 8 lanes the block is close to
+that size, and at 16 lanes it would be far over it. The cause is the scheduler, which is far over
+its estimate (see `Units and pipeline`_), and not the lanes. The figures below are standard-cell
+counts after synthesis.
+
+==================  ========  ===========================
+synthesized         lanes     cells
+==================  ========  ===========================
+block               8         113,194 (31,121 um2)
+scheduler alone     8         37,379
+scheduler alone     16        44,809
+context hub alone   16        20,080
+one build lane      any       4,130
+==================  ========  ===========================
+
+With 8 lanes the block has 28 SRAM macros, 20 shared and 8 snapshots. ``lst0`` takes lanes 0 to 3
+and ``lst1`` lanes 4 to 7, and the lane array is two rows of four tiles.
 
 Intake and descriptors
 ----------------------
 
-Each request port has a two-place input buffer with a registered ready. A request leaves its buffer
-when its region has a free slot. When both buffers hold a request for a region with one free slot,
-the ``hyp0`` request takes it. The descriptor (the request's fields) is written into one of four
-descriptor banks through a small FIFO. A slot group is the four slots of a region with the same
-index bits [3:2], one in each bank, so one bank access per bank reads a whole group. The banks are
-shared by priority: the commit search, then dispatch, then intake writes. Intake sustains two
-requests per cycle while no search runs. During a search the writes wait in the FIFO, and
-``hypN_ready`` falls when it is full.
+Each request port has a three-place input buffer with a registered ready. A request leaves its
+buffer when its region has a free slot and the descriptor bank of that slot can take the write. A
+request accepted after a commit waits until that commit's search has started, and a request of the
+next CTU waits until the CTU end has been carried out. When both buffers hold a request for a
+region with one free slot, the ``hyp0`` request takes it. The descriptor is written into one of
+four descriptor banks, which have one write place each. A slot group is the four slots of a region
+with the same index bits [3:2], one in each bank, so one bank access per bank reads a whole group.
+The banks are shared by priority: intake writes that are older than a running search, descriptor
+updates, search reads, intake writes that have waited seven cycles, dispatch reads, then the other
+intake writes. Intake sustains two requests per cycle while no search runs. A descriptor is one
+64-bit word.
+
+=========  ==============================================================================
+bits       field
+=========  ==============================================================================
+9:0        tag
+25:10      CU geometry {lh, lw, y, x}
+30:26      assumed-coded neighbours (``avail``)
+32:31      build sequence
+33         rebuild wanted (a dependence before the first dispatch, or a rebuild that found
+           the rebuild queue full)
+41:34      number of searches started when the slot was allocated
+63:42      0
+=========  ==============================================================================
 
 Contexts and dispatch
 ---------------------
@@ -298,26 +337,98 @@ The five history records are not in the snapshot. Each lane holds the current ta
 
 A CU that lies inside one region reads its region's context. Larger CUs, rebuilds and first lists
 whose hypothesis has a dependence before dispatch are streamed: the hub sends their seven records
-over the row bus in the order C0, C1, B1, A1, B0, A0, B2 straight into the lane's read-data
+over their row's channel in the order C0, C1, B1, A1, B0, A0, B2 straight into the lane's read-data
 register, each with a valid bit that the lane waits for. Streamed records never enter the
 snapshot, so they cannot overwrite a context.
 
-The scheduler dispatches rebuilds first, to the first lane that finishes its reads. It starts at
-most k*``LANES``/8 jobs (rounded up) in any k consecutive cycles, so when all lanes are busy one
-finishes its reads within a cycle. A first list read from a snapshot is dispatched only after all
-commits accepted so far have been patched into the snapshots. A streamed job takes its commit count
-at dispatch, before its first read. Dispatch skips a hypothesis ended by a beat that has been
-accepted, also while the search for that beat still runs.
+Each half of the lanes has its own dispatch pipeline. In the first cycle a lane is chosen from
+flags registered in the cycle before: the lane holds a ready context with pending slots, its list
+is not stalled at the port, and it is ready or will be within four cycles. In the second cycle the
+pending word of the lane's region is read, the lowest pending slot whose descriptor has been
+written is taken, its pending bit is cleared and the lane is reserved. The slot then waits in a
+two-place queue for its descriptor bank, is read in two cycles, and waits in a four-place arrival
+queue until its job is formed and loaded into the half's job register. A bank read is requested
+only when the arrival queue has a place for it. Large CUs go the same way from the large queue to a
+lane that has no snapshot work, and their stream starts only when the lane can take the job in the
+next cycle.
 
-Commits, patches and the search
--------------------------------
+A first list read from a snapshot takes the commit count of the cycle in which its slot is taken
+from the pending word, and the context is checked to be ready and not retired in that cycle. A
+streamed job takes its commit count when its job register is loaded, before its first read.
+Dispatch skips a hypothesis ended by a beat that has been accepted, also while the search for that
+beat still runs. Rebuilds have the first claim on a lane. The rebuild lane is chosen one cycle
+ahead among ready lanes, and while a rebuild waits the dispatch pipelines leave that lane alone.
 
-The commit unit writes each CU beat's motion into the motion field and sends a patch for each
-written record that a lane context holds. Patches take the row bus ahead of fill and stream
-records. The hub compares each fill or stream read still on its way to a lane with the field
-writes that happened at or after the read, including a write at the same edge, and forwards the new
-record. Positions inside a rectangle of the commit in progress are served from the beat itself, so
-a rebuild does not wait for a large CU's writes.
+Context hub
+-----------
+
+Each row of four lanes has two channels. A channel carries one record a cycle to any lane of its
+row and runs one fill and one stream at a time. A stream goes before the channel's fill, and a fill
+word waits while a stream of the same row writes to the same lane. A rebuild stream takes the first
+channel of its row whose stream is free, and a large-CU stream takes only the second channel.
+
+The hub has 13 read ports, and each serves one read a cycle:
+
+================  =====  ==========================================================
+port              count  records
+================  =====  ==========================================================
+motion field      8      bank (x + y) mod 8, the current CTU
+collocated store  4      bank (cx + cy) mod 4
+edge              1      the above line (any of its four banks) or the left column
+================  =====  ==========================================================
+
+The CTU-end sequence owns the field banks and the edge port while it uses them. Rebuild streams,
+large-CU streams and fills follow in that order, and within a class the lower channel goes first.
+Words that read no memory (positions outside the CTU, collocated rows below it) never wait. A
+stream's first read (C0) is arbitrated in the cycle in which the scheduler starts the stream, so a
+stream that meets no other read of its banks adds no cycle. Every record reaches its lane two
+cycles after its read, from the register next to its memory.
+
+Each channel registers the source of the word that it offers next, so the arbitration starts from
+flops. The committed map and the forwarding check of a field read run in the cycle after the read,
+from the registered bank address:
+
+* The record counts as written if its committed bit is set in that cycle.
+* It is replaced by the forwarded record if its position lies in the rectangle of the beat that
+  writes in that cycle, or of the beat whose writes ended in the read's own cycle.
+
+A read in the cycle in which a beat takes effect therefore returns that beat's record, which is
+newer than the state at the read and allowed by the list rules. A fill of a context that the beat
+touches is stopped in that cycle, so no snapshot takes such a record.
+
+The left-column buffer holds the 32 rows of the previous CTU's right column in static registers,
+in four groups of eight rows, and the corner record in a register of its own. Each group has its
+own clock gate, which opens only at the step of the CTU-end sequence that loads the group, so the
+registers need no hold multiplexers. The rows are read through the edge port, at most one a cycle.
+
+The CTU-end sequence takes 20 cycles:
+
+=====  ================================================================================
+step   action
+=====  ================================================================================
+0      right column rows 0 to 7 read from the eight field banks, corner read from the
+       above line
+1-3    the other rows of the right column read, eight a cycle
+2-5    rows 8k to 8k+7 loaded together into their group at step 2+k, the corner at
+       step 2
+4-11   the bottom row read in four groups of eight, each group twice
+6-13   the bottom row written into the above line, four records a cycle
+14-18  the five history entries sent to the lanes
+19     sequence done
+=====  ================================================================================
+
+Commits and the search
+----------------------
+
+The commit unit queues up to two beats and writes the whole rectangle of each CU beat into the
+motion field, up to eight records of a line per cycle and in at least two cycles. A CU beat whose
+rectangle overlaps the 6x6 window of a lane context retires that context, which is emptied once no
+job of the lane still reads it, and a context that is still being filled is emptied at once. The
+hub checks each field read in the cycle after the read against the beat that writes in that cycle
+and against a beat whose writes ended in the read's own cycle. A read inside either rectangle takes
+the beat's record instead of the memory's, so a write at the same edge as the read is forwarded
+too. Positions inside a rectangle of the commit in progress are therefore served from the beat
+itself, and a rebuild does not wait for a large CU's writes.
 
 For each CU beat the scheduler searches the regions that can hold a loser (those overlapping the
 rectangle) or a dependant (origins with yR + 1 <= y <= yR + hR and x <= xR + wR, or with
@@ -325,22 +436,68 @@ xR + 1 <= x <= xR + wR and y <= yR + hR). It reads only the slot groups that hol
 group per cycle, nearest regions first. Losers end as their group comes back. Dependants are
 marked, and from the commit's last beat on each marked hypothesis that is still live gets one
 increment of its build sequence and one rebuild, however many of the commit's rectangles it
-touches. A search result wins over a dispatch of the same slot at the same edge. Until a beat's search has finished, the list output
-compares each list about to enter an output register with that beat's slot and rectangle, and
-purges the list of a hypothesis that the beat ended. ``cmt_ready`` goes low while field writes or
-searches are busy, and never depends on the list ports.
+touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes
+low while field writes or searches are busy, and never depends on the list ports.
 
-A CTU-end beat copies the field's right column and the corner record into the left-column buffer
-(33 records), then writes the field's bottom row into the above line, clears the field, switches
-the collocated half and loads the lanes' history registers. Dispatch of the next CTU waits until
-its collocated set is complete.
+The four rectangles that the next evaluation step uses are registered in the cycle before, together
+with their far edges, and each step compares the four hypotheses of a group with four rectangles.
+Losers end through the slot operation port, which applies a named end, a rebuild mark or the losers
+of one group one cycle after choosing it. The lists in flight of a loser are looked up in the cycle
+in which it ends. When a group arrives while no earlier dependant waits, its first dependant's lists
+are killed in the same cycle and its rebuild goes into the rebuild register, which issues the stream
+and loads the half's job register in the next cycle. Further dependants are killed one per cycle and
+then rebuilt directly or queued in a rebuild queue of four places. When the queue is full the
+descriptor is marked, and the dispatch pipeline streams the rebuild later. A new search starts only
+when the previous one, its slot operations, its descriptor updates and its rebuild register are
+done.
+
+A beat that waits at the commit port will be taken, because ``cmt_valid`` holds until the
+transfer. The lists of the hypotheses that it will end are therefore killed while it waits. These
+are the slot that a CU or release beat names and the lists in flight whose origin a CU beat's
+rectangle covers, and a rebuild of such a slot is dropped. A beat taken in its first cycle has no
+such wait, and the list output covers it (see `List output`_).
+
+A CTU-end beat runs the sequence of `Context hub`_. It also clears the committed map, switches the
+collocated half and sets the next CTU's position. Dispatch of the next CTU waits until its
+collocated set is complete.
 
 List output
 -----------
 
-A finished list moves from its lane's output register along the row chain to the east edge, then
-through the purge check into the port's skid buffer and output register. Rebuilt lists have
-priority in the row chain and at the port.
+A finished list leaves its lane's output register together with the origin (x, y) of its
+hypothesis, which the lane took with the job. Each port has a skid register and an output register.
+The port takes the lane that it chose one cycle ahead, rebuilt lists first, whenever its skid
+register is empty, so ``lane_ready`` comes from registers. A list that arrives while the output
+register is empty or being taken goes straight into it, and otherwise it waits in the skid
+register. An uncontended list reaches ``lstN_valid`` one cycle after its lane's ``list_valid``.
+``lst0_ready`` and ``lst1_ready`` drive only the registers of their own port.
+
+Before a list enters the output register, and in every cycle that it waits in the skid register,
+it is compared with:
+
+* the commit beat accepted at the same edge (``cmt_valid`` and ``cmt_ready``),
+* the beat accepted at the previous edge,
+* the rectangles of older CU beats whose losers may not have been killed yet,
+* the kill events of the scheduler in the same cycle.
+
+A list whose hypothesis one of these ended is dropped. It never sets ``lstN_valid``, and a list
+already in the output register stays. Only the valid bits depend on the commit port, so the
+416-bit registers load without the check.
+
+The scheduler sends the kills of a CU beat's losers up to two per cycle after the winner's kill, so
+a loser can be killed several cycles after the beat. The list output therefore keeps the rectangles
+of CU beats (four places) until a cycle with at most one kill event shows that the scheduler has
+sent every loser of the beats up to the previous edge. While more CU beats are waiting than it has
+places, or when a rectangle has waited 8 cycles, the ports take no new list until the scheduler
+catches up. The limit keeps a rectangle far shorter than the 20 cycles or more between a request and
+its first list, so a hypothesis accepted after a beat never loses its list to that beat's rectangle.
+The scheduler must keep its kill ports packed (port 0 first) and send a loser's kill in the first
+cycle in which a port is free, because the list output takes a cycle with the second kill port idle
+to mean that every loser has been sent.
+
+A list leaves the scheduler's lists in flight when it enters an output register or when the list
+output drops it because of a beat. The list output reports it one cycle later, from registers. A
+list dropped because of a kill is not reported, since the kill frees it.
 
 Rebuild latency
 ===============
@@ -358,36 +515,29 @@ first carries the rebuilt list.
    * - 0
      - last beat accepted into the commit register
    * - 1
-     - rectangle against the live slot groups of the affected regions, first group addressed
+     - beat at the head of the commit unit, search started, first live slot group addressed
    * - 2
-     - descriptor banks read, data registered next to the banks
+     - descriptor banks read
    * - 3
-     - neighbour positions compared with the rectangles, dependant found, build sequence
-       incremented, job formed
+     - data registered next to the banks, the group compared with the four registered
+       rectangles, first dependant found, its lists killed and its rebuild register loaded
    * - 4
-     - job dispatched to the first free lane, hub addresses C0
-   * - 5 to 10
-     - hub addresses C1, B1, A1, B0, A0, B2, one per cycle (C0 data registered in 5)
+     - rebuild register: stream started at the hub (C0 addressed), job register loaded, build
+       sequence update queued
+   * - 5
+     - lane takes the job (the kill of the dependant's older lists reached the lanes in cycle 4)
    * - 6 to 12
-     - records on the row bus into the lane's read-data register, C0 first, with forwarding
-   * - 7 to 11
-     - temporal candidate: C0 checked, C1 if needed, four components through the one multiplier
-   * - 9 to 13
-     - spatial checks as B1, A1, B0, A0, B2 arrive, then history candidates
-   * - 14
-     - pairwise average and zero fill, lane output register
-   * - 15
-     - row chain
-   * - 16
-     - purge check, port output register
+     - records C0, C1, B1, A1, B0, A0, B2 reach the lane, one per cycle, with forwarding
    * - 17
+     - lane output register, 5 cycles after the last record
+   * - 18
      - ``lstN_valid`` high with the rebuilt list
 
-The path takes 17 of the 20 cycles. The 3 cycles of margin take the wait for a lane (at most one
-cycle, see `Contexts and dispatch`_) and two more cycles. The bound holds when the first slot group
-read finds a dependant. Each group read that finds none adds a cycle, so a commit whose first
-dependant comes in the fourth group or later can miss the bound (see `Limitations`_). Any pipeline
-stage added to this path for timing comes out of the margin.
+The path takes 18 of the 20 cycles. It holds when the first group read finds a dependant, the
+rebuild lane is free and no earlier search is still running. Each group read before the first
+dependant adds a cycle, so a commit whose first dependant comes in the fourth group or later misses
+the bound (see `Limitations`_). Any pipeline stage added to this path for timing comes out of the
+margin. The testbench measures 18 to 20 cycles on an otherwise idle block.
 
 Memories
 ========
@@ -421,57 +571,50 @@ Outline
 -------
 
 The outline is a rectangle of width to height 1.3:1 at 56% starting utilization (standard-cell
-area plus macro area over core area). The estimate is about 14,500 um2 of cells and 18,900 um2 of
-macros::
+area plus macro area over core area), sized from the synthesized netlist. At 8 lanes the macro
+bodies, the sensor's 120 um2 included, and the standard cells of `Lane count`_ give::
 
-    core area  = (14,500 + 18,900) / 0.56 = 59,640 um2
-    height     = sqrt(59,640 / 1.3)       = 214.2 um
-    width      = 1.3 x 214.2              = 278.5 um
+    macro area = 12 x 702.2 + 16 x 361.2 + 120 = 14,326 um2
+    core area  = (31,121 + 14,326) / 0.56       = 81,155 um2
+    height     = sqrt(81,155 / 1.3)              = 249.9 um
+    width      = 1.3 x 249.9                     = 324.8 um
 
-The macro bodies come to 12 x 702.2 + 24 x 361.2 = 17,095 um2 (estimate, through the 1R1W view),
-so the 18,900 um2 leaves about 1,800 um2 for that view to grow, and with the bodies as
-estimated the starting utilization is 53%. The outline is fixed at RTL freeze from the synthesized
-cell area and the macro bodies.
+The 1R1W view's size is an estimate, so the outline is one too. The outline is fixed at RTL freeze
+from the synthesized cell area and the macro bodies.
 
 Zones
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 40 20 14
+   :widths: 14 12 54 20
 
    * - zone
      - x from west
      - contents
-     - macros, cells (um2)
-     - fill
+     - macros (um2)
    * - hub
      - 0 to 29%
      - collocated store, above line, motion field, hub, collocated input, scale, registers, clock
        and reset entry, scan ports, droop buffers
-     - 8,507, 1,857
-     - 60%
+     - 8,507
    * - lane array
      - 29% to 78%
-     - 16 lane tiles in four rows of four, the sensor between tile columns 0 and 1, the relay
+     - 8 lane tiles in two rows of four, the sensor between tile columns 0 and 1, the relay
        stations
-     - 5,898, 9,640
-     - 53%
+     - 3,010
    * - east
      - 78% to 100%
      - descriptors, intake, scheduler, commit, list output
-     - 2,809, 3,003
-     - 44%
+     - 2,809
 
-Cell areas are the unit estimates at 0.158 um2 per cell (14,500 um2 over 91,750 cells), and the
-macro figures rest on the estimated 1R1W view. The east zone keeps its spare area for the
-832 list bits that converge on the east edge. Each lane tile (about 34 x 54 um) holds its snapshot
-with the lane logic on the macro's pin side. Macro pins face the logic that uses them, and no macro
-pin edge faces another macro across less than 6 um. The context broadcast runs west to east along
-each lane row on M4 and M6, and each row's finished lists run east on a 416-bit chain in the same
-row.
+Each lane tile (about 40 x 125 um) holds its snapshot with the lane logic on the macro's pin side.
+Macro pins face the logic that uses them, and no macro pin edge faces another macro across less
+than 6 um. The context broadcast runs west to east along each lane row on M4 and M6, and the
+finished lists of each row run east to the list output, which drives the 832 list bits at the east
+edge.
 
-The sensor's centre lies at 40% of the width and 55% of the height (111.4, 117.8 um). A placement
+The sensor's centre lies at 40% of the width and 55% of the height (129.9, 137.4 um). A placement
 blockage covers its 2 um halo, a routing blockage covers M1 to M4 over the sensor and halo, and no
 clock buffer or clock gate may lie within 5 um of its edge.
 
@@ -488,7 +631,7 @@ north  259    ``pix_n_*`` and ``pix_rst_n`` at about 62% of the width, on M5 and
 south  258    ``pix_s_*`` at about 62% of the width, on M5 and M7
 =====  =====  ==========================================================================
 
-The east edge offers about 4,460 M4 tracks at 48 nm for its 1,067 pins. Signals route on M1 to M7.
+The east edge offers about 5,200 M4 tracks at 48 nm for its 1,067 pins. Signals route on M1 to M7.
 M8 and M9 carry power, and the M9 straps are the block's supply pins. The grid has M1 and M2 rails,
 M5 and M6 straps (denser over the lane array and the sensor) and M8 and M9 straps. The memories'
 M4 supply pins are strapped on M5.
@@ -553,7 +696,7 @@ high while shifting. Scan uses 32 chains ordered by location, each inside one cl
 chain ends on a synchronizer's first stage. Each lane, each relay station and the register bank has
 a clock gate. Inside a lane, the history table (one gate per entry), the list entries, the list
 header and the job registers have gates of their own, so that a register that is not written
-needs no hold multiplexer.
+needs no hold multiplexer. The four groups of the hub's left-column buffer have a gate each.
 
 Sensor
 ======
@@ -568,24 +711,33 @@ the toggle's delay (0.2 ns with a toggle at +0.1 ns and a code at +3.9 ns). ``SE
 shows the last code, whether one was captured since the AXI reset, and the droop pin through a
 two-stage synchronizer.
 
+The sensor's Liberty views give ``code``, ``code_toggle`` and ``droop`` that figure as an arc from
+``ref_clk`` at every corner, because the requirement states it without corners. The constraints
+bound the three paths from the sensor's clock pin at the arc plus their budgets (see `Budgets`_),
+and the sensor takes no derate.
+
 Trim and enable come from ``SENSOR_CTRL``. Their holding registers are not scanned and hold while
 ``test_mode`` is 1. The trim pins take the trim field only at edges at which the enable pin is 0,
 so write the trim with enable 0 and set enable afterwards (a write of both applies the trim at the
 edge at which enable rises). The droop alarm runs from ``u_sensor/droop`` through buffers to
-``droop_alarm`` in at most 150 ps at SS and FF. The supply pins may see at most 1.5% static drop.
+``droop_alarm``. The supply pins may see at most 1.5% static drop.
 
 Pass-through
 ============
 
-The reference-pixel bus runs ``pix_n`` to ``u_relay_n`` to ``u_relay_s`` to ``pix_s``. Each
-station is a two-place buffer with a registered ready, as the latency-insensitive protocol of the
-reference documents (Theory of latency-insensitive design, relay stations) describes. A beat taken
-at a station's input edge appears at its output in the next cycle, so a beat that crosses ``pix_n``
-at edge t can cross ``pix_s`` at edge t+2 at the earliest. With ``pix_s_ready`` high the bus carries
-a beat every cycle, and under back-pressure nothing is lost, duplicated or reordered. The stations
-are reset only by ``pix_rst_n`` through a separate synchronizer, and their data registers are not
-reset. They are placed as fenced groups about a quarter of the height from the north and south
-edges, and the bus runs straight over the lane array on M5 and M7.
+The reference-pixel bus runs ``pix_n`` to ``u_relay_n`` to ``u_relay_s`` to ``pix_s``. Each station
+is a two-place buffer with a registered ready, as the latency-insensitive protocol of the reference
+documents (Theory of latency-insensitive design, relay stations) describes. A beat taken at a
+station's input edge appears at its output in the next cycle, so a beat that crosses ``pix_n`` at
+edge t can cross ``pix_s`` at edge t+2 at the earliest. With ``pix_s_ready`` high the bus carries a
+beat every cycle, and under back-pressure nothing is lost, duplicated or reordered. Each station
+keeps a copy of its two occupancy bits for each 16-bit slice of the bus, so that no register drives
+more than 16 data registers. The places load whenever they may (the main place while it is empty or
+being taken, the auxiliary place while it is empty), so ``in_valid`` reaches only the occupancy
+registers and the clock gate. The stations are reset only by ``pix_rst_n`` through a separate
+synchronizer, and their data registers are not reset. They are placed as fenced groups about a
+quarter of the height from the north and south edges, and the bus runs straight over the lane array
+on M5 and M7.
 
 Budgets
 =======
@@ -600,11 +752,15 @@ pass-through                 365 ps in (281.7 ps from pin to the first station),
                              (316.7 ps from the second station to the pin)
 AXI4-Lite                    667 ps outside against ``axi_clk``, 646.3 ps inside
 other ports                  half the period of their clock
-droop alarm                  150 ps from the sensor pin to the port, at SS and FF
+sensor toggle and droop      4 ns plus 666.667 ps from the sensor's clock pin to the ``axi_clk``
+                             synchronizers
+sensor code                  4 ns plus 200 ps from the sensor's clock pin to the code register
+droop alarm                  4 ns plus 150 ps from the sensor's clock pin to ``droop_alarm``, so
+                             150 ps from the sensor pin to the port, at SS and FF
 memory read                  about 240 ps (estimate), data registered next to the macro
-rebuild                      20 cycles, 17 used (see `Rebuild latency`_)
-corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, 20 ps setup and
-                             8 ps hold uncertainty
+rebuild                      20 cycles, 18 used (see `Rebuild latency`_)
+corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV (none on the
+                             sensor), 20 ps setup and 8 ps hold uncertainty
 threshold voltage            SLVT at most 28% of cells, LVT unrestricted
 IR drop                      2.5% per rail, 1.5% at the sensor's supply pins, with 4 mA per 256x64
                              and 3 mA per 128x64 macro
@@ -682,34 +838,19 @@ with the opposite choice fails. These counterexamples are cases for the testbenc
      - A commit accepted after the reads raises the count of a list that does not reflect it.
 
 The models leave out the geometry (a commit's effect on each hypothesis is chosen freely), the
-second list port, multi-beat commits, descriptor banks and the intake FIFO, more than one lane or
-context, the row chain, and build sequences that wrap.
+second list port, multi-beat commits, descriptor banks and the intake's write places, more than
+one lane or context, the choice among lanes at the port, and build sequences that wrap.
 
 Status of the RTL
 =================
 
-The RTL is complete at full size (16 lanes, 36 memories) and is not frozen. It differs from this
-specification in the points below, each of which is listed as open in the sign-off pending list or
-in the run records. The figures come from the bench runs and the first synthesis of the commit that
-adds this section.
+The RTL is complete and is not frozen. The points below are open. Their figures come from the bench
+runs and the synthesis of the current RTL.
 
-* Stale lists are removed by kills rather than by a check against the slot table at the port. The
-  scheduler sends up to two killed slots a cycle to every lane, and a lane drops a job or a list of
-  a killed slot. A kill leaves the scheduler one cycle after the beat that causes it, so a list can
-  still reach a port's output register at the edge after its hypothesis ended. This breaks the
-  rule in `Which list is final`_, and the bench reports it.
-* A lane accepts a snapshot job and offers its list 11 cycles later, and takes a new job every 8
-  cycles. Streamed records are written into unused snapshot words (120 to 126) and read back, so a
-  streamed list is offered 5 cycles after its last record.
-* The rebuild path measures 18 cycles from the last beat to ``lstN_valid`` when the block is idle.
-  Under load the dependence search of a commit waits for the searches of earlier commits, and
-  uncontended rebuilds measure up to 49 cycles.
-* The sustained rate is about a third of ``LANES``/8 lists per cycle. Intake waits for serial
-  dependence searches, and the four descriptor banks have no access left for the search at full
-  rate.
-* Commits write the whole CU rectangle into the motion field, not only its right column and bottom
-  row. ``cmt_ready`` is low for at least two cycles for each beat of a CU wider than 8 records.
-* The first synthesis gives about 204,000 cells against the plan's 82,000. The scheduler (about
-  57,000 cells) and the hub (about 30,000) are far over their estimates, and synthesis estimates
-  that the core clock is missed by about 1.1 ns. The sign-off command fits about 110,000 cells, so
-  the scheduler and the hub must be restructured before the outline can be fixed.
+* The scheduler synthesizes to about four times its estimate (see `Lane count`_), and its deepest
+  paths take about 1,000 ps against the 666.667 ps period of ``clk``.
+* The sustained rate that the bench measures (test=workload) is 62.2% of one list a cycle, and
+  rebuilds under load take up to 45 cycles against the 20 allowed. Both come from the intake, which
+  waits for the dependence searches. A request accepted after a commit waits until that commit's
+  search has started, and the searches run one after another.
+* The outline follows the synthesized area (see `Outline`_) and is not yet fixed.
