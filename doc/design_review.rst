@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and the protocol models then checked the
-hypothesis protocol (rows M1 to M4). Rows L1 to L3 come from the testbench, the timing and the
+hypothesis protocol (rows M1 to M4). Rows L1 to L4 come from the testbench, the timing and the
 synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test
 or run that covers it. The column *covered by* names the test that covers the row, and a row is
 closed only once that test passes. The protocol models pass, and so do all eight bench runs. The
@@ -202,3 +202,9 @@ same cause (see the Alphorn-MRG specification, Status of the RTL).
      - serious
      - ``LANES`` set to 8.
      - synthesis cell count in the run records
+   * - L4
+     - A commit of 17 CU beats whose last rectangle alone holds a live hypothesis's neighbour gives
+       that hypothesis no rebuilt list, because the commit unit keeps 16 rectangles for the search.
+     - moderate
+     - The interface limits a commit to 16 CU beats.
+     - test=rebuild (a commit of exactly 16 CU beats)

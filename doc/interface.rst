@@ -128,8 +128,10 @@ bits     field
 =======  ===========================================================================
 
 A commit is the beats up to and including the one with ``cmt_last`` = 1. A commit usually holds
-the CUs of the winning split, and release beats can join it or form a commit of their own. A CTU-end
-beat must be a commit of its own. Commits are numbered from 1 after a core reset, counting only
+the CUs of the winning split, and release beats can join it or form a commit of their own. A commit
+holds at most 16 CU beats, because the dependence search keeps 16 rectangles. The block does not
+check this, and with more CU beats the hypotheses that depend only on the 17th and later
+rectangles get no rebuilt list. A CTU-end beat must be a commit of its own. Commits are numbered from 1 after a core reset, counting only
 those with at least one CU beat, and the number advances at the last beat.
 
 List word (416 bits)
