@@ -286,7 +286,7 @@ counts after synthesis.
 ==================  ========  ===========================
 synthesized         lanes     cells
 ==================  ========  ===========================
-block               8         113,194 (31,121 um2)
+block               8         113,194 (16,967 um2)
 scheduler alone     8         37,379
 scheduler alone     16        44,809
 context hub alone   16        20,080
@@ -575,9 +575,9 @@ area plus macro area over core area), sized from the synthesized netlist. At 8 l
 bodies, the sensor's 120 um2 included, and the standard cells of `Lane count`_ give::
 
     macro area = 12 x 702.2 + 16 x 361.2 + 120 = 14,326 um2
-    core area  = (31,121 + 14,326) / 0.56       = 81,155 um2
-    height     = sqrt(81,155 / 1.3)              = 249.9 um
-    width      = 1.3 x 249.9                     = 324.8 um
+    core area  = (16,967 + 14,326) / 0.56       = 55,880 um2
+    height     = sqrt(55,880 / 1.3)              = 207.3 um
+    width      = 1.3 x 207.3                     = 269.5 um
 
 The 1R1W view's size is an estimate, so the outline is one too. The outline is fixed at RTL freeze
 from the synthesized cell area and the macro bodies.
@@ -608,13 +608,13 @@ Zones
      - descriptors, intake, scheduler, commit, list output
      - 2,809
 
-Each lane tile (about 40 x 125 um) holds its snapshot with the lane logic on the macro's pin side.
+Each lane tile (about 33 x 104 um) holds its snapshot with the lane logic on the macro's pin side.
 Macro pins face the logic that uses them, and no macro pin edge faces another macro across less
 than 6 um. The context broadcast runs west to east along each lane row on M4 and M6, and the
 finished lists of each row run east to the list output, which drives the 832 list bits at the east
 edge.
 
-The sensor's centre lies at 40% of the width and 55% of the height (129.9, 137.4 um). A placement
+The sensor's centre lies at 40% of the width and 55% of the height (108.9, 115.1 um from the die corner). A placement
 blockage covers its 2 um halo, a routing blockage covers M1 to M4 over the sensor and halo, and no
 clock buffer or clock gate may lie within 5 um of its edge.
 
@@ -631,7 +631,7 @@ north  259    ``pix_n_*`` and ``pix_rst_n`` at about 62% of the width, on M5 and
 south  258    ``pix_s_*`` at about 62% of the width, on M5 and M7
 =====  =====  ==========================================================================
 
-The east edge offers about 5,200 M4 tracks at 48 nm for its 1,067 pins. Signals route on M1 to M7.
+The east edge offers about 4,300 M4 tracks at 48 nm for its 1,067 pins. Signals route on M1 to M7.
 M8 and M9 carry power, and the M9 straps are the block's supply pins. The grid has M1 and M2 rails,
 M5 and M6 straps (denser over the lane array and the sensor) and M8 and M9 straps. The memories'
 M4 supply pins are strapped on M5.

@@ -3,6 +3,9 @@
 include = "signoff/alphorn_mrg.limits.toml"
 design = "design.json"
 
+# The block is large for one flat run, so every tool gets four times its usual time
+patience = 4
+
 # The AXI clock is divided from the core clock outside the block and edge-aligned with it.
 related_clocks = [["clk", "axi_clk"]]
 
