@@ -261,7 +261,7 @@ module alphorn_mrg #(
   logic [9:0]     end_slot;
   logic           ctu_end;
   logic           effect_valid;
-  logic [15:0]    effect_rect;
+  logic [15:0]    effect_masks;
   logic           take_cu;
   logic [15:0]    take_rect;
   logic [1:0]     wait_valid;
@@ -309,7 +309,7 @@ module alphorn_mrg #(
     .end_slot       (end_slot),
     .ctu_end        (ctu_end),
     .effect_valid   (effect_valid),
-    .effect_rect    (effect_rect),
+    .effect_masks   (effect_masks),
     .take_cu        (take_cu),
     .take_rect      (take_rect),
     .wait_valid     (wait_valid),
@@ -478,7 +478,7 @@ module alphorn_mrg #(
     .waiting_slot            (waiting_slot),
     .take_ctu_end            (take_ctu_end),
     .effect_valid            (effect_valid),
-    .effect_rect             (effect_rect),
+    .effect_masks            (effect_masks),
     .take_cu                 (take_cu),
     .take_rect               (take_rect),
     .wait_valid              (wait_valid),

@@ -20,6 +20,8 @@ module mrg_col_in (
   // Input buffer, two places so that ready can be a register
   logic [63:0] buffer_data [2];
   logic [1:0]  buffer_last;
+  logic        write_place;
+  logic        read_place;
   logic [1:0]  buffer_count;
   logic        ready_reg;
   logic        take_in;
@@ -49,7 +51,7 @@ module mrg_col_in (
   assign fill_allowed = ~complete[fill_half] & ((fill_half != cur_half) | ~complete[cur_half]);
 
   // A set ends at its 512th record, or earlier at a record marked last
-  assign set_end = take_out & ((fill_index == 9'd511) | buffer_last[0]);
+  assign set_end = take_out & ((fill_index == 9'd511) | buffer_last[read_place]);
 
   // Accept only records of a set whose half is free: one set ahead of the current CTU at most
   assign take_end = take_in & ((take_index == 9'd511) | col_last);
@@ -63,7 +65,7 @@ module mrg_col_in (
       take_index <= 9'd0;
     end else begin
       buffer_count <= count_next;
-      ready_reg <= (count_next != 2'd2) & ~complete_next[take_half_next];
+      ready_reg <= take_out ? ready_taken : ready_kept;
       take_half <= take_half_next;
       if (take_end) begin
         take_index <= 9'd0;
@@ -73,20 +75,22 @@ module mrg_col_in (
     end
   end
 
-  // Shift the buffer on a write, append on an accepted record
+  // Use the buffer as a ring, so that the write grant, which comes late from the hub's read
+  // arbitration, moves only the read place and not the record registers
   always_ff @(posedge clk) begin
-    if (take_out) begin
-      buffer_data[0] <= buffer_data[1];
-      buffer_last[0] <= buffer_last[1];
+    if (rst) begin
+      write_place <= 1'b0;
+      read_place <= 1'b0;
+    end else begin
+      write_place <= write_place ^ take_in;
+      read_place <= read_place ^ take_out;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (take_in) begin
-      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && take_out)) begin
-        buffer_data[0] <= col_data;
-        buffer_last[0] <= col_last;
-      end else begin
-        buffer_data[1] <= col_data;
-        buffer_last[1] <= col_last;
-      end
+      buffer_data[write_place] <= col_data;
+      buffer_last[write_place] <= col_last;
     end
   end
 
@@ -113,16 +117,24 @@ module mrg_col_in (
 
   assign cur_half_next = cur_half ^ ctu_switch;
 
+  // Work out both outcomes of the write grant, which comes late from the hub, and let it choose
+  logic [1:0] complete_kept;
+  logic [1:0] complete_taken;
+  logic [1:0] count_kept;
+  logic       ready_kept;
+  logic       ready_taken;
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      complete_next[h] = complete[h];
-      if (set_end && fill_half == 1'(h)) begin
-        complete_next[h] = 1'b1;
-      end else if (ctu_switch && cur_half == 1'(h)) begin
-        complete_next[h] = 1'b0;
-      end
+      complete_kept[h] = complete[h] & ~(ctu_switch & (cur_half == 1'(h)));
+      complete_taken[h] = complete_kept[h] | (((fill_index == 9'd511) | buffer_last[read_place]) & (fill_half == 1'(h)));
     end
   end
+
+  assign complete_next = take_out ? complete_taken : complete_kept;
+  assign count_kept = buffer_count + {1'b0, take_in};
+  assign ready_kept = (count_kept != 2'd2) & ~complete_kept[take_half_next];
+  assign ready_taken = (count_kept != 2'd3) & ~complete_taken[take_half_next];
 
   assign cur_complete = complete[cur_half];
 
@@ -130,7 +142,7 @@ module mrg_col_in (
   assign wr_valid = (buffer_count != 2'd0) & fill_allowed & ~rst;
   assign wr_bank = fill_index[1:0] + fill_index[5:4];
   assign wr_addr = {fill_half, fill_index[8], fill_index[7:4], fill_index[3:2]};
-  assign wr_data = buffer_data[0];
+  assign wr_data = buffer_data[read_place];
 
   assign col_ready = ready_reg & ~rst;
 

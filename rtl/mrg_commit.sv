@@ -22,7 +22,7 @@ module mrg_commit (
   output logic [9:0]     end_slot,
   output logic           ctu_end,
   output logic           effect_valid,
-  output logic [15:0]    effect_rect,
+  output logic [15:0]    effect_masks,
   output logic           search_start,
   output logic           search_skip,
   output logic [7:0]     search_number,
@@ -82,6 +82,30 @@ module mrg_commit (
     u[8:6] = (a[8:6] > b[8:6]) ? a[8:6] : b[8:6];
     u[11:9] = (a[11:9] > b[11:9]) ? a[11:9] : b[11:9];
     return u;
+  endfunction
+
+  // Regions whose 6x6 window overlaps a rectangle, as masks over the region columns (bits 7:0)
+  // and rows (bits 15:8)
+  function automatic logic [15:0] touch_masks(input logic [15:0] rect);
+    logic [6:0]  x;
+    logic [6:0]  y;
+    logic [6:0]  x_last;
+    logic [6:0]  y_last;
+    logic [15:0] masks;
+    x = {2'b00, rect[4:0]};
+    y = {2'b00, rect[9:5]};
+    x_last = x + (7'd1 << rect[12:10]) - 7'd1;
+    y_last = y + (7'd1 << rect[15:13]) - 7'd1;
+    for (int g = 0; g < 8; g++) begin
+      logic [6:0] low;
+      logic [6:0] high;
+      // Window g spans 4g-1 .. 4g+4; compared one higher to stay unsigned
+      low = 7'(4 * g);
+      high = 7'(4 * g + 5);
+      masks[g] = (x_last + 7'd1 >= low) & (x + 7'd1 <= high);
+      masks[8+g] = (y_last + 7'd1 >= low) & (y + 7'd1 <= high);
+    end
+    return masks;
   endfunction
 
   // Plan the writes of a CU along its longer side, up to eight records of a line per cycle and at
@@ -188,6 +212,7 @@ module mrg_commit (
   logic [1:0]   queue_first;
   logic [1:0]   queue_epoch;
   logic [11:0]  queue_box [2];
+  logic [15:0]  queue_masks [2];
   logic [7:0]   queue_number [2];
   logic [1:0]   queue_count;
   logic [1:0]   queue_count_next;
@@ -214,6 +239,7 @@ module mrg_commit (
       queue_first[0] <= queue_first[1];
       queue_epoch[0] <= queue_epoch[1];
       queue_box[0] <= queue_box[1];
+      queue_masks[0] <= queue_masks[1];
       queue_number[0] <= queue_number[1];
     end
     if (take) begin
@@ -225,6 +251,7 @@ module mrg_commit (
           queue_first[e] <= open_first & (in_kind == KIND_CU);
           queue_epoch[e] <= accept_epoch;
           queue_box[e] <= in_commit_box;
+          queue_masks[e] <= touch_masks(cmt_data[27:12]);
           queue_number[e] <= accept_number + 8'd1;
         end
       end
@@ -305,9 +332,6 @@ module mrg_commit (
     end
   end
 
-  // A first CU beat waits until the previous search has released the rectangle store
-  assign head_start = head_valid & (state == STATE_IDLE) & ~(queue_first[0] & store_busy & ~head_stale);
-
   always_comb begin
     head_done = 1'b0;
     if (head_start && head_kind != KIND_CU && head_kind != KIND_CTU_END) begin
@@ -363,7 +387,6 @@ module mrg_commit (
   logic search_now;
 
   assign search_now = head_start & queue_cu_last[0] & ~head_stale;
-  assign search_skip = head_start & queue_cu_last[0] & head_stale;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -395,8 +418,54 @@ module mrg_commit (
     end
   end
 
-  // The search starts in the cycle the last beat reaches the head
-  assign search_start = search_now;
+  // Decide the head start a cycle ahead from the state that the head will have, so that the
+  // scheduler and the intake take the start, the search start and the effect from flops
+  logic       take_head;
+  logic       head_valid_next;
+  logic       idle_next;
+  logic [1:0] kind_next;
+  logic       first_next;
+  logic       cu_last_next;
+  logic       stale_next;
+  logic       busy_next;
+  logic       start_next;
+
+  assign take_head = take & (queue_count_next == 2'd1);
+  assign head_valid_next = queue_count_next != 2'd0;
+  assign kind_next = take_head ? in_kind : (head_done ? queue_data[1][1:0] : queue_data[0][1:0]);
+  assign first_next = take_head ? (open_first & (in_kind == KIND_CU)) : (head_done ? queue_first[1] : queue_first[0]);
+  assign cu_last_next = take_head ? in_cu_last : (head_done ? queue_cu_last[1] : queue_cu_last[0]);
+  assign stale_next = (take_head ? accept_epoch : (head_done ? queue_epoch[1] : queue_epoch[0])) !=
+                      (accept_epoch ^ (take & (in_kind == KIND_CTU_END)));
+  assign busy_next = search_now | (store_busy & ~search_done);
+
+  // A first CU beat waits until the previous search has released the rectangle store
+  assign start_next = head_valid_next & idle_next & ~(first_next & busy_next & ~stale_next);
+
+  always_comb begin
+    case (state)
+      STATE_IDLE: idle_next = ~(head_start & ((head_kind == KIND_CU) | (head_kind == KIND_CTU_END)));
+      STATE_WRITE: idle_next = write_last;
+      STATE_CTU_WAIT: idle_next = 1'b0;
+      STATE_CTU_SEQUENCE: idle_next = 1'b0;
+      default: idle_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_start <= 1'b0;
+      effect_valid <= 1'b0;
+      search_start <= 1'b0;
+      search_skip <= 1'b0;
+    end else begin
+      head_start <= start_next;
+      effect_valid <= start_next & (kind_next == KIND_CU);
+      search_start <= start_next & cu_last_next & ~stale_next;
+      search_skip <= start_next & cu_last_next & stale_next;
+    end
+  end
+
   assign search_number = queue_number[0];
   assign search_box = queue_box[0];
 
@@ -456,8 +525,8 @@ module mrg_commit (
   assign field_wr_data = head_record;
 
   // The beat takes effect when it reaches the head: map, and context invalidation in the scheduler
-  assign effect_valid = head_start & (head_kind == KIND_CU);
-  assign effect_rect = {head_lh, head_lw, head_y, head_x};
+  // Contexts that the beat touches are looked up from masks made when the beat was taken
+  assign effect_masks = queue_masks[0];
 
   // Records forwarded to reads while the writes go on; beats alternate between two places
   logic [63:0] forward_record [2];
@@ -506,12 +575,29 @@ module mrg_commit (
   logic        history_update;
   logic        history_clear;
 
-  assign history_update = head_start & (head_kind == KIND_CU) & (head_record[59:58] != 2'd0);
   assign history_clear = (state == STATE_CTU_WAIT) & ~store_busy & (queue_data[0][22:18] == 5'd0);
+
+  // Update the table one cycle after the beat reaches the head, from registers. The table is read
+  // only by the CTU-end sequence, and CU beats reach the head at least two cycles apart.
+  logic [63:0] history_record;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_update <= 1'b0;
+    end else begin
+      history_update <= head_start & (head_kind == KIND_CU) & (head_record[59:58] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_start) begin
+      history_record <= head_record;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      history_match[i] = (3'(i) < history_count) & (history[i][59:0] == head_record[59:0]);
+      history_match[i] = (3'(i) < history_count) & (history[i][59:0] == history_record[59:0]);
     end
     remove_index = (history_count == 3'd5) ? 3'd4 : history_count;
     for (int i = 4; i >= 0; i--) begin
@@ -531,7 +617,7 @@ module mrg_commit (
 
   always_ff @(posedge clk) begin
     if (history_update) begin
-      history[0] <= head_record;
+      history[0] <= history_record;
       for (int i = 1; i < 5; i++) begin
         if (3'(i) <= remove_index) begin
           history[i] <= history[i-1];

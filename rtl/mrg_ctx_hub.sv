@@ -455,6 +455,8 @@ module mrg_ctx_hub #(
   // Compute the stream's next word and the fill's word due in the next cycle
   source_t    stream_next [CHANNELS];
   source_t    fill_due [CHANNELS];
+  source_t    fill_stay [CHANNELS];
+  source_t    fill_step [CHANNELS];
   logic       fill_advance [CHANNELS];
   logic       fill_next_collocated [CHANNELS];
   logic [2:0] fill_next_dx [CHANNELS];
@@ -474,9 +476,11 @@ module mrg_ctx_hub #(
         fill_next_dx[c] = fill_dx[c] + 3'd1;
         fill_next_dy[c] = fill_dy[c];
       end
+      // Form both words from flops and let the late grant only choose
       fill_advance[c] = fill_active[c] & grant[c] & ~stream_now[c];
-      fill_due[c] = fill_source(fill_task_region[c], fill_advance[c] ? fill_next_dx[c] : fill_dx[c], fill_advance[c] ? fill_next_dy[c] : fill_dy[c],
-                             fill_advance[c] ? fill_next_collocated[c] : (fill_word[c] >= 6'd36), ctu_x, ctu_next, cur_half);
+      fill_stay[c] = fill_source(fill_task_region[c], fill_dx[c], fill_dy[c], fill_word[c] >= 6'd36, ctu_x, ctu_next, cur_half);
+      fill_step[c] = fill_source(fill_task_region[c], fill_next_dx[c], fill_next_dy[c], fill_next_collocated[c], ctu_x, ctu_next, cur_half);
+      fill_due[c] = fill_advance[c] ? fill_step[c] : fill_stay[c];
       stream_next[c] = stream_source(stream_geometry[c], stream_word[c] + 3'd1, ctu_x, ctu_next, cur_half);
     end
   end
@@ -891,12 +895,13 @@ module mrg_ctx_hub #(
     end
   end
 
-  // The commit unit holds its table still while the sequence runs, so the entry is read directly
-  always_comb begin
-    hist_wr_data = hist_table[63:0];
+  // Select the entry a cycle ahead, so that the broadcast to the lanes leaves from flops. The commit
+  // unit holds its table still while the sequence runs.
+  always_ff @(posedge clk) begin
+    hist_wr_data <= hist_table[63:0];
     for (int i = 1; i < 5; i++) begin
-      if (hist_wr_index == 3'(i)) begin
-        hist_wr_data = hist_table[64*i +: 64];
+      if (3'(seq_step - 5'd14) == 3'(i)) begin
+        hist_wr_data <= hist_table[64*i +: 64];
       end
     end
   end

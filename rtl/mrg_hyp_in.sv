@@ -80,9 +80,10 @@ module mrg_hyp_in (
   logic [1:0] ctu_flushed;
   logic [1:0] ctu_flushed_next;
 
-  assign commits_taken_next = commits_taken + {7'd0, take_commit};
+  // The commit port's transfer arrives late, so it only selects between two counts
+  assign commits_taken_next = take_commit ? commits_taken + 8'd1 : commits_taken;
   assign searches_started_next = searches_started + {7'd0, search_start | search_skip};
-  assign ctu_taken_next = ctu_taken + {1'b0, take_ctu_end};
+  assign ctu_taken_next = take_ctu_end ? ctu_taken + 2'd1 : ctu_taken;
   assign ctu_flushed_next = ctu_flushed + {1'b0, ctu_end};
 
   always_ff @(posedge clk) begin

@@ -239,7 +239,11 @@ module mrg_list_out #(
     logic [9:0]      source_origin;
     logic            source_killed;
     logic            source_ended;
+    logic            source_ended_before;
     logic            source_live;
+    logic            taken_sure;
+    logic            taken_unless_beat;
+    logic [9:0]      taken_origin;
 
     always_comb begin
       for (int j = 0; j < HALF; j++) begin
@@ -292,12 +296,13 @@ module mrg_list_out #(
     assign source_killed = killed(source_slot);
 
     always_comb begin
-      source_ended = (beat_now & ends_list(cmt_data, source_slot, source_origin)) |
-                     (beat_last & ends_list(beat_last_data, source_slot, source_origin));
+      source_ended_before = beat_last & ends_list(beat_last_data, source_slot, source_origin);
       for (int w = 0; w < WINDOW; w++) begin
-        source_ended = source_ended | (window_valid[w] & covers(window_rect[w], source_origin));
+        source_ended_before = source_ended_before | (window_valid[w] & covers(window_rect[w], source_origin));
       end
     end
+
+    assign source_ended = source_ended_before | (beat_now & ends_list(cmt_data, source_slot, source_origin));
 
     assign source_live = source_valid & ~source_killed & ~source_ended;
 
@@ -333,19 +338,26 @@ module mrg_list_out #(
     end
 
     // Report each list that leaves, delivered or ended, to the lists-in-flight table
-    // A killed list is left out, because the kill frees its entries already.
+    // A killed list is left out, because the kill frees its entries already. A list that stays only
+    // for want of the beat at the same edge is matched against that beat a cycle later, from the
+    // registered beat, so that the commit port does not reach these flops.
     always_ff @(posedge clk) begin
       if (rst) begin
-        taken_valid[p] <= 1'b0;
+        taken_sure <= 1'b0;
+        taken_unless_beat <= 1'b0;
       end else begin
-        taken_valid[p] <= source_valid & ~source_killed & (move | source_ended);
+        taken_sure <= source_valid & ~source_killed & (move | source_ended_before);
+        taken_unless_beat <= source_valid & ~source_killed & ~move & ~source_ended_before;
       end
     end
 
     always_ff @(posedge clk) begin
       taken_slot[10*p +: 10] <= source_slot;
       taken_seq[2*p +: 2] <= source_seq;
+      taken_origin <= source_origin;
     end
+
+    assign taken_valid[p] = taken_sure | (taken_unless_beat & beat_last & ends_list(beat_last_data, taken_slot[10*p +: 10], taken_origin));
 
     // Count lists handed over at this port
     always_ff @(posedge clk) begin

@@ -19,7 +19,7 @@ module mrg_sched #(
   input  logic [9:0]                 waiting_slot,
   input  logic                       take_ctu_end,
   input  logic                       effect_valid,
-  input  logic [15:0]                effect_rect,
+  input  logic [15:0]                effect_masks,
   input  logic                       take_cu,
   input  logic [15:0]                take_rect,
   input  logic [1:0]                 wait_valid,
@@ -194,31 +194,6 @@ module mrg_sched #(
     right_pair = (x_far > rx) & (x_far <= rx_end) | ((x_far >= rx) & (x_far < rx_end));
     below_pair = (y_far > ry) & (y_far <= ry_end) | ((y_far >= ry) & (y_far < ry_end));
     return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
-  endfunction
-
-  // Regions whose 6x6 window overlaps a commit rectangle, as masks over the region columns
-  // (bits 15:8) and rows (bits 23:16)
-  function automatic logic [23:0] touch_masks(input logic [15:0] rect);
-    logic [6:0]  x;
-    logic [6:0]  y;
-    logic [6:0]  x_last;
-    logic [6:0]  y_last;
-    logic [23:0] masks;
-    x = {2'b00, rect[4:0]};
-    y = {2'b00, rect[9:5]};
-    x_last = x + (7'd1 << rect[12:10]) - 7'd1;
-    y_last = y + (7'd1 << rect[15:13]) - 7'd1;
-    masks = '0;
-    for (int g = 0; g < 8; g++) begin
-      logic [6:0] low;
-      logic [6:0] high;
-      // Window g spans 4g-1 .. 4g+4; compared one higher to stay unsigned
-      low = 7'(4 * g);
-      high = 7'(4 * g + 5);
-      masks[8+g] = (x_last + 7'd1 >= low) & (x + 7'd1 <= high);
-      masks[16+g] = (y_last + 7'd1 >= low) & (y + 7'd1 <= high);
-    end
-    return masks;
   endfunction
 
   // Slots of a quarter that an end removes from a batch in flight
@@ -864,8 +839,17 @@ module mrg_sched #(
   logic        quarter_found;
   logic        region_last;
 
+  // Select the live word of both walk positions from flops, and only then pick by search_start
+  logic [15:0] start_live;
+  logic [15:0] scan_live;
+
   assign walk_region = {walk_row, walk_col};
-  assign walk_live = live_word[walk_region];
+  assign start_live = live_word[search_box[5:0]];
+  assign scan_live = live_word[{scan_row, scan_col}];
+  assign walk_live = search_start ? start_live : scan_live;
+
+  logic [3:0]  quarter_hot;
+  logic [3:0]  quarter_live;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -880,6 +864,13 @@ module mrg_sched #(
       end
     end
     region_last = (quarter_left & ~(4'd1 << quarter)) == 4'd0;
+    // Select the quarter's slots by a one-hot word, so that the bank requests need not wait for
+    // the encoded quarter
+    quarter_hot = quarter_left & ~{quarter_left[2:0], 1'b0} & ~{quarter_left[1:0], 2'b00} & ~{quarter_left[0], 3'b000};
+    quarter_live = 4'd0;
+    for (int q = 0; q < 4; q++) begin
+      quarter_live = quarter_live | ({4{quarter_hot[q]}} & walk_live[4*q +: 4]);
+    end
   end
 
   // Slots whose descriptor still waits in the intake were allocated after the search started (an
@@ -888,11 +879,12 @@ module mrg_sched #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      scan_buffered[b] = desc_wr_valid[b] & ~desc_wr_old[b] & (desc_wr_addr[8*b +: 8] == {walk_region, quarter});
+      scan_buffered[b] = desc_wr_valid[b] & ~desc_wr_old[b] & (desc_wr_addr[8*b + 2 +: 6] == walk_region) &
+                         quarter_hot[desc_wr_addr[8*b +: 2]];
     end
   end
 
-  assign scan_request = (walk_on && walk_col_valid && quarter_found && scan_room) ? (walk_live[4*quarter +: 4] & ~scan_buffered) : 4'd0;
+  assign scan_request = (walk_on && walk_col_valid && quarter_found && scan_room) ? (quarter_live & ~scan_buffered) : 4'd0;
   assign scan_addr = {walk_region, quarter};
 
   // Next region, row and phase
@@ -1321,6 +1313,34 @@ module mrg_sched #(
     return index;
   endfunction
 
+  // Form the far edges of the rectangle at the commit port once, with one sum per size, so that the
+  // size, which arrives late, only selects
+  logic [6:0] take_x_end;
+  logic [6:0] take_y_end;
+
+  always_comb begin
+    take_x_end = 7'd0;
+    take_y_end = 7'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (take_rect[12:10] == 3'(k)) begin
+        take_x_end = {2'b00, take_rect[4:0]} + (7'd1 << k);
+      end
+      if (take_rect[15:13] == 3'(k)) begin
+        take_y_end = {2'b00, take_rect[9:5]} + (7'd1 << k);
+      end
+    end
+  end
+
+  function automatic logic port_loser(
+    input logic [9:0]  origin,
+    input logic [15:0] rect,
+    input logic [6:0]  x_end,
+    input logic [6:0]  y_end
+  );
+    return (origin[4:0] >= rect[4:0]) & ({2'b00, origin[4:0]} < x_end) &
+           (origin[9:5] >= rect[9:5]) & ({2'b00, origin[9:5]} < y_end);
+  endfunction
+
   // Kill the lists in flight of slots whose origin a CU beat covers, before the search finds these
   // losers. The entries are compared with each CU beat while it waits at the port and in the cycle
   // that accepts it, and so is a job that a lane takes while such a beat waits in the commit unit.
@@ -1335,14 +1355,14 @@ module mrg_sched #(
     for (int e = 0; e < CAM; e++) begin
       cam_valid[e] = entry_valid[e];
       rk_hits[e] = (take_cu | waiting_cu) & entry_valid[e] & (entry_slot[e] != take_slot) &
-                   judge({6'd0, entry_origin[e]}, take_rect)[0];
+                   port_loser(entry_origin[e], take_rect, take_x_end, take_y_end);
     end
     // A job taken by a lane while a CU beat covering its origin waits is killed as well
     for (int t = 0; t < 2; t++) begin
       for (int e = 0; e < CAM; e++) begin
         if (cam_take_entry[t][e] &&
             (covered(cam_take_origin[t], wait_valid, wait_rect) |
-             ((take_cu | waiting_cu) & judge({6'd0, cam_take_origin[t]}, take_rect)[0]))) begin
+             ((take_cu | waiting_cu) & port_loser(cam_take_origin[t], take_rect, take_x_end, take_y_end)))) begin
           rk_hits[e] = 1'b1;
         end
       end
@@ -1635,7 +1655,7 @@ module mrg_sched #(
 
   assign rb_ending = ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op) | (end_valid & (end_slot == rb_slot)) |
                      (waiting_end & (waiting_slot == rb_slot)) |
-                     covered(rb_desc[19:10], wait_valid, wait_rect) | ((take_cu | waiting_cu) & judge({6'd0, rb_desc[19:10]}, take_rect)[0]);
+                     covered(rb_desc[19:10], wait_valid, wait_rect) | ((take_cu | waiting_cu) & port_loser(rb_desc[19:10], take_rect, take_x_end, take_y_end));
   // A named end reaches the slot operation a cycle after its kill, so it is matched here directly
   // A dependant covered by a waiting CU beat is a loser of that commit, so its rebuild is dropped
   assign rb_issue = rb_go & ~rb_dead & ~(end_valid & (end_slot == rb_slot));
@@ -1935,10 +1955,7 @@ module mrg_sched #(
   end
 
   // Contexts whose window a commit touches; their fill stops at once
-  logic [23:0] effect_masks;
   logic        touched [LANES][2];
-
-  assign effect_masks = touch_masks(effect_rect);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -1949,7 +1966,7 @@ module mrg_sched #(
         gx = ctx_region[l][c][2:0];
         gy = ctx_region[l][c][5:3];
         touched[l][c] = effect_valid & (ctx_state[l][c] != CTX_EMPTY) &
-                        effect_masks[{2'b01, gx}] & effect_masks[{2'b10, gy}];
+                        effect_masks[gx] & effect_masks[8 + gy];
         if (touched[l][c] && ctx_state[l][c] == CTX_FILLING) begin
           fill_abort[l] = 1'b1;
         end
