@@ -72,7 +72,8 @@
       "+test=axi_sensor +sensor_toggle_ps=100 +sensor_code_ps=3900 +sensor_droop_period=7 +sensor_droop_width=3",
       "+test=ctu_boundary",
       "+test=collision",
-      "+test=ports"
+      "+test=ports",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Route, and stop here with an error while any overflow is left
+# Route; the router stops with an error only where wires outnumber the free tracks
 global_route -congestion_report_file $build/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

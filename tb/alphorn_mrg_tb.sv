@@ -357,6 +357,7 @@ module alphorn_mrg_tb;
   int cmt_gap_pct = 0;
   longint beats_accepted = 0;
   longint commits_sent = 0;
+  longint last_beat_cycle = -1;
   longint cmt_wait_start = -1;
   longint cmt_wait_max = 0;
 
@@ -697,6 +698,7 @@ module alphorn_mrg_tb;
   bit ar_open = 0;
   bit r_open = 0;
   int axi_ready_pct = 70;
+  bit axi_bready_hold = 0;
   bit prev_bvalid = 0;
   bit prev_btaken = 0;
   logic [1:0] prev_bresp = '0;
@@ -816,6 +818,7 @@ module alphorn_mrg_tb;
                    4 << cmt_data[27:25], cmt_last);
         end
         model.beat_accepted(cmt_data, cmt_last, cycle);
+        last_beat_cycle = cycle;
         beats_accepted++;
         if (cmt_last) begin
           commits_sent++;
@@ -991,6 +994,12 @@ module alphorn_mrg_tb;
     end
     first_access(AXI, s_axi_arvalid || s_axi_awvalid,
                  (s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_awvalid && s_axi_awready === 1'b1), "AXI access");
+    if (bv && !exempt(AXI) && (axi_cur == null || !b_open || aw_open || w_open)) begin
+      fail("bvalid high with no write outstanding");
+    end
+    if (rv && !exempt(AXI) && (axi_cur == null || !r_open || ar_open)) begin
+      fail("rvalid high with no read outstanding");
+    end
     if (s_axi_awvalid && s_axi_awready === 1'b1) begin
       aw_open = 0;
     end
@@ -1181,7 +1190,7 @@ module alphorn_mrg_tb;
     s_axi_awvalid = aw_open;
     s_axi_wvalid = w_open;
     s_axi_arvalid = ar_open;
-    s_axi_bready = b_open ? chance(axi_ready_pct) : 1'b0;
+    s_axi_bready = (b_open && !axi_bready_hold) ? chance(axi_ready_pct) : 1'b0;
     s_axi_rready = r_open ? chance(axi_ready_pct) : 1'b0;
   endfunction
 
@@ -2170,6 +2179,7 @@ module alphorn_mrg_tb;
   endtask
 
   task automatic test_resets();
+    longint start;
     mrg_config c;
     bit allowed[64];
     mrg_hyp first[$];
@@ -2221,8 +2231,35 @@ module alphorn_mrg_tb;
     axi_bg_stop = 1;
     axi_expect(REG_ID, ID_VALUE);
     check_register_defaults();
-    axi_expect(REG_SENSOR_STATUS, 32'd0, 32'h1_0000);
+    droop_read(v);
+    if (v[16] !== 1'b0) begin
+      fail($sformatf("SENSOR_STATUS 0x%08h shows a valid code after the AXI reset", v));
+    end
     wait_cycles(400);
+
+    // AXI reset while a write response waits for bready
+    note("axi_rst_n with a write response pending");
+    axi_bready_hold = 1;
+    fork
+      axi_write(REG_SENSOR_CTRL, 32'h1100);
+    join_none
+    start = cycle;
+    while (s_axi_bvalid !== 1'b1 && cycle - start < 100) begin
+      @(tick_ev);
+    end
+    if (s_axi_bvalid !== 1'b1) begin
+      fail("no write response to hold across the AXI reset");
+    end
+    wait_cycles(6);
+    pulse_reset(AXI, 5, 0.3);
+    axi_bready_hold = 0;
+    wait_cycles(24);
+    axi_expect(REG_SENSOR_CTRL, 32'd0, 32'h3F01);
+    axi_write(REG_SENSOR_CTRL, 32'h0700);
+    axi_expect(REG_SENSOR_CTRL, 32'h0700, 32'h3F01);
+    axi_write(REG_SENSOR_CTRL, 32'h0000);
+    droop_read(v);
+    wait_cycles(100);
 
     // Core reset alone, with lists, requests and commits in flight
     note("rst_n alone");
@@ -2350,6 +2387,30 @@ module alphorn_mrg_tb;
     end
   end
 
+  // Droop status: checked whenever the alarm pin stayed put from 10 ns before the read to its end
+  realtime droop_changed = 0.0;
+  int droop_status_checks[2] = '{0, 0};
+
+  always @(droop_alarm) begin
+    droop_changed = $realtime;
+  end
+
+  task automatic droop_read(output logic [31:0] v);
+    realtime start;
+    logic level;
+    bit ok;
+    start = $realtime;
+    level = droop_alarm;
+    axi_read(REG_SENSOR_STATUS, v, ok);
+    if (!ok || droop_changed > start - 10.0 || droop_alarm !== level || $isunknown(level)) begin
+      return;
+    end
+    droop_status_checks[level]++;
+    if (v[17] !== level) begin
+      fail($sformatf("SENSOR_STATUS 0x%08h shows droop %b while the alarm is %b", v, v[17], level));
+    end
+  endtask
+
   task automatic test_axi_sensor();
     logic [31:0] v;
     logic [31:0] image[int];
@@ -2435,7 +2496,7 @@ module alphorn_mrg_tb;
     start = cycle;
     while (sensor_codes_seen < 10) begin
       repeat (urange(20, 140)) @(tick_ev);
-      axi_read(REG_SENSOR_STATUS, v, ok);
+      droop_read(v);
       if (v[16]) begin
         sensor_check(v[9:0]);
       end
@@ -2456,7 +2517,11 @@ module alphorn_mrg_tb;
         disabled_once = 1;
       end
     end
-    note($sformatf("%0d sensor codes checked, %0d droop samples", sensor_codes_seen, droop_checks));
+    note($sformatf("%0d sensor codes checked, %0d droop samples, droop status read %0d times low and %0d high",
+                   sensor_codes_seen, droop_checks, droop_status_checks[0], droop_status_checks[1]));
+    if (droop_period > 0 && (droop_status_checks[0] == 0 || droop_status_checks[1] == 0)) begin
+      fail("droop status not read at both alarm levels");
+    end
     if (droop_period > 0 && droop_checks < 100) begin
       fail("droop alarm hardly checked");
     end
@@ -3058,6 +3123,220 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=directed: held list ports, a commit of 16 CU beats, rebuilds next to an empty region and
+  // contexts touched while their work waits
+
+  // Poll STATUS until it shows the live count of the model
+  task automatic expect_live(string when);
+    logic [31:0] v;
+    bit ok;
+    int polls;
+    for (polls = 0; polls < 16; polls++) begin
+      axi_read(REG_STATUS, v, ok);
+      if (ok && int'(v[26:16]) == model.live.size()) begin
+        break;
+      end
+      wait_cycles(20);
+    end
+    if (polls == 16) begin
+      fail($sformatf("STATUS shows %0d live hypotheses %s, expected %0d", v[26:16], when, model.live.size()));
+    end else begin
+      note($sformatf("STATUS shows %0d live hypotheses %s", v[26:16], when));
+    end
+  endtask
+
+  function automatic bit all_accepted(mrg_hyp hs[$]);
+    foreach (hs[i]) begin
+      if (!hs[i].accepted) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A 64x128 CU commits while lst0 holds a list in its output and skid registers. The lists of
+  // the right half must all arrive. Their regions lie outside the CU's reach, so no context that
+  // a held lane reads is touched.
+  task automatic held_port_commit();
+    mrg_hyp w;
+    mrg_hyp one[$];
+    mrg_hyp right[$];
+    note("64x128 commit against a held lst0");
+    w = make_hyp(0, 0, 4, 5);
+    one.push_back(w);
+    send_hyp(w);
+    wait_lists(one);
+    wait_settled();
+    lst_hold[0] = 1;
+    for (int i = 0; i < 16; i++) begin
+      right.push_back(make_hyp(20 + 2 * (i % 6), 4 * (i / 6) + (i % 2) * 2, 1, 1));
+      send_hyp(right[i]);
+    end
+    while (!all_accepted(right)) begin
+      @(tick_ev);
+    end
+    wait_cycles(200);
+    commit_cus(one);
+    wait_commits();
+    wait_cycles(40);
+    lst_hold[0] = 0;
+    wait_lists(right, 3000, "lists of the right half");
+    wait_settled();
+    end_ctu();
+  endtask
+
+  // A CU next to a hypothesis in region 15, whose region above is empty
+  task automatic empty_region_rebuild();
+    mrg_hyp h;
+    mrg_hyp w;
+    mrg_hyp both[$];
+    note("rebuild of a hypothesis in region 15 with region 7 empty");
+    h = make_hyp(28, 4, 2, 2);
+    w = make_hyp(24, 8, 2, 2);
+    both.push_back(h);
+    both.push_back(w);
+    send_hyp(h);
+    send_hyp(w);
+    wait_lists(both);
+    wait_settled();
+    both.delete();
+    both.push_back(w);
+    commit_cus(both);
+    wait_commits();
+    wait_settled(40, 3000);
+    if (h.rebuilt_lists == 0) begin
+      fail($sformatf("no rebuilt list for %s", h.describe()));
+    end
+    end_ctu();
+  endtask
+
+  // One commit of exactly 16 CU beats; only the last rectangle holds a neighbour of the target
+  task automatic sixteen_beats();
+    mrg_hyp winners[$];
+    mrg_hyp all[$];
+    mrg_hyp target;
+    note("one commit of 16 CU beats");
+    for (int i = 0; i < 15; i++) begin
+      winners.push_back(make_hyp(2 * i, 8, 1, 1));
+    end
+    winners.push_back(make_hyp(0, 2, 1, 1));
+    target = make_hyp(2, 4, 1, 1);
+    all = winners;
+    all.push_back(target);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    wait_lists(all);
+    wait_settled();
+    commit_cus(winners);
+    wait_commits();
+    wait_settled(40, 3000);
+    if (target.rebuilt_lists == 0) begin
+      fail($sformatf("no rebuilt list for %s after a commit of 16 CU beats", target.describe()));
+    end
+    end_ctu();
+  endtask
+
+  // Commits touch the snapshot contexts of every lane while dispatch is held by a scale table
+  // restart. Hypotheses that read no committed record keep the contexts busy, and requests that
+  // read the new records follow the commits. The live count goes past 128 and back.
+  task automatic touched_contexts();
+    longint parity;
+    longint base;
+    mrg_hyp winners[$];
+    mrg_hyp waiting[$];
+    mrg_hyp later[$];
+    mrg_hyp group[$];
+    logic [127:0] beats[$];
+    int x;
+    int y;
+    note("commits against snapshot contexts with work waiting");
+    for (int r = 0; r < 64; r++) begin
+      if ((r % 8 + r / 8) % 2 == 0) begin
+        x = 4 * (r % 8);
+        y = 4 * (r / 8);
+        winners.push_back(make_hyp(x, y, 1, 1));
+        for (int k = 0; k < 3; k++) begin
+          waiting.push_back(make_hyp(x + 3, y + 2, 0, 1));
+          waiting.push_back(make_hyp(x + 3, y, 0, 1));
+          waiting.push_back(make_hyp(x + 2, y, 1, 1));
+          waiting.push_back(make_hyp(x, y + 2, 1, 1));
+        end
+        later.push_back(make_hyp(x + 2, y, 1, 1));
+        later.push_back(make_hyp(x, y + 2, 1, 1));
+        later.push_back(make_hyp(x + 2, y + 2, 1, 1));
+        later.push_back(make_hyp(x, y + 2, 2, 0));
+      end
+    end
+    foreach (winners[i]) begin
+      send_hyp(winners[i]);
+    end
+    wait_lists(winners);
+    wait_settled();
+    base = hyps_accepted;
+    foreach (waiting[i]) begin
+      send_hyp(waiting[i]);
+    end
+    while (hyps_accepted < base + waiting.size() / 2) begin
+      @(tick_ev);
+    end
+
+    // Restart the scale table with the same picture, which holds dispatch while the commits go in
+    axi_write(REG_CTRL, 32'd1);
+    wait_cycles(10);
+    foreach (winners[i]) begin
+      group.push_back(winners[i]);
+      if (group.size() == 4) begin
+        commit_cus(group);
+        group.delete();
+      end
+    end
+    wait_commits();
+    foreach (later[i]) begin
+      send_hyp(later[i]);
+      waiting.push_back(later[i]);
+    end
+    wait_lists(waiting, 8000, "lists of the waiting hypotheses");
+    wait_settled();
+    expect_live("once the lists are out");
+    foreach (waiting[i]) begin
+      beats.push_back(beat_release(waiting[i]));
+      if (beats.size() == 8) begin
+        send_commit(beats);
+        beats.delete();
+      end
+    end
+    wait_commits();
+    wait_settled();
+    expect_live("after the releases");
+    end_ctu();
+    wait_cycles(40);
+    expect_live("after the CTU end");
+    parity = last_beat_cycle % 2;
+
+    // Start the next CTU on an edge of the other parity, since the count restarts there
+    while (cycle % 2 == parity) begin
+      @(tick_ev);
+    end
+    end_ctu();
+    wait_cycles(40);
+    expect_live($sformatf("after CTU ends accepted at edges %0d and %0d", parity, last_beat_cycle % 2));
+  endtask
+
+  task automatic test_directed();
+    for (int i = 0; i < 7; i++) begin
+      plan_ctu(i, 0);
+    end
+    col_enable = 1;
+    intra_pct = 0;
+    held_port_commit();
+    empty_region_rebuild();
+    sixteen_beats();
+    touched_contexts();
+    wait_settled();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3094,6 +3373,7 @@ module alphorn_mrg_tb;
       "ctu_boundary": test_ctu_boundary();
       "collision": test_collision();
       "ports": test_ports();
+      "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
