@@ -777,11 +777,14 @@ module mrg_ctx_hub #(
   // Left column: row y in entry y, and the corner
   // Rows 8k to 8k+7 come in together at step 2 + k, each group behind a clock gate of its own, so
   // that the 2,048 flops need no hold multiplexers and are clocked only then.
-  logic [63:0] left_entry [32];
-  logic [63:0] left_corner;
+  // Each group is a packed word of its own, so that no tool takes the rows for a memory with four
+  // write clocks.
+  logic [2047:0] left_rows;
+  logic [63:0]   left_corner;
 
   for (genvar k = 0; k < 4; k++) begin : gen_left
-    logic gclk;
+    logic         gclk;
+    logic [511:0] rows;
 
     mrg_clock_gate u_gate (
       .clk       (clk),
@@ -792,9 +795,11 @@ module mrg_ctx_hub #(
 
     always_ff @(posedge gclk) begin
       for (int i = 0; i < 8; i++) begin
-        left_entry[8*k + i] <= field_record[(8*k + i + 7) % 8];
+        rows[64*i +: 64] <= field_record[(8*k + i + 7) % 8];
       end
     end
+
+    assign left_rows[512*k +: 512] = rows;
   end
 
   always_ff @(posedge clk) begin
@@ -815,7 +820,7 @@ module mrg_ctx_hub #(
     if (!edge_left_pipe[1]) begin
       edge_record = above_rdata[edge_unit_pipe[1]];
     end else begin
-      edge_record = edge_slot[5] ? left_corner : left_entry[edge_slot[4:0]];
+      edge_record = edge_slot[5] ? left_corner : left_rows[64*edge_slot[4:0] +: 64];
     end
   end
 

@@ -1995,8 +1995,9 @@ module mrg_sched #(
           if (active[l] == 1'(c) && ctx_state[l][c] == CTX_READY && !work[l]) begin
             ctx_retire[l][c] <= 1'b1;
           end
-          // A retired context is emptied once no job of the lane can still read it
-          if (ctx_retire[l][c] && !reserved[l] && (hold[l] == 4'd0 || hold_context[l] != 1'(c))) begin
+          // A retired context is emptied once no job of the lane can still read it. A lane whose
+          // list waits for the port starts its reads again, so the hold lasts until it takes a job.
+          if (ctx_retire[l][c] && !reserved[l] && ((hold[l] == 4'd0 && job_ready[l]) || hold_context[l] != 1'(c))) begin
             ctx_state[l][c] <= CTX_EMPTY;
             ctx_retire[l][c] <= 1'b0;
           end

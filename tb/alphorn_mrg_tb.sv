@@ -3155,9 +3155,8 @@ module alphorn_mrg_tb;
     return 1;
   endfunction
 
-  // A 64x128 CU commits while lst0 holds a list in its output and skid registers. The lists of
-  // the right half must all arrive. Their regions lie outside the CU's reach, so no context that
-  // a held lane reads is touched.
+  // A 64x128 CU commits while lst0 holds a list in its output and skid registers; the lists of
+  // the right half must all arrive
   task automatic held_port_commit();
     mrg_hyp w;
     mrg_hyp one[$];
@@ -3170,7 +3169,7 @@ module alphorn_mrg_tb;
     wait_settled();
     lst_hold[0] = 1;
     for (int i = 0; i < 16; i++) begin
-      right.push_back(make_hyp(20 + 2 * (i % 6), 4 * (i / 6) + (i % 2) * 2, 1, 1));
+      right.push_back(make_hyp(18 + 2 * (i % 7), 4 * (i / 7) + (i % 2) * 2, 1, 1));
       send_hyp(right[i]);
     end
     while (!all_accepted(right)) begin
@@ -3238,35 +3237,27 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
-  // Commits touch the snapshot contexts of every lane while dispatch is held by a scale table
-  // restart. Hypotheses that read no committed record keep the contexts busy, and requests that
-  // read the new records follow the commits. The live count goes past 128 and back.
+  // Hypotheses wait in the snapshot contexts of every lane behind held list ports while the
+  // commits touch those contexts; the live count goes past 128 and back
   task automatic touched_contexts();
     longint parity;
-    longint base;
     mrg_hyp winners[$];
     mrg_hyp waiting[$];
-    mrg_hyp later[$];
     mrg_hyp group[$];
     logic [127:0] beats[$];
     int x;
     int y;
-    note("commits against snapshot contexts with work waiting");
+    note("commits against contexts whose work waits behind held ports");
     for (int r = 0; r < 64; r++) begin
       if ((r % 8 + r / 8) % 2 == 0) begin
         x = 4 * (r % 8);
         y = 4 * (r / 8);
         winners.push_back(make_hyp(x, y, 1, 1));
-        for (int k = 0; k < 3; k++) begin
-          waiting.push_back(make_hyp(x + 3, y + 2, 0, 1));
-          waiting.push_back(make_hyp(x + 3, y, 0, 1));
-          waiting.push_back(make_hyp(x + 2, y, 1, 1));
-          waiting.push_back(make_hyp(x, y + 2, 1, 1));
-        end
-        later.push_back(make_hyp(x + 2, y, 1, 1));
-        later.push_back(make_hyp(x, y + 2, 1, 1));
-        later.push_back(make_hyp(x + 2, y + 2, 1, 1));
-        later.push_back(make_hyp(x, y + 2, 2, 0));
+        waiting.push_back(make_hyp(x + 2, y, 1, 1));
+        waiting.push_back(make_hyp(x, y + 2, 1, 1));
+        waiting.push_back(make_hyp(x + 2, y + 2, 1, 1));
+        waiting.push_back(make_hyp(x + 2, y, 0, 2));
+        waiting.push_back(make_hyp(x, y + 2, 2, 0));
       end
     end
     foreach (winners[i]) begin
@@ -3274,17 +3265,15 @@ module alphorn_mrg_tb;
     end
     wait_lists(winners);
     wait_settled();
-    base = hyps_accepted;
+    lst_hold = '{1, 1};
     foreach (waiting[i]) begin
       send_hyp(waiting[i]);
     end
-    while (hyps_accepted < base + waiting.size() / 2) begin
+    while (!all_accepted(waiting)) begin
       @(tick_ev);
     end
-
-    // Restart the scale table with the same picture, which holds dispatch while the commits go in
-    axi_write(REG_CTRL, 32'd1);
-    wait_cycles(10);
+    wait_cycles(300);
+    expect_live("with the list ports held");
     foreach (winners[i]) begin
       group.push_back(winners[i]);
       if (group.size() == 4) begin
@@ -3293,11 +3282,10 @@ module alphorn_mrg_tb;
       end
     end
     wait_commits();
-    foreach (later[i]) begin
-      send_hyp(later[i]);
-      waiting.push_back(later[i]);
-    end
-    wait_lists(waiting, 8000, "lists of the waiting hypotheses");
+    wait_cycles(100);
+    expect_live("after the commits");
+    lst_hold = '{0, 0};
+    wait_lists(waiting, 8000, "lists behind the held ports");
     wait_settled();
     expect_live("once the lists are out");
     foreach (waiting[i]) begin
