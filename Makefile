@@ -49,7 +49,7 @@ signoff:
 clean:
 	rm -rf $(FLOW_BUILD)
 
-.PHONY: equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-routed clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault check-cases
+.PHONY: sensor-ir equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-routed clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault check-cases
 equivalence: run-equivalence
 equivalence-fault: run-equivalence-fault
 xprop: run-xprop
@@ -61,6 +61,7 @@ clock-insertion-ss clock-insertion-ff: ; CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK
 clock-insertion-routed: $(FLOW_BUILD)/handoff/alphorn_mrg.spef
 	for corner in ss ff; do CHECK_DEF=$(FLOW_BUILD)/6_final.def CHECK_SPEF=$< CHECK_CORNER=$$corner openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl || exit 1; done
 clock-insertion-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/clock_insertion_fault.log 'FAIL SS clk minus axi_clk' env CHECK_EDIT=tests/faults/clock_insertion_axi_delay.tcl CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_CORNER=ss openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl
+sensor-ir: ; python3 scripts/check_sensor_ir.py build/signoff/alphorn_mrg/ir
 flow-gate: ; bash scripts/flow_gate.sh
 flow-gate-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/flow_gate_fault.log 'FAIL flow:macros' env GATE_EDIT=tests/faults/flow_gate_macro.tcl GATE_PENDING=tests/cases/flow_gate/pending GATE_OUT=$(CHECK_BUILD)/flow_gate_fault bash scripts/flow_gate.sh
 check-cases: equivalence-fault xprop-fault scan-shift-fault clock-insertion-fault flow-gate-fault

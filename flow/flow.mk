@@ -122,3 +122,4 @@ flow-check-cases:
 	! CHECK_DEF=tests/cases/flow/floorplan_bad.def CHECK_NETLIST=tests/cases/flow/floorplan_bad.v \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 	! tclsh scripts/slvt_share.tcl tests/cases/flow/slvt_bad.v
+	! python3 scripts/check_sensor_ir.py tests/cases/ir
