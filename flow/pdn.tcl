@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
+# M6 and M8 run the same way, so their vias stand only where a strap lies over one of its own
+# net. A spacing of 3.104 centres each VSS strap of M8 on a VSS strap of M6, as the VDD straps are.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.104 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 
 # Halve the M5 pitch over the lane array, which holds the sensor too
