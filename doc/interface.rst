@@ -99,8 +99,8 @@ bits   field
 19:15  ``y``, CU top edge in 4-sample units (0 to 31)
 22:20  ``lw`` = log2(width) - 2 (0 to 5)
 25:23  ``lh`` = log2(height) - 2 (0 to 5)
-28:26  ``qt_depth`` (stored, not used)
-31:29  ``mtt_depth`` (stored, not used)
+28:26  ``qt_depth`` (not read by the block)
+31:29  ``mtt_depth`` (not read by the block)
 36:32  ``avail``, neighbours assumed coded: bit 0 B1, bit 1 A1, bit 2 B0, bit 3 A0, bit 4 B2
 47:37  reserved, send 0 (ignored)
 =====  =============================================================================

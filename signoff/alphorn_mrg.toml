@@ -78,6 +78,33 @@ from = ["rst_n", "axi_rst_n", "pix_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the reset pins on the shift clock"
 
+# Ports that the design leaves constant or unread by its specification
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every register access, mapped or not, ends with the OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["cmt_data[39]", "cmt_data[40]", "cmt_data[41]", "cmt_data[42]", "cmt_data[43]", "cmt_data[44]", "cmt_data[45]", "cmt_data[46]", "cmt_data[47]", "cmt_data[48]", "cmt_data[49]", "cmt_data[50]", "cmt_data[51]", "cmt_data[52]", "cmt_data[53]", "cmt_data[54]", "cmt_data[55]", "cmt_data[56]", "cmt_data[57]", "cmt_data[58]", "cmt_data[59]", "cmt_data[60]", "cmt_data[61]", "cmt_data[62]", "cmt_data[63]"]
+reason = "reserved bits of the commit beat, which the interface asks the sender to drive low"
+
+[[allow]]
+what = "unread_input"
+names = ["hyp0_data[37]", "hyp0_data[38]", "hyp0_data[39]", "hyp0_data[40]", "hyp0_data[41]", "hyp0_data[42]", "hyp0_data[43]", "hyp0_data[44]", "hyp0_data[45]", "hyp0_data[46]", "hyp0_data[47]", "hyp1_data[37]", "hyp1_data[38]", "hyp1_data[39]", "hyp1_data[40]", "hyp1_data[41]", "hyp1_data[42]", "hyp1_data[43]", "hyp1_data[44]", "hyp1_data[45]", "hyp1_data[46]", "hyp1_data[47]"]
+reason = "reserved bits of the hypothesis request"
+
+[[allow]]
+what = "unread_input"
+names = ["hyp0_data[26]", "hyp0_data[27]", "hyp0_data[28]", "hyp0_data[29]", "hyp0_data[30]", "hyp0_data[31]", "hyp1_data[26]", "hyp1_data[27]", "hyp1_data[28]", "hyp1_data[29]", "hyp1_data[30]", "hyp1_data[31]"]
+reason = "the QT and MTT depths of a request travel with it for the mode decision, and no merge rule reads them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the registers are 32-bit words at word addresses, and the slave grants every protection level"
+
 # Scan chains and their enable exist only in the layout
 
 [[inserted]]
