@@ -16,15 +16,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps whose M9 shapes are the pins
+# Core grid: M1 and M2 rails, M5 to M7 straps, M8 and M9 straps whose M9 shapes are the pins. M6
+# and M8 run the same way, so M7 joins them where it crosses each; a via stack from M6 straight
+# to M8 would leave M7 plates far wider than the layer allows.
 define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-# M6 and M8 run the same way, so their vias stand only where a strap lies over one of its own
-# net. A spacing of 3.104 centres each VSS strap of M8 on a VSS strap of M6, as the VDD straps are.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.104 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.2 -pitch 21.6 -offset 16.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 
 # Halve the M5 pitch over the lane array, which holds the sensor too
@@ -42,11 +43,12 @@ set last [expr {int(floor(($high - 3.24) / 4.32))}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 \
     -offset [expr {3.24 + $first * 4.32}] -number_of_straps [expr {$last - $first + 1}]
 
-# Vias between the layers; the cut pitches above M6 keep the V6 to V8 arrays at the deck's spacing
+# Vias between the layers; the cut pitches above M5 keep the V6 and V8 arrays at the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories and sensor: their M4 supply pins strapped on M5, densest over the sensor
