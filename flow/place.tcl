@@ -5,10 +5,10 @@ load_stage 2_pdn
 source flow/scan.tcl
 
 # Pad the wide complex gates, whose many pins crowd the low layers where they cluster
-set_placement_padding -masters [get_lib_cells {*/OA33* */AO33* */OA222* */AO222* */AOI33* */OAI33* */AND4* */OR4* */AOI222* */OAI222*}] -left 2 -right 2
+set_placement_padding -masters [get_lib_cells {*/OA33* */AO33* */OA222* */AO222* */AOI33* */OAI33* */AND4* */OR4* */AOI222* */OAI222*}] -left 3 -right 3
 
 # Spread the scheduler's slot table, whose 2,048 flops and their update logic congest the routes
-set_placement_padding -instances [get_cells {u_sched.live_word* u_sched.pend_word*}] -left 6 -right 6
+set_placement_padding -instances [get_cells {u_sched.live_word* u_sched.pend_word*}] -left 10 -right 10
 
 # Spread the cells once without timing, to order the scan chains by place
 global_placement -skip_io -density 0.62

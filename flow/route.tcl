@@ -9,6 +9,37 @@ set_propagated_clock [all_clocks]
 
 set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt}
 detailed_route {*}[subst $route_options]
+
+# The router can stall on a few violations where the scheduler's slot table crowds the wires.
+# Take the wires of every net in them off and route again, up to three rounds.
+proc nets_in_violations {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set file [open $report]
+    foreach {- list} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $file]] {
+        foreach item $list {
+            if {[regexp {^net:(.+)$} $item -> name]} {
+                lappend names $name
+            }
+        }
+    }
+    close $file
+    lsort -unique $names
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set names [nets_in_violations $build/5_route_drc.rpt]
+    if {![llength $names]} break
+    puts "route: round $round takes the wires of [llength $names] nets off and routes them again"
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}[subst $route_options]
+}
 save_stage 5_route
 
 # Time the block on its extracted wires
