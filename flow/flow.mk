@@ -94,6 +94,7 @@ $(HANDOFF)/views.sdc: constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	sed '/set_driving_cell/d' $< > $@
 $(HANDOFF)/alphorn_mrg.spef: $(FLOW_BUILD)/6_final.def flow/extract.tcl
+	@mkdir -p $(HANDOFF)
 	$(LAYOUT) flow/extract.tcl > $(HANDOFF)/extract.log 2>&1
 $(HANDOFF)/alphorn_mrg_%.lib: $(HANDOFF)/alphorn_mrg.spef $(HANDOFF)/views.sdc flow/handoff.tcl
 	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1
