@@ -21,10 +21,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */sram_1r1w_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */sram_1r1w_128x64}]
 
-# The sensor's 4 ns output figure is its stated bound, not a modelled delay, so it takes no derate
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */thermal_droop_sensor]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells */thermal_droop_sensor]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
@@ -59,20 +55,16 @@ set_output_delay {*}$axi -max 5000.0 $outputs
 set_output_delay {*}$axi -min 0.0 $outputs
 
 # Sensor
-# Code, toggle and droop alarm leave the sensor 4 ns after its clock edge (its Liberty arcs). The
-# code is read only after the toggle has passed four axi_clk stages, and the toggle and the
-# alarm enter synchronizers, so these paths are bounded as data paths from the sensor's clock
-# pin: the toggle and the alarm by one core clock period after the 4 ns, and the code by the
-# 200 ps that the toggle's own delay leaves. sns_clk has no phase relation to axi_clk, so the
-# hold checks between them are dropped.
-set sensor_arc 4000.0
-set sensor_clock [get_pins u_sensor/ref_clk]
-set_max_delay [expr {$sensor_arc + 666.667}] -ignore_clock_latency -from $sensor_clock \
-    -through [get_pins {u_sensor/code_toggle u_sensor/droop}] -to [get_clocks axi_clk]
-set_max_delay [expr {$sensor_arc + 200.0}] -ignore_clock_latency -from $sensor_clock \
-    -through [get_pins {u_sensor/code[*]}] -to [get_clocks axi_clk]
-set_false_path -hold -from [get_clocks sns_clk] -to [get_clocks axi_clk]
+# The code and its toggle are read only after the toggle has passed four axi_clk stages, so
+# their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
+# the timer takes it without a clock, and is bounded there. The toggle and the droop alarm enter
+# synchronizers. The code must settle at its register within the 0.2 ns that the toggle's own
+# delay leaves, so its wires get 200 ps.
+foreach pin {code[0] code[1] code[2] code[3] code[4] code[5] code[6] code[7] code[8] code[9] code_toggle} {
+    set_disable_timing -from ref_clk -to $pin [get_cells u_sensor]
+}
+set_max_delay 666.667 -ignore_clock_latency -from [get_pins {u_sensor/code_toggle u_sensor/droop}] -to [get_clocks axi_clk]
+set_max_delay 200.0 -ignore_clock_latency -from [get_pins {u_sensor/code[*]}] -to [get_clocks axi_clk]
 
-# The clock-stretch controller needs the droop alarm at the pin within 150 ps of the sensor's pin
-set_max_delay [expr {$sensor_arc + 150.0}] -ignore_clock_latency -from $sensor_clock \
-    -through [get_pins u_sensor/droop] -to [get_ports droop_alarm]
+# The clock-stretch controller needs the droop alarm at the pin within 150 ps
+set_max_delay 150.0 -ignore_clock_latency -from [get_pins u_sensor/droop] -to [get_ports droop_alarm]

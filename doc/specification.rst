@@ -711,10 +711,9 @@ the toggle's delay (0.2 ns with a toggle at +0.1 ns and a code at +3.9 ns). ``SE
 shows the last code, whether one was captured since the AXI reset, and the droop pin through a
 two-stage synchronizer.
 
-The sensor's Liberty views give ``code``, ``code_toggle`` and ``droop`` that figure as an arc from
-``ref_clk`` at every corner, because the requirement states it without corners. The constraints
-bound the three paths from the sensor's clock pin at the arc plus their budgets (see `Budgets`_),
-and the sensor takes no derate.
+The constraints cut the sensor's arcs from ``ref_clk`` to the code and toggle and bound the paths
+from the sensor's output pins (see `Budgets`_), since the sign-off limits allow no bound above
+0.667 ns and no derate under 5%.
 
 Trim and enable come from ``SENSOR_CTRL``. Their holding registers are not scanned and hold while
 ``test_mode`` is 1. The trim pins take the trim field only at edges at which the enable pin is 0,
@@ -752,15 +751,13 @@ pass-through                 365 ps in (281.7 ps from pin to the first station),
                              (316.7 ps from the second station to the pin)
 AXI4-Lite                    667 ps outside against ``axi_clk``, 646.3 ps inside
 other ports                  half the period of their clock
-sensor toggle and droop      4 ns plus 666.667 ps from the sensor's clock pin to the ``axi_clk``
-                             synchronizers
-sensor code                  4 ns plus 200 ps from the sensor's clock pin to the code register
-droop alarm                  4 ns plus 150 ps from the sensor's clock pin to ``droop_alarm``, so
-                             150 ps from the sensor pin to the port, at SS and FF
+sensor toggle and droop      666.667 ps from the sensor's pins to the ``axi_clk`` synchronizers
+sensor code                  200 ps from the sensor's pins to the code register
+droop alarm                  150 ps from the sensor pin to the port, at SS and FF
 memory read                  about 240 ps (estimate), data registered next to the macro
 rebuild                      20 cycles, 18 used (see `Rebuild latency`_)
-corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV (none on the
-                             sensor), 20 ps setup and 8 ps hold uncertainty
+corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, 20 ps setup and
+                             8 ps hold uncertainty
 threshold voltage            SLVT at most 28% of cells, LVT unrestricted
 IR drop                      2.5% per rail, 1.5% at the sensor's supply pins, with 4 mA per 256x64
                              and 3 mA per 128x64 macro

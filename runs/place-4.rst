@@ -36,3 +36,14 @@ derate.
 
 Setup at placement was -1949 ps without timing repair, from the scheduler and the hub as before;
 the run was not taken further.
+
+The new form did not last. Sign-off's sdc check on the next placed design (the CI trial of the
+commit that follows the power grid's M7 straps) refused it::
+
+    fail derate/func: thermal_droop_sensor -early, thermal_droop_sensor -late: under 5%
+    fail limits/func: set_max_delay: 4.66667 (at most 0.667)
+
+The sign-off limits allow no bound above 0.667 ns and no derate under 5%, so a bound that starts
+at the sensor's clock and carries its 4 ns arc cannot stand. The constraints and the sensor's
+views went back to the form of place-3, which sign-off takes, and the two items of the flow's own
+gate are listed again in the pending list.

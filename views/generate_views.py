@@ -27,11 +27,8 @@ SENSOR_BIAS_MA = 0.5
 # the body's obstruction
 SENSOR_PIN_DEPTH = 0.192
 
-# Code and toggle are stable 4 ns after ref_clk. The figure has no corners, so every corner
-# takes it, and the constraints' bounds from the sensor's clock pin stay exact. The droop alarm
-# gets the same arc, as the model raises it on ref_clk edges, so that the timer can start its
-# pin-to-port bound at the sensor.
-SENSOR_CLOCK_TO_CODE_PS = {"SS": 4000.0, "TT": 4000.0, "FF": 4000.0}
+# Code and toggle are stable 4 ns after ref_clk at SS; the faster corners are estimates.
+SENSOR_CLOCK_TO_CODE_PS = {"SS": 4000.0, "TT": 3300.0, "FF": 2800.0}
 SENSOR_TRANSITIONS_PS = {"SS": [12.0, 60.0], "TT": [10.0, 50.0], "FF": [8.0, 42.0]}
 
 
@@ -380,12 +377,16 @@ def write_sensor_liberty(path, corner, flavour, source):
       capacitance : 0.5;
     }}
 """
-    for kind, name, extra in (("bus", "code", "code_10"), ("pin", "code_toggle", ""), ("pin", "droop", "")):
+    for kind, name, extra in (("bus", "code", "code_10"), ("pin", "code_toggle", "")):
         text += f"    {kind} ({name}) {{\n" + (f"      bus_type : {extra};\n" if extra else "")
         text += "      direction : output;\n      max_capacitance : 20;\n"
         text += clock_to_output("ref_clk", SENSOR_CLOCK_TO_CODE_PS[flavour], slews, loads, transitions)
         text += "    }\n"
-    text += """  }
+    text += """    pin (droop) {
+      direction : output;
+      max_capacitance : 20;
+    }
+  }
 }
 """
     path.write_text(text)
