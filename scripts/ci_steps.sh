@@ -40,7 +40,7 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step function signoff_step function --only lock,design,bench,coverage
+step function signoff_step function --only lock,design,bench,coverage,mutants
 step flow make flow-route
 step flow-gate bash scripts/flow_gate.sh
 step early signoff_step early --early build/flow/3_place.def
