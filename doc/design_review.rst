@@ -3,10 +3,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and the protocol models then checked the
-hypothesis protocol (rows M1 to M4). Rows L1 to L4 come from the testbench, the timing and the
+hypothesis protocol (rows M1 to M4). Rows L1 to L5 come from the testbench, the timing and the
 synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test
 or run that covers it. The column *covered by* names the test that covers the row, and a row is
-closed only once that test passes. The protocol models pass, and so do all eight bench runs. The
+closed only once that test passes. The protocol models pass, and so do all nine bench runs. The
 rebuild latency that test=rebuild and test=workload measure still misses its 20-cycle bound under
 load, so R3 and S3 stay open, and the sustained rate of test=workload is below its bound for the
 same cause (see the Alphorn-MRG specification, Status of the RTL).
@@ -207,4 +207,11 @@ same cause (see the Alphorn-MRG specification, Status of the RTL).
        that hypothesis no rebuilt list, because the commit unit keeps 16 rectangles for the search.
      - moderate
      - The interface limits a commit to 16 CU beats.
-     - test=rebuild (a commit of exactly 16 CU beats)
+     - test=directed (a commit of exactly 16 CU beats)
+   * - L5
+     - Both list ports held while a commit touches a lane's context: the lane starts its reads
+       again while its list waits, but the scheduler emptied and refilled the context ten cycles
+       after the job was taken, so a list took another region's records.
+     - serious
+     - The context is held until the lane takes its next job.
+     - test=directed (list ports held across commits that touch every lane's contexts)

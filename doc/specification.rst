@@ -842,11 +842,14 @@ Status of the RTL
 =================
 
 The RTL is complete and is not frozen. The points below are open. Their figures come from the bench
-runs and the synthesis of the current RTL.
+runs and the layout of the current RTL.
 
-* The scheduler synthesizes to about four times its estimate (see `Lane count`_), and its deepest
-  paths take about 1,000 ps against the 666.667 ps period of ``clk``.
-* The sustained rate that the bench measures (test=workload) is 62.2% of one list a cycle, and
+* The scheduler synthesizes to about four times its estimate (see `Lane count`_). After routing,
+  the block misses the 666.667 ps period of ``clk`` by 488 ps at SS, on paths from a lane's ready
+  flag through the scheduler to the hub's channel choice, from the slot table into the fill choice
+  and from the commit port into the dependence search. A slot table with fewer update ports and a
+  pipelined search are the next changes.
+* The sustained rate that the bench measures (test=workload) is 60.8% of one list a cycle, and
   rebuilds under load take up to 45 cycles against the 20 allowed. Both come from the intake, which
   waits for the dependence searches. A request accepted after a commit waits until that commit's
   search has started, and the searches run one after another.

@@ -155,13 +155,137 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - 0
      - 0
      - 51810
+   * - place-4
+     - placement, trial at 8 lanes
+     - -1949
+     - not kept
+     - -1.6
+     - -
+     - -
+     - not kept
+   * - place-5
+     - placement
+     - -977
+     - -6471
+     - -4.3
+     - -
+     - -
+     - 34173
+   * - cts-5
+     - clock tree
+     - -492
+     - -1985
+     - +0.6
+     - -
+     - -
+     - 35369
+   * - grt-5
+     - global route
+     - -528
+     - -2022
+     - +0.8
+     - 2434
+     - -
+     - 35852
+   * - route-7
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - 1635
+     - 35852
+   * - final-3
+     - fill and GDS of route-7
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - 1635
+     - 35852
+   * - grt-8
+     - global route, wide gates padded
+     - -513
+     - -2132
+     - +0.8
+     - 3130
+     - -
+     - 36448
+   * - route-8
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - 26
+     - 36448
+   * - grt-9
+     - global route, wide gates and slot table padded
+     - -592
+     - -2589
+     - +0.4
+     - 4268
+     - -
+     - 36057
+   * - route-9
+     - detailed route
+     - -571
+     - -2438
+     - +7.3
+     - -
+     - 0
+     - 36258
+   * - place-6
+     - placement, M7 straps, padding of 3 and 10 sites
+     - -1142
+     - -6691
+     - -0.4
+     - -
+     - -
+     - 34353
+   * - cts-6
+     - clock tree
+     - -460
+     - -2106
+     - +0.9
+     - -
+     - -
+     - 35916
+   * - grt-6
+     - global route
+     - -457
+     - -2168
+     - +0.9
+     - 3623
+     - -
+     - 36306
+   * - route-10
+     - detailed route
+     - -444
+     - -2006
+     - +3.4
+     - -
+     - 0
+     - 36482
+   * - final-4
+     - fill, GDS and hand-off views of route-10
+     - -444
+     - -2006
+     - +3.4
+     - -
+     - 0
+     - 36482
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
 cts-4 and grt-4, on the way to route-4, repeated cts-3 and grt-3 with the same result, and
-route-5 and route-6 start from the same global routes. "Not timed" marks a routed run whose
-extraction never reached the timer (see route-1). Overflow counts the gcell edges with more wires
-than free tracks.
+route-5 and route-6 start from the same global routes. From place-4 on, the block has 8 lanes and
+113,194 cells (place-4 on the RTL before the scheduler's restructuring, 136,609 cells); grt-8 and
+grt-9 start again at placement from place-5's power grid. place-6 to final-4 ran on the netlist of
+113,774 cells that the restructured RTL gives, with the power grid's M7 straps and the sensor
+bounds from its clock pin that were later taken back (place-4). "Not timed" marks a routed run whose
+extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
+with more wires than their adjusted capacity.
 
 Records
 -------
@@ -175,3 +299,7 @@ Records
 - ``route-3.rst``: the AXI tree set again on extracted wires.
 - ``route-4.rst``: the block through routing, fill and GDS, with the worst paths by unit.
 - ``route-6.rst``: hold padded at the scan inputs that repair leaves short.
+- ``place-4.rst``: eight lanes, and the sensor's paths as clocked paths.
+- ``route-7.rst``: routing congestion at eight lanes, and the placement padding that cleared it.
+- ``signoff-1.rst``: the first whole sign-off run.
+- ``signoff-2.rst``: the whole sign-off run of final-4.

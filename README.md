@@ -50,7 +50,11 @@ every timing figure is an estimate.
 | Scan shift through the 32 chains | every chain | pass | `make ci` |
 | Equivalence of the routed netlist with the RTL | proved | proved | `make ci`, sign-off equiv |
 | LVS (traced to the cells' pins) | clean | clean | signoff-2 |
-@@SIGNOFF_ROWS
+| IR drop, static, per rail | 2.5% | VDD 2.23%, VSS 2.51% (52.7% before the grid's M7 straps, signoff-1) | signoff-2 |
+| IR drop at the sensor's supply pins | 1.5% | 0.53% on VDD and on VSS | `make sensor-ir` on signoff-2 |
+| Setup in both modes at SS, TT and FF (sign-off) | 0 ps | func -422 ps SS, -166 ps TT, -49 ps FF; shift outputs -799 ps SS | signoff-2 |
+| Gate-level simulation of the netlists | every run | fails in the first cycle from random start states (ports valid before the reset synchronizers act) | signoff-2 |
+| Sign-off (whole run) | SIGNOFF PASS | not passed (signoff-2) | signoff-2 |
 
 ## What is closed and what is open
 
@@ -82,7 +86,10 @@ Open, each in `signoff/pending` or in the run records:
   the flow's own gate refuses as start points (two synchronizer stages unconstrained there); the
   form that OpenSTA takes breaks sign-off's limits (`runs/place-4.rst`).
 - Hold after routing is met by only 0.8 ps at FF in the flow gate.
-- The whole sign-off run has not passed; its misses are in `runs/signoff-2.rst`. The RTL is not
+- The whole sign-off run has not passed; its misses are in `runs/signoff-2.rst`: setup in both
+  modes, static drop on VSS (2.51% against 2.5%, at the west edge), and the gate-level runs, which
+  see the ports valid in the first cycle from random start states. Its DRC, RTL and timing-audit
+  checks had not reported when it was stopped. The RTL is not
   frozen, so the outline is not fixed.
 
 ## Building and testing
