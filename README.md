@@ -26,8 +26,9 @@ width on the north and south edges.*
 Bench, mutant and coverage figures come from sign-off's function checks on the RTL of this commit
 (unchanged since commit 5b7e7fa). Layout figures come from the runs named in `runs/`: route-10
 and final-4 ran the RTL of this commit with the layout scripts of commit 2a144d5, whose sensor
-bounds were later taken back (`runs/place-4.rst`); the flow gate's figures come from the CI run of
-this commit. Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`, so
+bounds were later taken back (`runs/place-4.rst`); the flow gate's figures come from a CI run of
+commit 7b8a3ce, whose RTL and layout scripts this commit keeps. Memory timing rests on the
+estimated typical-only view of `sram_1r1w_128x64`, so
 every timing figure is an estimate.
 
 | target | specification | measured | run |
