@@ -28,8 +28,7 @@ Bench, mutant and coverage figures come from sign-off's function checks on the R
 and final-4 ran the RTL of this commit with the layout scripts of commit 2a144d5, whose sensor
 bounds were later taken back (`runs/place-4.rst`); the flow gate's figures come from a CI run of
 commit 7b8a3ce, whose RTL and layout scripts this commit keeps. Memory timing rests on the
-estimated typical-only view of `sram_1r1w_128x64`, so
-every timing figure is an estimate.
+estimated typical-only view of `sram_1r1w_128x64`, so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
