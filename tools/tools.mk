@@ -132,3 +132,12 @@ run-xprop-fault:
 	patch -s -p1 -d $$dir/rtl < tests/faults/xprop_relay_reset.patch || exit 1; \
 	bash scripts/expect_failure.sh $$dir/run.log '^xprop: pix_s_valid is' \
 		$(MAKE) --no-print-directory run-xprop XPROP_LOG=$$dir/xprop.log XPROP_RTL="$(addprefix $$dir/rtl/,$(RTL_FILES))"
+
+# One unit synthesized alone at the core clock, register to register (UNIT=mrg_lane, UNIT_PARAMETERS=LANES=8)
+UNIT ?= mrg_lane
+UNIT_PARAMETERS ?=
+.PHONY: unit-timing
+unit-timing:
+	@mkdir -p $(CHECK_BUILD)/unit/$(UNIT)
+	gatesyn tools/unit_timing.tcl $(CHECK_BUILD)/unit/$(UNIT) $(UNIT) "$(UNIT_PARAMETERS)" $(RTL_FILES) > $(CHECK_BUILD)/unit/$(UNIT)/synth.log 2>&1 || { tail -n 20 $(CHECK_BUILD)/unit/$(UNIT)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|worst slack' $(CHECK_BUILD)/unit/$(UNIT)/synth.log
