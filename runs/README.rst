@@ -275,6 +275,14 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 36482
+   * - grt-11
+     - global route, the RTL and scripts of commit a650c96 (units-1)
+     - -489
+     - -2138
+     - +0.9
+     - 2531
+     - -
+     - 36006
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -303,3 +311,4 @@ Records
 - ``route-7.rst``: routing congestion at eight lanes, and the placement padding that cleared it.
 - ``signoff-1.rst``: the first whole sign-off run.
 - ``signoff-2.rst``: the whole sign-off run of final-4.
+- ``units-1.rst``: each unit synthesized alone, and why the scheduler sets the block's clock.
