@@ -44,3 +44,7 @@ read_sdc $out_dir/unit.sdc
 
 synthesize -effort high -stages $out_dir/stages
 report_results
+
+# The worst endpoints, and the full paths of the worst few, into the log
+report_checks -path_count 400 -format end -digits 1
+report_checks -group_path_count 12 -format full -digits 1
