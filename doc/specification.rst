@@ -439,12 +439,15 @@ increment of its build sequence and one rebuild, however many of the commit's re
 touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes
 low while field writes or searches are busy, and never depends on the list ports.
 
-The four rectangles that the next evaluation step uses are registered in the cycle before, together
-with their far edges, and each step compares the four hypotheses of a group with four rectangles.
+A group that comes back from the descriptor banks is loaded into the evaluator register, together
+with its hypotheses' far edges, or waits in one of three hold places while the evaluator is busy. The
+four rectangles that the next evaluation step uses are registered in the cycle before, also with
+their far edges, and each step compares the four hypotheses in the evaluator register with four
+rectangles, so that the comparison starts from registers.
 Losers end through the slot operation port, which applies a named end, a rebuild mark or the losers
 of one group one cycle after choosing it. The lists in flight of a loser are looked up in the cycle
-in which it ends. When a group arrives while no earlier dependant waits, its first dependant's lists
-are killed in the same cycle and its rebuild goes into the rebuild register, which issues the stream
+in which it ends. When a group's last evaluation step finds a dependant while no earlier dependant waits, that
+dependant's lists are killed in the same cycle and its rebuild goes into the rebuild register, which issues the stream
 and loads the half's job register in the next cycle. Further dependants are killed one per cycle and
 then rebuilt directly or queued in a rebuild queue of four places. When the queue is full the
 descriptor is marked, and the dispatch pipeline streams the rebuild later. A new search starts only
@@ -519,25 +522,28 @@ first carries the rebuilt list.
    * - 2
      - descriptor banks read
    * - 3
-     - data registered next to the banks, the group compared with the four registered
-       rectangles, first dependant found, its lists killed and its rebuild register loaded
+     - data registered next to the banks, the group loaded into the evaluator register
    * - 4
+     - the group compared with the four registered rectangles, first dependant found, its lists
+       killed and its rebuild register loaded
+   * - 5
      - rebuild register: stream started at the hub (C0 addressed), job register loaded, build
        sequence update queued
-   * - 5
-     - lane takes the job (the kill of the dependant's older lists reached the lanes in cycle 4)
-   * - 6 to 12
+   * - 6
+     - lane takes the job (the kill of the dependant's older lists reached the lanes in cycle 5)
+   * - 7 to 13
      - records C0, C1, B1, A1, B0, A0, B2 reach the lane, one per cycle, with forwarding
-   * - 17
-     - lane output register, 5 cycles after the last record
    * - 18
+     - lane output register, 5 cycles after the last record
+   * - 19
      - ``lstN_valid`` high with the rebuilt list
 
-The path takes 18 of the 20 cycles. It holds when the first group read finds a dependant, the
+The path takes 19 of the 20 cycles. The evaluator register in cycle 3 was added for the clock: it
+takes the source choice and the group's far edges out of the comparison's cycle. It holds when the first group read finds a dependant, the
 rebuild lane is free and no earlier search is still running. Each group read before the first
 dependant adds a cycle, so a commit whose first dependant comes in the fourth group or later misses
 the bound (see `Limitations`_). Any pipeline stage added to this path for timing comes out of the
-margin. The testbench measures 18 to 20 cycles on an otherwise idle block.
+margin. In test=rebuild the shortest rebuilds take 19 cycles.
 
 Memories
 ========
@@ -755,7 +761,7 @@ sensor toggle and droop      666.667 ps from the sensor's pins to the ``axi_clk`
 sensor code                  200 ps from the sensor's pins to the code register
 droop alarm                  150 ps from the sensor pin to the port, at SS and FF
 memory read                  about 240 ps (estimate), data registered next to the macro
-rebuild                      20 cycles, 18 used (see `Rebuild latency`_)
+rebuild                      20 cycles, 19 used (see `Rebuild latency`_)
 corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, 20 ps setup and
                              8 ps hold uncertainty
 threshold voltage            SLVT at most 28% of cells, LVT unrestricted

@@ -162,9 +162,16 @@ module mrg_sched #(
     return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
   endfunction
 
-  // The same tests against a rectangle given as {y_end, x_end, y, x}, ends exclusive
-  function automatic logic [1:0] judge_bounds(
-    input logic [15:0] geometry,
+  // Far edges of a hypothesis {lh, lw, y, x}, kept as {y_far, x_far, y, x}
+  function automatic logic [23:0] far_edges(input logic [15:0] geometry);
+    return {7'({2'b00, geometry[9:5]} + (7'd1 << geometry[15:13])),
+            7'({2'b00, geometry[4:0]} + (7'd1 << geometry[12:10])), geometry[9:0]};
+  endfunction
+
+  // The same tests against a rectangle given as {y_end, x_end, y, x}, ends exclusive, with the
+  // hypothesis's far edges formed already
+  function automatic logic [1:0] judge_edges(
+    input logic [23:0] edges,
     input logic [23:0] bounds
   );
     logic [6:0] x;
@@ -180,10 +187,10 @@ module mrg_sched #(
     logic       left_column;
     logic       right_pair;
     logic       below_pair;
-    x = {2'b00, geometry[4:0]};
-    y = {2'b00, geometry[9:5]};
-    x_far = x + (7'd1 << geometry[12:10]);
-    y_far = y + (7'd1 << geometry[15:13]);
+    x = {2'b00, edges[4:0]};
+    y = {2'b00, edges[9:5]};
+    x_far = edges[16:10];
+    y_far = edges[23:17];
     rx = {2'b00, bounds[4:0]};
     ry = {2'b00, bounds[9:5]};
     rx_end = bounds[16:10];
@@ -449,9 +456,21 @@ module mrg_sched #(
   assign mark_taken = ~end_valid & mark_request;
   assign loser_pop = ~end_valid & ~mark_request & loser_valid & loser_room;
 
-  // Pending bits cleared by the dispatch pipelines, one port per half
+  // Pending bits cleared by the dispatch pipelines, one port per half. The clear is applied a cycle
+  // later, and the snapshot choice masks the slots whose clear is still on its way.
   logic [1:0] clear_valid;
   logic [9:0] clear_slot [2];
+  logic [1:0] clear_late_valid;
+  logic [9:0] clear_late_slot [2];
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      clear_late_valid <= 2'b00;
+    end else begin
+      clear_late_valid <= clear_valid;
+    end
+    clear_late_slot <= clear_slot;
+  end
 
   // Decode each port once into a region hit and a bit mask. A flush hits every bit through the
   // end port, so the table needs no separate reset term.
@@ -470,11 +489,11 @@ module mrg_sched #(
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       alloc_bits[p] = 16'd1 << alloc_slot[10*p +: 4];
-      clear_bits[p] = 16'd1 << clear_slot[p][3:0];
+      clear_bits[p] = 16'd1 << clear_late_slot[p][3:0];
       for (int r = 0; r < 64; r++) begin
         alloc_hit[p][r] = alloc_valid[p] & (alloc_slot[10*p+4 +: 6] == 6'(r));
         alloc_pend_hit[p][r] = alloc_hit[p][r] & alloc_pend[p];
-        clear_hit[p][r] = clear_valid[p] & (clear_slot[p][9:4] == 6'(r));
+        clear_hit[p][r] = clear_late_valid[p] & (clear_late_slot[p][9:4] == 6'(r));
       end
     end
     end_bits = op_bits | {16{flush}};
@@ -957,6 +976,17 @@ module mrg_sched #(
   logic [3:0]      hold_live [HOLD_DEPTH];
   logic [DESC-1:0] hold_desc [HOLD_DEPTH][4];
   logic [1:0]      hold_count;
+  logic [1:0]      hold_head;
+  logic [1:0]      hold_tail;
+
+  // Places in a ring of three
+  function automatic logic [1:0] ring_add(input logic [1:0] place, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, place} + {1'b0, step};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  assign hold_tail = ring_add(hold_head, hold_count);
 
   // At most three batches between the read and the evaluators
   assign scan_room = ({1'b0, read_valid[0]} + {1'b0, read_valid[1]} + hold_count) < 3'd3;
@@ -1003,73 +1033,97 @@ module mrg_sched #(
   logic [95:0] hyp_geometry;
   logic [5:0]  hyp_loser;
   logic [5:0]  hyp_dependant;
-  logic        hyp_port;
 
-  assign hyp_port = ~hyp_pending[0];
-
-  // Batch under evaluation: a batch already started, a held one, the one arriving, or intake requests
+  // Batch under evaluation, loaded from a held batch, the one arriving or the intake requests once
+  // the batch before it finishes, so that the evaluation starts from flops
   localparam logic [1:0] SOURCE_HOLD = 2'd0;
   localparam logic [1:0] SOURCE_ARRIVE = 2'd1;
   localparam logic [1:0] SOURCE_HYP = 2'd2;
 
   logic            batch_valid;
-  logic [1:0]      batch_source;
-  logic [1:0]      batch_owner;
+  logic            batch_scan;
+  logic            batch_port;
   logic [4:0]      batch_rect;
   logic [7:0]      batch_quarter;
   logic [3:0]      batch_live;
   logic [DESC-1:0] batch_desc [4];
-  logic [15:0]     batch_geometry [4];
+  logic [23:0]     batch_edges [4];
   logic [3:0]      batch_loser;
   logic [3:0]      batch_dependant;
   logic            batch_last;
   logic            batch_advance;
   logic            batch_finish;
-  logic            batch_scan;
   logic [3:0]      acc_loser;
   logic [3:0]      acc_dependant;
 
+  logic            load_valid;
+  logic [1:0]      load_source;
+  logic [1:0]      load_pending;
+  logic            load_port;
+
+  // Choose the next batch in the order of the old single-cycle evaluation
   always_comb begin
-    batch_valid = 1'b0;
-    batch_source = SOURCE_HOLD;
-    if (batch_rect != 5'd0) begin
-      batch_valid = 1'b1;
-      batch_source = batch_owner;
-    end else if (read_valid[1] && first_batch && hold_count == 2'd0) begin
-      batch_valid = 1'b1;
-      batch_source = SOURCE_ARRIVE;
-    end else if (!hyp_wait && hyp_pending != 2'b00) begin
-      batch_valid = 1'b1;
-      batch_source = SOURCE_HYP;
+    load_pending = hyp_pending & ~((batch_valid & ~batch_scan) ? (2'd1 << batch_port) : 2'd0);
+    load_port = ~load_pending[0];
+    load_valid = 1'b0;
+    load_source = SOURCE_HOLD;
+    if (read_valid[1] && first_batch && hold_count == 2'd0) begin
+      load_valid = 1'b1;
+      load_source = SOURCE_ARRIVE;
+    end else if (!hyp_wait && load_pending != 2'b00) begin
+      load_valid = 1'b1;
+      load_source = SOURCE_HYP;
     end else if (hold_count != 2'd0) begin
-      batch_valid = 1'b1;
-      batch_source = SOURCE_HOLD;
+      load_valid = 1'b1;
+      load_source = SOURCE_HOLD;
     end else if (read_valid[1]) begin
-      batch_valid = 1'b1;
-      batch_source = SOURCE_ARRIVE;
+      load_valid = 1'b1;
+      load_source = SOURCE_ARRIVE;
     end
-    batch_scan = batch_source != SOURCE_HYP;
-    batch_quarter = hold_quarter[0];
-    batch_live = hold_live[0];
-    for (int b = 0; b < 4; b++) begin
-      batch_desc[b] = hold_desc[0][b];
+  end
+
+  logic batch_load;
+
+  assign batch_load = load_valid & (~batch_valid | batch_finish);
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      batch_valid <= 1'b0;
+    end else if (batch_load) begin
+      batch_valid <= 1'b1;
+    end else if (batch_finish) begin
+      batch_valid <= 1'b0;
     end
-    if (batch_source == SOURCE_ARRIVE) begin
-      batch_quarter = read_quarter[1];
-      batch_live = arrive_live;
-      for (int b = 0; b < 4; b++) begin
-        batch_desc[b] = arrive_desc[b];
-      end
-    end
-    if (batch_source == SOURCE_HYP) begin
-      batch_live = {1'b0, hyp_valid[3*hyp_port +: 3]};
-    end
-    for (int b = 0; b < 4; b++) begin
-      if (batch_source == SOURCE_HYP) begin
-        batch_geometry[b] = (b < 3) ? hyp_geometry[16*(3*int'(hyp_port) + b) +: 16] : 16'd0;
-      end else begin
-        batch_geometry[b] = {batch_desc[b][25:20], batch_desc[b][19:15], batch_desc[b][14:10]};
-      end
+    if (batch_load) begin
+      batch_scan <= load_source != SOURCE_HYP;
+      batch_port <= load_port;
+      case (load_source)
+        SOURCE_ARRIVE: begin
+          batch_quarter <= read_quarter[1];
+          batch_live <= arrive_live;
+          for (int b = 0; b < 4; b++) begin
+            batch_desc[b] <= arrive_desc[b];
+            batch_edges[b] <= far_edges({arrive_desc[b][25:20], arrive_desc[b][19:15], arrive_desc[b][14:10]});
+          end
+        end
+        SOURCE_HYP: begin
+          batch_live <= {1'b0, hyp_valid[3*load_port +: 3]};
+          for (int b = 0; b < 4; b++) begin
+            batch_edges[b] <= far_edges((b < 3) ? hyp_geometry[16*(3*int'(load_port) + b) +: 16] : 16'd0);
+          end
+        end
+        default: begin
+          batch_quarter <= hold_quarter[hold_head];
+          batch_live <= hold_live[hold_head] & ~ended_in(hold_quarter[hold_head], op_end, op_quarter, op_mask);
+          for (int b = 0; b < 4; b++) begin
+            batch_desc[b] <= hold_desc[hold_head][b];
+            batch_edges[b] <= far_edges({hold_desc[hold_head][b][25:20], hold_desc[hold_head][b][19:15],
+                                         hold_desc[hold_head][b][14:10]});
+          end
+        end
+      endcase
+    end else if (batch_scan) begin
+      batch_live <= batch_live & ~ended_in(batch_quarter, op_end, op_quarter, op_mask);
     end
   end
 
@@ -1078,23 +1132,31 @@ module mrg_sched #(
   logic [3:0] rect_dependant;
 
   // The four rectangles of the next step are registered with their far edges, so that the
-  // evaluation starts from flops
+  // evaluation starts from flops. The store does not change while a search runs, so an idle
+  // evaluator follows the first four and a stalled one keeps its step.
   logic [24:0] step_rect [4];
-  logic [4:0]  step_next;
   logic        step_last;
 
-  assign step_next = (batch_finish || rst || ctu_end) ? 5'd0 : (batch_advance ? batch_rect + 5'd4 : batch_rect);
+  function automatic logic [24:0] step_form(input logic [4:0] index, input logic [255:0] store,
+                                            input logic [4:0] count);
+    logic [15:0] rect;
+    rect = store[16*index[3:0] +: 16];
+    return {index < count, 7'({2'b00, rect[9:5]} + (7'd1 << rect[15:13])),
+            7'({2'b00, rect[4:0]} + (7'd1 << rect[12:10])), rect[9:5], rect[4:0]};
+  endfunction
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      logic [4:0]  index;
-      logic [15:0] rect;
-      index = step_next + 5'(r);
-      rect = rect_store[16*index[3:0] +: 16];
-      step_rect[r] <= {index < rect_count, 7'({2'b00, rect[9:5]} + (7'd1 << rect[15:13])),
-                       7'({2'b00, rect[4:0]} + (7'd1 << rect[12:10])), rect[9:5], rect[4:0]};
+    if (rst || ctu_end || batch_finish || !batch_valid) begin
+      for (int r = 0; r < 4; r++) begin
+        step_rect[r] <= step_form(5'(r), rect_store, rect_count);
+      end
+      step_last <= rect_count <= 5'd4;
+    end else if (batch_advance) begin
+      for (int r = 0; r < 4; r++) begin
+        step_rect[r] <= step_form(batch_rect + 5'd4 + 5'(r), rect_store, rect_count);
+      end
+      step_last <= (batch_rect + 5'd8) >= rect_count;
     end
-    step_last <= (step_next + 5'd4) >= rect_count;
   end
 
   always_comb begin
@@ -1103,7 +1165,7 @@ module mrg_sched #(
     for (int b = 0; b < 4; b++) begin
       for (int r = 0; r < 4; r++) begin
         logic [1:0] verdict;
-        verdict = judge_bounds(batch_geometry[b], step_rect[r][23:0]);
+        verdict = judge_edges(batch_edges[b], step_rect[r][23:0]);
         if (step_rect[r][24]) begin
           rect_loser[b] = rect_loser[b] | verdict[0];
           rect_dependant[b] = rect_dependant[b] | verdict[1];
@@ -1130,43 +1192,39 @@ module mrg_sched #(
       acc_dependant <= 4'd0;
     end else if (batch_advance) begin
       batch_rect <= batch_rect + 5'd4;
-      batch_owner <= (batch_source == SOURCE_ARRIVE) ? SOURCE_HOLD : batch_source;
       acc_loser <= acc_loser | rect_loser;
       acc_dependant <= acc_dependant | rect_dependant;
     end
   end
 
-  // Hold places: data that is not finished in its arrival cycle waits, oldest first
+  // Hold places: data that does not go to the evaluator in its arrival cycle waits, oldest first
   logic hold_push;
   logic hold_pop;
 
-  assign hold_push = read_valid[1] & ~((batch_source == SOURCE_ARRIVE) & batch_finish);
-  assign hold_pop = (batch_source == SOURCE_HOLD) & batch_finish;
+  assign hold_push = read_valid[1] & ~(batch_load & (load_source == SOURCE_ARRIVE));
+  assign hold_pop = batch_load & (load_source == SOURCE_HOLD);
 
+  // Arriving data is written into the tail place in any case, and counted only if the evaluator
+  // does not take it, so that the write enables do not wait for the evaluator
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       hold_count <= 2'd0;
+      hold_head <= 2'd0;
     end else begin
       hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+      if (hold_pop) begin
+        hold_head <= ring_add(hold_head, 2'd1);
+      end
     end
     for (int s = 0; s < HOLD_DEPTH; s++) begin
-      logic [1:0] target;
-      target = hold_count - {1'b0, hold_pop};
-      if (hold_pop && s < HOLD_DEPTH - 1) begin
-        hold_quarter[s] <= hold_quarter[s+1];
-        hold_live[s] <= hold_live[s+1] & ~ended_in(hold_quarter[s+1], op_end, op_quarter, op_mask);
-        for (int b = 0; b < 4; b++) begin
-          hold_desc[s][b] <= hold_desc[s+1][b];
-        end
-      end else begin
-        hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_quarter, op_mask);
-      end
-      if (hold_push && target == 2'(s)) begin
+      if (read_valid[1] && hold_tail == 2'(s)) begin
         hold_quarter[s] <= read_quarter[1];
         hold_live[s] <= arrive_live;
         for (int b = 0; b < 4; b++) begin
           hold_desc[s][b] <= arrive_desc[b];
         end
+      end else begin
+        hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_quarter, op_mask);
       end
     end
   end
@@ -1187,18 +1245,18 @@ module mrg_sched #(
         hyp_geometry <= eval_geometry;
         hyp_loser <= 6'd0;
         hyp_dependant <= 6'd0;
-      end else if (batch_source == SOURCE_HYP && batch_finish) begin
+      end else if (!batch_scan && batch_finish) begin
         // Select the half by constants: Yosys writes a variable part-select write as a select at a
         // negative offset, which Verilator misplaces
-        if (hyp_port) begin
+        if (batch_port) begin
           hyp_loser[5:3] <= batch_loser[2:0];
           hyp_dependant[5:3] <= batch_dependant[2:0];
         end else begin
           hyp_loser[2:0] <= batch_loser[2:0];
           hyp_dependant[2:0] <= batch_dependant[2:0];
         end
-        hyp_pending[hyp_port] <= 1'b0;
-        if ((hyp_pending & ~(2'd1 << hyp_port)) == 2'b00) begin
+        hyp_pending[batch_port] <= 1'b0;
+        if ((hyp_pending & ~(2'd1 << batch_port)) == 2'b00) begin
           eval_done <= 1'b1;
         end
       end
@@ -1800,7 +1858,7 @@ module mrg_sched #(
   // Search completion: the walk, the batches, the losers and the marks are all done
   logic search_idle;
 
-  assign search_idle = ~rb_valid & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & (batch_rect == 5'd0) &
+  assign search_idle = ~rb_valid & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & ~batch_valid &
                        ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
 
   // The first batch of a search goes ahead of the intake requests, for the rebuild latency
@@ -2131,9 +2189,10 @@ module mrg_sched #(
 
   // Large queue and the half allowed to take shared work in this cycle
   logic        lq_valid [LARGE_DEPTH];
+  logic [9:0]  lq_front_slot;
+  logic        lq_front_valid;
   logic [9:0]  lq_slot [LARGE_DEPTH];
   logic [3:0]  lq_count;
-  logic [2:0]  lq_head;
   logic        lq_pop;
   logic        lq_head_buffered;
   logic        shared_turn;
@@ -2152,7 +2211,7 @@ module mrg_sched #(
   end
 
   // A large CU's descriptor may still wait in the intake when it reaches the head of the queue
-  assign lq_head_buffered = desc_wr_valid[lq_slot[lq_head][1:0]] & (desc_wr_addr[8*lq_slot[lq_head][1:0] +: 8] == lq_slot[lq_head][9:2]);
+  assign lq_head_buffered = desc_wr_valid[lq_front_slot[1:0]] & (desc_wr_addr[8*lq_front_slot[1:0] +: 8] == lq_front_slot[9:2]);
 
   for (genvar h = 0; h < 2; h++) begin : gen_half
     localparam int FIRST = h * HALF;
@@ -2212,6 +2271,11 @@ module mrg_sched #(
     always_comb begin
       snap_region = choice_region[h];
       snap_mask = pend_word[snap_region];
+      for (int p = 0; p < 2; p++) begin
+        if (clear_late_valid[p] && clear_late_slot[p][9:4] == snap_region) begin
+          snap_mask[clear_late_slot[p][3:0]] = 1'b0;
+        end
+      end
       // A descriptor still waiting in the intake is not read yet
       for (int b = 0; b < 4; b++) begin
         if (desc_wr_valid[b] && desc_wr_addr[8*b+2 +: 6] == snap_region) begin
@@ -2245,12 +2309,12 @@ module mrg_sched #(
               !(lock_active && in_box(snap_region, lock_box))) begin
             d0_valid[h] = 1'b1;
           end
-        end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_valid[lq_head] && !lq_head_buffered &&
+        end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_front_valid && !lq_head_buffered &&
                      !lane_streaming[choice_lane] && job_ready[choice_lane] &&
-                     !(lock_active && in_box(lq_slot[lq_head][9:4], lock_box))) begin
+                     !(lock_active && in_box(lq_front_slot[9:4], lock_box))) begin
           d0_valid[h] = 1'b1;
           d0_kind[h] = KIND_LARGE;
-          d0_slot[h] = lq_slot[lq_head];
+          d0_slot[h] = lq_front_slot;
           lq_take[h] = 1'b1;
         end
       end
@@ -2310,7 +2374,7 @@ module mrg_sched #(
     end
   end
 
-  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 4'd0) & ~lq_valid[lq_head]);
+  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 4'd0) & ~lq_front_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2454,10 +2518,13 @@ module mrg_sched #(
     end
   end
 
-  // Job registers: a rebuild issue takes its half's register directly
+  // Job registers: a rebuild issue takes its half's register directly. The lane is also kept one-hot,
+  // so that its ready flag is found without a select.
+  logic [LANES-1:0] jr_lane_hot [2];
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      jr_leave[h] = ~jr_valid[h] | job_ready[jr_lane[h]];
+      jr_leave[h] = ~jr_valid[h] | (|(job_ready & jr_lane_hot[h]));
     end
   end
 
@@ -2489,6 +2556,7 @@ module mrg_sched #(
           jr_ended[h] <= ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op);
           jr_valid[h] <= 1'b1;
           jr_lane[h] <= rb_lane;
+          jr_lane_hot[h] <= LANES'(1) << rb_lane;
           jr_header[h] <= {1'b0, rb_seq, 1'b1, commit_count, rb_slot, rb_desc[9:0]};
           jr_stream[h] <= 1'b1;
           jr_context[h] <= 1'b0;
@@ -2497,7 +2565,9 @@ module mrg_sched #(
           jr_seq[h] <= rb_seq;
           jr_slot[h] <= rb_slot;
           jr_origin[h] <= rb_desc[19:10];
-        end else if (form_done[h] && !form_dead[h]) begin
+        end else if (form_done[h]) begin
+          // A dead job loads the data registers but not the valid flag, so that the verdict
+          // drives one flop only
           logic [1:0] seq;
           logic       rebuilt;
           if (form_rebuild[h]) begin
@@ -2508,8 +2578,11 @@ module mrg_sched #(
             rebuilt = 1'b0;
           end
           jr_ended[h] <= ends_slot(form_stage[h].slot, next_op_end, next_quarter_op, next_mask_op);
-          jr_valid[h] <= 1'b1;
+          if (!form_dead[h]) begin
+            jr_valid[h] <= 1'b1;
+          end
           jr_lane[h] <= form_stage[h].lane;
+          jr_lane_hot[h] <= LANES'(1) << form_stage[h].lane;
           jr_header[h] <= {1'b0, seq, rebuilt, form_stage[h].count, form_stage[h].slot, form_desc[h][9:0]};
           jr_stream[h] <= ~form_snapshot[h];
           jr_context[h] <= form_stage[h].ctx;
@@ -2565,11 +2638,28 @@ module mrg_sched #(
   assign rebuild_stream_lane = rb_lane;
   assign rebuild_stream_geometry = {rb_desc[25:20], rb_desc[19:15], rb_desc[14:10]};
 
-  // Large queue
+  // Large queue: a ring, with a copy of its head entry in registers of its own, so that the
+  // dispatch choice reads the head without a select and a pop moves only the copy
+  logic [LARGE_DEPTH-1:0] lq_stay;
+  logic [2:0]             lq_head;
+  logic [2:0]             lq_second;
+  logic                   lq_front_stay;
+
+  always_comb begin
+    for (int e = 0; e < LARGE_DEPTH; e++) begin
+      lq_stay[e] = lq_valid[e] & ~ends_slot(lq_slot[e], op_end, op_quarter, op_mask) &
+                   ~(issue_valid & (lq_slot[e] == issue_slot));
+    end
+    lq_second = lq_head + 3'd1;
+    lq_front_stay = lq_front_valid & ~ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &
+                    ~(issue_valid & (lq_front_slot == issue_slot));
+  end
+
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       lq_count <= 4'd0;
       lq_head <= 3'd0;
+      lq_front_valid <= 1'b0;
       large_room <= 1'b0;
       for (int e = 0; e < LARGE_DEPTH; e++) begin
         lq_valid[e] <= 1'b0;
@@ -2577,21 +2667,29 @@ module mrg_sched #(
     end else begin
       logic [3:0] count;
       logic [2:0] tail;
+      logic       first_new;
       count = lq_count - {3'd0, lq_pop};
       tail = lq_head + lq_count[2:0];
-      if (lq_pop) begin
-        lq_head <= lq_head + 3'd1;
-        lq_valid[lq_head] <= 1'b0;
-      end
       for (int e = 0; e < LARGE_DEPTH; e++) begin
-        if (ends_slot(lq_slot[e], op_end, op_quarter, op_mask) || (issue_valid && lq_slot[e] == issue_slot)) begin
-          lq_valid[e] <= 1'b0;
-        end
+        lq_valid[e] <= lq_stay[e] & ~(lq_pop & (lq_head == 3'(e)));
       end
+      if (lq_pop) begin
+        lq_head <= lq_second;
+        lq_front_slot <= lq_slot[lq_second];
+        lq_front_valid <= lq_stay[lq_second] & (count != 4'd0);
+      end else begin
+        lq_front_valid <= lq_front_stay & (count != 4'd0);
+      end
+      first_new = count == 4'd0;
       for (int p = 0; p < 2; p++) begin
         if (alloc_valid[p] && alloc_large[p]) begin
           lq_valid[tail] <= 1'b1;
           lq_slot[tail] <= alloc_slot[10*p +: 10];
+          if (first_new) begin
+            lq_front_slot <= alloc_slot[10*p +: 10];
+            lq_front_valid <= 1'b1;
+            first_new = 1'b0;
+          end
           tail = tail + 3'd1;
           count = count + 4'd1;
         end
