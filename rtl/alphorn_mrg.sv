@@ -73,26 +73,32 @@ module alphorn_mrg #(
   logic rst;
   logic axi_rst;
   logic pix_rst;
+  logic port_open;
+  logic axi_port_open;
+  logic pix_port_open;
 
   mrg_reset_sync u_rst_core (
     .clk       (clk),
     .rst_n_pin (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .port_open (port_open)
   );
 
   mrg_reset_sync u_rst_axi (
     .clk       (axi_clk),
     .rst_n_pin (axi_rst_n),
     .test_mode (test_mode),
-    .rst       (axi_rst)
+    .rst       (axi_rst),
+    .port_open (axi_port_open)
   );
 
   mrg_reset_sync u_rst_pix (
     .clk       (clk),
     .rst_n_pin (pix_rst_n),
     .test_mode (test_mode),
-    .rst       (pix_rst)
+    .rst       (pix_rst),
+    .port_open (pix_port_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -133,6 +139,7 @@ module alphorn_mrg #(
     .rst                  (rst),
     .axi_clk              (axi_clk),
     .axi_rst              (axi_rst),
+    .axi_port_open        (axi_port_open),
     .test_mode            (test_mode),
     .awvalid              (s_axi_awvalid),
     .awready              (s_axi_awready),
@@ -217,7 +224,7 @@ module alphorn_mrg #(
   );
 
   // ---------------------------------------------------------------------------
-  // Pass-through relay stations
+  // Pass-through relay stations; only their block-side ports close from the pin
 
   logic         pix_mid_valid;
   logic         pix_mid_ready;
@@ -227,6 +234,8 @@ module alphorn_mrg #(
     .clk       (clk),
     .rst       (pix_rst),
     .test_mode (test_mode),
+    .in_open   (pix_port_open),
+    .out_open  (1'b1),
     .in_valid  (pix_n_valid),
     .in_ready  (pix_n_ready),
     .in_data   (pix_n_data),
@@ -239,6 +248,8 @@ module alphorn_mrg #(
     .clk       (clk),
     .rst       (pix_rst),
     .test_mode (test_mode),
+    .in_open   (1'b1),
+    .out_open  (pix_port_open),
     .in_valid  (pix_mid_valid),
     .in_ready  (pix_mid_ready),
     .in_data   (pix_mid_data),
@@ -290,12 +301,15 @@ module alphorn_mrg #(
   logic [19:0]    forward_rect;
   logic           forward_parity;
   logic [127:0]   forward_records;
+  logic           cmt_accept;
 
   mrg_commit u_commit (
     .clk            (clk),
     .rst            (rst),
+    .port_open      (port_open),
     .cmt_valid      (cmt_valid),
     .cmt_ready      (cmt_ready),
+    .cmt_accept     (cmt_accept),
     .cmt_last       (cmt_last),
     .cmt_data       (cmt_data),
     .take_commit    (take_commit),
@@ -368,6 +382,7 @@ module alphorn_mrg #(
   mrg_hyp_in u_hyp_in (
     .clk            (clk),
     .rst            (rst),
+    .port_open      (port_open),
     .hyp0_valid     (hyp0_valid),
     .hyp0_ready     (hyp0_ready),
     .hyp0_data      (hyp0_data),
@@ -412,6 +427,7 @@ module alphorn_mrg #(
   mrg_col_in u_col_in (
     .clk          (clk),
     .rst          (rst),
+    .port_open    (port_open),
     .col_valid    (col_valid),
     .col_ready    (col_ready),
     .col_last     (col_last),
@@ -674,6 +690,7 @@ module alphorn_mrg #(
   ) u_list_out (
     .clk           (clk),
     .rst           (rst),
+    .port_open     (port_open),
     .lane_valid    (lane_valid),
     .lane_next     (lane_next),
     .lane_ready    (lane_ready),
@@ -683,7 +700,7 @@ module alphorn_mrg #(
     .kill_slot     (kill_slot),
     .kill_all      (kill_all),
     .cmt_valid     (cmt_valid),
-    .cmt_ready     (cmt_ready),
+    .cmt_accept    (cmt_accept),
     .cmt_data      (cmt_data[27:0]),
     .lst0_valid    (lst0_valid),
     .lst0_ready    (lst0_ready),

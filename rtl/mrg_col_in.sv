@@ -3,6 +3,7 @@
 module mrg_col_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_open,
   input  logic        col_valid,
   output logic        col_ready,
   input  logic        col_last,
@@ -24,6 +25,7 @@ module mrg_col_in (
   logic        read_place;
   logic [1:0]  buffer_count;
   logic        ready_reg;
+  logic        accept;
   logic        take_in;
   logic        take_out;
   logic [1:0]  count_next;
@@ -43,7 +45,8 @@ module mrg_col_in (
   logic [8:0] take_index;
   logic       take_end;
 
-  assign take_in = col_valid & col_ready;
+  assign accept = ready_reg & ~rst;
+  assign take_in = col_valid & accept;
   assign take_out = wr_valid & wr_grant;
   assign count_next = buffer_count + {1'b0, take_in} - {1'b0, take_out};
 
@@ -144,6 +147,7 @@ module mrg_col_in (
   assign wr_addr = {fill_half, fill_index[8], fill_index[7:4], fill_index[3:2]};
   assign wr_data = buffer_data[read_place];
 
-  assign col_ready = ready_reg & ~rst;
+  // Close the port from the reset pin. A record taken by accept before rst rises is cleared by it.
+  assign col_ready = ready_reg & port_open;
 
 endmodule

@@ -3,8 +3,10 @@
 module mrg_commit (
   input  logic           clk,
   input  logic           rst,
+  input  logic           port_open,
   input  logic           cmt_valid,
   output logic           cmt_ready,
+  output logic           cmt_accept,
   input  logic           cmt_last,
   input  logic [127:0]   cmt_data,
   output logic           take_commit,
@@ -133,7 +135,7 @@ module mrg_commit (
   logic [11:0] in_commit_box;
 
   assign in_kind = cmt_data[1:0];
-  assign take = cmt_valid & cmt_ready;
+  assign take = cmt_valid & cmt_accept;
   assign in_box = rect_box(cmt_data[16:12], cmt_data[21:17], cmt_data[24:22], cmt_data[27:25]);
 
   // Commit being received
@@ -156,9 +158,9 @@ module mrg_commit (
   // A beat that waits for cmt_ready will end the slot that it names and, for a CU beat, the slots
   // whose origin its rectangle covers, because valid holds until the transfer. Their lists can be
   // killed while it waits.
-  assign waiting_end = cmt_valid & ~cmt_ready & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
+  assign waiting_end = cmt_valid & ~cmt_accept & ((in_kind == KIND_CU) | (in_kind == KIND_RELEASE));
   assign waiting_slot = cmt_data[11:2];
-  assign waiting_cu = cmt_valid & ~cmt_ready & (in_kind == KIND_CU);
+  assign waiting_cu = cmt_valid & ~cmt_accept & (in_kind == KIND_CU);
   assign take_rect = cmt_data[27:12];
 
 
@@ -258,7 +260,11 @@ module mrg_commit (
     end
   end
 
-  assign cmt_ready = ready_reg & ~rst;
+  // Close the port from the reset pin. The unit and the list output take beats by cmt_accept,
+  // which follows rst, so that the pin reaches no register. A beat taken before rst rises is
+  // cleared by it.
+  assign cmt_accept = ready_reg & ~rst;
+  assign cmt_ready = ready_reg & port_open;
 
   // Head beat fields
   logic [1:0]  head_kind;

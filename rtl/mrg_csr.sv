@@ -5,6 +5,7 @@ module mrg_csr (
   input  logic         rst,
   input  logic         axi_clk,
   input  logic         axi_rst,
+  input  logic         axi_port_open,
   input  logic         test_mode,
 
   input  logic         awvalid,
@@ -193,8 +194,8 @@ module mrg_csr (
 
   // Write channel handshakes; the address and data buffers take nothing while
   // a response waits, so one write is outstanding
-  assign aw_take = awvalid & awready;
-  assign w_take = wvalid & wready;
+  assign aw_take = awvalid & awready_reg & ~axi_rst;
+  assign w_take = wvalid & wready_reg & ~axi_rst;
   assign do_write = aw_full & w_full;
   assign aw_full_next = aw_take | (aw_full & ~do_write);
   assign w_full_next = w_take | (w_full & ~do_write);
@@ -230,7 +231,7 @@ module mrg_csr (
   end
 
   // Read channel handshakes, one read outstanding
-  assign ar_take = arvalid & arready;
+  assign ar_take = arvalid & arready_reg & ~axi_rst;
   assign do_read = ar_full & ~rvalid_reg;
   assign ar_full_next = ar_take | (ar_full & ~do_read);
   assign rvalid_next = do_read | (rvalid_reg & ~rready);
@@ -259,12 +260,13 @@ module mrg_csr (
     end
   end
 
-  // Refuse transfers while in reset
-  assign awready = awready_reg & ~axi_rst;
-  assign wready = wready_reg & ~axi_rst;
-  assign arready = arready_reg & ~axi_rst;
-  assign bvalid = bvalid_reg & ~axi_rst;
-  assign rvalid = rvalid_reg & ~axi_rst;
+  // Close the channels from the reset pin. The handshakes above follow axi_rst, so that the pin
+  // reaches no register. The master shares the reset and drives no valid meanwhile.
+  assign awready = awready_reg & axi_port_open;
+  assign wready = wready_reg & axi_port_open;
+  assign arready = arready_reg & axi_port_open;
+  assign bvalid = bvalid_reg & axi_port_open;
+  assign rvalid = rvalid_reg & axi_port_open;
   assign bresp = 2'b00;
   assign rresp = 2'b00;
   assign rdata = rdata_reg;

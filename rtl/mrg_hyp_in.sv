@@ -3,6 +3,7 @@
 module mrg_hyp_in (
   input  logic           clk,
   input  logic           rst,
+  input  logic           port_open,
   input  logic           hyp0_valid,
   output logic           hyp0_ready,
   input  logic [47:0]    hyp0_data,
@@ -121,8 +122,10 @@ module mrg_hyp_in (
   assign port_valid[1] = hyp1_valid;
   assign port_data[0] = hyp0_data[36:0];
   assign port_data[1] = hyp1_data[36:0];
-  assign hyp0_ready = ready_reg[0] & ~rst;
-  assign hyp1_ready = ready_reg[1] & ~rst;
+  // Close the ports from the reset pin. The queues go on by rst, which rises two or three edges
+  // later, and a request that they take meanwhile is cleared by it.
+  assign hyp0_ready = ready_reg[0] & port_open;
+  assign hyp1_ready = ready_reg[1] & port_open;
 
   // Pick stage: a free slot is chosen for the head and checked and taken one cycle later.
   // While the head holds a pick, the next request is picked for, assuming the head is taken.

@@ -5,6 +5,7 @@ module mrg_list_out #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_open,
   input  logic [LANES-1:0]     lane_valid,
   input  logic [LANES-1:0]     lane_next,
   output logic [LANES-1:0]     lane_ready,
@@ -14,7 +15,7 @@ module mrg_list_out #(
   input  logic [19:0]          kill_slot,
   input  logic                 kill_all,
   input  logic                 cmt_valid,
-  input  logic                 cmt_ready,
+  input  logic                 cmt_accept,
   input  logic [27:0]          cmt_data,
   output logic                 lst0_valid,
   input  logic                 lst0_ready,
@@ -130,7 +131,7 @@ module mrg_list_out #(
   logic        beat_last;
   logic [27:0] beat_last_data;
 
-  assign beat_now = cmt_valid & cmt_ready;
+  assign beat_now = cmt_valid & cmt_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -370,8 +371,9 @@ module mrg_list_out #(
       end
     end
 
-    // Refuse transfers while in reset
-    assign port_valid[p] = held & ~rst;
+    // Close the port from the reset pin. The port register still follows rst, so a list can leave
+    // it unseen before rst rises, and the reset drops every list in flight anyway.
+    assign port_valid[p] = held & port_open;
     assign port_data[p] = ~held_n;
   end
 

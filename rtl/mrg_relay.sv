@@ -4,6 +4,8 @@ module mrg_relay (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
+  input  logic         in_open,
+  input  logic         out_open,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [255:0] in_data,
@@ -20,6 +22,8 @@ module mrg_relay (
   logic main_valid;
   logic aux_valid;
   logic ready_reg;
+  logic accept;
+  logic offer;
   logic take_in;
   logic take_out;
   logic main_free;
@@ -38,8 +42,10 @@ module mrg_relay (
   );
 
   // Handshakes
-  assign take_in = in_valid & in_ready;
-  assign take_out = out_valid & out_ready;
+  assign accept = ready_reg & ~rst;
+  assign offer = main_valid & ~rst;
+  assign take_in = in_valid & accept;
+  assign take_out = offer & out_ready;
 
   // Steer beats between the two places
   assign main_free = ~main_valid | take_out;
@@ -94,8 +100,10 @@ module mrg_relay (
     assign out_data[s*SLICE_BITS +: SLICE_BITS] = main_data;
   end
 
-  // Refuse transfers while in reset
-  assign in_ready = ready_reg & ~rst;
-  assign out_valid = main_valid & ~rst;
+  // Close the sides that are block ports from the reset pin. The station itself follows rst, so
+  // that the pin reaches no register, and a beat that moves before rst rises is lost to the
+  // reset, as the bus owner's protocol allows.
+  assign in_ready = ready_reg & in_open;
+  assign out_valid = main_valid & out_open;
 
 endmodule

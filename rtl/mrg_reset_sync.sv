@@ -4,7 +4,8 @@ module mrg_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic port_open
 );
 
   logic rst_n_sync;
@@ -20,5 +21,10 @@ module mrg_reset_sync (
 
   // Bypass the synchronizer in test mode so that the pin controls reset directly
   assign rst = test_mode ? ~rst_n_pin : ~rst_n_sync;
+
+  // Close the domain's ports from the pin itself, and open them with the synchronized release.
+  // This is a net of its own, apart from rst and its tree, so that each port sees the pin
+  // through a few gates.
+  assign port_open = rst_n_pin & (test_mode | rst_n_sync);
 
 endmodule
