@@ -102,6 +102,18 @@ set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay 666.667 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# Each pin also closes its domain's ready and valid ports through a few gates. The bound above
+# covers those paths less the port's output delay (396.7 ps to the hypothesis and commit ports,
+# 366.7 ps to the list ports, 336.7 ps to the collocated and pass-through ports), so that a pin
+# that falls at an edge has the ports low at the far side by the next edge.
+# The AXI ports are cut for setup, because their 667 ps output delay leaves nothing under a bound
+# of one core period. A rise of axi_rst_n never reaches them, because the synchronizer's second
+# flop holds them low for two more axi_clk edges and the timed path from that flop opens them. A
+# fall decides no transfer, because the AXI master shares this reset and drives no valid while it
+# is low.
+set_false_path -setup -from [get_ports axi_rst_n] \
+    -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+
 # Sensor
 # The code and its toggle are read only after the toggle has passed four axi_clk stages, so
 # their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where

@@ -54,6 +54,15 @@ set_input_delay {*}$axi -min 0.0 $inputs
 set_output_delay {*}$axi -max 5000.0 $outputs
 set_output_delay {*}$axi -min 0.0 $outputs
 
+# Port gates
+# test_mode and the reset pins reach the ready and valid ports through the port gates alone, and
+# no such path fits the 5 ns in and 5 ns out of a shift period. They are cut for setup and keep
+# their hold check. None of them switches while the chains shift, because test_mode stays 1 and
+# every reset pin is held high for the whole shift.
+set_false_path -setup -from [get_ports {test_mode rst_n axi_rst_n pix_rst_n}] \
+    -to [get_ports {hyp0_ready hyp1_ready cmt_ready lst0_valid lst1_valid col_ready pix_n_ready pix_s_valid
+        s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+
 # Sensor
 # The code and its toggle are read only after the toggle has passed four axi_clk stages, so
 # their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
