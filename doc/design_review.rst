@@ -6,10 +6,13 @@ The plan was reviewed twice against the requirements, and the protocol models th
 hypothesis protocol (rows M1 to M4). Rows L1 to L5 come from the testbench, the timing and the
 synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test
 or run that covers it. The column *covered by* names the test that covers the row, and a row is
-closed only once that test passes. The protocol models pass, and so do all nine bench runs. The
-rebuild latency that test=rebuild and test=workload measure still misses its 20-cycle bound under
-load, so R3 and S3 stay open, and the sustained rate of test=workload is below its bound for the
-same cause (see the Alphorn-MRG specification, Status of the RTL).
+closed only once that test passes. The protocol models pass, and so do seven of the nine bench
+runs. test=resets and test=passthrough fail only at the instants at which a reset pin falls,
+because the testbench still expects every ready and valid output to move at clock edges alone,
+which R10's fix no longer holds for. The rebuild latency that test=rebuild and test=workload
+measure still misses its 20-cycle bound under load, so R3 and S3 stay open, and the sustained rate
+of test=workload is below its bound for the same cause (see the Alphorn-MRG specification, Status
+of the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +95,9 @@ same cause (see the Alphorn-MRG specification, Status of the RTL).
        transfer is counted while intake resets. A gated register bank never sees an AXI reset
        alone.
      - serious
-     - All clock gates enabled during reset. Port gating from the reset synchronizer, made fully
-       synchronous by S4.
+     - All clock gates enabled during reset. Each domain's ready and valid outputs are gated with
+       its reset pin ANDed with the synchronizer's second flop, on a net apart from the reset
+       tree, so they fall with the pin and stay low until the domain leaves reset.
      - test=resets, scripts/xprop_sim
    * - R11
      - An AXI reset alone and scan shift both move trim and enable while the sensor is enabled.
@@ -143,8 +147,10 @@ same cause (see the Alphorn-MRG specification, Status of the RTL).
      - A reset asserted 10 ps before an edge drops ready and valid inside mode decision's setup
        window, and an AXI reset reaches running core logic without a synchronizer.
      - serious
-     - Fully synchronous two-flop synchronizers, with port gating and the domain's reset from the
-       same flop. The delay from the pin to the ports closing is specified.
+     - Fully synchronous two-flop synchronizers drive each domain's reset, and no register sees a
+       raw reset pin. Since R10's fix the ports close from the pin itself, so a fall just before
+       an edge can still reach mode decision inside its setup window. The bound from the pin to
+       the ports is specified, and the AXI master takes ``axi_rst_n`` as its own reset.
      - test=resets, scripts/xprop_sim
    * - S5
      - Purging a presented stale list breaks valid/ready, and keeping it gives mode decision a

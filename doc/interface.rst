@@ -10,7 +10,7 @@ specification (List building rules, Hypothesis lifecycle).
 On each valid/ready port a transfer happens at a rising edge of the port's clock at which valid
 and ready are both 1. Once a sender raises valid, it keeps valid high and the data stable until the
 transfer. This holds for you and for the block. The block's ready and valid outputs come from
-registers and never depend combinationally on an input.
+registers and depend combinationally on no input but their domain's reset pin (see `Resets`_).
 
 Ports
 =====
@@ -348,19 +348,25 @@ Where requests meet
 Resets
 ======
 
-Each reset pin passes a two-flop synchronizer whose second flop both resets its domain and closes
-that domain's ports (ready and valid outputs 0). Hold a reset pin low for at least 4 cycles of its
-clock with the clock running.
+A reset pin closes its domain's ports (ready and valid outputs 0) as soon as it falls, between
+clock edges too. It also passes a two-flop synchronizer whose second flop resets the domain and
+keeps the ports closed until the domain leaves reset. Hold a reset pin low for at least 4 cycles of
+its clock with the clock running.
 
 =========================  =====================================================================
 event                      cycle
 =========================  =====================================================================
-pin falls in cycle k       the last transfer the domain can take is at edge k+2 (k+3 if the
-                           fall is inside the first flop's setup window), and it is then
-                           cleared by the reset
-pin rises in cycle m       the domain leaves reset after edge m+2 (m+3 at most), and a
-                           transfer at the next edge is accepted
+pin falls in cycle k       the ports fall with the pin. A transfer can still happen at edge
+                           k+1 if the pin fell late in cycle k, and none happens from edge
+                           k+2 on.
+pin rises in cycle m       the ports stay low until the domain leaves reset after edge m+2
+                           (m+3 at most), and a transfer at the next edge is accepted.
 =========================  =====================================================================
+
+Only transfers at the port count. Whatever the domain took or held before its reset is cleared,
+and a word that you still hold is offered again after the reset. ``axi_rst_n`` is the interface
+reset of the AXI4-Lite port, so your master must be reset with it and drive no valid while it is
+low.
 
 After a reset the ready outputs of the domain are 1 from its first cycle out of reset (``col_ready``
 for the first set into half 0), and its valid outputs are 0.

@@ -654,16 +654,24 @@ insertion delay within 20 ps at SS and FF. The ``axi_clk`` tree gets a delay cha
 sized after clock-tree synthesis.
 
 Each domain has a reset synchronizer of two flops whose first flop samples the reset pin. The
-second flop drives both the domain's synchronous reset and the gating of its ports' ready and valid
-outputs, so the ports close in the same cycle as the logic enters reset. No flop has an
-asynchronous reset. All clock gates of a domain are enabled while it is in reset. Hold a reset pin low
-for at least 4 cycles of its clock with the clock running.
+second flop drives the domain's synchronous reset. Every ready and valid output of the domain's
+ports is gated with ``port_open``, which is the pin ANDed with the second flop (the pin alone in
+test mode). A port therefore closes as soon as the pin falls, and the second flop holds it closed
+until the domain leaves reset. ``port_open`` is a net of its own with a few loads per port,
+kept apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no register
+but the synchronizer's first flop. All clock gates of a domain are enabled while it is in reset.
+Hold a reset pin low for at least 4 cycles of its clock with the clock running.
 
-If a reset pin falls in cycle k (between edges k and k+1), the first flop takes it at edge k+1, or
-at edge k+2 if the fall lands in its setup window. The ports close after the next edge, so the last
-transfer that the domain can take is at edge k+2 (k+3 at most). That transfer is taken by logic
-not yet in reset and then cleared by the reset. When the pin rises in cycle m, the domain leaves
-reset after edge m+2 (m+3 at most), and a transfer at the following edge is accepted.
+If a reset pin falls in cycle k (between edges k and k+1), the domain's ports fall with it. The
+path from the pin to a port of the core or the pass-through is bounded by one ``clk`` period less
+the port's output delay, so a transfer can still happen at edge k+1, depending on where in cycle k
+the pin fell, but none from edge k+2 on. The first flop takes the fall at edge k+1 (k+2 if the fall
+lands in its setup window), and the logic enters reset after edge k+2 (k+3 at most). Until then the
+logic behind a port may still take or hand on a word that the port no longer shows, and the reset
+clears it. ``axi_rst_n`` is the AXI4-Lite interface reset and resets the master too, which drives
+no valid while it is low, so the timing of the fall at the AXI port decides nothing. When the pin
+rises in cycle m, the ports stay closed until the domain leaves reset after edge m+2 (m+3 at most),
+and a transfer at the following edge is accepted.
 
 .. list-table::
    :header-rows: 1
