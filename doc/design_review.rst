@@ -147,10 +147,11 @@ of the RTL).
      - A reset asserted 10 ps before an edge drops ready and valid inside mode decision's setup
        window, and an AXI reset reaches running core logic without a synchronizer.
      - serious
-     - Fully synchronous two-flop synchronizers drive each domain's reset, and no register sees a
-       raw reset pin. Since R10's fix the ports close from the pin itself, so a fall just before
-       an edge can still reach mode decision inside its setup window. The bound from the pin to
-       the ports is specified, and the AXI master takes ``axi_rst_n`` as its own reset.
+     - Fully synchronous two-flop synchronizers drive each domain's reset, and no register but
+       their first stage sees a raw reset pin. Since R10's fix the ports close from the pin itself,
+       so a fall just before an edge can still reach mode decision inside its setup window. The
+       bound from the pin to the ports is specified, and the AXI master takes ``axi_rst_n`` as its
+       own reset.
      - test=resets, scripts/xprop_sim
    * - S5
      - Purging a presented stale list breaks valid/ready, and keeping it gives mode decision a

@@ -657,10 +657,10 @@ Each domain has a reset synchronizer of two flops whose first flop samples the r
 second flop drives the domain's synchronous reset. Every ready and valid output of the domain's
 ports is gated with ``port_open``, which is the pin ANDed with the second flop (the pin alone in
 test mode). A port therefore closes as soon as the pin falls, and the second flop holds it closed
-until the domain leaves reset. ``port_open`` is a net of its own with a few loads per port,
-kept apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no register
-but the synchronizer's first flop. All clock gates of a domain are enabled while it is in reset.
-Hold a reset pin low for at least 4 cycles of its clock with the clock running.
+until the domain leaves reset. The pin and the second flop reach each port through a few gates of
+its own, apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no
+register but the synchronizer's first flop. All clock gates of a domain are enabled while it is in
+reset. Hold a reset pin low for at least 4 cycles of its clock with the clock running.
 
 If a reset pin falls in cycle k (between edges k and k+1), the domain's ports fall with it. The
 path from the pin to a port of the core or the pass-through is bounded by one ``clk`` period less
