@@ -258,8 +258,8 @@ module alphorn_mrg_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Reset tracking: ready and valid outputs are low from the second rising edge
-  // after a reset pin falls until the domain leaves reset
+  // Reset tracking: ready and valid outputs are low from the instant a reset pin falls
+  // until the domain leaves reset, two or three edges after the pin rises
 
   int rst_fall[3] = '{default: 0};
   int rst_rise[3] = '{default: 0};
@@ -308,7 +308,7 @@ module alphorn_mrg_tb;
 
   function automatic bit forced_low(int d);
     if (pin_of(d) !== 1'b1) begin
-      return rst_fall[d] >= 3;
+      return 1;
     end
     return rst_fall[d] >= 2 && rst_rise[d] >= 1 && rst_rise[d] <= 2;
   endfunction
@@ -317,14 +317,48 @@ module alphorn_mrg_tb;
     return rst_fall[d] > 0;
   endfunction
 
-  function automatic void expect_low(int d, string name, logic v);
+  function automatic void expect_low(string name, logic v, string when);
     if (v !== 1'b0) begin
-      fail($sformatf("%s is %b while its domain is in reset", name, v));
+      fail($sformatf("%s is %b %s", name, v, when));
     end
   endfunction
 
+  // Ready and valid outputs of one domain
+  function automatic logic [5:0] ports_of(int d);
+    case (d)
+      CORE: return {lst_valid, col_ready, cmt_ready, hyp_ready};
+      AXI: return {1'b0, s_axi_rvalid, s_axi_arready, s_axi_bvalid, s_axi_wready, s_axi_awready};
+      default: return {4'b0, pix_s_valid, pix_n_ready};
+    endcase
+  endfunction
+
+  function automatic void expect_closed(int d, string when);
+    case (d)
+      CORE: begin
+        expect_low("hyp0_ready", hyp_ready[0], when);
+        expect_low("hyp1_ready", hyp_ready[1], when);
+        expect_low("cmt_ready", cmt_ready, when);
+        expect_low("col_ready", col_ready, when);
+        expect_low("lst0_valid", lst_valid[0], when);
+        expect_low("lst1_valid", lst_valid[1], when);
+      end
+      AXI: begin
+        expect_low("s_axi_awready", s_axi_awready, when);
+        expect_low("s_axi_wready", s_axi_wready, when);
+        expect_low("s_axi_bvalid", s_axi_bvalid, when);
+        expect_low("s_axi_arready", s_axi_arready, when);
+        expect_low("s_axi_rvalid", s_axi_rvalid, when);
+      end
+      default: begin
+        expect_low("pix_n_ready", pix_n_ready, when);
+        expect_low("pix_s_valid", pix_s_valid, when);
+      end
+    endcase
+  endfunction
+
   // Ready and valid outputs are registered, so they move only at clock edges; inputs are
-  // driven 40 ps after the edge, where a combinational path would show
+  // driven 40 ps after the edge, where a combinational path would show. The one exception
+  // is a reset pin, which closes its domain's ports the instant it falls.
   realtime last_edge = 0.0;
   int between_edges = 0;
 
@@ -332,12 +366,31 @@ module alphorn_mrg_tb;
     last_edge = $realtime;
   end
 
-  always @(hyp_ready or cmt_ready or col_ready or lst_valid or pix_n_ready or pix_s_valid or s_axi_awready or
-           s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
-    if ($realtime > 1.0 && $realtime != last_edge && between_edges < 5) begin
-      between_edges++;
-      fail($sformatf("a ready or valid output moved between clock edges at %0.3f ns", $realtime));
+  // Judge a move 1 ps later, when every port gated by the same pin has settled
+  task automatic moved_between_edges(int d);
+    realtime moved;
+    moved = $realtime;
+    #0.001;
+    if (moved <= 1.0 || moved == last_edge || between_edges >= 5) begin
+      return;
     end
+    if (pin_of(d) !== 1'b1 && ports_of(d) === '0) begin
+      return;
+    end
+    between_edges++;
+    fail($sformatf("a ready or valid output moved between clock edges at %0.3f ns", moved));
+  endtask
+
+  always @(hyp_ready or cmt_ready or col_ready or lst_valid) begin
+    moved_between_edges(CORE);
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+    moved_between_edges(AXI);
+  end
+
+  always @(pix_n_ready or pix_s_valid) begin
+    moved_between_edges(PIX);
   end
 
   // ---------------------------------------------------------------------------
@@ -1049,23 +1102,13 @@ module alphorn_mrg_tb;
       track_reset(AXI);
     end
     if (forced_low(CORE)) begin
-      expect_low(CORE, "hyp0_ready", hyp_ready[0]);
-      expect_low(CORE, "hyp1_ready", hyp_ready[1]);
-      expect_low(CORE, "cmt_ready", cmt_ready);
-      expect_low(CORE, "col_ready", col_ready);
-      expect_low(CORE, "lst0_valid", lst_valid[0]);
-      expect_low(CORE, "lst1_valid", lst_valid[1]);
+      expect_closed(CORE, "while its domain is in reset");
     end
     if (forced_low(PIX)) begin
-      expect_low(PIX, "pix_n_ready", pix_n_ready);
-      expect_low(PIX, "pix_s_valid", pix_s_valid);
+      expect_closed(PIX, "while its domain is in reset");
     end
-    if (axi_edge && forced_low(AXI)) begin
-      expect_low(AXI, "s_axi_awready", s_axi_awready);
-      expect_low(AXI, "s_axi_wready", s_axi_wready);
-      expect_low(AXI, "s_axi_bvalid", s_axi_bvalid);
-      expect_low(AXI, "s_axi_arready", s_axi_arready);
-      expect_low(AXI, "s_axi_rvalid", s_axi_rvalid);
+    if (forced_low(AXI) && (axi_edge || axi_rst_n !== 1'b1)) begin
+      expect_closed(AXI, "while its domain is in reset");
     end
 
     // The core forgets everything once its reset has taken hold
@@ -1241,10 +1284,30 @@ module alphorn_mrg_tb;
     plan_y.delete();
   endfunction
 
+  // Check a domain's ports 5 ps after its reset pin fell and 5 ps before its next edge
+  task automatic closed_after_fall(int d, string pin);
+    realtime next_edge;
+    next_edge = last_edge + period_ns;
+    if (d == AXI && axi_clk === 1'b1) begin
+      next_edge = next_edge + period_ns;
+    end
+    #0.005;
+    expect_closed(d, $sformatf("5 ps after %s fell", pin));
+    #(next_edge - 0.005 - $realtime);
+    expect_closed(d, $sformatf("5 ps before the domain's next edge after %s fell", pin));
+  endtask
+
   task automatic pulse_reset(int d, int cycles_low, real fraction = 0.37);
     int k;
+    string pin;
     @(tick_ev);
     #(period_ns * fraction);
+    pin = (d == CORE) ? "rst_n" : (d == AXI) ? "axi_rst_n" : "pix_rst_n";
+    note($sformatf("%s falls %0.0f ps after the edge, %0d of its ready and valid outputs high", pin,
+                   1000.0 * ($realtime - last_edge), $countones(ports_of(d))));
+    fork
+      closed_after_fall(d, pin);
+    join_none
     case (d)
       CORE: begin
         rst_n = 1'b0;
