@@ -327,7 +327,8 @@ module mrg_hyp_in (
           loser_now = 1'b1;
           eval_now = 1'b0;
         end
-        if (ctu_end) begin
+        // Places beyond the count hold old flags, so a reset clears the evaluation flags too
+        if (ctu_end || rst) begin
           eval_now = 1'b0;
         end
         entry_data[p][e] <= data_now;
