@@ -337,6 +337,63 @@ module mrg_ctx_hub #(
   logic [2:0]  fill_dx [CHANNELS];
   logic [2:0]  fill_dy [CHANNELS];
 
+  // Stream requests are registered with their channel and start in the next cycle, so that the
+  // scheduler's choice does not reach the read ports in one cycle
+  logic                        rebuild_pend_valid;
+  logic [$clog2(CHANNELS)-1:0] rebuild_pend_channel;
+  logic [3:0]                  rebuild_pend_lane;
+  logic [15:0]                 rebuild_pend_geometry;
+  logic                        large_pend_valid;
+  logic [$clog2(CHANNELS)-1:0] large_pend_channel;
+  logic [3:0]                  large_pend_lane;
+  logic [15:0]                 large_pend_geometry;
+  logic [CHANNELS-1:0]         stream_busy;
+  logic [CHANNELS-1:0]         take_rebuild;
+  logic [CHANNELS-1:0]         take_large;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      stream_busy[c] = stream_active[c] | (rebuild_pend_valid & (rebuild_pend_channel == c)) |
+                       (large_pend_valid & (large_pend_channel == c));
+    end
+    take_rebuild = '0;
+    take_large = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (rebuild_stream_valid && rebuild_stream_lane[3:2] == 2'(r)) begin
+        if (!stream_busy[2*r]) begin
+          take_rebuild[2*r] = 1'b1;
+        end else if (!stream_busy[2*r+1]) begin
+          take_rebuild[2*r+1] = 1'b1;
+        end
+      end
+      if (large_stream_valid && large_stream_lane[3:2] == 2'(r) && !stream_busy[2*r+1] && !take_rebuild[2*r+1]) begin
+        take_large[2*r+1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rebuild_pend_valid <= 1'b0;
+      large_pend_valid <= 1'b0;
+    end else begin
+      rebuild_pend_valid <= |take_rebuild;
+      large_pend_valid <= |take_large;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (take_rebuild[c]) begin
+        rebuild_pend_channel <= c[$clog2(CHANNELS)-1:0];
+      end
+      if (take_large[c]) begin
+        large_pend_channel <= c[$clog2(CHANNELS)-1:0];
+      end
+    end
+    rebuild_pend_lane <= rebuild_stream_lane;
+    rebuild_pend_geometry <= rebuild_stream_geometry;
+    large_pend_lane <= large_stream_lane;
+    large_pend_geometry <= large_stream_geometry;
+  end
+
   // Task starts in this cycle
   logic [CHANNELS-1:0] start_rebuild;
   logic [CHANNELS-1:0] start_large;
@@ -346,17 +403,11 @@ module mrg_ctx_hub #(
     start_rebuild = '0;
     start_large = '0;
     start_fill = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_rebuild[c] = rebuild_pend_valid & (rebuild_pend_channel == c);
+      start_large[c] = large_pend_valid & (large_pend_channel == c);
+    end
     for (int r = 0; r < ROWS; r++) begin
-      if (rebuild_stream_valid && rebuild_stream_lane[3:2] == 2'(r)) begin
-        if (!stream_active[2*r]) begin
-          start_rebuild[2*r] = 1'b1;
-        end else if (!stream_active[2*r+1]) begin
-          start_rebuild[2*r+1] = 1'b1;
-        end
-      end
-      if (large_stream_valid && large_stream_lane[3:2] == 2'(r) && !stream_active[2*r+1] && !start_rebuild[2*r+1]) begin
-        start_large[2*r+1] = 1'b1;
-      end
       if (fill_valid && fill_lane[3:2] == 2'(r)) begin
         if (!fill_active[2*r]) begin
           start_fill[2*r] = 1'b1;
@@ -367,12 +418,12 @@ module mrg_ctx_hub #(
     end
   end
 
-  assign large_stream_accept = |start_large;
+  assign large_stream_accept = |take_large;
 
   for (genvar r = 0; r < ROWS; r++) begin : gen_rooms
     assign fill_room[r] = ~fill_active[2*r] | ~fill_active[2*r+1];
-    assign rebuild_room[r] = ~stream_active[2*r] | ~stream_active[2*r+1];
-    assign large_room_row[r] = ~stream_active[2*r+1];
+    assign rebuild_room[r] = ~stream_busy[2*r] | ~stream_busy[2*r+1];
+    assign large_room_row[r] = ~stream_busy[2*r+1];
   end
 
   // Compute the first words of tasks that can start
@@ -385,8 +436,8 @@ module mrg_ctx_hub #(
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      rebuild_first[k] = stream_source(rebuild_stream_geometry, 3'(k), ctu_x, ctu_next, cur_half);
-      large_first[k] = stream_source(large_stream_geometry, 3'(k), ctu_x, ctu_next, cur_half);
+      rebuild_first[k] = stream_source(rebuild_pend_geometry, 3'(k), ctu_x, ctu_next, cur_half);
+      large_first[k] = stream_source(large_pend_geometry, 3'(k), ctu_x, ctu_next, cur_half);
     end
     fill_first = fill_source(fill_region, 3'd0, 3'd0, 1'b0, ctu_x, ctu_next, cur_half);
   end
@@ -403,7 +454,7 @@ module mrg_ctx_hub #(
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       stream_now[c] = stream_active[c] | start_rebuild[c] | start_large[c];
-      stream_now_lane[c] = stream_active[c] ? stream_lane[c] : (start_rebuild[c] ? rebuild_stream_lane[1:0] : large_stream_lane[1:0]);
+      stream_now_lane[c] = stream_active[c] ? stream_lane[c] : (start_rebuild[c] ? rebuild_pend_lane[1:0] : large_pend_lane[1:0]);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       logic conflict;
@@ -512,8 +563,8 @@ module mrg_ctx_hub #(
     for (int c = 0; c < CHANNELS; c++) begin
       if (start_rebuild[c] || start_large[c]) begin
         stream_rebuild[c] <= start_rebuild[c];
-        stream_lane[c] <= start_rebuild[c] ? rebuild_stream_lane[1:0] : large_stream_lane[1:0];
-        stream_geometry[c] <= start_rebuild[c] ? rebuild_stream_geometry : large_stream_geometry;
+        stream_lane[c] <= start_rebuild[c] ? rebuild_pend_lane[1:0] : large_pend_lane[1:0];
+        stream_geometry[c] <= start_rebuild[c] ? rebuild_pend_geometry : large_pend_geometry;
         stream_word[c] <= {2'b00, grant[c]};
       end else if (stream_active[c] && grant[c]) begin
         stream_word[c] <= stream_word[c] + 3'd1;
@@ -559,6 +610,9 @@ module mrg_ctx_hub #(
         if (stream_active[c] && stream_lane[c] == 2'(l)) begin
           lane_streaming[l] = 1'b1;
         end
+      end
+      if ((rebuild_pend_valid && rebuild_pend_lane == 4'(l)) || (large_pend_valid && large_pend_lane == 4'(l))) begin
+        lane_streaming[l] = 1'b1;
       end
     end
   end
