@@ -40,7 +40,9 @@ set_layout_estimate -figures [list leak_price $leak_price]
 read_rtl -top alphorn_mrg {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
-synthesize -effort high -stages $out_dir/stages
+# Build for speed: at the default goal the block misses the clock by an estimate and is then
+# built to a slower period throughout
+synthesize -effort high -goal speed -stages $out_dir/stages
 report_results
 report_cell_usage
 write_netlist -flat $out_dir/synth.v

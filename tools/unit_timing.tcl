@@ -42,9 +42,13 @@ puts $sdc "set_clock_uncertainty 20 \[get_clocks clk\]"
 close $sdc
 read_sdc $out_dir/unit.sdc
 
-synthesize -effort high -stages $out_dir/stages
+# Build for speed: at the default goal the block misses the clock by an estimate and is then
+# built to a slower period throughout
+synthesize -effort high -goal speed -stages $out_dir/stages
 report_results
 
-# The worst endpoints, and the full paths of the worst few, into the log
+# What the layout estimate rests on, then the worst endpoints and the full paths of the worst few,
+# into the log
+report_estimate -path_count 4
 report_checks -path_count 400 -format end -digits 1
 report_checks -group_path_count 12 -format full -digits 1
