@@ -527,23 +527,25 @@ first carries the rebuilt list.
      - the group compared with the four registered rectangles, first dependant found, its lists
        killed and its rebuild register loaded
    * - 5
-     - rebuild register: stream started at the hub (C0 addressed), job register loaded, build
+     - rebuild register: stream request registered at the hub, job register loaded, build
        sequence update queued
    * - 6
-     - lane takes the job (the kill of the dependant's older lists reached the lanes in cycle 5)
-   * - 7 to 13
+     - stream started at the hub (C0 addressed); lane takes the job (the kill of the dependant's
+       older lists reached the lanes in cycle 5)
+   * - 8 to 14
      - records C0, C1, B1, A1, B0, A0, B2 reach the lane, one per cycle, with forwarding
-   * - 18
-     - lane output register, 5 cycles after the last record
    * - 19
+     - lane output register, 5 cycles after the last record
+   * - 20
      - ``lstN_valid`` high with the rebuilt list
 
-The path takes 19 of the 20 cycles. The evaluator register in cycle 3 was added for the clock: it
-takes the source choice and the group's far edges out of the comparison's cycle. It holds when the first group read finds a dependant, the
-rebuild lane is free and no earlier search is still running. Each group read before the first
-dependant adds a cycle, so a commit whose first dependant comes in the fourth group or later misses
-the bound (see `Limitations`_). Any pipeline stage added to this path for timing comes out of the
-margin. In test=rebuild the shortest rebuilds take 19 cycles.
+The path takes all 20 cycles. It holds when the first group read finds a dependant, the rebuild
+lane is free and no earlier search is still running. Each group read before the first dependant
+adds a cycle, so a commit whose first dependant comes in the second group or later misses the
+bound (see `Limitations`_). The evaluator register in cycle 3 and the hub's stream request register
+in cycle 5 were added for the clock. The first takes the source choice and the group's far edges
+out of the comparison's cycle, and the second keeps the lanes' ready flags, which the scheduler's
+stream choice reads, out of the hub's read arbitration. In test=rebuild the shortest rebuilds take 20 cycles.
 
 Memories
 ========
@@ -769,7 +771,7 @@ sensor toggle and droop      666.667 ps from the sensor's pins to the ``axi_clk`
 sensor code                  200 ps from the sensor's pins to the code register
 droop alarm                  150 ps from the sensor pin to the port, at SS and FF
 memory read                  about 240 ps (estimate), data registered next to the macro
-rebuild                      20 cycles, 19 used (see `Rebuild latency`_)
+rebuild                      20 cycles, 20 used (see `Rebuild latency`_)
 corners                      SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, 20 ps setup and
                              8 ps hold uncertainty
 threshold voltage            SLVT at most 28% of cells, LVT unrestricted
@@ -791,7 +793,13 @@ Limitations
 * Losers are detected only by their origin. A hypothesis that overlaps a committed CU with its
   origin outside it stays live, and you must release it.
 * The 20-cycle rebuild bound holds when the search finds a dependant in its first slot group read.
-  Each earlier group without one adds a cycle, and the margin takes two.
+  Each earlier group without one adds a cycle, and no margin is left.
+* The kill of a dependant's lists races its lanes. A list whose snapshot the hub patched with a
+  commit's records, but whose header carries the count before that commit, is correct only if the
+  search kills it before it reaches an output register. The search path therefore takes no further
+  pipeline stage: a register between the descriptor read and the comparison beyond the evaluator
+  register, or one between the verdict and the kill, let such lists through in test=workload and
+  test=directed ("candidates differ" on lists with build sequence 0).
 * A core reset withdraws presented lists.
 
 Protocol models

@@ -2633,7 +2633,7 @@ module mrg_sched #(
     end
   end
 
-  // Rebuild stream: the hub starts reading in the issue cycle
+  // Rebuild stream: the hub registers the request in the issue cycle and starts reading in the next
   assign rebuild_stream_valid = rb_issue;
   assign rebuild_stream_lane = rb_lane;
   assign rebuild_stream_geometry = {rb_desc[25:20], rb_desc[19:15], rb_desc[14:10]};
