@@ -28,6 +28,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.2 -pitch 21.6 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.4
 
+# Add an M7 pair under the outermost M9 pair at each side, each strap centred on its M9 strap.
+# The regular M7 straps start 16 to 18 um in from the core's edges, and without these the cells
+# at the edges draw their current over that length of M6.
+set last_pair [expr {int(floor(($core_w - 5.4 - 3.6) / 21.6))}]
+foreach offset [list 5.4 [expr {5.4 + $last_pair * 21.6}]] {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.256 -pitch 21.6 -offset $offset -number_of_straps 1
+}
+
 # Halve the M5 pitch over the lane array, which holds the sensor too
 set first [expr {int(ceil((0.29 * $core_w - 3.24) / 4.32))}]
 set last [expr {int(floor((0.78 * $core_w - 3.24) / 4.32))}]
