@@ -283,6 +283,14 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - 2531
      - -
      - 36006
+   * - place-7
+     - placement, M7 straps at the core's edges, static drop (place-7)
+     - -1130
+     - -7244
+     - -0.4
+     - -
+     - -
+     - 34343
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -312,3 +320,4 @@ Records
 - ``signoff-1.rst``: the first whole sign-off run.
 - ``signoff-2.rst``: the whole sign-off run of final-4.
 - ``units-1.rst``: each unit synthesized alone, and why the scheduler sets the block's clock.
+- ``place-7.rst``: M7 straps at the core's edges, and the static drop at placement.
