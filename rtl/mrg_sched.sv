@@ -988,6 +988,26 @@ module mrg_sched #(
 
   assign hold_tail = ring_add(hold_head, hold_count);
 
+  // The place at the head, chosen among the three places only
+  logic [7:0]      front_quarter;
+  logic [3:0]      front_live;
+  logic [DESC-1:0] front_desc [4];
+
+  always_comb begin
+    front_quarter = hold_quarter[0];
+    front_live = hold_live[0];
+    front_desc = hold_desc[0];
+    if (hold_head == 2'd1) begin
+      front_quarter = hold_quarter[1];
+      front_live = hold_live[1];
+      front_desc = hold_desc[1];
+    end else if (hold_head == 2'd2) begin
+      front_quarter = hold_quarter[2];
+      front_live = hold_live[2];
+      front_desc = hold_desc[2];
+    end
+  end
+
   // At most three batches between the read and the evaluators
   assign scan_room = ({1'b0, read_valid[0]} + {1'b0, read_valid[1]} + hold_count) < 3'd3;
 
@@ -1113,12 +1133,11 @@ module mrg_sched #(
           end
         end
         default: begin
-          batch_quarter <= hold_quarter[hold_head];
-          batch_live <= hold_live[hold_head] & ~ended_in(hold_quarter[hold_head], op_end, op_quarter, op_mask);
+          batch_quarter <= front_quarter;
+          batch_live <= front_live & ~ended_in(front_quarter, op_end, op_quarter, op_mask);
           for (int b = 0; b < 4; b++) begin
-            batch_desc[b] <= hold_desc[hold_head][b];
-            batch_edges[b] <= far_edges({hold_desc[hold_head][b][25:20], hold_desc[hold_head][b][19:15],
-                                         hold_desc[hold_head][b][14:10]});
+            batch_desc[b] <= front_desc[b];
+            batch_edges[b] <= far_edges({front_desc[b][25:20], front_desc[b][19:15], front_desc[b][14:10]});
           end
         end
       endcase
