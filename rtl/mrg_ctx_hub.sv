@@ -347,6 +347,8 @@ module mrg_ctx_hub #(
   logic [$clog2(CHANNELS)-1:0] large_pend_channel;
   logic [3:0]                  large_pend_lane;
   logic [15:0]                 large_pend_geometry;
+  source_t                     rebuild_pend_first [2];
+  source_t                     large_pend_first [2];
   logic [CHANNELS-1:0]         stream_busy;
   logic [CHANNELS-1:0]         take_rebuild;
   logic [CHANNELS-1:0]         take_large;
@@ -387,6 +389,11 @@ module mrg_ctx_hub #(
       if (take_large[c]) begin
         large_pend_channel <= c[$clog2(CHANNELS)-1:0];
       end
+    end
+    // Form the first two words at the request, so that the start reads them from registers
+    for (int k = 0; k < 2; k++) begin
+      rebuild_pend_first[k] <= stream_source(rebuild_stream_geometry, 3'(k), ctu_x, ctu_x + 5'd1, cur_half);
+      large_pend_first[k] <= stream_source(large_stream_geometry, 3'(k), ctu_x, ctu_x + 5'd1, cur_half);
     end
     rebuild_pend_lane <= rebuild_stream_lane;
     rebuild_pend_geometry <= rebuild_stream_geometry;
@@ -435,10 +442,8 @@ module mrg_ctx_hub #(
   assign ctu_next = ctu_x + 5'd1;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      rebuild_first[k] = stream_source(rebuild_pend_geometry, 3'(k), ctu_x, ctu_next, cur_half);
-      large_first[k] = stream_source(large_pend_geometry, 3'(k), ctu_x, ctu_next, cur_half);
-    end
+    rebuild_first = rebuild_pend_first;
+    large_first = large_pend_first;
     fill_first = fill_source(fill_region, 3'd0, 3'd0, 1'b0, ctu_x, ctu_next, cur_half);
   end
 
