@@ -291,6 +291,38 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - -
      - 34343
+   * - grt-12
+     - global route, scheduler restructured (units-2)
+     - -520
+     - -1748
+     - +1.1
+     - 2679
+     - -
+     - 36510
+   * - grt-13
+     - global route, hub stream register, synthesis for speed (units-2)
+     - -344
+     - -1213
+     - +0.8
+     - 2039
+     - -
+     - 36250
+   * - grt-14
+     - global route, zero clock latency in synthesis, not kept (units-2)
+     - -390
+     - -1593
+     - +0.8
+     - 948
+     - -
+     - 36641
+   * - grt-15
+     - global route, commit f516645 (units-2)
+     - -348
+     - -1352
+     - +0.8
+     - 1418
+     - -
+     - 36471
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -301,7 +333,9 @@ grt-9 start again at placement from place-5's power grid. place-6 to final-4 ran
 113,774 cells that the restructured RTL gives, with the power grid's M7 straps and the sensor
 bounds from its clock pin that were later taken back (place-4). "Not timed" marks a routed run whose
 extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
-with more wires than their adjusted capacity.
+with more wires than their adjusted capacity. grt-12 to grt-15 ran on the RTL after the
+scheduler's evaluator register (114,893 to 120,526 cells); their overflow counts the entries of
+the global router's congestion report.
 
 Records
 -------
@@ -321,3 +355,5 @@ Records
 - ``signoff-2.rst``: the whole sign-off run of final-4.
 - ``units-1.rst``: each unit synthesized alone, and why the scheduler sets the block's clock.
 - ``place-7.rst``: M7 straps at the core's edges, and the static drop at placement.
+- ``units-2.rst``: the scheduler within the clock, the hub's stream register, synthesis for speed,
+  and what then set the block's clock (grt-12 to grt-15).
