@@ -759,30 +759,39 @@ module mrg_lane (
     end
   end
 
-  // Load each entry through its own clock gate
-  // An entry that is not written then needs no hold path, which would cost a multiplexer for every bit.
+  // Load each entry through a clock gate that opens while a list is built, and hold it otherwise.
+  // The write flags come from the pruning compares, too late for a gate's enable, so they only
+  // select the data.
+  logic entries_open;
+
+  assign entries_open = rst | own | fixup;
+
   for (genvar p = 0; p < 5; p++) begin : gen_entry_write
     logic        entry_clock;
     logic        take_previous;
+    logic        entry_load;
     logic [63:0] held_n;
 
     assign take_previous = write_shift[p] & ~write_temporal[p];
+    assign entry_load = rst | write_bus[p] | write_shift[p] | write_temporal[p] | write_zero[p];
 
     mrg_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (rst | write_bus[p] | write_shift[p] | write_temporal[p] | write_zero[p]),
+      .enable    (entries_open),
       .test_mode (test_mode),
       .gclk      (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      held_n[51:0] <= ~(({52{write_bus[p]}} & bus[51:0]) |
-                        ({52{take_previous}} & entry[(p > 0) ? p - 1 : 0][51:0]) |
-                        ({52{write_temporal[p]}} & temporal_record[51:0]));
-      held_n[REC_UPPER +: 12] <= ~(({12{write_bus[p]}} & bus[REC_UPPER +: 12]) |
-                                   ({12{take_previous}} & entry[(p > 0) ? p - 1 : 0][REC_UPPER +: 12]) |
-                                   ({12{write_temporal[p]}} & temporal_record[REC_UPPER +: 12]) |
-                                   ({12{write_zero[p]}} & pattern[p]));
+      if (entry_load) begin
+        held_n[51:0] <= ~(({52{write_bus[p]}} & bus[51:0]) |
+                          ({52{take_previous}} & entry[(p > 0) ? p - 1 : 0][51:0]) |
+                          ({52{write_temporal[p]}} & temporal_record[51:0]));
+        held_n[REC_UPPER +: 12] <= ~(({12{write_bus[p]}} & bus[REC_UPPER +: 12]) |
+                                     ({12{take_previous}} & entry[(p > 0) ? p - 1 : 0][REC_UPPER +: 12]) |
+                                     ({12{write_temporal[p]}} & temporal_record[REC_UPPER +: 12]) |
+                                     ({12{write_zero[p]}} & pattern[p]));
+      end
     end
 
     assign list_held_n[32 + 64*p +: 64] = held_n;
