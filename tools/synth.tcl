@@ -40,6 +40,15 @@ set_layout_estimate -figures [list leak_price $leak_price]
 read_rtl -top alphorn_mrg {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
+# Two settings for synthesis only, so that its estimate of the clock reads the constraints as the
+# layout does. The port budgets count from the registers' mean clock arrival (at_mean_arrival
+# after the tree); with no latency given, synthesis counts them from the clock source and takes
+# the whole tree off every output, so that the ports' reset gating alone puts the clock out of
+# reach. The sensor's bounds start at its output pins, which synthesis does not take as start
+# points; their few gates are left to layout, which times them under the bounds.
+set_clock_latency 0 [all_clocks]
+set_false_path -through [get_pins {u_sensor/droop u_sensor/code_toggle u_sensor/code[*]}]
+
 # Build for speed: at the default goal the block misses the clock by an estimate and is then
 # built to a slower period throughout
 synthesize -effort high -goal speed -stages $out_dir/stages
