@@ -323,6 +323,14 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - 1418
      - -
      - 36471
+   * - grt-16
+     - global route, commit 9fb8428, synthesis within the clock (units-2)
+     - -221
+     - -624
+     - +0.9
+     - 1928
+     - -
+     - 37097
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -333,8 +341,8 @@ grt-9 start again at placement from place-5's power grid. place-6 to final-4 ran
 113,774 cells that the restructured RTL gives, with the power grid's M7 straps and the sensor
 bounds from its clock pin that were later taken back (place-4). "Not timed" marks a routed run whose
 extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
-with more wires than their adjusted capacity. grt-12 to grt-15 ran on the RTL after the
-scheduler's evaluator register (114,893 to 120,526 cells); their overflow counts the entries of
+with more wires than their adjusted capacity. grt-12 to grt-16 ran on the RTL after the
+scheduler's evaluator register (114,893 to 125,909 cells); their overflow counts the entries of
 the global router's congestion report.
 
 Records
@@ -356,4 +364,4 @@ Records
 - ``units-1.rst``: each unit synthesized alone, and why the scheduler sets the block's clock.
 - ``place-7.rst``: M7 straps at the core's edges, and the static drop at placement.
 - ``units-2.rst``: the scheduler within the clock, the hub's stream register, synthesis for speed,
-  and what then set the block's clock (grt-12 to grt-15).
+  and what then set the block's clock (grt-12 to grt-16).
