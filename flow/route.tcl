@@ -55,18 +55,18 @@ report_worst_slack -min
 
 # The estimates that balanced the two trees miss the extracted insertion by about 15 ps, so the
 # AXI tree's delay chain is set again on the extracted wires. Hold is repaired in the same
-# round with 8 ps in hand, since OpenRCX reads hold up to 2 ps worse than the router's own
-# extraction.
+# round with 12 ps in hand, since the flow's gate, which times the routed design on estimated
+# wires, read hold 10 ps worse than this extraction on one endpoint.
 set hold [worst_slack_value min]
-if {[worse_lag $lags] > 10.0 || $hold < 5.0} {
+if {[worse_lag $lags] > 10.0 || $hold < 12.0} {
     global_route -start_incremental
     set added [rebalance_axi_chain $lags]
     puts "route: $added delay buffers added to the AXI tree"
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin 12
 
     # Repair leaves a few scan inputs short of the margin where their driver also starts late
     # paths. Pad each with a buffer of its own in front of the pin.
-    with_output_to_variable text {report_checks -path_delay min -slack_max 8.0 -group_path_count 200 \
+    with_output_to_variable text {report_checks -path_delay min -slack_max 12.0 -group_path_count 200 \
         -endpoint_path_count 1 -format end}
     foreach {line pin} [regexp -all -inline -line {^(\S+/SI) } $text] {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
