@@ -3375,8 +3375,50 @@ module alphorn_mrg_tb;
     expect_live($sformatf("after CTU ends accepted at edges %0d and %0d", parity, last_beat_cycle % 2));
   endtask
 
+  // A commit with five dependants is followed at once by a one-beat commit whose short CU lies
+  // above three of them. That beat waits at the commit port while the dependants are rebuilt, and
+  // it covers none of their origins, so every dependant must get its rebuilt list.
+  task automatic rebuilds_below_waiting_beat(int lh);
+    mrg_hyp a;
+    mrg_hyp b;
+    mrg_hyp dependants[$];
+    mrg_hyp all[$];
+    logic [127:0] beats[$];
+    note($sformatf("rebuilds queued while a CU beat %0d high waits above them", 4 << lh));
+    a = make_hyp(8, 8, 1, 1);
+    b = make_hyp(10, 5 - (1 << lh), 1, lh);
+    dependants.push_back(make_hyp(10, 8, 0, 0));
+    dependants.push_back(make_hyp(10, 9, 0, 0));
+    dependants.push_back(make_hyp(10, 10, 0, 0));
+    dependants.push_back(make_hyp(8, 10, 0, 0));
+    dependants.push_back(make_hyp(9, 10, 0, 0));
+    all = dependants;
+    all.push_back(a);
+    all.push_back(b);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    wait_lists(all);
+    wait_settled();
+
+    // Send both commits back to back
+    beats.push_back(beat_cu(a, random_motion()));
+    send_commit(beats);
+    beats.delete();
+    beats.push_back(beat_cu(b, random_motion()));
+    send_commit(beats);
+    wait_commits();
+    wait_settled(40, 3000);
+    foreach (dependants[i]) begin
+      if (dependants[i].rebuilt_lists == 0) begin
+        fail($sformatf("no rebuilt list for %s, below a waiting CU beat", dependants[i].describe()));
+      end
+    end
+    end_ctu();
+  endtask
+
   task automatic test_directed();
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 9; i++) begin
       plan_ctu(i, 0);
     end
     col_enable = 1;
@@ -3385,6 +3427,8 @@ module alphorn_mrg_tb;
     empty_region_rebuild();
     sixteen_beats();
     touched_contexts();
+    rebuilds_below_waiting_beat(0);
+    rebuilds_below_waiting_beat(1);
     wait_settled();
   endtask
 
