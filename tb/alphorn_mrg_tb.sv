@@ -3417,8 +3417,52 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
+  // A target in the lower half of the CTU is rebuilt while the next commit writes a 64x64 CU in the
+  // same columns above it. The rebuild reads the records below that CU from the motion field, since
+  // none of them lies inside its rectangle.
+  task automatic rebuild_below_large_write();
+    mrg_hyp row;
+    mrg_hyp left;
+    mrg_hyp target;
+    mrg_hyp square;
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    note("rebuild below a 64x64 CU whose records are being written");
+    row = make_hyp(8, 24, 2, 0);
+    left = make_hyp(8, 25, 0, 0);
+    target = make_hyp(9, 25, 0, 0);
+    square = make_hyp(0, 0, 4, 4);
+    all.push_back(row);
+    all.push_back(left);
+    all.push_back(target);
+    all.push_back(square);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    wait_lists(all);
+    wait_settled();
+    one.push_back(row);
+    commit_cus(one);
+    wait_commits();
+    wait_settled();
+
+    // Send the commit that the target depends on, then the square CU right behind it
+    one.delete();
+    one.push_back(left);
+    commit_cus(one);
+    one.delete();
+    one.push_back(square);
+    commit_cus(one);
+    wait_commits();
+    wait_settled(40, 3000);
+    if (target.rebuilt_lists < 2) begin
+      fail($sformatf("%0d rebuilt lists for %s, expected 2", target.rebuilt_lists, target.describe()));
+    end
+    end_ctu();
+  endtask
+
   task automatic test_directed();
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 10; i++) begin
       plan_ctu(i, 0);
     end
     col_enable = 1;
@@ -3429,6 +3473,7 @@ module alphorn_mrg_tb;
     touched_contexts();
     rebuilds_below_waiting_beat(0);
     rebuilds_below_waiting_beat(1);
+    rebuild_below_large_write();
     wait_settled();
   endtask
 
