@@ -3417,24 +3417,26 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
-  // A target in the lower half of the CTU is rebuilt while the next commit writes a 64x64 CU in the
-  // same columns above it. The rebuild reads the records below that CU from the motion field, since
-  // none of them lies inside its rectangle.
+  // Targets in the lower half of the CTU are rebuilt while the next commit writes a 64x64 CU in the
+  // same columns above them. The rebuilds read the records below that CU, in all eight field banks,
+  // from the motion field, since none of them lies inside its rectangle.
   task automatic rebuild_below_large_write();
     mrg_hyp row;
     mrg_hyp left;
-    mrg_hyp target;
     mrg_hyp square;
+    mrg_hyp targets_below[$];
     mrg_hyp all[$];
     mrg_hyp one[$];
-    note("rebuild below a 64x64 CU whose records are being written");
-    row = make_hyp(8, 24, 2, 0);
-    left = make_hyp(8, 25, 0, 0);
-    target = make_hyp(9, 25, 0, 0);
+    note("rebuilds below a 64x64 CU whose records are being written");
+    row = make_hyp(8, 24, 3, 0);
+    left = make_hyp(8, 26, 3, 0);
     square = make_hyp(0, 0, 4, 4);
+    for (int x = 9; x < 16; x++) begin
+      targets_below.push_back(make_hyp(x, 25, 0, 0));
+    end
+    all = targets_below;
     all.push_back(row);
     all.push_back(left);
-    all.push_back(target);
     all.push_back(square);
     foreach (all[i]) begin
       send_hyp(all[i]);
@@ -3446,7 +3448,7 @@ module alphorn_mrg_tb;
     wait_commits();
     wait_settled();
 
-    // Send the commit that the target depends on, then the square CU right behind it
+    // Send the commit that the targets depend on, then the large CU right behind it
     one.delete();
     one.push_back(left);
     commit_cus(one);
@@ -3455,8 +3457,11 @@ module alphorn_mrg_tb;
     commit_cus(one);
     wait_commits();
     wait_settled(40, 3000);
-    if (target.rebuilt_lists < 2) begin
-      fail($sformatf("%0d rebuilt lists for %s, expected 2", target.rebuilt_lists, target.describe()));
+    foreach (targets_below[i]) begin
+      if (targets_below[i].rebuilt_lists < 2) begin
+        fail($sformatf("%0d rebuilt lists for %s, expected 2", targets_below[i].rebuilt_lists,
+                       targets_below[i].describe()));
+      end
     end
     end_ctu();
   endtask
