@@ -3375,8 +3375,99 @@ module alphorn_mrg_tb;
     expect_live($sformatf("after CTU ends accepted at edges %0d and %0d", parity, last_beat_cycle % 2));
   endtask
 
+  // A commit with five dependants is followed at once by a one-beat commit whose short CU lies
+  // above three of them. That beat waits at the commit port while the dependants are rebuilt, and
+  // it covers none of their origins, so every dependant must get its rebuilt list.
+  task automatic rebuilds_below_waiting_beat(int lh);
+    mrg_hyp a;
+    mrg_hyp b;
+    mrg_hyp dependants[$];
+    mrg_hyp all[$];
+    logic [127:0] beats[$];
+    note($sformatf("rebuilds queued while a CU beat %0d high waits above them", 4 << lh));
+    a = make_hyp(8, 8, 1, 1);
+    b = make_hyp(10, 5 - (1 << lh), 1, lh);
+    dependants.push_back(make_hyp(10, 8, 0, 0));
+    dependants.push_back(make_hyp(10, 9, 0, 0));
+    dependants.push_back(make_hyp(10, 10, 0, 0));
+    dependants.push_back(make_hyp(8, 10, 0, 0));
+    dependants.push_back(make_hyp(9, 10, 0, 0));
+    all = dependants;
+    all.push_back(a);
+    all.push_back(b);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    wait_lists(all);
+    wait_settled();
+
+    // Send both commits back to back
+    beats.push_back(beat_cu(a, random_motion()));
+    send_commit(beats);
+    beats.delete();
+    beats.push_back(beat_cu(b, random_motion()));
+    send_commit(beats);
+    wait_commits();
+    wait_settled(40, 3000);
+    foreach (dependants[i]) begin
+      if (dependants[i].rebuilt_lists == 0) begin
+        fail($sformatf("no rebuilt list for %s, below a waiting CU beat", dependants[i].describe()));
+      end
+    end
+    end_ctu();
+  endtask
+
+  // Targets in the lower half of the CTU are rebuilt while the next commit writes a 64x64 CU in the
+  // same columns above them. The rebuilds read the records below that CU, in all eight field banks,
+  // from the motion field, since none of them lies inside its rectangle.
+  task automatic rebuild_below_large_write();
+    mrg_hyp row;
+    mrg_hyp left;
+    mrg_hyp square;
+    mrg_hyp targets_below[$];
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    note("rebuilds below a 64x64 CU whose records are being written");
+    row = make_hyp(8, 24, 3, 0);
+    left = make_hyp(8, 26, 3, 0);
+    square = make_hyp(0, 0, 4, 4);
+    for (int x = 9; x < 16; x++) begin
+      targets_below.push_back(make_hyp(x, 25, 0, 0));
+    end
+    all = targets_below;
+    all.push_back(row);
+    all.push_back(left);
+    all.push_back(square);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    wait_lists(all);
+    wait_settled();
+    one.push_back(row);
+    commit_cus(one);
+    wait_commits();
+    wait_settled();
+
+    // Send the commit that the targets depend on, then the large CU right behind it
+    one.delete();
+    one.push_back(left);
+    commit_cus(one);
+    one.delete();
+    one.push_back(square);
+    commit_cus(one);
+    wait_commits();
+    wait_settled(40, 3000);
+    foreach (targets_below[i]) begin
+      if (targets_below[i].rebuilt_lists < 2) begin
+        fail($sformatf("%0d rebuilt lists for %s, expected 2", targets_below[i].rebuilt_lists,
+                       targets_below[i].describe()));
+      end
+    end
+    end_ctu();
+  endtask
+
   task automatic test_directed();
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 10; i++) begin
       plan_ctu(i, 0);
     end
     col_enable = 1;
@@ -3385,6 +3476,9 @@ module alphorn_mrg_tb;
     empty_region_rebuild();
     sixteen_beats();
     touched_contexts();
+    rebuilds_below_waiting_beat(0);
+    rebuilds_below_waiting_beat(1);
+    rebuild_below_large_write();
     wait_settled();
   endtask
 
