@@ -222,3 +222,21 @@ of the RTL).
      - serious
      - The context is held until the lane takes its next job.
      - test=directed (list ports held across commits that touch every lane's contexts)
+   * - L6
+     - A register added to the search path for the clock, between the descriptor read and the
+       comparison or between the verdict and the kills, lets a dependant's first list reach a port
+       with records of a commit that its count does not include: the hub patches the lane's
+       snapshot, and only the search's kill removes such a list.
+     - serious
+     - The search path keeps its depth (evaluator register only); the bound is stated in the
+       specification's Limitations. The search path is therefore the block's slowest.
+     - test=workload, test=directed (they failed with the extra registers)
+   * - L7
+     - The ports now close from the reset pin's fall, but the logic behind a port still takes a
+       transfer until the synchronized reset arrives two or three edges later, and a pin that falls
+       just before an edge drops ready or valid inside the receiver's setup window.
+     - moderate
+     - Senders must drop valid when they enter reset and share the domain's reset, as the interface
+       states. Not tested: the bench drops its valids at the fall, and no receiver model checks
+       setup.
+     - test=resets (ports only)

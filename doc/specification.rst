@@ -866,13 +866,14 @@ Status of the RTL
 The RTL is complete and is not frozen. The points below are open. Their figures come from the bench
 runs and the layout of the current RTL.
 
-* The scheduler synthesizes to about four times its estimate (see `Lane count`_). After routing,
-  the block misses the 666.667 ps period of ``clk`` by 488 ps at SS, on paths from a lane's ready
-  flag through the scheduler to the hub's channel choice, from the slot table into the fill choice
-  and from the commit port into the dependence search. A slot table with fewer update ports and a
-  pipelined search are the next changes.
-* The sustained rate that the bench measures (test=workload) is 60.8% of one list a cycle, and
-  rebuilds under load take up to 45 cycles against the 20 allowed. Both come from the intake, which
+* The scheduler synthesizes to about four times its estimate (see `Lane count`_). It now meets
+  the clock alone by the synthesis estimate, but after routing the block misses the 666.667 ps
+  period of ``clk`` by 236 ps at SS. The worst path runs from the search start through the walk
+  and the bank arbitration to a descriptor bank's address; the kill race in `Limitations`_ bars a
+  further register on it, so a shallower walk is the next change.
+* The sustained rate that the bench measures (test=workload) is 60% of one list a cycle, and
+  rebuilds under load take up to 46 cycles in test=workload (74 over all runs) against the 20
+  allowed. Both come from the intake, which
   waits for the dependence searches. A request accepted after a commit waits until that commit's
   search has started, and the searches run one after another.
 * The outline follows the synthesized area (see `Outline`_) and is not yet fixed.
