@@ -45,12 +45,12 @@ The block
 ---------
 
 With the scheduler within the clock, the block still missed by the estimate, and everything was
-still built slow. Synthesis with a free period (``-tradeoff 3``, a probe outside the flow) showed
+still built slow. Synthesis with a free period traded against area (a probe outside the flow) showed
 the paths that set the least period: 691 ps, from a lane's ready flag through the scheduler's stream
 choice and the hub's read arbitration to an above-line memory's address, and from the commit unit's
 search start to a descriptor bank's address. The hub now registers stream requests with their
 channel and starts them a cycle later (the rebuild path takes all 20 of its 20 cycles), and forms
-their first two words at the request. Synthesis builds for speed (``-goal speed``), which at the
+their first two words at the request. Synthesis now builds for speed, which at its
 default goal had given up on the clock.
 
 =========  =============================================  ========  =========  =========
@@ -111,9 +111,11 @@ arbitration to a descriptor bank's address (about 25 cells, and the bank clocked
 start register), the pending flags to the fill choice, the intake's slot pick, the scheduler's
 verdict to the rebuild register, and the hub's edge and field reads to the lanes' snapshot memories.
 The search path cannot take another stage (see the kill race above), so it needs a shallower walk.
-With the layout figures that OpenROAD's wires call for (``wires 1.5``), the estimate reads 780 ps,
+With the synthesis estimate set for OpenROAD's longer wires (a probe), it reads 780 ps,
 from the search start to the dispatch queue's count.
 
-Not run: detailed routing, sign-off timing or any bench on a netlist of these runs. The figures are
+The CI run of commit 92202d5 (the RTL and synthesis of grt-16, with hold repaired at routing with
+12 ps in hand) routed the block clean: WNS -236.3 ps, TNS -620 ns, hold +1.4 ps at FF, no router
+DRC. Not run: sign-off timing or any bench on a netlist of these runs. The other figures are
 synthesis estimates and global-route timing at SS.
 
