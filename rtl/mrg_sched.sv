@@ -404,10 +404,8 @@ module mrg_sched #(
   logic [63:0] any_live;
   logic [63:0] any_pend;
 
-  for (genvar g = 0; g < 64; g++) begin : gen_words
-    assign any_live[g] = |live_word[g];
-    assign any_pend[g] = |pend_word[g];
-  end
+  // any_live and any_pend are flops that take the OR of each word's next value, so that they equal
+  // |live_word and |pend_word in every cycle (both are written together, and cleared by a flush)
 
   // Slot operation port, on one quarter (four slots) per cycle: ends by name first, then marks
   // after a descriptor update, then the losers of one search batch
@@ -516,6 +514,8 @@ module mrg_sched #(
       ended = end_hit[r] ? end_bits : 16'd0;
       live_word[r] <= (live_word[r] | set_live) & ~ended;
       pend_word[r] <= ((pend_word[r] & ~clear_pend) | set_pend) & ~ended;
+      any_live[r] <= |((live_word[r] | set_live) & ~ended);
+      any_pend[r] <= |(((pend_word[r] & ~clear_pend) | set_pend) & ~ended);
     end
   end
 
