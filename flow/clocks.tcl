@@ -64,3 +64,23 @@ proc rebalance_axi_chain {lags {step {24.0 14.0}}} {
     }
     return $best
 }
+
+# Memory write clocks a little later than the register tree. Every memory input path (address,
+# write data, enables) misses setup by 35 to 170 ps at global routing, while the read data leave
+# with 180 ps or more in hand and are registered next to the macro. Two buffers in front of the
+# write clock pin (clk of the single-port memories, clk0 of the two-port ones) move the capture
+# edge by about 90 ps at SS and 45 ps at FF; the read clock pin clk1 stays on the tree. A read
+# of a word written in the same cycle returns the old record in the two-port memory's model,
+# which the later write edge keeps. Hold repair pads the memory inputs afterwards.
+proc delay_memory_clocks {{cell BUFx2_ASAP7_75t_R} {count 2}} {
+    set added 0
+    foreach pin [get_pins -quiet {*.u_macro/clk0 *.u_macro/clk}] {
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -buffer_name memory_clock_delay -net_name memory_clock_delayed
+            incr added
+        }
+    }
+    puts "clocks: $added delay buffers in front of [expr {$added / $count}] memory write clock pins"
+    return $added
+}

@@ -36,9 +36,17 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_memory_clocks
 
-# Repair setup, then hold with a margin at both corners
+# Take the memories' write clocks later than the registers (flow/clocks.tcl gives the reason)
+delay_memory_clocks
+detailed_placement
+estimate_parasitics -placement
+report_memory_clocks
+
+# Repair setup, then hold with a margin at both corners, then hold the SLVT share
 repair_timing -setup
+upgrade_late_cells $slvt_cap_pct {estimate_parasitics -placement}
 repair_timing -hold -hold_margin 10
+cap_slvt $slvt_cap_pct
 detailed_placement
 check_placement
 

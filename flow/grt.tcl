@@ -19,7 +19,9 @@ report_worst_slack -min
 # Repair on the global routes, and route the nets that the repair changed
 global_route -start_incremental
 repair_timing -setup
+upgrade_late_cells $slvt_cap_pct {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin 5
+cap_slvt $slvt_cap_pct
 detailed_placement
 global_route -end_incremental
 check_placement

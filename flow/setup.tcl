@@ -25,9 +25,14 @@ foreach {corner flavour} {ss SS ff FF} {
     read_liberty -corner $corner views/thermal_droop_sensor_[string tolower $flavour].lib
 }
 
-# Bar the cells that congest M1, DFFHQx4 (no scan twin) and the latches. Repairs take no SLVT
-# cell either, so that the share that synthesis left stays under 28% of the cells.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *_ASAP7_75t_SL}
+# Bar the cells that congest M1, DFFHQx4 (no scan twin) and the latches. Repairs may choose SLVT
+# cells: with SLVT barred they changed the SLVT cells that synthesis had placed on late paths to
+# LVT and RVT whenever they resized them (29,944 SLVT cells after placement, 4,401 after the
+# tree's repair). cap_slvt (flow/vt.tcl) holds the share under the specification's 28% after
+# each repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+source flow/vt.tcl
+set slvt_cap_pct 27.5
 
 # Save a stage as a database and as a DEF for the open tools and sign-off
 proc save_stage {name} {
@@ -41,4 +46,8 @@ proc load_stage {name} {
     read_db $::build/$name.odb
     read_sdc constraints/flow.sdc
     source $::platform/setRC.tcl
+    # Session settings of the layout tool, which the database does not keep
+    if {[llength [info procs layout_session]]} {
+        layout_session
+    }
 }
