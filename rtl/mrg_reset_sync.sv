@@ -23,8 +23,10 @@ module mrg_reset_sync (
   assign rst = test_mode ? ~rst_n_pin : ~rst_n_sync;
 
   // Close the domain's ports from the pin itself, and open them with the synchronized release.
-  // This is a net of its own, apart from rst and its tree, so that each port sees the pin
-  // through a few gates.
-  assign port_open = rst_n_pin & (test_mode | rst_n_sync);
+  // This is a net of its own, apart from rst's tree, so that each port sees the pin through a few
+  // gates. It is formed from rst (pin & (test_mode | synchronized release) in effect), so that
+  // rst cannot be formed from it: synthesis did so when both were formed from the pin, and the
+  // pin then reached the domain's registers through logic that test_mode = 0 does not block.
+  assign port_open = rst_n_pin & ~rst;
 
 endmodule
