@@ -2180,6 +2180,8 @@ module mrg_sched #(
   stage_t      d0_stage [2];
   stage_t      b_stage [2][2];
   logic [1:0]  b_count [2];
+  logic        b_head [2];
+  logic [9:0]  b_front_slot [2];
   logic        b_go [2];
   logic        d1_valid [2];
   stage_t      d1_stage [2];
@@ -2343,32 +2345,37 @@ module mrg_sched #(
 
     assign d0_go[h] = d0_valid[h];
 
-    // Bank requests wait in a two-place queue, so that a search read in the same bank delays
-    // only the read and not the choice
+    // Bank requests wait in a two-place ring, so that a search read in the same bank delays
+    // only the read and not the choice. Entries stay in their place: a grant moves only the head,
+    // so that the bank arbitration, which ends the search's read path, drives the head, the count
+    // and a copy of the head entry's slot, and no entry's data.
     assign disp_request[h] = (b_count[h] != 2'd0) & credit;
-    assign disp_slot[h] = b_stage[h][0].slot;
+    assign disp_slot[h] = b_front_slot[h];
     assign b_go[h] = disp_request[h] & disp_grant[h];
 
     always_ff @(posedge clk) begin
+      logic tail;
+      tail = b_head[h] ^ (b_count[h] == 2'd1);
       if (rst || ctu_end) begin
         b_count[h] <= 2'd0;
+        b_head[h] <= 1'b0;
       end else begin
         b_count[h] <= b_count[h] + {1'b0, d0_go[h]} - {1'b0, b_go[h]};
+        b_head[h] <= b_head[h] ^ b_go[h];
       end
       for (int e = 0; e < 2; e++) begin
-        logic [1:0] target;
-        target = b_count[h] - {1'b0, b_go[h]};
-        if (b_go[h] && e == 0) begin
-          b_stage[h][0] <= b_stage[h][1];
-          b_stage[h][0].dead <= b_stage[h][1].dead |
-                                superseded(b_stage[h][1].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
-        end else begin
-          b_stage[h][e].dead <= b_stage[h][e].dead |
-                                superseded(b_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
-        end
-        if (d0_go[h] && target == 2'(e)) begin
+        b_stage[h][e].dead <= b_stage[h][e].dead |
+                              superseded(b_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+        if (d0_go[h] && tail == 1'(e)) begin
           b_stage[h][e] <= d0_stage[h];
         end
+      end
+      // The head entry's slot: the entry behind the head after a grant of a full ring, else a
+      // new entry that becomes the head
+      if (b_go[h] && b_count[h] == 2'd2) begin
+        b_front_slot[h] <= b_stage[h][~b_head[h]].slot;
+      end else if (d0_go[h] && (b_count[h] == 2'd0 || b_go[h])) begin
+        b_front_slot[h] <= d0_stage[h].slot;
       end
     end
 
@@ -2412,10 +2419,10 @@ module mrg_sched #(
         d1_valid[h] <= b_go[h];
         d2_valid[h] <= d1_valid[h];
       end
-      d1_stage[h] <= b_stage[h][0];
+      d1_stage[h] <= b_stage[h][b_head[h]];
       d2_stage[h] <= d1_stage[h];
-      d1_stage[h].dead <= b_stage[h][0].dead |
-                          superseded(b_stage[h][0].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+      d1_stage[h].dead <= b_stage[h][b_head[h]].dead |
+                          superseded(b_front_slot[h], op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
       d2_stage[h].dead <= d1_stage[h].dead |
                           superseded(d1_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
     end
