@@ -18,6 +18,7 @@ PIN_PITCH = 0.144
 PIN_DEPTH = 0.024
 PIN_WIDTH = 0.024
 EDGE_MARGIN = 0.048
+M4_SPACING = 0.040
 
 SENSOR_WIDTH = 12.0
 SENSOR_HEIGHT = 10.0
@@ -409,6 +410,10 @@ def main():
     kit_lib = kit / "lib" / "NLDM" / "fakeram7_128x64.lib"
     source = "the ASAP7 kit's fakeram7_128x64 views"
     width, height, supplies = read_lef_macro(kit_lef, "fakeram7_128x64")
+    # The kit's rails start 24 nm from the pins' inner end, under the 40 nm M4 spacing rule,
+    # which sign-off's deck found in the GDS: start them two spacings clear of the pins
+    clear = round(PIN_DEPTH + 2 * M4_SPACING, 3)
+    supplies = {net: [(max(rect[0], clear),) + tuple(rect[1:]) for rect in rects] for net, rects in supplies.items()}
     memory = read_kit_memory(kit_lib)
     pins = place_pins(sram_pins(), EDGE_MARGIN)
     if pins[-1][2][3] > height - EDGE_MARGIN:
