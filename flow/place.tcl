@@ -20,6 +20,14 @@ global_placement -skip_io -timing_driven -density 0.62 -incremental
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports passes over inputs under case analysis, and the constraints hold test_mode at 0.
+# Give it a buffer of its own at the pin, as every other input has.
+set pin [[[ord::get_db_block] findBTerm test_mode] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports test_mode]] \
+    -location [list [expr {[$pin xMax] / double($dbu) + 2.0}] [expr {[$pin yMin] / double($dbu)}]] \
+    -buffer_name test_mode_input -net_name test_mode_buffered
 repair_design
 detailed_placement
 check_placement

@@ -143,11 +143,22 @@ proc stitch_scan_chains {} {
             }
         }
 
-        # Hand scan_out over from its tie cell to the chain's last flop
+        # Hand scan_out over from its tie cell to the chain's last flop, through an AND with
+        # scan_en placed at the pin: in functional mode the port stays low, as the RTL ties it,
+        # and no functional path runs to it (the last flops lie anywhere in the chain's band,
+        # up to 200 um from the west edge's pins, and missed the functional output budget)
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
         $port disconnect
-        $port connect $source
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $source
+        [$gate findITerm B] connect [$block findNet scan_en]
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm Y] connect $gated
+        $port connect $gated
+        set pin [$port getBBox]
+        $gate setLocation [expr {[$pin xMax] + 2 * $dbu}] [$pin yMin]
+        $gate setPlacementStatus PLACED
         if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
             foreach term [$old getITerms] {
                 set inst [$term getInst]
