@@ -63,6 +63,13 @@ set_false_path -setup -from [get_ports {test_mode rst_n axi_rst_n pix_rst_n}] \
     -to [get_ports {hyp0_ready hyp1_ready cmt_ready lst0_valid lst1_valid col_ready pix_n_ready pix_s_valid
         s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 
+# Reset pins and registers
+# A reset pin's only register load is its synchronizer's first stage, a scan flop that takes its
+# scan input, not the pin, while the chains shift, and the pins stay high for the whole shift. The
+# hold check from the pins to registers is cut, as in the functional mode (sign-off had it fail by
+# 39 ps at SS from axi_rst_n, whose tree carries the AXI delay chain).
+set_false_path -hold -from [get_ports {rst_n axi_rst_n pix_rst_n}] -to [all_registers]
+
 # Sensor
 # The code and its toggle are read only after the toggle has passed four axi_clk stages, so
 # their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
