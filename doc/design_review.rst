@@ -240,3 +240,51 @@ of the RTL).
        states. Not tested: the bench drops its valids at the fall, and no receiver model checks
        setup.
      - test=resets (ports only)
+   * - L8
+     - Synthesis formed a domain's reset from the port gate (the pin AND the synchronizer's
+       release) OR'd with the synchronizer, so that ``axi_rst_n`` reached 433 registers of the
+       register bank through logic that ``test_mode`` = 0 does not block. Sign-off's crossing check
+       took each of them for a synchronizer's first stage (whole sign-off run signoff-3).
+     - serious
+     - The port gate is formed from the domain's reset (the pin AND NOT the reset), which the reset
+       cannot be formed from. On the synthesized netlist, with ``test_mode`` held at 0, the timer
+       finds no path from a reset pin to a register other than its synchronizer's first stage.
+     - sign-off crossings check (whole run)
+   * - L9
+     - Every memory input path (address, write data, enables) missed setup by 35 to 170 ps at
+       global routing while the read data kept 180 ps or more, because the memories' clock pins
+       took the registers' edge.
+     - moderate
+     - Each write clock pin takes its edge through two buffers, about 90 ps later at SS; the read
+       clock of the two-port memories stays on the tree, so a same-cycle read returns the old
+       record, as the model states.
+     - layout runs grt-25 to grt-27 (run record units-3); hold repaired in the flow
+   * - L10
+     - The two-port memory's GDS abstract took the kit's M4 supply rails as they stand, 24 nm from
+       the inner end of its edge pins, under the 40 nm M4 spacing rule (sign-off's deck, 86 markers
+       in its sampled windows, signoff-3).
+     - moderate
+     - The view generator starts the rails two spacings clear of the pins, in the LEF and the GDS.
+     - sign-off drc check (whole run)
+   * - L11
+     - ``test_mode`` met logic with no input buffer, since the constraints hold it at 0 and the
+       layout's port buffering passes over inputs under case analysis (sign-off electrical check,
+       signoff-3).
+     - minor
+     - The placement stage gives it a buffer of its own at the pin.
+     - sign-off electrical check (whole run)
+   * - L12
+     - In functional mode each ``scan_out`` carried its chain's last flop, which lies anywhere in the
+       chain's band, up to 200 um from the west edge's pins, and 16 of them missed the functional
+       output budget by up to 71 ps (signoff-3).
+     - moderate
+     - Each chain reaches its ``scan_out`` through an AND with ``scan_en`` placed at the pin, so the
+       port stays low in functional mode, as the RTL ties it, and is timed in shift mode only.
+     - sign-off slack check (whole run), ``make scan-shift``
+   * - L13
+     - In shift mode the hold check from ``axi_rst_n`` to its synchronizer's first stage failed by
+       39 ps at SS, behind the AXI tree's delay chain (signoff-3).
+     - minor
+     - The pins stay high for the whole shift and the first stages take their scan inputs, so the
+       shift constraints cut hold from the reset pins to registers, as the functional ones do.
+     - sign-off slack check (whole run)

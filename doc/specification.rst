@@ -661,10 +661,18 @@ that crosses between the two is registered at both ends, and the two trees must 
 insertion delay within 20 ps at SS and FF. The ``axi_clk`` tree gets a delay chain at its root,
 sized after clock-tree synthesis.
 
+The memories' clock pins hang on the register tree. Each write clock pin (``clk`` of the
+single-port memories, ``clk0`` of the two-port ones) takes its edge through two buffers of its own,
+about 90 ps after the registers at SS and 45 ps at FF, since every memory input path is long and
+every read output is registered next to its macro. The read clock ``clk1`` of the two-port
+memories stays on the tree, so a read of a word that is written in the same cycle returns the old
+record, as the memory's model states.
+
 Each domain has a reset synchronizer of two flops whose first flop samples the reset pin. The
 second flop drives the domain's synchronous reset. Every ready and valid output of the domain's
 ports is gated with ``port_open``, which is the pin ANDed with the second flop (the pin alone in
-test mode). A port therefore closes as soon as the pin falls, and the second flop holds it closed
+test mode), formed as the pin ANDed with the inverted domain reset so that the reset is never
+formed from it. A port therefore closes as soon as the pin falls, and the second flop holds it closed
 until the domain leaves reset. The pin and the second flop reach each port through a few gates of
 its own, apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no
 register but the synchronizer's first flop. All clock gates of a domain are enabled while it is in

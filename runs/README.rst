@@ -331,6 +331,70 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - 1928
      - -
      - 37097
+   * - grt-17
+     - global route, a60ab0c's flow again on its placement (units-3)
+     - -221
+     - -624
+     - +0.9
+     - not kept
+     - -
+     - not kept
+   * - grt-18
+     - global route, repairs may choose SLVT (units-3)
+     - -169
+     - -281
+     - +0.8
+     - 6596
+     - -
+     - 36948
+   * - grt-22
+     - global route, grt-18 at high effort (units-3)
+     - -133
+     - -143
+     - +0.8
+     - 3240
+     - -
+     - 36854
+   * - grt-27
+     - global route, grt-22 and memory write clocks later (units-3)
+     - -105
+     - -88
+     - +1.0
+     - 3476
+     - -
+     - 37422
+   * - grt-29
+     - global route, commit 24bd5fd with grt-27's flow (units-3)
+     - -84
+     - -134
+     - +2.9
+     - not kept
+     - -
+     - 38036
+   * - route-11
+     - detailed route of grt-29 (units-3)
+     - -83
+     - -83
+     - +6.1
+     - -
+     - 0
+     - 38294
+   * - grt-30
+     - global route, commit 57fccd0, faster thresholds on late paths (units-3)
+     - -80
+     - -30
+     - +1.8
+     - 5432
+     - -
+     - 38073
+   * - route-12
+     - detailed route of grt-30 (units-3)
+     - -69
+     - -15
+     - +12.1
+     - -
+     - 0
+     - 38362
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -343,7 +407,9 @@ bounds from its clock pin that were later taken back (place-4). "Not timed" mark
 extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
 with more wires than their adjusted capacity. grt-12 to grt-16 ran on the RTL after the
 scheduler's evaluator register (114,893 to 125,909 cells); their overflow counts the entries of
-the global router's congestion report.
+the global router's congestion report. grt-17 to grt-28 (units-3, the rows above show four of
+them) start again at the tree stage from the placement of a60ab0c; grt-29 on start from the
+netlist of 129,159 cells.
 
 Records
 -------
@@ -365,3 +431,6 @@ Records
 - ``place-7.rst``: M7 straps at the core's edges, and the static drop at placement.
 - ``units-2.rst``: the scheduler within the clock, the hub's stream register, synthesis for speed,
   and what then set the block's clock (grt-12 to grt-16).
+- ``units-3.rst``: the setup that the layout lost after synthesis (SLVT cells undone by repair,
+  RVT and LVT cells left on late paths, memories clocked with the registers), and the flow
+  settings that won most of it back (grt-17 to grt-30, route-11 and route-12).
