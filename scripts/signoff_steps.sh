@@ -23,10 +23,12 @@ step() {
     fi
 }
 
-# The sign-off verdict: PASS signs off; OPEN means that every miss is in signoff/pending
+# The sign-off verdict: PASS signs off; OPEN means that every miss is in signoff/pending. The run
+# writes its figures to runs/signoff.csv, which sign-off's record check compares later runs with;
+# commit the file after a run that moved them.
 signoff_whole() {
     local log=build/signoff_whole.log
-    signoff run signoff/alphorn_mrg.toml -j "${SIGNOFF_CORES:-4}" 2>&1 | tee "$log"
+    signoff run signoff/alphorn_mrg.toml -j "${SIGNOFF_CORES:-4}" --record 2>&1 | tee "$log"
     tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS'
 }
 
