@@ -117,6 +117,7 @@ flow-checks: $(FLOW_BUILD)/3_place.def
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/synth.v
 	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/3_place.def
+	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/$$(bash scripts/latest_stage.sh $(FLOW_BUILD) def).def
 
 # The same checks on their failing cases, which must fail
 flow-check-cases:

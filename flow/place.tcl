@@ -13,6 +13,8 @@ set_placement_padding -instances [get_cells {u_sched.live_word* u_sched.pend_wor
 # Spread the cells once without timing, to order the scan chains by place
 global_placement -skip_io -density 0.62
 stitch_scan_chains
+# The chains' scan_out gates are new cells: join their supply pins to the grid's nets
+global_connect
 
 # Place again with timing, the chains in
 global_placement -skip_io -timing_driven -density 0.62 -incremental

@@ -281,7 +281,27 @@ foreach inst $macros {
 verdict [expr {![llength $facing]}] "memory pin edges at least 6 um from other macros ([llength $facing] closer [lrange $facing 0 1])"
 
 # Scan chains: 32, each from scan_in[k] to scan_out[k], one clock domain, not ending on a first
-# synchronizer stage; every scan flop on exactly one chain
+# synchronizer stage; every scan flop on exactly one chain. A chain may reach its scan_out through
+# an AND with scan_en, which holds the port low in functional mode.
+
+# The net is the port's, or driven from it through buffers
+proc driven_from_port {net port} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set next "NULL"
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set driver [$term getInst]
+            if {![regexp {^BUF} [[$driver getMaster] getName]]} { return 0 }
+            set next [[$driver findITerm A] getNet]
+        }
+        set net $next
+    }
+    return 0
+}
+
 proc through_buffers {net} {
     set found {}
     set waiting [list $net]
@@ -302,6 +322,18 @@ proc through_buffers {net} {
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} { lappend waiting [$out getNet] }
+                }
+            } elseif {[regexp {^AND2} $master]} {
+                set enabled 0
+                foreach other [$inst getITerms] {
+                    if {$other ne $term && [$other isInputSignal] && [driven_from_port [$other getNet] scan_en]} {
+                        set enabled 1
+                    }
+                }
+                if {$enabled} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} { lappend waiting [$out getNet] }
+                    }
                 }
             }
         }

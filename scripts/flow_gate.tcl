@@ -65,7 +65,17 @@ source $platform/setRC.tcl
 if {$::env(GATE_CLOCKS) eq "propagated"} {
     set_wire_rc -clock -layer M5
 }
-estimate_parasitics -placement
+# A routed stage is timed on the route stage's extraction, which the stage writes beside its DEF;
+# placement estimates read the routed clock trees 10 to 20 ps off and the long nets to the east
+# edge's memories 70 ps late (run record units-3)
+set spef [file rootname $::env(GATE_DEF)].spef
+if {$::env(GATE_ROUTED) && [file exists $spef]} {
+    read_spef $spef
+    puts "flow_gate: timing on extracted wires from $spef"
+} else {
+    estimate_parasitics -placement
+    puts "flow_gate: timing on placement estimates"
+}
 progress "constraints read"
 
 # Endpoints without a constraint
