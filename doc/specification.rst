@@ -874,11 +874,13 @@ Status of the RTL
 The RTL is complete and is not frozen. The points below are open. Their figures come from the bench
 runs and the layout of the current RTL.
 
-* The scheduler synthesizes to about four times its estimate (see `Lane count`_). It now meets
-  the clock alone by the synthesis estimate, but after routing the block misses the 666.667 ps
-  period of ``clk`` by 236 ps at SS. The worst path runs from the search start through the walk
-  and the bank arbitration to a descriptor bank's address; the kill race in `Limitations`_ bars a
-  further register on it, so a shallower walk is the next change.
+* The scheduler synthesizes to about four times its estimate (see `Lane count`_). It meets the
+  clock alone by the synthesis estimate, and after routing the block misses the 666.667 ps period
+  of ``clk`` by 73 ps at SS on the layout flow's extraction (run route-13). The worst paths are
+  long logic: the search start through the walk and the bank arbitration to a descriptor bank's
+  address, the intake's slot choice, the hub's request arbitration into its memories and the
+  commit beat's kill masks. The kill race in `Limitations`_ bars a further register on the search
+  path, so a shallower walk is the next change.
 * The sustained rate that the bench measures (test=workload) is 60% of one list a cycle, and
   rebuilds under load take up to 46 cycles in test=workload (74 over all runs) against the 20
   allowed. Both come from the intake, which

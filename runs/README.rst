@@ -395,6 +395,22 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 38362
+   * - grt-31
+     - global route, commit 5a13b1e: bank-request ring, scan_out gates, memory views (units-3)
+     - -76
+     - -29
+     - +3.1
+     - not kept
+     - -
+     - not kept
+   * - route-13
+     - detailed route of grt-31, the layout of CI and signoff-4 (units-3)
+     - -73
+     - -9.0
+     - +3.5
+     - -
+     - 0
+     - 38488
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -431,6 +447,7 @@ Records
 - ``place-7.rst``: M7 straps at the core's edges, and the static drop at placement.
 - ``units-2.rst``: the scheduler within the clock, the hub's stream register, synthesis for speed,
   and what then set the block's clock (grt-12 to grt-16).
+- ``signoff-3.rst``: the whole sign-off run of a60ab0c, and the changes that its failures led to.
 - ``units-3.rst``: the setup that the layout lost after synthesis (SLVT cells undone by repair,
   RVT and LVT cells left on late paths, memories clocked with the registers), and the flow
   settings that won most of it back (grt-17 to grt-30, route-11 and route-12).

@@ -87,8 +87,17 @@ Routed runs
      - -69.1 ps, TNS -14.8 ns, hold +12.1 ps, no DRC, 38,362 um2, SLVT 24.7%
      - -136.9 ps, TNS -34.0 ns, hold +0.4 ps
 
-The flow gate times the routed DEF on placement estimates, and reads the long nets to the
-descriptor banks at the east edge 68 ps worse than their extraction; its other paths are within
-about 10 ps. Its worst paths: the search start and the intake's box to a descriptor bank's
-address (-137 to -115 ps), the commit's masks to a collocated bank's address (-84 ps), and the
-search start to the evaluator (-83 ps).
+route-13 (commit 5a13b1e, with the dispatch bank requests in a ring, the ``scan_out`` gates and the
+memory views' rails clear of the pins) reached -76.3 ps at global routing (TNS -29.1 ns) and
+-72.9 ps after routing (TNS -9.0 ns, hold +3.5 ps, no DRC, 38,488 um2, SLVT 26.8% of the routed
+cells); CI's run of that commit gave the same figures. Its hold repair after routing could not
+lift one scheduler endpoint (``waiting_done_slot``) past +3.5 ps.
+
+The flow gate timed the routed DEF on placement estimates until commit ee3bc31. Those estimates
+read the long nets to the descriptor banks at the east edge 68 ps worse than their extraction
+(route-12: -136.9 ps against -69.1 ps), with its other paths within about 10 ps, and on route-13
+they read hold at -5.7 ps on AXI-to-core crossings that the extraction has over 12 ps in hand.
+The gate now reads the route stage's extraction (route-13: -72.7 ps, hold +1.0 ps). Its worst
+paths on estimates were the search start and the intake's box to a descriptor bank's address
+(-137 to -115 ps), the commit's masks to a collocated bank's address (-84 ps), and the search
+start into the dispatch bank requests (-83 ps).
