@@ -57,6 +57,6 @@ time-outs, in both modes at SS, TT and FF, then the project's own checks. The si
 
 Each failure led to a change in the commits that followed: the port gate formed from the reset,
 the memory view generator's rails, an input buffer on ``test_mode``, ``scan_out`` gated by
-``scan_en``, the shift mode's hold cut from the reset pins, the registers that the RTL check
-cannot pair listed under ``[[retimed]]``, and the goals listed as pending. signoff-4 repeats the
-run on the result.
+``scan_en``, the shift mode's hold cut from the reset pins, the goals listed as pending, and the
+registers that the RTL check cannot pair listed under ``[[retimed]]``, which signoff-4 showed not
+to pair them, so that the listing was taken back. signoff-4 repeats the run on the result.

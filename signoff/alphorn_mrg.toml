@@ -113,16 +113,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their 32 chains are inserted after the floorplan, and test_mode opens the clock gates and bypasses the reset synchronizers"
 
-# Registers that the RTL check cannot pair by name
-
-[[retimed]]
-registers = ["u_hyp_in.entry_data*", "u_hyp_in.entry_commit*", "u_hyp_in.entry_ctu*", "u_hyp_in.entry_eval*", "u_hyp_in.entry_count*", "u_hyp_in.place_valid*", "u_hyp_in.pick_valid*", "u_sched.b_stage*", "u_sched.ctx_state*", "u_sched.ctx_retire*", "u_sched.clear_late_slot*", "u_sched.hyp_pending*", "u_hub.pipe_valid*"]
-reason = "bits of arrays of more than one unpacked dimension, which synthesis names with one index more or in another order than the check's reading of the RTL (whole run signoff-3); the equivalence check proves the netlist against the RTL"
-
-[[retimed]]
-registers = ["u_sched.cross_right*", "u_sched.reach_right*"]
-reason = "the bits of the regions at the CTU's right edge, which no CU can reach or cross beyond, are constant from reset on and synthesis drops them (whole run signoff-3); the equivalence check proves the netlist against the RTL"
-
 # The committed macro views equal those that their generator writes afresh
 
 [[rebuilt]]
