@@ -451,3 +451,5 @@ Records
 - ``units-3.rst``: the setup that the layout lost after synthesis (SLVT cells undone by repair,
   RVT and LVT cells left on late paths, memories clocked with the registers), and the flow
   settings that won most of it back (grt-17 to grt-30, route-11 and route-12).
+- ``signoff-4.rst``: the whole sign-off run after the layout's closing work, stopped by a machine
+  shutdown before its last checks.

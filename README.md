@@ -16,19 +16,21 @@ takes, see the specification's Lane count). It is **not signed off**. The RTL is
 
 ![Routed layout](doc/images/layout.png)
 
-*Layout after fill, from run `final-4` on the RTL before the scheduler's restructuring. The collocated store, above line and motion field stand at
-the west edge, the eight lane tiles in two rows in the middle with the sensor between tile
-columns 0 and 1, and the descriptor banks at the east edge. The pass-through pins sit at 62% of the
-width on the north and south edges.*
+*Routed layout of run `route-13` (commit 5a13b1e; CI's run of 2a00e04 and the whole sign-off run
+signoff-4 rebuild the same layout). The collocated store, above line and motion field stand at the west edge, the
+eight lane tiles in two rows in the middle with the sensor between tile columns 0 and 1, and the
+descriptor banks at the east edge. The pass-through pins sit at 62% of the width on the north and
+south edges.*
 
 ## Targets and measured results
 
-Bench, mutant, coverage, synthesis and routed-layout figures come from a CI run (`bash .ci/run`
-on a clean clone) of commit 92202d5, whose RTL and scripts this commit keeps. Global-route figures come
-from the runs in `runs/units-2.rst`. The droop path, IR drop, LVS and whole sign-off figures come
-from older runs (route-10, final-4, signoff-2) on the RTL before the scheduler's restructuring and
-have not been repeated. Memory timing rests on the estimated typical-only view of
-`sram_1r1w_128x64`, so every timing figure is an estimate.
+Bench, mutant, coverage, synthesis, layout-flow and own-check figures come from a CI run (`bash
+.ci/run` on a clean clone) of commit 2a00e04, whose RTL and scripts later commits keep. Sign-off
+figures come from the whole sign-off run signoff-4 (`make signoff` on a clean clone of 692ead4,
+whose RTL, constraints and layout scripts are those of 5a13b1e; the layout of 2a00e04 differs
+only by its flow gate, its floorplan check and the scan_out gates' supply pins joined at
+placement rather than at finishing, and routes to the same figures; `runs/signoff-4.rst`). Memory timing rests on the estimated typical-only
+view of `sram_1r1w_128x64`, so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,25 +38,27 @@ have not been repeated. Memory timing rests on the estimated typical-only view o
 | Rebuild, last commit beat to first rebuilt list | 20 cycles | 20 at the shortest (`test=rebuild`); 46 in `test=workload`, up to 74 over all runs | bench |
 | Pass-through, full rate and 2-cycle latency under back-pressure | pass | pass | bench `test=passthrough` |
 | Bench runs passing | every run | 9 of 9 | sign-off bench check |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | sign-off mutants check |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% each | 98.8% and 97.5% | sign-off coverage check |
-| Core clock at SS, 0.63 V, 100 C | 666.667 ps | WNS -236.3 ps, TNS -620 ns after routing; -221 ps at global routing | flow gate in CI, grt-16 |
-| Hold at FF | 0 ps | +1.4 ps after routing | flow gate in CI |
-| Droop alarm, sensor pin to port | 150 ps | 94 ps at SS | route-10 (older RTL) |
-| AXI and core trees, insertion difference | 20 ps at SS and FF | 1.0 ps at SS, 12.0 ps at FF (after the tree) | `make clock-insertion` in CI |
-| Cells (synthesized) | about 82,000 (sign-off fits about 110,000) | 125,909 | CI synthesis |
-| SLVT share | 28% of cells at most | 24.1% synthesized, 22.6% placed | `make checks` in CI |
-| Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 275.9 x 212.5 um, 1.30:1 and 56.0% | `make checks` in CI |
+| Core clock at SS, 0.63 V, 100 C | 666.667 ps | -63.8 ps at SS (485 endpoints, TNS -7.2 ns) in sign-off; after routing -72.9 ps (TNS -9.0 ns) on the route stage's extraction, -72.7 ps by the flow gate on it | signoff-4, CI flow |
+| Hold at FF | 0 ps | met at every corner in sign-off; +3.5 ps on the route stage's extraction, +1.0 ps by the flow gate | signoff-4, CI flow |
+| Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-4 |
+| AXI and core trees, insertion difference | 20 ps at SS and FF | -14.8 ps at SS, +3.7 ps at FF (clk minus axi_clk, after the tree) | `make clock-insertion` in CI |
+| Cells (synthesized) | about 82,000 (sign-off fits about 110,000) | 127,864 | CI synthesis |
+| SLVT share | 28% of cells at most | 21.3% synthesized, 26.8% after routing | `make checks` in CI, routed DEF |
+| Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 276.8 x 212.8 um, 1.30:1 and 56.0% | `make checks` in CI |
 | Sensor position, halo and M1-M4 blockage, no clock buffer within 5 um | as specified | pass | `make checks`, `make clock-insertion` |
 | Router DRC | 0 | 0 | flow gate in CI |
-| Scan shift through the 32 chains | every chain | pass | `make ci` |
+| Scan shift through the 32 chains | every chain | pass (32 chains) | `make ci` |
 | Equivalence of the routed netlist with the RTL | proved | proved | `make ci` |
-| LVS (traced to the cells' pins) | clean | clean | signoff-2 (older RTL) |
-| IR drop, static, per rail | 2.5% | VDD 2.23%, VSS 2.51%; the grid has since gained M7 straps at the core's edges (place-7), not yet measured by sign-off | signoff-2 (older RTL) |
-| IR drop at the sensor's supply pins | 1.5% | 0.53% on VDD and on VSS | `make sensor-ir` on signoff-2 |
-| Setup in both modes at SS, TT and FF (sign-off) | 0 ps | func -422 ps SS, -166 ps TT, -49 ps FF; shift outputs -799 ps SS (older RTL; the shift outputs now have an exception) | signoff-2 |
-| Gate-level simulation of the netlists | every run | failed in the first cycle from random start states on the older RTL; the ports now close from the reset pin, not yet run | signoff-2 |
-| Sign-off (whole run) | SIGNOFF PASS | not passed (signoff-2), not run on this RTL | signoff-2 |
+| LVS (traced to the cells' pins) | clean | clean | signoff-4 |
+| DRC (sign-off deck, sampled windows) | no class of error beyond a stock block's | pass (124 of 616 windows) | signoff-4 |
+| IR drop, static, per rail | 2.5% | not reported: signoff-4 was stopped before its drop check; VDD 1.60%, VSS 1.58% in signoff-3 (a60ab0c) | signoff-3 |
+| IR drop at the sensor's supply pins | 1.5% | 0.58% in signoff-3 (a60ab0c); not reported in signoff-4 | `make sensor-ir` on signoff-3 |
+| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS -63.8 ps setup; func TT and FF setup, every hold and the shift mode met | signoff-4 |
+| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-4 |
+| Clock-domain crossings | every crossing listed with its structure | pass (7 of 7) | signoff-4 |
+| Sign-off (whole run) | SIGNOFF PASS | not passed: setup at SS and the RTL check failed; the run was stopped before its last checks | signoff-4 |
 
 ## What is closed and what is open
 
@@ -62,46 +66,51 @@ Closed, with the bench runs or checks that show it:
 
 - The list ports deliver no list of a hypothesis that a beat has ended (same-edge and previous-edge
   checks at the port stage, skid registers with registered ready). All nine bench runs pass,
-  mutants catch 26 of 30 and 16 of 20 in control logic, and coverage is 98.8% of lines and 97.5%
+  mutants catch 27 of 30 and 16 of 20 in control logic, and coverage is 98.8% of lines and 97.5%
   of branches. CI runs all three.
-- The ports of each domain close from the reset pin's fall (the bench checks them a few
-  picoseconds after the fall and before the next edge).
+- The ports of each domain close from the reset pin's fall, and the port gate is formed from the
+  domain's reset, so that no reset pin reaches a register but its synchronizer's first stage
+  (design review L8).
 - The pass-through relay stations, the register bank and the sensor interface.
 - The floorplan by query with its zones, pin edges, sensor keep-outs and 32 scan chains, for 8 to
   16 lanes, and the layout flow from synthesis through detailed routing, fill, GDS and the
   hand-off views.
-- The power grid's ground path and the M6 to M8 vias that broke the V6 spacing rule, both mended by
-  M7 straps, and M7 straps at the core's east and west edges (place-7).
-- The four-state simulation, the scan shift through all 32 chains, the insertion delays of the two
-  clock trees and the sensor's supply drop (`make sensor-ir`).
+- The layout flow's closing work (`runs/units-3.rst`): repairs may choose SLVT cells under a cap
+  of 27.5%, late paths take faster thresholds after each repair, the memories' write clocks take
+  their edge two buffers after the registers, and the layout tool runs at high effort. After
+  routing the worst setup slack went from -205 ps (a60ab0c; sign-off read -199 ps in signoff-3)
+  to -73 ps on the route stage's extraction, and TNS from -527 to -9 ns.
+- The power grid with M7 straps at the core's edges, the four-state simulation, the scan shift
+  through all 32 chains, the insertion delays of the two clock trees and the sensor's supply drop.
 
 Open, each in `signoff/pending` or in the run records:
 
-- Setup misses the core clock by 236.3 ps after routing. The scheduler alone now meets the clock by the
-  synthesis estimate and the block's synthesis comes to 665 ps (`runs/units-2.rst`), but the worst
-  paths lose about 200 ps in layout: the search start through the walk and the bank arbitration
-  to a descriptor bank's address, which cannot take another register because the search must kill
-  a dependant's lists before they reach a port (the specification's Limitations), the pending
-  flags into the fill choice, the intake's slot pick and the hub's reads into the lanes' memories.
-- The block is 125,909 cells, above the about 110,000 that one sign-off run takes; the
-  scheduler alone is about 40,000.
-- Sustained throughput is 60% of one list a cycle, and rebuilds under load take up to
-  74 cycles (20 allowed), because intake waits for the dependence searches. The idle
-  rebuild uses all 20 cycles.
-- Four mutants of the full draw survive: two are equivalent in effect (a port gate that the
-  synchronized reset already holds closed, and the walk's visited quarters, which are already clear
-  at every search start), one changes only timing (a lane counted as stalled), and one needs an
-  intake write blocked in the same cycle as a dispatch choice of that slot, which the bench does not
-  reach. The draw changes with every RTL change.
+- Setup misses the core clock (-63.8 ps at SS in sign-off, signoff-4). The worst paths are long logic, not
+  wires: the search start through the walk and the bank arbitration to a descriptor bank's
+  address (about 27 SLVT cells), which cannot take another register because the search must kill
+  a dependant's lists before they reach a port (the specification's Limitations), the intake's
+  slot choice, the hub's request arbitration into its memories' addresses, and the commit beat's
+  kill masks from `cmt_data`.
+- The block is 127,864 cells, above the about 110,000 that one sign-off run is said to take
+  (signoff-4 ran with four cores); the scheduler alone is about 40,000.
+- Sustained throughput is 60% of one list a cycle, and rebuilds under load take up to 74 cycles
+  (20 allowed), because intake waits for the dependence searches. The idle rebuild uses all 20
+  cycles. Both stand as pending goals of the whole run.
+- Seven mutants survive. Of the full draw: a lane counted as stalled (timing only), the walk's
+  visited quarters (already clear at every search start), and an intake write blocked in the same
+  cycle as a dispatch choice of that slot, which the bench does not reach. Of the control draw:
+  the aged intake write's priority taken always (it rewrites the last word written), a lane's
+  abort left out of its fetch register's clear, the taken entry matched without its sequence,
+  and a reset value of the kill quarter, which is read only when valid. These are judged by
+  reading the RTL, not by a test, and none has a better test yet.
 - The sensor's paths are bounded from its output pins, which sign-off takes and the OpenSTA of
   the flow's own gate refuses as start points (two synchronizer stages unconstrained there); the
   form that OpenSTA takes breaks sign-off's limits (`runs/place-4.rst`).
-- Hold after routing is met by +1.4 ps at FF in the flow gate, with 12 ps repaired in hand.
 - Behind a closed port the logic still takes a transfer until the synchronized reset arrives
   (design review L7).
-- No whole sign-off run has been made on this RTL; the last one (`runs/signoff-2.rst`, older RTL)
-  missed setup in both modes, static drop on VSS (2.51% against 2.5%) and the gate-level runs. The
-  RTL is not frozen, so the outline is not fixed.
+- CI takes about 45 minutes, above the 30 aimed at: the layout stages at high effort and the
+  late-path threshold rounds added about 5 minutes to the flow, which is now 16 of them.
+- The RTL is not frozen, so the outline is not fixed.
 
 ## Building and testing
 
@@ -116,7 +125,8 @@ It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks, t
 size through detailed routing, the project's gate on the flow's results, sign-off's early checks
 on the placed DEF, the floorplan, threshold-voltage and sensor-drop checks with their failing
 cases, the equivalence of the routed netlist with the RTL, the four-state run, the clock-insertion
-check and the scan shift through every chain. It took about 33 minutes on this machine, the mutant check about 9 of them. The summary line gives the number of passed
+check and the scan shift through every chain. It took about 45 minutes on this machine (commit 2a00e04), the mutant check about 10 of them and
+the layout flow about 14. The summary line gives the number of passed
 and failed steps. Other targets:
 
 | target | what it does |
