@@ -84,3 +84,36 @@ proc delay_memory_clocks {{cell BUFx2_ASAP7_75t_R} {count 2}} {
     puts "clocks: $added delay buffers in front of [expr {$added / $count}] memory write clock pins"
     return $added
 }
+
+# Useful skew on the register tree. Many registers that miss setup launch paths with time in
+# hand (the dispatch ring's head slot and the intake's entries, by 100 to 400 ps). Such a
+# register takes its edge one or two buffers later, as far as its own outputs allow with a
+# margin kept, and registers on one leaf net with the same delay share the buffers. Registers
+# whose outputs miss too (the walk's loop) stay on the tree.
+proc skew_late_registers {{cell BUFx2_ASAP7_75t_R} {step_ps 40.0} {kept_ps 30.0} {max_steps 2}} {
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {$clock_pin eq ""} continue
+        set need [expr {-[get_property $path slack]}]
+        set room [expr {[vt_output_slack $register] - $kept_ps}]
+        set steps [expr {min($max_steps, int(floor($room / $step_ps)), int(ceil($need / $step_ps)))}]
+        if {$steps < 1} continue
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        dict lappend groups [list $net $steps] $clock_pin
+    }
+    set added 0
+    set moved 0
+    dict for {key pins} $groups {
+        lassign $key net steps
+        for {set i 0} {$i < $steps} {incr i} {
+            insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_delay -net_name skew_delayed
+            incr added
+        }
+        incr moved [llength $pins]
+    }
+    puts "clocks: $moved registers take a later edge through $added delay buffers"
+    return $added
+}

@@ -45,6 +45,17 @@ report_memory_clocks
 # Repair setup, then hold with a margin at both corners, then hold the SLVT share
 repair_timing -setup
 upgrade_late_cells $slvt_cap_pct {estimate_parasitics -placement}
+
+# Move the edges of the registers still late whose outputs have time in hand, then read the
+# port budgets again against the moved registers and repair setup once more
+skew_late_registers
+detailed_placement
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup
+upgrade_late_cells $slvt_cap_pct {estimate_parasitics -placement}
 repair_timing -hold -hold_margin 10
 cap_slvt $slvt_cap_pct
 detailed_placement
