@@ -53,15 +53,23 @@ set lags [axi_lags]
 puts [format "route: axi_clk arrives %.1f ps before clk at ss, %.1f ps at ff, on extracted wires" {*}$lags]
 report_worst_slack -min
 
-# The late paths' cells take faster thresholds on the extracted wires first (flow/vt.tcl). The
+# The late paths' cells take faster thresholds on the extracted wires first (flow/vt.tcl). Where
+# setup still misses, a closing round on the routed block repairs it on the extracted wires and
+# routes the changed nets again; a second and third round gained nothing on one run. The
 # estimates that balanced the two trees miss the extracted insertion by about 15 ps, so the AXI
 # tree's delay chain is set again on the extracted wires. Hold is repaired in the same round with
 # 12 ps in hand, since the flow's gate, which times the routed design on estimated wires, read
 # hold 10 ps worse than this extraction on one endpoint.
 upgrade_late_cells $slvt_cap_pct {}
 set hold [worst_slack_value min]
-if {[worse_lag $lags] > 10.0 || $hold < 12.0} {
+set setup [worst_slack_value max]
+if {[worse_lag $lags] > 10.0 || $hold < 12.0 || $setup < 0.0} {
     global_route -start_incremental
+
+    # Repair setup on the extracted wires, then take faster thresholds again
+    repair_timing -setup
+    upgrade_late_cells $slvt_cap_pct {}
+    report_worst_slack -max
     set added [rebalance_axi_chain $lags]
     puts "route: $added delay buffers added to the AXI tree"
     repair_timing -hold -hold_margin 12
