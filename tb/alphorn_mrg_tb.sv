@@ -3187,8 +3187,8 @@ module alphorn_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // test=directed: held list ports, a commit of 16 CU beats, rebuilds next to an empty region and
-  // contexts touched while their work waits
+  // test=directed: held list ports, a commit of 16 CU beats, rebuilds next to an empty region,
+  // contexts touched while their work waits and a slot reused while its descriptor write waits
 
   // Poll STATUS until it shows the live count of the model
   task automatic expect_live(string when);
@@ -3466,9 +3466,89 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
+  // Searched hypotheses in regions 0 and 1
+  int side_lw[4] = '{1, 0, 1, 0};
+  int side_lh[4] = '{1, 1, 0, 1};
+  int beside_x[7] = '{6, 6, 4, 5, 6, 7, 4};
+  int beside_y[7] = '{0, 2, 2, 2, 1, 2, 3};
+
+  // A commit releases slot 5 of a region while the region's lane still works through slots 6 to 13,
+  // and the request sent right behind the commit takes slot 5 while the commit's search reads the
+  // descriptor banks. Its descriptor waits in the intake's write place for bank 1, and dispatch may
+  // take the slot only once the descriptor has been written, so the list must carry the new tag.
+  task automatic unwritten_descriptor(int region, int delay, int offset);
+    mrg_hyp searched[$];
+    mrg_hyp resident[$];
+    mrg_hyp burst[$];
+    mrg_hyp winner;
+    mrg_hyp late;
+    mrg_hyp fifth;
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    int x0;
+    int y0;
+    x0 = 4 * (region % 8);
+    y0 = 4 * (region / 8);
+    note($sformatf("slot 5 of region %0d released %0d cycles into the region's work, requested %0d cycles later",
+                   region, delay, offset));
+
+    // Live slots in the two searched regions and slots 0 to 5 of the target region
+    for (int i = 0; i < 16; i++) begin
+      searched.push_back(make_hyp(2 * (i % 2), 2 * ((i / 2) % 2), side_lw[i / 4], side_lh[i / 4]));
+    end
+    winner = make_hyp(4, 0, 1, 1);
+    searched.push_back(winner);
+    for (int i = 0; i < 7; i++) begin
+      searched.push_back(make_hyp(beside_x[i], beside_y[i], (i == 6) ? 1 : 0, (i == 6) ? 0 : 1));
+    end
+    for (int i = 0; i < 6; i++) begin
+      resident.push_back(make_hyp(x0 + i % 4, y0 + 2 * (i / 4), 0, 1));
+    end
+    foreach (searched[i]) begin
+      send_hyp(searched[i]);
+    end
+    foreach (resident[i]) begin
+      send_hyp(resident[i]);
+    end
+    wait_lists(searched);
+    wait_lists(resident);
+    wait_settled();
+
+    // Slots 6 to 13 keep the region's lane busy
+    for (int i = 0; i < 8; i++) begin
+      burst.push_back(make_hyp(x0 + 2 * (i % 2), y0 + (i / 2), 1, 0));
+      send_hyp(burst[i], i % 2);
+    end
+    wait_cycles(delay);
+
+    // Release slot 5 with a commit that starts a search, and ask for the slot again
+    fifth = null;
+    foreach (resident[i]) begin
+      if (resident[i].slot % 16 == 5) begin
+        fifth = resident[i];
+      end
+    end
+    if (fifth == null) begin
+      fail($sformatf("no hypothesis of region %0d holds slot 5", region));
+      fifth = resident[5];
+    end
+    beats.push_back(beat_release(fifth));
+    beats.push_back(beat_cu(winner, random_motion()));
+    send_commit(beats);
+    wait_cycles(offset);
+    late = make_hyp(x0 + 2, y0 + 2, 1, 1);
+    send_hyp(late, delay % 2);
+    one.push_back(late);
+    wait_commits();
+    wait_lists(burst);
+    wait_lists(one, 3000, "the list of slot 5");
+    wait_settled(40, 3000);
+    end_ctu();
+  endtask
+
   task automatic test_directed();
-    for (int i = 0; i < 10; i++) begin
-      plan_ctu(i, 0);
+    for (int i = 0; i < 60; i++) begin
+      plan_ctu(i % 15, i / 15);
     end
     col_enable = 1;
     intra_pct = 0;
@@ -3479,6 +3559,9 @@ module alphorn_mrg_tb;
     rebuilds_below_waiting_beat(0);
     rebuilds_below_waiting_beat(1);
     rebuild_below_large_write();
+    for (int k = 0; k < 40; k++) begin
+      unwritten_descriptor(18 + (7 * k) % 38, 70 + k % 20, 2 + k / 20);
+    end
     wait_settled();
   endtask
 
