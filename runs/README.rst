@@ -404,13 +404,85 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - not kept
    * - route-13
-     - detailed route of grt-31, the layout of CI and signoff-4 (units-3)
+     - detailed route of grt-31, the layout of CI, signoff-4 and signoff-5 (units-3)
      - -73
      - -9.0
      - +3.5
      - -
      - 0
      - 38488
+   * - grt-32
+     - tree stage only, skew ahead of the first repair (units-4)
+     - -104
+     - not kept
+     - not kept
+     - -
+     - -
+     - not kept
+   * - grt-33
+     - global route, useful skew after the tree's first repair (units-4)
+     - -74
+     - -14
+     - +1.0
+     - 1670
+     - -
+     - 38156
+   * - route-14
+     - detailed route of grt-33 (units-4)
+     - -45
+     - -3.4
+     - +11.4
+     - -
+     - 0
+     - 38477
+   * - grt-34
+     - global route, grt-33 and faster thresholds after the second repair (units-4)
+     - -46
+     - -8.7
+     - +6.7
+     - 1345
+     - -
+     - 38289
+   * - route-15
+     - detailed route of grt-34 (units-4)
+     - -38
+     - -1.7
+     - +12.2
+     - -
+     - 0
+     - 38567
+   * - grt-35
+     - global route, grt-33 and a second skew round (units-4)
+     - -67
+     - -12
+     - +2.2
+     - 1269
+     - -
+     - 38195
+   * - route-16
+     - detailed route of grt-35 (units-4)
+     - -45
+     - -3.3
+     - +2.2
+     - -
+     - 0
+     - 38495
+   * - route-17
+     - grt-34 routed with setup repair in the closing round (units-4)
+     - -29
+     - -1.6
+     - +12.2
+     - -
+     - 0
+     - 38570
+   * - route-18
+     - grt-34 routed with three closing rounds (units-4)
+     - -29
+     - -1.6
+     - +12.1
+     - -
+     - not read
+     - 39012
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -422,8 +494,8 @@ grt-9 start again at placement from place-5's power grid. place-6 to final-4 ran
 bounds from its clock pin that were later taken back (place-4). "Not timed" marks a routed run whose
 extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
 with more wires than their adjusted capacity. grt-12 to grt-16 ran on the RTL after the
-scheduler's evaluator register (114,893 to 125,909 cells); their overflow counts the entries of
-the global router's congestion report. grt-17 to grt-28 (units-3, the rows above show four of
+scheduler's evaluator register (114,893 to 125,909 cells); their overflow, and that of grt-33 to
+grt-35, counts the entries of the global router's congestion report. grt-17 to grt-28 (units-3, the rows above show four of
 them) start again at the tree stage from the placement of a60ab0c; grt-29 on start from the
 netlist of 129,159 cells.
 
@@ -453,3 +525,6 @@ Records
   settings that won most of it back (grt-17 to grt-30, route-11 and route-12).
 - ``signoff-4.rst``: the whole sign-off run after the layout's closing work, stopped by a machine
   shutdown before its last checks.
+- ``signoff-5.rst``: the whole sign-off run of route-13's layout, open only on the pending items.
+- ``units-4.rst``: useful skew at the tree stage and setup repair on the routed block (grt-32 to
+  grt-35, route-14 to route-18).
