@@ -16,21 +16,19 @@ takes, see the specification's Lane count). It is **not signed off**. The RTL is
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout of run `route-13` (commit 5a13b1e; CI's run of 2a00e04 and the whole sign-off run
-signoff-4 rebuild the same layout). The collocated store, above line and motion field stand at the west edge, the
-eight lane tiles in two rows in the middle with the sensor between tile columns 0 and 1, and the
-descriptor banks at the east edge. The pass-through pins sit at 62% of the width on the north and
-south edges.*
+*Routed layout of run `route-17` (commit db0d9cd, which later commits keep). The collocated
+store, above line and motion field stand at the west edge, the eight lane tiles in two rows in
+the middle with the sensor between tile columns 0 and 1, and the descriptor banks at the east
+edge. The pass-through pins sit at 62% of the width on the north and south edges.*
 
 ## Targets and measured results
 
 Bench, mutant, coverage, synthesis, layout-flow and own-check figures come from a CI run (`bash
-.ci/run` on a clean clone) of commit 2a00e04, whose RTL and scripts later commits keep. Sign-off
-figures come from the whole sign-off run signoff-4 (`make signoff` on a clean clone of 692ead4,
-whose RTL, constraints and layout scripts are those of 5a13b1e; the layout of 2a00e04 differs
-only by its flow gate, its floorplan check and the scan_out gates' supply pins joined at
-placement rather than at finishing, and routes to the same figures; `runs/signoff-4.rst`). Memory timing rests on the estimated typical-only
-view of `sram_1r1w_128x64`, so every timing figure is an estimate.
+.ci/run` on a clean clone) of commit 67fda7e, whose RTL, bench and scripts later commits keep. Sign-off figures come from the whole sign-off run
+signoff-5 (`make signoff` on a clean clone of 33ce26a, `runs/signoff-5.rst`), whose layout is that
+of route-13, before the useful skew and the routed block's setup repair (`runs/units-4.rst`).
+Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`, so every timing
+figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,36 +36,36 @@ view of `sram_1r1w_128x64`, so every timing figure is an estimate.
 | Rebuild, last commit beat to first rebuilt list | 20 cycles | 20 at the shortest (`test=rebuild`); 46 in `test=workload`, up to 74 over all runs | bench |
 | Pass-through, full rate and 2-cycle latency under back-pressure | pass | pass | bench `test=passthrough` |
 | Bench runs passing | every run | 9 of 9 | sign-off bench check |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | sign-off mutants check |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% each | 98.8% and 97.5% | sign-off coverage check |
-| Core clock at SS, 0.63 V, 100 C | 666.667 ps | -63.8 ps at SS (485 endpoints, TNS -7.2 ns) in sign-off; after routing -72.9 ps (TNS -9.0 ns) on the route stage's extraction, -72.7 ps by the flow gate on it | signoff-4, CI flow |
-| Hold at FF | 0 ps | met at every corner in sign-off; +3.5 ps on the route stage's extraction, +1.0 ps by the flow gate | signoff-4, CI flow |
-| Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-4 |
-| AXI and core trees, insertion difference | 20 ps at SS and FF | -14.8 ps at SS, +3.7 ps at FF (clk minus axi_clk, after the tree) | `make clock-insertion` in CI |
-| Cells (synthesized) | about 82,000 (sign-off fits about 110,000) | 127,864 | CI synthesis |
-| SLVT share | 28% of cells at most | 21.3% synthesized, 26.8% after routing | `make checks` in CI, routed DEF |
+| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -63.8 ps (485 endpoints, TNS -7.2 ns) on route-13; on route-17 the route stage reads -28.6 ps (TNS -1.6 ns) and the flow gate -41.4 ps (TNS -3.7 ns) | signoff-5, route-17, CI flow gate |
+| Hold at FF | 0 ps | sign-off +6.3 ps at FF, +7.1 at TT, +10.7 at SS; +11.2 ps by the flow gate on route-17 | signoff-5, CI flow gate |
+| Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-5 |
+| AXI and core trees, insertion difference | 20 ps at SS and FF | -13.3 ps at SS, +4.4 ps at FF (clk minus axi_clk, after the tree); routed route-13: +2.5 ps at SS, +4.4 ps at FF | `make clock-insertion` in CI, signoff-5 |
+| Cells (synthesized) | about 82,000 (sign-off's size bar 165,000) | 127,835 | CI synthesis |
+| SLVT share | 28% of cells at most | 21.3% synthesized, 21.9% placed, 24.0% after routing | `make checks` in CI |
 | Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 276.8 x 212.8 um, 1.30:1 and 56.0% | `make checks` in CI |
 | Sensor position, halo and M1-M4 blockage, no clock buffer within 5 um | as specified | pass | `make checks`, `make clock-insertion` |
 | Router DRC | 0 | 0 | flow gate in CI |
-| Scan shift through the 32 chains | every chain | pass (32 chains) | `make ci` |
-| Equivalence of the routed netlist with the RTL | proved | proved | `make ci` |
-| LVS (traced to the cells' pins) | clean | clean | signoff-4 |
-| DRC (sign-off deck, sampled windows) | no class of error beyond a stock block's | pass (124 of 616 windows) | signoff-4 |
-| IR drop, static, per rail | 2.5% | not reported: signoff-4 was stopped before its drop check; VDD 1.60%, VSS 1.58% in signoff-3 (a60ab0c) | signoff-3 |
-| IR drop at the sensor's supply pins | 1.5% | 0.58% in signoff-3 (a60ab0c); not reported in signoff-4 | `make sensor-ir` on signoff-3 |
-| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS -63.8 ps setup; func TT and FF setup, every hold and the shift mode met | signoff-4 |
-| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-4 |
-| Clock-domain crossings | every crossing listed with its structure | pass (7 of 7) | signoff-4 |
-| Sign-off (whole run) | SIGNOFF PASS | not passed: setup at SS and the RTL check failed; the run was stopped before its last checks | signoff-4 |
+| Scan shift through the 32 chains | every chain | pass (32 chains, longest 844 flops) | `make ci`, signoff-5 |
+| Equivalence of the routed netlist with the RTL | proved | proved | `make ci`, sign-off equiv check |
+| LVS (traced to the cells' pins) | clean | clean, no short or open among 167,448 nets | signoff-5 |
+| DRC (sign-off deck, sampled windows) | no class of error beyond a stock block's | pass (124 of 616 windows) | signoff-5 |
+| IR drop, static, per rail | 2.5% | VDD 1.65%, VSS 1.70% | signoff-5 |
+| IR drop at the sensor's supply pins | 1.5% | VDD 0.58%, VSS 0.56% | `make sensor-ir` on signoff-5 |
+| Power, test=workload at TT | none set | 183.6 mW, 118.8 mW of it in the memories and the sensor | signoff-5 |
+| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -63.8 ps; func TT +61.6 ps and FF +109.8 ps; every hold and the shift mode met | signoff-5 |
+| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-5 |
+| Clock-domain crossings | every crossing listed with its structure | pass (15 crossings) | signoff-5 |
+| Sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN: rtl, slack and goals open, each on the pending list; 25 checks pass | signoff-5 |
 
 ## What is closed and what is open
 
 Closed, with the bench runs or checks that show it:
 
 - The list ports deliver no list of a hypothesis that a beat has ended (same-edge and previous-edge
-  checks at the port stage, skid registers with registered ready). All nine bench runs pass,
-  mutants catch 27 of 30 and 16 of 20 in control logic, and coverage is 98.8% of lines and 97.5%
-  of branches. CI runs all three.
+  checks at the port stage, skid registers with registered ready). All nine bench runs pass, and
+  coverage is 98.8% of lines and 97.5% of branches. CI runs the bench, coverage and mutants.
 - The ports of each domain close from the reset pin's fall, and the port gate is formed from the
   domain's reset, so that no reset pin reaches a register but its synchronizer's first stage
   (design review L8).
@@ -75,41 +73,50 @@ Closed, with the bench runs or checks that show it:
 - The floorplan by query with its zones, pin edges, sensor keep-outs and 32 scan chains, for 8 to
   16 lanes, and the layout flow from synthesis through detailed routing, fill, GDS and the
   hand-off views.
-- The layout flow's closing work (`runs/units-3.rst`): repairs may choose SLVT cells under a cap
-  of 27.5%, late paths take faster thresholds after each repair, the memories' write clocks take
-  their edge two buffers after the registers, and the layout tool runs at high effort. After
-  routing the worst setup slack went from -205 ps (a60ab0c; sign-off read -199 ps in signoff-3)
-  to -73 ps on the route stage's extraction, and TNS from -527 to -9 ns.
+- The layout flow's closing work (`runs/units-3.rst`, `runs/units-4.rst`): repairs may choose SLVT
+  cells under a cap of 27.5%, late paths take faster thresholds after each repair, the memories'
+  write clocks take their edge two buffers after the registers, late registers whose outputs have
+  time in hand take a later edge at the tree stage, and the routed block's closing round repairs
+  setup on the extracted wires. The route stage's worst setup slack went from -205 ps (a60ab0c)
+  to -73 ps (route-13) and -29 ps (route-17), and TNS from -527 to -1.6 ns.
+- The whole sign-off run signoff-5 fails no check that is not on the pending list: IR drop, LVS,
+  DRC, crossings, gate-level simulation, clocks, constraints and electrical checks pass.
 - The power grid with M7 straps at the core's edges, the four-state simulation, the scan shift
   through all 32 chains, the insertion delays of the two clock trees and the sensor's supply drop.
 
 Open, each in `signoff/pending` or in the run records:
 
-- Setup misses the core clock (-63.8 ps at SS in sign-off, signoff-4). The worst paths are long logic, not
-  wires: the search start through the walk and the bank arbitration to a descriptor bank's
-  address (about 27 SLVT cells), which cannot take another register because the search must kill
-  a dependant's lists before they reach a port (the specification's Limitations), the intake's
-  slot choice, the hub's request arbitration into its memories' addresses, and the commit beat's
-  kill masks from `cmt_data`.
-- The block is 127,864 cells, above the about 110,000 that one sign-off run is said to take
-  (signoff-4 ran with four cores); the scheduler alone is about 40,000.
+- Setup misses the core clock: -63.8 ps at SS in sign-off on route-13's layout; the layout of
+  route-17 reads -28.6 ps at its route stage and -41.4 ps by the flow gate, and no whole sign-off
+  run has finished on it (signoff-6 had not finished when this was written). The worst paths are long logic, not wires: the search start
+  through the walk and the bank arbitration into the walk's next column and the dispatch ring, a
+  loop within one cycle that cannot take another register because the search must kill a
+  dependant's lists before they reach a port (the specification's Limitations), and the commit
+  beat from its port into the kill masks. The gap between the route stage's timer and the flow
+  gate's is not explained.
+- The RTL check of sign-off finds 3,805 of 26,288 registers different and cannot pair 510
+  registers of the RTL, some of them with the same name on both sides; the cause is not found.
+  The equivalence check proves the routed netlist equal to the RTL.
+- The block is about 128,000 synthesized cells against the planned 82,000 (the sign-off size bar
+  of 165,000 passes); the scheduler alone is about 40,000. It has 8 lanes and 28 memories; the
+  architecture's 36 memories come with 16 lanes, which would add far more cells.
 - Sustained throughput is 60% of one list a cycle, and rebuilds under load take up to 74 cycles
   (20 allowed), because intake waits for the dependence searches. The idle rebuild uses all 20
   cycles. Both stand as pending goals of the whole run.
-- Seven mutants survive. Of the full draw: a lane counted as stalled (timing only), the walk's
-  visited quarters (already clear at every search start), and an intake write blocked in the same
-  cycle as a dispatch choice of that slot, which the bench does not reach. Of the control draw:
-  the aged intake write's priority taken always (it rewrites the last word written), a lane's
-  abort left out of its fetch register's clear, the taken entry matched without its sequence,
-  and a reset value of the kill quarter, which is read only when valid. These are judged by
-  reading the RTL, not by a test, and none has a better test yet.
+- Six mutants survive, and none is answered by a test. One changes only timing: lane 6 counted as
+  stalled in the cycle its own list is taken delays a dispatch by a cycle and changes no list. Five
+  are judged equivalent by reading the RTL and by a monitor in scratch runs of the bench, not by
+  a proof (sign-off's proof of each did not finish within its minute): the walk's visited quarters
+  at a search start (already clear), extra descriptor bank reads in idle cycles whose data no
+  consumer takes, a lane's abort left out of its fetch register's clear, the taken entry matched
+  without its sequence, and a reset value of the kill quarter, which is read only when valid. The
+  survivor of an intake write that meets a dispatch read of the same slot now has a test.
 - The sensor's paths are bounded from its output pins, which sign-off takes and the OpenSTA of
   the flow's own gate refuses as start points (two synchronizer stages unconstrained there); the
   form that OpenSTA takes breaks sign-off's limits (`runs/place-4.rst`).
 - Behind a closed port the logic still takes a transfer until the synchronized reset arrives
   (design review L7).
-- CI takes about 45 minutes, above the 30 aimed at: the layout stages at high effort and the
-  late-path threshold rounds added about 5 minutes to the flow, which is now 16 of them.
+- CI takes about 40 minutes, above the 30 aimed at.
 - The RTL is not frozen, so the outline is not fixed.
 
 ## Building and testing
@@ -125,8 +132,8 @@ It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks, t
 size through detailed routing, the project's gate on the flow's results, sign-off's early checks
 on the placed DEF, the floorplan, threshold-voltage and sensor-drop checks with their failing
 cases, the equivalence of the routed netlist with the RTL, the four-state run, the clock-insertion
-check and the scan shift through every chain. It took about 45 minutes on this machine (commit 2a00e04), the mutant check about 10 of them and
-the layout flow about 14. The summary line gives the number of passed
+check and the scan shift through every chain. It took 38 minutes on this machine (commit db0d9cd, beside a whole sign-off run), the function
+checks with mutants about 8 of them and the layout flow about 15. The summary line gives the number of passed
 and failed steps. Other targets:
 
 | target | what it does |
