@@ -24,9 +24,12 @@ edge. The pass-through pins sit at 62% of the width on the north and south edges
 ## Targets and measured results
 
 Bench, mutant, coverage, synthesis, layout-flow and own-check figures come from a CI run (`bash
-.ci/run` on a clean clone) of commit 67fda7e, whose RTL, bench and scripts later commits keep. Sign-off figures come from the whole sign-off run
-signoff-5 (`make signoff` on a clean clone of 33ce26a, `runs/signoff-5.rst`), whose layout is that
-of route-13, before the useful skew and the routed block's setup repair (`runs/units-4.rst`).
+.ci/run` on a clean clone) of commit 67fda7e, whose RTL, bench and scripts later commits keep.
+Its layout is route-17 (`runs/units-4.rst`). Sign-off's setup figure comes from the whole
+sign-off run signoff-6 on that layout (`make signoff` on a clean clone of db0d9cd,
+`runs/signoff-6.rst`); the other sign-off figures come from signoff-5 (a clean clone of
+33ce26a, `runs/signoff-5.rst`), whose layout is route-13, before the useful skew and the routed
+block's setup repair.
 Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`, so every timing
 figure is an estimate.
 
@@ -38,7 +41,7 @@ figure is an estimate.
 | Bench runs passing | every run | 9 of 9 | sign-off bench check |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% each | 98.8% and 97.5% | sign-off coverage check |
-| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -63.8 ps (485 endpoints, TNS -7.2 ns) on route-13; on route-17 the route stage reads -28.6 ps (TNS -1.6 ns) and the flow gate -41.4 ps (TNS -3.7 ns) | signoff-5, route-17, CI flow gate |
+| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -33.9 ps (165 endpoints, TNS -1.7 ns) on route-17, -63.8 ps on route-13; on route-17 the route stage reads -28.6 ps and the flow gate -41.4 ps | signoff-6, signoff-5, CI flow gate |
 | Hold at FF | 0 ps | sign-off +6.3 ps at FF, +7.1 at TT, +10.7 at SS; +11.2 ps by the flow gate on route-17 | signoff-5, CI flow gate |
 | Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-5 |
 | AXI and core trees, insertion difference | 20 ps at SS and FF | -13.3 ps at SS, +4.4 ps at FF (clk minus axi_clk, after the tree); routed route-13: +2.5 ps at SS, +4.4 ps at FF | `make clock-insertion` in CI, signoff-5 |
@@ -86,14 +89,14 @@ Closed, with the bench runs or checks that show it:
 
 Open, each in `signoff/pending` or in the run records:
 
-- Setup misses the core clock: -63.8 ps at SS in sign-off on route-13's layout; the layout of
-  route-17 reads -28.6 ps at its route stage and -41.4 ps by the flow gate, and no whole sign-off
-  run has finished on it (signoff-6 had not finished when this was written). The worst paths are long logic, not wires: the search start
+- Setup misses the core clock at SS by 33.9 ps in sign-off on route-17's layout (signoff-6; 165
+  endpoints), down from 63.8 ps on route-13's (signoff-5). The route stage reads -28.6 ps and the
+  flow gate -41.4 ps on the same layout. The worst paths are long logic, not wires: the commit
+  beat from its port into the rebuild's dead flag and the kill masks, and the search start
   through the walk and the bank arbitration into the walk's next column and the dispatch ring, a
   loop within one cycle that cannot take another register because the search must kill a
-  dependant's lists before they reach a port (the specification's Limitations), and the commit
-  beat from its port into the kill masks. The gap between the route stage's timer and the flow
-  gate's is not explained.
+  dependant's lists before they reach a port (the specification's Limitations). The gap between the route stage's timer and the flow
+  gate's (12.8 ps on route-17, 0.2 ps on route-13) is not explained.
 - The RTL check of sign-off finds 3,805 of 26,288 registers different and cannot pair 510
   registers of the RTL, some of them with the same name on both sides; the cause is not found.
   The equivalence check proves the routed netlist equal to the RTL.
