@@ -526,5 +526,6 @@ Records
 - ``signoff-4.rst``: the whole sign-off run after the layout's closing work, stopped by a machine
   shutdown before its last checks.
 - ``signoff-5.rst``: the whole sign-off run of route-13's layout, open only on the pending items.
+- ``signoff-6.rst``: the whole sign-off run of route-17's layout, setup at SS -33.9 ps.
 - ``units-4.rst``: useful skew at the tree stage and setup repair on the routed block (grt-32 to
   grt-35, route-14 to route-18).

@@ -35,4 +35,8 @@ The other 35 slack items, all other hold and setup corners and the shift mode, p
 check found 3,851 of 26,336 registers and 1,011 of 2,220 memory inputs different, as in
 signoff-5.
 
-SIGNOFF6_REST
+Of the other checks, rebuilt, size, design, structure, bench, equiv, coverage, crossings, lvs,
+gatesim, drc, placement, mutants (on the older bench), grid, parasitics, electrical, corners and
+power passed. The timing audit behind the ir, exceptions, constrained, clocks, sdc and routing
+checks, the goals and the own checks after the run had not reported when this record was
+written.
