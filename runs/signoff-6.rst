@@ -35,8 +35,22 @@ The other 35 slack items, all other hold and setup corners and the shift mode, p
 check found 3,851 of 26,336 registers and 1,011 of 2,220 memory inputs different, as in
 signoff-5.
 
-Of the other checks, rebuilt, size, design, structure, bench, equiv, coverage, crossings, lvs,
-gatesim, drc, placement, mutants (on the older bench), grid, parasitics, electrical, corners and
-power passed. The timing audit behind the ir, exceptions, constrained, clocks, sdc and routing
-checks, the goals and the own checks after the run had not reported when this record was
-written.
+The verdict was::
+
+    SIGNOFF FAIL alphorn_mrg (not signed off): 24 passed; failed: clocks; open: rtl, slack, goals
+
+The clocks check failed on four items that signoff-5 passed, all caused by the useful skew:
+
+    port_skew/func/SS/clk: 0.057799 ns (at most 0.033333), u_hyp_in.entry_loser[0][1]$_DFF_P_/CLK
+    at 0.4229, mean 0.3651; 213 of 2998 port registers over
+    slew/func/TT: 77.993 ps (at most 60), gen_lane[6].u_lane.gen_entry_write[2].held_n[0]$_DFFE_PP_/CLK;
+    198 of 26761 pins over
+
+The skew moved registers that take the port budgets (which count from the registers' mean
+arrival and bound their spread), and a BUFx2 that drives a whole leaf net's sinks gives too slow
+an edge. The four items are now pending; the fix is to keep port registers off the skew and to
+size each skew buffer for its loads, then run the whole sign-off again. Hold was met at every
+corner (+10.3 ps at FF). IR drop was VDD 1.65% and VSS 1.66%, and 0.58% at the sensor's pins;
+power 183.6 mW. All the other checks passed, and so did the own checks after the run
+(clk minus axi_clk -16.9 ps at SS and -6.7 ps at FF after routing). The run wrote its figures to
+``runs/signoff.csv``.

@@ -60,7 +60,7 @@ figure is an estimate.
 | Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -63.8 ps; func TT +61.6 ps and FF +109.8 ps; every hold and the shift mode met | signoff-5 |
 | Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-5 |
 | Clock-domain crossings | every crossing listed with its structure | pass (15 crossings) | signoff-5 |
-| Sign-off (whole run) | SIGNOFF PASS | SIGNOFF OPEN: rtl, slack and goals open, each on the pending list; 25 checks pass | signoff-5 |
+| Sign-off (whole run) | SIGNOFF PASS | signoff-6 (route-17): FAIL on four clocks items that the useful skew broke (port skew 57.8 ps, clock slew 78 ps), now pending; signoff-5 (route-13): OPEN, rtl, slack and goals only | signoff-6, signoff-5 |
 
 ## What is closed and what is open
 
@@ -97,6 +97,10 @@ Open, each in `signoff/pending` or in the run records:
   loop within one cycle that cannot take another register because the search must kill a
   dependant's lists before they reach a port (the specification's Limitations). The gap between the route stage's timer and the flow
   gate's (12.8 ps on route-17, 0.2 ps on route-13) is not explained.
+- The useful skew broke four items of sign-off's clocks check in signoff-6: port registers'
+  arrivals spread 57.8 ps (33.3 ps allowed) and clock pins behind the BUFx2 skew buffers see a
+  78 ps slew (60 ps allowed). They are pending; the fix (port registers off the skew, skew buffers
+  sized for their loads) has not been made or run.
 - The RTL check of sign-off finds 3,805 of 26,288 registers different and cannot pair 510
   registers of the RTL, some of them with the same name on both sides; the cause is not found.
   The equivalence check proves the routed netlist equal to the RTL.
