@@ -8,10 +8,13 @@ load_stage 3_place
 # Time clock wires on M5, where the trees run
 set_wire_rc -clock -layer M5
 
-# Build the trees of LVT buffers. The memories' clock pins are sinks of the register tree, and
-# the placement blockage around the sensor keeps every tree cell 5 um from it.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# Build the trees of SLVT buffers. A port path shares no clock path with its virtual clock, so
+# the 5% derates on both sides cost it a tenth of the insertion delay; SLVT buffers took the
+# core tree's mean insertion at SS from 397 to 315 ps (run record units-5). The memories' clock
+# pins are sinks of the register tree, and the placement blockage around the sensor keeps every
+# tree cell 5 um from it.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 detailed_placement
 
@@ -46,9 +49,13 @@ report_memory_clocks
 repair_timing -setup
 upgrade_late_cells $slvt_cap_pct {estimate_parasitics -placement}
 
-# Move the edges of the registers still late whose outputs have time in hand, then read the
-# port budgets again against the moved registers and repair setup once more
+# Move the edges of the registers still late whose outputs have time in hand, within the port
+# budgets for registers on port paths, and the edges of registers that launch late paths while
+# their inputs have time in hand ahead; then read the port budgets again against the moved
+# registers and repair setup once more
 skew_late_registers
+skew_port_registers
+pull_early_launchers
 detailed_placement
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]

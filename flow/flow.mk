@@ -14,6 +14,9 @@ VIEW_LIBS := views/sram_1r1w_128x64_tt.lib views/thermal_droop_sensor_ss.lib vie
 	views/thermal_droop_sensor_ff.lib
 VIEW_LEFS := views/sram_1r1w_128x64.lef views/thermal_droop_sensor.lef
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc
+# Files that every layout stage sources: the shared settings, the threshold procedures and the
+# layout tool's hook file
+LAYOUT_COMMON := flow/setup.tcl flow/vt.tcl $(LAYOUT_HOOKS)
 
 .PHONY: handoff flow-views flow-synth flow-floorplan flow-pdn flow-place flow-cts flow-grt flow-route flow-final flow-image flow-checks flow-check-cases FORCE
 FORCE:
@@ -39,43 +42,43 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
 flow-synth: $(FLOW_BUILD)/synth.v
 
 # Floorplan, power grid and placement
-$(FLOW_BUILD)/1_floorplan.digest: $(FLOW_BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(CONSTRAINTS) $(VIEW_LIBS) $(VIEW_LEFS) FORCE
+$(FLOW_BUILD)/1_floorplan.digest: $(FLOW_BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan.tcl $(CONSTRAINTS) $(VIEW_LIBS) $(VIEW_LEFS) FORCE
 	$(digest)
 $(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.digest
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1
 flow-floorplan: $(FLOW_BUILD)/1_floorplan.def
 
-$(FLOW_BUILD)/2_pdn.digest: $(FLOW_BUILD)/1_floorplan.def flow/setup.tcl flow/pdn.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/2_pdn.digest: $(FLOW_BUILD)/1_floorplan.def $(LAYOUT_COMMON) flow/pdn.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/2_pdn.def: $(FLOW_BUILD)/2_pdn.digest
 	$(LAYOUT) flow/pdn.tcl > $(FLOW_BUILD)/2_pdn.log 2>&1
 flow-pdn: $(FLOW_BUILD)/2_pdn.def
 
-$(FLOW_BUILD)/3_place.digest: $(FLOW_BUILD)/2_pdn.def flow/setup.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/3_place.digest: $(FLOW_BUILD)/2_pdn.def $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.digest
 	$(LAYOUT) flow/place.tcl > $(FLOW_BUILD)/3_place.log 2>&1
 flow-place: $(FLOW_BUILD)/3_place.def
 
-$(FLOW_BUILD)/4_cts.digest: $(FLOW_BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/report.tcl tools/layout_hooks.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/4_cts.digest: $(FLOW_BUILD)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl flow/clocks.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/4_cts.digest
 	$(LAYOUT) flow/cts.tcl > $(FLOW_BUILD)/4_cts.log 2>&1
 flow-cts: $(FLOW_BUILD)/4_cts.def
 
-$(FLOW_BUILD)/5_grt.digest: $(FLOW_BUILD)/4_cts.def flow/setup.tcl flow/grt.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/5_grt.digest: $(FLOW_BUILD)/4_cts.def $(LAYOUT_COMMON) flow/grt.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/5_grt.def: $(FLOW_BUILD)/5_grt.digest
 	$(LAYOUT) flow/grt.tcl > $(FLOW_BUILD)/5_grt.log 2>&1
 flow-grt: $(FLOW_BUILD)/5_grt.def
 
-$(FLOW_BUILD)/5_route.digest: $(FLOW_BUILD)/5_grt.def flow/setup.tcl flow/route.tcl flow/clocks.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
+$(FLOW_BUILD)/5_route.digest: $(FLOW_BUILD)/5_grt.def $(LAYOUT_COMMON) flow/route.tcl flow/clocks.tcl flow/report.tcl $(CONSTRAINTS) $(VIEW_LIBS) FORCE
 	$(digest)
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.digest
 	$(LAYOUT) flow/route.tcl > $(FLOW_BUILD)/5_route.log 2>&1
 flow-route: $(FLOW_BUILD)/5_route.def
 
-$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/5_route.def flow/setup.tcl flow/finish.tcl FORCE
+$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/5_route.def $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(digest)
 $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.digest
 	$(LAYOUT) flow/finish.tcl > $(FLOW_BUILD)/6_final.log 2>&1

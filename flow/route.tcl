@@ -61,6 +61,16 @@ report_worst_slack -min
 # 12 ps in hand, since the flow's gate, which times the routed design on estimated wires, read
 # hold 10 ps worse than this extraction on one endpoint.
 upgrade_late_cells $slvt_cap_pct {}
+if {[worst_slack_value max] < 0.0 && [llength [info procs repair_routed_block]]} {
+    # The layout tool's own repair of a routed block, where the hook file gives one; the cap on
+    # the SLVT share holds after it, and the wires are extracted again
+    repair_routed_block [subst $route_options] $::platform/rcx_patterns.rules
+    cap_slvt $slvt_cap_pct
+    save_stage 5_route
+    read_extraction
+    report_worst_slack -max
+    report_worst_slack -min
+}
 set hold [worst_slack_value min]
 set setup [worst_slack_value max]
 if {[worse_lag $lags] > 10.0 || $hold < 12.0 || $setup < 0.0} {

@@ -43,6 +43,7 @@ proc cap_slvt {share_pct} {
     }
     set ranked {}
     foreach cell $slvt {
+        if {[drives_clock_net $cell]} continue
         lappend ranked [list $cell [vt_output_slack $cell]]
     }
     set swapped 0
@@ -61,6 +62,18 @@ proc cap_slvt {share_pct} {
         puts "vt: FAIL [expr {$excess - $swapped}] SLVT cells over the cap have no LVT twin"
         exit 1
     }
+}
+
+# The clock trees are built of SLVT buffers and keep them: a tree cell is never handed back
+proc drives_clock_net {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Faster thresholds on the late paths. Setup repair leaves RVT and LVT cells on paths that still

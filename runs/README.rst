@@ -483,6 +483,102 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - not read
      - 39012
+   * - grt-36
+     - global route, port registers off the skew (units-5)
+     - -67
+     - -13
+     - +6.1
+     - 1331
+     - -
+     - 38247
+   * - route-19
+     - detailed route of grt-36 (units-5)
+     - -41
+     - -3.6
+     - +12.0
+     - -
+     - 0
+     - 38531
+   * - grt-37
+     - global route, SLVT trees and the port registers' skew (units-5)
+     - -35
+     - -3.2
+     - +6.3
+     - 1055
+     - -
+     - 37954
+   * - route-20
+     - detailed route of grt-37 (units-5)
+     - -29
+     - -1.6
+     - +12.4
+     - -
+     - 0
+     - 38203
+   * - route-21
+     - grt-37 routed with the routed block's repair (units-5)
+     - -28
+     - -1.3
+     - +12.6
+     - -
+     - 0
+     - 38432
+   * - route-22
+     - route-21 with period priced higher (units-5)
+     - -31
+     - -1.6
+     - +12.6
+     - -
+     - 0
+     - 38430
+   * - grt-38
+     - global route, grt-37 with the SLVT delay chain on the AXI tree (units-5)
+     - -40
+     - -6.5
+     - +7.3
+     - 1212
+     - -
+     - 37773
+   * - route-23
+     - detailed route of grt-38 with the routed block's repair (units-5)
+     - -27
+     - -1.1
+     - +12.0
+     - -
+     - 0
+     - 38280
+   * - grt-39
+     - global route, SLVT port skew buffers, earlier launchers, period priced higher (units-5)
+     - -48
+     - -7.4
+     - +6.7
+     - 1511
+     - -
+     - 38453
+   * - route-24
+     - detailed route of grt-39 (units-5)
+     - -38
+     - -1.2
+     - +12.5
+     - -
+     - 0
+     - 38946
+   * - grt-40
+     - global route, grt-39 at the default price of period (units-5)
+     - -28
+     - -1.4
+     - +5.1
+     - 1420
+     - -
+     - 37920
+   * - route-25
+     - detailed route of grt-40 (units-5)
+     - -14
+     - -0.20
+     - +11.6
+     - -
+     - 0
+     - 38432
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -495,7 +591,7 @@ bounds from its clock pin that were later taken back (place-4). "Not timed" mark
 extraction never reached the timer (see route-1 and route-7). Overflow counts the gcell edges
 with more wires than their adjusted capacity. grt-12 to grt-16 ran on the RTL after the
 scheduler's evaluator register (114,893 to 125,909 cells); their overflow, and that of grt-33 to
-grt-35, counts the entries of the global router's congestion report. grt-17 to grt-28 (units-3, the rows above show four of
+grt-40, counts the entries of the global router's congestion report. grt-17 to grt-28 (units-3, the rows above show four of
 them) start again at the tree stage from the placement of a60ab0c; grt-29 on start from the
 netlist of 129,159 cells.
 
@@ -529,3 +625,6 @@ Records
 - ``signoff-6.rst``: the whole sign-off run of route-17's layout, setup at SS -33.9 ps.
 - ``units-4.rst``: useful skew at the tree stage and setup repair on the routed block (grt-32 to
   grt-35, route-14 to route-18).
+- ``units-5.rst``: the clock checks after the useful skew, SLVT trees, skew within the port
+  budgets, earlier edges for launchers and the routed block's repair (grt-36 to grt-40, route-19
+  to route-25).
