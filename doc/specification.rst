@@ -668,6 +668,15 @@ every read output is registered next to its macro. The read clock ``clk1`` of th
 memories stays on the tree, so a read of a word that is written in the same cycle returns the old
 record, as the memory's model states.
 
+The trees are built of SLVT buffers, which keep the core tree's mean insertion near 290 ps at SS
+on extracted wires: a port path shares no clock path with the virtual clock of its budget, so
+the 5% derates cost it about a tenth of the insertion. The layout moves some register clock edges
+on purpose (useful skew): a register that misses setup while its outputs keep 30 ps takes its edge
+one or two buffers later, and a register that launches late paths while its inputs keep 60 ps
+takes it from ahead of its leaf buffer. A register on a port path moves only within 22 ps of the
+mean arrival at SS and FF, inside the 5% of the period (33.3 ps) that the port budgets allow, and
+no skew buffer drives more than six clock pins, to keep the clock slew under 60 ps at TT.
+
 Each domain has a reset synchronizer of two flops whose first flop samples the reset pin. The
 second flop drives the domain's synchronous reset. Every ready and valid output of the domain's
 ports is gated with ``port_open``, which is the pin ANDed with the second flop (the pin alone in
