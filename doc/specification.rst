@@ -885,10 +885,11 @@ runs and the layout of the current RTL.
 
 * The scheduler synthesizes to about four times its estimate (see `Lane count`_). It meets the
   clock alone by the synthesis estimate, and after routing the block misses the 666.667 ps period
-  of ``clk`` at SS by 29 ps on the route stage's extraction and by 41 ps in the flow's gate (run
-  route-17); sign-off read 64 ps on the earlier layout of route-13. The worst paths are long
-  logic: the search start through the walk and the bank arbitration into the walk's next column
-  and the dispatch ring, and the commit beat from its port into the kill masks. The kill race in `Limitations`_ bars a further register on the search
+  of ``clk`` at SS by 20 ps on the route stage's extraction and in the flow's gate (run route-26)
+  and by 29 ps in sign-off (run signoff-7), which counts the port budgets from a register that
+  arrives 19 ps later. The worst paths are the commit beat from its port into the kill masks and
+  the rebuild's dead flag, and the search start through the walk and the bank arbitration into
+  the walk's next column and the dispatch ring. The kill race in `Limitations`_ bars a further register on the search
   path, so a shallower walk is the next change.
 * The sustained rate that the bench measures (test=workload) is 60% of one list a cycle, and
   rebuilds under load take up to 46 cycles in test=workload (74 over all runs) against the 20

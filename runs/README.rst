@@ -579,6 +579,22 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 38432
+   * - route-26
+     - the committed flow of 7a20022 from synthesis, in CI and in signoff-7 (units-5)
+     - -20
+     - -0.40
+     - +12.2
+     - -
+     - 0
+     - 38295
+   * - route-27
+     - route-26's global routes, constraints read again on extracted wires (units-5), sign-off slack -23.4 ps, not yet in the flow
+     - -28
+     - -1.3
+     - +12.0
+     - -
+     - 0
+     - 38300
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.

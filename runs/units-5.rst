@@ -121,3 +121,31 @@ start register into the walk (-23.6 ps). Its largest clock slew at TT at a regis
 (at a pin behind a skew chain of 8), which is why the flow after route-25 puts at most 6
 registers behind one. Its clocks check had not ended when these records were written; the whole
 sign-off run of the committed flow reads the clock items.
+
+The committed flow and sign-off
+-------------------------------
+
+The committed flow (commit 7a20022) made route-26 twice, identically: in the CI trial of that
+commit and in the whole sign-off run signoff-7. The route stage read -19.8 ps at SS (TNS
+-0.40 ns), the flow gate -19.9 ps, and sign-off -29.1 ps (274 endpoints, TNS -2.15 ns), nearly
+all of them port paths: the pass-through's north relay inputs (82 endpoints, by up to 19.0 ps),
+the collocated port's buffer (34), and the commit port into the kill masks and the rebuild's dead
+flag (-29.1 ps at ``cmt_valid`` to ``u_sched.rb_dead``).
+
+The gap comes from the register that the port budgets count from. ``at_mean_arrival`` takes the
+register nearest the mean arrival when the constraints are read. The route stage reads them
+on the global routes, before detailed routing, and took ``u_hub.pipe_last[0][3]``, whose late
+arrival at SS is 294.1 ps on the extracted wires; sign-off, on its own extraction, took
+``gen_lane[7].u_lane.gen_entry_write[2].held_n[12]``, behind a lane's clock gate, whose late
+arrival is 313.0 ps. Every input port's budget therefore starts 18.9 ps later in sign-off than in
+the flow, which is what the relay inputs lost (+0.2 ps in the route stage, -18.3 ps in sign-off).
+
+route-27 (route-26's global routes, the route stage reading the constraints again after each
+extraction; not yet in the committed flow): the route stage then read -37.0 ps before its repair
+and -27.7 ps (TNS -1.31 ns) after it, and sign-off's slack check on it (``signoff run --only
+slack``) read -23.4 ps at SS (101 endpoints, TNS -0.80 ns, worst ``cmt_valid`` to
+``u_sched.rb_dead``) against route-26's -29.1 ps (274 endpoints, TNS -2.15 ns), with hold +11.2 ps.
+Its repairs counted from the register that sign-off picks. The change (``read_sdc`` and
+``set_propagated_clock`` after each extraction in the route stage) came too late for a CI run
+and a whole sign-off run in this round, so the committed flow does not have it yet; it is the
+next step, with a reference register whose early and late arrivals lie close together.

@@ -16,7 +16,7 @@ takes, see the specification's Lane count). It is **not signed off**. The RTL is
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout of run `route-17` (commit db0d9cd, which later commits keep). The collocated
+*Routed layout of run `route-26` (commit 7a20022, which later commits keep). The collocated
 store, above line and motion field stand at the west edge, the eight lane tiles in two rows in
 the middle with the sensor between tile columns 0 and 1, and the descriptor banks at the east
 edge. The pass-through pins sit at 62% of the width on the north and south edges.*
@@ -24,12 +24,12 @@ edge. The pass-through pins sit at 62% of the width on the north and south edges
 ## Targets and measured results
 
 Bench, mutant, coverage, synthesis, layout-flow and own-check figures come from a CI run (`bash
-.ci/run` on a clean clone) of commit 67fda7e, whose RTL, bench and scripts later commits keep.
-Its layout is route-17 (`runs/units-4.rst`). Sign-off's setup figure comes from the whole
-sign-off run signoff-6 on that layout (`make signoff` on a clean clone of db0d9cd,
-`runs/signoff-6.rst`); the other sign-off figures come from signoff-5 (a clean clone of
-33ce26a, `runs/signoff-5.rst`), whose layout is route-13, before the useful skew and the routed
-block's setup repair.
+.ci/run` on a clean clone) of commit 7a20022, whose RTL, bench, flow and scripts later commits
+keep. Its layout is route-26, the flow of `runs/units-5.rst` as committed. Sign-off's timing, IR drop and check figures come from
+the whole sign-off run signoff-7 on that layout (`make signoff` on a clean clone of 7d9298f,
+`runs/signoff-7.rst`); power, LVS net count, DRC windows and the sensor's drop come from
+signoff-5 (a clean clone of 33ce26a, `runs/signoff-5.rst`, layout route-13) where signoff-7's
+figures were not read.
 Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`, so every timing
 figure is an estimate.
 
@@ -41,12 +41,12 @@ figure is an estimate.
 | Bench runs passing | every run | 9 of 9 | sign-off bench check |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off mutants check |
 | Coverage, lines and branches | 90% each | 98.8% and 97.5% | sign-off coverage check |
-| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -33.9 ps (165 endpoints, TNS -1.7 ns) on route-17, -63.8 ps on route-13; on route-17 the route stage reads -28.6 ps and the flow gate -41.4 ps | signoff-6, signoff-5, CI flow gate |
-| Hold at FF | 0 ps | sign-off +6.3 ps at FF, +7.1 at TT, +10.7 at SS; +11.2 ps by the flow gate on route-17 | signoff-5, CI flow gate |
+| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -29.1 ps (274 endpoints, TNS -2.15 ns) on route-26; the route stage reads -19.8 ps (TNS -0.40 ns) and the flow gate -19.9 ps on route-26; sign-off read -33.9 ps on route-17 | signoff-7, CI flow gate, signoff-6 |
+| Hold at FF | 0 ps | sign-off +11.6 ps at FF, +19.3 at TT, +29.5 at SS; +10.9 ps by the flow gate | signoff-7, CI flow gate |
 | Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-5 |
-| AXI and core trees, insertion difference | 20 ps at SS and FF | -13.3 ps at SS, +4.4 ps at FF (clk minus axi_clk, after the tree); routed route-13: +2.5 ps at SS, +4.4 ps at FF | `make clock-insertion` in CI, signoff-5 |
+| AXI and core trees, insertion difference | 20 ps at SS and FF | -17.0 ps at SS, +1.0 ps at FF (clk minus axi_clk, after the tree); routed route-26: -10.7 ps at SS, -0.4 ps at FF by the route stage | `make clock-insertion` in CI, route stage |
 | Cells (synthesized) | about 82,000 (sign-off's size bar 165,000) | 127,835 | CI synthesis |
-| SLVT share | 28% of cells at most | 21.3% synthesized, 21.9% placed, 24.0% after routing | `make checks` in CI |
+| SLVT share | 28% of cells at most | 21.3% synthesized, 21.9% placed, 22.7% after routing (the clock trees' buffers are SLVT) | `make checks` in CI |
 | Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 276.8 x 212.8 um, 1.30:1 and 56.0% | `make checks` in CI |
 | Sensor position, halo and M1-M4 blockage, no clock buffer within 5 um | as specified | pass | `make checks`, `make clock-insertion` |
 | Router DRC | 0 | 0 | flow gate in CI |
@@ -54,13 +54,13 @@ figure is an estimate.
 | Equivalence of the routed netlist with the RTL | proved | proved | `make ci`, sign-off equiv check |
 | LVS (traced to the cells' pins) | clean | clean, no short or open among 167,448 nets | signoff-5 |
 | DRC (sign-off deck, sampled windows) | no class of error beyond a stock block's | pass (124 of 616 windows) | signoff-5 |
-| IR drop, static, per rail | 2.5% | VDD 1.65%, VSS 1.70% | signoff-5 |
+| IR drop, static, per rail | 2.5% | VDD 1.71%, VSS 1.73% | signoff-7 |
 | IR drop at the sensor's supply pins | 1.5% | VDD 0.58%, VSS 0.56% | `make sensor-ir` on signoff-5 |
 | Power, test=workload at TT | none set | 183.6 mW, 118.8 mW of it in the memories and the sensor | signoff-5 |
-| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -63.8 ps; func TT +61.6 ps and FF +109.8 ps; every hold and the shift mode met | signoff-5 |
-| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-5 |
-| Clock-domain crossings | every crossing listed with its structure | pass (15 crossings) | signoff-5 |
-| Sign-off (whole run) | SIGNOFF PASS | signoff-6 (route-17): FAIL on four clocks items that the useful skew broke (port skew 57.8 ps, clock slew 78 ps), now pending; signoff-5 (route-13): OPEN, rtl, slack and goals only | signoff-6, signoff-5 |
+| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -29.1 ps; func TT +75.7 ps and FF +103.2 ps; every hold and the shift mode met | signoff-7 |
+| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-7 |
+| Clock-domain crossings | every crossing listed with its structure | pass (15 crossings in signoff-5; 7 of 7 items in signoff-7) | signoff-5, signoff-7 |
+| Sign-off (whole run) | SIGNOFF PASS | signoff-7 (route-26): no verdict yet when these figures were written; its slack check is OPEN (setup at SS, pending) and rtl OPEN (pending), and 20 other checks passed; signoff-6 (route-17): FAIL on four clocks items that the useful skew broke; signoff-5 (route-13): OPEN, rtl, slack and goals only | signoff-7, signoff-6, signoff-5 |
 
 ## What is closed and what is open
 
@@ -79,9 +79,12 @@ Closed, with the bench runs or checks that show it:
 - The layout flow's closing work (`runs/units-3.rst`, `runs/units-4.rst`): repairs may choose SLVT
   cells under a cap of 27.5%, late paths take faster thresholds after each repair, the memories'
   write clocks take their edge two buffers after the registers, late registers whose outputs have
-  time in hand take a later edge at the tree stage, and the routed block's closing round repairs
-  setup on the extracted wires. The route stage's worst setup slack went from -205 ps (a60ab0c)
-  to -73 ps (route-13) and -29 ps (route-17), and TNS from -527 to -1.6 ns.
+  time in hand take a later edge at the tree stage (registers on port paths only within 22 ps of
+  the mean arrival, at most six pins behind a skew buffer), registers that launch late paths with
+  time in hand at their inputs take an earlier one, the trees are of SLVT buffers, and the routed
+  block is repaired on its extracted wires. The route stage's worst setup slack went from -205 ps
+  (a60ab0c) to -73 ps (route-13), -29 ps (route-17) and -20 ps (route-26), and TNS from -527 to
+  -0.40 ns.
 - The whole sign-off run signoff-5 fails no check that is not on the pending list: IR drop, LVS,
   DRC, crossings, gate-level simulation, clocks, constraints and electrical checks pass.
 - The power grid with M7 straps at the core's edges, the four-state simulation, the scan shift
@@ -89,18 +92,25 @@ Closed, with the bench runs or checks that show it:
 
 Open, each in `signoff/pending` or in the run records:
 
-- Setup misses the core clock at SS by 33.9 ps in sign-off on route-17's layout (signoff-6; 165
-  endpoints), down from 63.8 ps on route-13's (signoff-5). The route stage reads -28.6 ps and the
-  flow gate -41.4 ps on the same layout. The worst paths are long logic, not wires: the commit
-  beat from its port into the rebuild's dead flag and the kill masks, and the search start
-  through the walk and the bank arbitration into the walk's next column and the dispatch ring, a
-  loop within one cycle that cannot take another register because the search must kill a
-  dependant's lists before they reach a port (the specification's Limitations). The gap between the route stage's timer and the flow
-  gate's (12.8 ps on route-17, 0.2 ps on route-13) is not explained.
-- The useful skew broke four items of sign-off's clocks check in signoff-6: port registers'
-  arrivals spread 57.8 ps (33.3 ps allowed) and clock pins behind the BUFx2 skew buffers see a
-  78 ps slew (60 ps allowed). They are pending; the fix (port registers off the skew, skew buffers
-  sized for their loads) has not been made or run.
+- Setup misses the core clock at SS by 29.1 ps in sign-off on route-26's layout (signoff-7; 274
+  endpoints, TNS -2.15 ns), from 33.9 ps on route-17 (signoff-6) and 63.8 ps on route-13
+  (signoff-5). The route stage and the flow gate read -19.8 and -19.9 ps on the same layout. Nearly
+  every failing endpoint in sign-off is a port path, and the gap is the register that the port
+  budgets count from: the route stage takes it from the global routes, and sign-off's pick, on its
+  own extraction, arrives 18.9 ps later at SS (`runs/units-5.rst`). Reading the constraints again
+  on the extracted wires makes the route stage see what sign-off sees and repair against it:
+  on route-26's global routes (route-27) sign-off's slack check read -23.4 ps (101 endpoints,
+  TNS -0.80 ns). That change is not yet in the committed flow, since no CI or whole sign-off run
+  of it could be made in this round. The commit port's paths into the kill masks and the
+  rebuild's dead flag are long logic behind a budget of 40% of the period, and the walk is a loop
+  within one cycle that cannot take another register because the search must kill a dependant's
+  lists before they reach a port (the specification's Limitations).
+- The useful skew's misses of sign-off's clocks check in signoff-6 (port skew 57.8 ps, clock slew
+  78 ps) are mended in the flow: registers on port paths move only within 22 ps of the mean, and
+  no skew buffer drives more than six pins. A run of the slack and clocks checks on route-20
+  passed every clocks item (largest clock slew at TT 58.2 ps with eight pins a buffer), and
+  signoff-7's TT timing report gives 39.2 ps with six; signoff-7's clocks check had not reported
+  when these figures were written.
 - The RTL check of sign-off finds 3,805 of 26,288 registers different and cannot pair 510
   registers of the RTL, some of them with the same name on both sides; the cause is not found.
   The equivalence check proves the routed netlist equal to the RTL.
@@ -123,7 +133,7 @@ Open, each in `signoff/pending` or in the run records:
   form that OpenSTA takes breaks sign-off's limits (`runs/place-4.rst`).
 - Behind a closed port the logic still takes a transfer until the synchronized reset arrives
   (design review L7).
-- CI takes about 40 minutes, above the 30 aimed at.
+- CI takes 40 to 60 minutes, above the 30 aimed at.
 - The RTL is not frozen, so the outline is not fixed.
 
 ## Building and testing
@@ -139,8 +149,9 @@ It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks, t
 size through detailed routing, the project's gate on the flow's results, sign-off's early checks
 on the placed DEF, the floorplan, threshold-voltage and sensor-drop checks with their failing
 cases, the equivalence of the routed netlist with the RTL, the four-state run, the clock-insertion
-check and the scan shift through every chain. It took 38 minutes on this machine (commit db0d9cd, beside a whole sign-off run), the function
-checks with mutants about 8 of them and the layout flow about 15. The summary line gives the number of passed
+check and the scan shift through every chain. It took 61 minutes on this machine (commit 7a20022,
+beside a whole sign-off run), the function checks with mutants 12 of them and the layout flow 31;
+38 minutes for db0d9cd, before the routed block's repair, beside another sign-off run. The summary line gives the number of passed
 and failed steps. Other targets:
 
 | target | what it does |
