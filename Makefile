@@ -49,7 +49,7 @@ signoff:
 clean:
 	rm -rf $(FLOW_BUILD)
 
-.PHONY: sensor-ir equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-routed clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault check-cases
+.PHONY: sensor-ir equivalence equivalence-fault xprop xprop-fault scan-shift scan-shift-fault clock-insertion clock-insertion-routed clock-insertion-ss clock-insertion-ff clock-insertion-fault flow-gate flow-gate-fault flow-gate-figures-fault check-cases
 equivalence: run-equivalence
 equivalence-fault: run-equivalence-fault
 xprop: run-xprop
@@ -63,5 +63,6 @@ clock-insertion-routed: $(FLOW_BUILD)/handoff/alphorn_mrg.spef
 clock-insertion-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/clock_insertion_fault.log 'FAIL SS clk minus axi_clk' env CHECK_EDIT=tests/faults/clock_insertion_axi_delay.tcl CHECK_DEF=$(FLOW_BUILD)/4_cts.def CHECK_CORNER=ss openroad -exit -no_splash -threads 4 scripts/check_clock_insertion.tcl
 sensor-ir: ; python3 scripts/check_sensor_ir.py build/signoff/alphorn_mrg/ir
 flow-gate: ; bash scripts/flow_gate.sh
+flow-gate-figures-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/flow_gate_figures_fault.log 'where its pending row lists 999|more than 5.0 ps worse than the -0.1 ps' env GATE_REPORT=$(CHECK_BUILD)/flow_gate/report.log GATE_PENDING=tests/cases/flow_gate/pending_figures GATE_OUT=$(CHECK_BUILD)/flow_gate_figures_fault bash scripts/flow_gate.sh
 flow-gate-fault: ; bash scripts/expect_failure.sh $(CHECK_BUILD)/flow_gate_fault.log 'FAIL flow:macros' env GATE_EDIT=tests/faults/flow_gate_macro.tcl GATE_PENDING=tests/cases/flow_gate/pending GATE_OUT=$(CHECK_BUILD)/flow_gate_fault bash scripts/flow_gate.sh
-check-cases: equivalence-fault xprop-fault scan-shift-fault clock-insertion-fault flow-gate-fault
+check-cases: equivalence-fault xprop-fault scan-shift-fault clock-insertion-fault flow-gate-fault flow-gate-figures-fault
