@@ -115,11 +115,11 @@ set_false_path -setup -from [get_ports axi_rst_n] \
     -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 
 # Sensor
-# The code and its toggle are read only after the toggle has passed four axi_clk stages, so
-# their 4 ns arcs from the sensor's clock are cut. Each path then starts at a sensor pin, where
-# the timer takes it without a clock, and is bounded there. The toggle and the droop alarm enter
-# synchronizers. The code must settle at its register within the 0.2 ns that the toggle's own
-# delay leaves, so its wires get 200 ps.
+# The code register loads four axi_clk periods (5.33 ns) after the first synchronizer stage
+# has taken the toggle, so the 4 ns arcs from the sensor's clock to the code and toggle are cut.
+# Each path then starts at a sensor pin, where the timer takes it without a clock, and is
+# bounded there. The toggle and the droop alarm enter synchronizers. The code is stable at
+# least 1.33 ns before the load edge, and its wires get 200 ps.
 foreach pin {code[0] code[1] code[2] code[3] code[4] code[5] code[6] code[7] code[8] code[9] code_toggle} {
     set_disable_timing -from ref_clk -to $pin [get_cells u_sensor]
 }

@@ -737,10 +737,10 @@ Sensor
 The sensor is a 12 x 10 um black box, ``thermal_droop_sensor``, instance ``u_sensor``, drawing
 0.5 mA from VDD and VSS on M4 pins. Its code and toggle change together and are stable 4 ns after
 ``sns_clk`` rises. The toggle passes a four-stage synchronizer in ``axi_clk``, and the code register
-loads at the edge at which the fourth stage takes the toggle's new value (stages 3 and 4 differing
-before it). That edge is three ``axi_clk`` periods (4.0 ns) after the first stage took the new
-toggle. Because the toggle moves no earlier than ``sns_clk``, the code is stable at the load edge by
-the toggle's delay (0.2 ns with a toggle at +0.1 ns and a code at +3.9 ns). ``SENSOR_STATUS``
+loads at the edge after the fourth stage has taken the toggle's new value, four ``axi_clk`` periods
+(5.33 ns) after the first stage took it. Because the toggle moves no earlier than ``sns_clk``, the
+code is stable at least 1.33 ns before the load edge (1.53 ns with a toggle at +0.1 ns and a code
+at +3.9 ns). ``SENSOR_STATUS``
 shows the last code, whether one was captured since the AXI reset, and the droop pin through a
 two-stage synchronizer.
 

@@ -103,7 +103,10 @@ $(HANDOFF)/alphorn_mrg_%.lib: $(HANDOFF)/alphorn_mrg.spef $(HANDOFF)/views.sdc f
 	HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1
 handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF)/alphorn_mrg_tt.lib $(HANDOFF)/alphorn_mrg_ss.lib $(HANDOFF)/alphorn_mrg_ff.lib
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/alphorn_mrg.gds
-	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_*.lib models/thermal_droop_sensor_stub.v $(HANDOFF)/
+	cp constraints/func.sdc $(HANDOFF)/alphorn_mrg_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/alphorn_mrg_shift.sdc
+	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_*.lib models/thermal_droop_sensor_stub.v \
+		$(FLOW_BUILD)/views/thermal_droop_sensor.gds $(HANDOFF)/
 	@ls -l $(HANDOFF)
 
 # Picture of a stage, and the README's small copy of the latest one
