@@ -43,10 +43,15 @@ for {set round 1} {$round <= 3} {incr round} {
 save_stage 5_route
 
 # Time the block on its extracted wires
+# The port budgets count from the mean clock arrival of a reference register, which the
+# constraints choose from the arrivals they see. Read them again on the extracted wires, so
+# that the budgets start where sign-off starts them.
 proc read_extraction {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/5_route.spef
     read_spef $::build/5_route.spef
+    read_sdc constraints/flow.sdc
+    set_propagated_clock [all_clocks]
 }
 read_extraction
 set lags [axi_lags]
