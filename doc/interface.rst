@@ -127,7 +127,8 @@ bits     field
 127:64   motion record of the CU (kind 0)
 =======  ===========================================================================
 
-A commit is the beats up to and including the one with ``cmt_last`` = 1. A commit usually holds
+A beat's fields that its kind does not use are ignored. A commit is the beats up to and including
+the one with ``cmt_last`` = 1. A commit usually holds
 the CUs of the winning split, and release beats can join it or form a commit of their own. A commit
 holds at most 16 CU beats, because the dependence search keeps 16 rectangles. The block does not
 check this, and with more CU beats the hypotheses that depend only on the 17th and later
@@ -164,14 +165,17 @@ Hypothesis ports
 Each port has a three-place input buffer, and ``hypN_ready`` is high when the buffer has room. A
 hypothesis is live from the edge that transfers its request. Requests leave a buffer in order, each
 when its region (the 16x16 luma area containing the CU's origin) has a free slot. A slot is free
-when its hypothesis has ended and all its lists have left the block. A request accepted after a
+when its hypothesis has ended and none of its lists is left in the block but a word presented at a
+port. A request accepted after a
 commit's last beat leaves its buffer only once the block has started that commit's dependence
 search, and a request of the next CTU only once the CTU end has been carried out. The slot number
 ({region, index}) comes back in the list header, and the block's choice of index is free.
 
 You must keep at most 16 live hypotheses per region. You must not hold ``lst0_ready`` or
 ``lst1_ready`` low until a request is accepted, because a slot is freed only when its lists have
-left. Send the requests of a new CTU after the CTU-end beat that starts it has been accepted.
+reached an output register. Send the requests of a new CTU after the CTU-end beat that starts it
+has been accepted. While the current CTU's collocated set is incomplete, requests can wait in the
+input buffers, so ``hyp0_ready`` and ``hyp1_ready`` can stay low until ``col_last``.
 
 Commit port
 ===========
@@ -224,7 +228,10 @@ The collocated store has two halves. The first set after a core reset goes into 
 to the first CTU, and each later set goes into the other half. ``col_ready`` is low while both
 halves are in use, that is, while the half to be filled still belongs to the current CTU, so the
 block takes one set ahead. A CTU-end beat switches the current CTU to the other half and
-frees the first. While the current CTU's set is not complete, the block dispatches no hypothesis.
+frees the first. ``col_ready`` rises again when the CTU-end sequence has finished, about 20 cycles
+after the CTU-end beat reaches the head of the commit unit, later while earlier commits are still
+written or searched. While the current CTU's set is not complete, the block dispatches no
+hypothesis.
 
 Pass-through
 ============
@@ -237,7 +244,8 @@ Registers
 =========
 
 The registers sit in the ``axi_clk`` domain, 32 bits wide at byte addresses [11:0]. A write changes
-only the bytes whose ``wstrb`` bit is 1. An unmapped address reads 0 and ignores writes. ``bresp``
+only the bytes whose ``wstrb`` bit is 1. An unmapped address reads 0 and ignores writes, and bits
+outside the listed fields read 0 and ignore writes. ``bresp``
 and ``rresp`` are always OKAY. The slave handles one write and one read at a time. A write takes
 effect after its address and data have both been accepted and before ``bvalid`` rises.
 
@@ -263,7 +271,9 @@ addr    name                  access  reset       fields
 0x044   SENSOR_STATUS         RO                  [9:0] last code, [16] code valid (a code
                                                   captured since the AXI reset), [17] droop
 0x048   STATUS                RO                  [0] scale table ready, [1] core in reset,
-                                                  [26:16] live hypotheses
+                                                  [26:16] live hypotheses that hold a slot
+                                                  (a request still waiting in an input
+                                                  buffer is not counted)
 0x04C   LIST_COUNT            RO      0           lists delivered on both ports
 0x050   REBUILD_COUNT         RO      0           delivered lists with ``rebuilt`` = 1
 0x054   COMMIT_COUNT          RO      0           commits with at least one CU beat
@@ -274,8 +284,8 @@ COL_REF_POC_k resets to 12 - 4k in [15:0] and 20 + 4k in [31:16], as 16-bit two'
 
 The three counters are 32 bits, wrap, count in the core domain and are cleared by a core reset.
 STATUS and the counters reach the register bank a few cycles after the event. ``pic_load`` copies
-all picture registers (0x008 to 0x03C) into the core at one core clock edge, a few cycles after
-the write, and restarts the scale table (STATUS bit 0 low until it is complete). Writes to these
+all picture registers (0x008 to 0x03C) into the core at one core clock edge, the second ``clk``
+edge after the edge at which ``bvalid`` of the CTRL write rises, and restarts the scale table (STATUS bit 0 low until it is complete). Writes to these
 registers without a later ``pic_load`` do not reach the core. After a core reset the core holds the
 register reset values and computes the scale table once, so a bench can run without register
 writes.
@@ -318,8 +328,8 @@ Where requests meet
      - If the search marks a hypothesis for a rebuild at the edge that dispatches its list, the
        rebuild is kept and the dispatched list is purged.
    * - release of a slot whose list is at the port
-     - The presented word stays and is delivered, and lists behind it are purged. The slot is
-       reused only after that word has been taken.
+     - The presented word stays and is delivered, and lists behind it are purged. The slot can be
+       given to a new request at once, and the word keeps its own tag.
    * - CTU end with live hypotheses
      - All end, including requests waiting in the input buffers. Words presented at that edge are
        still delivered. A request accepted at the same edge belongs to the next CTU. The next
@@ -364,7 +374,9 @@ pin rises in cycle m       the ports stay low until the domain leaves reset afte
 =========================  =====================================================================
 
 Only transfers at the port count. Whatever the domain took or held before its reset is cleared,
-and a word that you still hold is offered again after the reset. ``axi_rst_n`` is the interface
+and a word that you still hold is offered again after the reset. While ``rst_n`` is low the masters
+of ``hyp0``, ``hyp1``, ``cmt`` and ``col`` may drop valid. A word still held when the ports open is
+taken as a new transfer, so drop a held CU or release beat, whose slot the reset ended. ``axi_rst_n`` is the interface
 reset of the AXI4-Lite port, so your master must be reset with it and drive no valid while it is
 low.
 

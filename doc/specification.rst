@@ -190,8 +190,9 @@ The block holds 1,024 descriptor slots. A slot number is {region, index}, where 
 (ry*8 + rx, with rx = x >> 2 and ry = y >> 2) is the 16x16 luma area that contains the CU's origin,
 and the index is 0 to 15. You may keep at most 16 live hypotheses per region. A request for a full
 region waits in its port's input buffer until a slot of that region is free, and the requests
-behind it on the same port wait too. A slot is free once its hypothesis has ended and all its
-lists have left the block or been purged.
+behind it on the same port wait too. A slot is free once its hypothesis has ended and none of its
+lists is left in the block but a word presented at a port. Such a word stays and is delivered with
+its own tag while the slot serves a new request.
 
 A hypothesis is live from the edge at which its request is accepted at the port, also while it
 still waits for a slot, until it ends. It ends at the edge that accepts
@@ -229,7 +230,9 @@ and one of its five spatial neighbour positions lies inside the rectangle
 build sequence (modulo 4) and schedules one list with the rebuilt flag set and a commit count at
 least the commit's number. This holds also when H's earlier list has not been dispatched yet, or
 when H still waits for a slot. Two dependences before the rebuild is dispatched give one list with
-the newer sequence. An older list that has not reached a port's output register is purged.
+the newer sequence. An older list that has not reached a port's output register is purged. A
+request accepted between two beats of one commit is a dependant of it when a neighbour lies in any
+of its CU rectangles, the earlier beats' included. It can lose only to beats accepted after it.
 
 Which list is final
 -------------------
@@ -433,7 +436,8 @@ itself, and a rebuild does not wait for a large CU's writes.
 For each CU beat the scheduler searches the regions that can hold a loser (those overlapping the
 rectangle) or a dependant (origins with yR + 1 <= y <= yR + hR and x <= xR + wR, or with
 xR + 1 <= x <= xR + wR and y <= yR + hR). It reads only the slot groups that hold live slots, one
-group per cycle, nearest regions first. Losers end as their group comes back. Dependants are
+group per cycle, nearest regions first. The winner's slot is still live when its search starts, so
+the winner's group can be the first group read. Losers end as their group comes back. Dependants are
 marked, and from the commit's last beat on each marked hypothesis that is still live gets one
 increment of its build sequence and one rebuild, however many of the commit's rectangles it
 touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes

@@ -176,6 +176,8 @@ stand in `signoff/pending`, each with its figure and cause.
   clocking, rebuild latency and the derivation of the outline.
 - [Interface](doc/interface.rst): ports, formats, registers, and the outcome wherever two
   requests meet.
+- [Integration notes](doc/integration.rst): clocks, port budgets, resets, the droop alarm, power
+  and the hand-off views.
 - [Design review](doc/design_review.rst): the review findings and the test or run for each.
 - [Protocol models](model/README.rst): what the Murphi models check and leave out.
 - [Runs](runs/README.rst): the table of layout runs and a record of each that decided something.
