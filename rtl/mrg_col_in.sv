@@ -45,6 +45,13 @@ module mrg_col_in (
   logic [8:0] take_index;
   logic       take_end;
 
+  // Outcomes without and with a write grant
+  logic [1:0] complete_kept;
+  logic [1:0] complete_taken;
+  logic [1:0] count_kept;
+  logic       ready_kept;
+  logic       ready_taken;
+
   assign accept = ready_reg & ~rst;
   assign take_in = col_valid & accept;
   assign take_out = wr_valid & wr_grant;
@@ -121,12 +128,6 @@ module mrg_col_in (
   assign cur_half_next = cur_half ^ ctu_switch;
 
   // Work out both outcomes of the write grant, which comes late from the hub, and let it choose
-  logic [1:0] complete_kept;
-  logic [1:0] complete_taken;
-  logic [1:0] count_kept;
-  logic       ready_kept;
-  logic       ready_taken;
-
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       complete_kept[h] = complete[h] & ~(ctu_switch & (cur_half == 1'(h)));

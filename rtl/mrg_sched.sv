@@ -1320,6 +1320,7 @@ module mrg_sched #(
   logic [3:0] next_killed;
   logic       serial_killed;
   logic [9:0] dependant_slot;
+  logic [1:0] dependant_index;
 
   always_comb begin
     killed_now = 4'd0;
@@ -1333,7 +1334,6 @@ module mrg_sched #(
                          (dep_use & (dependant_index == serial_index));
 
   // Kill the next dependant of the result that has not been killed yet
-  logic [1:0] dependant_index;
 
   // A batch that arrives at an empty result place has its first dependant killed at once, so that
   // it can be rebuilt in the next cycle
