@@ -225,6 +225,8 @@ to the first CTU, and each later set goes into the other half. ``col_ready`` is 
 halves are in use, that is, while the half to be filled still belongs to the current CTU, so the
 block takes one set ahead. A CTU-end beat switches the current CTU to the other half and
 frees the first. While the current CTU's set is not complete, the block dispatches no hypothesis.
+A set whose CTU ends before the set is complete is still taken into its half, and it never
+serves a later CTU. The block keeps count of up to 2,048 CTU ends ahead of the completed sets.
 
 Pass-through
 ============

@@ -33,22 +33,27 @@ module mrg_col_in (
   // Store state
   logic       fill_half;
   logic [8:0] fill_index;
-  logic [1:0] complete;
-  logic [1:0] complete_next;
-  logic       fill_allowed;
   logic       set_end;
-  logic       cur_half_next;
+  logic       fill_last;
 
-  // Input side: the half that the next accepted record belongs to
-  logic       take_half;
-  logic       take_half_next;
+  // Input side
   logic [8:0] take_index;
   logic       take_end;
 
+  // Set k belongs to the k-th CTU after reset. The leads count the sets stored and the sets
+  // taken in, less the CTU ends. They go negative when CTUs end ahead of their sets, and a set
+  // that arrives for an ended CTU is stored but never made current.
+  logic signed [11:0] store_lead;
+  logic signed [11:0] store_lead_switched;
+  logic signed [11:0] take_lead;
+  logic signed [11:0] take_lead_switched;
+
   // Outcomes without and with a write grant
-  logic [1:0] complete_kept;
-  logic [1:0] complete_taken;
+  logic       complete_kept;
+  logic       complete_taken;
   logic [1:0] count_kept;
+  logic       room_kept;
+  logic       room_taken;
   logic       ready_kept;
   logic       ready_taken;
 
@@ -57,26 +62,21 @@ module mrg_col_in (
   assign take_out = wr_valid & wr_grant;
   assign count_next = buffer_count + {1'b0, take_in} - {1'b0, take_out};
 
-  // A half can be filled unless it is complete or still holds the current CTU's set
-  assign fill_allowed = ~complete[fill_half] & ((fill_half != cur_half) | ~complete[cur_half]);
-
   // A set ends at its 512th record, or earlier at a record marked last
-  assign set_end = take_out & ((fill_index == 9'd511) | buffer_last[read_place]);
-
-  // Accept only records of a set whose half is free: one set ahead of the current CTU at most
+  assign fill_last = (fill_index == 9'd511) | buffer_last[read_place];
+  assign set_end = take_out & fill_last;
   assign take_end = take_in & ((take_index == 9'd511) | col_last);
-  assign take_half_next = take_half ^ take_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= 2'd0;
       ready_reg <= 1'b0;
-      take_half <= 1'b0;
       take_index <= 9'd0;
+      take_lead <= 12'sd0;
     end else begin
       buffer_count <= count_next;
       ready_reg <= take_out ? ready_taken : ready_kept;
-      take_half <= take_half_next;
+      take_lead <= take_lead_switched + {11'd0, take_end};
       if (take_end) begin
         take_index <= 9'd0;
       end else if (take_in) begin
@@ -104,13 +104,14 @@ module mrg_col_in (
     end
   end
 
-  // Fill position and completed halves
+  // Fill position, current half and leads
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_half <= 1'b0;
       fill_index <= 9'd0;
-      complete <= 2'b00;
       cur_half <= 1'b0;
+      store_lead <= 12'sd0;
+      cur_complete <= 1'b0;
     end else begin
       if (set_end) begin
         fill_index <= 9'd0;
@@ -120,30 +121,28 @@ module mrg_col_in (
       if (set_end) begin
         fill_half <= ~fill_half;
       end
-      cur_half <= cur_half_next;
-      complete <= complete_next;
+      cur_half <= cur_half ^ ctu_switch;
+      store_lead <= store_lead_switched + {11'd0, set_end};
+      cur_complete <= take_out ? complete_taken : complete_kept;
     end
   end
 
-  assign cur_half_next = cur_half ^ ctu_switch;
+  // Work out both outcomes of the write grant, which comes late from the hub, and let it choose.
+  // The current set is complete once more sets are stored than CTUs have ended.
+  assign store_lead_switched = store_lead - {11'd0, ctu_switch};
+  assign complete_kept = store_lead_switched > 12'sd0;
+  assign complete_taken = fill_last ? (store_lead_switched >= 12'sd0) : complete_kept;
 
-  // Work out both outcomes of the write grant, which comes late from the hub, and let it choose
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      complete_kept[h] = complete[h] & ~(ctu_switch & (cur_half == 1'(h)));
-      complete_taken[h] = complete_kept[h] | (((fill_index == 9'd511) | buffer_last[read_place]) & (fill_half == 1'(h)));
-    end
-  end
-
-  assign complete_next = take_out ? complete_taken : complete_kept;
+  // Take in no record of the set after the next CTU's, which goes into the current CTU's half
+  assign take_lead_switched = take_lead - {11'd0, ctu_switch};
+  assign room_kept = take_lead_switched < 12'sd2;
+  assign room_taken = take_lead_switched < 12'sd1;
   assign count_kept = buffer_count + {1'b0, take_in};
-  assign ready_kept = (count_kept != 2'd2) & ~complete_kept[take_half_next];
-  assign ready_taken = (count_kept != 2'd3) & ~complete_taken[take_half_next];
-
-  assign cur_complete = complete[cur_half];
+  assign ready_kept = (count_kept != 2'd2) & (take_end ? room_taken : room_kept);
+  assign ready_taken = (count_kept != 2'd3) & (take_end ? room_taken : room_kept);
 
   // Store address: bank (cx + cy) mod 4, word {half, part, cy, cx[3:2]}
-  assign wr_valid = (buffer_count != 2'd0) & fill_allowed & ~rst;
+  assign wr_valid = (buffer_count != 2'd0) & ~rst;
   assign wr_bank = fill_index[1:0] + fill_index[5:4];
   assign wr_addr = {fill_half, fill_index[8], fill_index[7:4], fill_index[3:2]};
   assign wr_data = buffer_data[read_place];
