@@ -332,9 +332,10 @@ Where requests meet
    * - two lists of one hypothesis
      - On one port they come in build order. On the two ports the order is free.
    * - AXI write against the core
-     - The core sees register writes only through ``pic_load``. A ``pic_load`` while lists are in
-       flight takes effect at once, and a list in flight may use either configuration. Set it
-       between pictures.
+     - The core sees register writes only through ``pic_load``. The lanes and the scheduler keep
+       the old configuration until the new scale table is complete (STATUS bit 0), and no
+       hypothesis is dispatched in between. A list in flight may use either configuration, and
+       all its candidates use the same scale table and slice fields. Set it between pictures.
    * - AXI read and write of one register
      - If the read is accepted before ``bvalid`` of the write, it returns the old or the new value.
        Reads accepted after ``bvalid`` return the new value.

@@ -60,6 +60,10 @@ The lanes use the core's copy of the picture configuration: picture width and he
 samples, ``slice_b``, ``col_from_l0``, ``no_backward_pred``, ``tmvp_enable``, ``num_ref_l0`` and
 ``num_ref_l1`` (1 to 8), and the POC values. ``CTRL.pic_load`` copies the registers into the core
 and restarts the scale table, and a core reset restores the register reset values in the core.
+The new table is built beside the one in use. The lanes and the scheduler switch to it and to
+the new picture size and slice fields at one edge, after a cycle in which no lane is between
+accepting a job and its last factor lookup. A lane takes the slice fields with its C0 read, so
+the candidates of a list use one scale table and one set of slice fields.
 The CTU position (``ctu_x``, ``ctu_y``) is 0,0 after a core reset and is set by each CTU-end beat
 for the next CTU.
 
@@ -262,7 +266,8 @@ intake                 ``mrg_hyp_in``     1,500     two request ports with three
 commit                 ``mrg_commit``     2,500     beat decode, field writes, history, CTU end
 collocated input       ``mrg_col_in``     800       collocated port into the two halves
 relay station (x2)     ``mrg_relay``      900       pass-through stations
-scale factors          ``mrg_scale``      900       the 32 factors, one sequential divider
+scale factors          ``mrg_scale``      1,350     the 32 factors, one sequential divider, the
+                                                    table in use and the one being built
 registers              ``mrg_csr``        1,900     AXI4-Lite slave, configuration, status, counters
 sensor interface       ``mrg_sensor_if``  150       code capture, trim and enable, droop buffers
 =====================  =================  ========  =============================================

@@ -117,8 +117,10 @@ module alphorn_mrg #(
   logic [31:0]  cfg_poc_target;
   logic [255:0] cfg_poc_colref;
   logic         cfg_load;
+  logic         cfg_apply;
   logic [415:0] scale_table;
   logic         scale_ready;
+  logic         lanes_scale_busy;
   logic [10:0]  live_slots;
   logic [1:0]   list_pulses;
   logic [1:0]   rebuild_pulses;
@@ -173,6 +175,7 @@ module alphorn_mrg #(
     .cfg_poc_target       (cfg_poc_target),
     .cfg_poc_colref       (cfg_poc_colref),
     .cfg_load             (cfg_load),
+    .cfg_apply            (cfg_apply),
     .scale_ready          (scale_ready),
     .live_slots           (live_slots),
     .list_pulse           (list_pulses),
@@ -193,7 +196,9 @@ module alphorn_mrg #(
     .poc_col     (cfg_poc_col),
     .poc_target  (cfg_poc_target),
     .poc_colref  (cfg_poc_colref),
+    .lanes_busy  (lanes_scale_busy),
     .scale_table (scale_table),
+    .apply       (cfg_apply),
     .ready       (scale_ready)
   );
 
@@ -635,6 +640,7 @@ module alphorn_mrg #(
   // Build lanes; lanes 0 to LANES/2-1 take the job bus of half 0 and feed lst0
 
   logic [LANES-1:0]     lane_valid;
+  logic [LANES-1:0]     lane_scale_busy;
   logic [LANES-1:0]     lane_next;
   logic [LANES-1:0]     lane_ready;
   logic [LANES*416-1:0] lane_data;
@@ -672,6 +678,7 @@ module alphorn_mrg #(
       .cfg_num_ref_l0       (cfg_num_ref_l0),
       .cfg_num_ref_l1       (cfg_num_ref_l1),
       .cfg_scale            (scale_table),
+      .scale_busy           (lane_scale_busy[i]),
       .list_valid           (lane_valid[i]),
       .list_next            (lane_next[i]),
       .list_ready           (lane_ready[i]),
@@ -681,6 +688,8 @@ module alphorn_mrg #(
 
     assign lane_stalled[i] = lane_valid[i] & ~lane_ready[i];
   end
+
+  assign lanes_scale_busy = |lane_scale_busy;
 
   // ---------------------------------------------------------------------------
   // List ports

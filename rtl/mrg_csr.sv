@@ -45,6 +45,7 @@ module mrg_csr (
   output logic [31:0]  cfg_poc_target,
   output logic [255:0] cfg_poc_colref,
   output logic         cfg_load,
+  input  logic         cfg_apply,
 
   input  logic         scale_ready,
   input  logic [10:0]  live_slots,
@@ -171,6 +172,9 @@ module mrg_csr (
   // Core domain
   picture_t    picture_capture;
   picture_t    picture_shadow;
+  logic [12:0] applied_width;
+  logic [12:0] applied_height;
+  logic [11:0] applied_slice;
   logic        load_toggle_core;
   logic        load_toggle_seen;
   logic        axi_reset_core;
@@ -406,14 +410,28 @@ module mrg_csr (
     end
   end
 
-  assign cfg_pic_width = picture_shadow.pic_width;
-  assign cfg_pic_height = picture_shadow.pic_height;
-  assign cfg_slice_b = picture_shadow.slice[0];
-  assign cfg_col_from_l0 = picture_shadow.slice[1];
-  assign cfg_no_backward_pred = picture_shadow.slice[2];
-  assign cfg_tmvp_enable = picture_shadow.slice[3];
-  assign cfg_num_ref_l0 = picture_shadow.slice[7:4];
-  assign cfg_num_ref_l1 = picture_shadow.slice[11:8];
+  // Give the scheduler and the lanes the new picture size and slice fields only with the new scale
+  // table, which the shadow's POC values compute
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      applied_width <= PICTURE_RESET.pic_width;
+      applied_height <= PICTURE_RESET.pic_height;
+      applied_slice <= PICTURE_RESET.slice;
+    end else if (cfg_apply) begin
+      applied_width <= picture_shadow.pic_width;
+      applied_height <= picture_shadow.pic_height;
+      applied_slice <= picture_shadow.slice;
+    end
+  end
+
+  assign cfg_pic_width = applied_width;
+  assign cfg_pic_height = applied_height;
+  assign cfg_slice_b = applied_slice[0];
+  assign cfg_col_from_l0 = applied_slice[1];
+  assign cfg_no_backward_pred = applied_slice[2];
+  assign cfg_tmvp_enable = applied_slice[3];
+  assign cfg_num_ref_l0 = applied_slice[7:4];
+  assign cfg_num_ref_l1 = applied_slice[11:8];
   assign cfg_poc_cur = picture_shadow.poc_cur;
   assign cfg_poc_col = picture_shadow.poc_col;
   assign cfg_poc_target = picture_shadow.poc_target;

@@ -29,6 +29,7 @@ module mrg_lane (
   input  logic [3:0]   cfg_num_ref_l0,
   input  logic [3:0]   cfg_num_ref_l1,
   input  logic [415:0] cfg_scale,
+  output logic         scale_busy,
   output logic         list_valid,
   output logic         list_next,
   input  logic         list_ready,
@@ -142,18 +143,11 @@ module mrg_lane (
     .gclk      (gclk)
   );
 
-  // Copy the static configuration
+  // Configuration of the job, taken with its C0 read
   logic       slice_b;
   logic       col_from_l0;
   logic       no_backward_pred;
   logic [3:0] num_ref;
-
-  always_ff @(posedge gclk) begin
-    slice_b <= cfg_slice_b;
-    col_from_l0 <= cfg_col_from_l0;
-    no_backward_pred <= cfg_no_backward_pred;
-    num_ref <= (cfg_slice_b && (cfg_num_ref_l1 < cfg_num_ref_l0)) ? cfg_num_ref_l1 : cfg_num_ref_l0;
-  end
 
   // Write the history table
   // Each entry has its own clock gate, so that an entry that is not written needs no hold path. Like
@@ -349,6 +343,17 @@ module mrg_lane (
     take_usable <= fetch_usable;
   end
 
+  // Copy the configuration with C0. A new configuration is applied only after a cycle in which
+  // scale_busy is low in every lane, so a job reads one configuration and one scale table.
+  always_ff @(posedge gclk) begin
+    if (rst || (fetch_valid && fetch_index == 3'd0)) begin
+      slice_b <= cfg_slice_b;
+      col_from_l0 <= cfg_col_from_l0;
+      no_backward_pred <= cfg_no_backward_pred;
+      num_ref <= (cfg_slice_b && (cfg_num_ref_l1 < cfg_num_ref_l0)) ? cfg_num_ref_l1 : cfg_num_ref_l0;
+    end
+  end
+
   // Claim the list register two cycles after C0
   // The first list write of a job comes at the earliest two cycles after its C0 arrives.
   logic [1:0] checkpoint_delay;
@@ -542,6 +547,9 @@ module mrg_lane (
       launch_next <= launch_next + 2'd1;
     end
   end
+
+  // Flag the lane from its job's acceptance to its last factor lookup
+  assign scale_busy = read_valid | fetch_valid | take_valid | (launch_next != 2'd0);
 
   // Shift the component queue every cycle
   // Each raw component leaves the queue head the cycle after it is launched, in time for the scaled ones.

@@ -8,7 +8,9 @@ module mrg_scale (
   input  logic [15:0]  poc_col,
   input  logic [31:0]  poc_target,
   input  logic [255:0] poc_colref,
+  input  logic         lanes_busy,
   output logic [415:0] scale_table,
+  output logic         apply,
   output logic         ready
 );
 
@@ -22,7 +24,8 @@ module mrg_scale (
     STATE_DIVIDE,
     STATE_MULTIPLY,
     STATE_ROUND,
-    STATE_WRITE
+    STATE_WRITE,
+    STATE_APPLY
   } state_t;
 
   // Clip a 17-bit difference to -128..127
@@ -87,10 +90,15 @@ module mrg_scale (
         STATE_ROUND: state <= STATE_WRITE;
         STATE_WRITE: begin
           if (entry == 4'd15) begin
-            state <= STATE_DONE;
-            ready <= 1'b1;
+            state <= STATE_APPLY;
           end else begin
             state <= STATE_TD_SELECT;
+          end
+        end
+        STATE_APPLY: begin
+          if (apply) begin
+            state <= STATE_DONE;
+            ready <= 1'b1;
           end
         end
         default: state <= STATE_DONE;
@@ -213,7 +221,7 @@ module mrg_scale (
     end
   end
 
-  // Write both factors, held inverted so that the table leaves without inverters
+  // Write both factors into the table being built
   logic [415:0] table_n;
 
   // Decode the entry rather than index the table with it. Yosys writes a variable part-select write as a
@@ -227,6 +235,25 @@ module mrg_scale (
     end
   end
 
-  assign scale_table = ~table_n;
+  // Apply the new table, with the configuration that goes with it, in a cycle after one in which no
+  // lane was between accepting a job and its last factor lookup. A lane takes its configuration with
+  // its C0 read, so every list is built from one configuration.
+  logic         lanes_quiet;
+  logic [415:0] applied_n;
+
+  always_ff @(posedge clk) begin
+    lanes_quiet <= ~lanes_busy;
+  end
+
+  assign apply = (state == STATE_APPLY) & lanes_quiet & ~start;
+
+  // Hold the applied table inverted, so that it leaves without inverters
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      applied_n <= table_n;
+    end
+  end
+
+  assign scale_table = ~applied_n;
 
 endmodule
