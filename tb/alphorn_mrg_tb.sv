@@ -3565,6 +3565,137 @@ module alphorn_mrg_tb;
     wait_settled();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=intake: request bursts on both ports into an idle block, first with the list
+  // ports held and CUs inside one region each, then with random shapes and ready list ports
+
+  localparam int INTAKE_BURST = 480;
+
+  // CU whose origin lies in region r; small ones stay inside it, large ones have a side of
+  // 32 samples or more or cross the region's edge
+  function automatic mrg_hyp region_hyp(int r, bit large_cu);
+    int x;
+    int y;
+    int lw;
+    int lh;
+    if (!large_cu) begin
+      do begin
+        lw = urange(0, 2);
+        lh = urange(0, 2);
+      end while (lw + lh == 0);
+      x = 4 * (r % 8) + urange(0, 4 - (1 << lw));
+      y = 4 * (r / 8) + urange(0, 4 - (1 << lh));
+      return make_hyp(x, y, lw, lh);
+    end
+    x = 4 * (r % 8) + urange(0, 3);
+    y = 4 * (r / 8) + urange(0, 3);
+    if (chance(50)) begin
+      lw = urange(0, 4);
+      lh = (lw < 3) ? urange(3, 4) : urange(0, 4);
+    end else begin
+      lw = urange(1, 2);
+      lh = urange(1, 2);
+      x = 4 * (r % 8) + urange(4 - (1 << lw) + 1, 3);
+    end
+
+    // Keep the CU inside the CTU
+    while (x + (1 << lw) > 32) begin
+      lw--;
+    end
+    while (y + (1 << lh) > 32) begin
+      lh--;
+    end
+    if (lw + lh == 0) begin
+      lw = 1;
+      x = (x > 30) ? 30 : x;
+    end
+    return make_hyp(x, y, lw, lh);
+  endfunction
+
+  // Offer a burst of two requests per region, regions in order, and time it
+  task automatic intake_burst(int large_pct, bit hold, output real requests_rate, output real lists_rate,
+                              output int requests_edges);
+    mrg_hyp hs[$];
+    mrg_hyp h;
+    longint start;
+    longint last_accept;
+    longint last_list;
+    longint accepted0;
+    longint lists0;
+    longint lists_in;
+    int r;
+    for (int i = 0; i < INTAKE_BURST; i++) begin
+      r = (i / 2) % 64;
+      h = region_hyp(r, chance(large_pct));
+      hs.push_back(h);
+      send_hyp(h, i % 2);
+    end
+
+    // Requests are presented from the next drive, so the first edge that can take them is two on
+    start = cycle + 2;
+    accepted0 = hyps_accepted;
+    lst_hold = '{hold, hold};
+    lists0 = lists_port[0] + lists_port[1];
+    last_accept = -1;
+    while (!hyps_have_lists(hs) || last_accept < 0) begin
+      if (cycle - start > 20000) begin
+        fail("intake burst never completed");
+        finish_run();
+      end
+      @(tick_ev);
+      if (last_accept < 0 && hyps_accepted - accepted0 == INTAKE_BURST) begin
+        last_accept = cycle;
+        lst_hold = '{0, 0};
+      end
+    end
+    last_list = cycle;
+    lists_in = lists_port[0] + lists_port[1] - lists0;
+    requests_edges = int'(last_accept - start + 1);
+    requests_rate = real'(INTAKE_BURST) / real'(requests_edges);
+    lists_rate = real'(lists_in) / real'(last_list - start + 1);
+  endtask
+
+  task automatic test_intake();
+    real requests_rate;
+    real lists_rate;
+    int edges;
+    load_picture(picture(384, 256));
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    plan_ctu(2, 0);
+    col_enable = 1;
+
+    // Case A: held list ports, CUs inside one region each
+    while (!set_done_cycle.exists(0)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    note($sformatf("case A: %0d requests inside one region each, list ports held", INTAKE_BURST));
+    intake_burst(0, 1, requests_rate, lists_rate, edges);
+    note($sformatf("case A: %0d requests accepted in %0d cycles, %0.2f requests a cycle", INTAKE_BURST, edges,
+                   requests_rate));
+
+    // Two a cycle takes 240 edges; 1.9 leaves twelve for the first picks and the registered ready
+    if (requests_rate < 1.9) begin
+      fail($sformatf("case A: intake took %0.2f requests a cycle, under the 1.9 that two a cycle allows",
+                     requests_rate));
+    end
+    wait_settled();
+    end_ctu();
+
+    // Case B: random shapes, ready list ports
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    note($sformatf("case B: %0d requests of random shapes, list ports ready", INTAKE_BURST));
+    intake_burst(50, 0, requests_rate, lists_rate, edges);
+    note($sformatf("case B: %0d requests accepted in %0d cycles, %0.2f requests a cycle, %0.2f lists a cycle",
+                   INTAKE_BURST, edges, requests_rate, lists_rate));
+    wait_settled();
+    end_ctu();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3602,6 +3733,7 @@ module alphorn_mrg_tb;
       "collision": test_collision();
       "ports": test_ports();
       "directed": test_directed();
+      "intake": test_intake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
