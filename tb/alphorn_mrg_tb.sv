@@ -1903,20 +1903,526 @@ module alphorn_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // test=workload: sustained lists from waves in every region of one CTU
+  // test=workload: a split-tree search of each CTU, with the winning partition
+  // committed in coding order while the search goes on
+
+  // Rectangles are packed as {lh, lw, y, x} in 4-sample units
+  function automatic int rect_key(int x, int y, int lw, int lh);
+    return x | (y << 5) | (lw << 10) | (lh << 13);
+  endfunction
+
+  function automatic void rect_of(int key, output int x, output int y, output int w, output int h);
+    x = key & 31;
+    y = (key >> 5) & 31;
+    w = 1 << ((key >> 10) & 7);
+    h = 1 << ((key >> 13) & 7);
+  endfunction
+
+  function automatic bit keys_overlap(int a, int b);
+    int ax;
+    int ay;
+    int aw;
+    int ah;
+    int bx;
+    int by;
+    int bw;
+    int bh;
+    rect_of(a, ax, ay, aw, ah);
+    rect_of(b, bx, by, bw, bh);
+    return ax < bx + bw && bx < ax + aw && ay < by + bh && by < ay + ah;
+  endfunction
+
+  // Children of a split in coding order (0 binary horizontal, 1 binary vertical, 2 ternary
+  // horizontal, 3 ternary vertical, 4 quad), none where VVC forbids the split. The rules are
+  // those of an inter slice: multi-type depth up to 3, no ternary split of a 128-sample side,
+  // no binary split that cuts a 64x64 pipeline unit across, quad splits down to 8x8, no 4x4 CU.
+  function automatic void split_children(int key, int mtt, int split, ref int children[$]);
+    int x;
+    int y;
+    int w;
+    int h;
+    int lw;
+    int lh;
+    rect_of(key, x, y, w, h);
+    lw = $clog2(w);
+    lh = $clog2(h);
+    children.delete();
+    case (split)
+      0: begin
+        if (mtt < 3 && lh >= 1 && !(lw == 5 && lh <= 4) && lw + lh > 1) begin
+          children.push_back(rect_key(x, y, lw, lh - 1));
+          children.push_back(rect_key(x, y + h / 2, lw, lh - 1));
+        end
+      end
+      1: begin
+        if (mtt < 3 && lw >= 1 && !(lh == 5 && lw <= 4) && lw + lh > 1) begin
+          children.push_back(rect_key(x, y, lw - 1, lh));
+          children.push_back(rect_key(x + w / 2, y, lw - 1, lh));
+        end
+      end
+      2: begin
+        if (mtt < 3 && lw <= 4 && lh >= 2 && lh <= 4 && lw + lh > 2) begin
+          children.push_back(rect_key(x, y, lw, lh - 2));
+          children.push_back(rect_key(x, y + h / 4, lw, lh - 1));
+          children.push_back(rect_key(x, y + 3 * h / 4, lw, lh - 2));
+        end
+      end
+      3: begin
+        if (mtt < 3 && lh <= 4 && lw >= 2 && lw <= 4 && lw + lh > 2) begin
+          children.push_back(rect_key(x, y, lw - 2, lh));
+          children.push_back(rect_key(x + w / 4, y, lw - 1, lh));
+          children.push_back(rect_key(x + 3 * w / 4, y, lw - 2, lh));
+        end
+      end
+      default: begin
+        if (mtt == 0 && lw == lh && lw >= 2) begin
+          children.push_back(rect_key(x, y, lw - 1, lh - 1));
+          children.push_back(rect_key(x + w / 2, y, lw - 1, lh - 1));
+          children.push_back(rect_key(x, y + h / 2, lw - 1, lh - 1));
+          children.push_back(rect_key(x + w / 2, y + h / 2, lw - 1, lh - 1));
+        end
+      end
+    endcase
+  endfunction
+
+  // A node of the search with the rectangles coded before it
+  class tree_node;
+    int key;
+    int qt;
+    int mtt;
+    int coded[$];
+  endclass
+
+  // Candidate CUs of a CTU in search order, each once with the depths and the coded
+  // neighbours of the first path that reaches it
+  int tree_key[$];
+  int tree_qt[$];
+  int tree_mtt[$];
+  logic [4:0] tree_avail[$];
+
+  function automatic bit coded_at(int px, int py, int coded[$]);
+    int x;
+    int y;
+    int w;
+    int h;
+    if (py >= 32) begin
+      return 0;
+    end
+    if (py < 0 || px < 0) begin
+      return 1;
+    end
+    if (px >= 32) begin
+      return 0;
+    end
+    foreach (coded[i]) begin
+      rect_of(coded[i], x, y, w, h);
+      if (px >= x && px < x + w && py >= y && py < y + h) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Walk the tree depth first as an encoder searches it: the CU itself, then the binary and
+  // ternary splits, then the quad split
+  function automatic void build_tree();
+    tree_node stack[$];
+    tree_node n;
+    tree_node c;
+    bit visited[int];
+    bit listed[int];
+    int children[$];
+    int x;
+    int y;
+    int w;
+    int h;
+    int px[5];
+    int py[5];
+    logic [4:0] avail;
+    n = new();
+    n.key = rect_key(0, 0, 5, 5);
+    stack.push_back(n);
+    while (stack.size() > 0) begin
+      n = stack.pop_back();
+      if (visited.exists(n.key | (n.mtt << 16))) begin
+        continue;
+      end
+      visited[n.key | (n.mtt << 16)] = 1;
+
+      // List the CU on its first visit
+      if (!listed.exists(n.key)) begin
+        listed[n.key] = 1;
+        rect_of(n.key, x, y, w, h);
+        px = '{x + w - 1, x - 1, x + w, x - 1, x - 1};
+        py = '{y - 1, y + h - 1, y - 1, y + h, y - 1};
+        for (int k = 0; k < 5; k++) begin
+          avail[k] = coded_at(px[k], py[k], n.coded);
+        end
+        tree_key.push_back(n.key);
+        tree_qt.push_back(n.qt);
+        tree_mtt.push_back(n.mtt);
+        tree_avail.push_back(avail);
+      end
+
+      // Push the splits so that they come off the stack in search order
+      for (int split = 4; split >= 0; split--) begin
+        split_children(n.key, n.mtt, split, children);
+        for (int i = children.size() - 1; i >= 0; i--) begin
+          c = new();
+          c.key = children[i];
+          c.qt = n.qt + ((split == 4) ? 1 : 0);
+          c.mtt = (split == 4) ? 0 : n.mtt + 1;
+          c.coded = n.coded;
+          for (int j = 0; j < i; j++) begin
+            c.coded.push_back(children[j]);
+          end
+          stack.push_back(c);
+        end
+      end
+    end
+  endfunction
+
+  // Winning partition of a CTU in coding order, drawn from the same splits; larger nodes
+  // are kept whole less often
+  function automatic void draw_partition(ref int winners[$]);
+    int stack_key[$];
+    int stack_mtt[$];
+    int key;
+    int mtt;
+    int x;
+    int y;
+    int w;
+    int h;
+    int area;
+    int keep_pct;
+    int options[$];
+    int children[$];
+    int split;
+    winners.delete();
+    stack_key.push_back(rect_key(0, 0, 5, 5));
+    stack_mtt.push_back(0);
+    while (stack_key.size() > 0) begin
+      key = stack_key.pop_back();
+      mtt = stack_mtt.pop_back();
+      rect_of(key, x, y, w, h);
+      area = w * h;
+      keep_pct = (area >= 256) ? 4 : (area >= 128) ? 10 : (area >= 64) ? 20 : (area >= 16) ? 35 : (area >= 8) ? 50 : 65;
+      options.delete();
+      for (int s = 0; s < 5; s++) begin
+        split_children(key, mtt, s, children);
+        if (children.size() > 0) begin
+          options.push_back(s);
+        end
+      end
+      if (options.size() == 0 || chance(keep_pct)) begin
+        winners.push_back(key);
+        continue;
+      end
+      split = options[urange(0, options.size() - 1)];
+      if (options[options.size() - 1] == 4 && chance(50)) begin
+        split = 4;
+      end
+      split_children(key, mtt, split, children);
+      for (int i = children.size() - 1; i >= 0; i--) begin
+        stack_key.push_back(children[i]);
+        stack_mtt.push_back((split == 4) ? 0 : mtt + 1);
+      end
+    end
+  endfunction
+
+  // State of the CTU being searched
+  mrg_hyp search_hyp[$];
+  bit search_sent[$];
+  bit search_winner[$];
+  int search_low = 0;
+  int winner_index[$];
+  int overlap_start[$];
+  int overlap_count[$];
+  int overlap_list[$];
+  int next_winner = 0;
+  int group_size = 0;
+  int hold_keys[$];
+  bit release_sent[1024];
+  int tag_index[1024];
+  longint window_sent = 0;
+  longint window_spread = 0;
+  int search_commits = 0;
+  int search_releases = 0;
+
+  function automatic bit spread_cu(mrg_hyp h);
+    return h.lw > 2 || h.lh > 2 || (h.x % 4) + h.w() > 4 || (h.y % 4) + h.h() > 4;
+  endfunction
+
+  function automatic bit evaluated(mrg_hyp h);
+    return h.accepted && h.lists > 0 && h.pending() == 0;
+  endfunction
+
+  // New hypotheses for every candidate, the winners and who overlaps each of them
+  function automatic void start_search();
+    int winners[$];
+    int index_of[int];
+    mrg_hyp h;
+    int x;
+    int y;
+    int w;
+    int hh;
+    search_hyp.delete();
+    search_sent.delete();
+    search_winner.delete();
+    foreach (tree_key[i]) begin
+      rect_of(tree_key[i], x, y, w, hh);
+      h = make_hyp(x, y, $clog2(w), $clog2(hh), tree_avail[i]);
+      h.qt = tree_qt[i];
+      h.mtt = tree_mtt[i];
+      search_hyp.push_back(h);
+      search_sent.push_back(0);
+      search_winner.push_back(0);
+      index_of[tree_key[i]] = i;
+    end
+    search_low = 0;
+
+    draw_partition(winners);
+    winner_index.delete();
+    overlap_start.delete();
+    overlap_count.delete();
+    overlap_list.delete();
+    foreach (winners[j]) begin
+      winner_index.push_back(index_of[winners[j]]);
+      search_winner[index_of[winners[j]]] = 1;
+      overlap_start.push_back(overlap_list.size());
+      foreach (tree_key[i]) begin
+        if (keys_overlap(winners[j], tree_key[i])) begin
+          overlap_list.push_back(i);
+        end
+      end
+      overlap_count.push_back(overlap_list.size() - overlap_start[j]);
+    end
+    next_winner = 0;
+    group_size = 0;
+    hold_keys.delete();
+  endfunction
+
+  // A winner can go once every candidate that overlaps it has been searched
+  function automatic bit winner_ready(int j);
+    mrg_hyp c;
+    int i;
+    if (!evaluated(search_hyp[winner_index[j]])) begin
+      return 0;
+    end
+    for (int k = 0; k < overlap_count[j]; k++) begin
+      i = overlap_list[overlap_start[j] + k];
+      c = search_hyp[i];
+      if (!search_sent[i] || (!c.ended && !evaluated(c))) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit ends_in_group(mrg_hyp h);
+    int x;
+    int y;
+    int w;
+    int hh;
+    foreach (hold_keys[k]) begin
+      rect_of(hold_keys[k], x, y, w, hh);
+      if (h.x < x + w && x < h.x + h.w() && h.y < y + hh && y < h.y + h.h()) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit depends_on_group(mrg_hyp h);
+    int x;
+    int y;
+    int w;
+    int hh;
+    foreach (hold_keys[k]) begin
+      rect_of(hold_keys[k], x, y, w, hh);
+      if (h.depends_on(x, y, w, hh)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The commit waits while a hypothesis that it would make a dependant has no final list yet,
+  // so that every rebuild is timed against a list that is already out
+  function automatic bit dependants_listed();
+    foreach (model.live[i]) begin
+      if (!ends_in_group(model.live[i]) && depends_on_group(model.live[i]) && !evaluated(model.live[i])) begin
+        return 0;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      foreach (hyp_q[p][i]) begin
+        if (depends_on_group(hyp_q[p][i])) begin
+          return 0;
+        end
+      end
+      if (hyp_cur[p] != null) begin
+        if (depends_on_group(hyp_cur[p])) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // Commit the next winners in coding order, releasing what overlaps them from outside
+  function automatic void search_commit();
+    logic [127:0] beats[$];
+    mrg_hyp c;
+    mrg_hyp w;
+    int i;
+    if (next_winner >= winner_index.size() || !commit_idle()) begin
+      return;
+    end
+    if (group_size == 0) begin
+      if (!winner_ready(next_winner)) begin
+        return;
+      end
+      group_size = 1;
+      hold_keys.push_back(tree_key[winner_index[next_winner]]);
+      while (group_size < 3 && next_winner + group_size < winner_index.size() && chance(50)) begin
+        if (!winner_ready(next_winner + group_size)) begin
+          break;
+        end
+        hold_keys.push_back(tree_key[winner_index[next_winner + group_size]]);
+        group_size++;
+      end
+    end
+    if (!dependants_listed()) begin
+      return;
+    end
+
+    // Release beats first, so that no released hypothesis counts as a dependant
+    for (int j = next_winner; j < next_winner + group_size; j++) begin
+      for (int k = 0; k < overlap_count[j]; k++) begin
+        i = overlap_list[overlap_start[j] + k];
+        c = search_hyp[i];
+        if (c.ended || release_sent[c.tag] || search_winner[i]) begin
+          continue;
+        end
+        if (!origin_in_group(c)) begin
+          beats.push_back(beat_release(c));
+          release_sent[c.tag] = 1;
+          search_releases++;
+        end
+      end
+    end
+    for (int j = next_winner; j < next_winner + group_size; j++) begin
+      w = search_hyp[winner_index[j]];
+      beats.push_back(beat_cu(w, random_motion()));
+    end
+    send_commit(beats);
+    search_commits++;
+    next_winner += group_size;
+    group_size = 0;
+    hold_keys.delete();
+  endfunction
+
+  function automatic bit origin_in_group(mrg_hyp h);
+    int x;
+    int y;
+    int w;
+    int hh;
+    foreach (hold_keys[k]) begin
+      rect_of(hold_keys[k], x, y, w, hh);
+      if (h.origin_in(x, y, w, hh)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Full regions drop the candidates of theirs that have lost already, eight at a time
+  function automatic void release_losers(bit [63:0] full);
+    logic [127:0] beats[$];
+    mrg_hyp h;
+    if (full == '0 || !commit_idle()) begin
+      return;
+    end
+    foreach (model.live[i]) begin
+      h = model.live[i];
+      if (beats.size() < 8 && full[h.region()] && evaluated(h) && !release_sent[h.tag] &&
+          !search_winner[tag_index[h.tag]]) begin
+        beats.push_back(beat_release(h));
+        release_sent[h.tag] = 1;
+        search_releases++;
+      end
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+  endfunction
+
+  // Send the next candidates in search order, passing over those whose region is full
+  task automatic search_send(output bit [63:0] full);
+    mrg_hyp h;
+    int r;
+    full = '0;
+    for (int i = search_low; i < search_hyp.size() && i < search_low + 256; i++) begin
+      if (queued_hyps() >= 8 || tag_pool.size() <= 40) begin
+        break;
+      end
+      if (search_sent[i]) begin
+        continue;
+      end
+      h = search_hyp[i];
+      r = h.region();
+      if (full[r] || model.live_in_region(r) + queued_in_region(r) >= 16) begin
+        full[r] = 1;
+        continue;
+      end
+      if (group_size > 0 && depends_on_group(h)) begin
+        continue;
+      end
+      send_hyp(h);
+      release_sent[h.tag] = 0;
+      tag_index[h.tag] = i;
+      search_sent[i] = 1;
+      if (cycle >= window_start && cycle < window_end) begin
+        window_sent++;
+        if (spread_cu(h)) begin
+          window_spread++;
+        end
+      end
+    end
+    while (search_low < search_hyp.size() && search_sent[search_low]) begin
+      search_low++;
+    end
+  endtask
+
+  // Search one CTU until its last winner is committed or the stop cycle comes
+  task automatic search_ctu(longint stop_cycle);
+    bit [63:0] full;
+    start_search();
+    note($sformatf("searching CTU (%0d,%0d): %0d candidates, %0d winners", model.ctu.ctu_x, model.ctu.ctu_y,
+                   search_hyp.size(), winner_index.size()));
+    last_progress = cycle;
+    while (next_winner < winner_index.size() && cycle < stop_cycle) begin
+      search_send(full);
+      search_commit();
+      release_losers(full);
+      if (cycle - last_progress > 5000) begin
+        fail("no progress in the split-tree search");
+        finish_run();
+      end
+      @(tick_ev);
+    end
+  endtask
 
   task automatic test_workload();
-    bit allowed[64];
     longint t0;
     real rate;
-    load_picture(picture(384, 256));
-    plan_ctu(0, 0);
-    plan_ctu(1, 0);
-    plan_ctu(2, 0);
-    plan_ctu(0, 1);
-    plan_ctu(1, 1);
-    plan_ctu(2, 1);
+    load_picture(picture(384, 384));
+    for (int k = 0; k < 9; k++) begin
+      plan_ctu(k % 3, k / 3);
+    end
     col_enable = 1;
+    build_tree();
 
     // Row above, left CTU and history tables
     for (int k = 0; k < 4; k++) begin
@@ -1926,11 +2432,10 @@ module alphorn_mrg_tb;
     end
 
     // Sustained phase: uniform motion first, varied motion later
-    note("sustained phase in CTU (1,1)");
+    note("sustained phase from CTU (1,1)");
     if (model.ctu.hist.size() != 5) begin
       fail($sformatf("history table holds %0d records at the sustained phase", model.ctu.hist.size()));
     end
-    all_regions(allowed);
     t0 = cycle;
     window_start = t0 + 1000;
     window_end = window_start + 4000;
@@ -1945,14 +2450,24 @@ module alphorn_mrg_tb;
         note("varied motion");
       end
     join_none
-    run_waves(window_end + 200, 48, 50, allowed);
-    wait_settled();
+    while (cycle < window_end + 200 && model.ctu.index + 2 < plan_x.size()) begin
+      search_ctu(window_end + 200);
+      if (cycle < window_end + 200) begin
+        wait_commits();
+        end_ctu();
+      end
+    end
     rate = 100.0 * window_lists / (4000.0 * lanes / 8.0);
-    note($sformatf("%0d lists in the 4000-cycle window, %0d waves", window_lists, waves_done));
+    note($sformatf("%0d lists in the 4000-cycle window, %0d commits, %0d releases", window_lists, search_commits,
+                   search_releases));
+    note($sformatf("requests sent in the window: %0d, %0.1f%% with a side over 16 samples or crossing a region edge",
+                   window_sent, 100.0 * window_spread / ((window_sent > 0) ? window_sent : 1)));
     note($sformatf("request ports in the window: idle %0d and %0d cycles, refused %0d and %0d cycles",
                    window_idle[0], window_idle[1], window_refused[0], window_refused[1]));
     figure("list_rate_pct", $sformatf("%0.1f", rate));
     note("snapshot reads per list and row-bus occupancy are internal and not measured at the ports");
+    wait_commits();
+    wait_settled();
     end_ctu();
     wait_cycles(50);
   endtask
