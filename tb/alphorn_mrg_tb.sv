@@ -3565,6 +3565,597 @@ module alphorn_mrg_tb;
     wait_settled();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=streams: rebuild and large-CU streams, CTU ends during streamed builds, a CTU that
+  // ends before its collocated set and a pic_load while lists are in flight
+
+  string streams_name = "";
+  int streams_errors_at = 0;
+  string streams_results[$];
+  bit streams_capture = 0;
+  logic [415:0] streams_words[int];
+
+  function automatic void streams_begin(string name);
+    streams_name = name;
+    streams_errors_at = errors + model.errors;
+    note($sformatf("streams: %s", name));
+  endfunction
+
+  function automatic void streams_end();
+    int n;
+    n = errors + model.errors - streams_errors_at;
+    if (n == 0) begin
+      streams_results.push_back($sformatf("passed: %s", streams_name));
+    end else begin
+      streams_results.push_back($sformatf("FAILED (%0d errors): %s", n, streams_name));
+    end
+    note(streams_results[streams_results.size() - 1]);
+  endfunction
+
+  function automatic bit streams_failed();
+    return errors + model.errors != streams_errors_at;
+  endfunction
+
+  function automatic bit streams_final(mrg_hyp h);
+    return h.ended || (h.accepted && h.lists > 0 && h.pending() == 0);
+  endfunction
+
+  // Wait for the final lists of the given hypotheses and report those that miss the bound
+  task automatic streams_await(mrg_hyp hs[$], int bound, string what, string rule);
+    longint start;
+    bit done;
+    int shown;
+    start = cycle;
+    forever begin
+      done = 1;
+      foreach (hs[i]) begin
+        if (!streams_final(hs[i])) begin
+          done = 0;
+        end
+      end
+      if (done || cycle - start >= bound) begin
+        break;
+      end
+      @(tick_ev);
+    end
+    shown = 0;
+    foreach (hs[i]) begin
+      if (!streams_final(hs[i]) && shown < 2) begin
+        shown++;
+        if (!hs[i].accepted) begin
+          fail($sformatf("%s: request %s not accepted within %0d cycles (%s)", what, hs[i].describe(), bound,
+                         rule));
+        end else if (hs[i].lists == 0) begin
+          fail($sformatf("%s: %s, accepted at edge %0d, has no list %0d cycles later (%s)", what,
+                         hs[i].describe(), hs[i].accept_cycle, cycle - hs[i].accept_cycle, rule));
+        end else begin
+          fail($sformatf("%s: %s slot %0d has no rebuilt list for commit %0d after %0d cycles (%s)", what,
+                         hs[i].describe(), hs[i].slot, hs[i].event_numbers[hs[i].answered],
+                         cycle - hs[i].event_cycles[hs[i].answered], rule));
+        end
+      end
+    end
+  endtask
+
+  // Wait until the collocated set of the current CTU is complete
+  task automatic streams_set_wait(int bound = 3000);
+    longint start;
+    start = cycle;
+    while (!set_done_cycle.exists(model.ctu.index) && cycle - start < bound) begin
+      @(tick_ev);
+    end
+    if (!set_done_cycle.exists(model.ctu.index)) begin
+      fail($sformatf("%s: collocated set of CTU %0d never completed", streams_name, model.ctu.index));
+    end
+  endtask
+
+  // End every live hypothesis whose slot is known
+  task automatic streams_release();
+    logic [127:0] beats[$];
+    foreach (model.live[i]) begin
+      if (model.live[i].slot >= 0) begin
+        beats.push_back(beat_release(model.live[i]));
+      end
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+    wait_commits();
+  endtask
+
+  // Core reset, then a fresh plan of CTUs with full-rate collocated sets
+  task automatic streams_reset(int ctus);
+    pulse_reset(CORE, 8);
+    for (int i = 0; i < ctus; i++) begin
+      plan_ctu(i % 15, i / 15);
+    end
+    col_gap_pct = 0;
+    streams_set_wait();
+  endtask
+
+  // Random request whose origin lies outside a rectangle, in a region with room
+  function automatic mrg_hyp streams_outside(int x, int y, int w, int h, int large_pct);
+    mrg_hyp c;
+    do begin
+      c = random_hyp(large_pct);
+    end while (c.origin_in(x, y, w, h) || model.live_in_region(c.region()) + queued_in_region(c.region()) >= 14);
+    return c;
+  endfunction
+
+  // Later requests over the whole CTU must still get their lists
+  task automatic streams_lanes_work(string what);
+    mrg_hyp hs[$];
+    for (int i = 0; i < 2 * lanes; i++) begin
+      hs.push_back(make_hyp(4 * ((3 * i) % 8), 4 * ((5 * i + i / 8) % 8), urange(0, 2), urange(1, 2)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      hs.push_back(make_hyp(8 * i + 1, 8 * (i % 2) + 2, 2, 3));
+    end
+    foreach (hs[i]) begin
+      send_hyp(hs[i], i % 2);
+    end
+    streams_await(hs, 600, what,
+                  "Which list is final, the final list is always delivered unless the hypothesis ends first");
+  endtask
+
+  // Two streamed dependants of a 64x64 winner, with large-CU streams requested around them
+  task automatic streams_dropped_rebuild(int trials);
+    mrg_hyp w;
+    mrg_hyp h1;
+    mrg_hyp h2;
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    int lead;
+    streams_begin("rebuild streams with large-CU streams on the same row");
+    for (int t = 0; t < trials; t++) begin
+      w = make_hyp(16, 0, 4, 4);
+      one.delete();
+      one.push_back(w);
+      send_hyp(w, 0);
+      streams_await(one, 400, $sformatf("trial %0d, winner", t), "Which list is final");
+      if (!streams_final(w)) begin
+        break;
+      end
+
+      // Send the dependants, then six requests within five cycles
+      h1 = make_hyp(14, 7, 1, 0);
+      h2 = make_hyp(15, 15, 0, 1);
+      send_hyp(h1, 0);
+      send_hyp(h2, 1);
+      lead = 3 + t % 7;
+      for (int k = 0; k < lead + 2; k++) begin
+        if (k < 6) begin
+          send_hyp(streams_outside(16, 0, 16, 16, 60), k % 2);
+        end
+        @(tick_ev);
+      end
+      beats.delete();
+      beats.push_back(beat_cu(w, random_motion()));
+      send_commit(beats);
+      wait_commits();
+      note($sformatf("trial %0d: commit of %s accepted %0d cycles after the dependants' requests", t, w.describe(),
+                     last_beat_cycle - h2.accept_cycle));
+      streams_await(model.live, 800, $sformatf("trial %0d", t),
+                    "Which list is final, the final list is always delivered unless the hypothesis ends first");
+      if (streams_failed()) begin
+        break;
+      end
+      streams_release();
+    end
+    streams_lanes_work("later requests");
+    streams_end();
+  endtask
+
+  // Partition of a rectangle by quad and binary splits down to 8x8, in coding order
+  function automatic void streams_split(int x, int y, int lw, int lh, int depth, ref mrg_hyp leaves[$]);
+    if ((lw <= 1 && lh <= 1) || (depth > 0 && chance(30))) begin
+      leaves.push_back(make_hyp(x, y, lw, lh));
+    end else if (lw == lh && (depth == 0 || chance(60))) begin
+      streams_split(x, y, lw - 1, lh - 1, depth + 1, leaves);
+      streams_split(x + (1 << (lw - 1)), y, lw - 1, lh - 1, depth + 1, leaves);
+      streams_split(x, y + (1 << (lh - 1)), lw - 1, lh - 1, depth + 1, leaves);
+      streams_split(x + (1 << (lw - 1)), y + (1 << (lh - 1)), lw - 1, lh - 1, depth + 1, leaves);
+    end else if (lw >= 2 && (lw > lh || lh < 2 || chance(50))) begin
+      streams_split(x, y, lw - 1, lh, depth + 1, leaves);
+      streams_split(x + (1 << (lw - 1)), y, lw - 1, lh, depth + 1, leaves);
+    end else begin
+      streams_split(x, y, lw, lh - 1, depth + 1, leaves);
+      streams_split(x, y + (1 << (lh - 1)), lw, lh - 1, depth + 1, leaves);
+    end
+  endfunction
+
+  // CUs of a partition committed back to back, with listed 4x8 hypotheses inside them
+  task automatic streams_shared_lane(int rounds);
+    mrg_hyp leaves[$];
+    mrg_hyp inner[$];
+    mrg_hyp all[$];
+    mrg_hyp group[$];
+    mrg_hyp h;
+    int planned[64];
+    int fixed_x[10] = '{0, 8, 0, 8, 16, 24, 0, 0, 16, 24};
+    int fixed_y[10] = '{0, 0, 8, 8, 0, 0, 16, 24, 16, 16};
+    int fixed_lw[10] = '{3, 3, 3, 3, 3, 3, 4, 4, 3, 3};
+    int fixed_lh[10] = '{3, 3, 3, 3, 4, 4, 3, 3, 3, 3};
+    int committed;
+    int size;
+    int x;
+    int y;
+    streams_begin("back-to-back commits of a partition, rebuild and large-CU streams into the lanes");
+    for (int r = 0; r < rounds; r++) begin
+      leaves.delete();
+      inner.delete();
+      all.delete();
+      planned = '{default: 0};
+
+      // Round 0 holds CU (0,24) 64x32 with a 4x8 at (16,28) beside it
+      if (r == 0) begin
+        for (int i = 0; i < 10; i++) begin
+          leaves.push_back(make_hyp(fixed_x[i], fixed_y[i], fixed_lw[i], fixed_lh[i]));
+        end
+        leaves.push_back(make_hyp(16, 24, 3, 3));
+        leaves.push_back(make_hyp(24, 24, 3, 3));
+        inner.push_back(make_hyp(16, 28, 0, 1));
+        planned[inner[0].region()]++;
+      end else begin
+        streams_split(0, 0, 5, 5, 0, leaves);
+      end
+      foreach (leaves[i]) begin
+        planned[leaves[i].region()]++;
+      end
+
+      // Two listed 4x8 hypotheses inside each CU where the region has room
+      foreach (leaves[i]) begin
+        for (int k = 0; k < 2; k++) begin
+          x = leaves[i].x + urange(0, leaves[i].w() - 1);
+          y = leaves[i].y + urange(0, leaves[i].h() - 2);
+          h = make_hyp(x, y, 0, 1);
+          if (planned[h.region()] < 14) begin
+            planned[h.region()]++;
+            inner.push_back(h);
+          end
+        end
+      end
+      all = leaves;
+      foreach (inner[i]) begin
+        all.push_back(inner[i]);
+      end
+      foreach (all[i]) begin
+        send_hyp(all[i]);
+      end
+      streams_await(all, 3000, $sformatf("round %0d, first lists", r), "Which list is final");
+      if (streams_failed()) begin
+        break;
+      end
+
+      // Commit three quarters of the CUs back to back, one to four beats a commit
+      committed = (3 * leaves.size() + 3) / 4;
+      group.delete();
+      size = urange(1, 4);
+      for (int i = 0; i < committed; i++) begin
+        group.push_back(leaves[i]);
+        if (group.size() == size || i == committed - 1) begin
+          commit_cus(group);
+          group.delete();
+          size = urange(1, 4);
+        end
+      end
+
+      // Large CUs requested again in the part left open
+      for (int i = committed; i < leaves.size(); i++) begin
+        if (leaves[i].lw + leaves[i].lh >= 5 && planned[leaves[i].region()] < 16) begin
+          planned[leaves[i].region()]++;
+          send_hyp(make_hyp(leaves[i].x, leaves[i].y, leaves[i].lw, leaves[i].lh));
+        end
+      end
+      wait_commits();
+      note($sformatf("round %0d: %0d CUs, %0d of them committed, %0d 4x8 hypotheses, %0d live", r, leaves.size(),
+                     committed, inner.size(), model.live.size()));
+      streams_await(model.live, 3000, $sformatf("round %0d", r),
+                    "Which list is final, the final list is always delivered unless the hypothesis ends first");
+      end_ctu();
+      if (streams_failed()) begin
+        break;
+      end
+    end
+    streams_set_wait();
+    streams_lanes_work("later requests");
+    streams_end();
+  endtask
+
+  // Requests of a new CTU, each to get its first list within a bound of its set's completion
+  task automatic streams_probe(int rep);
+    mrg_hyp hs[$];
+    hs.push_back(make_hyp(2, 16, 1, 1));
+    hs.push_back(make_hyp(12, 20, 1, 0));
+    hs.push_back(make_hyp(20, 24, 0, 1));
+    hs.push_back(make_hyp(28, 28, 2, 2));
+    hs.push_back(make_hyp(16, 16, 3, 3));
+    foreach (hs[i]) begin
+      send_hyp(hs[i], i % 2);
+    end
+    streams_set_wait();
+    streams_await(hs, 400, $sformatf("repetition %0d, request of the new CTU", rep),
+                  {"Which list is final and Hypothesis ports: requests leave their buffer when their region",
+                   " has a free slot"});
+  endtask
+
+  // A CTU end while the rebuild of a 32x32 dependant streams into its lane
+  task automatic streams_ctu_end_rebuild(int reps);
+    mrg_hyp h;
+    mrg_hyp v;
+    mrg_hyp both[$];
+    logic [127:0] beats[$];
+    longint beat_edge;
+    int gap;
+    streams_begin($sformatf("CTU end during a streamed rebuild, %0d times", reps));
+    for (int rep = 0; rep < reps; rep++) begin
+      streams_set_wait();
+      h = make_hyp(8, 8, 3, 3);
+      v = make_hyp(8, 4, 3, 2);
+      both.delete();
+      both.push_back(h);
+      both.push_back(v);
+      send_hyp(h, 0);
+      send_hyp(v, 1);
+      streams_await(both, 400, $sformatf("repetition %0d, H and V", rep), "Which list is final");
+      if (streams_failed()) begin
+        break;
+      end
+      beats.delete();
+      beats.push_back(beat_cu(v, random_motion()));
+      send_commit(beats);
+      wait_commits();
+      beat_edge = last_beat_cycle;
+
+      // Present the CTU end so that it can be taken 9 to 14 cycles after V's beat
+      gap = 9 + rep % 6;
+      while (cycle < beat_edge + gap - 2) begin
+        @(tick_ev);
+      end
+      end_ctu();
+      note($sformatf("repetition %0d: CTU end taken %0d cycles after V's beat", rep, last_beat_cycle - beat_edge));
+      streams_probe(rep);
+      if (streams_failed()) begin
+        break;
+      end
+    end
+    streams_end();
+  endtask
+
+  // A CTU end 12 to 16 cycles after a lone large-CU request
+  task automatic streams_ctu_end_large(int reps);
+    mrg_hyp lone;
+    int gap;
+    streams_begin($sformatf("CTU end during a large-CU stream, %0d times", reps));
+    for (int rep = 0; rep < reps; rep++) begin
+      streams_set_wait();
+      lone = make_hyp(8, 8, 3, 3);
+      send_hyp(lone, 0);
+      while (!lone.accepted) begin
+        @(tick_ev);
+      end
+      gap = 12 + rep % 5;
+      while (cycle < lone.accept_cycle + gap - 2) begin
+        @(tick_ev);
+      end
+      end_ctu();
+      note($sformatf("repetition %0d: CTU end taken %0d cycles after the large-CU request", rep,
+                     last_beat_cycle - lone.accept_cycle));
+      streams_probe(rep);
+      if (streams_failed()) begin
+        break;
+      end
+    end
+    streams_end();
+  endtask
+
+  // After a core reset CTU 0 ends before its set is complete; CTU 2's requests come before set 2
+  task automatic streams_late_set();
+    mrg_hyp second[$];
+    mrg_hyp third[$];
+    logic [127:0] beats[$];
+    mrg_ctu c;
+    mrg_colset kept;
+    rec_t got[6];
+    rec_t exp[6];
+    int src[6];
+    bit early;
+    bit mixed;
+    string dispatch_rule;
+    dispatch_rule = "Collocated port: while the current CTU's set is not complete, the block dispatches no hypothesis";
+    streams_begin("CTU ended before its collocated set was complete");
+    pulse_reset(CORE, 8);
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    col_gap_pct = 50;
+    wait_cycles(40);
+
+    // End CTU 0, which has no hypotheses, while set 0 still arrives
+    beats.push_back(beat_ctu_end(1, 0));
+    send_commit(beats);
+    wait_commits();
+    if (set_done_cycle.exists(0)) begin
+      fail($sformatf("%s: set 0 was complete before CTU 0 ended, so the case did not run", streams_name));
+    end
+    note($sformatf("CTU 0 ended at edge %0d with %0d records of set 0 sent", last_beat_cycle, col_record));
+
+    // Run CTU 1 once set 1 is complete
+    for (int i = 0; i < 4; i++) begin
+      second.push_back(make_hyp(8 * i, 4 * i, 2, 2));
+      send_hyp(second[i], i % 2);
+    end
+    streams_set_wait();
+    streams_await(second, 400, "CTU 1", "Which list is final");
+    beats.delete();
+    beats.push_back(beat_ctu_end(2, 0));
+    send_commit(beats);
+    wait_commits();
+    note($sformatf("CTU 1 ended at edge %0d", last_beat_cycle));
+
+    // Request CTU 2's hypotheses before set 2 is sent
+    streams_words.delete();
+    streams_capture = 1;
+    fork
+      while (streams_capture) begin
+        @(sample_ev);
+        for (int p = 0; p < 2; p++) begin
+          if (lst_valid[p] === 1'b1 && lst_ready[p]) begin
+            streams_words[int'(lst_data[p][9:0])] = lst_data[p];
+          end
+        end
+      end
+    join_none
+    for (int i = 0; i < 8; i++) begin
+      third.push_back(make_hyp(4 * ((3 * i) % 8), 4 * i, 2, 2));
+      send_hyp(third[i], i % 2);
+    end
+    wait_cycles(200);
+    foreach (third[i]) begin
+      if (third[i].lists > 0) begin
+        fail($sformatf("%s: CTU 2 list for %s presented at edge %0d, before set 2 was sent (%s)", streams_name,
+                       third[i].describe(), third[i].rank_valid[0], dispatch_rule));
+        break;
+      end
+    end
+
+    // Send set 2 and check that the lists come after its col_last and are built from it
+    col_gap_pct = 0;
+    plan_ctu(2, 0);
+    plan_ctu(3, 0);
+    streams_set_wait(1500);
+    streams_await(third, 400, "CTU 2", "Which list is final");
+    streams_capture = 0;
+    c = model.ctu;
+    early = 0;
+    mixed = 0;
+    foreach (third[i]) begin
+      if (third[i].lists == 0) begin
+        continue;
+      end
+      if (!early && set_done_cycle.exists(2) && third[i].rank_valid[0] <= set_done_cycle[2]) begin
+        early = 1;
+        fail($sformatf("%s: CTU 2 list for %s presented at edge %0d, set 2's col_last at edge %0d (%s)", streams_name,
+                       third[i].describe(), third[i].rank_valid[0], set_done_cycle[2], dispatch_rule));
+      end
+      if (!streams_words.exists(third[i].tag) || c.index != 2 || !model.sets.exists(0)) begin
+        fail($sformatf("%s: the list of %s was not captured", streams_name, third[i].describe()));
+        continue;
+      end
+      for (int k = 0; k < 6; k++) begin
+        got[k] = streams_words[third[i].tag][32 + 64 * k +: 64];
+      end
+      c.build(third[i], model.commits, exp, src);
+      if (!mixed && got != exp) begin
+        mixed = 1;
+        kept = c.col;
+        c.col = model.sets[0];
+        c.build(third[i], model.commits, exp, src);
+        c.col = kept;
+        fail($sformatf("%s: the list of %s in CTU 2 is not built from set 2%s (%s)", streams_name,
+                       third[i].describe(), (got == exp) ? " but from set 0" : "",
+                       "Collocated port: each later set goes into the other half"));
+      end
+    end
+    end_ctu();
+    streams_end();
+  endtask
+
+  // Write the core-facing picture registers that differ between the two configurations
+  task automatic streams_write_picture(mrg_config c);
+    axi_write(REG_SLICE, {20'd0, 4'(c.num_ref_l1), 4'(c.num_ref_l0), c.tmvp_enable, c.no_backward_pred,
+                          c.col_from_l0, c.slice_b});
+    axi_write(REG_POC_CUR, {16'd0, 16'(c.poc_cur)});
+    axi_write(REG_POC_COL, {16'd0, 16'(c.poc_col)});
+    axi_write(REG_POC_TARGET, {16'(c.poc_target[1]), 16'(c.poc_target[0])});
+  endtask
+
+  // Four requests, then a pic_load 0 to 60 cycles later; every list follows one configuration
+  task automatic streams_pic_load();
+    mrg_config reset_cfg;
+    mrg_config other_cfg;
+    mrg_config next;
+    mrg_hyp hs[$];
+    bit other;
+    streams_begin("pic_load while lists are in flight");
+    pulse_reset(CORE, 8);
+    plan_ctu(0, 0);
+    plan_ctu(1, 0);
+    col_gap_pct = 0;
+    streams_set_wait();
+
+    // The reset configuration and one with other POCs and reference counts; the size and the
+    // collocated reference POCs keep their reset values in both
+    reset_cfg = new();
+    other_cfg = new();
+    other_cfg.poc_cur = 29;
+    other_cfg.poc_col = 13;
+    other_cfg.poc_target[0] = 21;
+    other_cfg.poc_target[1] = 37;
+    other_cfg.num_ref_l0 = 4;
+    other_cfg.num_ref_l1 = 3;
+    other_cfg.compute_scale();
+    other = 0;
+    for (int delay = 0; delay <= 60; delay += 6) begin
+      next = other ? reset_cfg : other_cfg;
+      streams_write_picture(next);
+      hs.delete();
+      for (int i = 0; i < 4; i++) begin
+        hs.push_back(make_hyp(urange(0, 3) * 8 + (i % 2), urange(0, 7) * 4, 1 + i % 2, 1 + (i / 2),
+                              (i < 2) ? 5'h1F : 5'h00));
+        send_hyp(hs[i], i % 2);
+      end
+      wait_cycles(delay);
+      model.prior_cfg = model.cfg;
+      model.load_config(next.copy());
+      axi_write(REG_CTRL, 32'd1);
+      other = !other;
+      streams_await(hs, 600, $sformatf("pic_load %0d cycles after the requests", delay), "Which list is final");
+      wait_scale_ready();
+      note($sformatf("pic_load %0d cycles after the requests: %0d lists so far under the old configuration",
+                     delay, model.prior_matches));
+      streams_release();
+      model.prior_cfg = null;
+    end
+    streams_end();
+  endtask
+
+  // +streams_case=N runs case N alone, after the reset that it starts from
+  task automatic test_streams();
+    int only;
+    only = -1;
+    void'($value$plusargs("streams_case=%d", only));
+    for (int i = 0; i < 8; i++) begin
+      plan_ctu(i % 15, i / 15);
+    end
+    col_enable = 1;
+    intra_pct = 0;
+    streams_set_wait();
+    if (only < 0 || only == 0) begin
+      streams_dropped_rebuild(16);
+    end
+    if (only < 0 || only == 1) begin
+      streams_reset(8);
+      streams_shared_lane(3);
+    end
+    if (only < 0 || only == 2) begin
+      streams_reset(lanes + 4);
+      streams_ctu_end_rebuild(lanes + 1);
+    end
+    if (only < 0 || only == 3) begin
+      streams_reset(lanes + 4);
+      streams_ctu_end_large(lanes + 1);
+    end
+    if (only < 0 || only == 4) begin
+      streams_late_set();
+    end
+    if (only < 0 || only == 5) begin
+      streams_pic_load();
+    end
+    foreach (streams_results[i]) begin
+      $display("streams %s", streams_results[i]);
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3602,6 +4193,7 @@ module alphorn_mrg_tb;
       "collision": test_collision();
       "ports": test_ports();
       "directed": test_directed();
+      "streams": test_streams();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -663,6 +663,10 @@ package mrg_ref_model;
     int mismatches = 0;
     int newer_matches = 0;
 
+    // Configuration before a pic_load; a list in flight at the load may follow it as a whole
+    mrg_config prior_cfg;
+    int prior_matches = 0;
+
     function new();
       reset();
     endfunction
@@ -1038,6 +1042,32 @@ package mrg_ref_model;
       return 0;
     endfunction
 
+    // Whole list under the configuration before the last pic_load
+    function bit prior_match(mrg_ctu c, mrg_hyp hy, int n, logic [415:0] d, output int src[6]);
+      mrg_config kept;
+      bit same;
+      if (prior_cfg == null) begin
+        return 0;
+      end
+      kept = c.cfg;
+      c.cfg = prior_cfg;
+      same = candidates_match(c, hy, n, d, src);
+      c.cfg = kept;
+      if (same) begin
+        prior_matches++;
+      end
+      return same;
+    endfunction
+
+    function void prior_build(mrg_ctu c, mrg_hyp hy, int n, output rec_t list[6]);
+      mrg_config kept;
+      int src[6];
+      kept = c.cfg;
+      c.cfg = prior_cfg;
+      c.build(hy, n, list, src);
+      c.cfg = kept;
+    endfunction
+
     // A list word taken from port p; first_valid is the edge at which it was first presented
     function void list_seen(int port, logic [415:0] d, longint first_valid, longint cyc);
       int tag;
@@ -1051,6 +1081,7 @@ package mrg_ref_model;
       mrg_hyp hy;
       mrg_ctu c;
       rec_t exp[6];
+      rec_t old_exp[6];
       int src[6];
       string s;
 
@@ -1178,13 +1209,21 @@ package mrg_ref_model;
         return;
       end
       c.unknown_reads = 0;
-      if (!candidates_match(c, hy, n, d, src)) begin
+      if (!candidates_match(c, hy, n, d, src) && !prior_match(c, hy, n, d, src)) begin
         mismatches++;
         c.build(hy, n, exp, src);
         s = $sformatf("%s slot %0d lst%0d edge %0d count %0d rebuilt %0d seq %0d: candidates differ (CTU %0d,%0d)",
                       hy.describe(), slot, port, cyc, n, rebuilt, seq, c.ctu_x, c.ctu_y);
+        if (prior_cfg != null) begin
+          s = {s, ", and the list follows neither the old nor the new picture configuration as a whole",
+               " (Where requests meet, AXI write against the core: a list in flight may use either configuration)"};
+          prior_build(c, hy, n, old_exp);
+        end
         for (int k = 0; k < 6; k++) begin
           s = {s, $sformatf("\n    %0d got %s, expected %s", k, rec_str(d[32 + 64 * k +: 64]), rec_str(exp[k]))};
+          if (prior_cfg != null) begin
+            s = {s, $sformatf(" or under the old configuration %s", rec_str(old_exp[k]))};
+          end
         end
         error(s);
       end else begin
