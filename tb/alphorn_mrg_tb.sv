@@ -3746,9 +3746,10 @@ module alphorn_mrg_tb;
     streams_end();
   endtask
 
-  // Partition of a rectangle by quad and binary splits down to 8x8, in coding order
+  // Partition of a rectangle by quad and binary splits down to 8x8, in coding order; splitting
+  // stops after 40 CUs to keep a round short
   function automatic void streams_split(int x, int y, int lw, int lh, int depth, ref mrg_hyp leaves[$]);
-    if ((lw <= 1 && lh <= 1) || (depth > 0 && chance(30))) begin
+    if ((lw <= 1 && lh <= 1) || leaves.size() >= 40 || (depth > 0 && chance(30))) begin
       leaves.push_back(make_hyp(x, y, lw, lh));
     end else if (lw == lh && (depth == 0 || chance(60))) begin
       streams_split(x, y, lw - 1, lh - 1, depth + 1, leaves);
@@ -3762,6 +3763,22 @@ module alphorn_mrg_tb;
       streams_split(x, y, lw, lh - 1, depth + 1, leaves);
       streams_split(x, y + (1 << (lh - 1)), lw, lh - 1, depth + 1, leaves);
     end
+  endfunction
+
+  // Large or region-crossing CU whose origin lies inside the given CU
+  function automatic mrg_hyp streams_large_in(mrg_hyp cu);
+    int lw;
+    int lh;
+    int x;
+    int y;
+    lw = urange(1, 4);
+    lh = (lw < 3) ? urange(3, 4) : urange(1, 4);
+    x = cu.x + urange(0, cu.w() - 1);
+    y = cu.y + urange(0, cu.h() - 1);
+    if (x + (1 << lw) > 32 || y + (1 << lh) > 32) begin
+      return null;
+    end
+    return make_hyp(x, y, lw, lh);
   endfunction
 
   // CUs of a partition committed back to back, with listed 4x8 hypotheses inside them
@@ -3780,6 +3797,7 @@ module alphorn_mrg_tb;
     int size;
     int x;
     int y;
+    bit clear;
     streams_begin("back-to-back commits of a partition, rebuild and large-CU streams into the lanes");
     for (int r = 0; r < rounds; r++) begin
       leaves.delete();
@@ -3840,14 +3858,23 @@ module alphorn_mrg_tb;
         end
       end
 
-      // Large CUs requested again in the part left open
-      for (int i = committed; i < leaves.size(); i++) begin
-        if (leaves[i].lw + leaves[i].lh >= 5 && planned[leaves[i].region()] < 16) begin
-          planned[leaves[i].region()]++;
-          send_hyp(make_hyp(leaves[i].x, leaves[i].y, leaves[i].lw, leaves[i].lh));
+      // Request large CUs in the part left open while the commits are taken
+      while (!commit_idle()) begin
+        h = streams_large_in(leaves[urange(committed, leaves.size() - 1)]);
+        if (h != null) begin
+          clear = planned[h.region()] < 16;
+          for (int i = 0; i < committed; i++) begin
+            if (rects_overlap(h, leaves[i])) begin
+              clear = 0;
+            end
+          end
+          if (clear) begin
+            planned[h.region()]++;
+            send_hyp(h);
+          end
         end
+        wait_cycles(4);
       end
-      wait_commits();
       note($sformatf("round %0d: %0d CUs, %0d of them committed, %0d 4x8 hypotheses, %0d live", r, leaves.size(),
                      committed, inner.size(), model.live.size()));
       streams_await(model.live, 3000, $sformatf("round %0d", r),
@@ -4135,7 +4162,7 @@ module alphorn_mrg_tb;
     end
     if (only < 0 || only == 1) begin
       streams_reset(8);
-      streams_shared_lane(3);
+      streams_shared_lane(5);
     end
     if (only < 0 || only == 2) begin
       streams_reset(lanes + 4);
