@@ -74,7 +74,8 @@
       "+test=collision",
       "+test=ports",
       "+test=directed",
-      "+test=intake"
+      "+test=intake",
+        "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",
