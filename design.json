@@ -75,7 +75,7 @@
       "+test=ports",
       "+test=directed",
       "+test=intake",
-        "+test=streams"
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",
