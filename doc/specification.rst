@@ -461,7 +461,9 @@ rectangle covers, and a rebuild of such a slot is dropped. A beat taken in its f
 such wait, and the list output covers it (see `List output`_).
 
 A CTU-end beat runs the sequence of `Context hub`_. It also clears the committed map, switches the
-collocated half and sets the next CTU's position. Dispatch of the next CTU waits until its
+collocated half and sets the next CTU's position. The hub stops every stream in the cycle in which
+the CTU end takes effect, and every lane ends its job, its reads and its list in the same cycle, so
+each lane is ready for the next CTU one cycle later. Dispatch of the next CTU waits until its
 collocated set is complete.
 
 List output

@@ -224,8 +224,10 @@ module mrg_lane (
   // A job killed before it owns the list is dropped; a streamed one waits for its last record first.
   assign read_drop = read_valid & read_dead & ~read_owned;
 
+  // End the job, its reads and its list with the kill of all lists, which marks the CTU end. The hub
+  // stops every stream in that cycle, so a streamed job would wait for records that never come.
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (rst || kill_all) begin
       read_valid <= 1'b0;
     end else if (job_fire) begin
       read_valid <= 1'b1;
@@ -357,7 +359,7 @@ module mrg_lane (
 
   assign checkpoint_good = checkpoint_delay[1] & list_free & ~read_dead;
   assign checkpoint_bad = checkpoint_delay[1] & ~checkpoint_good;
-  assign abort = checkpoint_bad | read_drop;
+  assign abort = checkpoint_bad | read_drop | kill_all;
   assign take = take_valid & ~checkpoint_bad;
   assign take_c0 = take & (take_index == 3'd0);
 
@@ -837,8 +839,11 @@ module mrg_lane (
       list_dead <= 1'b0;
       fixup <= 1'b0;
     end else begin
-      fixup <= step[6];
-      if (checkpoint_good) begin
+      fixup <= step[6] & ~kill_all;
+      if (kill_all) begin
+        list_build <= 1'b0;
+        list_valid <= 1'b0;
+      end else if (checkpoint_good) begin
         list_build <= 1'b1;
         list_dead <= killed(read_header[19:10], kill_valid, kill_slot, kill_all);
       end else if (fixup) begin
