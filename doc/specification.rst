@@ -357,7 +357,10 @@ from the pending word, and the context is checked to be ready and not retired in
 streamed job takes its commit count when its job register is loaded, before its first read.
 Dispatch skips a hypothesis ended by a beat that has been accepted, also while the search for that
 beat still runs. Rebuilds have the first claim on a lane. The rebuild lane is chosen one cycle
-ahead among ready lanes, and while a rebuild waits the dispatch pipelines leave that lane alone.
+ahead among ready lanes, and while a search runs or a rebuild waits the dispatch pipelines leave
+that lane alone. A lane is reserved by one job at a time, from its choice until the lane takes the
+job, so it never receives two streams. At other times a dispatch choice of the rebuild lane keeps
+it, and the rebuild takes another lane.
 
 Context hub
 -----------
@@ -365,7 +368,10 @@ Context hub
 Each row of four lanes has two channels. A channel carries one record a cycle to any lane of its
 row and runs one fill and one stream at a time. A stream goes before the channel's fill, and a fill
 word waits while a stream of the same row writes to the same lane. A rebuild stream takes the first
-channel of its row whose stream is free, and a large-CU stream takes only the second channel.
+channel of its row whose stream is free, and a large-CU stream takes only the second channel. The
+scheduler issues a rebuild only in a cycle in which its row has a free channel and holds it in the
+rebuild register until then, so the hub takes every rebuild stream. A large-CU stream starts only
+when the hub accepts it, and a rebuild stream of the same cycle goes first.
 
 The hub has 13 read ports, and each serves one read a cycle:
 

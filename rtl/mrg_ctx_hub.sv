@@ -358,6 +358,7 @@ module mrg_ctx_hub #(
       stream_busy[c] = stream_active[c] | (rebuild_pend_valid & (rebuild_pend_channel == c)) |
                        (large_pend_valid & (large_pend_channel == c));
     end
+    // A rebuild request comes only while its row has room, and it goes before a large request
     take_rebuild = '0;
     take_large = '0;
     for (int r = 0; r < ROWS; r++) begin
@@ -429,8 +430,20 @@ module mrg_ctx_hub #(
 
   for (genvar r = 0; r < ROWS; r++) begin : gen_rooms
     assign fill_room[r] = ~fill_active[2*r] | ~fill_active[2*r+1];
-    assign rebuild_room[r] = ~stream_busy[2*r] | ~stream_busy[2*r+1];
     assign large_room_row[r] = ~stream_busy[2*r+1];
+  end
+
+  // Register the rows with a free channel in the next cycle, for the rebuild register's issue. A
+  // channel whose stream ends counts from the cycle after, so the flags come from registers.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (rst) begin
+        rebuild_room[r] <= 1'b0;
+      end else begin
+        rebuild_room[r] <= (~stream_busy[2*r] & ~take_rebuild[2*r]) |
+                           (~stream_busy[2*r+1] & ~take_rebuild[2*r+1] & ~take_large[2*r+1]);
+      end
+    end
   end
 
   // Compute the first words of tasks that can start

@@ -391,6 +391,9 @@ module mrg_sched #(
   logic             rb_issue;
   logic             rb_half;
   logic [3:0]       rb_lane;
+  logic             rb_row_room;
+  logic [1:0]       standby_chosen;
+  logic             rebuild_near;
   logic [9:0]       rb_slot;
   logic [32:0]      rb_desc;
   logic [1:0]       rb_seq;
@@ -1696,7 +1699,11 @@ module mrg_sched #(
   logic [32:0]     pipe_issue_desc;
 
   assign number_reached = (commit_count - scan_number) < 8'd128;
-  assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & ~rb_valid;
+  // A dispatch choice of the standby lane and a rebuild must not reserve it together. The rebuild
+  // keeps the lane while a search runs or a rebuild waits, and the dispatch keeps it otherwise.
+  assign rebuild_near = scan_active | serial_valid | (rq_count != 3'd0);
+  assign standby_ok = standby_valid & job_ready[standby_lane] & ~reserved[standby_lane] & wb_room & ~rb_valid &
+                      ~((standby_chosen[0] | standby_chosen[1]) & ~rebuild_near);
   // A dependant covered by a waiting CU beat is a loser of that commit: its rebuild is dropped
   logic serial_covered;
   logic serial_discard;
@@ -1723,7 +1730,18 @@ module mrg_sched #(
 
   assign rb_half = rb_lane >= 4'(HALF);
   assign rb_seq = rb_desc[32:31] + 2'd1;
-  assign rb_go = rb_valid & jr_leave[rb_half] & wb_room;
+  assign rb_go = rb_valid & jr_leave[rb_half] & wb_room & rb_row_room;
+
+  // Hold the rebuild until its row has a free channel, so that the hub takes every stream issued.
+  // The hub's room flags come from registers.
+  always_comb begin
+    rb_row_room = 1'b0;
+    for (int r = 0; r < (LANES + 3) / 4; r++) begin
+      if (rb_lane[3:2] == 2'(r)) begin
+        rb_row_room = rebuild_room[r];
+      end
+    end
+  end
 
   // Mark the rebuild dead ahead of its issue: ends by the slot operation about to be applied, named
   // ends, beats that wait to name the slot, and beats that cover its origin (a covered dependant is
@@ -2265,7 +2283,7 @@ module mrg_sched #(
         if (l >= FIRST && l < FIRST + HALF) begin
           logic free;
           free = ~reserved[l] & ~(choice_valid & (choice_lane == 4'(l))) &
-                 ~(standby_valid & (standby_lane == 4'(l)) & (serial_valid | (rq_count != 3'd0)));
+                 ~(standby_valid & (standby_lane == 4'(l)) & rebuild_near);
           snap_pick[l] = free & lane_snap_ok[l] & (job_ready[l] | (ready_in[l] <= 4'd4));
           stream_pick_ok[l] = free & lane_stream_ok[l] & job_ready[l];
         end
@@ -2285,6 +2303,8 @@ module mrg_sched #(
       choice_region[h] <= ctx_region[snap_lane][active[snap_lane]];
       choice_context[h] <= active[snap_lane];
     end
+
+    assign standby_chosen[h] = choice_valid & standby_valid & (choice_lane == standby_lane);
 
     assign context_ok = (ctx_state[choice_lane][choice_context[h]] == CTX_READY) &
                         ~ctx_retire[choice_lane][choice_context[h]] & (active[choice_lane] == choice_context[h]);
@@ -2322,7 +2342,7 @@ module mrg_sched #(
       d0_context[h] = choice_context[h];
       lq_take[h] = 1'b0;
       if (dispatch_open && (b_count[h] != 2'd2) && choice_valid && !reserved[choice_lane] &&
-          !(rb_valid && rb_half == 1'(h))) begin
+          !(rb_valid && rb_half == 1'(h)) && !(standby_chosen[h] && rebuild_near)) begin
         // A marked rebuild found by this half uses its pending-clear port in this cycle
         if (!choice_large) begin
           if (context_ok && snap_index_found && !(pipe_issue && large_claim[h]) &&
