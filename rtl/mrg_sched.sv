@@ -2721,7 +2721,7 @@ module mrg_sched #(
         end
       end
       lq_count <= count;
-      large_room <= count <= 4'(LARGE_DEPTH - 4);
+      large_room <= count <= 4'(LARGE_DEPTH - 2);
     end
   end
 
