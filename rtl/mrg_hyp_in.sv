@@ -205,15 +205,33 @@ module mrg_hyp_in (
     return result;
   endfunction
 
-  // Free slots: not live, not excluded, not picked by either port; port 1 also avoids port 0's pick
+  // Banks whose places the picks under check fill in this cycle. A pick is checked one cycle
+  // later, when such a place still waits for its write, so new picks avoid these banks. Own picks
+  // count only when the next request is picked for, since a head that stays takes no place.
+  logic [3:0]  pick_banks [2];
+  logic [15:0] bank_avoid [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pick_banks[p] = pick_valid[p] ? (4'd1 << pick_index[p][1:0]) : 4'd0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      bank_avoid[p] = {4{pick_banks[1 - p]}};
+      if (pick_next[p]) begin
+        bank_avoid[p] = bank_avoid[p] | {4{pick_banks[p]}};
+      end else begin
+        bank_avoid[p] = bank_avoid[p] | exclude[p];
+      end
+    end
+  end
+
+  // Free slots: not live, not excluded, not picked by either port, not in a bank being filled;
+  // port 1 also avoids the bank of port 0's pick
   logic [15:0] free_base [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      free_base[p] = ~query_live[16*p +: 16];
-      if (!pick_next[p]) begin
-        free_base[p] = free_base[p] & ~exclude[p];
-      end
+      free_base[p] = ~query_live[16*p +: 16] & ~bank_avoid[p];
       for (int q = 0; q < 2; q++) begin
         if (pick_valid[q] && head_region[q] == pick_region[p]) begin
           free_base[p][pick_index[q]] = 1'b0;
@@ -227,8 +245,7 @@ module mrg_hyp_in (
 
   assign free_mask[0] = free_base[0];
   assign first_pick = first_free(free_base[0]);
-  assign free_mask[1] = free_base[1] & ~(((entry_count[0] != 2'd0) & (pick_region[0] == pick_region[1]) & first_pick[4]) ?
-                                          (16'd1 << first_pick[3:0]) : 16'd0);
+  assign free_mask[1] = free_base[1] & ~(((entry_count[0] != 2'd0) & first_pick[4]) ? {4{4'd1 << first_pick[1:0]}} : 16'd0);
   assign second_pick = first_free(free_mask[1]);
   assign found[0] = first_pick[4];
   assign found_index[0] = first_pick[3:0];
