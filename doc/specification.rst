@@ -329,7 +329,9 @@ bits       field
 33         rebuild wanted (a dependence before the first dispatch, or a rebuild that found
            the rebuild queue full)
 41:34      number of searches started when the slot was allocated
-63:42      0
+51:42      number of CU beats accepted up to the edge that accepted the request
+52         51:42 valid, cleared by a descriptor update
+63:53      0
 =========  ==============================================================================
 
 Contexts and dispatch
@@ -474,6 +476,17 @@ transfer. The lists of the hypotheses that it will end are therefore killed whil
 are the slot that a CU or release beat names and the lists in flight whose origin a CU beat's
 rectangle covers, and a rebuild of such a slot is dropped. A beat taken in its first cycle has no
 such wait, and the list output covers it (see `List output`_).
+
+A loser stays in the slot table until the search reads its group, which can be long after its beat
+in a commit of several beats. Each CU beat is therefore kept after it leaves the commit queue, in
+the rectangle store, until the commit's search is done. Job formation drops a job whose origin a
+rectangle of the store or of a waiting beat covers, when the descriptor's beat number shows that the
+request was accepted before that beat. The job register, the rebuild register and the
+rebuild queue compare the origin that they hold with the CU beat of every edge, from a register,
+and keep the verdict, so a lane's job take, the start of a rebuild and a queued rebuild of a loser are
+dropped too. The result place, the loser queue, the rebuild queue and the rebuild register drop a
+slot in the cycle of its named end and in that of its slot operation, also in the cycle that loads
+them, and the dispatch choice skips a slot in the cycle of its slot operation.
 
 A CTU-end beat runs the sequence of `Context hub`_. It also clears the committed map, switches the
 collocated half and sets the next CTU's position. The hub stops every stream in the cycle in which
@@ -821,6 +834,9 @@ trees, scan chains, pin sides and macro orientation) are measured by scripts of 
 Limitations
 ===========
 
+* A loser leaves the live count in ``STATUS`` only when the search reads its slot group, one group
+  a cycle from the commit's last beat on. It is counted meanwhile, although it gets no list and no
+  rebuild after its own beat.
 * History is kept at CTU granularity. VVC updates the history table after every CU, so a list whose
   history candidates would include a CU of the same CTU differs from a decoder's. In return a list
   never depends on a commit through its history.

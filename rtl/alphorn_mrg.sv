@@ -288,6 +288,9 @@ module alphorn_mrg #(
   logic [11:0]    search_box;
   logic [4:0]     rect_count;
   logic [255:0]   rect_store;
+  logic [15:0]    rect_live;
+  logic [9:0]     rect_base;
+  logic [9:0]     beat_serial;
   logic           search_done;
   logic [7:0]     commit_count;
   logic           ctu_busy;
@@ -339,6 +342,9 @@ module alphorn_mrg #(
     .search_box     (search_box),
     .rect_count     (rect_count),
     .rect_store     (rect_store),
+    .rect_live      (rect_live),
+    .rect_base      (rect_base),
+    .beat_serial    (beat_serial),
     .search_done    (search_done),
     .commit_count   (commit_count),
     .commit_pulse   (commit_pulse),
@@ -395,6 +401,8 @@ module alphorn_mrg #(
     .hyp1_ready     (hyp1_ready),
     .hyp1_data      (hyp1_data),
     .take_commit    (take_commit),
+    .take_cu        (take_cu),
+    .beat_serial    (beat_serial),
     .take_ctu_end   (take_ctu_end),
     .ctu_end        (ctu_end),
     .search_start   (search_start),
@@ -510,6 +518,8 @@ module alphorn_mrg #(
     .search_box              (search_box),
     .rect_count              (rect_count),
     .rect_store              (rect_store),
+    .rect_live               (rect_live),
+    .rect_base               (rect_base),
     .search_done             (search_done),
     .commit_count            (commit_count),
     .ctu_busy                (ctu_busy),

@@ -31,6 +31,9 @@ module mrg_commit (
   output logic [11:0]    search_box,
   output logic [4:0]     rect_count,
   output logic [255:0]   rect_store,
+  output logic [15:0]    rect_live,
+  output logic [9:0]     rect_base,
+  output logic [9:0]     beat_serial,
   input  logic           search_done,
   output logic [7:0]     commit_count,
   output logic           commit_pulse,
@@ -189,6 +192,16 @@ module mrg_commit (
     end
   end
 
+  // Number the CU beats as they are accepted. A request stamped with this number at its acceptance
+  // is older than a beat exactly when its stamp is below the beat's number.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_serial <= 10'd0;
+    end else if (take_cu) begin
+      beat_serial <= beat_serial + 10'd1;
+    end
+  end
+
   // End slots named by a beat one cycle after the transfer, so that their lists stop at once
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,6 +229,7 @@ module mrg_commit (
   logic [11:0]  queue_box [2];
   logic [15:0]  queue_masks [2];
   logic [7:0]   queue_number [2];
+  logic [9:0]   queue_serial [2];
   logic [1:0]   queue_count;
   logic [1:0]   queue_count_next;
   logic         ready_reg;
@@ -243,6 +257,7 @@ module mrg_commit (
       queue_box[0] <= queue_box[1];
       queue_masks[0] <= queue_masks[1];
       queue_number[0] <= queue_number[1];
+      queue_serial[0] <= queue_serial[1];
     end
     if (take) begin
       for (int e = 0; e < 2; e++) begin
@@ -255,6 +270,7 @@ module mrg_commit (
           queue_box[e] <= in_commit_box;
           queue_masks[e] <= touch_masks(cmt_data[27:12]);
           queue_number[e] <= accept_number + 8'd1;
+          queue_serial[e] <= beat_serial;
         end
       end
     end
@@ -411,6 +427,23 @@ module mrg_commit (
           rect_count <= rect_count + 5'd1;
         end
       end
+    end
+  end
+
+  // Keep the stored rectangles marked until the search has ended their losers, with the number of
+  // the CU beats accepted before the commit's first one
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rect_live <= 16'd0;
+    end else if (head_start && head_kind == KIND_CU && !head_stale) begin
+      if (queue_first[0]) begin
+        rect_live <= 16'd1;
+        rect_base <= queue_serial[0];
+      end else if (rect_count != 5'd16) begin
+        rect_live <= rect_live | (16'd1 << rect_count[3:0]);
+      end
+    end else if (search_done) begin
+      rect_live <= 16'd0;
     end
   end
 

@@ -11,6 +11,8 @@ module mrg_hyp_in (
   output logic           hyp1_ready,
   input  logic [47:0]    hyp1_data,
   input  logic           take_commit,
+  input  logic           take_cu,
+  input  logic [9:0]     beat_serial,
   input  logic           take_ctu_end,
   input  logic           ctu_end,
   input  logic           search_start,
@@ -73,6 +75,7 @@ module mrg_hyp_in (
 
   // Commit and CTU numbering
   logic [7:0] commits_taken;
+  logic [9:0] stamp_next;
   logic [7:0] commits_taken_next;
   logic [7:0] searches_started;
   logic [7:0] searches_started_next;
@@ -83,6 +86,7 @@ module mrg_hyp_in (
 
   // The commit port's transfer arrives late, so it only selects between two counts
   assign commits_taken_next = take_commit ? commits_taken + 8'd1 : commits_taken;
+  assign stamp_next = take_cu ? beat_serial + 10'd1 : beat_serial;
   assign searches_started_next = searches_started + {7'd0, search_start | search_skip};
   assign ctu_taken_next = take_ctu_end ? ctu_taken + 2'd1 : ctu_taken;
   assign ctu_flushed_next = ctu_flushed + {1'b0, ctu_end};
@@ -109,6 +113,7 @@ module mrg_hyp_in (
 
   logic [36:0] entry_data [2][DEPTH];
   logic [7:0]  entry_commit [2][DEPTH];
+  logic [9:0]  entry_stamp [2][DEPTH];
   logic [1:0]  entry_ctu [2][DEPTH];
   logic        entry_dependant [2][DEPTH];
   logic        entry_loser [2][DEPTH];
@@ -296,6 +301,7 @@ module mrg_hyp_in (
       for (int e = 0; e < DEPTH; e++) begin
         logic [36:0] data_now;
         logic [7:0]  commit_now;
+        logic [9:0]  stamp_now;
         logic [1:0]  ctu_now;
         logic        dependant_now;
         logic        loser_now;
@@ -307,6 +313,7 @@ module mrg_hyp_in (
         if (source < DEPTH) begin
           data_now = entry_data[p][source];
           commit_now = entry_commit[p][source];
+          stamp_now = entry_stamp[p][source];
           ctu_now = entry_ctu[p][source];
           dependant_now = entry_dependant[p][source];
           loser_now = entry_loser[p][source];
@@ -314,6 +321,7 @@ module mrg_hyp_in (
         end else begin
           data_now = port_data[p];
           commit_now = commits_taken_next;
+          stamp_now = stamp_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
           loser_now = 1'b0;
@@ -322,6 +330,7 @@ module mrg_hyp_in (
         if (from_port) begin
           data_now = port_data[p];
           commit_now = commits_taken_next;
+          stamp_now = stamp_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
           loser_now = 1'b0;
@@ -350,6 +359,7 @@ module mrg_hyp_in (
         end
         entry_data[p][e] <= data_now;
         entry_commit[p][e] <= commit_now;
+        entry_stamp[p][e] <= stamp_now;
         entry_ctu[p][e] <= ctu_now;
         entry_dependant[p][e] <= dependant_now;
         entry_loser[p][e] <= loser_now;
@@ -397,7 +407,8 @@ module mrg_hyp_in (
             place_valid[b] <= 1'b1;
             place_old[b] <= 1'b0;
             place_addr[b] <= {head_region[p], pick_index[p][3:2]};
-            place_data[b] <= {22'd0, searches_started, entry_dependant[p][0], 2'b00, entry_data[p][0][36:32], entry_data[p][0][25:0]};
+            place_data[b] <= {11'd0, 1'b1, entry_stamp[p][0], searches_started, entry_dependant[p][0], 2'b00,
+                              entry_data[p][0][36:32], entry_data[p][0][25:0]};
           end
         end
       end

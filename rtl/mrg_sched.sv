@@ -30,6 +30,8 @@ module mrg_sched #(
   input  logic [11:0]                search_box,
   input  logic [4:0]                 rect_count,
   input  logic [255:0]               rect_store,
+  input  logic [15:0]                rect_live,
+  input  logic [9:0]                 rect_base,
   output logic                       search_done,
   input  logic [7:0]                 commit_count,
   input  logic                       ctu_busy,
@@ -268,6 +270,38 @@ module mrg_sched #(
     hit = 1'b0;
     for (int r = 0; r < 2; r++) begin
       if (rect_valid[r] && judge({6'd0, origin}, rects[16*r +: 16])[0]) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  // Origin of a slot covered by a CU beat of the commit in progress whose search has not ended
+  // its losers yet. The stamp that the request took at its acceptance leaves out the beats
+  // accepted up to that edge, so rectangle r counts only when the stamp is at most base + r. A
+  // descriptor update clears the stamp's valid bit, and only a dependant of an earlier commit,
+  // which is older than every beat of the store, has one.
+  function automatic logic stored(
+    input logic [9:0]   origin,
+    input logic [10:0]  stamp,
+    input logic [9:0]   base,
+    input logic [15:0]  rect_valid,
+    input logic [255:0] rects
+  );
+    logic [9:0]  delta;
+    logic [15:0] older;
+    logic        hit;
+    delta = stamp[9:0] - base;
+    if (!stamp[10] || delta[9] || delta == 10'd0) begin
+      older = 16'hFFFF;
+    end else if (delta < 10'd16) begin
+      older = ~((16'd1 << delta[3:0]) - 16'd1);
+    end else begin
+      older = 16'd0;
+    end
+    hit = 1'b0;
+    for (int r = 0; r < 16; r++) begin
+      if (rect_valid[r] && older[r] && judge({6'd0, origin}, rects[16*r +: 16])[0]) begin
         hit = 1'b1;
       end
     end
@@ -1421,9 +1455,28 @@ module mrg_sched #(
            (origin[9:5] >= rect[9:5]) & ({2'b00, origin[9:5]} < y_end);
   endfunction
 
+  // Register the CU beat of each edge with its far edges. A place that holds a job or a rebuild
+  // compares its origin with it and keeps the verdict, because the beat leaves the commit queue
+  // before the search ends its losers.
+  logic       beat_cu_last;
+  logic [9:0] beat_corner;
+  logic [6:0] beat_x_end;
+  logic [6:0] beat_y_end;
+
+  always_ff @(posedge clk) begin
+    beat_cu_last <= take_cu & ~rst;
+    beat_corner <= take_rect[9:0];
+    beat_x_end <= take_x_end;
+    beat_y_end <= take_y_end;
+  end
+
+  function automatic logic beat_loser(input logic [9:0] origin);
+    return beat_cu_last & port_loser(origin, {6'd0, beat_corner}, beat_x_end, beat_y_end);
+  endfunction
+
   // Kill the lists in flight of slots whose origin a CU beat covers, before the search finds these
   // losers. The entries are compared with each CU beat while it waits at the port and in the cycle
-  // that accepts it, and so is a job that a lane takes while such a beat waits in the commit unit.
+  // that accepts it, and so is a job that a lane takes in such a cycle.
   logic [CAM-1:0]  rk_mask;
   logic [CAM-1:0]  rk_pending;
   logic [CAM-1:0]  rk_hits;
@@ -1437,12 +1490,11 @@ module mrg_sched #(
       rk_hits[e] = (take_cu | waiting_cu) & entry_valid[e] & (entry_slot[e] != take_slot) &
                    port_loser(entry_origin[e], take_rect, take_x_end, take_y_end);
     end
-    // A job taken by a lane while a CU beat covering its origin waits is killed as well
+    // A job taken by a lane while a CU beat covering its origin waits or is taken is killed as well
     for (int t = 0; t < 2; t++) begin
       for (int e = 0; e < CAM; e++) begin
         if (cam_take_entry[t][e] &&
-            (covered(cam_take_origin[t], wait_valid, wait_rect) |
-             ((take_cu | waiting_cu) & port_loser(cam_take_origin[t], take_rect, take_x_end, take_y_end)))) begin
+            ((take_cu | waiting_cu) & port_loser(cam_take_origin[t], take_rect, take_x_end, take_y_end))) begin
           rk_hits[e] = 1'b1;
         end
       end
@@ -1594,23 +1646,32 @@ module mrg_sched #(
   end
   assign result_free = ~result_valid;
 
+  // The batch and the result place see a named end one cycle before its slot operation, and both
+  // ends are masked in the load cycle too
+  logic [3:0] batch_ending;
+  logic [3:0] result_ending;
+
+  assign batch_ending = ended_in(batch_quarter, op_end, op_quarter, op_mask) |
+                        ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
+  assign result_ending = ended_in(result_quarter, op_end, op_quarter, op_mask) |
+                         ended_in(result_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
+
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       result_valid <= 1'b0;
     end else if (result_load) begin
-      result_valid <= (batch_dependant & ~(direct_go ? (4'd1 << dependant_index) : 4'd0)) != 4'd0;
+      result_valid <= (batch_dependant & ~batch_ending & ~(direct_go ? (4'd1 << dependant_index) : 4'd0)) != 4'd0;
     end else if (serial_done) begin
       result_valid <= 1'b0;
     end
     if (result_load) begin
       result_quarter <= batch_quarter;
-      result_dependant <= batch_dependant & ~(direct_go ? (4'd1 << dependant_index) : 4'd0);
+      result_dependant <= batch_dependant & ~batch_ending & ~(direct_go ? (4'd1 << dependant_index) : 4'd0);
       for (int b = 0; b < 4; b++) begin
         result_desc[b] <= batch_desc[b];
       end
     end else begin
-      result_dependant <= result_dependant & ~({3'd0, serial_take} << serial_index) &
-                          ~ended_in(result_quarter, op_end, op_quarter, op_mask);
+      result_dependant <= result_dependant & ~({3'd0, serial_take} << serial_index) & ~result_ending;
     end
   end
 
@@ -1638,7 +1699,7 @@ module mrg_sched #(
     end
     if (batch_finish && batch_scan) begin
       lq_quarter_l[2'(loser_head + loser_count[1:0])] <= batch_quarter;
-      lq_mask_l[2'(loser_head + loser_count[1:0])] <= batch_loser & ~ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
+      lq_mask_l[2'(loser_head + loser_count[1:0])] <= batch_loser & ~batch_ending;
     end
   end
 
@@ -1667,6 +1728,7 @@ module mrg_sched #(
   logic [9:0]      rq_slot [REBUILD_DEPTH];
   logic [DESC-1:0] rq_desc [REBUILD_DEPTH];
   logic [7:0]      rq_number [REBUILD_DEPTH];
+  logic            rq_lost [REBUILD_DEPTH];
   logic [2:0]      rq_count;
   logic [1:0]      rq_head;
   logic            rq_pop;
@@ -1686,6 +1748,15 @@ module mrg_sched #(
   assign rq_full = rq_count == 3'(REBUILD_DEPTH);
   assign rq_head_ready = (rq_count != 3'd0) & rq_valid[rq_head] & ((commit_count - rq_number[rq_head]) < 8'd128) &
                          ~(lock_active & (rq_number[rq_head] != scan_number) & in_box(rq_slot[rq_head][9:4], lock_box));
+
+  // Dependants of the batch covered by a waiting CU beat, for the rebuild register
+  logic [3:0] batch_covered;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      batch_covered[b] = covered(batch_desc[b][19:10], wait_valid, wait_rect);
+    end
+  end
 
   // Rebuild issue: a lane chosen one cycle ahead, a stream and a job in the same cycle
   logic            standby_ok;
@@ -1710,16 +1781,22 @@ module mrg_sched #(
   logic rq_head_covered;
 
   assign serial_covered = covered(serial_desc[19:10], wait_valid, wait_rect);
-  assign rq_head_covered = covered(rq_desc[rq_head][19:10], wait_valid, wait_rect);
+  assign rq_head_covered = covered(rq_desc[rq_head][19:10], wait_valid, wait_rect) | rq_lost[rq_head];
   assign serial_ready = serial_valid & serial_killed;
-  assign serial_discard = serial_ready & serial_covered;
-  assign serial_direct = serial_ready & ~serial_covered & (rq_count == 3'd0) & standby_ok & number_reached & ~serial_known;
+
+  // Drop a dependant whose slot ends in this cycle; the result place masks it from the next one
+  logic serial_ended;
+
+  assign serial_ended = ends_slot(serial_slot, op_end, op_quarter, op_mask) | (end_valid & (end_slot == serial_slot));
+  assign serial_discard = serial_ready & (serial_covered | serial_ended);
+  assign serial_direct = serial_ready & ~serial_covered & ~serial_ended & (rq_count == 3'd0) & standby_ok & number_reached & ~serial_known;
   assign rebuild_from_queue = ~serial_direct & rq_head_ready & ~rq_head_covered & standby_ok;
   // The first dependant of a batch goes straight to the rebuild register when nothing waits before it
   assign direct_go = direct_candidate & dep_use & standby_ok & (rq_count == 3'd0);
   assign rebuild_go = serial_direct | rebuild_from_queue | direct_go;
-  assign serial_queue = serial_ready & ~serial_covered & ~serial_direct & (serial_known | ~rq_full);
-  assign serial_overflow = serial_ready & ~serial_covered & ~serial_direct & ~serial_known & rq_full & wb_room & ~rb_go & ~pipe_issue;
+  assign serial_queue = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & (serial_known | ~rq_full);
+  assign serial_overflow = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & ~serial_known & rq_full & wb_room &
+                           ~rb_go & ~pipe_issue;
   assign serial_take = serial_direct | serial_queue | serial_overflow | serial_discard;
   assign rq_push = serial_queue & ~serial_known;
   assign rq_pop = rebuild_from_queue | ((rq_count != 3'd0) & (~rq_valid[rq_head] | (rq_head_covered & ~serial_direct)));
@@ -1751,9 +1828,9 @@ module mrg_sched #(
   assign rb_ending = ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op) | (end_valid & (end_slot == rb_slot)) |
                      (waiting_end & (waiting_slot == rb_slot)) |
                      covered(rb_desc[19:10], wait_valid, wait_rect) | ((take_cu | waiting_cu) & port_loser(rb_desc[19:10], take_rect, take_x_end, take_y_end));
-  // A named end reaches the slot operation a cycle after its kill, so it is matched here directly
-  // A dependant covered by a waiting CU beat is a loser of that commit, so its rebuild is dropped
-  assign rb_issue = rb_go & ~rb_dead & ~(end_valid & (end_slot == rb_slot));
+  // A named end reaches the slot operation a cycle after its kill, so it is matched here directly,
+  // and so is a CU beat taken at the edge that loaded the register
+  assign rb_issue = rb_go & ~rb_dead & ~(end_valid & (end_slot == rb_slot)) & ~beat_loser(rb_desc[19:10]);
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
@@ -1770,7 +1847,8 @@ module mrg_sched #(
       slot = direct_go ? dependant_slot : (serial_direct ? serial_slot : rq_slot[rq_head]);
       rb_valid <= 1'b1;
       if (direct_go) begin
-        rb_dead <= batch_ended[dependant_index] | batch_named[dependant_index] | batch_next_ended[dependant_index];
+        rb_dead <= batch_ended[dependant_index] | batch_named[dependant_index] | batch_next_ended[dependant_index] |
+                   batch_covered[dependant_index];
       end else begin
         rb_dead <= ends_slot(slot, op_end, op_quarter, op_mask) | (end_valid & (end_slot == slot)) |
                    ends_slot(slot, next_op_end, next_quarter_op, next_mask_op);
@@ -1808,9 +1886,11 @@ module mrg_sched #(
         if (ends_slot(rq_slot[e], op_end, op_quarter, op_mask) || (pipe_issue && rq_slot[e] == pipe_issue_slot)) begin
           rq_valid[e] <= 1'b0;
         end
+        rq_lost[e] <= rq_lost[e] | beat_loser(rq_desc[e][19:10]);
       end
       if (rq_push) begin
         rq_valid[tail] <= 1'b1;
+        rq_lost[tail] <= 1'b0;
         rq_slot[tail] <= serial_slot;
         rq_desc[tail] <= serial_desc;
         rq_number[tail] <= scan_number;
@@ -2209,6 +2289,7 @@ module mrg_sched #(
   // Arrival queue: jobs whose descriptor arrived but could not be formed yet
   stage_t          aq_stage [2][ARRIVE_DEPTH];
   logic [DESC-1:0] aq_desc [2][ARRIVE_DEPTH];
+  logic [10:0]     aq_stamp [2][ARRIVE_DEPTH];
   logic [2:0]      aq_count [2];
 
   // Job registers
@@ -2222,6 +2303,7 @@ module mrg_sched #(
   logic [1:0]  jr_seq [2];
   logic [9:0]  jr_slot [2];
   logic [9:0]  jr_origin [2];
+  logic        jr_lost [2];
 
   // Streamed job of a half offered to the hub in this cycle
   logic        large_claim [2];
@@ -2312,6 +2394,10 @@ module mrg_sched #(
     always_comb begin
       snap_region = choice_region[h];
       snap_mask = pend_word[snap_region];
+      // Skip the slots that the slot operation ends in this cycle
+      if (op_end && op_quarter[7:2] == snap_region) begin
+        snap_mask = snap_mask & ~op_bits;
+      end
       for (int p = 0; p < 2; p++) begin
         if (clear_late_valid[p] && clear_late_slot[p][9:4] == snap_region) begin
           snap_mask[clear_late_slot[p][3:0]] = 1'b0;
@@ -2351,6 +2437,7 @@ module mrg_sched #(
             d0_valid[h] = 1'b1;
           end
         end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_front_valid && !lq_head_buffered &&
+                     !ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &&
                      !lane_streaming[choice_lane] && job_ready[choice_lane] &&
                      !(lock_active && in_box(lq_front_slot[9:4], lock_box))) begin
           d0_valid[h] = 1'b1;
@@ -2515,6 +2602,7 @@ module mrg_sched #(
     for (int h = 0; h < 2; h++) begin
       // The rebuild issue of this very job does not count against it
       form_dead[h] = form_stage[h].dead | covered(form_desc[h][19:10], wait_valid, wait_rect) |
+                     stored(form_desc[h][19:10], aq_stamp[h][0], rect_base, rect_live, rect_store) |
                      superseded(form_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot,
                                 issue_valid & ~(pipe_issue & large_claim[h]), issue_slot);
     end
@@ -2547,6 +2635,7 @@ module mrg_sched #(
           if (pop && e < ARRIVE_DEPTH - 1) begin
             aq_stage[h][e] <= aq_stage[h][e+1];
             aq_desc[h][e] <= aq_desc[h][e+1];
+            aq_stamp[h][e] <= aq_stamp[h][e+1];
             aq_stage[h][e].dead <= aq_stage[h][e+1].dead |
                                    superseded(aq_stage[h][e+1].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
           end else begin
@@ -2558,6 +2647,7 @@ module mrg_sched #(
             aq_stage[h][e].dead <= d2_stage[h].dead |
                                    superseded(d2_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
             aq_desc[h][e] <= bank_rdata[d2_stage[h].slot[1:0]][DESC-1:0];
+            aq_stamp[h][e] <= bank_rdata[d2_stage[h].slot[1:0]][52:42];
           end
         end
       end
@@ -2578,14 +2668,14 @@ module mrg_sched #(
   logic jr_gone [2];
 
   // An end by the slot operation is looked up one cycle ahead, from the operation about to be
-  // registered. A job covered by a waiting beat still goes to its lane, where its list is killed
-  // with the other covered lists.
+  // registered. A job covered by a beat that still waits at the port goes to its lane, where its
+  // list is killed with the other covered lists, and one covered by an accepted beat is dropped.
   logic jr_ended [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       jr_gone[h] = jr_valid[h] & (jr_ended[h] | (kill_valid[0] & (kill_slot[9:0] == jr_slot[h])) |
-                                  (kill_valid[1] & (kill_slot[19:10] == jr_slot[h])));
+                                  (kill_valid[1] & (kill_slot[19:10] == jr_slot[h])) | jr_lost[h] | beat_loser(jr_origin[h]));
     end
   end
 
@@ -2598,8 +2688,10 @@ module mrg_sched #(
           jr_valid[h] <= 1'b0;
         end
         jr_ended[h] <= jr_ended[h] | ends_slot(jr_slot[h], next_op_end, next_quarter_op, next_mask_op);
+        jr_lost[h] <= jr_lost[h] | beat_loser(jr_origin[h]);
         if (rb_issue && rb_half == 1'(h)) begin
           jr_ended[h] <= ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op);
+          jr_lost[h] <= 1'b0;
           jr_valid[h] <= 1'b1;
           jr_lane[h] <= rb_lane;
           jr_lane_hot[h] <= LANES'(1) << rb_lane;
@@ -2624,6 +2716,7 @@ module mrg_sched #(
             rebuilt = 1'b0;
           end
           jr_ended[h] <= ends_slot(form_stage[h].slot, next_op_end, next_quarter_op, next_mask_op);
+          jr_lost[h] <= 1'b0;
           if (!form_dead[h]) begin
             jr_valid[h] <= 1'b1;
           end
