@@ -283,13 +283,18 @@ addr    name                  access  reset       fields
 COL_REF_POC_k resets to 12 - 4k in [15:0] and 20 + 4k in [31:16], as 16-bit two's complement
 (0x0014000C for k = 0, 0x0030FFF0 for k = 7). POC values are signed.
 
-The three counters are 32 bits, wrap, count in the core domain and are cleared by a core reset.
-STATUS and the counters reach the register bank a few cycles after the event. ``pic_load`` copies
-all picture registers (0x008 to 0x03C) into the core at one core clock edge, the second ``clk``
-edge after the edge at which ``bvalid`` of the CTRL write rises, and restarts the scale table (STATUS bit 0 low until it is complete). Writes to these
+The three counters are 32 bits, wrap, count in the core domain and are cleared by a core reset. The
+register bank samples STATUS and the counters at every ``axi_clk`` edge, and a read returns the
+sample of the edge before its ``rvalid`` rises. A read whose ``rvalid`` rises at least 5 ``clk``
+cycles after the counted event includes it. LIST_COUNT and REBUILD_COUNT count a list at the ``clk``
+edge of its transfer, COMMIT_COUNT counts a commit at the edge that closes the cycle in which its
+last beat reaches the head of the commit unit, and the live count of STATUS follows the slot table,
+which counts a slot at its allocation and drops it one cycle after the slot operation that ends it
+(so 6 cycles for an end). ``pic_load`` copies all picture registers (0x008 to 0x03C) into the core
+at one core clock edge, the second ``clk`` edge after the edge at which ``bvalid`` of the CTRL write
+rises, and restarts the scale table (STATUS bit 0 low until it is complete). Writes to these
 registers without a later ``pic_load`` do not reach the core. After a core reset the core holds the
-register reset values and computes the scale table once, so a bench can run without register
-writes.
+register reset values and computes the scale table once, so a bench can run without register writes.
 
 The sensor's enable pin follows SENSOR_CTRL bit 0. The trim pins take the trim field at edges at
 which the enable pin is 0, so set the trim with enable 0. While ``test_mode`` is 1 both hold.
