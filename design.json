@@ -73,7 +73,8 @@
       "+test=ctu_boundary",
       "+test=collision",
       "+test=ports",
-      "+test=directed"
+      "+test=directed",
+      "+test=lifecycle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3565,6 +3565,590 @@ module alphorn_mrg_tb;
     wait_settled();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=lifecycle: losers and released dependants against the list ports, a request between
+  // the beats of one commit, a hypothesis live for more than 256 searches, idle rebuild time
+
+  string lifecycle_case = "";
+  int lifecycle_errors_at = 0;
+  string lifecycle_results[$];
+
+  function automatic int lifecycle_error_count();
+    return errors + model.errors;
+  endfunction
+
+  function automatic void lifecycle_begin(string name);
+    lifecycle_case = name;
+    lifecycle_errors_at = lifecycle_error_count();
+    note($sformatf("case %s", name));
+  endfunction
+
+  function automatic void lifecycle_end();
+    int n;
+    string verdict;
+    n = lifecycle_error_count() - lifecycle_errors_at;
+    verdict = (n == 0) ? "pass" : $sformatf("FAIL, %0d errors", n);
+    lifecycle_results.push_back($sformatf("%s: %s", lifecycle_case, verdict));
+    note($sformatf("case %s: %s", lifecycle_case, verdict));
+  endfunction
+
+  // Flag a list word that enters an output register at or after the edge that ended its
+  // hypothesis. The word seen first before edge c entered the register at edge c - 1.
+  task automatic watch_ended_lists();
+    mrg_hyp hy;
+    int slot;
+    forever begin
+      @(tick_ev);
+      for (int p = 0; p < 2; p++) begin
+        if (!prev_lst_valid[p] || lst_first[p] != cycle) begin
+          continue;
+        end
+        hy = model.by_tag[prev_lst_data[p][9:0]];
+        slot = int'(prev_lst_data[p][19:10]);
+        if (hy == null) begin
+          continue;
+        end
+        if (hy.ended && hy.end_cycle < cycle && (hy.slot < 0 || hy.slot == slot)) begin
+          fail($sformatf("%s: %s slot %0d: list (rebuilt %0d, build %0d) entered the lst%0d output register at edge %0d, after the %s beat at edge %0d ended it; no list may be offered for a hypothesis ended at or before that edge",
+                         lifecycle_case, hy.describe(), slot, prev_lst_data[p][28], prev_lst_data[p][30:29], p,
+                         cycle - 1, hy.end_reason, hy.end_cycle));
+        end
+      end
+    end
+  endtask
+
+  // Queue one beat of a commit that may continue
+  function automatic void queue_commit_beat(logic [127:0] b, bit last);
+    cmt_q_data.push_back(b);
+    cmt_q_last.push_back(last);
+  endfunction
+
+  // Wait for lists without ending the run, so that the later cases still run
+  task automatic await_lists(mrg_hyp hs[$], int timeout, output bit ok);
+    longint start;
+    start = cycle;
+    ok = 1;
+    while (!hyps_have_lists(hs)) begin
+      if (cycle - start > timeout) begin
+        ok = 0;
+        return;
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  // Wait for the final list of a hypothesis: a list and a rebuild for each dependence
+  task automatic await_final_list(mrg_hyp h, int timeout, output bit ok);
+    longint start;
+    start = cycle;
+    ok = 1;
+    while (!h.ended && (h.lists == 0 || h.pending() > 0)) begin
+      if (cycle - start > timeout) begin
+        ok = 0;
+        return;
+      end
+      @(tick_ev);
+    end
+  endtask
+
+  // Read STATUS and compare its live count with the model's
+  task automatic check_status_live(longint beat_edge, int bound, bit report, output bit same);
+    logic [31:0] v;
+    bit ok;
+    longint issued;
+    issued = cycle;
+    axi_read(REG_STATUS, v, ok);
+    same = ok && int'(v[26:16]) == model.live.size();
+    if (!ok) begin
+      fail($sformatf("%s: STATUS read aborted", lifecycle_case));
+    end else if (!same && report && issued - beat_edge >= bound) begin
+      fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read issued %0d cycles after the CU beat at edge %0d, expected %0d within %0d cycles; losers end at the edge that accepts the beat",
+                     lifecycle_case, v[26:16], issued - beat_edge, beat_edge, model.live.size(), bound));
+    end
+  endtask
+
+  // Poll STATUS after a beat; every read issued from the bound on must show the model's count
+  task automatic poll_status_live(longint beat_edge, int bound, longint stop_edge);
+    bit same;
+    bit report;
+    longint issued;
+    longint first_same;
+    first_same = -1;
+    report = 1;
+    while (cycle < stop_edge) begin
+      issued = cycle;
+      check_status_live(beat_edge, bound, report, same);
+      if (!same && issued - beat_edge >= bound) begin
+        report = 0;
+      end
+      if (same && first_same < 0) begin
+        first_same = cycle;
+      end
+      if (!same) begin
+        first_same = -1;
+      end
+    end
+    if (first_same >= 0) begin
+      note($sformatf("STATUS shows %0d live hypotheses from a read done %0d cycles after the beat", model.live.size(),
+                     first_same - beat_edge));
+    end else begin
+      note($sformatf("STATUS never showed %0d live hypotheses in the %0d cycles after the beat", model.live.size(),
+                     stop_edge - beat_edge));
+    end
+  endtask
+
+  // A CU of the whole CTU commits while a burst of requests is being listed
+  task automatic losers_of_whole_ctu(int delay);
+    mrg_hyp w;
+    mrg_hyp crossing;
+    mrg_hyp one[$];
+    mrg_hyp burst[$];
+    logic [127:0] beats[$];
+    bit ok;
+    longint beat_edge;
+    w = make_hyp(0, 0, 5, 5);
+    one.push_back(w);
+    send_hyp(w);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for the 128x128 winner", lifecycle_case));
+      return;
+    end
+    wait_cycles(20);
+
+    // Send a burst over the CTU, with a streamed 8x32 CU among the first requests
+    crossing = make_hyp(12, 21, 1, 3);
+    send_random(2, 30, burst);
+    send_hyp(crossing);
+    burst.push_back(crossing);
+    send_random(38, 30, burst);
+    wait_cycles(delay);
+
+    // Drop the requests not yet presented, as the CU covers them all
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < hyp_q[p].size(); i++) begin
+        hyp_q[p][i].ended = 1;
+        tag_pool.push_back(hyp_q[p][i].tag);
+        tag_ready[hyp_q[p][i].tag] = cycle;
+      end
+      hyp_q[p].delete();
+    end
+    beats.push_back(beat_cu(w, random_motion()));
+    send_commit(beats);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+    note($sformatf("128x128 beat at edge %0d, %0d requests accepted, %0d of them listed", beat_edge,
+                   count_accepted(burst), count_listed(burst)));
+    poll_status_live(beat_edge, 10, beat_edge + 60);
+    wait_cycles(80);
+  endtask
+
+  function automatic int count_accepted(mrg_hyp hs[$]);
+    int n;
+    n = 0;
+    foreach (hs[i]) begin
+      n += hs[i].accepted;
+    end
+    return n;
+  endfunction
+
+  function automatic int count_listed(mrg_hyp hs[$]);
+    int n;
+    n = 0;
+    foreach (hs[i]) begin
+      n += (hs[i].lists > 0);
+    end
+    return n;
+  endfunction
+
+  // The first beat of a two-beat commit ends listed and unlisted losers, and the last
+  // beat follows 64 cycles later with the losers' upper neighbours in its rectangle. The listed
+  // losers already depend on an earlier commit of the same rectangle.
+  task automatic losers_before_last_beat();
+    mrg_hyp first;
+    mrg_hyp second;
+    mrg_hyp earlier;
+    mrg_hyp listed[$];
+    mrg_hyp waiting[$];
+    mrg_hyp others[$];
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    bit ok;
+    longint beat_edge;
+    earlier = make_hyp(8, 4, 3, 2);
+    first = make_hyp(8, 8, 3, 3);
+    for (int i = 0; i < 4; i++) begin
+      listed.push_back(make_hyp(8 + i, 8, 0, 1));
+    end
+    others.push_back(make_hyp(8, 16, 1, 1));
+    others.push_back(make_hyp(20, 20, 1, 1));
+    others.push_back(make_hyp(24, 2, 1, 1));
+    all = listed;
+    all.push_back(first);
+    all.push_back(earlier);
+    foreach (others[i]) begin
+      all.push_back(others[i]);
+    end
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(20);
+
+    // Commit above the losers first and wait for their rebuilt lists
+    one.push_back(earlier);
+    commit_cus(one);
+    wait_commits();
+    second = make_hyp(8, 4, 3, 2);
+    one.delete();
+    one.push_back(second);
+    send_hyp(second);
+    await_lists(one, 3000, ok);
+    foreach (listed[i]) begin
+      await_final_list(listed[i], 400, ok);
+    end
+    await_final_list(first, 400, ok);
+    wait_cycles(20);
+
+    // Hold the list ports so that more losers wait unlisted
+    lst_hold = '{1, 1};
+    for (int i = 0; i < 4; i++) begin
+      waiting.push_back(make_hyp(8 + i, 12, 0, 1));
+      waiting.push_back(make_hyp(12 + 2 * (i % 2), 12 + 2 * (i / 2), 1, 1));
+    end
+    foreach (waiting[i]) begin
+      send_hyp(waiting[i]);
+    end
+    while (!all_accepted(waiting)) begin
+      @(tick_ev);
+    end
+    wait_cycles(30);
+
+    // Send the first beat, open the ports and read STATUS until the last beat
+    queue_commit_beat(beat_cu(first, random_motion()), 0);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+    wait_cycles(2);
+    lst_hold = '{0, 0};
+    note($sformatf("first beat at edge %0d ends %0d listed and %0d unlisted losers", beat_edge, listed.size(),
+                   waiting.size() - count_listed(waiting)));
+    poll_status_live(beat_edge, 10, beat_edge + 60);
+    while (cycle < beat_edge + 63) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(second, random_motion()), 1);
+    wait_commits();
+    note($sformatf("last beat at edge %0d", last_beat_cycle));
+    poll_status_live(last_beat_cycle, 10, last_beat_cycle + 40);
+    wait_cycles(100);
+  endtask
+
+  // Dependants of a 128x4 CU are released, one a cycle, while the search runs
+  task automatic released_dependants(int delay, bit one_commit);
+    mrg_hyp v;
+    mrg_hyp dependants[$];
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    bit ok;
+    longint beat_edge;
+    v = make_hyp(0, 8, 5, 0);
+    for (int i = 0; i < 16; i++) begin
+      dependants.push_back(make_hyp(2 * i, 9, i % 2, 1));
+    end
+    all = dependants;
+    all.push_back(v);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(40);
+    one.push_back(v);
+    commit_cus(one);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+
+    // Release every other dependant from the given edge on
+    while (cycle < beat_edge + delay - 1) begin
+      @(tick_ev);
+    end
+    for (int i = delay % 2; i < dependants.size(); i += 2) begin
+      if (one_commit) begin
+        beats.push_back(beat_release(dependants[i]));
+      end else begin
+        queue_commit_beat(beat_release(dependants[i]), 1);
+      end
+    end
+    if (one_commit) begin
+      send_commit(beats);
+    end
+    wait_commits();
+    note($sformatf("beat at edge %0d, releases from edge %0d to %0d", beat_edge, beat_edge + delay, last_beat_cycle));
+    foreach (dependants[i]) begin
+      await_final_list(dependants[i], 400, ok);
+      if (!ok) begin
+        fail($sformatf("%s: no rebuilt list for %s, a dependant that was not released", lifecycle_case,
+                       dependants[i].describe()));
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // Release every live hypothesis that has a slot
+  task automatic release_all_live();
+    logic [127:0] beats[$];
+    foreach (model.live[i]) begin
+      if (model.live[i].slot >= 0) begin
+        beats.push_back(beat_release(model.live[i]));
+      end
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+    wait_commits();
+    wait_cycles(20);
+  endtask
+
+  // A request accepted between two beats of one commit, inside the first rectangle
+  task automatic request_between_beats(int request_delay, int beat_delay);
+    mrg_hyp first;
+    mrg_hyp second;
+    mrg_hyp h;
+    mrg_hyp both[$];
+    bit ok;
+    longint beat_edge;
+    first = make_hyp(8, 4, 3, 2);
+    second = make_hyp(24, 24, 2, 2);
+    both.push_back(first);
+    both.push_back(second);
+    send_hyp(first);
+    send_hyp(second);
+    await_lists(both, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+    queue_commit_beat(beat_cu(first, random_motion()), 0);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+    h = make_hyp(9, 5, 0, 1);
+    while (cycle < beat_edge + request_delay - 1) begin
+      @(tick_ev);
+    end
+    send_hyp(h, 0);
+    while (cycle < beat_edge + beat_delay - 1) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(second, random_motion()), 1);
+    wait_commits();
+    note($sformatf("first beat at edge %0d, request at edge %0d, last beat at edge %0d", beat_edge,
+                   h.accept_cycle, last_beat_cycle));
+    if (h.accept_cycle <= beat_edge || h.accept_cycle >= last_beat_cycle) begin
+      fail($sformatf("%s: bench: request not accepted between the beats", lifecycle_case));
+    end
+    await_final_list(h, 400, ok);
+    if (!ok) begin
+      fail($sformatf("%s: %s, accepted at edge %0d between beats at edges %0d and %0d of one commit, got %0d lists and no final list; a beat affects only hypotheses live at its edge",
+                     lifecycle_case, h.describe(), h.accept_cycle, beat_edge, last_beat_cycle, h.lists));
+      end_ctu();
+    end else begin
+      release_all_live();
+    end
+  endtask
+
+  // Rebuild time with nothing else in the block
+  task automatic idle_rebuild(mrg_hyp h, int vx, int vy, int vlw, int vlh, int phase);
+    mrg_hyp v;
+    mrg_hyp one[$];
+    bit ok;
+    longint beat_edge;
+    longint entered;
+    v = make_hyp(vx, vy, vlw, vlh);
+    one.push_back(v);
+    send_hyp(v);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s", lifecycle_case, v.describe()));
+      return;
+    end
+    wait_cycles(60);
+    while (cycle % 8 != phase) begin
+      @(tick_ev);
+    end
+    commit_cus(one);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+    await_final_list(h, 400, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no rebuilt list for %s after the beat at edge %0d", lifecycle_case, h.describe(), beat_edge));
+      return;
+    end
+    entered = h.rank_valid[$] - 1;
+    note($sformatf("%s rebuilt: beat at edge %0d, list in the output register at edge %0d, %0d cycles",
+                   h.describe(), beat_edge, entered, entered - beat_edge));
+    if (entered - beat_edge > 20) begin
+      fail($sformatf("%s: rebuilt list of %s entered the output register %0d cycles after the beat at edge %0d with nothing else running; an idle rebuild takes at most 20",
+                     lifecycle_case, h.describe(), entered - beat_edge, beat_edge));
+    end
+  endtask
+
+  task automatic idle_rebuilds(int hx, int hy, int hlw, int hlh, int vx, int vy, int vlw, int vlh);
+    mrg_hyp h;
+    mrg_hyp one[$];
+    bit ok;
+    h = make_hyp(hx, hy, hlw, hlh);
+    one.push_back(h);
+    send_hyp(h);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s", lifecycle_case, h.describe()));
+      return;
+    end
+    for (int phase = 0; phase < 8; phase += 3) begin
+      idle_rebuild(h, vx, vy, vlw, vlh, phase);
+    end
+  endtask
+
+  // Report a hypothesis whose final list did not come
+  task automatic expect_final(mrg_hyp h, int commits);
+    bit ok;
+    await_final_list(h, 400, ok);
+    if (!ok) begin
+      fail($sformatf("%s: %s, live since edge %0d through %0d commits, has build %0d of its %0d dependences (last commit %0d), so its final list never came; every live hypothesis with a neighbour in a commit gets a rebuilt list",
+                     lifecycle_case, h.describe(), h.accept_cycle, commits, h.answered, h.event_numbers.size(),
+                     h.event_numbers[$]));
+    end
+  endtask
+
+  // Two hypotheses through 300 one-beat commits. Each commit holds a neighbour of one of
+  // them, so a search that skips both is seen wherever the search count wraps.
+  task automatic long_lived_dependants();
+    mrg_hyp h;
+    mrg_hyp beside;
+    mrg_hyp winners[$];
+    mrg_hyp pair[$];
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    int side;
+    bit ok;
+    h = make_hyp(8, 8, 3, 3);
+    beside = make_hyp(20, 8, 1, 1);
+    pair.push_back(h);
+    pair.push_back(beside);
+    send_hyp(h);
+    send_hyp(beside);
+    await_lists(pair, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+
+    // Choose the winners: 32x16 above and 16x32 left of H in turn, every fifth above the other
+    side = 0;
+    for (int k = 1; k <= 300; k++) begin
+      if (k % 5 == 3) begin
+        winners.push_back(make_hyp(20, 4, 3, 2));
+      end else if (side == 0) begin
+        winners.push_back(make_hyp(8, 4, 3, 2));
+        side = 1;
+      end else begin
+        winners.push_back(make_hyp(4, 8, 2, 3));
+        side = 0;
+      end
+    end
+
+    // Request the next winner, of another shape, while the current one commits
+    send_hyp(winners[0]);
+    for (int k = 0; k < 300; k++) begin
+      one.delete();
+      one.push_back(winners[k]);
+      await_lists(one, 3000, ok);
+      if (!ok) begin
+        fail($sformatf("%s: no list for winner %0d, %s", lifecycle_case, k + 1, winners[k].describe()));
+        return;
+      end
+      if (k < 299) begin
+        send_hyp(winners[k + 1]);
+      end
+      beats.delete();
+      beats.push_back(beat_cu(winners[k], random_motion()));
+      send_commit(beats);
+      wait_commits();
+      if (k % 50 == 49) begin
+        note($sformatf("%0d commits, rebuilt lists for %0d of %0d and %0d of %0d dependences", k + 1, h.answered,
+                       h.event_numbers.size(), beside.answered, beside.event_numbers.size()));
+      end
+    end
+    expect_final(h, 300);
+    expect_final(beside, 300);
+  endtask
+
+  task automatic test_lifecycle();
+    for (int i = 0; i < 60; i++) begin
+      plan_ctu(i % 15, i / 15);
+    end
+    col_enable = 1;
+    intra_pct = 0;
+    fork
+      watch_ended_lists();
+    join_none
+
+    lifecycle_begin("losers of a burst under a 128x128 CU");
+    for (int k = 0; k < 6; k++) begin
+      losers_of_whole_ctu(10 + 10 * k);
+    end
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("losers of the first beat of a two-beat commit");
+    losers_before_last_beat();
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("dependants released during their search");
+    for (int k = 0; k < 6; k++) begin
+      released_dependants(3 + 2 * k, k % 2);
+      release_all_live();
+    end
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("request between two beats of one commit");
+    request_between_beats(1, 4);
+    request_between_beats(2, 8);
+    request_between_beats(3, 15);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("idle rebuild of a 64x64 CU");
+    idle_rebuilds(11, 7, 4, 4, 10, 22, 2, 1);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("idle rebuild of a 4x8 CU");
+    idle_rebuilds(11, 15, 0, 1, 10, 16, 2, 2);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("dependants live for 300 searches");
+    long_lived_dependants();
+    lifecycle_end();
+    end_ctu();
+
+    foreach (lifecycle_results[i]) begin
+      note(lifecycle_results[i]);
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3602,6 +4186,7 @@ module alphorn_mrg_tb;
       "collision": test_collision();
       "ports": test_ports();
       "directed": test_directed();
+      "lifecycle": test_lifecycle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
