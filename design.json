@@ -75,7 +75,8 @@
       "+test=ports",
       "+test=directed",
       "+test=intake",
-      "+test=streams"
+      "+test=streams",
+      "+test=lifecycle"
     ]
   },
   "spec": "doc/specification.rst",
