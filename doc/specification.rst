@@ -275,8 +275,10 @@ registers              ``mrg_csr``        1,900     AXI4-Lite slave, configurati
 sensor interface       ``mrg_sensor_if``  150       code capture, trim and enable, droop buffers
 =====================  =================  ========  =============================================
 
-Lanes 0 to ``LANES``/2 - 1 feed ``lst0``, the others ``lst1``. The slot table holds two 16-bit words
-per region, one of live bits and one of dispatch-pending bits, 2,048 flops in all. The build
+Lanes 0 to ``LANES``/2 - 1 feed ``lst0``, the others ``lst1``. The slot table holds four 16-bit
+words per region, 4,096 flops in all: live bits, dispatch-pending bits, the bits of the slots that
+the running search judges, and the bits of slots whose descriptor limits their losses to the later
+beats of a commit (see `Commits and the search`_). The build
 sequence and the rebuild mark of a slot are kept in its descriptor. The lists in flight are tracked
 per lane in two entries, one for the job that the lane reads and one for the list that it holds,
 each with the slot, the build sequence and the CU origin. A lane takes a job only while it holds at
@@ -328,7 +330,9 @@ bits       field
 32:31      build sequence
 33         rebuild wanted (a dependence before the first dispatch, or a rebuild that found
            the rebuild queue full)
-41:34      number of searches started when the slot was allocated
+38:34      first CU beat of the open commit that the request can lose to, counted from 0; 0 for
+           a request accepted before the commit's first beat
+41:39      0
 51:42      number of CU beats accepted up to the edge that accepted the request
 52         51:42 valid, cleared by a descriptor update
 63:53      0
@@ -455,6 +459,15 @@ marked, and from the commit's last beat on each marked hypothesis that is still 
 increment of its build sequence and one rebuild, however many of the commit's rectangles it
 touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes
 low while field writes or searches are busy, and never depends on the list ports.
+
+A search judges the slots that were live at its start. At the start the slot table copies the live
+bits into the search's bits, and ends clear them, so a slot allocated during the search is left
+out. A request that still waits in its buffer at the start is judged from the buffer. Each request
+carries the index of the first CU beat of the open commit that it can lose to. The loser test skips
+the rectangles before that beat, and the dependant test uses all of them. The index is written into
+the descriptor, and a table bit marks a slot allocated with an index other than 0 since the
+previous search start. Only the next search applies the index, and the bit is cleared when the
+search after it starts.
 
 A group that comes back from the descriptor banks is loaded into the evaluator register, together
 with its hypotheses' far edges, or waits in one of three hold places while the evaluator is busy. The

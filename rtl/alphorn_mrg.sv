@@ -371,6 +371,7 @@ module alphorn_mrg #(
 
   logic [5:0]   eval_valid;
   logic [95:0]  eval_geometry;
+  logic [29:0]  eval_first_beat;
   logic         eval_done;
   logic [5:0]   eval_loser;
   logic [5:0]   eval_dependant;
@@ -384,6 +385,7 @@ module alphorn_mrg #(
   logic [1:0]   alloc_pend;
   logic [1:0]   alloc_large;
   logic [7:0]   alloc_reach;
+  logic [1:0]   alloc_partial;
   logic [3:0]   desc_wr_valid;
   logic [3:0]   desc_wr_old;
   logic [31:0]  desc_wr_addr;
@@ -409,6 +411,7 @@ module alphorn_mrg #(
     .search_skip    (search_skip),
     .eval_valid     (eval_valid),
     .eval_geometry  (eval_geometry),
+    .eval_first_beat (eval_first_beat),
     .eval_done      (eval_done),
     .eval_loser     (eval_loser),
     .eval_dependant (eval_dependant),
@@ -422,6 +425,7 @@ module alphorn_mrg #(
     .alloc_pend     (alloc_pend),
     .alloc_large    (alloc_large),
     .alloc_reach    (alloc_reach),
+    .alloc_partial  (alloc_partial),
     .desc_wr_valid  (desc_wr_valid),
     .desc_wr_old    (desc_wr_old),
     .desc_wr_addr   (desc_wr_addr),
@@ -528,6 +532,7 @@ module alphorn_mrg #(
     .col_complete            (col_cur_complete),
     .eval_valid              (eval_valid),
     .eval_geometry           (eval_geometry),
+    .eval_first_beat         (eval_first_beat),
     .eval_done               (eval_done),
     .eval_loser              (eval_loser),
     .eval_dependant          (eval_dependant),
@@ -541,6 +546,7 @@ module alphorn_mrg #(
     .alloc_pend              (alloc_pend),
     .alloc_large             (alloc_large),
     .alloc_reach             (alloc_reach),
+    .alloc_partial           (alloc_partial),
     .desc_wr_valid           (desc_wr_valid),
     .desc_wr_old             (desc_wr_old),
     .desc_wr_addr            (desc_wr_addr),

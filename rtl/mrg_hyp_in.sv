@@ -19,6 +19,7 @@ module mrg_hyp_in (
   input  logic           search_skip,
   output logic [5:0]     eval_valid,
   output logic [95:0]    eval_geometry,
+  output logic [29:0]    eval_first_beat,
   input  logic           eval_done,
   input  logic [5:0]     eval_loser,
   input  logic [5:0]     eval_dependant,
@@ -32,6 +33,7 @@ module mrg_hyp_in (
   output logic [1:0]     alloc_pend,
   output logic [1:0]     alloc_large,
   output logic [7:0]     alloc_reach,
+  output logic [1:0]     alloc_partial,
   output logic [3:0]     desc_wr_valid,
   output logic [3:0]     desc_wr_old,
   output logic [31:0]    desc_wr_addr,
@@ -91,17 +93,28 @@ module mrg_hyp_in (
   assign ctu_taken_next = take_ctu_end ? ctu_taken + 2'd1 : ctu_taken;
   assign ctu_flushed_next = ctu_flushed + {1'b0, ctu_end};
 
+  // CU beats of the open commit; a request may lose only to the beats accepted after it. The
+  // count stops at 16, where the rectangle store ends.
+  logic [4:0] beats_open;
+  logic [4:0] beats_more;
+  logic [4:0] beats_open_next;
+
+  assign beats_more = beats_open + {4'd0, ~beats_open[4]};
+  assign beats_open_next = take_commit ? 5'd0 : (take_cu ? beats_more : beats_open);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       commits_taken <= 8'd0;
       searches_started <= 8'd0;
       ctu_taken <= 2'd0;
       ctu_flushed <= 2'd0;
+      beats_open <= 5'd0;
     end else begin
       commits_taken <= commits_taken_next;
       searches_started <= searches_started_next;
       ctu_taken <= ctu_taken_next;
       ctu_flushed <= ctu_flushed_next;
+      beats_open <= beats_open_next;
     end
   end
 
@@ -114,6 +127,7 @@ module mrg_hyp_in (
   logic [36:0] entry_data [2][DEPTH];
   logic [7:0]  entry_commit [2][DEPTH];
   logic [9:0]  entry_stamp [2][DEPTH];
+  logic [4:0]  entry_first [2][DEPTH];
   logic [1:0]  entry_ctu [2][DEPTH];
   logic        entry_dependant [2][DEPTH];
   logic        entry_loser [2][DEPTH];
@@ -302,6 +316,7 @@ module mrg_hyp_in (
         logic [36:0] data_now;
         logic [7:0]  commit_now;
         logic [9:0]  stamp_now;
+        logic [4:0]  first_now;
         logic [1:0]  ctu_now;
         logic        dependant_now;
         logic        loser_now;
@@ -314,6 +329,7 @@ module mrg_hyp_in (
           data_now = entry_data[p][source];
           commit_now = entry_commit[p][source];
           stamp_now = entry_stamp[p][source];
+          first_now = entry_first[p][source];
           ctu_now = entry_ctu[p][source];
           dependant_now = entry_dependant[p][source];
           loser_now = entry_loser[p][source];
@@ -322,6 +338,7 @@ module mrg_hyp_in (
           data_now = port_data[p];
           commit_now = commits_taken_next;
           stamp_now = stamp_next;
+          first_now = beats_open_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
           loser_now = 1'b0;
@@ -331,6 +348,7 @@ module mrg_hyp_in (
           data_now = port_data[p];
           commit_now = commits_taken_next;
           stamp_now = stamp_next;
+          first_now = beats_open_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
           loser_now = 1'b0;
@@ -346,6 +364,7 @@ module mrg_hyp_in (
             loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
             dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
             commit_now = searches_started;
+            first_now = 5'd0;
           end
         end
         // A CTU end drops the requests of the CTU that ends
@@ -360,6 +379,7 @@ module mrg_hyp_in (
         entry_data[p][e] <= data_now;
         entry_commit[p][e] <= commit_now;
         entry_stamp[p][e] <= stamp_now;
+        entry_first[p][e] <= first_now;
         entry_ctu[p][e] <= ctu_now;
         entry_dependant[p][e] <= dependant_now;
         entry_loser[p][e] <= loser_now;
@@ -374,6 +394,7 @@ module mrg_hyp_in (
       for (int e = 0; e < DEPTH; e++) begin
         eval_valid[3*p + e] = search_start & (e < int'(entry_count[p])) & behind(entry_commit[p][e], searches_started_next) & ~entry_loser[p][e];
         eval_geometry[16*(3*p + e) +: 16] = {entry_data[p][e][25:20], entry_data[p][e][19:15], entry_data[p][e][14:10]};
+        eval_first_beat[5*(3*p + e) +: 5] = entry_first[p][e];
       end
     end
   end
@@ -384,6 +405,7 @@ module mrg_hyp_in (
     assign alloc_slot[10*p +: 10] = {head_region[p], pick_index[p]};
     assign alloc_large[p] = head_large[p];
     assign alloc_pend[p] = ~head_large[p];
+    assign alloc_partial[p] = entry_first[p][0] != 5'd0;
     // {down: crosses, reaches; right: crosses, reaches}
     assign alloc_reach[4*p +: 4] = {reach(entry_data[p][0][16:15], entry_data[p][0][25:23]),
                                     reach(entry_data[p][0][11:10], entry_data[p][0][22:20])};
@@ -407,7 +429,7 @@ module mrg_hyp_in (
             place_valid[b] <= 1'b1;
             place_old[b] <= 1'b0;
             place_addr[b] <= {head_region[p], pick_index[p][3:2]};
-            place_data[b] <= {11'd0, 1'b1, entry_stamp[p][0], searches_started, entry_dependant[p][0], 2'b00,
+            place_data[b] <= {11'd0, 1'b1, entry_stamp[p][0], 3'd0, entry_first[p][0], entry_dependant[p][0], 2'b00,
                               entry_data[p][0][36:32], entry_data[p][0][25:0]};
           end
         end

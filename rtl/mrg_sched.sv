@@ -40,6 +40,7 @@ module mrg_sched #(
   input  logic                       col_complete,
   input  logic [5:0]                 eval_valid,
   input  logic [95:0]                eval_geometry,
+  input  logic [29:0]                eval_first_beat,
   output logic                       eval_done,
   output logic [5:0]                 eval_loser,
   output logic [5:0]                 eval_dependant,
@@ -53,6 +54,7 @@ module mrg_sched #(
   input  logic [1:0]                 alloc_pend,
   input  logic [1:0]                 alloc_large,
   input  logic [7:0]                 alloc_reach,
+  input  logic [1:0]                 alloc_partial,
   input  logic [3:0]                 desc_wr_valid,
   input  logic [3:0]                 desc_wr_old,
   input  logic [31:0]                desc_wr_addr,
@@ -102,8 +104,8 @@ module mrg_sched #(
   localparam int ARRIVE_DEPTH = 4;
 
   // Descriptor word fields, low to high: tag [9:0], geometry {lh, lw, y, x} [25:10], avail [30:26],
-  // build sequence [32:31], rebuild wanted [33], and the number of searches started at the
-  // allocation [41:34]
+  // build sequence [32:31], rebuild wanted [33], and the first beat of the open commit that the
+  // request may lose to [38:34]
   localparam int DESC = 34;
 
   localparam logic [1:0] CTX_EMPTY = 2'd0;
@@ -171,7 +173,9 @@ module mrg_sched #(
   endfunction
 
   // The same tests against a rectangle given as {y_end, x_end, y, x}, ends exclusive, with the
-  // hypothesis's far edges formed already
+  // hypothesis's far edges formed already. The dependant test keeps a hypothesis whose origin lies
+  // in the rectangle, since a request taken after that beat is no loser of it. The evaluator
+  // removes the losers from the dependants.
   function automatic logic [1:0] judge_edges(
     input logic [23:0] edges,
     input logic [23:0] bounds
@@ -202,7 +206,7 @@ module mrg_sched #(
     left_column = (x > rx) & (x <= rx_end);
     right_pair = (x_far > rx) & (x_far <= rx_end) | ((x_far >= rx) & (x_far < rx_end));
     below_pair = (y_far > ry) & (y_far <= ry_end) | ((y_far >= ry) & (y_far < ry_end));
-    return {~loser & ((above_row & (left_column | right_pair)) | (left_column & below_pair)), loser};
+    return {(above_row & (left_column | right_pair)) | (left_column & below_pair), loser};
   endfunction
 
   // Slots of a quarter that an end removes from a batch in flight
@@ -556,6 +560,29 @@ module mrg_sched #(
     end
   end
 
+  // Slots that the running search judges: live when it started and not ended since. A slot whose
+  // request came between two beats of a commit (partial) loses only to the later beats, whose
+  // first index its descriptor holds. That limit is kept for the next search and dropped at the
+  // one after, so the partial bit of a slot that a search judged is cleared when the next starts.
+  logic [15:0] eligible_word [64];
+  logic [63:0] any_eligible;
+  logic [15:0] partial_word [64];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      logic [15:0] ended;
+      logic [15:0] set_partial;
+      logic [15:0] eligible_next;
+      ended = end_hit[r] ? end_bits : 16'd0;
+      set_partial = ((alloc_hit[0][r] & alloc_partial[0]) ? alloc_bits[0] : 16'd0) |
+                    ((alloc_hit[1][r] & alloc_partial[1]) ? alloc_bits[1] : 16'd0);
+      eligible_next = (search_start ? live_word[r] : eligible_word[r]) & ~ended;
+      eligible_word[r] <= eligible_next;
+      any_eligible[r] <= |eligible_next;
+      partial_word[r] <= ((search_start ? (partial_word[r] & ~eligible_word[r]) : partial_word[r]) | set_partial) & ~ended;
+    end
+  end
+
   // Per region: some live CU reaches (or crosses) the region's right or bottom edge; cleared once
   // the region has no live slot. The search visits regions left of or above a commit only for these.
   logic [63:0] reach_right;
@@ -824,7 +851,6 @@ module mrg_sched #(
   logic [3:0]  scan_quarters;
   logic [11:0] scan_box;
   logic [7:0]  scan_number;
-  logic [7:0]  search_id;
   logic        scan_room;
   logic        first_batch;
 
@@ -887,25 +913,34 @@ module mrg_sched #(
     end
   end
 
-  // Quarters of the current region with live slots
+  // Quarters of the current region with slots to judge
   logic [5:0]  walk_region;
   logic [15:0] walk_live;
+  logic [15:0] walk_partial;
   logic [3:0]  quarter_left;
   logic [1:0]  quarter;
   logic        quarter_found;
   logic        region_last;
 
-  // Select the live word of both walk positions from flops, and only then pick by search_start
+  // Select the live word of both walk positions from flops, and only then pick by search_start.
+  // In the start cycle every live slot is judged. From the next cycle on the eligible word leaves
+  // out the slots allocated after the start.
   logic [15:0] start_live;
   logic [15:0] scan_live;
+  logic [15:0] start_partial;
+  logic [15:0] scan_partial;
 
   assign walk_region = {walk_row, walk_col};
   assign start_live = live_word[search_box[5:0]];
-  assign scan_live = live_word[{scan_row, scan_col}];
+  assign scan_live = eligible_word[{scan_row, scan_col}];
   assign walk_live = search_start ? start_live : scan_live;
+  assign start_partial = partial_word[search_box[5:0]] & ~eligible_word[search_box[5:0]];
+  assign scan_partial = partial_word[{scan_row, scan_col}];
+  assign walk_partial = search_start ? start_partial : scan_partial;
 
   logic [3:0]  quarter_hot;
   logic [3:0]  quarter_live;
+  logic [3:0]  quarter_partial;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -924,8 +959,10 @@ module mrg_sched #(
     // the encoded quarter
     quarter_hot = quarter_left & ~{quarter_left[2:0], 1'b0} & ~{quarter_left[1:0], 2'b00} & ~{quarter_left[0], 3'b000};
     quarter_live = 4'd0;
+    quarter_partial = 4'd0;
     for (int q = 0; q < 4; q++) begin
       quarter_live = quarter_live | ({4{quarter_hot[q]}} & walk_live[4*q +: 4]);
+      quarter_partial = quarter_partial | ({4{quarter_hot[q]}} & walk_partial[4*q +: 4]);
     end
   end
 
@@ -1008,10 +1045,12 @@ module mrg_sched #(
   logic       read_valid [2];
   logic [7:0] read_quarter [2];
   logic [3:0] read_live [2];
+  logic [3:0] read_partial [2];
 
   logic [7:0]      hold_quarter [HOLD_DEPTH];
   logic [3:0]      hold_live [HOLD_DEPTH];
   logic [DESC-1:0] hold_desc [HOLD_DEPTH][4];
+  logic [4:0]      hold_first [HOLD_DEPTH][4];
   logic [1:0]      hold_count;
   logic [1:0]      hold_head;
   logic [1:0]      hold_tail;
@@ -1029,19 +1068,23 @@ module mrg_sched #(
   logic [7:0]      front_quarter;
   logic [3:0]      front_live;
   logic [DESC-1:0] front_desc [4];
+  logic [4:0]      front_first [4];
 
   always_comb begin
     front_quarter = hold_quarter[0];
     front_live = hold_live[0];
     front_desc = hold_desc[0];
+    front_first = hold_first[0];
     if (hold_head == 2'd1) begin
       front_quarter = hold_quarter[1];
       front_live = hold_live[1];
       front_desc = hold_desc[1];
+      front_first = hold_first[1];
     end else if (hold_head == 2'd2) begin
       front_quarter = hold_quarter[2];
       front_live = hold_live[2];
       front_desc = hold_desc[2];
+      front_first = hold_first[2];
     end
   end
 
@@ -1060,26 +1103,21 @@ module mrg_sched #(
     read_quarter[1] <= read_quarter[0];
     read_live[0] <= scan_request & ~ended_in(scan_addr, op_end, op_quarter, op_mask);
     read_live[1] <= read_live[0] & ~ended_in(read_quarter[0], op_end, op_quarter, op_mask);
+    read_partial[0] <= quarter_partial;
+    read_partial[1] <= read_partial[0];
   end
 
   logic [DESC-1:0] arrive_desc [4];
+  logic [4:0]      arrive_first [4];
   logic [3:0]      arrive_live;
 
-  // A slot allocated after the search started was not live at the commit
   always_comb begin
     logic [3:0] ended;
     ended = ended_in(read_quarter[1], op_end, op_quarter, op_mask);
     for (int b = 0; b < 4; b++) begin
       arrive_desc[b] = bank_rdata[b][DESC-1:0];
-      arrive_live[b] = read_live[1][b] & (bank_rdata[b][41:34] != search_id) & ~ended[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      search_id <= 8'd0;
-    end else if (search_start || search_skip) begin
-      search_id <= search_id + 8'd1;
+      arrive_first[b] = read_partial[1][b] ? bank_rdata[b][38:34] : 5'd0;
+      arrive_live[b] = read_live[1][b] & ~ended[b];
     end
   end
 
@@ -1088,6 +1126,7 @@ module mrg_sched #(
   logic [1:0]  hyp_pending;
   logic [5:0]  hyp_valid;
   logic [95:0] hyp_geometry;
+  logic [29:0] hyp_first;
   logic [5:0]  hyp_loser;
   logic [5:0]  hyp_dependant;
 
@@ -1105,6 +1144,7 @@ module mrg_sched #(
   logic [3:0]      batch_live;
   logic [DESC-1:0] batch_desc [4];
   logic [23:0]     batch_edges [4];
+  logic [4:0]      batch_first [4];
   logic [3:0]      batch_loser;
   logic [3:0]      batch_dependant;
   logic            batch_last;
@@ -1160,12 +1200,14 @@ module mrg_sched #(
           batch_live <= arrive_live;
           for (int b = 0; b < 4; b++) begin
             batch_desc[b] <= arrive_desc[b];
+            batch_first[b] <= arrive_first[b];
             batch_edges[b] <= far_edges({arrive_desc[b][25:20], arrive_desc[b][19:15], arrive_desc[b][14:10]});
           end
         end
         SOURCE_HYP: begin
           batch_live <= {1'b0, hyp_valid[3*load_port +: 3]};
           for (int b = 0; b < 4; b++) begin
+            batch_first[b] <= (b < 3) ? hyp_first[5*(3*int'(load_port) + b) +: 5] : 5'd0;
             batch_edges[b] <= far_edges((b < 3) ? hyp_geometry[16*(3*int'(load_port) + b) +: 16] : 16'd0);
           end
         end
@@ -1174,6 +1216,7 @@ module mrg_sched #(
           batch_live <= front_live & ~ended_in(front_quarter, op_end, op_quarter, op_mask);
           for (int b = 0; b < 4; b++) begin
             batch_desc[b] <= front_desc[b];
+            batch_first[b] <= front_first[b];
             batch_edges[b] <= far_edges({front_desc[b][25:20], front_desc[b][19:15], front_desc[b][14:10]});
           end
         end
@@ -1191,6 +1234,7 @@ module mrg_sched #(
   // evaluation starts from flops. The store does not change while a search runs, so an idle
   // evaluator follows the first four and a stalled one keeps its step.
   logic [24:0] step_rect [4];
+  logic [4:0]  step_index [4];
   logic        step_last;
 
   function automatic logic [24:0] step_form(input logic [4:0] index, input logic [255:0] store,
@@ -1205,11 +1249,13 @@ module mrg_sched #(
     if (rst || ctu_end || batch_finish || !batch_valid) begin
       for (int r = 0; r < 4; r++) begin
         step_rect[r] <= step_form(5'(r), rect_store, rect_count);
+        step_index[r] <= 5'(r);
       end
       step_last <= rect_count <= 5'd4;
     end else if (batch_advance) begin
       for (int r = 0; r < 4; r++) begin
         step_rect[r] <= step_form(batch_rect + 5'd4 + 5'(r), rect_store, rect_count);
+        step_index[r] <= batch_rect + 5'd4 + 5'(r);
       end
       step_last <= (batch_rect + 5'd8) >= rect_count;
     end
@@ -1223,7 +1269,7 @@ module mrg_sched #(
         logic [1:0] verdict;
         verdict = judge_edges(batch_edges[b], step_rect[r][23:0]);
         if (step_rect[r][24]) begin
-          rect_loser[b] = rect_loser[b] | verdict[0];
+          rect_loser[b] = rect_loser[b] | (verdict[0] & (step_index[r] >= batch_first[b]));
           rect_dependant[b] = rect_dependant[b] | verdict[1];
         end
       end
@@ -1278,6 +1324,7 @@ module mrg_sched #(
         hold_live[s] <= arrive_live;
         for (int b = 0; b < 4; b++) begin
           hold_desc[s][b] <= arrive_desc[b];
+          hold_first[s][b] <= arrive_first[b];
         end
       end else begin
         hold_live[s] <= hold_live[s] & ~ended_in(hold_quarter[s], op_end, op_quarter, op_mask);
@@ -1299,6 +1346,7 @@ module mrg_sched #(
         hyp_pending <= {|eval_valid[5:3], |eval_valid[2:0]};
         hyp_valid <= eval_valid;
         hyp_geometry <= eval_geometry;
+        hyp_first <= eval_first_beat;
         hyp_loser <= 6'd0;
         hyp_dependant <= 6'd0;
       end else if (!batch_scan && batch_finish) begin
