@@ -453,8 +453,11 @@ itself, and a rebuild does not wait for a large CU's writes.
 For each CU beat the scheduler searches the regions that can hold a loser (those overlapping the
 rectangle) or a dependant (origins with yR + 1 <= y <= yR + hR and x <= xR + wR, or with
 xR + 1 <= x <= xR + wR and y <= yR + hR). It reads only the slot groups that hold live slots, one
-group per cycle, nearest regions first. The winner's slot is still live when its search starts, so
-the winner's group can be the first group read. Losers end as their group comes back. Dependants are
+group per cycle, nearest regions first. The walk moves to the next region with live slots in the
+cycle in which it reads the last group of the current one, so a region or row without live slots
+costs no cycle. Only the first region of the box is addressed in the search's first cycle whether
+it holds live slots or not. The winner's slot is still live when its search starts, so the
+winner's group can be the first group read. Losers end as their group comes back. Dependants are
 marked, and from the commit's last beat on each marked hypothesis that is still live gets one
 increment of its build sequence and one rebuild, however many of the commit's rectangles it
 touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes
@@ -584,9 +587,11 @@ first carries the rebuilt list.
 
 The path takes all 20 cycles. It holds when the first group read finds a dependant, the rebuild
 lane is free and no earlier search is still running. Each group read before the first dependant
-adds a cycle, so a commit whose first dependant comes in the second group or later misses the
-bound (see `Limitations`_). The evaluator register in cycle 3 and the hub's stream request register
-in cycle 5 were added for the clock. The first takes the source choice and the group's far edges
+adds a cycle. The first region of the box holds the winner, whose live bit is still set in cycle 1,
+so a dependant elsewhere is read in cycle 2 at the earliest, one cycle later than in the table. Its
+list then enters the port's output register at the edge that ends cycle 20 (see `Limitations`_).
+The evaluator register in cycle 3 and the hub's stream request register in cycle 5 were added for
+the clock. The first takes the source choice and the group's far edges
 out of the comparison's cycle, and the second keeps the lanes' ready flags, which the scheduler's
 stream choice reads, out of the hub's read arbitration. In test=rebuild the shortest rebuilds take 20 cycles.
 
@@ -855,8 +860,8 @@ Limitations
   never depends on a commit through its history.
 * Losers are detected only by their origin. A hypothesis that overlaps a committed CU with its
   origin outside it stays live, and you must release it.
-* The 20-cycle rebuild bound holds when the search finds a dependant in its first slot group read.
-  Each earlier group without one adds a cycle, and no margin is left.
+* The 20-cycle rebuild bound holds when the search finds a dependant in its first or second slot
+  group read. Each further group without one adds a cycle, and no margin is left.
 * The kill of a dependant's lists races its lanes. A list whose snapshot the hub patched with a
   commit's records, but whose header carries the count before that commit, is correct only if the
   search kills it before it reaches an output register. The search path therefore takes no further

@@ -847,19 +847,17 @@ module mrg_sched #(
   logic [1:0]  scan_phase;
   logic [2:0]  scan_row;
   logic [2:0]  scan_col;
-  logic        scan_col_valid;
   logic [3:0]  scan_quarters;
   logic [11:0] scan_box;
   logic [7:0]  scan_number;
   logic        scan_room;
   logic        first_batch;
 
-  // Walk position; the first cycle takes the box of the starting commit
+  // Walk position; the first cycle takes the box of the starting commit and its first region
   logic [11:0] walk_box;
   logic [1:0]  walk_phase;
   logic [2:0]  walk_row;
   logic [2:0]  walk_col;
-  logic        walk_col_valid;
   logic [3:0]  walk_quarters;
   logic        walk_on;
 
@@ -868,49 +866,106 @@ module mrg_sched #(
   assign walk_phase = search_start ? 2'd0 : scan_phase;
   assign walk_row = search_start ? search_box[5:3] : scan_row;
   assign walk_col = search_start ? search_box[2:0] : scan_col;
-  assign walk_col_valid = search_start | scan_col_valid;
   assign walk_quarters = search_start ? 4'd0 : scan_quarters;
 
-  // Columns of the phase with live slots in the current row
+  // Candidate regions with slots to judge, per phase and row: the box (phase 0), the regions left
+  // of it (phase 1) and those above it (phase 2). Left of the box only CUs reaching the next
+  // region (the column next to the box) or crossing into it (further columns) count, above the
+  // box likewise downwards.
+  logic [63:0] walk_occupied;
+  logic [7:0]  candidate [3][8];
+  logic [7:0]  rows_used [3];
+  logic [2:0]  first_column [3][8];
+
+  assign walk_occupied = search_start ? any_live : any_eligible;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        logic box_row;
+        logic box_column;
+        box_row = (3'(r) >= walk_box[5:3]) & (3'(r) <= walk_box[11:9]);
+        box_column = (3'(c) >= walk_box[2:0]) & (3'(c) <= walk_box[8:6]);
+        candidate[0][r][c] = box_row & box_column & walk_occupied[8*r + c];
+        candidate[1][r][c] = box_row & (3'(c) < walk_box[2:0]) & walk_occupied[8*r + c] &
+                             ((3'(c) == walk_box[2:0] - 3'd1) ? reach_right[8*r + c] : cross_right[8*r + c]);
+        candidate[2][r][c] = (3'(r) < walk_box[5:3]) & box_column & walk_occupied[8*r + c] &
+                             ((3'(r) == walk_box[5:3] - 3'd1) ? reach_down[8*r + c] : cross_down[8*r + c]);
+      end
+    end
+    for (int p = 0; p < 3; p++) begin
+      for (int r = 0; r < 8; r++) begin
+        rows_used[p][r] = |candidate[p][r];
+        first_column[p][r] = 3'd0;
+        for (int c = 7; c >= 0; c--) begin
+          if (candidate[p][r][c]) begin
+            first_column[p][r] = 3'(c);
+          end
+        end
+      end
+    end
+  end
+
+  // Next candidate column of the current row
   logic [7:0] row_columns;
-  logic [2:0] row_first;
   logic [2:0] row_next;
-  logic       row_has_first;
   logic       row_has_next;
 
   always_comb begin
-    logic [7:0] phase_columns;
-    for (int c = 0; c < 8; c++) begin
-      if (walk_phase == 2'd1) begin
-        phase_columns[c] = 3'(c) < walk_box[2:0];
-      end else begin
-        phase_columns[c] = (3'(c) >= walk_box[2:0]) & (3'(c) <= walk_box[8:6]);
-      end
-    end
-    // Left of the box: CUs reaching the next region (the column next to the box) or crossing into
-    // it (further columns); above the box likewise downwards
-    for (int c = 0; c < 8; c++) begin
-      if (walk_phase == 2'd1) begin
-        phase_columns[c] = phase_columns[c] & ((3'(c) == walk_box[2:0] - 3'd1) ? reach_right[8*walk_row + c] : cross_right[8*walk_row + c]);
-      end else if (walk_phase == 2'd2) begin
-        phase_columns[c] = phase_columns[c] & ((walk_row == walk_box[5:3] - 3'd1) ? reach_down[8*walk_row + c] : cross_down[8*walk_row + c]);
-      end
-    end
-    row_columns = phase_columns & any_live[8*walk_row +: 8];
-    row_has_first = 1'b0;
-    row_first = 3'd0;
+    row_columns = candidate[walk_phase][walk_row];
     row_has_next = 1'b0;
     row_next = 3'd0;
     for (int c = 7; c >= 0; c--) begin
-      if (row_columns[c]) begin
-        row_has_first = 1'b1;
-        row_first = 3'(c);
-      end
       if (row_columns[c] && 3'(c) > walk_col) begin
         row_has_next = 1'b1;
         row_next = 3'(c);
       end
     end
+  end
+
+  // Next row with candidates: box rows downwards, then the rows left of the box downwards, then
+  // the rows above the box upwards
+  logic [7:0] rows_later [3];
+  logic [1:0] next_phase;
+  logic [2:0] next_row;
+  logic [2:0] next_col;
+  logic       next_exists;
+
+  always_comb begin
+    logic [7:0] below_row;
+    logic [7:0] above_row;
+    for (int r = 0; r < 8; r++) begin
+      below_row[r] = 3'(r) > walk_row;
+      above_row[r] = 3'(r) < walk_row;
+    end
+    rows_later[0] = (walk_phase == 2'd0) ? (rows_used[0] & below_row) : 8'd0;
+    rows_later[1] = (walk_phase == 2'd0) ? rows_used[1] : ((walk_phase == 2'd1) ? (rows_used[1] & below_row) : 8'd0);
+    rows_later[2] = (walk_phase == 2'd2) ? (rows_used[2] & above_row) : rows_used[2];
+    next_phase = 2'd2;
+    next_row = 3'd0;
+    for (int r = 0; r < 8; r++) begin
+      if (rows_later[2][r]) begin
+        next_row = 3'(r);
+      end
+    end
+    if (rows_later[1] != 8'd0) begin
+      next_phase = 2'd1;
+      for (int r = 7; r >= 0; r--) begin
+        if (rows_later[1][r]) begin
+          next_row = 3'(r);
+        end
+      end
+    end
+    if (rows_later[0] != 8'd0) begin
+      next_phase = 2'd0;
+      for (int r = 7; r >= 0; r--) begin
+        if (rows_later[0][r]) begin
+          next_row = 3'(r);
+        end
+      end
+    end
+    next_exists = (rows_later[0] | rows_later[1] | rows_later[2]) != 8'd0;
+    next_col = first_column[next_phase][next_row];
   end
 
   // Quarters of the current region with slots to judge
@@ -966,58 +1021,19 @@ module mrg_sched #(
     end
   end
 
-  // Slots whose descriptor still waits in the intake were allocated after the search started (an
-  // older one is written first: it has priority over the read)
-  logic [3:0] scan_buffered;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      scan_buffered[b] = desc_wr_valid[b] & ~desc_wr_old[b] & (desc_wr_addr[8*b + 2 +: 6] == walk_region) &
-                         quarter_hot[desc_wr_addr[8*b +: 2]];
-    end
-  end
-
-  assign scan_request = (walk_on && walk_col_valid && quarter_found && scan_room) ? (quarter_live & ~scan_buffered) : 4'd0;
+  assign scan_request = (walk_on && quarter_found && scan_room) ? quarter_live : 4'd0;
   assign scan_addr = {walk_region, quarter};
 
-  // Next region, row and phase
-  logic       step_region;
-  logic       walk_finished;
-  logic [1:0] next_phase;
-  logic [2:0] next_row;
-  logic       next_exists;
+  // Step to the next candidate region once the current one has no quarter left
+  logic step_region;
+  logic walk_finished;
 
-  assign step_region = walk_on & (~walk_col_valid | ~quarter_found | (scan_go & region_last));
-
-  always_comb begin
-    next_phase = walk_phase;
-    next_row = walk_row;
-    next_exists = 1'b1;
-    if (walk_phase == 2'd2) begin
-      if (walk_row == 3'd0) begin
-        next_exists = 1'b0;
-      end else begin
-        next_row = walk_row - 3'd1;
-      end
-    end else if (walk_row != walk_box[11:9]) begin
-      next_row = walk_row + 3'd1;
-    end else if (walk_phase == 2'd0 && walk_box[2:0] != 3'd0) begin
-      next_phase = 2'd1;
-      next_row = walk_box[5:3];
-    end else if (walk_box[5:3] != 3'd0) begin
-      next_phase = 2'd2;
-      next_row = walk_box[5:3] - 3'd1;
-    end else begin
-      next_exists = 1'b0;
-    end
-  end
-
-  assign walk_finished = step_region & ((walk_col_valid & ~row_has_next) | (~walk_col_valid & ~row_has_first)) & ~next_exists;
+  assign step_region = walk_on & (~quarter_found | (scan_go & region_last));
+  assign walk_finished = step_region & ~row_has_next & ~next_exists;
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       scan_walking <= 1'b0;
-      scan_col_valid <= 1'b0;
       scan_quarters <= 4'd0;
     end else if (walk_on) begin
       scan_box <= walk_box;
@@ -1025,17 +1041,15 @@ module mrg_sched #(
       scan_phase <= walk_phase;
       scan_row <= walk_row;
       scan_col <= walk_col;
-      scan_col_valid <= walk_col_valid;
       scan_quarters <= scan_go ? (walk_quarters | (4'd1 << quarter)) : walk_quarters;
       if (step_region) begin
         scan_quarters <= 4'd0;
-        if (walk_col_valid ? row_has_next : row_has_first) begin
-          scan_col <= walk_col_valid ? row_next : row_first;
-          scan_col_valid <= 1'b1;
+        if (row_has_next) begin
+          scan_col <= row_next;
         end else begin
-          scan_col_valid <= 1'b0;
           scan_phase <= next_phase;
           scan_row <= next_row;
+          scan_col <= next_col;
         end
       end
     end
