@@ -551,9 +551,9 @@ list dropped because of a kill is not reported, since the kill frees it.
 Rebuild latency
 ===============
 
-Cycle 0 is the cycle at whose closing edge the last beat of a commit is accepted. A step listed
-under cycle n is registered at the end of cycle n. The latency is the cycle in which ``lstN_valid``
-first carries the rebuilt list.
+Cycle 0 is the cycle at whose closing edge the last beat of a commit is accepted, and a step listed
+under cycle n is registered at the closing edge of cycle n. The latency is the cycle at whose
+closing edge the rebuilt list enters the port's output register, and it is at most 20.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +564,7 @@ first carries the rebuilt list.
    * - 0
      - last beat accepted into the commit register
    * - 1
-     - beat at the head of the commit unit, search started, first live slot group addressed
+     - beat at the head of the commit unit, search started, first slot group addressed
    * - 2
      - descriptor banks read
    * - 3
@@ -576,24 +576,24 @@ first carries the rebuilt list.
      - rebuild register: stream request registered at the hub, job register loaded, build
        sequence update queued
    * - 6
-     - stream started at the hub (C0 addressed); lane takes the job (the kill of the dependant's
+     - stream started at the hub (C0 addressed), lane takes the job (the kill of the dependant's
        older lists reached the lanes in cycle 5)
    * - 8 to 14
-     - records C0, C1, B1, A1, B0, A0, B2 reach the lane, one per cycle, with forwarding
+     - records C0, C1, B1, A1, B0, A0, B2 registered in the lane, one per cycle, with forwarding
+   * - 18
+     - lane output register
    * - 19
-     - lane output register, 5 cycles after the last record
-   * - 20
-     - ``lstN_valid`` high with the rebuilt list
+     - port output register (``lstN_valid`` high from cycle 20)
 
-The path takes all 20 cycles. It holds when the first group read finds a dependant, the rebuild
-lane is free and no earlier search is still running. Each group read before the first dependant
-adds a cycle. The first region of the box holds the winner, whose live bit is still set in cycle 1,
-so a dependant elsewhere is read in cycle 2 at the earliest, one cycle later than in the table. Its
-list then enters the port's output register at the edge that ends cycle 20 (see `Limitations`_).
-The evaluator register in cycle 3 and the hub's stream request register in cycle 5 were added for
-the clock. The first takes the source choice and the group's far edges
-out of the comparison's cycle, and the second keeps the lanes' ready flags, which the scheduler's
-stream choice reads, out of the hub's read arbitration. In test=rebuild the shortest rebuilds take 20 cycles.
+The table's path has a latency of 19. It holds when the first group read finds a dependant, the
+rebuild lane is free and no earlier search is still running. The first region of the box holds the
+winner, whose live bit is still set in cycle 1, so a dependant in another region is read in cycle 2
+at the earliest and its list enters the output register at the closing edge of cycle 20. Each
+further group with live slots read before the dependant's adds a cycle (see `Limitations`_), while
+regions and rows without live slots cost none. The evaluator register in cycle 3 and the hub's
+stream request register in cycle 5 were added for the clock. The first takes the source choice and
+the group's far edges out of the comparison's cycle, and the second keeps the lanes' ready flags,
+which the scheduler's stream choice reads, out of the hub's read arbitration.
 
 Memories
 ========
@@ -861,7 +861,8 @@ Limitations
 * Losers are detected only by their origin. A hypothesis that overlaps a committed CU with its
   origin outside it stays live, and you must release it.
 * The 20-cycle rebuild bound holds when the search finds a dependant in its first or second slot
-  group read. Each further group without one adds a cycle, and no margin is left.
+  group read. Each further group with live slots but without one adds a cycle, and no margin is
+  left.
 * The kill of a dependant's lists races its lanes. A list whose snapshot the hub patched with a
   commit's records, but whose header carries the count before that commit, is correct only if the
   search kills it before it reaches an output register. The search path therefore takes no further
