@@ -487,6 +487,13 @@ descriptor is marked, and the dispatch pipeline streams the rebuild later. A new
 when the previous one, its slot operations, its descriptor updates and its rebuild register are
 done.
 
+A dependant that is already queued is not queued again. Its entry's build sequence advances by one,
+and the entry takes the new commit's number, so that its list counts that commit. A dependant whose
+descriptor is marked counts the marked rebuild's increment as well, so that its list carries the
+newer sequence whether or not the marked rebuild is issued first. A queued rebuild therefore stays
+when a marked rebuild of the same slot is issued, and a marked rebuild that was superseded in the
+dispatch pipeline does not write its descriptor.
+
 A beat that waits at the commit port will be taken, because ``cmt_valid`` holds until the
 transfer. The lists of the hypotheses that it will end are therefore killed while it waits. These
 are the slot that a CU or release beat names and the lists in flight whose origin a CU beat's

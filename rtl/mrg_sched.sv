@@ -1388,11 +1388,21 @@ module mrg_sched #(
   logic [7:0]      result_quarter;
   logic [3:0]      result_dependant;
   logic [DESC-1:0] result_desc [4];
+  logic [DESC-1:0] batch_build_desc [4];
   logic            serial_valid;
   logic [1:0]      serial_index;
   logic            serial_take;
   logic            serial_done;
   logic            result_load;
+
+  // A descriptor marked for a rebuild counts that rebuild's increment too, so that the list built
+  // for the new dependence carries the newer sequence whether or not the marked one is issued.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      batch_build_desc[b] = batch_desc[b];
+      batch_build_desc[b][32:31] = batch_desc[b][32:31] + {1'b0, batch_desc[b][33]};
+    end
+  end
 
   // Every finished search batch is written into the result place, which holds it only if it has
   // dependants, so that the write enables do not wait for the verdicts
@@ -1730,7 +1740,7 @@ module mrg_sched #(
       result_quarter <= batch_quarter;
       result_dependant <= batch_dependant & ~batch_ending & ~(direct_go ? (4'd1 << dependant_index) : 4'd0);
       for (int b = 0; b < 4; b++) begin
-        result_desc[b] <= batch_desc[b];
+        result_desc[b] <= batch_build_desc[b];
       end
     end else begin
       result_dependant <= result_dependant & ~({3'd0, serial_take} << serial_index) & ~result_ending;
@@ -1797,11 +1807,13 @@ module mrg_sched #(
   logic            rq_push;
   logic            rq_full;
   logic            rq_head_ready;
+  logic            rq_match [REBUILD_DEPTH];
 
   always_comb begin
     serial_known = 1'b0;
     for (int e = 0; e < REBUILD_DEPTH; e++) begin
-      if (rq_valid[e] && rq_slot[e] == serial_slot) begin
+      rq_match[e] = rq_valid[e] & (rq_slot[e] == serial_slot);
+      if (rq_match[e]) begin
         serial_known = 1'b1;
       end
     end
@@ -1830,6 +1842,7 @@ module mrg_sched #(
   logic            pipe_issue;
   logic [9:0]      pipe_issue_slot;
   logic [32:0]     pipe_issue_desc;
+  logic            pipe_issue_dead;
 
   assign number_reached = (commit_count - scan_number) < 8'd128;
   // A dispatch choice of the standby lane and a rebuild must not reserve it together. The rebuild
@@ -1917,7 +1930,7 @@ module mrg_sched #(
       end
       rb_lane <= standby_lane;
       rb_slot <= slot;
-      rb_desc <= direct_go ? batch_desc[dependant_index][32:0] : rebuild_desc;
+      rb_desc <= direct_go ? batch_build_desc[dependant_index][32:0] : rebuild_desc;
     end else begin
       if (rb_go) begin
         rb_valid <= 1'b0;
@@ -1945,11 +1958,20 @@ module mrg_sched #(
         rq_valid[rq_head] <= 1'b0;
       end
       for (int e = 0; e < REBUILD_DEPTH; e++) begin
-        if (ends_slot(rq_slot[e], op_end, op_quarter, op_mask) || (pipe_issue && rq_slot[e] == pipe_issue_slot)) begin
+        if (ends_slot(rq_slot[e], op_end, op_quarter, op_mask)) begin
           rq_valid[e] <= 1'b0;
         end
         rq_lost[e] <= rq_lost[e] | beat_loser(rq_desc[e][19:10]);
       end
+
+      // Merge a dependant that is already queued
+      for (int e = 0; e < REBUILD_DEPTH; e++) begin
+        if (serial_queue && rq_match[e]) begin
+          rq_desc[e][32:31] <= rq_desc[e][32:31] + 2'd1;
+          rq_number[e] <= scan_number;
+        end
+      end
+
       if (rq_push) begin
         rq_valid[tail] <= 1'b1;
         rq_lost[tail] <= 1'b0;
@@ -1986,7 +2008,9 @@ module mrg_sched #(
       wq_push = 1'b1;
       wq_push_slot = rb_slot;
       wq_push_data = {30'd0, 1'b0, rb_seq, rb_desc[30:0]};
-    end else if (pipe_issue) begin
+    end else if (pipe_issue && !pipe_issue_dead) begin
+      // A superseded marked rebuild writes nothing, because a later rebuild of its slot may
+      // already have written a newer sequence
       wq_push = 1'b1;
       wq_push_slot = pipe_issue_slot;
       wq_push_data = {30'd0, 1'b0, pipe_rebuild_seq, pipe_issue_desc[30:0]};
@@ -2632,12 +2656,14 @@ module mrg_sched #(
     large_stream_geometry = {form_desc[0][25:20], form_desc[0][19:15], form_desc[0][14:10]};
     pipe_issue_slot = form_stage[0].slot;
     pipe_issue_desc = form_desc[0][32:0];
+    pipe_issue_dead = form_stage[0].dead;
     for (int h = 0; h < 2; h++) begin
       if (large_claim[h]) begin
         large_stream_lane = form_stage[h].lane;
         large_stream_geometry = {form_desc[h][25:20], form_desc[h][19:15], form_desc[h][14:10]};
         pipe_issue_slot = form_stage[h].slot;
         pipe_issue_desc = form_desc[h][32:0];
+        pipe_issue_dead = form_stage[h].dead;
         if (form_rebuild[h]) begin
           large_stream_valid = ~rb_go & wb_room;
         end else begin
