@@ -319,7 +319,9 @@ with the same index bits [3:2], one in each bank, so one bank access per bank re
 The banks are shared by priority: intake writes that are older than a running search, descriptor
 updates, search reads, intake writes that have waited seven cycles, dispatch reads, then the other
 intake writes. Intake sustains two requests per cycle while no search runs. A descriptor is one
-64-bit word.
+64-bit word. A request that depends on commits while it waits in its buffer is written marked,
+with a build sequence one less than the number of those commits, so that its first list carries
+the full count.
 
 =========  ==============================================================================
 bits       field

@@ -130,6 +130,7 @@ module mrg_hyp_in (
   logic [4:0]  entry_first [2][DEPTH];
   logic [1:0]  entry_ctu [2][DEPTH];
   logic        entry_dependant [2][DEPTH];
+  logic [1:0]  entry_extra [2][DEPTH];
   logic        entry_loser [2][DEPTH];
   logic        entry_eval [2][DEPTH];
   logic [1:0]  entry_count [2];
@@ -319,6 +320,7 @@ module mrg_hyp_in (
         logic [4:0]  first_now;
         logic [1:0]  ctu_now;
         logic        dependant_now;
+        logic [1:0]  extra_now;
         logic        loser_now;
         logic        eval_now;
         logic        from_port;
@@ -332,6 +334,7 @@ module mrg_hyp_in (
           first_now = entry_first[p][source];
           ctu_now = entry_ctu[p][source];
           dependant_now = entry_dependant[p][source];
+          extra_now = entry_extra[p][source];
           loser_now = entry_loser[p][source];
           eval_now = entry_eval[p][source];
         end else begin
@@ -341,6 +344,7 @@ module mrg_hyp_in (
           first_now = beats_open_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
+          extra_now = 2'd0;
           loser_now = 1'b0;
           eval_now = 1'b0;
         end
@@ -351,6 +355,7 @@ module mrg_hyp_in (
           first_now = beats_open_next;
           ctu_now = ctu_taken_next;
           dependant_now = 1'b0;
+          extra_now = 2'd0;
           loser_now = 1'b0;
           eval_now = 1'b0;
         end else if (source < DEPTH && source < int'(entry_count[p])) begin
@@ -362,6 +367,10 @@ module mrg_hyp_in (
           if (eval_done && eval_now) begin
             eval_now = 1'b0;
             loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
+            // Count each dependence after the first in the build sequence of the first list
+            if (dependant_now && eval_dependant[3*p + ((source < DEPTH) ? source : 0)]) begin
+              extra_now = extra_now + 2'd1;
+            end
             dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
             commit_now = searches_started;
             first_now = 5'd0;
@@ -382,6 +391,7 @@ module mrg_hyp_in (
         entry_first[p][e] <= first_now;
         entry_ctu[p][e] <= ctu_now;
         entry_dependant[p][e] <= dependant_now;
+        entry_extra[p][e] <= extra_now;
         entry_loser[p][e] <= loser_now;
         entry_eval[p][e] <= eval_now;
       end
@@ -429,8 +439,8 @@ module mrg_hyp_in (
             place_valid[b] <= 1'b1;
             place_old[b] <= 1'b0;
             place_addr[b] <= {head_region[p], pick_index[p][3:2]};
-            place_data[b] <= {11'd0, 1'b1, entry_stamp[p][0], 3'd0, entry_first[p][0], entry_dependant[p][0], 2'b00,
-                              entry_data[p][0][36:32], entry_data[p][0][25:0]};
+            place_data[b] <= {11'd0, 1'b1, entry_stamp[p][0], 3'd0, entry_first[p][0], entry_dependant[p][0],
+                              entry_extra[p][0], entry_data[p][0][36:32], entry_data[p][0][25:0]};
           end
         end
       end
