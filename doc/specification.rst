@@ -479,8 +479,10 @@ with its hypotheses' far edges, or waits in one of three hold places while the e
 four rectangles that the next evaluation step uses are registered in the cycle before, also with
 their far edges, and each step compares the four hypotheses in the evaluator register with four
 rectangles, so that the comparison starts from registers.
-Losers end through the slot operation port, which applies a named end, a rebuild mark or the losers
-of one group one cycle after choosing it. The lists in flight of a loser are looked up in the cycle
+Losers end through the slot operation port, which applies a named end or the losers of one group
+one cycle after choosing it. A rebuild mark sets the slot's pending bit through a port of its own,
+two cycles after its descriptor write, so that marks written in consecutive cycles are all applied
+while ends hold the slot operation port. The lists in flight of a loser are looked up in the cycle
 in which it ends. When a group's last evaluation step finds a dependant while no earlier dependant waits, that
 dependant's lists are killed in the same cycle and its rebuild goes into the rebuild register, which issues the stream
 and loads the half's job register in the next cycle. Further dependants are killed one per cycle and

@@ -448,12 +448,11 @@ module mrg_sched #(
   // any_live and any_pend are flops that take the OR of each word's next value, so that they equal
   // |live_word and |pend_word in every cycle (both are written together, and cleared by a flush)
 
-  // Slot operation port, on one quarter (four slots) per cycle: ends by name first, then marks
-  // after a descriptor update, then the losers of one search batch
+  // Slot operation port, on one quarter (four slots) per cycle: ends by name first, then the
+  // losers of one search batch
   logic       op_valid;
   logic [7:0] op_quarter;
   logic [3:0] op_mask;
-  logic       op_mark;
   logic       op_end;
   logic       op_loser;
   logic [63:0] op_hot;
@@ -463,7 +462,9 @@ module mrg_sched #(
   logic [3:0]  next_mask_op;
   logic       mark_request;
   logic [9:0] mark_slot;
-  logic       mark_taken;
+  logic       mark_late_valid;
+  logic [9:0] mark_late_slot;
+  logic       mark_busy;
   logic       loser_valid;
   logic [7:0] loser_quarter;
   logic [3:0] loser_mask;
@@ -475,10 +476,8 @@ module mrg_sched #(
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       op_valid <= 1'b0;
-      op_mark <= 1'b0;
     end else begin
-      op_valid <= end_valid | mark_request | (loser_valid & loser_room);
-      op_mark <= ~end_valid & mark_request;
+      op_valid <= end_valid | (loser_valid & loser_room);
     end
     op_loser <= loser_pop;
     op_quarter <= next_quarter_op;
@@ -487,13 +486,23 @@ module mrg_sched #(
     op_bits <= 16'({12'd0, next_mask_op} << {next_quarter_op[1:0], 2'b00});
   end
 
-  assign next_quarter_op = end_valid ? end_slot[9:2] : (mark_request ? mark_slot[9:2] : loser_quarter);
-  assign next_op_end = end_valid | (~mark_request & loser_valid & loser_room);
-  assign next_mask_op = end_valid ? (4'd1 << end_slot[1:0]) : (mark_request ? (4'd1 << mark_slot[1:0]) : loser_mask);
+  assign next_quarter_op = end_valid ? end_slot[9:2] : loser_quarter;
+  assign next_op_end = end_valid | (loser_valid & loser_room);
+  assign next_mask_op = end_valid ? (4'd1 << end_slot[1:0]) : loser_mask;
 
-  assign op_end = op_valid & ~op_mark;
-  assign mark_taken = ~end_valid & mark_request;
-  assign loser_pop = ~end_valid & ~mark_request & loser_valid & loser_room;
+  assign op_end = op_valid;
+  assign loser_pop = ~end_valid & loser_valid & loser_room;
+
+  // Apply rebuild marks on their own port, two cycles after the descriptor write. Ends can hold
+  // the operation port for many cycles while marked writes are granted in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      mark_late_valid <= 1'b0;
+    end else begin
+      mark_late_valid <= mark_request;
+    end
+    mark_late_slot <= mark_slot;
+  end
 
   // Pending bits cleared by the dispatch pipelines, one port per half. The clear is applied a cycle
   // later, and the snapshot choice masks the slots whose clear is still on its way.
@@ -522,6 +531,7 @@ module mrg_sched #(
   logic [63:0] end_hit;
   logic [63:0] mark_hit;
   logic [15:0] end_bits;
+  logic [15:0] mark_bits;
 
   assign flush = rst | ctu_end;
 
@@ -536,9 +546,10 @@ module mrg_sched #(
       end
     end
     end_bits = op_bits | {16{flush}};
+    mark_bits = 16'd1 << mark_late_slot[3:0];
     for (int r = 0; r < 64; r++) begin
       end_hit[r] = (op_end & op_hot[r]) | flush;
-      mark_hit[r] = op_mark & op_hot[r];
+      mark_hit[r] = mark_late_valid & (mark_late_slot[9:4] == 6'(r));
     end
   end
 
@@ -550,7 +561,7 @@ module mrg_sched #(
       logic [15:0] ended;
       set_live = (alloc_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_hit[1][r] ? alloc_bits[1] : 16'd0);
       set_pend = (alloc_pend_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_pend_hit[1][r] ? alloc_bits[1] : 16'd0) |
-                 (mark_hit[r] ? (op_bits & live_word[r]) : 16'd0);
+                 (mark_hit[r] ? (mark_bits & live_word[r]) : 16'd0);
       clear_pend = (clear_hit[0][r] ? clear_bits[0] : 16'd0) | (clear_hit[1][r] ? clear_bits[1] : 16'd0);
       ended = end_hit[r] ? end_bits : 16'd0;
       live_word[r] <= (live_word[r] | set_live) & ~ended;
@@ -2025,15 +2036,12 @@ module mrg_sched #(
       wq_valid[0] <= 1'b0;
       wq_valid[1] <= 1'b0;
       mark_request <= 1'b0;
+      mark_busy <= 1'b0;
     end else begin
-      if (mark_taken) begin
-        mark_request <= 1'b0;
-      end
-      if (wb_grant && wq_mark[0]) begin
-        mark_request <= 1'b1;
-        mark_slot <= wq_slot[0];
-      end
+      mark_request <= wb_grant & wq_mark[0];
+      mark_busy <= (wb_grant & wq_mark[0]) | mark_request;
       if (wb_grant) begin
+        mark_slot <= wq_slot[0];
         wq_valid[0] <= wq_valid[1] | wq_push;
         wq_valid[1] <= wq_valid[1] & wq_push;
         wq_slot[0] <= wq_valid[1] ? wq_slot[1] : wq_push_slot;
@@ -2062,7 +2070,7 @@ module mrg_sched #(
   logic search_idle;
 
   assign search_idle = ~rb_valid & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & ~batch_valid &
-                       ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_request & (hyp_pending == 2'b00);
+                       ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_busy & (hyp_pending == 2'b00);
 
   // The first batch of a search goes ahead of the intake requests, for the rebuild latency
   always_ff @(posedge clk) begin
