@@ -372,7 +372,8 @@ A first list read from a snapshot takes the commit count of the cycle in which i
 from the pending word, and the context is checked to be ready and not retired in that cycle. A
 streamed job takes its commit count when its job register is loaded, before its first read.
 Dispatch skips a hypothesis ended by a beat that has been accepted, also while the search for that
-beat still runs. Rebuilds have the first claim on a lane. The rebuild lane is chosen one cycle
+beat still runs. A slot taken at the edge at which a rebuild of it is issued is dropped one cycle
+later, while it waits for its descriptor bank, because its job would read the rebuild's sequence. Rebuilds have the first claim on a lane. The rebuild lane is chosen one cycle
 ahead among ready lanes, and while a search runs or a rebuild waits the dispatch pipelines leave
 that lane alone. A lane is reserved by one job at a time, from its choice until the lane takes the
 job, so it never receives two streams. At other times a dispatch choice of the rebuild lane keeps

@@ -1803,6 +1803,8 @@ module mrg_sched #(
   logic            serial_ready;
   logic            issue_valid;
   logic [9:0]      issue_slot;
+  logic            issue_late_valid;
+  logic [9:0]      issue_late_slot;
 
   assign serial_desc = result_desc[serial_index];
   assign serial_slot = {result_quarter, serial_index};
@@ -1952,6 +1954,16 @@ module mrg_sched #(
 
   assign issue_slot = rb_go ? rb_slot : pipe_issue_slot;
   assign issue_valid = rb_issue | pipe_issue;
+
+  // Keep the last issue for the bank requests chosen at its edge
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      issue_late_valid <= 1'b0;
+    end else begin
+      issue_late_valid <= issue_valid;
+    end
+    issue_late_slot <= issue_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
@@ -2564,9 +2576,12 @@ module mrg_sched #(
         b_count[h] <= b_count[h] + {1'b0, d0_go[h]} - {1'b0, b_go[h]};
         b_head[h] <= b_head[h] ^ b_go[h];
       end
+      // A choice at the edge of a rebuild issue of its slot is caught one cycle later, because the
+      // choice and the issue both end late in the cycle
       for (int e = 0; e < 2; e++) begin
         b_stage[h][e].dead <= b_stage[h][e].dead |
-                              superseded(b_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+                              superseded(b_stage[h][e].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot) |
+                              (issue_late_valid & (b_stage[h][e].slot == issue_late_slot));
         if (d0_go[h] && tail == 1'(e)) begin
           b_stage[h][e] <= d0_stage[h];
         end
@@ -2623,7 +2638,8 @@ module mrg_sched #(
       d1_stage[h] <= b_stage[h][b_head[h]];
       d2_stage[h] <= d1_stage[h];
       d1_stage[h].dead <= b_stage[h][b_head[h]].dead |
-                          superseded(b_front_slot[h], op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
+                          superseded(b_front_slot[h], op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot) |
+                          (issue_late_valid & (b_front_slot[h] == issue_late_slot));
       d2_stage[h].dead <= d1_stage[h].dead |
                           superseded(d1_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot, issue_valid, issue_slot);
     end
