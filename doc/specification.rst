@@ -497,7 +497,9 @@ and the entry takes the new commit's number, so that its list counts that commit
 descriptor is marked counts the marked rebuild's increment as well, so that its list carries the
 newer sequence whether or not the marked rebuild is issued first. A queued rebuild therefore stays
 when a marked rebuild of the same slot is issued, and a marked rebuild that was superseded in the
-dispatch pipeline does not write its descriptor.
+dispatch pipeline does not write its descriptor. A queued rebuild of an earlier commit leaves the
+queue only when no search of a box that holds its region runs, counting from the search's first
+cycle, because the search reads the slot's descriptor before the rebuild writes the new sequence.
 
 A beat that waits at the commit port will be taken, because ``cmt_valid`` holds until the
 transfer. The lists of the hypotheses that it will end are therefore killed while it waits. These

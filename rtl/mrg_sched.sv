@@ -1813,6 +1813,7 @@ module mrg_sched #(
   logic [9:0]      rq_slot [REBUILD_DEPTH];
   logic [DESC-1:0] rq_desc [REBUILD_DEPTH];
   logic [7:0]      rq_number [REBUILD_DEPTH];
+  logic            rq_older [REBUILD_DEPTH];
   logic            rq_lost [REBUILD_DEPTH];
   logic [2:0]      rq_count;
   logic [1:0]      rq_head;
@@ -1833,8 +1834,11 @@ module mrg_sched #(
   end
 
   assign rq_full = rq_count == 3'(REBUILD_DEPTH);
+  // Hold a queued rebuild of an earlier commit while a search of its region runs, from the
+  // search's first cycle on, because the search reads the descriptor before the rebuild writes it.
+  // The first cycle holds every queued rebuild of the box.
   assign rq_head_ready = (rq_count != 3'd0) & rq_valid[rq_head] & ((commit_count - rq_number[rq_head]) < 8'd128) &
-                         ~(lock_active & (rq_number[rq_head] != scan_number) & in_box(rq_slot[rq_head][9:4], lock_box));
+                         ~((search_start | (scan_active & rq_older[rq_head])) & in_box(rq_slot[rq_head][9:4], lock_box));
 
   // Dependants of the batch covered by a waiting CU beat, for the rebuild register
   logic [3:0] batch_covered;
@@ -1987,11 +1991,19 @@ module mrg_sched #(
         rq_lost[e] <= rq_lost[e] | beat_loser(rq_desc[e][19:10]);
       end
 
+      // Mark the entries of earlier commits at a search start
+      if (search_start) begin
+        for (int e = 0; e < REBUILD_DEPTH; e++) begin
+          rq_older[e] <= rq_number[e] != search_number;
+        end
+      end
+
       // Merge a dependant that is already queued
       for (int e = 0; e < REBUILD_DEPTH; e++) begin
         if (serial_queue && rq_match[e]) begin
           rq_desc[e][32:31] <= rq_desc[e][32:31] + 2'd1;
           rq_number[e] <= scan_number;
+          rq_older[e] <= search_start & (scan_number != search_number);
         end
       end
 
@@ -2001,6 +2013,7 @@ module mrg_sched #(
         rq_slot[tail] <= serial_slot;
         rq_desc[tail] <= serial_desc;
         rq_number[tail] <= scan_number;
+        rq_older[tail] <= search_start & (scan_number != search_number);
       end
     end
   end
