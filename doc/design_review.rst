@@ -4,15 +4,13 @@ Design review
 
 The plan was reviewed twice against the requirements, and the protocol models then checked the
 hypothesis protocol (rows M1 to M4). Rows L1 to L5 come from the testbench, the timing and the
-synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test
-or run that covers it. The column *covered by* names the test that covers the row, and a row is
-closed only once that test passes. The protocol models pass, and so do seven of the nine bench
-runs. test=resets and test=passthrough fail only at the instants at which a reset pin falls,
-because the testbench still expects every ready and valid output to move at clock edges alone,
-which R10's fix no longer holds for. The rebuild latency that test=rebuild and test=workload
-measure still misses its 20-cycle bound under load, so R3 and S3 stay open, and the sustained rate
-of test=workload is below its bound for the same cause (see the Alphorn-MRG specification, Status
-of the RTL).
+synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test or
+run that covers it. The column *covered by* names the test that covers the row, and a row is closed
+only once that test passes. The protocol models pass. Of the twelve bench runs, eleven pass, and
+test=lifecycle fails its two cases on ``STATUS``: a loser leaves the live count only when the
+commit's search reads its slot group, later than the few cycles after its beat that the run allows
+(see the Alphorn-MRG specification, Limitations). The rebuild latency under load and the sustained
+rate of test=workload stay below their bounds, so R3 and S3 stay open.
 
 .. list-table::
    :header-rows: 1
