@@ -76,7 +76,8 @@
       "+test=directed",
       "+test=intake",
       "+test=streams",
-      "+test=lifecycle"
+      "+test=lifecycle",
+      "+test=kill_edges"
     ]
   },
   "spec": "doc/specification.rst",

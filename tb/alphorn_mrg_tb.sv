@@ -5413,6 +5413,163 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // A CU beat of a two-beat commit covers the dependants of the previous commit while their
+  // rebuilds are being issued. The beat lands on a different rebuild for each delay, and the
+  // last beat follows 60 cycles later, so a rebuild that escapes the beat reaches the ports.
+  task automatic beat_over_rebuilds(int delay);
+    mrg_hyp w;
+    mrg_hyp covering;
+    mrg_hyp later;
+    mrg_hyp dependants[$];
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    bit ok;
+    longint beat_edge;
+    w = make_hyp(0, 8, 5, 0);
+    covering = make_hyp(0, 9, 5, 0);
+    later = make_hyp(24, 24, 2, 2);
+    for (int i = 0; i < 16; i++) begin
+      dependants.push_back(make_hyp(2 * i, 9, i % 2, 1));
+    end
+    all = dependants;
+    all.push_back(w);
+    all.push_back(covering);
+    all.push_back(later);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(40);
+
+    // Commit the row above, then cover the rebuilt row with the first beat of the next commit
+    one.push_back(w);
+    commit_cus(one);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+    while (cycle < beat_edge + delay - 1) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(covering, random_motion()), 0);
+    wait_commits();
+    note($sformatf("row beat at edge %0d, covering beat at edge %0d, %0d of %0d dependants rebuilt before it",
+                   beat_edge, last_beat_cycle, count_rebuilt(dependants), dependants.size()));
+    while (cycle < last_beat_cycle + 59) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(later, random_motion()), 1);
+    wait_commits();
+    wait_cycles(40);
+    release_all_live();
+  endtask
+
+  function automatic int count_rebuilt(mrg_hyp hs[$]);
+    int n;
+    n = 0;
+    foreach (hs[i]) begin
+      n += (hs[i].answered > 0);
+    end
+    return n;
+  endfunction
+
+  // The first beat of a two-beat commit ends its CU and fifteen losers that fill the region with
+  // it. The losers' slots stay taken until the search of the last beat, so all but the first of
+  // the requests that the bench then sends into that region still wait at the intake when the
+  // search starts. They can lose only to the last beat.
+  task automatic requests_before_last_beat(int gap);
+    mrg_hyp first;
+    mrg_hyp second;
+    mrg_hyp all[$];
+    mrg_hyp requests[$];
+    bit ok;
+    longint beat_edge;
+    first = make_hyp(8, 4, 2, 2);
+    second = make_hyp(24, 24, 2, 2);
+    all.push_back(first);
+    all.push_back(second);
+
+    // Fill the region of the first CU with losers
+    for (int i = 0; i < 15; i++) begin
+      if (i < 8) begin
+        all.push_back(make_hyp(8 + i % 4, 4 + 2 * (i / 4), 0, 1));
+      end else begin
+        all.push_back(make_hyp(8 + 2 * (i % 2), 4 + (i - 8) / 2, 1, 0));
+      end
+    end
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+    queue_commit_beat(beat_cu(first, random_motion()), 0);
+    wait_commits();
+    beat_edge = last_beat_cycle;
+
+    // Fill both intake queues with requests in the first CU
+    for (int i = 0; i < 6; i++) begin
+      requests.push_back(make_hyp(9 + i % 3, 5 + i / 3, 0, 1));
+      send_hyp(requests[i], i % 2);
+    end
+    while (!all_accepted(requests)) begin
+      @(tick_ev);
+    end
+    wait_cycles(gap);
+    queue_commit_beat(beat_cu(second, random_motion()), 1);
+    wait_commits();
+    note($sformatf("first beat at edge %0d, requests from edge %0d to %0d, last beat at edge %0d", beat_edge,
+                   requests[0].accept_cycle, requests[$].accept_cycle, last_beat_cycle));
+
+    // Expect a final list for every request
+    foreach (requests[i]) begin
+      if (requests[i].accept_cycle <= beat_edge || requests[i].accept_cycle >= last_beat_cycle) begin
+        fail($sformatf("%s: bench: %s not accepted between the beats", lifecycle_case, requests[i].describe()));
+      end
+      await_final_list(requests[i], 400, ok);
+      if (!ok) begin
+        fail($sformatf("%s: %s, accepted at edge %0d between beats at edges %0d and %0d of one commit, got %0d lists and no final list; it can lose only to beats accepted after it",
+                       lifecycle_case, requests[i].describe(), requests[i].accept_cycle, beat_edge, last_beat_cycle,
+                       requests[i].lists));
+      end
+    end
+    release_all_live();
+  endtask
+
+  task automatic test_kill_edges();
+    for (int i = 0; i < 60; i++) begin
+      plan_ctu(i % 15, i / 15);
+    end
+    col_enable = 1;
+    intra_pct = 0;
+    fork
+      watch_ended_lists();
+    join_none
+
+    lifecycle_begin("CU beat at the load of a rebuild of a covered dependant");
+    for (int delay = 4; delay < 40; delay++) begin
+      beat_over_rebuilds(delay);
+      end_ctu();
+    end
+    lifecycle_end();
+
+    lifecycle_begin("requests at the intake when the search of their commit starts");
+    for (int gap = 0; gap < 40; gap += 13) begin
+      requests_before_last_beat(gap);
+      end_ctu();
+    end
+    lifecycle_end();
+
+    foreach (lifecycle_results[i]) begin
+      note(lifecycle_results[i]);
+    end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -5453,6 +5610,7 @@ module alphorn_mrg_tb;
       "intake": test_intake();
       "streams": test_streams();
       "lifecycle": test_lifecycle();
+      "kill_edges": test_kill_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
