@@ -77,7 +77,8 @@
       "+test=intake",
       "+test=streams",
       "+test=lifecycle",
-      "+test=kill_edges"
+      "+test=kill_edges",
+      "+test=contexts"
     ]
   },
   "spec": "doc/specification.rst",

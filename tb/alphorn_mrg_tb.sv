@@ -5570,6 +5570,169 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=contexts: commits against the snapshot contexts of every lane, requests that read a
+  // touched context afterwards, and the list rate of each port
+
+  // A 4x4 CU in region r at an offset inside it
+  function automatic mrg_hyp region_cu(int r, int dx, int dy);
+    return make_hyp(4 * (r % 8) + dx, 4 * (r / 8) + dy, 0, 0);
+  endfunction
+
+  function automatic bit depends_on_any(mrg_hyp h, mrg_hyp winners[$]);
+    foreach (winners[i]) begin
+      if (h.depends_on(winners[i].x, winners[i].y, 1, 1) || h.origin_in(winners[i].x, winners[i].y, 1, 1)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every context of every lane holds a region whose lists wait behind the held ports when a 4x4 CU
+  // at the region's corner commits. A request sent after that commit reads the CU's record as its
+  // left neighbour, so its first list must show the record however its region's context was kept.
+  task automatic touched_then_read(int regions, int per_region);
+    mrg_hyp winners[$];
+    mrg_hyp waiting[$];
+    mrg_hyp probes[$];
+    mrg_hyp group[$];
+    mrg_hyp h;
+    int picked[$];
+    int offsets[8][2] = '{'{2, 2}, '{3, 2}, '{2, 3}, '{3, 3}, '{2, 0}, '{3, 0}, '{0, 2}, '{0, 3}};
+    note($sformatf("commits against %0d regions whose contexts wait behind held ports", regions));
+
+    // Pick the regions and their corner CUs
+    for (int k = 0; k < regions; k++) begin
+      picked.push_back((5 * k + urange(0, 4)) % 64);
+    end
+    picked.sort();
+    for (int k = picked.size() - 1; k > 0; k--) begin
+      if (picked[k] == picked[k - 1]) begin
+        picked.delete(k);
+      end
+    end
+    foreach (picked[k]) begin
+      winners.push_back(region_cu(picked[k], 0, 0));
+    end
+
+    // Send the corner CUs first, for their slots
+    foreach (winners[i]) begin
+      send_hyp(winners[i]);
+    end
+    wait_lists(winners, 8000, "lists of the corner CUs");
+    wait_settled();
+
+    // Fill every context with waiting work
+    lst_hold = '{1, 1};
+    foreach (picked[k]) begin
+      for (int j = 0; j < per_region; j++) begin
+        h = region_cu(picked[k], offsets[j % 8][0], offsets[j % 8][1]);
+        if (!depends_on_any(h, winners)) begin
+          waiting.push_back(h);
+          send_hyp(h);
+        end
+      end
+    end
+    while (!all_accepted(waiting)) begin
+      @(tick_ev);
+    end
+    wait_cycles(600);
+
+    // Commit the corners, four CU beats a commit
+    foreach (winners[i]) begin
+      group.push_back(winners[i]);
+      if (group.size() == 4 || i == winners.size() - 1) begin
+        commit_cus(group);
+        group.delete();
+      end
+    end
+    wait_commits();
+    wait_cycles(30);
+
+    // Read the new records through the contexts
+    foreach (picked[k]) begin
+      probes.push_back(region_cu(picked[k], 1, 0));
+      send_hyp(probes[k]);
+    end
+    while (!all_accepted(probes)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    lst_hold = '{0, 0};
+    wait_lists(probes, 8000, "lists of the requests after the commits");
+    wait_lists(waiting, 8000, "lists behind the held ports");
+    wait_settled();
+    end_ctu();
+  endtask
+
+  // Requests of 16 4x4 CUs in each of the given regions keep every lane busy, and each port must
+  // show that all of its LANES/2 lanes build lists
+  task automatic port_rates(int regions);
+    mrg_hyp all[$];
+    longint start;
+    longint stop;
+    longint lists0[2];
+    real rate[2];
+    real bound;
+    note($sformatf("list rate of each port for %0d regions of 16 requests", regions));
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < regions; k++) begin
+        all.push_back(region_cu((3 * k) % 64, i % 4, i / 4));
+        send_hyp(all[$], k % 2);
+      end
+    end
+
+    // Measure from the last request taken to the point where three quarters of the lists are out,
+    // before the last regions leave lanes idle
+    while (!all_accepted(all)) begin
+      @(tick_ev);
+    end
+    start = cycle;
+    lists0 = lists_port;
+    while (count_listed(all) < 3 * all.size() / 4) begin
+      if (cycle - start > 8000) begin
+        fail("port rate burst never completed");
+        finish_run();
+      end
+      @(tick_ev);
+    end
+    stop = cycle;
+    for (int p = 0; p < 2; p++) begin
+      rate[p] = real'(lists_port[p] - lists0[p]) / real'(stop - start);
+      figure($sformatf("port%0d_list_rate", p), $sformatf("%0.3f", rate[p]));
+    end
+    note($sformatf("%0d lists in %0d cycles: %0.3f on lst0, %0.3f on lst1",
+                   lists_port[0] + lists_port[1] - lists0[0] - lists0[1], stop - start, rate[0], rate[1]));
+
+    // A lane finishes at most one list every 8 cycles, so a port that carries more than its lanes
+    // less one can give has every one of its lanes building
+    bound = real'(lanes / 2 - 1) / 8.0;
+    for (int p = 0; p < 2; p++) begin
+      if (rate[p] <= bound) begin
+        fail($sformatf("lst%0d carried %0.3f lists a cycle, no more than the %0.3f that all but one of its lanes give",
+                       p, rate[p], bound));
+      end
+    end
+    wait_settled();
+    end_ctu();
+  endtask
+
+  task automatic test_contexts();
+    for (int i = 0; i < 60; i++) begin
+      plan_ctu(i % 15, i / 15);
+    end
+    col_enable = 1;
+    intra_pct = 0;
+    for (int k = 0; k < 3; k++) begin
+      touched_then_read(24, 6);
+    end
+    port_rates(24);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -5611,6 +5774,7 @@ module alphorn_mrg_tb;
       "streams": test_streams();
       "lifecycle": test_lifecycle();
       "kill_edges": test_kill_edges();
+      "contexts": test_contexts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
