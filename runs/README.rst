@@ -595,6 +595,30 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 38300
+   * - route-28
+     - the flow of 131c0f8 from synthesis (constraints read again on extracted wires, RTL of da07599)
+     - -28
+     - -1.31
+     - +12.0
+     - -
+     - 0
+     - 38300
+   * - route-29
+     - the flow of d2b4bd8 from synthesis, with part of the RTL's repairs (132,173 cells), see signoff-8's record
+     - -22
+     - -0.80
+     - +13.2
+     - -
+     - 0
+     - 38968
+   * - route-30
+     - the flow of 3402b9f from synthesis, every repair of the round (141,824 cells), in CI and signoff-8
+     - -83
+     - -10.71
+     - +8.2
+     - -
+     - 0
+     - 40649
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -644,3 +668,6 @@ Records
 - ``units-5.rst``: the clock checks after the useful skew, SLVT trees, skew within the port
   budgets, earlier edges for launchers and the routed block's repair (grt-36 to grt-40, route-19
   to route-25).
+- ``signoff-8.rst``: the whole sign-off run of route-30, after the RTL's repairs of
+  hypothesis ends, streams, the search and intake, and what they cost in setup (route-28 to
+  route-30).
