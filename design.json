@@ -76,9 +76,7 @@
       "+test=directed",
       "+test=intake",
       "+test=streams",
-      "+test=lifecycle",
-      "+test=kill_edges",
-      "+test=contexts"
+      "+test=lifecycle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4213,7 +4213,8 @@ module alphorn_mrg_tb;
 
   // ---------------------------------------------------------------------------
   // test=streams: rebuild and large-CU streams, CTU ends during streamed builds, a CTU that
-  // ends before its collocated set and a pic_load while lists are in flight
+  // ends before its collocated set, a pic_load while lists are in flight, losers at a rebuild's
+  // load, requests held at the intake, and commits against waiting snapshot contexts
 
   string streams_name = "";
   int streams_errors_at = 0;
@@ -4823,6 +4824,17 @@ module alphorn_mrg_tb;
     end
     if (only < 0 || only == 5) begin
       streams_pic_load();
+    end
+
+    // Losers at a rebuild's load and requests held at the intake, then commits against waiting
+    // contexts, each from a core reset
+    if (only < 0 || only == 6) begin
+      streams_reset(60);
+      kill_edges_cases();
+    end
+    if (only < 0 || only == 7) begin
+      streams_reset(60);
+      contexts_cases();
     end
     foreach (streams_results[i]) begin
       $display("streams %s", streams_results[i]);
@@ -5541,12 +5553,7 @@ module alphorn_mrg_tb;
     release_all_live();
   endtask
 
-  task automatic test_kill_edges();
-    for (int i = 0; i < 60; i++) begin
-      plan_ctu(i % 15, i / 15);
-    end
-    col_enable = 1;
-    intra_pct = 0;
+  task automatic kill_edges_cases();
     fork
       watch_ended_lists();
     join_none
@@ -5571,8 +5578,8 @@ module alphorn_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // test=contexts: commits against the snapshot contexts of every lane, requests that read a
-  // touched context afterwards, and the list rate of each port
+  // Commits against the snapshot contexts of every lane, requests that read a touched context
+  // afterwards, and the list rate of each port (run in test=streams)
 
   // A 4x4 CU in region r at an offset inside it
   function automatic mrg_hyp region_cu(int r, int dx, int dy);
@@ -5721,12 +5728,7 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
-  task automatic test_contexts();
-    for (int i = 0; i < 60; i++) begin
-      plan_ctu(i % 15, i / 15);
-    end
-    col_enable = 1;
-    intra_pct = 0;
+  task automatic contexts_cases();
     for (int k = 0; k < 3; k++) begin
       touched_then_read(24, 6);
     end
@@ -5773,8 +5775,6 @@ module alphorn_mrg_tb;
       "intake": test_intake();
       "streams": test_streams();
       "lifecycle": test_lifecycle();
-      "kill_edges": test_kill_edges();
-      "contexts": test_contexts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
