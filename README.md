@@ -16,125 +16,117 @@ takes, see the specification's Lane count). It is **not signed off**. The RTL is
 
 ![Routed layout](doc/images/layout.png)
 
-*Routed layout of run `route-26` (commit 7a20022, which later commits keep). The collocated
-store, above line and motion field stand at the west edge, the eight lane tiles in two rows in
-the middle with the sensor between tile columns 0 and 1, and the descriptor banks at the east
-edge. The pass-through pins sit at 62% of the width on the north and south edges.*
+*Routed layout of run `route-30` (commit 3402b9f). The collocated store, above line and motion
+field stand at the west edge, the eight lane tiles in two rows in the middle with the sensor
+between tile columns 0 and 1, and the descriptor banks at the east edge. The pass-through pins sit
+at 62% of the width on the north and south edges.*
 
 ## Targets and measured results
 
-Bench, mutant, coverage, synthesis, layout-flow and own-check figures come from a CI run (`bash
-.ci/run` on a clean clone) of commit 7a20022, whose RTL, bench, flow and scripts later commits
-keep. Its layout is route-26, the flow of `runs/units-5.rst` as committed. Sign-off's timing, IR drop and check figures come from
-the whole sign-off run signoff-7 on that layout (`make signoff` on a clean clone of 7d9298f,
-`runs/signoff-7.rst`); power, LVS net count, DRC windows and the sensor's drop come from
-signoff-5 (a clean clone of 33ce26a, `runs/signoff-5.rst`, layout route-13) where signoff-7's
-figures were not read.
-Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`, so every timing
-figure is an estimate.
+Commit 3402b9f holds this round's repairs of the RTL, constraints, flow and documents. Its bench,
+synthesis, layout-flow and own-check figures come from a CI trial (`bash .ci/run` on a clean
+clone, run ci-9), and its layout is route-30. Sign-off's figures come from the whole sign-off run
+signoff-8 on that layout (`make signoff` on a clean clone of 3402b9f, `runs/signoff-8.rst`). The
+later commits add three cases to test=streams (losers at a rebuild's load, requests held at the
+intake, commits against waiting snapshot contexts) and change documents and the pending list only. Memory timing rests on the estimated typical-only view of `sram_1r1w_128x64`,
+so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Lists per cycle, sustained | LANES/8 = 1 (100%) | 60% (`list_rate_pct`) | bench `test=workload` |
-| Rebuild, last commit beat to first rebuilt list | 20 cycles | 20 at the shortest (`test=rebuild`); 46 in `test=workload`, up to 74 over all runs | bench |
+| Lists per cycle, sustained | LANES/8 = 1 (100%) | 39.5% (`list_rate_pct`) with requests that follow a VVC split tree | bench `test=workload` |
+| Intake, requests per cycle with no search running | 2 | 2.00 (burst of CUs inside one region each) | bench `test=intake` |
+| Rebuild, last commit beat to the rebuilt list in the output register | 20 cycles | 20 at most when idle (`test=lifecycle`); 44 in `test=workload` and up to 90 over all runs under load | bench |
 | Pass-through, full rate and 2-cycle latency under back-pressure | pass | pass | bench `test=passthrough` |
-| Bench runs passing | every run | 9 of 9 | sign-off bench check |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off mutants check |
-| Coverage, lines and branches | 90% each | 98.8% and 97.5% | sign-off coverage check |
-| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -29.1 ps (274 endpoints, TNS -2.15 ns) on route-26; the route stage reads -19.8 ps (TNS -0.40 ns) and the flow gate -19.9 ps on route-26; sign-off read -33.9 ps on route-17 | signoff-7, CI flow gate, signoff-6 |
-| Hold at FF | 0 ps | sign-off +11.6 ps at FF, +19.3 at TT, +29.5 at SS; +10.9 ps by the flow gate | signoff-7, CI flow gate |
-| Droop alarm, sensor pin to port | 150 ps | 57.2 ps (+92.8 ps of slack) at SS | signoff-5 |
-| AXI and core trees, insertion difference | 20 ps at SS and FF | -17.0 ps at SS, +1.0 ps at FF (clk minus axi_clk, after the tree); routed route-26: -10.7 ps at SS, -0.4 ps at FF by the route stage | `make clock-insertion` in CI, route stage |
-| Cells (synthesized) | about 82,000 (sign-off's size bar 165,000) | 127,835 | CI synthesis |
-| SLVT share | 28% of cells at most | 21.3% synthesized, 21.9% placed, 22.7% after routing (the clock trees' buffers are SLVT) | `make checks` in CI |
-| Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 276.8 x 212.8 um, 1.30:1 and 56.0% | `make checks` in CI |
+| Bench runs passing | every run | 11 of 12 (test=lifecycle fails its two `STATUS` cases) | sign-off bench check |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | not measured on the committed bench (the check needs every run to pass); 27 of 30 and 15 of 20 in control logic at 0fad714 without test=lifecycle | scratch run without test=lifecycle |
+| Coverage, lines and branches | 90% each | not measured on the committed bench (as for mutants); 98.8% and 97.2% at 0fad714 without test=lifecycle | scratch run without test=lifecycle |
+| Core clock at SS, 0.63 V, 100 C | 666.667 ps | sign-off -75.0 ps (411 of 61,849 endpoints, TNS -7.55 ns) on route-30; the route stage reads -82.6 ps (TNS -10.71 ns) and the flow gate -82.4 ps on route-30, from -19.9 ps on route-26 before this round's repairs | signoff-8, CI flow gate |
+| Hold at FF | 0 ps | sign-off +8.3 ps at FF, +14.8 at TT, +25.4 at SS; +10.4 ps by the flow gate | signoff-8, CI flow gate |
+| AXI and core trees, insertion difference | 20 ps at SS and FF | -15.7 ps at SS, +3.0 ps at FF (clk minus axi_clk, after the tree); routed: -9.0 ps at SS, +2.0 ps at FF by the route stage | `make clock-insertion` in CI, route stage |
+| Cells (synthesized) | about 82,000 (sign-off's size bar 165,000) | 141,824 | CI synthesis |
+| SLVT share | 28% of cells at most | 21.5% synthesized, 21.9% placed, 25.8% after routing (the clock trees' buffers are SLVT) | `make checks` in CI |
+| Outline, 1.3:1 at 56% starting utilization | from the synthesized area | core 285.6 x 219.8 um, 1.30:1 and 56.0% | `make checks` in CI |
 | Sensor position, halo and M1-M4 blockage, no clock buffer within 5 um | as specified | pass | `make checks`, `make clock-insertion` |
 | Router DRC | 0 | 0 | flow gate in CI |
-| Scan shift through the 32 chains | every chain | pass (32 chains, longest 844 flops) | `make ci`, signoff-5 |
-| Equivalence of the routed netlist with the RTL | proved | proved | `make ci`, sign-off equiv check |
-| LVS (traced to the cells' pins) | clean | clean, no short or open among 167,448 nets | signoff-5 |
-| DRC (sign-off deck, sampled windows) | no class of error beyond a stock block's | pass (124 of 616 windows) | signoff-5 |
-| IR drop, static, per rail | 2.5% | VDD 1.71%, VSS 1.73% | signoff-7 |
-| IR drop at the sensor's supply pins | 1.5% | VDD 0.58%, VSS 0.56% | `make sensor-ir` on signoff-5 |
-| Power, test=workload at TT | none set | 183.6 mW, 118.8 mW of it in the memories and the sensor | signoff-5 |
-| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -29.1 ps; func TT +75.7 ps and FF +103.2 ps; every hold and the shift mode met | signoff-7 |
-| Gate-level simulation of the netlists | every run | pass (18 of 18) | signoff-7 |
-| Clock-domain crossings | every crossing listed with its structure | pass (15 crossings in signoff-5; 7 of 7 items in signoff-7) | signoff-5, signoff-7 |
-| Sign-off (whole run) | SIGNOFF PASS | signoff-7 (route-26): no verdict yet when these figures were written; its slack check is OPEN (setup at SS, pending) and rtl OPEN (pending), and 20 other checks passed; signoff-6 (route-17): FAIL on four clocks items that the useful skew broke; signoff-5 (route-13): OPEN, rtl, slack and goals only | signoff-7, signoff-6, signoff-5 |
+| Equivalence of the routed netlist with the RTL | proved | proved | `make ci` |
+| Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -75.0 ps; func TT +64.9 ps and FF +98.4 ps; every hold and the shift mode met | signoff-8 |
+| Gate-level simulation of the netlists | every run | 22 of 24: both netlists fail test=lifecycle's `STATUS` cases, as the RTL does | signoff-8 |
+| LVS (traced to the cells' pins), DRC (sign-off deck, 134 of 667 windows) | clean | pass, pass | signoff-8 |
+| IR drop, static, per rail | 2.5% | VDD 1.65%, VSS 1.77% | signoff-8 |
+| IR drop at the sensor's supply pins | 1.5% | VDD 0.68%, VSS 0.61% | `make sensor-ir` on signoff-8 |
+| Clock-domain crossings, equivalence, electrical, parasitics, corners, placement, macros, grid | pass | pass | signoff-8 |
+| Scan shift through the 32 chains, four-state run | every chain | pass | `make ci`, signoff-8 |
+| Sign-off (whole run) | SIGNOFF PASS | signoff-8 (route-30): no verdict yet when these figures were written; slack, rtl, bench, gatesim, coverage and mutants are OPEN (pending), 16 other checks passed, and clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record had not reported | signoff-8 |
 
 ## What is closed and what is open
 
 Closed, with the bench runs or checks that show it:
 
-- The list ports deliver no list of a hypothesis that a beat has ended (same-edge and previous-edge
-  checks at the port stage, skid registers with registered ready). All nine bench runs pass, and
-  coverage is 98.8% of lines and 97.5% of branches. CI runs the bench, coverage and mutants.
-- The ports of each domain close from the reset pin's fall, and the port gate is formed from the
-  domain's reset, so that no reset pin reaches a register but its synchronizer's first stage
-  (design review L8).
-- The pass-through relay stations, the register bank and the sensor interface.
-- The floorplan by query with its zones, pin edges, sensor keep-outs and 32 scan chains, for 8 to
-  16 lanes, and the layout flow from synthesis through detailed routing, fill, GDS and the
-  hand-off views.
-- The layout flow's closing work (`runs/units-3.rst`, `runs/units-4.rst`): repairs may choose SLVT
-  cells under a cap of 27.5%, late paths take faster thresholds after each repair, the memories'
-  write clocks take their edge two buffers after the registers, late registers whose outputs have
-  time in hand take a later edge at the tree stage (registers on port paths only within 22 ps of
-  the mean arrival, at most six pins behind a skew buffer), registers that launch late paths with
-  time in hand at their inputs take an earlier one, the trees are of SLVT buffers, and the routed
-  block is repaired on its extracted wires. The route stage's worst setup slack went from -205 ps
-  (a60ab0c) to -73 ps (route-13), -29 ps (route-17) and -20 ps (route-26), and TNS from -527 to
-  -0.40 ns.
-- The whole sign-off run signoff-5 fails no check that is not on the pending list: IR drop, LVS,
-  DRC, crossings, gate-level simulation, clocks, constraints and electrical checks pass.
-- The power grid with M7 straps at the core's edges, the four-state simulation, the scan shift
-  through all 32 chains, the insertion delays of the two clock trees and the sensor's supply drop.
+- Hypothesis ends reach every place that holds work for a slot. A loser's lists stop at its beat:
+  dispatch, the job registers, the rebuild queue and the rebuild register test each origin
+  against the commit's stored rectangles, and a slot ended by a release or by a search in
+  progress is dropped at every place, in its load cycle too (test=lifecycle, test=streams).
+- A request accepted between two beats of one commit loses only to the later beats, and a slot
+  stays exact for any number of searches, since the search copies the live bits at its start
+  (test=lifecycle). The search's walk skips regions and rows without live slots, so an idle
+  rebuild takes at most 20 cycles (test=lifecycle).
+- Rebuild streams wait for a free channel of their row, one stream at a time goes into a lane, and
+  a CTU end ends a lane's job, reads and list with the hub's streams (test=streams). Each
+  dependence advances a hypothesis' build sequence once, also when its rebuild is already queued
+  or marked, and marks are applied on a port of their own (test=streams, test=workload).
+- A CTU that ends before its collocated set is complete keeps that set, and a list never mixes two
+  picture configurations across a `pic_load` (test=streams).
+- Intake takes two requests a cycle from an idle block (test=intake).
+- The flow's gate compares each measured figure with its pending row, and `make handoff` writes
+  both modes' constraints and the sensor's GDS abstract. The route stage reads the constraints
+  again on each extraction, so that the port budgets count from the register that sign-off uses.
+- The pass-through relay stations, the register bank and the sensor interface, the floorplan by
+  query with its zones, pin edges, sensor keep-outs and 32 scan chains, and the layout flow from
+  synthesis through detailed routing, fill, GDS and the hand-off views.
 
 Open, each in `signoff/pending` or in the run records:
 
-- Setup misses the core clock at SS by 29.1 ps in sign-off on route-26's layout (signoff-7; 274
-  endpoints, TNS -2.15 ns), from 33.9 ps on route-17 (signoff-6) and 63.8 ps on route-13
-  (signoff-5). The route stage and the flow gate read -19.8 and -19.9 ps on the same layout. Nearly
-  every failing endpoint in sign-off is a port path, and the gap is the register that the port
-  budgets count from: the route stage takes it from the global routes, and sign-off's pick, on its
-  own extraction, arrives 18.9 ps later at SS (`runs/units-5.rst`). Reading the constraints again
-  on the extracted wires makes the route stage see what sign-off sees and repair against it:
-  on route-26's global routes (route-27) sign-off's slack check read -23.4 ps (101 endpoints,
-  TNS -0.80 ns). That change is not yet in the committed flow, since no CI or whole sign-off run
-  of it could be made in this round. The commit port's paths into the kill masks and the
-  rebuild's dead flag are long logic behind a budget of 40% of the period, and the walk is a loop
-  within one cycle that cannot take another register because the search must kill a dependant's
-  lists before they reach a port (the specification's Limitations).
-- The useful skew's misses of sign-off's clocks check in signoff-6 (port skew 57.8 ps, clock slew
-  78 ps) are mended in the flow: registers on port paths move only within 22 ps of the mean, and
-  no skew buffer drives more than six pins. A run of the slack and clocks checks on route-20
-  passed every clocks item (largest clock slew at TT 58.2 ps with eight pins a buffer), and
-  signoff-7's TT timing report gives 39.2 ps with six; signoff-7's clocks check had not reported
-  when these figures were written.
-- The RTL check of sign-off finds 3,805 of 26,288 registers different and cannot pair 510
-  registers of the RTL, some of them with the same name on both sides; the cause is not found.
-  The equivalence check proves the routed netlist equal to the RTL.
-- The block is about 128,000 synthesized cells against the planned 82,000 (the sign-off size bar
-  of 165,000 passes); the scheduler alone is about 40,000. It has 8 lanes and 28 memories; the
+- Setup at SS: this round's repairs grew the block from 127,864 to 141,824 synthesized cells, the
+  scheduler alone from 51,030 to 67,196, and the routed worst slack went from -19.9 ps (route-26)
+  to -82.6 ps (route-30). The worst paths run from the commit unit's search box through the live
+  word of a search's first cycle and the descriptor bank arbitration into a dispatch ring's head,
+  then through the intake's pick, the hub's channel offer and the commit port. The search's first
+  cycle cannot take a register without a 21st cycle of rebuild latency, so the next step is to
+  precompute the first region's live word from the commit queue a cycle ahead.
+- `STATUS` counts a loser until the search reads its slot group (it reached 0 38 to 52 cycles after
+  a 128x128 beat in test=lifecycle, and only after the last beat for the losers of an earlier beat), so test=lifecycle
+  fails its two `STATUS` cases. Because that run fails, sign-off's coverage and mutant checks do not
+  run on the committed bench, and gate-level simulation fails the same cases.
+- A request accepted while an earlier CU beat of its commit still waits in the commit queue can
+  lose its first list to that beat, since dispatch tests the waiting beats without the request's
+  stamp; no run has shown it. When a `pic_load` changes the picture size or TMVP while lists are in
+  flight, a job formed in the cycles around the switch can take the old neighbour availability
+  with the new slice fields.
+- Sustained throughput is 39.5% of one list a cycle with requests that follow a split tree (60%
+  with CUs inside one region alone): larger CUs and CUs that cross a region's edge are streamed,
+  one large-CU stream a row at a time, and intake waits for the dependence searches. Rebuilds under
+  load take up to 44 cycles in test=workload, 65 in test=streams and 90 in test=ports (20 allowed).
+- Eight mutants survive in a scratch run of sign-off's mutant check without test=lifecycle (commit
+  0fad714), none answered by a test. Six are those of the earlier rounds, judged equivalent or
+  timing-only by reading the RTL and not by a proof: lane 6 counted as stalled in the cycle its own
+  list is taken, the walk's visited quarters at a search start, extra descriptor bank reads in idle
+  cycles, a lane's abort left out of its fetch register's clear, the taken entry matched without
+  its sequence, and a reset value of the kill quarter. A search box's row bound left out of a
+  lane's snapshot check only moves dispatch by a cycle, since the same check is repeated before a
+  slot is taken. The search start left out of the load of the first beat that a waiting request can
+  lose to is caught by test=streams when the register starts at 0, but survives sign-off's
+  mutant run.
+- The RTL check of sign-off cannot pair many registers of the RTL and the netlist (see
+  `signoff/pending`); the equivalence check proves the routed netlist equal to the RTL.
+- The block is about 142,000 synthesized cells against the planned 82,000 (the sign-off size bar
+  of 165,000 passes); the scheduler alone is about 67,000. It has 8 lanes and 28 memories; the
   architecture's 36 memories come with 16 lanes, which would add far more cells.
-- Sustained throughput is 60% of one list a cycle, and rebuilds under load take up to 74 cycles
-  (20 allowed), because intake waits for the dependence searches. The idle rebuild uses all 20
-  cycles. Both stand as pending goals of the whole run.
-- Six mutants survive, and none is answered by a test. One changes only timing: lane 6 counted as
-  stalled in the cycle its own list is taken delays a dispatch by a cycle and changes no list. Five
-  are judged equivalent by reading the RTL and by a monitor in scratch runs of the bench, not by
-  a proof (sign-off's proof of each did not finish within its minute): the walk's visited quarters
-  at a search start (already clear), extra descriptor bank reads in idle cycles whose data no
-  consumer takes, a lane's abort left out of its fetch register's clear, the taken entry matched
-  without its sequence, and a reset value of the kill quarter, which is read only when valid. The
-  survivor of an intake write that meets a dispatch read of the same slot now has a test.
 - The sensor's paths are bounded from its output pins, which sign-off takes and the OpenSTA of
   the flow's own gate refuses as start points (two synchronizer stages unconstrained there); the
   form that OpenSTA takes breaks sign-off's limits (`runs/place-4.rst`).
 - Behind a closed port the logic still takes a transfer until the synchronized reset arrives
   (design review L7).
-- CI takes 40 to 60 minutes, above the 30 aimed at.
-- The RTL is not frozen, so the outline is not fixed.
+- CI takes about an hour, above the 30 minutes aimed at.
 
 ## Building and testing
 
@@ -149,9 +141,8 @@ It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks, t
 size through detailed routing, the project's gate on the flow's results, sign-off's early checks
 on the placed DEF, the floorplan, threshold-voltage and sensor-drop checks with their failing
 cases, the equivalence of the routed netlist with the RTL, the four-state run, the clock-insertion
-check and the scan shift through every chain. It took 61 minutes on this machine (commit 7a20022,
-beside a whole sign-off run), the function checks with mutants 12 of them and the layout flow 31;
-38 minutes for db0d9cd, before the routed block's repair, beside another sign-off run. The summary line gives the number of passed
+check and the scan shift through every chain. It took 60 minutes on this machine (commit 3402b9f,
+beside a whole sign-off run), the function checks 12 of them and the layout flow 30. The summary line gives the number of passed
 and failed steps. Other targets:
 
 | target | what it does |
