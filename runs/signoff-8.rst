@@ -53,8 +53,9 @@ run to pass; a scratch run of the two checks without test=lifecycle on 0fad714, 
 of 3402b9f, gave 98.8% of lines, 97.2% of branches, and 27 of 30 mutants caught (15 of 20 in
 control logic). The sensor's supply pins dropped 0.68% on VDD and 0.61% on VSS (``make
 sensor-ir``). Size, design, structure, grid, equivalence, crossings, placement, LVS, DRC, macros,
-power, IR, electrical, parasitics and corners passed. The clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record checks had
-not reported when this record was written, so the run's verdict is not known.
+power, IR, electrical, parasitics and corners passed. The clocks, sdc, constrained and exceptions checks passed too. The routing, levels, goals,
+faults and record checks had not reported when this record was written, so the run's verdict is
+not known.
 
 Setup
 -----

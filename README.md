@@ -56,7 +56,7 @@ so every timing figure is an estimate.
 | IR drop at the sensor's supply pins | 1.5% | VDD 0.68%, VSS 0.61% | `make sensor-ir` on signoff-8 |
 | Clock-domain crossings, equivalence, electrical, parasitics, corners, placement, macros, grid | pass | pass | signoff-8 |
 | Scan shift through the 32 chains, four-state run | every chain | pass | `make ci`, signoff-8 |
-| Sign-off (whole run) | SIGNOFF PASS | signoff-8 (route-30): no verdict yet when these figures were written; slack, rtl, bench, gatesim, coverage and mutants are OPEN (pending), 16 other checks passed, and clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record had not reported | signoff-8 |
+| Sign-off (whole run) | SIGNOFF PASS | signoff-8 (route-30): no verdict yet when these figures were written; slack, rtl, bench, gatesim, coverage and mutants are OPEN (pending), 20 other checks passed (clocks, sdc, constrained and exceptions among them), and routing, levels, goals, faults and record had not reported | signoff-8 |
 
 ## What is closed and what is open
 
