@@ -10,7 +10,7 @@ only once that test passes. The protocol models pass. Of the twelve bench runs, 
 test=lifecycle fails its two cases on ``STATUS``: a loser leaves the live count only when the
 commit's search reads its slot group, later than the few cycles after its beat that the run allows
 (see the Alphorn-MRG specification, Limitations). The rebuild latency under load and the sustained
-rate of test=workload stay below their bounds, so R3 and S3 stay open.
+rate of test=workload miss their bounds, so R3 and S3 stay open.
 
 .. list-table::
    :header-rows: 1

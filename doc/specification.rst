@@ -946,20 +946,14 @@ one lane or context, the choice among lanes at the port, and build sequences tha
 Status of the RTL
 =================
 
-The RTL is complete and is not frozen. The points below are open. Their figures come from the bench
-runs and the layout of the current RTL.
+The RTL is complete and is not frozen. The points below are open. Their figures change with each
+layout and bench run, so the README's table of targets gives them, with the run that made each.
 
-* The scheduler synthesizes to about four times its estimate (see `Lane count`_). It meets the
-  clock alone by the synthesis estimate, and after routing the block misses the 666.667 ps period
-  of ``clk`` at SS by 20 ps on the route stage's extraction and in the flow's gate (run route-26)
-  and by 29 ps in sign-off (run signoff-7), which counts the port budgets from a register that
-  arrives 19 ps later. The worst paths are the commit beat from its port into the kill masks and
-  the rebuild's dead flag, and the search start through the walk and the bank arbitration into
-  the walk's next column and the dispatch ring. The kill race in `Limitations`_ bars a further register on the search
-  path, so a shallower walk is the next change.
-* The sustained rate that the bench measures (test=workload) is 60% of one list a cycle, and
-  rebuilds under load take up to 46 cycles in test=workload (74 over all runs) against the 20
-  allowed. Both come from the intake, which
-  waits for the dependence searches. A request accepted after a commit waits until that commit's
-  search has started, and the searches run one after another.
+* The scheduler synthesizes to several times its estimate (see `Lane count`_). After routing the
+  block misses the period of ``clk`` at SS. The worst paths run from the commit unit's search box
+  through the first cycle of a search and the descriptor bank arbitration into a dispatch ring, and
+  from the intake's pick into the slot index.
+* The sustained list rate of test=workload and the rebuild latency under load miss their bounds.
+  Larger CUs and CUs that cross a region's edge are built from streams, one large-CU stream a row
+  at a time, and a rebuild under load waits for earlier searches and for a free lane.
 * The outline follows the synthesized area (see `Outline`_) and is not yet fixed.

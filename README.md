@@ -33,9 +33,9 @@ so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Lists per cycle, sustained | LANES/8 = 1 (100%) | 39.5% (`list_rate_pct`) with requests that follow a VVC split tree | bench `test=workload` |
+| Lists per cycle, sustained | LANES/8 = 1 (100%) | 39.5% (`list_rate_pct`) with requests that follow a VVC split-tree search in coding order (38% larger than 16x16 or crossing a region's edge), list ports always ready, 7 commits and 1,332 releases in the 4,000-cycle window | bench `test=workload` |
 | Intake, requests per cycle with no search running | 2 | 2.00 (burst of CUs inside one region each) | bench `test=intake` |
-| Rebuild, last commit beat to the rebuilt list in the output register | 20 cycles | 20 at most when idle (`test=lifecycle`); 44 in `test=workload` and up to 90 over all runs under load | bench |
+| Rebuild, last commit beat to the rebuilt list in the output register | 20 cycles | 20 at most when idle (`test=lifecycle`); under load 44 in `test=workload` (traffic as above), 65 in `test=streams` (large-CU and rebuild streams, CTU ends during streamed builds) and 90 in `test=ports` (list ports ready 60% and 75% of cycles, pixel and register traffic alongside) | bench |
 | Pass-through, full rate and 2-cycle latency under back-pressure | pass | pass | bench `test=passthrough` |
 | Bench runs passing | every run | 11 of 12 (test=lifecycle fails its two `STATUS` cases) | sign-off bench check |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | not measured on the committed bench (the check needs every run to pass); 27 of 30 and 15 of 20 in control logic at 0fad714 without test=lifecycle | scratch run without test=lifecycle |
@@ -102,10 +102,12 @@ Open, each in `signoff/pending` or in the run records:
   stamp; no run has shown it. When a `pic_load` changes the picture size or TMVP while lists are in
   flight, a job formed in the cycles around the switch can take the old neighbour availability
   with the new slice fields.
-- Sustained throughput is 39.5% of one list a cycle with requests that follow a split tree (60%
-  with CUs inside one region alone): larger CUs and CUs that cross a region's edge are streamed,
-  one large-CU stream a row at a time, and intake waits for the dependence searches. Rebuilds under
-  load take up to 44 cycles in test=workload, 65 in test=streams and 90 in test=ports (20 allowed).
+- Sustained throughput is 39.5% of one list a cycle in test=workload, whose requests follow a
+  split-tree search in coding order with list ports always ready and few commits (7 in the
+  measured window). Larger CUs and CUs that cross a region's edge are streamed, one large-CU stream
+  a row at a time, and intake waits for the dependence searches. Rebuilds under load take up to 44
+  cycles in test=workload, 65 in test=streams and 90 in test=ports, whose list ports are ready in
+  60% and 75% of cycles (20 allowed).
 - Eight mutants survive in a scratch run of sign-off's mutant check without test=lifecycle (commit
   0fad714), none answered by a test. Six are those of the earlier rounds, judged equivalent or
   timing-only by reading the RTL and not by a proof: lane 6 counted as stalled in the cycle its own
