@@ -8,6 +8,10 @@ proc report_stage_timing {} {
     report_tns -min
     report_checks -path_delay max -scenes ss -format end
     report_checks -path_delay min -scenes ff -format end
+    puts "crossing paths between clk and axi_clk"
+    foreach {from to} {clk axi_clk axi_clk clk} {
+        report_checks -path_delay min -scenes ff -from [get_clocks $from] -to [get_clocks $to] -format end
+    }
     foreach unit {gen_lane u_list_out u_sched u_hyp_in u_commit u_hub u_col_in u_scale u_csr u_sensor_if
                   u_relay_n u_relay_s u_rst} {
         puts "unit $unit"
