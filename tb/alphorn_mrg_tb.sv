@@ -741,6 +741,7 @@ module alphorn_mrg_tb;
     bit aborted = 0;
     logic [31:0] rdata = '0;
     logic [1:0] resp = '0;
+    longint rvalid_seen = -1;
   endclass
 
   axi_req axi_q[$];
@@ -786,6 +787,24 @@ module alphorn_mrg_tb;
     end
     data = r.rdata;
     ok = r.done;
+    if (r.done && r.resp !== 2'b00) begin
+      fail($sformatf("read of 0x%03h answered %b", addr, r.resp));
+    end
+  endtask
+
+  // Read a register and give the first edge at which the bench saw rvalid
+  task automatic axi_read_seen(logic [11:0] addr, output logic [31:0] data, output bit ok, output longint seen);
+    axi_req r;
+    r = new();
+    r.write = 0;
+    r.addr = addr;
+    axi_q.push_back(r);
+    while (!r.done && !r.aborted) begin
+      @(tick_ev);
+    end
+    data = r.rdata;
+    ok = r.done;
+    seen = r.rvalid_seen;
     if (r.done && r.resp !== 2'b00) begin
       fail($sformatf("read of 0x%03h answered %b", addr, r.resp));
     end
@@ -1069,6 +1088,11 @@ module alphorn_mrg_tb;
     end
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       ar_open = 0;
+    end
+    if (rv && axi_cur != null && r_open) begin
+      if (axi_cur.rvalid_seen < 0) begin
+        axi_cur.rvalid_seen = cycle;
+      end
     end
     if (rv && s_axi_rready) begin
       if (axi_cur == null || !r_open || ar_open) begin
@@ -3694,6 +3718,7 @@ module alphorn_mrg_tb;
       end
     end
     wait_settled();
+
     for (int s = 0; s < 5; s++) begin
       if (model.source_count[s] == 0) begin
         fail($sformatf("no list had a candidate of source %0d", s));
@@ -5263,6 +5288,121 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // Live count of the model after each edge, while a case records it
+  int live_after[longint];
+  bit live_recording = 0;
+
+  task automatic record_live();
+    while (live_recording) begin
+      live_after[cycle] = model.live.size();
+      @(tick_ev);
+    end
+  endtask
+
+  // Read STATUS until the commits are sent and the given edges have passed after the last beat.
+  // rvalid rises at the AXI edge two clk edges before the bench first sees it, and a read whose
+  // rvalid rises 6 or more cycles after an end must leave it out.
+  task automatic status_against_ends(int after_last, output int reads, output int misses);
+    logic [31:0] v;
+    bit ok;
+    longint seen;
+    longint rise;
+    int shown;
+    int most;
+    int least;
+    reads = 0;
+    misses = 0;
+    while (!commit_idle() || cycle < last_beat_cycle + after_last) begin
+      axi_read_seen(REG_STATUS, v, ok, seen);
+      if (!ok || seen < 0) begin
+        fail($sformatf("%s: STATUS read aborted", lifecycle_case));
+        continue;
+      end
+      rise = seen - 2;
+      if (!live_after.exists(rise - 6) || !live_after.exists(rise)) begin
+        continue;
+      end
+      reads++;
+      shown = int'(v[26:16]);
+      most = live_after[rise - 6];
+      least = live_after[rise];
+      if (shown > most || shown < least) begin
+        misses++;
+        if (misses <= 4) begin
+          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 6 cycles after an end leaves the hypothesis out",
+                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 6, least, rise));
+        end
+      end
+    end
+  endtask
+
+  // Commits of one to four 32x32 CUs back to back over listed 4x8 CUs, which all lose, while
+  // STATUS is read without pause
+  task automatic losers_of_back_to_back_commits();
+    mrg_hyp winners[$];
+    mrg_hyp narrow[$];
+    mrg_hyp all[$];
+    int cells[$];
+    int n;
+    int reads;
+    int misses;
+    bit ok;
+    longint first_edge;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        winners.push_back(make_hyp(8 * i, 8 * j, 3, 3));
+      end
+    end
+    for (int r = 0; r < 64; r++) begin
+      cells.delete();
+      for (int c = 0; c < 8; c++) begin
+        cells.push_back(c);
+      end
+      cells.shuffle();
+      for (int k = 0; k < 4; k++) begin
+        narrow.push_back(make_hyp(4 * (r % 8) + cells[k] % 4, 4 * (r / 8) + 2 * (cells[k] / 4), 0, 1));
+      end
+    end
+    all = winners;
+    foreach (narrow[i]) begin
+      all.push_back(narrow[i]);
+    end
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 4000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Queue every commit at once and read STATUS from before the first beat
+    winners.shuffle();
+    n = 0;
+    foreach (winners[i]) begin
+      if (n == 0) begin
+        n = urange(1, 4);
+      end
+      n--;
+      queue_commit_beat(beat_cu(winners[i], random_motion()), n == 0 || i == winners.size() - 1);
+    end
+    live_after.delete();
+    live_recording = 1;
+    fork
+      record_live();
+    join_none
+    first_edge = cycle;
+    status_against_ends(40, reads, misses);
+    live_recording = 0;
+    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d wrong",
+                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(), reads, misses));
+    if (model.live.size() != 0) begin
+      fail($sformatf("%s: bench: %0d hypotheses still live after the commits", lifecycle_case, model.live.size()));
+    end
+    wait_cycles(20);
+  endtask
+
   // Rebuild time with nothing else in the block
   task automatic idle_rebuild(mrg_hyp h, int vx, int vy, int vlw, int vlh, int phase);
     mrg_hyp v;
@@ -5426,6 +5566,13 @@ module alphorn_mrg_tb;
     request_between_beats(3, 15);
     lifecycle_end();
     end_ctu();
+
+    lifecycle_begin("STATUS through back-to-back commits over 4x8 losers");
+    for (int k = 0; k < 2; k++) begin
+      losers_of_back_to_back_commits();
+      end_ctu();
+    end
+    lifecycle_end();
 
     lifecycle_begin("idle rebuild of a 64x64 CU");
     idle_rebuilds(11, 7, 4, 4, 10, 22, 2, 1);
