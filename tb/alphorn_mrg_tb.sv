@@ -5288,6 +5288,67 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // Two CU beats of one commit wait in the commit queue behind a 32x128 CU's writes, and a request
+  // at the second beat's origin comes in behind them. Its neighbours lie outside every rectangle.
+  task automatic request_behind_queued_beat(int request_delay, int lh);
+    mrg_hyp tall;
+    mrg_hyp square;
+    mrg_hyp last;
+    mrg_hyp h;
+    mrg_hyp listed[$];
+    mrg_hyp one[$];
+    bit ok;
+    longint first_edge;
+    tall = make_hyp(0, 0, 3, 5);
+    square = make_hyp(16, 8, 3, 3);
+    last = make_hyp(24, 24, 2, 2);
+    listed.push_back(tall);
+    listed.push_back(square);
+    listed.push_back(last);
+    foreach (listed[i]) begin
+      send_hyp(listed[i]);
+    end
+    await_lists(listed, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Send the first two beats back to back, the request, and the last beat at edge 44
+    queue_commit_beat(beat_cu(tall, random_motion()), 0);
+    queue_commit_beat(beat_cu(square, random_motion()), 0);
+    while (cmt_q_data.size() > 0 || cmt_presenting) begin
+      @(tick_ev);
+    end
+    first_edge = tall.end_cycle;
+    h = make_hyp(16, 8, 3, lh);
+    while (cycle < first_edge + request_delay - 2) begin
+      @(tick_ev);
+    end
+    send_hyp(h, 0);
+    while (cycle < first_edge + 42) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(last, random_motion()), 1);
+    wait_commits();
+    note($sformatf("beats at edges %0d and %0d, %s accepted at edge %0d, last beat at edge %0d", first_edge,
+                   first_edge + 1, h.describe(), h.accept_cycle, last_beat_cycle));
+    if (square.end_cycle != first_edge + 1 || h.accept_cycle <= square.end_cycle ||
+        h.accept_cycle >= last_beat_cycle) begin
+      fail($sformatf("%s: bench: beats or request not accepted at the planned edges", lifecycle_case));
+    end
+
+    // Expect its first list
+    one.push_back(h);
+    await_lists(one, 600, ok);
+    if (!ok) begin
+      fail($sformatf("%s: %s, accepted at edge %0d after the CU beat at its origin (edge %0d) and before the commit's last beat (edge %0d), got no list in 600 cycles; a request accepted between two beats of one commit can lose only to beats accepted after it",
+                     lifecycle_case, h.describe(), h.accept_cycle, square.end_cycle, last_beat_cycle));
+    end
+    end_ctu();
+  endtask
+
   // Live count of the model after each edge, while a case records it
   int live_after[longint];
   bit live_recording = 0;
@@ -5571,6 +5632,12 @@ module alphorn_mrg_tb;
     for (int k = 0; k < 2; k++) begin
       losers_of_back_to_back_commits();
       end_ctu();
+    end
+    lifecycle_end();
+
+    lifecycle_begin("request at the origin of a CU beat waiting in the commit queue");
+    for (int k = 0; k < 6; k++) begin
+      request_behind_queued_beat(3 + (k / 2) * 3 + (k / 4), 1 + k % 2);
     end
     lifecycle_end();
 
