@@ -3628,6 +3628,41 @@ module alphorn_mrg_tb;
     wait_settled();
   endtask
 
+  // Hold one or both list ports low for long stretches while the traffic goes on
+  bit stretches_on = 0;
+
+  task automatic hold_stretches();
+    int pick;
+    while (stretches_on) begin
+      pick = urange(0, 3);
+      lst_hold = '{pick[0], pick[1]};
+      wait_cycles((pick == 0) ? urange(10, 60) : urange(40, 240));
+    end
+    lst_hold = '{0, 0};
+  endtask
+
+  // Requests, commits with releases and rebuilds while the list ports stall, so that lanes finish
+  // lists behind a full skid register and still take jobs
+  task automatic held_port_traffic(int rounds);
+    mrg_hyp hs[$];
+    stretches_on = 1;
+    fork
+      hold_stretches();
+    join_none
+    for (int r = 0; r < rounds; r++) begin
+      hs.delete();
+      send_random(urange(8, 24), 30, hs);
+      wait_cycles(urange(20, 120));
+      random_commits(urange(1, 4), urange(0, 3));
+      if (r % 12 == 11) begin
+        end_ctu();
+      end
+    end
+    stretches_on = 0;
+    wait_cycles(250);
+    wait_settled();
+  endtask
+
   task automatic test_ports();
     mrg_config c;
     mrg_hyp hs[$];
@@ -3719,6 +3754,12 @@ module alphorn_mrg_tb;
     end
     wait_settled();
 
+    // Stalled list ports under commits, releases and rebuilds
+    note("list ports held low for long stretches under commits and releases");
+    for (int k = 1; k <= 8; k++) begin
+      plan_ctu(k % 2, (k / 2) % 2);
+    end
+    held_port_traffic(48);
     for (int s = 0; s < 5; s++) begin
       if (model.source_count[s] == 0) begin
         fail($sformatf("no list had a candidate of source %0d", s));
