@@ -5402,8 +5402,9 @@ module alphorn_mrg_tb;
   endtask
 
   // Read STATUS until the commits are sent and the given edges have passed after the last beat.
-  // rvalid rises at the AXI edge two clk edges before the bench first sees it, and a read whose
-  // rvalid rises 6 or more cycles after an end must leave it out.
+  // rvalid rises at the AXI edge two clk edges before the bench first sees it. The ends here are
+  // the winners and losers of CU beats, and a read whose rvalid rises 11 or more cycles after
+  // the beat must leave them out, five cycles more than a named end takes, to find the losers.
   task automatic status_against_ends(int after_last, output int reads, output int misses);
     logic [31:0] v;
     bit ok;
@@ -5421,18 +5422,18 @@ module alphorn_mrg_tb;
         continue;
       end
       rise = seen - 2;
-      if (!live_after.exists(rise - 6) || !live_after.exists(rise)) begin
+      if (!live_after.exists(rise - 11) || !live_after.exists(rise)) begin
         continue;
       end
       reads++;
       shown = int'(v[26:16]);
-      most = live_after[rise - 6];
+      most = live_after[rise - 11];
       least = live_after[rise];
       if (shown > most || shown < least) begin
         misses++;
         if (misses <= 4) begin
-          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 6 cycles after an end leaves the hypothesis out",
-                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 6, least, rise));
+          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 11 cycles after a CU beat leaves its winner and losers out",
+                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 11, least, rise));
         end
       end
     end
