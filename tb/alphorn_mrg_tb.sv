@@ -741,6 +741,7 @@ module alphorn_mrg_tb;
     bit aborted = 0;
     logic [31:0] rdata = '0;
     logic [1:0] resp = '0;
+    longint rvalid_seen = -1;
   endclass
 
   axi_req axi_q[$];
@@ -786,6 +787,24 @@ module alphorn_mrg_tb;
     end
     data = r.rdata;
     ok = r.done;
+    if (r.done && r.resp !== 2'b00) begin
+      fail($sformatf("read of 0x%03h answered %b", addr, r.resp));
+    end
+  endtask
+
+  // Read a register and give the first edge at which the bench saw rvalid
+  task automatic axi_read_seen(logic [11:0] addr, output logic [31:0] data, output bit ok, output longint seen);
+    axi_req r;
+    r = new();
+    r.write = 0;
+    r.addr = addr;
+    axi_q.push_back(r);
+    while (!r.done && !r.aborted) begin
+      @(tick_ev);
+    end
+    data = r.rdata;
+    ok = r.done;
+    seen = r.rvalid_seen;
     if (r.done && r.resp !== 2'b00) begin
       fail($sformatf("read of 0x%03h answered %b", addr, r.resp));
     end
@@ -1069,6 +1088,11 @@ module alphorn_mrg_tb;
     end
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       ar_open = 0;
+    end
+    if (rv && axi_cur != null && r_open) begin
+      if (axi_cur.rvalid_seen < 0) begin
+        axi_cur.rvalid_seen = cycle;
+      end
     end
     if (rv && s_axi_rready) begin
       if (axi_cur == null || !r_open || ar_open) begin
@@ -3604,6 +3628,41 @@ module alphorn_mrg_tb;
     wait_settled();
   endtask
 
+  // Hold one or both list ports low for long stretches while the traffic goes on
+  bit stretches_on = 0;
+
+  task automatic hold_stretches();
+    int pick;
+    while (stretches_on) begin
+      pick = urange(0, 3);
+      lst_hold = '{pick[0], pick[1]};
+      wait_cycles((pick == 0) ? urange(10, 60) : urange(40, 240));
+    end
+    lst_hold = '{0, 0};
+  endtask
+
+  // Requests, commits with releases and rebuilds while the list ports stall, so that lanes finish
+  // lists behind a full skid register and still take jobs
+  task automatic held_port_traffic(int rounds);
+    mrg_hyp hs[$];
+    stretches_on = 1;
+    fork
+      hold_stretches();
+    join_none
+    for (int r = 0; r < rounds; r++) begin
+      hs.delete();
+      send_random(urange(8, 24), 30, hs);
+      wait_cycles(urange(20, 120));
+      random_commits(urange(1, 4), urange(0, 3));
+      if (r % 12 == 11) begin
+        end_ctu();
+      end
+    end
+    stretches_on = 0;
+    wait_cycles(250);
+    wait_settled();
+  endtask
+
   task automatic test_ports();
     mrg_config c;
     mrg_hyp hs[$];
@@ -3694,6 +3753,13 @@ module alphorn_mrg_tb;
       end
     end
     wait_settled();
+
+    // Stalled list ports under commits, releases and rebuilds
+    note("list ports held low for long stretches under commits and releases");
+    for (int k = 1; k <= 8; k++) begin
+      plan_ctu(k % 2, (k / 2) % 2);
+    end
+    held_port_traffic(48);
     for (int s = 0; s < 5; s++) begin
       if (model.source_count[s] == 0) begin
         fail($sformatf("no list had a candidate of source %0d", s));
@@ -4129,7 +4195,7 @@ module alphorn_mrg_tb;
 
   // Offer a burst of two requests per region, regions in order, and time it
   task automatic intake_burst(int large_pct, bit hold, output real requests_rate, output real lists_rate,
-                              output int requests_edges);
+                              output int requests_edges, input int count = INTAKE_BURST);
     mrg_hyp hs[$];
     mrg_hyp h;
     longint start;
@@ -4139,7 +4205,7 @@ module alphorn_mrg_tb;
     longint lists0;
     longint lists_in;
     int r;
-    for (int i = 0; i < INTAKE_BURST; i++) begin
+    for (int i = 0; i < count; i++) begin
       r = (i / 2) % 64;
       h = region_hyp(r, chance(large_pct));
       hs.push_back(h);
@@ -4158,7 +4224,7 @@ module alphorn_mrg_tb;
         finish_run();
       end
       @(tick_ev);
-      if (last_accept < 0 && hyps_accepted - accepted0 == INTAKE_BURST) begin
+      if (last_accept < 0 && hyps_accepted - accepted0 == count) begin
         last_accept = cycle;
         lst_hold = '{0, 0};
       end
@@ -4166,7 +4232,7 @@ module alphorn_mrg_tb;
     last_list = cycle;
     lists_in = lists_port[0] + lists_port[1] - lists0;
     requests_edges = int'(last_accept - start + 1);
-    requests_rate = real'(INTAKE_BURST) / real'(requests_edges);
+    requests_rate = real'(count) / real'(requests_edges);
     lists_rate = real'(lists_in) / real'(last_list - start + 1);
   endtask
 
@@ -4178,6 +4244,7 @@ module alphorn_mrg_tb;
     plan_ctu(0, 0);
     plan_ctu(1, 0);
     plan_ctu(2, 0);
+    plan_ctu(0, 1);
     col_enable = 1;
 
     // Case A: held list ports, CUs inside one region each
@@ -4207,6 +4274,27 @@ module alphorn_mrg_tb;
     intake_burst(50, 0, requests_rate, lists_rate, edges);
     note($sformatf("case B: %0d requests accepted in %0d cycles, %0.2f requests a cycle, %0.2f lists a cycle",
                    INTAKE_BURST, edges, requests_rate, lists_rate));
+    wait_settled();
+    end_ctu();
+
+    // Case C: fifteen requests a region, random shapes, ready list ports
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    note($sformatf("case C: %0d requests of random shapes, two a region in order, list ports ready",
+                   2 * INTAKE_BURST));
+    intake_burst(50, 0, requests_rate, lists_rate, edges, 2 * INTAKE_BURST);
+    note($sformatf("case C: %0d requests accepted in %0d cycles, %0.2f requests a cycle, %0.2f lists a cycle",
+                   2 * INTAKE_BURST, edges, requests_rate, lists_rate));
+    figure("intake_requests_per_cycle", $sformatf("%0.3f", requests_rate));
+
+    // Two a cycle takes 480 edges, and 1.9 leaves 25 for the first picks and the registered ready.
+    // The shape of a request decides the path of its list, not its slot or descriptor write.
+    if (requests_rate < 1.9) begin
+      fail($sformatf("case C: intake took %0.2f requests a cycle over %0d requests of random shapes with no search running, under the 1.9 that two a cycle allows",
+                     requests_rate, 2 * INTAKE_BURST));
+    end
     wait_settled();
     end_ctu();
   endtask
@@ -5241,6 +5329,183 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // Two CU beats of one commit wait in the commit queue behind a 32x128 CU's writes, and a request
+  // at the second beat's origin comes in behind them. Its neighbours lie outside every rectangle.
+  task automatic request_behind_queued_beat(int request_delay, int lh);
+    mrg_hyp tall;
+    mrg_hyp square;
+    mrg_hyp last;
+    mrg_hyp h;
+    mrg_hyp listed[$];
+    mrg_hyp one[$];
+    bit ok;
+    longint first_edge;
+    tall = make_hyp(0, 0, 3, 5);
+    square = make_hyp(16, 8, 3, 3);
+    last = make_hyp(24, 24, 2, 2);
+    listed.push_back(tall);
+    listed.push_back(square);
+    listed.push_back(last);
+    foreach (listed[i]) begin
+      send_hyp(listed[i]);
+    end
+    await_lists(listed, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Send the first two beats back to back, the request, and the last beat at edge 44
+    queue_commit_beat(beat_cu(tall, random_motion()), 0);
+    queue_commit_beat(beat_cu(square, random_motion()), 0);
+    while (cmt_q_data.size() > 0 || cmt_presenting) begin
+      @(tick_ev);
+    end
+    first_edge = tall.end_cycle;
+    h = make_hyp(16, 8, 3, lh);
+    while (cycle < first_edge + request_delay - 2) begin
+      @(tick_ev);
+    end
+    send_hyp(h, 0);
+    while (cycle < first_edge + 42) begin
+      @(tick_ev);
+    end
+    queue_commit_beat(beat_cu(last, random_motion()), 1);
+    wait_commits();
+    note($sformatf("beats at edges %0d and %0d, %s accepted at edge %0d, last beat at edge %0d", first_edge,
+                   first_edge + 1, h.describe(), h.accept_cycle, last_beat_cycle));
+    if (square.end_cycle != first_edge + 1 || h.accept_cycle <= square.end_cycle ||
+        h.accept_cycle >= last_beat_cycle) begin
+      fail($sformatf("%s: bench: beats or request not accepted at the planned edges", lifecycle_case));
+    end
+
+    // Expect its first list
+    one.push_back(h);
+    await_lists(one, 600, ok);
+    if (!ok) begin
+      fail($sformatf("%s: %s, accepted at edge %0d after the CU beat at its origin (edge %0d) and before the commit's last beat (edge %0d), got no list in 600 cycles; a request accepted between two beats of one commit can lose only to beats accepted after it",
+                     lifecycle_case, h.describe(), h.accept_cycle, square.end_cycle, last_beat_cycle));
+    end
+    end_ctu();
+  endtask
+
+  // Live count of the model after each edge, while a case records it
+  int live_after[longint];
+  bit live_recording = 0;
+
+  task automatic record_live();
+    while (live_recording) begin
+      live_after[cycle] = model.live.size();
+      @(tick_ev);
+    end
+  endtask
+
+  // Read STATUS until the commits are sent and the given edges have passed after the last beat.
+  // rvalid rises at the AXI edge two clk edges before the bench first sees it. The ends here are
+  // the winners and losers of CU beats, and a read whose rvalid rises 11 or more cycles after
+  // the beat must leave them out, five cycles more than a named end takes, to find the losers.
+  task automatic status_against_ends(int after_last, output int reads, output int misses);
+    logic [31:0] v;
+    bit ok;
+    longint seen;
+    longint rise;
+    int shown;
+    int most;
+    int least;
+    reads = 0;
+    misses = 0;
+    while (!commit_idle() || cycle < last_beat_cycle + after_last) begin
+      axi_read_seen(REG_STATUS, v, ok, seen);
+      if (!ok || seen < 0) begin
+        fail($sformatf("%s: STATUS read aborted", lifecycle_case));
+        continue;
+      end
+      rise = seen - 2;
+      if (!live_after.exists(rise - 11) || !live_after.exists(rise)) begin
+        continue;
+      end
+      reads++;
+      shown = int'(v[26:16]);
+      most = live_after[rise - 11];
+      least = live_after[rise];
+      if (shown > most || shown < least) begin
+        misses++;
+        if (misses <= 4) begin
+          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 11 cycles after a CU beat leaves its winner and losers out",
+                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 11, least, rise));
+        end
+      end
+    end
+  endtask
+
+  // Commits of one to four 32x32 CUs back to back over listed 4x8 CUs, which all lose, while
+  // STATUS is read without pause
+  task automatic losers_of_back_to_back_commits();
+    mrg_hyp winners[$];
+    mrg_hyp narrow[$];
+    mrg_hyp all[$];
+    int cells[$];
+    int n;
+    int reads;
+    int misses;
+    bit ok;
+    longint first_edge;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        winners.push_back(make_hyp(8 * i, 8 * j, 3, 3));
+      end
+    end
+    for (int r = 0; r < 64; r++) begin
+      cells.delete();
+      for (int c = 0; c < 8; c++) begin
+        cells.push_back(c);
+      end
+      cells.shuffle();
+      for (int k = 0; k < 4; k++) begin
+        narrow.push_back(make_hyp(4 * (r % 8) + cells[k] % 4, 4 * (r / 8) + 2 * (cells[k] / 4), 0, 1));
+      end
+    end
+    all = winners;
+    foreach (narrow[i]) begin
+      all.push_back(narrow[i]);
+    end
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 4000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Queue every commit at once and read STATUS from before the first beat
+    winners.shuffle();
+    n = 0;
+    foreach (winners[i]) begin
+      if (n == 0) begin
+        n = urange(1, 4);
+      end
+      n--;
+      queue_commit_beat(beat_cu(winners[i], random_motion()), n == 0 || i == winners.size() - 1);
+    end
+    live_after.delete();
+    live_recording = 1;
+    fork
+      record_live();
+    join_none
+    first_edge = cycle;
+    status_against_ends(40, reads, misses);
+    live_recording = 0;
+    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d wrong",
+                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(), reads, misses));
+    if (model.live.size() != 0) begin
+      fail($sformatf("%s: bench: %0d hypotheses still live after the commits", lifecycle_case, model.live.size()));
+    end
+    wait_cycles(20);
+  endtask
+
   // Rebuild time with nothing else in the block
   task automatic idle_rebuild(mrg_hyp h, int vx, int vy, int vlw, int vlh, int phase);
     mrg_hyp v;
@@ -5404,6 +5669,19 @@ module alphorn_mrg_tb;
     request_between_beats(3, 15);
     lifecycle_end();
     end_ctu();
+
+    lifecycle_begin("STATUS through back-to-back commits over 4x8 losers");
+    for (int k = 0; k < 2; k++) begin
+      losers_of_back_to_back_commits();
+      end_ctu();
+    end
+    lifecycle_end();
+
+    lifecycle_begin("request at the origin of a CU beat waiting in the commit queue");
+    for (int k = 0; k < 6; k++) begin
+      request_behind_queued_beat(3 + (k / 2) * 3 + (k / 4), 1 + k % 2);
+    end
+    lifecycle_end();
 
     lifecycle_begin("idle rebuild of a 64x64 CU");
     idle_rebuilds(11, 7, 4, 4, 10, 22, 2, 1);
