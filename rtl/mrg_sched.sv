@@ -671,6 +671,8 @@ module mrg_sched #(
   logic [3:0]       cam_take_lane [2];
   logic [CAM-1:0]   cam_take_entry [2];
   logic [CAM-1:0]   taken_entry [2];
+  logic [CAM-1:0]   entry_stays;
+  logic [LANES-1:0] lane_full;
 
   // Kill events, from flops; a kill of slot s takes every list of s in the lanes
   logic             lk_valid [2];
@@ -696,6 +698,17 @@ module mrg_sched #(
         taken_entry[p][e] = (e / LANES == p) & taken_valid[p] & entry_valid[e] &
                             (entry_slot[e] == taken_slot[10*p +: 10]) & (entry_seq[e] == taken_seq[2*p +: 2]);
       end
+    end
+    // Keep a lane with both entries in use after this edge out of every choice. Entries are set only
+    // by takes, and a lane is chosen only after its last take shows in the flags, so it still has a
+    // free entry when it takes the chosen job.
+    for (int e = 0; e < CAM; e++) begin
+      entry_stays[e] = entry_valid[e] & ~kill_all & ~taken_entry[0][e] & ~taken_entry[1][e] &
+                       ~(kill_valid[0] & (entry_slot[e] == kill_slot[9:0])) &
+                       ~(kill_valid[1] & (entry_slot[e] == kill_slot[19:10]));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_full[l] = entry_stays[2*l] & entry_stays[2*l + 1];
     end
     verify_busy = 2'b00;
     for (int k = 0; k < 2; k++) begin
@@ -2360,7 +2373,7 @@ module mrg_sched #(
         eligible[l] = 1'b0;
         if (l < LANES) begin
           eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
-                        rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
+                        ~lane_full[l] & rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
                         ~(rb_valid & (rb_lane[3:2] == 2'(l/4)));
         end
       end
@@ -2445,8 +2458,10 @@ module mrg_sched #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_snap_ok[l] <= ~rst & ~lane_stalled[l] & work[l] & ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
-      lane_stream_ok[l] <= ~rst & ~lane_stalled[l] & ~work[l] & job_ready[l] & ~lane_streaming[l] & large_room_row[l/4];
+      lane_snap_ok[l] <= ~rst & ~lane_stalled[l] & ~lane_full[l] & work[l] &
+                         ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
+      lane_stream_ok[l] <= ~rst & ~lane_stalled[l] & ~lane_full[l] & ~work[l] & job_ready[l] & ~lane_streaming[l] &
+                           large_room_row[l/4];
     end
   end
 
