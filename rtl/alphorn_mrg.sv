@@ -282,6 +282,7 @@ module alphorn_mrg #(
   logic [15:0]    take_rect;
   logic [1:0]     wait_valid;
   logic [31:0]    wait_rect;
+  logic [19:0]    wait_serial;
   logic           search_start;
   logic           search_skip;
   logic [7:0]     search_number;
@@ -336,6 +337,7 @@ module alphorn_mrg #(
     .take_rect      (take_rect),
     .wait_valid     (wait_valid),
     .wait_rect      (wait_rect),
+    .wait_serial    (wait_serial),
     .search_start   (search_start),
     .search_skip    (search_skip),
     .search_number  (search_number),
@@ -516,6 +518,7 @@ module alphorn_mrg #(
     .take_rect               (take_rect),
     .wait_valid              (wait_valid),
     .wait_rect               (wait_rect),
+    .wait_serial             (wait_serial),
     .search_start            (search_start),
     .search_skip             (search_skip),
     .search_number           (search_number),

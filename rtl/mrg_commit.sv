@@ -20,6 +20,7 @@ module mrg_commit (
   output logic [15:0]    take_rect,
   output logic [1:0]     wait_valid,
   output logic [31:0]    wait_rect,
+  output logic [19:0]    wait_serial,
   output logic           end_valid,
   output logic [9:0]     end_slot,
   output logic           ctu_end,
@@ -329,6 +330,7 @@ module mrg_commit (
   assign wait_valid[0] = (queue_count != 2'd0) & (state == STATE_IDLE) & (head_kind == KIND_CU);
   assign wait_valid[1] = (queue_count == 2'd2) & (queue_data[1][1:0] == KIND_CU);
   assign wait_rect = {queue_data[1][17:2], queue_data[0][17:2]};
+  assign wait_serial = {queue_serial[1], queue_serial[0]};
 
   // Write plan: lines along the longer side, up to eight records of a line per cycle, at least two cycles
   assign by_rows = queue_plan[0][0];

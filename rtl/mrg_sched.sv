@@ -24,6 +24,7 @@ module mrg_sched #(
   input  logic [15:0]                take_rect,
   input  logic [1:0]                 wait_valid,
   input  logic [31:0]                wait_rect,
+  input  logic [19:0]                wait_serial,
   input  logic                       search_start,
   input  logic                       search_skip,
   input  logic [7:0]                 search_number,
@@ -278,6 +279,22 @@ module mrg_sched #(
       end
     end
     return hit;
+  endfunction
+
+  // Waiting CU beats that a request can lose to, those numbered at or above its stamp. A request
+  // accepted at the same edge as a beat has a stamp above that beat's number, and a descriptor
+  // without a valid stamp is older than every waiting beat.
+  function automatic logic [1:0] beats_after(
+    input logic [10:0] stamp,
+    input logic [19:0] serials
+  );
+    logic [1:0] after;
+    for (int r = 0; r < 2; r++) begin
+      logic [9:0] delta;
+      delta = stamp[9:0] - serials[10*r +: 10];
+      after[r] = ~stamp[10] | delta[9] | (delta == 10'd0);
+    end
+    return after;
   endfunction
 
   // Origin of a slot covered by a CU beat of the commit in progress whose search has not ended
@@ -2741,7 +2758,8 @@ module mrg_sched #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       // The rebuild issue of this very job does not count against it
-      form_dead[h] = form_stage[h].dead | covered(form_desc[h][19:10], wait_valid, wait_rect) |
+      form_dead[h] = form_stage[h].dead |
+                     covered(form_desc[h][19:10], wait_valid & beats_after(aq_stamp[h][0], wait_serial), wait_rect) |
                      stored(form_desc[h][19:10], aq_stamp[h][0], rect_base, rect_live, rect_store) |
                      superseded(form_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot,
                                 issue_valid & ~(pipe_issue & large_claim[h]), issue_slot);
