@@ -24,6 +24,7 @@ module mrg_sched #(
   input  logic [15:0]                take_rect,
   input  logic [1:0]                 wait_valid,
   input  logic [31:0]                wait_rect,
+  input  logic [19:0]                wait_serial,
   input  logic                       search_start,
   input  logic                       search_skip,
   input  logic [7:0]                 search_number,
@@ -278,6 +279,22 @@ module mrg_sched #(
       end
     end
     return hit;
+  endfunction
+
+  // Waiting CU beats that a request can lose to, those numbered at or above its stamp. A request
+  // accepted at the same edge as a beat has a stamp above that beat's number, and a descriptor
+  // without a valid stamp is older than every waiting beat.
+  function automatic logic [1:0] beats_after(
+    input logic [10:0] stamp,
+    input logic [19:0] serials
+  );
+    logic [1:0] after;
+    for (int r = 0; r < 2; r++) begin
+      logic [9:0] delta;
+      delta = stamp[9:0] - serials[10*r +: 10];
+      after[r] = ~stamp[10] | delta[9] | (delta == 10'd0);
+    end
+    return after;
   endfunction
 
   // Origin of a slot covered by a CU beat of the commit in progress whose search has not ended
@@ -671,6 +688,8 @@ module mrg_sched #(
   logic [3:0]       cam_take_lane [2];
   logic [CAM-1:0]   cam_take_entry [2];
   logic [CAM-1:0]   taken_entry [2];
+  logic [CAM-1:0]   entry_stays;
+  logic [LANES-1:0] lane_full;
 
   // Kill events, from flops; a kill of slot s takes every list of s in the lanes
   logic             lk_valid [2];
@@ -696,6 +715,17 @@ module mrg_sched #(
         taken_entry[p][e] = (e / LANES == p) & taken_valid[p] & entry_valid[e] &
                             (entry_slot[e] == taken_slot[10*p +: 10]) & (entry_seq[e] == taken_seq[2*p +: 2]);
       end
+    end
+    // Keep a lane with both entries in use after this edge out of every choice. Entries are set only
+    // by takes, and a lane is chosen only after its last take shows in the flags, so it still has a
+    // free entry when it takes the chosen job.
+    for (int e = 0; e < CAM; e++) begin
+      entry_stays[e] = entry_valid[e] & ~kill_all & ~taken_entry[0][e] & ~taken_entry[1][e] &
+                       ~(kill_valid[0] & (entry_slot[e] == kill_slot[9:0])) &
+                       ~(kill_valid[1] & (entry_slot[e] == kill_slot[19:10]));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_full[l] = entry_stays[2*l] & entry_stays[2*l + 1];
     end
     verify_busy = 2'b00;
     for (int k = 0; k < 2; k++) begin
@@ -2360,7 +2390,7 @@ module mrg_sched #(
         eligible[l] = 1'b0;
         if (l < LANES) begin
           eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
-                        rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
+                        ~lane_full[l] & rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
                         ~(rb_valid & (rb_lane[3:2] == 2'(l/4)));
         end
       end
@@ -2445,8 +2475,10 @@ module mrg_sched #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_snap_ok[l] <= ~rst & ~lane_stalled[l] & work[l] & ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
-      lane_stream_ok[l] <= ~rst & ~lane_stalled[l] & ~work[l] & job_ready[l] & ~lane_streaming[l] & large_room_row[l/4];
+      lane_snap_ok[l] <= ~rst & ~lane_stalled[l] & ~lane_full[l] & work[l] &
+                         ~(lock_active & in_box(ctx_region[l][active[l]], lock_box));
+      lane_stream_ok[l] <= ~rst & ~lane_stalled[l] & ~lane_full[l] & ~work[l] & job_ready[l] & ~lane_streaming[l] &
+                           large_room_row[l/4];
     end
   end
 
@@ -2726,7 +2758,8 @@ module mrg_sched #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       // The rebuild issue of this very job does not count against it
-      form_dead[h] = form_stage[h].dead | covered(form_desc[h][19:10], wait_valid, wait_rect) |
+      form_dead[h] = form_stage[h].dead |
+                     covered(form_desc[h][19:10], wait_valid & beats_after(aq_stamp[h][0], wait_serial), wait_rect) |
                      stored(form_desc[h][19:10], aq_stamp[h][0], rect_base, rect_live, rect_store) |
                      superseded(form_stage[h].slot, op_end, op_quarter, op_mask, kill_valid, kill_slot,
                                 issue_valid & ~(pipe_issue & large_claim[h]), issue_slot);
