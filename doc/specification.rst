@@ -275,10 +275,11 @@ registers              ``mrg_csr``        1,900     AXI4-Lite slave, configurati
 sensor interface       ``mrg_sensor_if``  150       code capture, trim and enable, droop buffers
 =====================  =================  ========  =============================================
 
-Lanes 0 to ``LANES``/2 - 1 feed ``lst0``, the others ``lst1``. The slot table holds four 16-bit
-words per region, 4,096 flops in all: live bits, dispatch-pending bits, the bits of the slots that
-the running search judges, and the bits of slots whose descriptor limits their losses to the later
-beats of a commit (see `Commits and the search`_). The build
+Lanes 0 to ``LANES``/2 - 1 feed ``lst0``, the others ``lst1``. The slot table holds five 16-bit
+words per region, 5,120 flops in all: live bits, dispatch-pending bits, the bits of large CUs that
+wait for their stream, the bits of the slots that the running search judges, and the bits of slots
+whose descriptor limits their losses to the later beats of a commit (see `Commits and the
+search`_). The build
 sequence and the rebuild mark of a slot are kept in its descriptor. The lists in flight are tracked
 per lane in two entries, one for the job that the lane reads and one for the list that it holds,
 each with the slot, the build sequence and the CU origin. A lane takes a job only while it holds at
@@ -364,9 +365,13 @@ pending word of the lane's region is read, the lowest pending slot whose descrip
 written is taken, its pending bit is cleared and the lane is reserved. The slot then waits in a
 two-place queue for its descriptor bank, is read in two cycles, and waits in a four-place arrival
 queue until its job is formed and loaded into the half's job register. A bank read is requested
-only when the arrival queue has a place for it. Large CUs go the same way from the large queue to a
-lane that has no snapshot work, and their stream starts only when the lane can take the job in the
-next cycle.
+only when the arrival queue has a place for it. Large CUs go the same way to a lane that has no
+snapshot work, and their stream starts only when the lane can take the job in the next cycle. They
+wait in the slot table, not in the intake, so a large CU never holds up the requests behind it. A
+scan takes the regions with waiting large CUs in turn and moves the lowest such slot of one region
+a cycle into the two-place large queue, from which the dispatch pipelines take them. Large lists
+therefore come at the rate of the streams, one per row at a time, while intake goes on at two
+requests per cycle.
 
 A first list read from a snapshot takes the commit count of the cycle in which its slot is taken
 from the pending word, and the context is checked to be ready and not retired in that cycle. A

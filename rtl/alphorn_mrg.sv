@@ -379,7 +379,6 @@ module alphorn_mrg #(
   logic [31:0]  query_live;
   logic [19:0]  verify_slot;
   logic [1:0]   verify_busy;
-  logic         large_room;
   logic [1:0]   alloc_valid;
   logic [19:0]  alloc_slot;
   logic [1:0]   alloc_pend;
@@ -419,7 +418,6 @@ module alphorn_mrg #(
     .query_live     (query_live),
     .verify_slot    (verify_slot),
     .verify_busy    (verify_busy),
-    .large_room     (large_room),
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
     .alloc_pend     (alloc_pend),
@@ -540,7 +538,6 @@ module alphorn_mrg #(
     .query_live              (query_live),
     .verify_slot             (verify_slot),
     .verify_busy             (verify_busy),
-    .large_room              (large_room),
     .alloc_valid             (alloc_valid),
     .alloc_slot              (alloc_slot),
     .alloc_pend              (alloc_pend),

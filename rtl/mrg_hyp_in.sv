@@ -27,7 +27,6 @@ module mrg_hyp_in (
   input  logic [31:0]    query_live,
   output logic [19:0]    verify_slot,
   input  logic [1:0]     verify_busy,
-  input  logic           large_room,
   output logic [1:0]     alloc_valid,
   output logic [19:0]    alloc_slot,
   output logic [1:0]     alloc_pend,
@@ -191,8 +190,7 @@ module mrg_hyp_in (
 
     // Requests of the next CTU wait for the flush; those after a commit wait for its search
     assign head_allowed[p] = (entry_count[p] != 2'd0) & ~head_frozen[p] & ~entry_loser[p][0] &
-                             (entry_ctu[p][0] == ctu_flushed) & (entry_commit[p][0] == searches_started) &
-                             (~head_large[p] | large_room);
+                             (entry_ctu[p][0] == ctu_flushed) & (entry_commit[p][0] == searches_started);
 
     assign bank_free[p] = ~place_valid[pick_bank[p]];
     assign slot_failed[p] = verify_busy[p] | ~bank_free[p] | slot_clash[p];

@@ -48,7 +48,6 @@ module mrg_sched #(
   output logic [31:0]                query_live,
   input  logic [19:0]                verify_slot,
   output logic [1:0]                 verify_busy,
-  output logic                       large_room,
   input  logic [1:0]                 alloc_valid,
   input  logic [19:0]                alloc_slot,
   input  logic [1:0]                 alloc_pend,
@@ -98,7 +97,6 @@ module mrg_sched #(
   localparam int HALF = LANES / 2;
   localparam int CAM = 2 * LANES;
   localparam int REBUILD_DEPTH = 4;
-  localparam int LARGE_DEPTH = 8;
   localparam int LOSER_DEPTH = 4;
   localparam int HOLD_DEPTH = 3;
   localparam int ARRIVE_DEPTH = 4;
@@ -2427,12 +2425,9 @@ module mrg_sched #(
   // Streamed job of a half offered to the hub in this cycle
   logic        large_claim [2];
 
-  // Large queue and the half allowed to take shared work in this cycle
-  logic        lq_valid [LARGE_DEPTH];
+  // Large queue's front place and the half allowed to take shared work in this cycle
   logic [9:0]  lq_front_slot;
   logic        lq_front_valid;
-  logic [9:0]  lq_slot [LARGE_DEPTH];
-  logic [3:0]  lq_count;
   logic        lq_pop;
   logic        lq_head_buffered;
   logic        shared_turn;
@@ -2555,7 +2550,7 @@ module mrg_sched #(
               !(lock_active && in_box(snap_region, lock_box))) begin
             d0_valid[h] = 1'b1;
           end
-        end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_front_valid && !lq_head_buffered &&
+        end else if (shared_turn == 1'(h) && lq_front_valid && !lq_head_buffered &&
                      !ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &&
                      !lane_streaming[choice_lane] && job_ready[choice_lane] &&
                      !(lock_active && in_box(lq_front_slot[9:4], lock_box))) begin
@@ -2629,7 +2624,7 @@ module mrg_sched #(
     end
   end
 
-  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 4'd0) & ~lq_front_valid);
+  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2902,64 +2897,135 @@ module mrg_sched #(
   assign rebuild_stream_lane = rb_lane;
   assign rebuild_stream_geometry = {rb_desc[25:20], rb_desc[19:15], rb_desc[14:10]};
 
-  // Large queue: a ring, with a copy of its head entry in registers of its own, so that the
-  // dispatch choice reads the head without a select and a pop moves only the copy
-  logic [LARGE_DEPTH-1:0] lq_stay;
-  logic [2:0]             lq_head;
-  logic [2:0]             lq_second;
-  logic                   lq_front_stay;
+  // Large CUs waiting for their stream, one bit per slot, set at allocation. A scan moves one a
+  // cycle into a two-place queue, so that the intake never waits for the streams.
+  logic [15:0] large_word [64];
+  logic [63:0] any_large;
+  logic [5:0]  large_start;
+  logic [5:0]  large_pick;
+  logic        large_pick_found;
+  logic        large_scan_valid;
+  logic [5:0]  large_scan_region;
+  logic        large_move;
+  logic [9:0]  large_move_slot;
+  logic        large_take;
+  logic [9:0]  large_take_slot;
 
-  always_comb begin
-    for (int e = 0; e < LARGE_DEPTH; e++) begin
-      lq_stay[e] = lq_valid[e] & ~ends_slot(lq_slot[e], op_end, op_quarter, op_mask) &
-                   ~(issue_valid & (lq_slot[e] == issue_slot));
+  // Take one slot a cycle off the table: a move, or the slot of the last cycle's rebuild issue
+  assign large_take = issue_late_valid | large_move;
+  assign large_take_slot = issue_late_valid ? issue_late_slot : large_move_slot;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      logic [15:0] set_large;
+      logic [15:0] take_large;
+      logic [15:0] ended;
+      set_large = ((alloc_hit[0][r] & alloc_large[0]) ? alloc_bits[0] : 16'd0) |
+                  ((alloc_hit[1][r] & alloc_large[1]) ? alloc_bits[1] : 16'd0);
+      take_large = (large_take && large_take_slot[9:4] == 6'(r)) ? (16'd1 << large_take_slot[3:0]) : 16'd0;
+      ended = end_hit[r] ? end_bits : 16'd0;
+      large_word[r] <= ((large_word[r] & ~take_large) | set_large) & ~ended;
     end
-    lq_second = lq_head + 3'd1;
-    lq_front_stay = lq_front_valid & ~ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &
-                    ~(issue_valid & (lq_front_slot == issue_slot));
+  end
+
+  // Pick a region with waiting large CUs, in turn from the one after the last pick
+  always_comb begin
+    logic [63:0] later;
+    logic        later_found;
+    logic [5:0]  later_pick;
+    for (int r = 0; r < 64; r++) begin
+      any_large[r] = |large_word[r];
+    end
+    later = any_large & ~((64'd1 << large_start) - 64'd1);
+    later_found = 1'b0;
+    later_pick = 6'd0;
+    large_pick_found = 1'b0;
+    large_pick = 6'd0;
+    for (int g = 63; g >= 0; g--) begin
+      if (later[g]) begin
+        later_found = 1'b1;
+        later_pick = 6'(g);
+      end
+      if (any_large[g]) begin
+        large_pick_found = 1'b1;
+        large_pick = 6'(g);
+      end
+    end
+    if (later_found) begin
+      large_pick = later_pick;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      lq_count <= 4'd0;
-      lq_head <= 3'd0;
-      lq_front_valid <= 1'b0;
-      large_room <= 1'b0;
-      for (int e = 0; e < LARGE_DEPTH; e++) begin
-        lq_valid[e] <= 1'b0;
-      end
+      large_scan_valid <= 1'b0;
+      large_start <= 6'd0;
     end else begin
-      logic [3:0] count;
-      logic [2:0] tail;
-      logic       first_new;
-      count = lq_count - {3'd0, lq_pop};
-      tail = lq_head + lq_count[2:0];
-      for (int e = 0; e < LARGE_DEPTH; e++) begin
-        lq_valid[e] <= lq_stay[e] & ~(lq_pop & (lq_head == 3'(e)));
+      large_scan_valid <= large_pick_found;
+      if (large_pick_found) begin
+        large_start <= large_pick + 6'd1;
       end
-      if (lq_pop) begin
-        lq_head <= lq_second;
-        lq_front_slot <= lq_slot[lq_second];
-        lq_front_valid <= lq_stay[lq_second] & (count != 4'd0);
-      end else begin
-        lq_front_valid <= lq_front_stay & (count != 4'd0);
+    end
+    large_scan_region <= large_pick;
+  end
+
+  // Move the lowest waiting slot of the region picked in the last cycle, skipping the slots that
+  // the slot operation ends now. The move waits while the back place is taken, and while the
+  // take port clears a rebuilt slot.
+  logic lq_back_valid;
+  logic [9:0] lq_back_slot;
+
+  always_comb begin
+    logic [15:0] word;
+    logic        found;
+    logic [3:0]  index;
+    word = large_word[large_scan_region];
+    if (op_end && op_quarter[7:2] == large_scan_region) begin
+      word = word & ~op_bits;
+    end
+    found = 1'b0;
+    index = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (word[i]) begin
+        found = 1'b1;
+        index = 4'(i);
       end
-      first_new = count == 4'd0;
-      for (int p = 0; p < 2; p++) begin
-        if (alloc_valid[p] && alloc_large[p]) begin
-          lq_valid[tail] <= 1'b1;
-          lq_slot[tail] <= alloc_slot[10*p +: 10];
-          if (first_new) begin
-            lq_front_slot <= alloc_slot[10*p +: 10];
-            lq_front_valid <= 1'b1;
-            first_new = 1'b0;
-          end
-          tail = tail + 3'd1;
-          count = count + 4'd1;
-        end
+    end
+    large_move = large_scan_valid & found & ~lq_back_valid & ~issue_late_valid;
+    large_move_slot = {large_scan_region, index};
+  end
+
+  // Large queue: the front place, which the dispatch choice reads, and one place behind it. An
+  // entry leaves when its slot ends or is rebuilt.
+  logic lq_front_stay;
+  logic lq_back_stay;
+  logic lq_new_stay;
+
+  always_comb begin
+    lq_front_stay = lq_front_valid & ~ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &
+                    ~(issue_valid & (lq_front_slot == issue_slot));
+    lq_back_stay = lq_back_valid & ~ends_slot(lq_back_slot, op_end, op_quarter, op_mask) &
+                   ~(issue_valid & (lq_back_slot == issue_slot));
+    lq_new_stay = large_move & ~(issue_valid & (large_move_slot == issue_slot));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      lq_front_valid <= 1'b0;
+      lq_back_valid <= 1'b0;
+    end else if (lq_front_stay && !lq_pop) begin
+      lq_back_valid <= lq_back_valid ? lq_back_stay : lq_new_stay;
+      if (!lq_back_valid) begin
+        lq_back_slot <= large_move_slot;
       end
-      lq_count <= count;
-      large_room <= count <= 4'(LARGE_DEPTH - 2);
+    end else if (lq_back_valid) begin
+      lq_front_valid <= lq_back_stay;
+      lq_front_slot <= lq_back_slot;
+      lq_back_valid <= 1'b0;
+    end else begin
+      lq_front_valid <= lq_new_stay;
+      lq_front_slot <= large_move_slot;
+      lq_back_valid <= 1'b0;
     end
   end
 
