@@ -357,10 +357,10 @@ Where requests meet
      - The read returns one whole captured code, the old or the new one.
    * - descriptor banks
      - Each bank serves one access a cycle, with priority in this order: intake writes older than a
-       running search, descriptor updates, search reads, intake writes that have waited seven
-       cycles, dispatch reads, then the other intake writes. Each bank has one write place, and a
-       request leaves its input buffer only when the place of its slot's bank is free, so
-       ``hypN_ready`` falls once writes wait and the buffer is full.
+       running search, descriptor updates, search reads, the other intake writes, then dispatch
+       reads. Each bank has one write place, and a request leaves its input buffer only when the
+       place of its slot's bank is free, so ``hypN_ready`` falls once writes wait and the buffer
+       is full.
 
 Resets
 ======

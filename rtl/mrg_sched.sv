@@ -776,10 +776,9 @@ module mrg_sched #(
   logic [1:0]  disp_request;
   logic [9:0]  disp_slot [2];
   logic [1:0]  disp_grant;
-  logic [2:0]  write_age [4];
 
   // Priority per bank: intake writes older than a search start, descriptor updates, search reads,
-  // dispatch reads, then new intake writes, which move ahead of dispatch reads after seven cycles
+  // new intake writes, then dispatch reads
   always_comb begin
     logic [3:0] old_write;
     logic [3:0] wb_bank;
@@ -812,7 +811,7 @@ module mrg_sched #(
       end else if (scan_go && scan_request[b]) begin
         taken = 1'b1;
         bank_en[b] = 1'b1;
-      end else if (desc_wr_valid[b] && write_age[b] == 3'd7) begin
+      end else if (desc_wr_valid[b]) begin
         taken = 1'b1;
         desc_wr_grant[b] = 1'b1;
         bank_en[b] = 1'b1;
@@ -826,22 +825,6 @@ module mrg_sched #(
           bank_en[b] = 1'b1;
           bank_addr[b] = disp_slot[h][9:2];
         end
-      end
-      if (!taken && desc_wr_valid[b]) begin
-        desc_wr_grant[b] = 1'b1;
-        bank_en[b] = 1'b1;
-        bank_we[b] = 1'b1;
-        bank_addr[b] = desc_wr_addr[8*b +: 8];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (rst || !desc_wr_valid[b] || desc_wr_grant[b]) begin
-        write_age[b] <= 3'd0;
-      end else if (write_age[b] != 3'd7) begin
-        write_age[b] <= write_age[b] + 3'd1;
       end
     end
   end
