@@ -153,7 +153,6 @@ module mrg_hyp_in (
   logic [15:0] exclude [2];
   logic        pick_next [2];
   logic [5:0]  pick_region [2];
-  logic [15:0] free_mask [2];
   logic        found [2];
   logic [3:0]  found_index [2];
 
@@ -260,11 +259,17 @@ module mrg_hyp_in (
 
   logic [4:0] first_pick;
   logic [4:0] second_pick;
+  logic [4:0] second_any;
+  logic [4:0] second_without [4];
 
-  assign free_mask[0] = free_base[0];
+  // Pick for port 1 once per bank that port 0's pick can take, and select by that bank, so that
+  // the two priority searches run side by side
   assign first_pick = first_free(free_base[0]);
-  assign free_mask[1] = free_base[1] & ~(((entry_count[0] != 2'd0) & first_pick[4]) ? {4{4'd1 << first_pick[1:0]}} : 16'd0);
-  assign second_pick = first_free(free_mask[1]);
+  assign second_any = first_free(free_base[1]);
+  for (genvar b = 0; b < 4; b++) begin : gen_second
+    assign second_without[b] = first_free(free_base[1] & ~{4{4'(4'd1 << b)}});
+  end
+  assign second_pick = ((entry_count[0] != 2'd0) & first_pick[4]) ? second_without[first_pick[1:0]] : second_any;
   assign found[0] = first_pick[4];
   assign found_index[0] = first_pick[3:0];
   assign found[1] = second_pick[4];
