@@ -4129,7 +4129,7 @@ module alphorn_mrg_tb;
 
   // Offer a burst of two requests per region, regions in order, and time it
   task automatic intake_burst(int large_pct, bit hold, output real requests_rate, output real lists_rate,
-                              output int requests_edges);
+                              output int requests_edges, input int count = INTAKE_BURST);
     mrg_hyp hs[$];
     mrg_hyp h;
     longint start;
@@ -4139,7 +4139,7 @@ module alphorn_mrg_tb;
     longint lists0;
     longint lists_in;
     int r;
-    for (int i = 0; i < INTAKE_BURST; i++) begin
+    for (int i = 0; i < count; i++) begin
       r = (i / 2) % 64;
       h = region_hyp(r, chance(large_pct));
       hs.push_back(h);
@@ -4158,7 +4158,7 @@ module alphorn_mrg_tb;
         finish_run();
       end
       @(tick_ev);
-      if (last_accept < 0 && hyps_accepted - accepted0 == INTAKE_BURST) begin
+      if (last_accept < 0 && hyps_accepted - accepted0 == count) begin
         last_accept = cycle;
         lst_hold = '{0, 0};
       end
@@ -4166,7 +4166,7 @@ module alphorn_mrg_tb;
     last_list = cycle;
     lists_in = lists_port[0] + lists_port[1] - lists0;
     requests_edges = int'(last_accept - start + 1);
-    requests_rate = real'(INTAKE_BURST) / real'(requests_edges);
+    requests_rate = real'(count) / real'(requests_edges);
     lists_rate = real'(lists_in) / real'(last_list - start + 1);
   endtask
 
@@ -4178,6 +4178,7 @@ module alphorn_mrg_tb;
     plan_ctu(0, 0);
     plan_ctu(1, 0);
     plan_ctu(2, 0);
+    plan_ctu(0, 1);
     col_enable = 1;
 
     // Case A: held list ports, CUs inside one region each
@@ -4207,6 +4208,27 @@ module alphorn_mrg_tb;
     intake_burst(50, 0, requests_rate, lists_rate, edges);
     note($sformatf("case B: %0d requests accepted in %0d cycles, %0.2f requests a cycle, %0.2f lists a cycle",
                    INTAKE_BURST, edges, requests_rate, lists_rate));
+    wait_settled();
+    end_ctu();
+
+    // Case C: fifteen requests a region, random shapes, ready list ports
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    wait_cycles(20);
+    note($sformatf("case C: %0d requests of random shapes, two a region in order, list ports ready",
+                   2 * INTAKE_BURST));
+    intake_burst(50, 0, requests_rate, lists_rate, edges, 2 * INTAKE_BURST);
+    note($sformatf("case C: %0d requests accepted in %0d cycles, %0.2f requests a cycle, %0.2f lists a cycle",
+                   2 * INTAKE_BURST, edges, requests_rate, lists_rate));
+    figure("intake_requests_per_cycle", $sformatf("%0.3f", requests_rate));
+
+    // Two a cycle takes 480 edges, and 1.9 leaves 25 for the first picks and the registered ready.
+    // The shape of a request decides the path of its list, not its slot or descriptor write.
+    if (requests_rate < 1.9) begin
+      fail($sformatf("case C: intake took %0.2f requests a cycle over %0d requests of random shapes with no search running, under the 1.9 that two a cycle allows",
+                     requests_rate, 2 * INTAKE_BURST));
+    end
     wait_settled();
     end_ctu();
   endtask
