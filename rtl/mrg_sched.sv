@@ -2889,14 +2889,21 @@ module mrg_sched #(
   logic        large_pick_found;
   logic        large_scan_valid;
   logic [5:0]  large_scan_region;
-  logic        large_move;
-  logic [9:0]  large_move_slot;
+  logic        large_found;
+  logic [9:0]  large_found_slot;
+  logic        move_valid;
+  logic [9:0]  move_slot;
+  logic        move_stay;
+  logic        move_apply;
   logic        large_take;
   logic [9:0]  large_take_slot;
+  logic        lq_back_valid;
+  logic [9:0]  lq_back_slot;
 
-  // Take one slot a cycle off the table: a move, or the slot of the last cycle's rebuild issue
-  assign large_take = issue_late_valid | large_move;
-  assign large_take_slot = issue_late_valid ? issue_late_slot : large_move_slot;
+  // Take one slot a cycle off the table: the slot of the last cycle's rebuild issue, else the move
+  assign move_apply = move_valid & ~issue_late_valid & ~lq_back_valid;
+  assign large_take = issue_late_valid | move_apply;
+  assign large_take_slot = issue_late_valid ? issue_late_slot : move_slot;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 64; r++) begin
@@ -2952,30 +2959,46 @@ module mrg_sched #(
     large_scan_region <= large_pick;
   end
 
-  // Move the lowest waiting slot of the region picked in the last cycle, skipping the slots that
-  // the slot operation ends now. The move waits while the back place is taken, and while the
-  // take port clears a rebuilt slot.
-  logic lq_back_valid;
-  logic [9:0] lq_back_slot;
-
+  // Find the lowest waiting slot of the region picked in the last cycle, skipping the slots that
+  // the slot operation ends now and the slot of the move register, whose bit is still set
   always_comb begin
     logic [15:0] word;
-    logic        found;
-    logic [3:0]  index;
     word = large_word[large_scan_region];
     if (op_end && op_quarter[7:2] == large_scan_region) begin
       word = word & ~op_bits;
     end
-    found = 1'b0;
-    index = 4'd0;
+    if (move_valid && move_slot[9:4] == large_scan_region) begin
+      word[move_slot[3:0]] = 1'b0;
+    end
+    large_found = 1'b0;
+    large_found_slot = {large_scan_region, 4'd0};
     for (int i = 15; i >= 0; i--) begin
       if (word[i]) begin
-        found = 1'b1;
-        index = 4'(i);
+        large_found = 1'b1;
+        large_found_slot[3:0] = 4'(i);
       end
     end
-    large_move = large_scan_valid & found & ~lq_back_valid & ~issue_late_valid;
-    large_move_slot = {large_scan_region, index};
+  end
+
+  // Move register: the slot waits here for the back place of the queue and for the take port,
+  // and leaves if it ends or is rebuilt meanwhile. A slot found at the edge of its rebuild issue
+  // is caught by the late copy of the issue, which also holds the next load back, because its bit
+  // is cleared one cycle after the issue.
+  always_comb begin
+    move_stay = move_valid & ~ends_slot(move_slot, op_end, op_quarter, op_mask) &
+                ~(issue_valid & (move_slot == issue_slot)) &
+                ~(issue_late_valid & (move_slot == issue_late_slot));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      move_valid <= 1'b0;
+    end else if ((!move_valid || move_apply) && !issue_late_valid) begin
+      move_valid <= large_scan_valid & large_found;
+      move_slot <= large_found_slot;
+    end else begin
+      move_valid <= move_stay;
+    end
   end
 
   // Large queue: the front place, which the dispatch choice reads, and one place behind it. An
@@ -2989,7 +3012,7 @@ module mrg_sched #(
                     ~(issue_valid & (lq_front_slot == issue_slot));
     lq_back_stay = lq_back_valid & ~ends_slot(lq_back_slot, op_end, op_quarter, op_mask) &
                    ~(issue_valid & (lq_back_slot == issue_slot));
-    lq_new_stay = large_move & ~(issue_valid & (large_move_slot == issue_slot));
+    lq_new_stay = move_apply & move_stay;
   end
 
   always_ff @(posedge clk) begin
@@ -2999,7 +3022,7 @@ module mrg_sched #(
     end else if (lq_front_stay && !lq_pop) begin
       lq_back_valid <= lq_back_valid ? lq_back_stay : lq_new_stay;
       if (!lq_back_valid) begin
-        lq_back_slot <= large_move_slot;
+        lq_back_slot <= move_slot;
       end
     end else if (lq_back_valid) begin
       lq_front_valid <= lq_back_stay;
@@ -3007,7 +3030,7 @@ module mrg_sched #(
       lq_back_valid <= 1'b0;
     end else begin
       lq_front_valid <= lq_new_stay;
-      lq_front_slot <= large_move_slot;
+      lq_front_slot <= move_slot;
       lq_back_valid <= 1'b0;
     end
   end
