@@ -27,7 +27,6 @@ module mrg_hyp_in (
   input  logic [31:0]    query_live,
   output logic [19:0]    verify_slot,
   input  logic [1:0]     verify_busy,
-  input  logic           large_room,
   output logic [1:0]     alloc_valid,
   output logic [19:0]    alloc_slot,
   output logic [1:0]     alloc_pend,
@@ -154,7 +153,6 @@ module mrg_hyp_in (
   logic [15:0] exclude [2];
   logic        pick_next [2];
   logic [5:0]  pick_region [2];
-  logic [15:0] free_mask [2];
   logic        found [2];
   logic [3:0]  found_index [2];
 
@@ -191,8 +189,7 @@ module mrg_hyp_in (
 
     // Requests of the next CTU wait for the flush; those after a commit wait for its search
     assign head_allowed[p] = (entry_count[p] != 2'd0) & ~head_frozen[p] & ~entry_loser[p][0] &
-                             (entry_ctu[p][0] == ctu_flushed) & (entry_commit[p][0] == searches_started) &
-                             (~head_large[p] | large_room);
+                             (entry_ctu[p][0] == ctu_flushed) & (entry_commit[p][0] == searches_started);
 
     assign bank_free[p] = ~place_valid[pick_bank[p]];
     assign slot_failed[p] = verify_busy[p] | ~bank_free[p] | slot_clash[p];
@@ -262,11 +259,17 @@ module mrg_hyp_in (
 
   logic [4:0] first_pick;
   logic [4:0] second_pick;
+  logic [4:0] second_any;
+  logic [4:0] second_without [4];
 
-  assign free_mask[0] = free_base[0];
+  // Pick for port 1 once per bank that port 0's pick can take, and select by that bank, so that
+  // the two priority searches run side by side
   assign first_pick = first_free(free_base[0]);
-  assign free_mask[1] = free_base[1] & ~(((entry_count[0] != 2'd0) & first_pick[4]) ? {4{4'd1 << first_pick[1:0]}} : 16'd0);
-  assign second_pick = first_free(free_mask[1]);
+  assign second_any = first_free(free_base[1]);
+  for (genvar b = 0; b < 4; b++) begin : gen_second
+    assign second_without[b] = first_free(free_base[1] & ~{4{4'(4'd1 << b)}});
+  end
+  assign second_pick = ((entry_count[0] != 2'd0) & first_pick[4]) ? second_without[first_pick[1:0]] : second_any;
   assign found[0] = first_pick[4];
   assign found_index[0] = first_pick[3:0];
   assign found[1] = second_pick[4];

@@ -49,7 +49,6 @@ module mrg_sched #(
   output logic [31:0]                query_live,
   input  logic [19:0]                verify_slot,
   output logic [1:0]                 verify_busy,
-  output logic                       large_room,
   input  logic [1:0]                 alloc_valid,
   input  logic [19:0]                alloc_slot,
   input  logic [1:0]                 alloc_pend,
@@ -99,7 +98,6 @@ module mrg_sched #(
   localparam int HALF = LANES / 2;
   localparam int CAM = 2 * LANES;
   localparam int REBUILD_DEPTH = 4;
-  localparam int LARGE_DEPTH = 8;
   localparam int LOSER_DEPTH = 4;
   localparam int HOLD_DEPTH = 3;
   localparam int ARRIVE_DEPTH = 4;
@@ -808,10 +806,9 @@ module mrg_sched #(
   logic [1:0]  disp_request;
   logic [9:0]  disp_slot [2];
   logic [1:0]  disp_grant;
-  logic [2:0]  write_age [4];
 
   // Priority per bank: intake writes older than a search start, descriptor updates, search reads,
-  // dispatch reads, then new intake writes, which move ahead of dispatch reads after seven cycles
+  // new intake writes, then dispatch reads
   always_comb begin
     logic [3:0] old_write;
     logic [3:0] wb_bank;
@@ -844,7 +841,7 @@ module mrg_sched #(
       end else if (scan_go && scan_request[b]) begin
         taken = 1'b1;
         bank_en[b] = 1'b1;
-      end else if (desc_wr_valid[b] && write_age[b] == 3'd7) begin
+      end else if (desc_wr_valid[b]) begin
         taken = 1'b1;
         desc_wr_grant[b] = 1'b1;
         bank_en[b] = 1'b1;
@@ -858,22 +855,6 @@ module mrg_sched #(
           bank_en[b] = 1'b1;
           bank_addr[b] = disp_slot[h][9:2];
         end
-      end
-      if (!taken && desc_wr_valid[b]) begin
-        desc_wr_grant[b] = 1'b1;
-        bank_en[b] = 1'b1;
-        bank_we[b] = 1'b1;
-        bank_addr[b] = desc_wr_addr[8*b +: 8];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (rst || !desc_wr_valid[b] || desc_wr_grant[b]) begin
-        write_age[b] <= 3'd0;
-      end else if (write_age[b] != 3'd7) begin
-        write_age[b] <= write_age[b] + 3'd1;
       end
     end
   end
@@ -2457,12 +2438,9 @@ module mrg_sched #(
   // Streamed job of a half offered to the hub in this cycle
   logic        large_claim [2];
 
-  // Large queue and the half allowed to take shared work in this cycle
-  logic        lq_valid [LARGE_DEPTH];
+  // Large queue's front place and the half allowed to take shared work in this cycle
   logic [9:0]  lq_front_slot;
   logic        lq_front_valid;
-  logic [9:0]  lq_slot [LARGE_DEPTH];
-  logic [3:0]  lq_count;
   logic        lq_pop;
   logic        lq_head_buffered;
   logic        shared_turn;
@@ -2587,7 +2565,7 @@ module mrg_sched #(
               !(lock_active && in_box(snap_region, lock_box))) begin
             d0_valid[h] = 1'b1;
           end
-        end else if (shared_turn == 1'(h) && lq_count != 4'd0 && lq_front_valid && !lq_head_buffered &&
+        end else if (shared_turn == 1'(h) && lq_front_valid && !lq_head_buffered &&
                      !ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &&
                      !lane_streaming[choice_lane] && job_ready[choice_lane] &&
                      !(lock_active && in_box(lq_front_slot[9:4], lock_box))) begin
@@ -2661,7 +2639,7 @@ module mrg_sched #(
     end
   end
 
-  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]) | ((lq_count != 4'd0) & ~lq_front_valid);
+  assign lq_pop = (d0_go[0] & lq_take[0]) | (d0_go[1] & lq_take[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2935,64 +2913,158 @@ module mrg_sched #(
   assign rebuild_stream_lane = rb_lane;
   assign rebuild_stream_geometry = {rb_desc[25:20], rb_desc[19:15], rb_desc[14:10]};
 
-  // Large queue: a ring, with a copy of its head entry in registers of its own, so that the
-  // dispatch choice reads the head without a select and a pop moves only the copy
-  logic [LARGE_DEPTH-1:0] lq_stay;
-  logic [2:0]             lq_head;
-  logic [2:0]             lq_second;
-  logic                   lq_front_stay;
+  // Large CUs waiting for their stream, one bit per slot, set at allocation. A scan moves one a
+  // cycle into a two-place queue, so that the intake never waits for the streams.
+  logic [15:0] large_word [64];
+  logic [63:0] any_large;
+  logic [5:0]  large_start;
+  logic [5:0]  large_pick;
+  logic        large_pick_found;
+  logic        large_scan_valid;
+  logic [5:0]  large_scan_region;
+  logic        large_found;
+  logic [9:0]  large_found_slot;
+  logic        move_valid;
+  logic [9:0]  move_slot;
+  logic        move_stay;
+  logic        move_apply;
+  logic        large_take;
+  logic [9:0]  large_take_slot;
+  logic        lq_back_valid;
+  logic [9:0]  lq_back_slot;
 
-  always_comb begin
-    for (int e = 0; e < LARGE_DEPTH; e++) begin
-      lq_stay[e] = lq_valid[e] & ~ends_slot(lq_slot[e], op_end, op_quarter, op_mask) &
-                   ~(issue_valid & (lq_slot[e] == issue_slot));
+  // Take one slot a cycle off the table: the slot of the last cycle's rebuild issue, else the move
+  assign move_apply = move_valid & ~issue_late_valid & ~lq_back_valid;
+  assign large_take = issue_late_valid | move_apply;
+  assign large_take_slot = issue_late_valid ? issue_late_slot : move_slot;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      logic [15:0] set_large;
+      logic [15:0] take_large;
+      logic [15:0] ended;
+      set_large = ((alloc_hit[0][r] & alloc_large[0]) ? alloc_bits[0] : 16'd0) |
+                  ((alloc_hit[1][r] & alloc_large[1]) ? alloc_bits[1] : 16'd0);
+      take_large = (large_take && large_take_slot[9:4] == 6'(r)) ? (16'd1 << large_take_slot[3:0]) : 16'd0;
+      ended = end_hit[r] ? end_bits : 16'd0;
+      large_word[r] <= ((large_word[r] & ~take_large) | set_large) & ~ended;
     end
-    lq_second = lq_head + 3'd1;
-    lq_front_stay = lq_front_valid & ~ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &
-                    ~(issue_valid & (lq_front_slot == issue_slot));
+  end
+
+  // Pick a region with waiting large CUs, in turn from the one after the last pick
+  always_comb begin
+    logic [63:0] later;
+    logic        later_found;
+    logic [5:0]  later_pick;
+    for (int r = 0; r < 64; r++) begin
+      any_large[r] = |large_word[r];
+    end
+    later = any_large & ~((64'd1 << large_start) - 64'd1);
+    later_found = 1'b0;
+    later_pick = 6'd0;
+    large_pick_found = 1'b0;
+    large_pick = 6'd0;
+    for (int g = 63; g >= 0; g--) begin
+      if (later[g]) begin
+        later_found = 1'b1;
+        later_pick = 6'(g);
+      end
+      if (any_large[g]) begin
+        large_pick_found = 1'b1;
+        large_pick = 6'(g);
+      end
+    end
+    if (later_found) begin
+      large_pick = later_pick;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      lq_count <= 4'd0;
-      lq_head <= 3'd0;
-      lq_front_valid <= 1'b0;
-      large_room <= 1'b0;
-      for (int e = 0; e < LARGE_DEPTH; e++) begin
-        lq_valid[e] <= 1'b0;
-      end
+      large_scan_valid <= 1'b0;
+      large_start <= 6'd0;
     end else begin
-      logic [3:0] count;
-      logic [2:0] tail;
-      logic       first_new;
-      count = lq_count - {3'd0, lq_pop};
-      tail = lq_head + lq_count[2:0];
-      for (int e = 0; e < LARGE_DEPTH; e++) begin
-        lq_valid[e] <= lq_stay[e] & ~(lq_pop & (lq_head == 3'(e)));
+      large_scan_valid <= large_pick_found;
+      if (large_pick_found) begin
+        large_start <= large_pick + 6'd1;
       end
-      if (lq_pop) begin
-        lq_head <= lq_second;
-        lq_front_slot <= lq_slot[lq_second];
-        lq_front_valid <= lq_stay[lq_second] & (count != 4'd0);
-      end else begin
-        lq_front_valid <= lq_front_stay & (count != 4'd0);
+    end
+    large_scan_region <= large_pick;
+  end
+
+  // Find the lowest waiting slot of the region picked in the last cycle, skipping the slots that
+  // the slot operation ends now and the slot of the move register, whose bit is still set
+  always_comb begin
+    logic [15:0] word;
+    word = large_word[large_scan_region];
+    if (op_end && op_quarter[7:2] == large_scan_region) begin
+      word = word & ~op_bits;
+    end
+    if (move_valid && move_slot[9:4] == large_scan_region) begin
+      word[move_slot[3:0]] = 1'b0;
+    end
+    large_found = 1'b0;
+    large_found_slot = {large_scan_region, 4'd0};
+    for (int i = 15; i >= 0; i--) begin
+      if (word[i]) begin
+        large_found = 1'b1;
+        large_found_slot[3:0] = 4'(i);
       end
-      first_new = count == 4'd0;
-      for (int p = 0; p < 2; p++) begin
-        if (alloc_valid[p] && alloc_large[p]) begin
-          lq_valid[tail] <= 1'b1;
-          lq_slot[tail] <= alloc_slot[10*p +: 10];
-          if (first_new) begin
-            lq_front_slot <= alloc_slot[10*p +: 10];
-            lq_front_valid <= 1'b1;
-            first_new = 1'b0;
-          end
-          tail = tail + 3'd1;
-          count = count + 4'd1;
-        end
+    end
+  end
+
+  // Move register: the slot waits here for the back place of the queue and for the take port,
+  // and leaves if it ends or is rebuilt meanwhile. A slot found at the edge of its rebuild issue
+  // is caught by the late copy of the issue, which also holds the next load back, because its bit
+  // is cleared one cycle after the issue.
+  always_comb begin
+    move_stay = move_valid & ~ends_slot(move_slot, op_end, op_quarter, op_mask) &
+                ~(issue_valid & (move_slot == issue_slot)) &
+                ~(issue_late_valid & (move_slot == issue_late_slot));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      move_valid <= 1'b0;
+    end else if ((!move_valid || move_apply) && !issue_late_valid) begin
+      move_valid <= large_scan_valid & large_found;
+      move_slot <= large_found_slot;
+    end else begin
+      move_valid <= move_stay;
+    end
+  end
+
+  // Large queue: the front place, which the dispatch choice reads, and one place behind it. An
+  // entry leaves when its slot ends or is rebuilt.
+  logic lq_front_stay;
+  logic lq_back_stay;
+  logic lq_new_stay;
+
+  always_comb begin
+    lq_front_stay = lq_front_valid & ~ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &
+                    ~(issue_valid & (lq_front_slot == issue_slot));
+    lq_back_stay = lq_back_valid & ~ends_slot(lq_back_slot, op_end, op_quarter, op_mask) &
+                   ~(issue_valid & (lq_back_slot == issue_slot));
+    lq_new_stay = move_apply & move_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      lq_front_valid <= 1'b0;
+      lq_back_valid <= 1'b0;
+    end else if (lq_front_stay && !lq_pop) begin
+      lq_back_valid <= lq_back_valid ? lq_back_stay : lq_new_stay;
+      if (!lq_back_valid) begin
+        lq_back_slot <= move_slot;
       end
-      lq_count <= count;
-      large_room <= count <= 4'(LARGE_DEPTH - 2);
+    end else if (lq_back_valid) begin
+      lq_front_valid <= lq_back_stay;
+      lq_front_slot <= lq_back_slot;
+      lq_back_valid <= 1'b0;
+    end else begin
+      lq_front_valid <= lq_new_stay;
+      lq_front_slot <= move_slot;
+      lq_back_valid <= 1'b0;
     end
   end
 
