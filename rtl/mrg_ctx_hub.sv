@@ -338,13 +338,14 @@ module mrg_ctx_hub #(
   logic [2:0]  fill_dy [CHANNELS];
 
   // Stream requests are registered with their channel and start in the next cycle, so that the
-  // scheduler's choice does not reach the read ports in one cycle
+  // scheduler's choice does not reach the read ports in one cycle. The channel is kept one-hot,
+  // so that the start reaches the read arbitration from a flop.
   logic                        rebuild_pend_valid;
-  logic [$clog2(CHANNELS)-1:0] rebuild_pend_channel;
+  logic [CHANNELS-1:0]         rebuild_pend_hot;
   logic [3:0]                  rebuild_pend_lane;
   logic [15:0]                 rebuild_pend_geometry;
   logic                        large_pend_valid;
-  logic [$clog2(CHANNELS)-1:0] large_pend_channel;
+  logic [CHANNELS-1:0]         large_pend_hot;
   logic [3:0]                  large_pend_lane;
   logic [15:0]                 large_pend_geometry;
   source_t                     rebuild_pend_first [2];
@@ -355,8 +356,7 @@ module mrg_ctx_hub #(
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      stream_busy[c] = stream_active[c] | (rebuild_pend_valid & (rebuild_pend_channel == c)) |
-                       (large_pend_valid & (large_pend_channel == c));
+      stream_busy[c] = stream_active[c] | rebuild_pend_hot[c] | large_pend_hot[c];
     end
     // A rebuild request comes only while its row has room, and it goes before a large request
     take_rebuild = '0;
@@ -379,17 +379,13 @@ module mrg_ctx_hub #(
     if (rst || ctu_end) begin
       rebuild_pend_valid <= 1'b0;
       large_pend_valid <= 1'b0;
+      rebuild_pend_hot <= '0;
+      large_pend_hot <= '0;
     end else begin
       rebuild_pend_valid <= |take_rebuild;
       large_pend_valid <= |take_large;
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (take_rebuild[c]) begin
-        rebuild_pend_channel <= c[$clog2(CHANNELS)-1:0];
-      end
-      if (take_large[c]) begin
-        large_pend_channel <= c[$clog2(CHANNELS)-1:0];
-      end
+      rebuild_pend_hot <= take_rebuild;
+      large_pend_hot <= take_large;
     end
     // Form the first two words at the request, so that the start reads them from registers
     for (int k = 0; k < 2; k++) begin
@@ -412,8 +408,8 @@ module mrg_ctx_hub #(
     start_large = '0;
     start_fill = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      start_rebuild[c] = rebuild_pend_valid & (rebuild_pend_channel == c);
-      start_large[c] = large_pend_valid & (large_pend_channel == c);
+      start_rebuild[c] = rebuild_pend_hot[c];
+      start_large[c] = large_pend_hot[c];
     end
     for (int r = 0; r < ROWS; r++) begin
       if (fill_valid && fill_lane[3:2] == 2'(r)) begin
