@@ -233,10 +233,14 @@ module mrg_commit (
   logic [9:0]   queue_serial [2];
   logic [1:0]   queue_count;
   logic [1:0]   queue_count_next;
+  logic [1:0]   queue_kept;
   logic         ready_reg;
   logic         head_done;
 
   assign queue_count_next = queue_count + {1'b0, take} - {1'b0, head_done};
+
+  // Place a beat by the entries that stay, so that the port's transfer only enables the write
+  assign queue_kept = queue_count - {1'b0, head_done};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,7 +266,7 @@ module mrg_commit (
     end
     if (take) begin
       for (int e = 0; e < 2; e++) begin
-        if (queue_count_next == 2'(e + 1)) begin
+        if (queue_kept == 2'(e)) begin
           queue_data[e] <= {(in_kind == KIND_CTU_END) ? {53'd0, cmt_data[38:28]} : cmt_data[127:64], cmt_data[27:12], in_kind};
           queue_plan[e] <= write_plan(cmt_data[24:22], cmt_data[27:25]);
           queue_cu_last[e] <= in_cu_last;
@@ -471,7 +475,7 @@ module mrg_commit (
   logic       busy_next;
   logic       start_next;
 
-  assign take_head = take & (queue_count_next == 2'd1);
+  assign take_head = take & (queue_kept == 2'd0);
   assign head_valid_next = queue_count_next != 2'd0;
   assign kind_next = take_head ? in_kind : (head_done ? queue_data[1][1:0] : queue_data[0][1:0]);
   assign first_next = take_head ? (open_first & (in_kind == KIND_CU)) : (head_done ? queue_first[1] : queue_first[0]);
