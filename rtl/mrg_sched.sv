@@ -743,6 +743,18 @@ module mrg_sched #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Flag a take that lands on an entry still in use
+  always @(posedge clk) begin
+    for (int e = 0; e < CAM; e++) begin
+      if (!rst && ((cam_take_entry[0][e] | cam_take_entry[1][e]) & entry_stays[e] ||
+                   cam_take_entry[0][e] & cam_take_entry[1][e])) begin
+        $error("lane %0d takes a job into list entry %0d, which is still in use", e / 2, e % 2);
+      end
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < CAM; e++) begin
       if (rst || kill_all) begin
