@@ -7,7 +7,7 @@ hypothesis protocol (rows M1 to M4). Rows L1 to L5 come from the testbench, the 
 synthesis of the RTL. Each row gives the failing case, its severity, the change made and the test or
 run that covers it. The column *covered by* names the test that covers the row, and a row is closed
 only once that test passes. The protocol models pass. Of the twelve bench runs, eleven pass, and
-test=lifecycle fails its two cases on ``STATUS``: a loser leaves the live count only when the
+test=lifecycle fails its three cases on ``STATUS``: a loser leaves the live count only when the
 commit's search reads its slot group, later than the few cycles after its beat that the run allows
 (see the Alphorn-MRG specification, Limitations). The rebuild latency under load and the sustained
 rate of test=workload miss their bounds, so R3 and S3 stay open.

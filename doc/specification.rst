@@ -882,6 +882,9 @@ Limitations
 * The 20-cycle rebuild bound holds when the search finds a dependant in its first or second slot
   group read. Each further group with live slots but without one adds a cycle, and no margin is
   left.
+* Release ends take the slot operation port ahead of the search's losers. While release beats
+  come in most cycles, the loser queue fills and the search waits, so a rebuild under such traffic
+  can take several times the bound.
 * The kill of a dependant's lists races its lanes. A list whose snapshot the hub patched with a
   commit's records, but whose header carries the count before that commit, is correct only if the
   search kills it before it reaches an output register. The search path therefore takes no further
