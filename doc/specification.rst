@@ -288,20 +288,20 @@ most one list, so the entries cannot overflow.
 Lane count
 ----------
 
-``LANES`` is even and lies between 8 and 16, and its default is 8. One sign-off run of a flat ASAP7
-level takes about 110,000 synthesized cells on the team's machine. At 8 lanes the block is close to
-that size, and at 16 lanes it would be far over it. The cause is the scheduler, which is far over
-its estimate (see `Units and pipeline`_), and not the lanes. The figures below are standard-cell
-counts after synthesis.
+``LANES`` is even and lies between 8 and 16, and its default is 8. The sign-off's size bar is
+165,000 synthesized cells. At 8 lanes the block lies below it, and at 16 lanes it would be far over
+it. The cause is the scheduler, which is far over its estimate (see `Units and pipeline`_), and not
+the lanes. The figures below are standard-cell counts after synthesis of commit 9c8e1e5, the block
+by the layout flow's synthesis and each unit alone by ``make unit-timing``.
 
 ==================  ========  ===========================
 synthesized         lanes     cells
 ==================  ========  ===========================
-block               8         113,194 (16,967 um2)
-scheduler alone     8         37,379
-scheduler alone     16        44,809
-context hub alone   16        20,080
-one build lane      any       4,130
+block               8         149,182 (35,915 um2 with the macros)
+scheduler alone     8         65,353
+scheduler alone     16        73,017
+context hub alone   16        23,805
+one build lane      any       5,520
 ==================  ========  ===========================
 
 With 8 lanes the block has 28 SRAM macros, 20 shared and 8 snapshots. ``lst0`` takes lanes 0 to 3
