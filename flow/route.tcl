@@ -42,6 +42,21 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 save_stage 5_route
 
+# Give each data input a buffer of its own again where repair has hung logic or a second
+# buffer on the port's net, since sign-off wants a buffer between every port and its logic
+proc buffer_bare_inputs {} {
+    foreach port [all_inputs -no_clocks] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 1 &&
+            [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+        if {[llength $loads] == 0} continue
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net -buffer_name port_buffer -net_name port_buffered
+        puts "route: buffer at input [get_full_name $port]"
+    }
+}
+
 # Time the block on its extracted wires
 # The port budgets count from the mean clock arrival of a reference register, which the
 # constraints choose from the arrivals they see. Read them again on the extracted wires, so
@@ -99,6 +114,7 @@ if {[worse_lag $lags] > 10.0 || $hold < 12.0 || $setup < 0.0} {
             -buffer_name hold_pad -net_name hold_pad
         puts "route: buffer in front of $pin"
     }
+    buffer_bare_inputs
     detailed_placement
     global_route -end_incremental
     detailed_route {*}[subst $route_options]
