@@ -4127,12 +4127,61 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
+  // The newest history record equals A1 from the left CTU while B1 is not coded, so H1 is
+  // written before A1 is known and must then give way to it
+  task automatic history_equal_to_left(int reps);
+    mrg_hyp right;
+    mrg_hyp column[$];
+    mrg_hyp one[$];
+    rec_t motion;
+    int k;
+    note($sformatf("newest history record equal to A1 across the CTU's left edge, %0d CTUs", reps));
+
+    // Commit the right half last, so that its motion is the newest history record
+    right = make_hyp(16, 0, 4, 5);
+    send_hyp(right);
+    one.push_back(right);
+    wait_lists(one);
+    wait_settled();
+    for (int r = 0; r < reps; r++) begin
+      k = model.ctu.index + 1;
+      if (k >= plan_x.size() || plan_x[k] != plan_x[k - 1] + 1 || plan_y[k] != plan_y[k - 1]) begin
+        fail("bench: the CTU plan has no right neighbour for the history case");
+        break;
+      end
+      motion = random_motion(4095, 0);
+      send_commit('{beat_cu(right, motion)});
+      wait_commits();
+      wait_settled();
+      end_ctu();
+
+      // Ask for CUs on the left edge with B1 not coded, and a new right half
+      column.delete();
+      for (int y = 0; y < 32; y += 4) begin
+        column.push_back(make_hyp(0, y, 1, 1, 5'h1E));
+        column.push_back(make_hyp(0, y + 2, 1, 1, 5'h1E));
+        column.push_back(make_hyp(0, y, 2, 1, 5'h1E));
+        column.push_back(make_hyp(0, y, 1, 2, 5'h1E));
+        column.push_back(make_hyp(0, y, 2, 2, 5'h1E));
+      end
+      right = make_hyp(16, 0, 4, 5);
+      column.push_back(right);
+      foreach (column[i]) begin
+        send_hyp(column[i]);
+      end
+      wait_lists(column);
+      wait_settled();
+    end
+    end_ctu();
+  endtask
+
   task automatic test_directed();
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 70; i++) begin
       plan_ctu(i % 15, i / 15);
     end
     col_enable = 1;
     intra_pct = 0;
+    history_equal_to_left(6);
     held_port_commit();
     empty_region_rebuild();
     sixteen_beats();
