@@ -619,6 +619,38 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 40649
+   * - grt-41
+     - global route of the next round's RTL with the search's first region words taken from flops (153,775 cells), not kept
+     - -150
+     - -65.7
+     - +0.9
+     - 1619
+     - -
+     - 41491
+   * - grt-42
+     - global route of the same RTL without that retiming (149,182 cells), the RTL of 9c8e1e5
+     - -103
+     - -25.1
+     - +2.2
+     - 3469
+     - -
+     - 41443
+   * - route-31
+     - the flow of 9c8e1e5 from synthesis, in CI (ci-12) and signoff-9, see signoff-9's record
+     - -69
+     - -15.00
+     - +12.2
+     - -
+     - 0
+     - 41827
+   * - route-32
+     - the flow of dfc6fe8 in CI (ci-13): route-31 with lst1_ready buffered again after the routed block's repair (signoff-9's record)
+     - -69
+     - -15.21
+     - +12.2
+     - -
+     - 0
+     - 41827
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -671,3 +703,6 @@ Records
 - ``signoff-8.rst``: the whole sign-off run of route-30, after the RTL's repairs of
   hypothesis ends, streams, the search and intake, and what they cost in setup (route-28 to
   route-30).
+- ``signoff-9.rst``: the whole sign-off run of route-31, after the repairs of list entries, the
+  waiting-beat drop and intake, the retiming that was not kept, and the exact STATUS count that
+  did not fit the size bar (grt-41, grt-42, route-31 and route-32).
