@@ -53,11 +53,15 @@ The bench fails only test=lifecycle, now on three ``STATUS`` cases, and gate-lev
 the same run on both netlists. Coverage and mutants did not run, since both need every bench run
 to pass; a scratch run of the two checks without test=lifecycle on the RTL of 9c8e1e5 gave 98.8% of
 lines, 97.4% of branches, and 26 of 30 mutants caught (14 of 20 in control logic). Size, design, structure, grid,
-LVS, equivalence, crossings, DRC, parasitics, corners, macros and power passed. The electrical and
-slack checks failed on the items above, which were not in the pending list when the run started
-and are now. The IR, placement, routing, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record checks had not reported when this record was written, so the run's verdict is
-not known.
+LVS, equivalence, crossings, DRC, parasitics, corners, macros and power passed.  Placement, IR, clocks, sdc,
+constrained and exceptions passed too. The electrical and slack checks failed on the items above,
+which were not in the pending list when the run started and are now. The static drop reads 1.66%
+on VDD and 1.64% on VSS at the worst cell terminal of the check's voltage files (1.65% and 1.77% in
+signoff-8), and the sensor's supply pins drop 0.63% and 0.61% (``make sensor-ir`` on this run).
+The run was stopped at the end of the working session before the routing, levels, goals, faults
+and record checks reported, so it has no verdict, and the own checks of ``make signoff`` after it
+did not run on this layout (CI trial ci-12 ran the floorplan, clock-insertion, equivalence,
+four-state and scan-shift checks on the same layout).
 
 Setup
 -----

@@ -53,12 +53,12 @@ typical-only view of `sram_1r1w_128x64`, so every timing figure is an estimate.
 | Setup and hold in both modes at SS, TT and FF (sign-off) | 0 ps | func SS setup -62.8 ps, and -4.1 ps on the output `col_ready`; func TT +49.8 ps and FF +104.7 ps; every hold and the shift mode met | signoff-9 |
 | Gate-level simulation of the netlists | every run | 22 of 24: both netlists fail test=lifecycle's `STATUS` cases, as the RTL does | signoff-9 |
 | LVS (traced to the cells' pins), DRC (sign-off deck, 138 of 690 windows) | clean | pass, pass | signoff-9 |
-| IR drop, static, per rail | 2.5% | not reported by signoff-9 when these figures were written; VDD 1.65%, VSS 1.77% in signoff-8 on route-30 | signoff-8 |
-| IR drop at the sensor's supply pins | 1.5% | not yet run on signoff-9; VDD 0.68%, VSS 0.61% on signoff-8 | `make sensor-ir` on signoff-8 |
-| Clock-domain crossings, equivalence, parasitics, corners, macros, grid, power | pass | pass | signoff-9 |
+| IR drop, static, per rail | 2.5% | pass; VDD 1.66%, VSS 1.64% (worst cell terminal in the check's voltage files) | signoff-9 |
+| IR drop at the sensor's supply pins | 1.5% | VDD 0.63%, VSS 0.61% | `make sensor-ir` on signoff-9 |
+| Clock-domain crossings, equivalence, parasitics, corners, macros, grid, power, placement, clocks, SDC, constrained endpoints, exceptions | pass | pass | signoff-9 |
 | Electrical: slew, capacitance, fanout and a buffer at every port | pass | fail: `lst1_ready` meets logic with no buffer after the routed block's repair (the route stage now restores it, not yet in a sign-off run) | signoff-9 |
 | Scan shift through the 32 chains, four-state run | every chain | pass | `make ci` (ci-12, ci-13) |
-| Sign-off (whole run) | SIGNOFF PASS | signoff-9 (route-31): no verdict yet when these figures were written; slack and electrical FAIL (both listed in `signoff/pending` afterwards), rtl, bench, gatesim, coverage and mutants are OPEN (pending), 13 other checks passed, and IR, placement, routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not reported | signoff-9 |
+| Sign-off (whole run) | SIGNOFF PASS | signoff-9 (route-31): no verdict; the run was stopped at the end of the working session before routing, levels, goals, faults and record reported. Slack and electrical FAIL (both listed in `signoff/pending` afterwards); rtl, bench, gatesim, coverage and mutants are OPEN (pending); 19 other checks passed | signoff-9 |
 
 ## What is closed and what is open
 
