@@ -63,6 +63,11 @@ and record checks reported, so it has no verdict, and the own checks of ``make s
 did not run on this layout (CI trial ci-12 ran the floorplan, clock-insertion, equivalence,
 four-state and scan-shift checks on the same layout).
 
+A later run of the routing and antenna checks alone on the same layout (``signoff run --only
+routing,antenna -j 8``, run signoff-9r, 22 minutes) passed routing with all six items (no open of
+189,620 signal nets, no short, no rule violation, no wire outside the die; 1.98 m of wire and 2.40
+million vias) and found antenna not applicable, since the kit has no antenna rules.
+
 Setup
 -----
 
