@@ -746,11 +746,13 @@ no skew buffer drives more than six clock pins, to keep the clock slew under 60 
 
 Each domain has a reset synchronizer of two flops whose first flop samples the reset pin. The
 second flop drives the domain's synchronous reset. Every ready and valid output of the domain's
-ports is gated with ``port_open``, which is the pin ANDed with the second flop (the pin alone in
-test mode), formed as the pin ANDed with the inverted domain reset so that the reset is never
-formed from it. A port therefore closes as soon as the pin falls, and the second flop holds it closed
-until the domain leaves reset. The pin and the second flop reach each port through a few gates of
-its own, apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no
+ports is gated with ``port_open``. In the AXI and pass-through domains, whose ready registers reset
+to 1, ``port_open`` is the pin ANDed with the second flop (the pin alone in test mode), formed as the
+pin ANDed with the inverted domain reset so that the reset is never formed from it. In the core
+domain every ready and valid register of a port resets to 0, so ``port_open`` is the pin alone and
+the synchronizer has no path to the core's ports. A port therefore closes as soon as the pin falls,
+and stays closed until the domain leaves reset. The pin and the second flop reach each port through
+a few gates of their own, apart from the reset tree. No flop has an asynchronous reset, and the pin reaches no
 register but the synchronizer's first flop. All clock gates of a domain are enabled while it is in
 reset. Hold a reset pin low for at least 4 cycles of its clock with the clock running.
 

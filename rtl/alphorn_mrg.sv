@@ -82,8 +82,12 @@ module alphorn_mrg #(
     .rst_n_pin (rst_n),
     .test_mode (test_mode),
     .rst       (rst),
-    .port_open (port_open)
+    .port_open ()
   );
+
+  // Close the core's ports from the pin alone. Their ready and valid registers are cleared by rst
+  // and stay clear until the core leaves reset, so the synchronizer needs no path to the ports.
+  assign port_open = rst_n;
 
   mrg_reset_sync u_rst_axi (
     .clk       (axi_clk),
