@@ -808,9 +808,10 @@ module mrg_sched #(
     );
   end
 
-  logic [3:0]  scan_request;
+  logic [3:0]  scan_claim;
   logic [7:0]  scan_addr;
   logic        scan_go;
+  logic [3:0]  bank_busy;
   logic        wb_valid;
   logic [9:0]  wb_slot;
   logic [63:0] wb_data;
@@ -819,14 +820,16 @@ module mrg_sched #(
   logic [9:0]  disp_slot [2];
   logic [1:0]  disp_grant;
 
+  // Banks held by the writes that go ahead of a search read
+  assign bank_busy = (desc_wr_valid & desc_wr_old) | (wb_valid ? (4'd1 << wb_slot[1:0]) : 4'd0);
+
   // Priority per bank: intake writes older than a search start, descriptor updates, search reads,
-  // new intake writes, then dispatch reads
+  // new intake writes, then dispatch reads. A walking search claims the banks of every slot of
+  // its region that it judges, not only those of the group read, so that the grants do not wait
+  // for the group's live word.
   always_comb begin
     logic [3:0] old_write;
-    logic [3:0] wb_bank;
     old_write = desc_wr_valid & desc_wr_old;
-    wb_bank = (wb_valid ? (4'd1 << wb_slot[1:0]) : 4'd0);
-    scan_go = ((scan_request & (old_write | wb_bank)) == 4'd0) & (scan_request != 4'd0);
     wb_grant = 1'b0;
     disp_grant = 2'b00;
     desc_wr_grant = 4'd0;
@@ -850,7 +853,7 @@ module mrg_sched #(
         bank_we[b] = 1'b1;
         bank_addr[b] = wb_slot[9:2];
         bank_wdata[b] = wb_data;
-      end else if (scan_go && scan_request[b]) begin
+      end else if (scan_claim[b]) begin
         taken = 1'b1;
         bank_en[b] = 1'b1;
       end else if (desc_wr_valid[b]) begin
@@ -1005,8 +1008,9 @@ module mrg_sched #(
   // Quarters of the current region with slots to judge
   logic [5:0]  walk_region;
   logic [15:0] walk_live;
-  logic [15:0] walk_partial;
   logic [3:0]  quarter_left;
+  logic [3:0]  quarter_blocked;
+  logic [3:0]  quarter_hot;
   logic [1:0]  quarter;
   logic        quarter_found;
   logic        region_last;
@@ -1016,53 +1020,49 @@ module mrg_sched #(
   // out the slots allocated after the start.
   logic [15:0] start_live;
   logic [15:0] scan_live;
-  logic [15:0] start_partial;
-  logic [15:0] scan_partial;
 
   assign walk_region = {walk_row, walk_col};
   assign start_live = live_word[search_box[5:0]];
   assign scan_live = eligible_word[{scan_row, scan_col}];
   assign walk_live = search_start ? start_live : scan_live;
-  assign start_partial = partial_word[search_box[5:0]] & ~eligible_word[search_box[5:0]];
-  assign scan_partial = partial_word[{scan_row, scan_col}];
-  assign walk_partial = search_start ? start_partial : scan_partial;
-
-  logic [3:0]  quarter_hot;
-  logic [3:0]  quarter_live;
-  logic [3:0]  quarter_partial;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       quarter_left[q] = (|walk_live[4*q +: 4]) & ~walk_quarters[q];
+      quarter_blocked[q] = |(walk_live[4*q +: 4] & bank_busy);
     end
-    quarter_found = 1'b0;
-    quarter = 2'd0;
-    for (int q = 3; q >= 0; q--) begin
-      if (quarter_left[q]) begin
-        quarter_found = 1'b1;
-        quarter = 2'(q);
-      end
-    end
-    region_last = (quarter_left & ~(4'd1 << quarter)) == 4'd0;
-    // Select the quarter's slots by a one-hot word, so that the bank requests need not wait for
-    // the encoded quarter
+    quarter_found = quarter_left != 4'd0;
     quarter_hot = quarter_left & ~{quarter_left[2:0], 1'b0} & ~{quarter_left[1:0], 2'b00} & ~{quarter_left[0], 3'b000};
-    quarter_live = 4'd0;
-    quarter_partial = 4'd0;
-    for (int q = 0; q < 4; q++) begin
-      quarter_live = quarter_live | ({4{quarter_hot[q]}} & walk_live[4*q +: 4]);
-      quarter_partial = quarter_partial | ({4{quarter_hot[q]}} & walk_partial[4*q +: 4]);
+    quarter = {quarter_hot[3] | quarter_hot[2], quarter_hot[3] | quarter_hot[1]};
+    region_last = (quarter_left & ~quarter_hot) == 4'd0;
+  end
+
+  // Banks of the slots that the running search judges, per region. The start cycle claims every
+  // bank, because these follow the search before.
+  logic [3:0] judged_banks [64];
+  logic       scan_turn;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      logic [15:0] judged;
+      judged = (search_start ? live_word[r] : eligible_word[r]) & ~(end_hit[r] ? end_bits : 16'd0);
+      judged_banks[r] <= judged[3:0] | judged[7:4] | judged[11:8] | judged[15:12];
     end
   end
 
-  assign scan_request = (walk_on && quarter_found && scan_room) ? quarter_live : 4'd0;
+  assign scan_turn = walk_on & scan_room;
+  assign scan_claim = scan_turn ? (search_start ? 4'hf : judged_banks[{scan_row, scan_col}]) : 4'd0;
+
+  // Read the first quarter left unless a write ahead of the search holds one of its live banks
+  assign scan_go = scan_turn & ((quarter_hot & ~quarter_blocked) != 4'd0);
   assign scan_addr = {walk_region, quarter};
 
-  // Step to the next candidate region once the current one has no quarter left
+  // Step to the next candidate region once the current one has no quarter left. With one quarter
+  // left the first quarter is that one, so the step needs no priority pick.
   logic step_region;
   logic walk_finished;
 
-  assign step_region = walk_on & (~quarter_found | (scan_go & region_last));
+  assign step_region = walk_on & (~quarter_found | (scan_room & region_last & ((quarter_left & ~quarter_blocked) != 4'd0)));
   assign walk_finished = step_region & ~row_has_next & ~next_exists;
 
   always_ff @(posedge clk) begin
@@ -1075,7 +1075,7 @@ module mrg_sched #(
       scan_phase <= walk_phase;
       scan_row <= walk_row;
       scan_col <= walk_col;
-      scan_quarters <= scan_go ? (walk_quarters | (4'd1 << quarter)) : walk_quarters;
+      scan_quarters <= scan_go ? (walk_quarters | quarter_hot) : walk_quarters;
       if (step_region) begin
         scan_quarters <= 4'd0;
         if (row_has_next) begin
@@ -1090,10 +1090,15 @@ module mrg_sched #(
   end
 
   // Read pipeline, then places holding batches that wait for the evaluators
-  logic       read_valid [2];
-  logic [7:0] read_quarter [2];
-  logic [3:0] read_live [2];
-  logic [3:0] read_partial [2];
+  logic        read_valid [2];
+  logic [7:0]  read_quarter [2];
+  logic [15:0] read_region_live;
+  logic [3:0]  read_hot;
+  logic [3:0]  read_live;
+  logic [3:0]  read_partial;
+  logic [15:0] read_region_partial;
+  logic [3:0]  read_quarter_live;
+  logic [3:0]  read_quarter_partial;
 
   logic [7:0]      hold_quarter [HOLD_DEPTH];
   logic [3:0]      hold_live [HOLD_DEPTH];
@@ -1149,10 +1154,23 @@ module mrg_sched #(
     end
     read_quarter[0] <= scan_addr;
     read_quarter[1] <= read_quarter[0];
-    read_live[0] <= scan_request & ~ended_in(scan_addr, op_end, op_quarter, op_mask);
-    read_live[1] <= read_live[0] & ~ended_in(read_quarter[0], op_end, op_quarter, op_mask);
-    read_partial[0] <= quarter_partial;
-    read_partial[1] <= read_partial[0];
+    read_region_live <= walk_live & ~((op_end && op_quarter[7:2] == walk_region) ? op_bits : 16'd0);
+    read_hot <= quarter_hot;
+    read_live <= read_quarter_live & ~ended_in(read_quarter[0], op_end, op_quarter, op_mask);
+    read_partial <= read_quarter_partial;
+  end
+
+  // Pick the quarter's slots a cycle after the read. A live slot's partial bit changes only at a
+  // search start, which leaves the bit that the search's first read needs.
+  assign read_region_partial = partial_word[read_quarter[0][7:2]];
+
+  always_comb begin
+    read_quarter_live = 4'd0;
+    read_quarter_partial = 4'd0;
+    for (int q = 0; q < 4; q++) begin
+      read_quarter_live = read_quarter_live | ({4{read_hot[q]}} & read_region_live[4*q +: 4]);
+      read_quarter_partial = read_quarter_partial | ({4{read_hot[q]}} & read_region_partial[4*q +: 4]);
+    end
   end
 
   logic [DESC-1:0] arrive_desc [4];
@@ -1164,8 +1182,8 @@ module mrg_sched #(
     ended = ended_in(read_quarter[1], op_end, op_quarter, op_mask);
     for (int b = 0; b < 4; b++) begin
       arrive_desc[b] = bank_rdata[b][DESC-1:0];
-      arrive_first[b] = read_partial[1][b] ? bank_rdata[b][38:34] : 5'd0;
-      arrive_live[b] = read_live[1][b] & ~ended[b];
+      arrive_first[b] = read_partial[b] ? bank_rdata[b][38:34] : 5'd0;
+      arrive_live[b] = read_live[b] & ~ended[b];
     end
   end
 
