@@ -890,7 +890,15 @@ module mrg_sched #(
   logic        scan_room;
   logic        first_batch;
 
-  // Walk position; the first cycle takes the box of the starting commit and its first region
+  // Walk position: the region of the last cycle and the candidate region after it are both
+  // registered, and the step, which is decided late in the cycle, only selects between them in
+  // the next one. The first cycle takes the box of the starting commit and its first region.
+  logic        walk_pending;
+  logic        step_taken;
+  logic        ahead_valid;
+  logic [1:0]  ahead_phase;
+  logic [2:0]  ahead_row;
+  logic [2:0]  ahead_col;
   logic [11:0] walk_box;
   logic [1:0]  walk_phase;
   logic [2:0]  walk_row;
@@ -898,12 +906,13 @@ module mrg_sched #(
   logic [3:0]  walk_quarters;
   logic        walk_on;
 
+  assign scan_walking = walk_pending & ~(step_taken & ~ahead_valid);
   assign walk_on = search_start | (scan_active & scan_walking);
   assign walk_box = search_start ? search_box : scan_box;
-  assign walk_phase = search_start ? 2'd0 : scan_phase;
-  assign walk_row = search_start ? search_box[5:3] : scan_row;
-  assign walk_col = search_start ? search_box[2:0] : scan_col;
-  assign walk_quarters = search_start ? 4'd0 : scan_quarters;
+  assign walk_phase = search_start ? 2'd0 : (step_taken ? ahead_phase : scan_phase);
+  assign walk_row = search_start ? search_box[5:3] : (step_taken ? ahead_row : scan_row);
+  assign walk_col = search_start ? search_box[2:0] : (step_taken ? ahead_col : scan_col);
+  assign walk_quarters = (search_start | step_taken) ? 4'd0 : scan_quarters;
 
   // Candidate regions with slots to judge, per phase and row: the box (phase 0), the regions left
   // of it (phase 1) and those above it (phase 2). Left of the box only CUs reaching the next
@@ -1023,7 +1032,7 @@ module mrg_sched #(
 
   assign walk_region = {walk_row, walk_col};
   assign start_live = live_word[search_box[5:0]];
-  assign scan_live = eligible_word[{scan_row, scan_col}];
+  assign scan_live = step_taken ? eligible_word[{ahead_row, ahead_col}] : eligible_word[{scan_row, scan_col}];
   assign walk_live = search_start ? start_live : scan_live;
 
   always_comb begin
@@ -1051,7 +1060,7 @@ module mrg_sched #(
   end
 
   assign scan_turn = walk_on & scan_room;
-  assign scan_claim = scan_turn ? (search_start ? 4'hf : judged_banks[{scan_row, scan_col}]) : 4'd0;
+  assign scan_claim = scan_turn ? (search_start ? 4'hf : (step_taken ? judged_banks[{ahead_row, ahead_col}] : judged_banks[{scan_row, scan_col}])) : 4'd0;
 
   // Read the first quarter left unless a write ahead of the search holds one of its live banks
   assign scan_go = scan_turn & ((quarter_hot & ~quarter_blocked) != 4'd0);
@@ -1060,32 +1069,30 @@ module mrg_sched #(
   // Step to the next candidate region once the current one has no quarter left. With one quarter
   // left the first quarter is that one, so the step needs no priority pick.
   logic step_region;
-  logic walk_finished;
 
   assign step_region = walk_on & (~quarter_found | (scan_room & region_last & ((quarter_left & ~quarter_blocked) != 4'd0)));
-  assign walk_finished = step_region & ~row_has_next & ~next_exists;
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
-      scan_walking <= 1'b0;
+      walk_pending <= 1'b0;
+      step_taken <= 1'b0;
       scan_quarters <= 4'd0;
-    end else if (walk_on) begin
+    end else begin
+      walk_pending <= walk_on;
+      step_taken <= step_region;
+      if (walk_on) begin
+        scan_quarters <= scan_go ? (walk_quarters | quarter_hot) : walk_quarters;
+      end
+    end
+    if (walk_on) begin
       scan_box <= walk_box;
-      scan_walking <= ~walk_finished;
       scan_phase <= walk_phase;
       scan_row <= walk_row;
       scan_col <= walk_col;
-      scan_quarters <= scan_go ? (walk_quarters | quarter_hot) : walk_quarters;
-      if (step_region) begin
-        scan_quarters <= 4'd0;
-        if (row_has_next) begin
-          scan_col <= row_next;
-        end else begin
-          scan_phase <= next_phase;
-          scan_row <= next_row;
-          scan_col <= next_col;
-        end
-      end
+      ahead_valid <= row_has_next | next_exists;
+      ahead_phase <= row_has_next ? walk_phase : next_phase;
+      ahead_row <= row_has_next ? walk_row : next_row;
+      ahead_col <= row_has_next ? row_next : next_col;
     end
   end
 
