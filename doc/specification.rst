@@ -318,8 +318,10 @@ region with one free slot, the ``hyp0`` request takes it. The descriptor is writ
 four descriptor banks, which have one write place each. A slot group is the four slots of a region
 with the same index bits [3:2], one in each bank, so one bank access per bank reads a whole group.
 The banks are shared by priority: intake writes that are older than a running search, descriptor
-updates, search reads, the other intake writes, then dispatch reads. Intake sustains two requests
-per cycle while no search runs, because a dispatch read never holds a write place. A descriptor is
+updates, search reads, the other intake writes, then dispatch reads. A search that can read takes
+the banks of all the slots that it judges in its current region, and all four banks in its first
+cycle, also where the group that it reads has no live slot. Intake sustains two requests per cycle
+while no search runs, because a dispatch read never holds a write place. A descriptor is
 one 64-bit word. A request that depends on commits while it waits in its buffer is written marked,
 with a build sequence one less than the number of those commits, so that its first list carries
 the full count.
