@@ -311,11 +311,13 @@ module alphorn_mrg #(
   logic           forward_parity;
   logic [127:0]   forward_records;
   logic           cmt_accept;
+  logic           loser_hold;
 
   mrg_commit u_commit (
     .clk            (clk),
     .rst            (rst),
     .port_open      (port_open),
+    .loser_hold     (loser_hold),
     .cmt_valid      (cmt_valid),
     .cmt_ready      (cmt_ready),
     .cmt_accept     (cmt_accept),
@@ -503,6 +505,7 @@ module alphorn_mrg #(
     .scale_ready             (scale_ready),
     .end_valid               (end_valid),
     .end_slot                (end_slot),
+    .loser_hold              (loser_hold),
     .ctu_end                 (ctu_end),
     .take_end                (take_end),
     .take_slot               (take_slot),

@@ -4,6 +4,7 @@ module mrg_commit (
   input  logic           clk,
   input  logic           rst,
   input  logic           port_open,
+  input  logic           loser_hold,
   input  logic           cmt_valid,
   output logic           cmt_ready,
   output logic           cmt_accept,
@@ -248,7 +249,7 @@ module mrg_commit (
       ready_reg <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      ready_reg <= queue_count_next != 2'd2;
+      ready_reg <= (queue_count_next != 2'd2) & ~loser_hold;
     end
   end
 

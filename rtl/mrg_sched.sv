@@ -11,6 +11,7 @@ module mrg_sched #(
   input  logic                       scale_ready,
   input  logic                       end_valid,
   input  logic [9:0]                 end_slot,
+  output logic                       loser_hold,
   input  logic                       ctu_end,
   input  logic                       take_end,
   input  logic [9:0]                 take_slot,
@@ -1812,6 +1813,16 @@ module mrg_sched #(
   assign loser_valid = loser_count != 3'd0;
   assign loser_quarter = lq_quarter_l[loser_head];
   assign loser_mask = lq_mask_l[loser_head];
+
+  // Hold the commit port while losers wait. Named ends take the slot operation port first, so a
+  // steady run of release beats would keep the losers out and stall the search.
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      loser_hold <= 1'b0;
+    end else begin
+      loser_hold <= loser_valid | loser_load;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Dependants: rebuilt at once when a lane is free, else queued; on overflow the
