@@ -5608,6 +5608,102 @@ module alphorn_mrg_tb;
     end
   endtask
 
+  // Commit a 64x4 CU over a dozen loser groups that the search reads ahead of the dependant's,
+  // and return the cycles from its beat to the dependant's rebuilt list. The releases follow
+  // the beat back to back.
+  task automatic rebuild_behind_losers(mrg_hyp d, mrg_hyp releases[$], output int cycles);
+    mrg_hyp w;
+    mrg_hyp group[$];
+    logic [127:0] beats[$];
+    longint beat_edge;
+    longint entered;
+    bit ok;
+    cycles = -1;
+
+    // Send the winner and three shapes at each origin that it covers
+    w = make_hyp(0, 0, 4, 0);
+    group.push_back(w);
+    for (int x = 0; x < 16; x++) begin
+      group.push_back(make_hyp(x, 0, 0, 0));
+      group.push_back(make_hyp(x, 0, 0, 1));
+      group.push_back(make_hyp(x, 0, 1, 1));
+    end
+    foreach (group[i]) begin
+      send_hyp(group[i]);
+    end
+    await_lists(group, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(40);
+
+    // Queue the beat and the releases on the same lane phase every time
+    while (cycle % 8 != 0) begin
+      @(tick_ev);
+    end
+    beats.push_back(beat_cu(w, random_motion()));
+    send_commit(beats);
+    foreach (releases[i]) begin
+      queue_commit_beat(beat_release(releases[i]), 1);
+    end
+    wait_commits();
+    beat_edge = d.event_cycles[$];
+    await_final_list(d, 600, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no rebuilt list for %s after the beat at edge %0d", lifecycle_case, d.describe(), beat_edge));
+      return;
+    end
+    entered = d.rank_valid[$] - 1;
+    cycles = int'(entered - beat_edge);
+    note($sformatf("%s rebuilt: beat at edge %0d, %0d releases after it, list in the output register at edge %0d, %0d cycles",
+                   d.describe(), beat_edge, releases.size(), entered, cycles));
+  endtask
+
+  // The same commit without and with a release beat in every cycle of its search. Releases may
+  // delay the rebuild by at most two cycles.
+  task automatic rebuild_under_releases();
+    mrg_hyp d;
+    mrg_hyp first[$];
+    mrg_hyp none[$];
+    mrg_hyp fillers[$];
+    int quiet;
+    int loaded;
+    bit ok;
+
+    // Place the dependant right of the CU and the hypotheses to release in the bottom two rows
+    d = make_hyp(16, 0, 0, 0);
+    first.push_back(d);
+    send_hyp(d);
+    for (int r = 6; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          fillers.push_back(make_hyp(4 * c + k, 4 * r + k, 0, 0));
+        end
+      end
+    end
+    foreach (fillers[i]) begin
+      send_hyp(fillers[i]);
+    end
+    first = {first, fillers};
+    await_lists(first, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+
+    // Measure the quiet rebuild, then the one under releases
+    rebuild_behind_losers(d, none, quiet);
+    rebuild_behind_losers(d, fillers, loaded);
+    if (quiet < 0 || loaded < 0) begin
+      return;
+    end
+    if (loaded > quiet + 2) begin
+      fail($sformatf("%s: rebuilt list of %s took %0d cycles with %0d release beats behind the CU beat and %0d without; release beats during a search may delay its rebuilds by at most 2 cycles",
+                     lifecycle_case, d.describe(), loaded, fillers.size(), quiet));
+    end
+  endtask
+
   // Report a hypothesis whose final list did not come
   task automatic expect_final(mrg_hyp h, int commits);
     bit ok;
@@ -5739,6 +5835,11 @@ module alphorn_mrg_tb;
 
     lifecycle_begin("idle rebuild of a 4x8 CU");
     idle_rebuilds(11, 15, 0, 1, 10, 16, 2, 2);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("rebuild behind losers while release beats arrive");
+    rebuild_under_releases();
     lifecycle_end();
     end_ctu();
 
