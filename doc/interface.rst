@@ -183,6 +183,9 @@ Commit port
 Beats are taken in order, one per transfer, and a commit may have gaps between its beats.
 ``cmt_ready`` goes low while the block's field writes or searches are busy and never depends on
 ``lst0_ready`` or ``lst1_ready``, so you may hold the list ports until a commit has been accepted.
+It also goes low while losers that a search has found wait to be ended, so that the ends named by
+release beats do not hold them up. It falls two cycles after the search finds its first loser and
+rises one cycle after the last loser has ended.
 
 =============  ====================================================================================
 beat           effect at the edge that accepts it

@@ -469,7 +469,8 @@ winner's group can be the first group read. Losers end as their group comes back
 marked, and from the commit's last beat on each marked hypothesis that is still live gets one
 increment of its build sequence and one rebuild, however many of the commit's rectangles it
 touches. A search result wins over a dispatch of the same slot at the same edge. ``cmt_ready`` goes
-low while field writes or searches are busy, and never depends on the list ports.
+low while field writes or searches are busy or losers wait to be ended, and never depends on the
+list ports.
 
 A search judges the slots that were live at its start. At the start the slot table copies the live
 bits into the search's bits, and ends clear them, so a slot allocated during the search is left
@@ -486,9 +487,12 @@ four rectangles that the next evaluation step uses are registered in the cycle b
 their far edges, and each step compares the four hypotheses in the evaluator register with four
 rectangles, so that the comparison starts from registers.
 Losers end through the slot operation port, which applies a named end or the losers of one group
-one cycle after choosing it. A rebuild mark sets the slot's pending bit through a port of its own,
-two cycles after its descriptor write, so that marks written in consecutive cycles are all applied
-while ends hold the slot operation port. The lists in flight of a loser are looked up in the cycle
+one cycle after choosing it. A named end goes first, and the losers queue for the port in a loser
+queue of four groups, which the search waits for when it is full. While the queue holds or takes a
+group, a register holds ``cmt_ready`` low, so that at most two more named ends reach the port and
+the losers are applied in the cycles after them. A rebuild mark sets the slot's pending bit
+through a port of its own, two cycles after its descriptor write, so that marks written in
+consecutive cycles are all applied while ends hold the slot operation port. The lists in flight of a loser are looked up in the cycle
 in which it ends. When a group's last evaluation step finds a dependant while no earlier dependant waits, that
 dependant's lists are killed in the same cycle and its rebuild goes into the rebuild register, which issues the stream
 and loads the half's job register in the next cycle. Further dependants are killed one per cycle and
@@ -609,8 +613,10 @@ rebuild lane is free and no earlier search is still running. The first region of
 winner, whose live bit is still set in cycle 1, so a dependant in another region is read in cycle 2
 at the earliest and its list enters the output register at the closing edge of cycle 20. Each
 further group with live slots read before the dependant's adds a cycle (see `Limitations`_), while
-regions and rows without live slots cost none. The evaluator register in cycle 3 and the hub's
-stream request register in cycle 5 were added for the clock. The first takes the source choice and
+regions and rows without live slots cost none. Release beats taken during a search delay its
+rebuilds by at most two cycles, because ``cmt_ready`` falls while the search's losers wait for the
+slot operation port. The evaluator register in cycle 3 and the hub's stream request register in
+cycle 5 were added for the clock. The first takes the source choice and
 the group's far edges out of the comparison's cycle, and the second keeps the lanes' ready flags,
 which the scheduler's stream choice reads, out of the hub's read arbitration.
 
@@ -882,9 +888,6 @@ Limitations
 * The 20-cycle rebuild bound holds when the search finds a dependant in its first or second slot
   group read. Each further group with live slots but without one adds a cycle, and no margin is
   left.
-* Release ends take the slot operation port ahead of the search's losers. While release beats
-  come in most cycles, the loser queue fills and the search waits, so a rebuild under such traffic
-  can take several times the bound.
 * The kill of a dependant's lists races its lanes. A list whose snapshot the hub patched with a
   commit's records, but whose header carries the count before that commit, is correct only if the
   search kills it before it reaches an output register. The search path therefore takes no further
