@@ -34,9 +34,9 @@ typical-only view of `sram_1r1w_128x64`, so every timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Lists per cycle, sustained | LANES/8 = 1 (100%) | 41.8% (`list_rate_pct`) with requests that follow a VVC split-tree search in coding order (38% larger than 16x16 or crossing a region's edge) and list ports always ready | bench `test=workload` |
+| Lists per cycle, sustained | LANES/8 = 1 (100%) | 43.4% (`list_rate_pct`) with requests that follow a VVC split-tree search in coding order (38% larger than 16x16 or crossing a region's edge) and list ports always ready | bench `test=workload` |
 | Intake, requests per cycle with no search running | 2 | 1.996 over 960 requests of random shapes, two per region in region order, list ports ready | bench `test=intake` |
-| Rebuild, last commit beat to the rebuilt list in the output register | 20 cycles | 20 at most when idle (`test=lifecycle`); under load 106 in `test=workload` (traffic as above, with release-only commits whenever a region holds 16 live hypotheses), 61 in `test=streams` (large-CU and rebuild streams, CTU ends during streamed builds) and 41 in `test=ports` (list ports ready 60% and 75% of cycles, then held low for 40 to 240 cycles at a time) | bench |
+| Rebuild, last commit beat to the rebuilt list in the output register | 20 cycles | 20 at most when idle (`test=lifecycle`); under load 41 in `test=workload` (traffic as above, with release-only commits whenever a region holds 16 live hypotheses), 61 in `test=streams` (large-CU and rebuild streams, CTU ends during streamed builds), 59 in `test=ports` (list ports ready 60% and 75% of cycles, then held low for 40 to 240 cycles at a time) and 56 in `test=lifecycle` (commits of several 32x32 CUs over many loser groups) | bench |
 | Pass-through, full rate and 2-cycle latency under back-pressure | pass | pass | bench `test=passthrough` |
 | Bench runs passing | every run | 11 of 12 (test=lifecycle fails its three `STATUS` cases) | sign-off bench check |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | not measured on the committed bench (the check needs every run to pass); 26 of 30 and 14 of 20 in control logic on the RTL of 9c8e1e5 without test=lifecycle | scratch run without test=lifecycle |
@@ -116,10 +116,11 @@ Open, each in `signoff/pending` or in the run records:
   the size bar of 165,000, so it is not in the design. Because test=lifecycle fails, sign-off's
   coverage and mutant checks do not run on the committed bench, and gate-level simulation fails
   the same cases.
-- Sustained throughput is 41.8% of one list a cycle in test=workload, whose requests follow a
+- Sustained throughput is 43.4% of one list a cycle in test=workload, whose requests follow a
   split-tree search in coding order with list ports always ready. Larger CUs and CUs that cross a
   region's edge are built from streams, one large-CU stream a row at a time. Rebuilds under load
-  take up to 106 cycles in test=workload, 61 in test=streams and 41 in test=ports (20 allowed).
+  take up to 41 cycles in test=workload, 61 in test=streams, 59 in test=ports and 56 in
+  test=lifecycle (20 allowed).
   test=workload's worst case traces to release ends, which take the slot operation port ahead of
   the search's losers: 73 release beats came during that search, the loser queue stayed full for
   67 cycles and the search waited for it. The intake, now at two requests a cycle, keeps more
