@@ -377,8 +377,8 @@ module alphorn_mrg #(
   logic         eval_done;
   logic [5:0]   eval_loser;
   logic [5:0]   eval_dependant;
-  logic [11:0]  query_region;
-  logic [31:0]  query_live;
+  logic [23:0]  query_region;
+  logic [63:0]  query_live;
   logic [19:0]  verify_slot;
   logic [1:0]   verify_busy;
   logic [1:0]   alloc_valid;

@@ -23,8 +23,8 @@ module mrg_hyp_in (
   input  logic           eval_done,
   input  logic [5:0]     eval_loser,
   input  logic [5:0]     eval_dependant,
-  output logic [11:0]    query_region,
-  input  logic [31:0]    query_live,
+  output logic [23:0]    query_region,
+  input  logic [63:0]    query_live,
   output logic [19:0]    verify_slot,
   input  logic [1:0]     verify_busy,
   output logic [1:0]     alloc_valid,
@@ -152,7 +152,7 @@ module mrg_hyp_in (
   logic [3:0]  pick_index [2];
   logic [15:0] exclude [2];
   logic        pick_next [2];
-  logic [5:0]  pick_region [2];
+  logic [5:0]  next_region [2];
   logic        found [2];
   logic [3:0]  found_index [2];
 
@@ -200,9 +200,11 @@ module mrg_hyp_in (
 
     assign verify_slot[10*p +: 10] = {head_region[p], pick_index[p]};
 
+    // Query the regions of the head and of the next request
     assign pick_next[p] = pick_valid[p] & (entry_count[p] > 2'd1);
-    assign pick_region[p] = pick_next[p] ? {entry_data[p][1][19:17], entry_data[p][1][14:12]} : head_region[p];
-    assign query_region[6*p +: 6] = pick_region[p];
+    assign next_region[p] = {entry_data[p][1][19:17], entry_data[p][1][14:12]};
+    assign query_region[12*p +: 6] = head_region[p];
+    assign query_region[12*p+6 +: 6] = next_region[p];
   end
 
   // Port 1 gives way to port 0 on a bank or a slot
@@ -225,49 +227,59 @@ module mrg_hyp_in (
   // Banks whose places the picks under check fill in this cycle. A pick is checked one cycle
   // later, when such a place still waits for its write, so new picks avoid these banks. Own picks
   // count only when the next request is picked for, since a head that stays takes no place.
-  logic [3:0]  pick_banks [2];
-  logic [15:0] bank_avoid [2];
+  logic [3:0] pick_banks [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       pick_banks[p] = pick_valid[p] ? (4'd1 << pick_index[p][1:0]) : 4'd0;
     end
-    for (int p = 0; p < 2; p++) begin
-      bank_avoid[p] = {4{pick_banks[1 - p]}};
-      if (pick_next[p]) begin
-        bank_avoid[p] = bank_avoid[p] | {4{pick_banks[p]}};
-      end else begin
-        bank_avoid[p] = bank_avoid[p] | exclude[p];
-      end
-    end
   end
 
-  // Free slots: not live, not excluded, not picked by either port, not in a bank being filled;
-  // port 1 also avoids the bank of port 0's pick
-  logic [15:0] free_base [2];
+  // Free slots for the head (case 0) and for the next request (case 1): not live, not excluded,
+  // not picked by either port, not in a bank being filled. Both cases are formed from flops and
+  // searched side by side, and pick_next only chooses between their results.
+  logic [15:0] free_base [2][2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      free_base[p] = ~query_live[16*p +: 16] & ~bank_avoid[p];
-      for (int q = 0; q < 2; q++) begin
-        if (pick_valid[q] && head_region[q] == pick_region[p]) begin
-          free_base[p][pick_index[q]] = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        logic [5:0]  region;
+        logic [15:0] avoid;
+        region = (c == 0) ? head_region[p] : next_region[p];
+        avoid = {4{pick_banks[1 - p]}} | ((c == 0) ? exclude[p] : {4{pick_banks[p]}});
+        free_base[p][c] = ~query_live[16*(2*p + c) +: 16] & ~avoid;
+        for (int q = 0; q < 2; q++) begin
+          if (pick_valid[q] && head_region[q] == region) begin
+            free_base[p][c][pick_index[q]] = 1'b0;
+          end
         end
       end
     end
   end
 
+  logic [4:0] first_case [2];
+  logic [4:0] second_case [2];
+  logic [4:0] second_case_without [2][4];
   logic [4:0] first_pick;
-  logic [4:0] second_pick;
   logic [4:0] second_any;
   logic [4:0] second_without [4];
+  logic [4:0] second_pick;
 
   // Pick for port 1 once per bank that port 0's pick can take, and select by that bank, so that
   // the two priority searches run side by side
-  assign first_pick = first_free(free_base[0]);
-  assign second_any = first_free(free_base[1]);
+  for (genvar c = 0; c < 2; c++) begin : gen_case
+    assign first_case[c] = first_free(free_base[0][c]);
+    assign second_case[c] = first_free(free_base[1][c]);
+    for (genvar b = 0; b < 4; b++) begin : gen_without
+      assign second_case_without[c][b] = first_free(free_base[1][c] & ~{4{4'(4'd1 << b)}});
+    end
+  end
+
+  // Choose each port's case, then port 1's pick by port 0's bank
+  assign first_pick = pick_next[0] ? first_case[1] : first_case[0];
+  assign second_any = pick_next[1] ? second_case[1] : second_case[0];
   for (genvar b = 0; b < 4; b++) begin : gen_second
-    assign second_without[b] = first_free(free_base[1] & ~{4{4'(4'd1 << b)}});
+    assign second_without[b] = pick_next[1] ? second_case_without[1][b] : second_case_without[0][b];
   end
   assign second_pick = ((entry_count[0] != 2'd0) & first_pick[4]) ? second_without[first_pick[1:0]] : second_any;
   assign found[0] = first_pick[4];
@@ -314,89 +326,101 @@ module mrg_hyp_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Queue entry; each place is brought up to date where it stands, and the late head pop then
+  // only chooses between the place, the one behind it and the port
+  typedef struct packed {
+    logic [36:0] data;
+    logic [7:0]  commit;
+    logic [9:0]  stamp;
+    logic [4:0]  first;
+    logic [1:0]  ctu;
+    logic        dependant;
+    logic [1:0]  extra;
+    logic        loser;
+    logic        eval;
+  } entry_t;
+
+  entry_t kept [2][DEPTH];
+  entry_t arrival [2];
+
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        logic [36:0] data_now;
-        logic [7:0]  commit_now;
-        logic [9:0]  stamp_now;
-        logic [4:0]  first_now;
-        logic [1:0]  ctu_now;
-        logic        dependant_now;
-        logic [1:0]  extra_now;
-        logic        loser_now;
-        logic        eval_now;
-        logic        from_port;
-        int          source;
-        source = head_pop[p] ? e + 1 : e;
-        from_port = port_take[p] && (source == int'(entry_count[p]));
-        if (source < DEPTH) begin
-          data_now = entry_data[p][source];
-          commit_now = entry_commit[p][source];
-          stamp_now = entry_stamp[p][source];
-          first_now = entry_first[p][source];
-          ctu_now = entry_ctu[p][source];
-          dependant_now = entry_dependant[p][source];
-          extra_now = entry_extra[p][source];
-          loser_now = entry_loser[p][source];
-          eval_now = entry_eval[p][source];
-        end else begin
-          data_now = port_data[p];
-          commit_now = commits_taken_next;
-          stamp_now = stamp_next;
-          first_now = beats_open_next;
-          ctu_now = ctu_taken_next;
-          dependant_now = 1'b0;
-          extra_now = 2'd0;
-          loser_now = 1'b0;
-          eval_now = 1'b0;
-        end
-        if (from_port) begin
-          data_now = port_data[p];
-          commit_now = commits_taken_next;
-          stamp_now = stamp_next;
-          first_now = beats_open_next;
-          ctu_now = ctu_taken_next;
-          dependant_now = 1'b0;
-          extra_now = 2'd0;
-          loser_now = 1'b0;
-          eval_now = 1'b0;
-        end else if (source < DEPTH && source < int'(entry_count[p])) begin
+      for (int s = 0; s < DEPTH; s++) begin
+        entry_t now;
+        now.data = entry_data[p][s];
+        now.commit = entry_commit[p][s];
+        now.stamp = entry_stamp[p][s];
+        now.first = entry_first[p][s];
+        now.ctu = entry_ctu[p][s];
+        now.dependant = entry_dependant[p][s];
+        now.extra = entry_extra[p][s];
+        now.loser = entry_loser[p][s];
+        now.eval = entry_eval[p][s];
+        if (s < int'(entry_count[p])) begin
           // Search start: older requests go to the evaluators
-          if (search_start && behind(commit_now, searches_started_next)) begin
-            eval_now = 1'b1;
+          if (search_start && behind(now.commit, searches_started_next)) begin
+            now.eval = 1'b1;
           end
           // Evaluation results
-          if (eval_done && eval_now) begin
-            eval_now = 1'b0;
-            loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
+          if (eval_done && now.eval) begin
+            now.eval = 1'b0;
+            now.loser = now.loser | eval_loser[3*p + s];
             // Count each dependence after the first in the build sequence of the first list
-            if (dependant_now && eval_dependant[3*p + ((source < DEPTH) ? source : 0)]) begin
-              extra_now = extra_now + 2'd1;
+            if (now.dependant && eval_dependant[3*p + s]) begin
+              now.extra = now.extra + 2'd1;
             end
-            dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
-            commit_now = searches_started;
-            first_now = 5'd0;
+            now.dependant = now.dependant | eval_dependant[3*p + s];
+            now.commit = searches_started;
+            now.first = 5'd0;
           end
         end
         // A CTU end drops the requests of the CTU that ends
-        if (ctu_end && ctu_now != ctu_flushed_next) begin
-          loser_now = 1'b1;
-          eval_now = 1'b0;
+        if (ctu_end && now.ctu != ctu_flushed_next) begin
+          now.loser = 1'b1;
+          now.eval = 1'b0;
         end
         // Places beyond the count hold old flags, so a reset clears the evaluation flags too
         if (ctu_end || rst) begin
-          eval_now = 1'b0;
+          now.eval = 1'b0;
         end
-        entry_data[p][e] <= data_now;
-        entry_commit[p][e] <= commit_now;
-        entry_stamp[p][e] <= stamp_now;
-        entry_first[p][e] <= first_now;
-        entry_ctu[p][e] <= ctu_now;
-        entry_dependant[p][e] <= dependant_now;
-        entry_extra[p][e] <= extra_now;
-        entry_loser[p][e] <= loser_now;
-        entry_eval[p][e] <= eval_now;
+        kept[p][s] = now;
+      end
+
+      // Form the request at the port
+      arrival[p].data = port_data[p];
+      arrival[p].commit = commits_taken_next;
+      arrival[p].stamp = stamp_next;
+      arrival[p].first = beats_open_next;
+      arrival[p].ctu = ctu_taken_next;
+      arrival[p].dependant = 1'b0;
+      arrival[p].extra = 2'd0;
+      arrival[p].loser = ctu_end & (ctu_taken_next != ctu_flushed_next);
+      arrival[p].eval = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_t stay;
+        entry_t shift;
+        entry_t chosen;
+        stay = (port_take[p] && e == int'(entry_count[p])) ? arrival[p] : kept[p][e];
+        if (e + 1 < DEPTH && !(port_take[p] && e + 1 == int'(entry_count[p]))) begin
+          shift = kept[p][(e + 1 < DEPTH) ? e + 1 : e];
+        end else begin
+          shift = arrival[p];
+        end
+        chosen = head_pop[p] ? shift : stay;
+        entry_data[p][e] <= chosen.data;
+        entry_commit[p][e] <= chosen.commit;
+        entry_stamp[p][e] <= chosen.stamp;
+        entry_first[p][e] <= chosen.first;
+        entry_ctu[p][e] <= chosen.ctu;
+        entry_dependant[p][e] <= chosen.dependant;
+        entry_extra[p][e] <= chosen.extra;
+        entry_loser[p][e] <= chosen.loser;
+        entry_eval[p][e] <= chosen.eval;
       end
     end
   end

@@ -45,8 +45,8 @@ module mrg_sched #(
   output logic                       eval_done,
   output logic [5:0]                 eval_loser,
   output logic [5:0]                 eval_dependant,
-  input  logic [11:0]                query_region,
-  output logic [31:0]                query_live,
+  input  logic [23:0]                query_region,
+  output logic [63:0]                query_live,
   input  logic [19:0]                verify_slot,
   output logic [1:0]                 verify_busy,
   input  logic [1:0]                 alloc_valid,
@@ -667,8 +667,9 @@ module mrg_sched #(
   assign live_slots = live_count;
 
   // Intake queries
-  assign query_live[15:0] = live_word[query_region[5:0]];
-  assign query_live[31:16] = live_word[query_region[11:6]];
+  for (genvar q = 0; q < 4; q++) begin : gen_query
+    assign query_live[16*q +: 16] = live_word[query_region[6*q +: 6]];
+  end
 
   // ---------------------------------------------------------------------------
   // Track the lists in flight in two entries per lane, one for the job that the lane reads and one
