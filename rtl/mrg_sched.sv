@@ -568,21 +568,40 @@ module mrg_sched #(
     end
   end
 
+  // Allocations that survive this cycle's end, by region. The allocation valid comes late from the
+  // intake, so the flags below take it at their last gate.
+  logic [63:0] alloc_kept [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 64; r++) begin
+        alloc_kept[p][r] = (alloc_slot[10*p+4 +: 6] == 6'(r)) & ~(end_hit[r] & end_bits[alloc_slot[10*p +: 4]]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 64; r++) begin
       logic [15:0] set_live;
       logic [15:0] set_pend;
+      logic [15:0] set_mark;
       logic [15:0] clear_pend;
       logic [15:0] ended;
+      logic        live_added;
+      logic        pend_added;
       set_live = (alloc_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_hit[1][r] ? alloc_bits[1] : 16'd0);
-      set_pend = (alloc_pend_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_pend_hit[1][r] ? alloc_bits[1] : 16'd0) |
-                 (mark_hit[r] ? (mark_bits & live_word[r]) : 16'd0);
+      set_mark = mark_hit[r] ? (mark_bits & live_word[r]) : 16'd0;
+      set_pend = (alloc_pend_hit[0][r] ? alloc_bits[0] : 16'd0) | (alloc_pend_hit[1][r] ? alloc_bits[1] : 16'd0) | set_mark;
       clear_pend = (clear_hit[0][r] ? clear_bits[0] : 16'd0) | (clear_hit[1][r] ? clear_bits[1] : 16'd0);
       ended = end_hit[r] ? end_bits : 16'd0;
       live_word[r] <= (live_word[r] | set_live) & ~ended;
       pend_word[r] <= ((pend_word[r] & ~clear_pend) | set_pend) & ~ended;
-      any_live[r] <= |((live_word[r] | set_live) & ~ended);
-      any_pend[r] <= |(((pend_word[r] & ~clear_pend) | set_pend) & ~ended);
+
+      // Join the registered part of each OR with the allocations
+      live_added = (alloc_valid[0] & alloc_kept[0][r]) | (alloc_valid[1] & alloc_kept[1][r]);
+      pend_added = (alloc_valid[0] & alloc_pend[0] & alloc_kept[0][r]) | (alloc_valid[1] & alloc_pend[1] & alloc_kept[1][r]);
+      any_live[r] <= (|(live_word[r] & ~ended)) | live_added;
+      any_pend[r] <= (|(((pend_word[r] & ~clear_pend) | set_mark) & ~ended)) | pend_added;
     end
   end
 
