@@ -457,13 +457,14 @@ module mrg_ctx_hub #(
   end
 
   // The word each channel offers in this cycle; a stream goes before a fill
-  logic            stream_now [CHANNELS];
-  logic [1:0]      stream_now_lane [CHANNELS];
-  logic            want [CHANNELS];
-  logic [1:0]      want_class [CHANNELS];
-  source_t         want_source [CHANNELS];
-  logic [3:0]      want_port [CHANNELS];
-  logic            want_last [CHANNELS];
+  logic                stream_now [CHANNELS];
+  logic [1:0]          stream_now_lane [CHANNELS];
+  logic                want_held [CHANNELS];
+  logic [CHANNELS-1:0] abort_now;
+  logic [1:0]          want_class [CHANNELS];
+  source_t             want_source [CHANNELS];
+  logic [3:0]          want_port [CHANNELS];
+  logic                want_last [CHANNELS];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -486,12 +487,15 @@ module mrg_ctx_hub #(
       end else begin
         want_source[c] = offer_source[c];
       end
+      // Keep the fill's abort apart, since it comes late from the scheduler
       if (stream_now[c]) begin
-        want[c] = 1'b1;
+        want_held[c] = 1'b1;
+        abort_now[c] = 1'b0;
         want_class[c] = (stream_active[c] ? stream_rebuild[c] : start_rebuild[c]) ? 2'd2 : 2'd1;
         want_last[c] = stream_active[c] & (stream_word[c] == 3'd6);
       end else begin
-        want[c] = fill_active[c] & ~conflict & ~lane_abort(fill_abort, c / 2, fill_task_lane[c]);
+        want_held[c] = fill_active[c] & ~conflict;
+        abort_now[c] = lane_abort(fill_abort, c / 2, fill_task_lane[c]);
         want_class[c] = 2'd0;
         want_last[c] = fill_word[c] == 6'd44;
       end
@@ -500,26 +504,25 @@ module mrg_ctx_hub #(
   end
 
   // Arbitrate the read ports: the CTU sequence first, then rebuild streams, large streams and
-  // fills, each class in channel order
+  // fills, each class in channel order. The channels ahead are found without the aborts, which
+  // then only mask them.
   logic [CHANNELS-1:0] grant;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic blocked;
+      logic                blocked;
+      logic [CHANNELS-1:0] ahead;
       blocked = (~want_port[c][3] & seq_field_read) | ((want_port[c] == PORT_EDGE) & (seq_corner_read | seq_above_write));
       for (int d = 0; d < CHANNELS; d++) begin
-        if (d != c && want[d] && !want_source[d].zero && want_port[d] == want_port[c] &&
-            (want_class[d] > want_class[c] || (want_class[d] == want_class[c] && d < c))) begin
-          blocked = 1'b1;
-        end
+        ahead[d] = (d != c) & want_held[d] & ~want_source[d].zero & (want_port[d] == want_port[c]) &
+                   ((want_class[d] > want_class[c]) | ((want_class[d] == want_class[c]) & (d < c)));
       end
-      grant[c] = want[c] & (want_source[c].zero | ~blocked);
+      grant[c] = want_held[c] & ~abort_now[c] & (want_source[c].zero | (~blocked & ~|(ahead & ~abort_now)));
     end
   end
 
   // Compute the stream's next word and the fill's word due in the next cycle
   source_t    stream_next [CHANNELS];
-  source_t    fill_due [CHANNELS];
   source_t    fill_stay [CHANNELS];
   source_t    fill_step [CHANNELS];
   logic       fill_advance [CHANNELS];
@@ -545,7 +548,6 @@ module mrg_ctx_hub #(
       fill_advance[c] = fill_active[c] & grant[c] & ~stream_now[c];
       fill_stay[c] = fill_source(fill_task_region[c], fill_dx[c], fill_dy[c], fill_word[c] >= 6'd36, ctu_x, ctu_next, cur_half);
       fill_step[c] = fill_source(fill_task_region[c], fill_next_dx[c], fill_next_dy[c], fill_next_collocated[c], ctu_x, ctu_next, cur_half);
-      fill_due[c] = fill_advance[c] ? fill_step[c] : fill_stay[c];
       stream_next[c] = stream_source(stream_geometry[c], stream_word[c] + 3'd1, ctu_x, ctu_next, cur_half);
     end
   end
@@ -598,22 +600,41 @@ module mrg_ctx_hub #(
     end
   end
 
-  // Offer the stream's word while a stream runs, else the fill's
-  always_ff @(posedge clk) begin
+  // Offer the stream's word while a stream runs, else the fill's. Form the word for both outcomes
+  // of the grant, which then only chooses.
+  source_t offer_granted [CHANNELS];
+  source_t offer_waiting [CHANNELS];
+
+  always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (start_rebuild[c]) begin
-        offer_source[c] <= grant[c] ? rebuild_first[1] : rebuild_first[0];
+        offer_granted[c] = rebuild_first[1];
+        offer_waiting[c] = rebuild_first[0];
       end else if (start_large[c]) begin
-        offer_source[c] <= grant[c] ? large_first[1] : large_first[0];
-      end else if (stream_active[c] && grant[c] && stream_word[c] != 3'd6) begin
-        offer_source[c] <= stream_next[c];
-      end else if (stream_active[c] && !grant[c]) begin
-        offer_source[c] <= offer_source[c];
+        offer_granted[c] = large_first[1];
+        offer_waiting[c] = large_first[0];
+      end else if (stream_active[c]) begin
+        if (stream_word[c] != 3'd6) begin
+          offer_granted[c] = stream_next[c];
+        end else if (start_fill[c]) begin
+          offer_granted[c] = fill_first;
+        end else begin
+          offer_granted[c] = fill_stay[c];
+        end
+        offer_waiting[c] = offer_source[c];
       end else if (start_fill[c]) begin
-        offer_source[c] <= fill_first;
+        offer_granted[c] = fill_first;
+        offer_waiting[c] = fill_first;
       end else begin
-        offer_source[c] <= fill_due[c];
+        offer_granted[c] = fill_active[c] ? fill_step[c] : fill_stay[c];
+        offer_waiting[c] = fill_stay[c];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      offer_source[c] <= grant[c] ? offer_granted[c] : offer_waiting[c];
     end
   end
 
