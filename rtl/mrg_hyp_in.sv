@@ -153,6 +153,7 @@ module mrg_hyp_in (
   logic [15:0] exclude [2];
   logic        pick_next [2];
   logic [5:0]  next_region [2];
+  logic [5:0]  query_copy [2][2];
   logic        found [2];
   logic [3:0]  found_index [2];
 
@@ -203,8 +204,8 @@ module mrg_hyp_in (
     // Query the regions of the head and of the next request
     assign pick_next[p] = pick_valid[p] & (entry_count[p] > 2'd1);
     assign next_region[p] = {entry_data[p][1][19:17], entry_data[p][1][14:12]};
-    assign query_region[12*p +: 6] = head_region[p];
-    assign query_region[12*p+6 +: 6] = next_region[p];
+    assign query_region[12*p +: 6] = query_copy[p][0];
+    assign query_region[12*p+6 +: 6] = query_copy[p][1];
   end
 
   // Port 1 gives way to port 0 on a bank or a slot
@@ -260,9 +261,10 @@ module mrg_hyp_in (
   logic [4:0] first_case [2];
   logic [4:0] second_case [2];
   logic [4:0] second_case_without [2][4];
-  logic [4:0] first_pick;
   logic [4:0] second_any;
   logic [4:0] second_without [4];
+  logic [4:0] second_after [2];
+  logic [4:0] first_pick;
   logic [4:0] second_pick;
 
   // Pick for port 1 once per bank that port 0's pick can take, and select by that bank, so that
@@ -275,13 +277,18 @@ module mrg_hyp_in (
     end
   end
 
-  // Choose each port's case, then port 1's pick by port 0's bank
-  assign first_pick = pick_next[0] ? first_case[1] : first_case[0];
+  // Choose port 1's own case
   assign second_any = pick_next[1] ? second_case[1] : second_case[0];
   for (genvar b = 0; b < 4; b++) begin : gen_second
     assign second_without[b] = pick_next[1] ? second_case_without[1][b] : second_case_without[0][b];
   end
-  assign second_pick = ((entry_count[0] != 2'd0) & first_pick[4]) ? second_without[first_pick[1:0]] : second_any;
+
+  // Select port 1's pick by the bank of either case of port 0, then both ports by port 0's case
+  for (genvar c = 0; c < 2; c++) begin : gen_after
+    assign second_after[c] = ((entry_count[0] != 2'd0) & first_case[c][4]) ? second_without[first_case[c][1:0]] : second_any;
+  end
+  assign first_pick = pick_next[0] ? first_case[1] : first_case[0];
+  assign second_pick = pick_next[0] ? second_after[1] : second_after[0];
   assign found[0] = first_pick[4];
   assign found_index[0] = first_pick[3:0];
   assign found[1] = second_pick[4];
@@ -421,6 +428,10 @@ module mrg_hyp_in (
         entry_extra[p][e] <= chosen.extra;
         entry_loser[p][e] <= chosen.loser;
         entry_eval[p][e] <= chosen.eval;
+        // Copy the queried regions into flops of their own, which drive only the distant lookup
+        if (e < 2) begin
+          query_copy[p][e] <= {chosen.data[19:17], chosen.data[14:12]};
+        end
       end
     end
   end
