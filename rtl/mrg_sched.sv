@@ -1583,29 +1583,29 @@ module mrg_sched #(
   // Kill the lists in flight of slots whose origin a CU beat covers, before the search finds these
   // losers. The entries are compared with each CU beat while it waits at the port and in the cycle
   // that accepts it, and so is a job that a lane takes in such a cycle.
+  // The verdict on a job being taken is kept in a flop of its own and joins the mask in the next
+  // cycle, so that the port's compare does not fan out to every entry.
   logic [CAM-1:0]  rk_mask;
+  logic [CAM-1:0]  rk_listed;
+  logic [CAM-1:0]  rk_taken [2];
+  logic [1:0]      rk_take_hit;
   logic [CAM-1:0]  rk_pending;
   logic [CAM-1:0]  rk_hits;
   logic [CAM-1:0]  rk_first;
   logic [CAM-1:0]  rk_second;
   logic [CAM-1:0]  cam_valid;
+  logic            port_cu;
+
+  assign port_cu = take_cu | waiting_cu;
 
   always_comb begin
     for (int e = 0; e < CAM; e++) begin
       cam_valid[e] = entry_valid[e];
-      rk_hits[e] = (take_cu | waiting_cu) & entry_valid[e] & (entry_slot[e] != take_slot) &
+      rk_hits[e] = port_cu & entry_valid[e] & (entry_slot[e] != take_slot) &
                    port_loser(entry_origin[e], take_rect, take_x_end, take_y_end);
     end
-    // A job taken by a lane while a CU beat covering its origin waits or is taken is killed as well
-    for (int t = 0; t < 2; t++) begin
-      for (int e = 0; e < CAM; e++) begin
-        if (cam_take_entry[t][e] &&
-            ((take_cu | waiting_cu) & port_loser(cam_take_origin[t], take_rect, take_x_end, take_y_end))) begin
-          rk_hits[e] = 1'b1;
-        end
-      end
-    end
-    rk_pending = rk_mask & cam_valid;
+    rk_listed = rk_mask | (rk_taken[0] & {CAM{rk_take_hit[0]}}) | (rk_taken[1] & {CAM{rk_take_hit[1]}});
+    rk_pending = rk_listed & cam_valid;
     rk_first = rk_pending & (~rk_pending + CAM'(1));
     rk_second = (rk_pending & ~rk_first) & (~(rk_pending & ~rk_first) + CAM'(1));
   end
@@ -1623,52 +1623,81 @@ module mrg_sched #(
 
   // Kill ports: a slot named by a beat (port 0), then covered lists, then losers, then the next
   // dependant, then a slot named by a beat that still waits (once per beat)
-  logic [1:0] free_ports;
-  logic       waiting_use;
-  logic       waiting_done;
-  logic [9:0] waiting_done_slot;
-  logic [1:0] rk_avail;
-  logic [1:0] rk_use;
-  logic [1:0] lk_avail;
-  logic [1:0] lk_use;
-  logic [9:0] kill_order [5];
-  logic [4:0] kill_order_valid;
+  // Both plans, without and with a named end at the port, are made from registered state, and the
+  // port's transfer only selects one.
+  logic [1:0]      rk_avail;
+  logic [1:0]      lk_avail;
+  logic            waiting_use;
+  logic            waiting_done;
+  logic [9:0]      waiting_done_slot;
+  logic [9:0]      kill_order [5];
+  logic [1:0]      plan_rk_use [2];
+  logic [1:0]      plan_lk_use [2];
+  logic            plan_dep_use [2];
+  logic            plan_room [2];
+  logic [1:0]      plan_next [2];
+  logic [9:0]      plan_slot [2][2];
+  logic [CAM-1:0]  plan_rk_keep [2];
+  logic [3:0]      plan_lk_after [2];
+  logic [CAM-1:0]  rk_keep;
+  logic [3:0]      lk_after;
 
   always_comb begin
-    free_ports = take_end ? 2'd1 : 2'd2;
     rk_avail = {1'b0, rk_first != '0} + {1'b0, rk_second != '0};
     lk_avail = lk_valid[0] ? ((lk_second != 4'd0) ? 2'd2 : 2'd1) : 2'd0;
-    rk_use = (rk_avail < free_ports) ? rk_avail : free_ports;
-    lk_use = (lk_avail < free_ports - rk_use) ? lk_avail : (free_ports - rk_use);
-    dep_use = dependant_kill & ((free_ports - rk_use - lk_use) != 2'd0);
-    waiting_use = waiting_end & ~(waiting_done & (waiting_done_slot == waiting_slot)) &
-                  ((free_ports - rk_use - lk_use - {1'b0, dep_use}) != 2'd0);
     kill_order[0] = take_slot;
     kill_order[1] = entry_pick(rk_first, entry_slot);
     kill_order[2] = entry_pick(rk_second, entry_slot);
     kill_order[3] = {lk_quarter[0], bit_index(lk_first)};
     kill_order[4] = {lk_quarter[0], bit_index(lk_second)};
-    kill_order_valid = {lk_use == 2'd2, lk_use != 2'd0, rk_use == 2'd2, rk_use != 2'd0, take_end};
-    kill_next = 2'b00;
-    kill_next_slot[0] = dependant_slot;
-    kill_next_slot[1] = dependant_slot;
-    for (int k = 4; k >= 0; k--) begin
-      if (kill_order_valid[k]) begin
-        kill_next_slot[1] = kill_next_slot[0];
-        kill_next[1] = kill_next[0];
-        kill_next_slot[0] = kill_order[k];
-        kill_next[0] = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      logic [1:0] free_ports;
+      logic [4:0] order_valid;
+      free_ports = (v == 1) ? 2'd1 : 2'd2;
+      plan_rk_use[v] = (rk_avail < free_ports) ? rk_avail : free_ports;
+      plan_lk_use[v] = (lk_avail < free_ports - plan_rk_use[v]) ? lk_avail : (free_ports - plan_rk_use[v]);
+      plan_dep_use[v] = dependant_kill & ((free_ports - plan_rk_use[v] - plan_lk_use[v]) != 2'd0);
+      plan_room[v] = (free_ports - plan_rk_use[v] - plan_lk_use[v] - {1'b0, plan_dep_use[v]}) != 2'd0;
+      plan_rk_keep[v] = rk_pending & ~((plan_rk_use[v] != 2'd0) ? rk_first : '0) &
+                        ~((plan_rk_use[v] == 2'd2) ? rk_second : '0);
+      plan_lk_after[v] = lk_mask[0] & ~((plan_lk_use[v] != 2'd0) ? lk_first : 4'd0) &
+                         ~((plan_lk_use[v] == 2'd2) ? lk_second : 4'd0);
+      // Fill the ports in order of priority
+      order_valid = {plan_lk_use[v] == 2'd2, plan_lk_use[v] != 2'd0, plan_rk_use[v] == 2'd2, plan_rk_use[v] != 2'd0,
+                     v == 1};
+      plan_next[v] = 2'b00;
+      plan_slot[v][0] = dependant_slot;
+      plan_slot[v][1] = dependant_slot;
+      for (int k = 4; k >= 0; k--) begin
+        if (order_valid[k]) begin
+          plan_slot[v][1] = plan_slot[v][0];
+          plan_next[v][1] = plan_next[v][0];
+          plan_slot[v][0] = kill_order[k];
+          plan_next[v][0] = 1'b1;
+        end
+      end
+      if (plan_dep_use[v]) begin
+        if (plan_next[v][0]) begin
+          plan_next[v][1] = 1'b1;
+          plan_slot[v][1] = dependant_slot;
+        end else begin
+          plan_next[v][0] = 1'b1;
+          plan_slot[v][0] = dependant_slot;
+        end
       end
     end
-    if (dep_use) begin
-      if (kill_next[0]) begin
-        kill_next[1] = 1'b1;
-        kill_next_slot[1] = dependant_slot;
-      end else begin
-        kill_next[0] = 1'b1;
-        kill_next_slot[0] = dependant_slot;
-      end
-    end
+
+    // Select the plan by the port's transfer
+    dep_use = take_end ? plan_dep_use[1] : plan_dep_use[0];
+    rk_keep = take_end ? plan_rk_keep[1] : plan_rk_keep[0];
+    lk_after = take_end ? plan_lk_after[1] : plan_lk_after[0];
+    kill_next = take_end ? plan_next[1] : plan_next[0];
+    kill_next_slot[0] = take_end ? plan_slot[1][0] : plan_slot[0][0];
+    kill_next_slot[1] = take_end ? plan_slot[1][1] : plan_slot[0][1];
+
+    // Add a slot named by a waiting beat. Such a beat is not taken in this cycle, so the plan
+    // without a named end applies.
+    waiting_use = waiting_end & ~(waiting_done & (waiting_done_slot == waiting_slot)) & plan_room[0];
     if (waiting_use) begin
       if (kill_next[0]) begin
         kill_next[1] = 1'b1;
@@ -1692,9 +1721,16 @@ module mrg_sched #(
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       rk_mask <= '0;
+      rk_take_hit <= 2'b00;
     end else begin
-      rk_mask <= (rk_pending & ~((rk_use != 2'd0) ? rk_first : '0) & ~((rk_use == 2'd2) ? rk_second : '0)) | rk_hits;
+      rk_mask <= rk_keep | rk_hits;
+      for (int t = 0; t < 2; t++) begin
+        rk_take_hit[t] <= port_cu &
+                          port_loser(cam_take_origin[t], take_rect, take_x_end, take_y_end);
+      end
     end
+    rk_taken[0] <= cam_take_entry[0];
+    rk_taken[1] <= cam_take_entry[1];
   end
 
   always_ff @(posedge clk) begin
@@ -1702,12 +1738,10 @@ module mrg_sched #(
       lk_valid[0] <= 1'b0;
       lk_valid[1] <= 1'b0;
     end else begin
-      logic       done;
-      logic [3:0] mask_after;
-      mask_after = lk_mask[0] & ~((lk_use != 2'd0) ? lk_first : 4'd0) & ~((lk_use == 2'd2) ? lk_second : 4'd0);
-      done = lk_valid[0] & (mask_after == 4'd0);
+      logic done;
+      done = lk_valid[0] & (lk_after == 4'd0);
       if (lk_valid[0]) begin
-        lk_mask[0] <= mask_after;
+        lk_mask[0] <= lk_after;
       end
       if (done) begin
         lk_valid[0] <= lk_valid[1];
@@ -1938,14 +1972,25 @@ module mrg_sched #(
   // Mark the rebuild dead ahead of its issue: ends by the slot operation about to be applied, named
   // ends, beats that wait to name the slot, and beats that cover its origin (a covered dependant is
   // a loser of that commit)
+  // The verdicts of the beat at the port go to a flag of their own, so that the port's compares do
+  // not wait for the choice of the next rebuild.
   logic rb_ending;
+  logic rb_beat_ending;
+  logic rb_beat_dead;
 
   assign rb_ending = ends_slot(rb_slot, next_op_end, next_quarter_op, next_mask_op) | (end_valid & (end_slot == rb_slot)) |
-                     (waiting_end & (waiting_slot == rb_slot)) |
-                     covered(rb_desc[19:10], wait_valid, wait_rect) | ((take_cu | waiting_cu) & port_loser(rb_desc[19:10], take_rect, take_x_end, take_y_end));
+                     covered(rb_desc[19:10], wait_valid, wait_rect);
+  assign rb_beat_ending = (waiting_end & (waiting_slot == rb_slot)) |
+                          (port_cu & port_loser(rb_desc[19:10], take_rect, take_x_end, take_y_end));
   // A named end reaches the slot operation a cycle after its kill, so it is matched here directly,
   // and so is a CU beat taken at the edge that loaded the register
-  assign rb_issue = rb_go & ~rb_dead & ~(end_valid & (end_slot == rb_slot)) & ~beat_loser(rb_desc[19:10]);
+  assign rb_issue = rb_go & ~rb_dead & ~rb_beat_dead & ~(end_valid & (end_slot == rb_slot)) & ~beat_loser(rb_desc[19:10]);
+
+  always_ff @(posedge clk) begin
+    if (!(rst || ctu_end)) begin
+      rb_beat_dead <= ~rebuild_go & (rb_beat_dead | rb_beat_ending);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
