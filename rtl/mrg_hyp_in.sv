@@ -117,6 +117,12 @@ module mrg_hyp_in (
     end
   end
 
+  // A request taken in the cycle of a CTU end is dropped when it belongs to the CTU that ends. Both
+  // counts are compared ahead, so the commit port's transfer only selects.
+  logic port_ctu_lost;
+
+  assign port_ctu_lost = ctu_end & (take_ctu_end ? ((ctu_taken + 2'd1) != ctu_flushed_next) : (ctu_taken != ctu_flushed_next));
+
   // Request queues, entry 0 is the oldest
   logic        port_valid [2];
   logic [36:0] port_data [2];
@@ -330,7 +336,18 @@ module mrg_hyp_in (
         int          source;
         source = head_pop[p] ? e + 1 : e;
         from_port = port_take[p] && (source == int'(entry_count[p]));
-        if (source < DEPTH) begin
+        // Start from the request at the port
+        data_now = port_data[p];
+        commit_now = commits_taken_next;
+        stamp_now = stamp_next;
+        first_now = beats_open_next;
+        ctu_now = ctu_taken_next;
+        dependant_now = 1'b0;
+        extra_now = 2'd0;
+        loser_now = port_ctu_lost;
+        eval_now = 1'b0;
+        // Move an entry up instead, from the registered entries alone
+        if (source < DEPTH && !from_port) begin
           data_now = entry_data[p][source];
           commit_now = entry_commit[p][source];
           stamp_now = entry_stamp[p][source];
@@ -340,49 +357,29 @@ module mrg_hyp_in (
           extra_now = entry_extra[p][source];
           loser_now = entry_loser[p][source];
           eval_now = entry_eval[p][source];
-        end else begin
-          data_now = port_data[p];
-          commit_now = commits_taken_next;
-          stamp_now = stamp_next;
-          first_now = beats_open_next;
-          ctu_now = ctu_taken_next;
-          dependant_now = 1'b0;
-          extra_now = 2'd0;
-          loser_now = 1'b0;
-          eval_now = 1'b0;
-        end
-        if (from_port) begin
-          data_now = port_data[p];
-          commit_now = commits_taken_next;
-          stamp_now = stamp_next;
-          first_now = beats_open_next;
-          ctu_now = ctu_taken_next;
-          dependant_now = 1'b0;
-          extra_now = 2'd0;
-          loser_now = 1'b0;
-          eval_now = 1'b0;
-        end else if (source < DEPTH && source < int'(entry_count[p])) begin
-          // Search start: older requests go to the evaluators
-          if (search_start && behind(commit_now, searches_started_next)) begin
-            eval_now = 1'b1;
-          end
-          // Evaluation results
-          if (eval_done && eval_now) begin
-            eval_now = 1'b0;
-            loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
-            // Count each dependence after the first in the build sequence of the first list
-            if (dependant_now && eval_dependant[3*p + ((source < DEPTH) ? source : 0)]) begin
-              extra_now = extra_now + 2'd1;
+          if (source < int'(entry_count[p])) begin
+            // Search start: older requests go to the evaluators
+            if (search_start && behind(commit_now, searches_started_next)) begin
+              eval_now = 1'b1;
             end
-            dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
-            commit_now = searches_started;
-            first_now = 5'd0;
+            // Evaluation results
+            if (eval_done && eval_now) begin
+              eval_now = 1'b0;
+              loser_now = loser_now | eval_loser[3*p + ((source < DEPTH) ? source : 0)];
+              // Count each dependence after the first in the build sequence of the first list
+              if (dependant_now && eval_dependant[3*p + ((source < DEPTH) ? source : 0)]) begin
+                extra_now = extra_now + 2'd1;
+              end
+              dependant_now = dependant_now | eval_dependant[3*p + ((source < DEPTH) ? source : 0)];
+              commit_now = searches_started;
+              first_now = 5'd0;
+            end
           end
-        end
-        // A CTU end drops the requests of the CTU that ends
-        if (ctu_end && ctu_now != ctu_flushed_next) begin
-          loser_now = 1'b1;
-          eval_now = 1'b0;
+          // A CTU end drops the requests of the CTU that ends
+          if (ctu_end && ctu_now != ctu_flushed_next) begin
+            loser_now = 1'b1;
+            eval_now = 1'b0;
+          end
         end
         // Places beyond the count hold old flags, so a reset clears the evaluation flags too
         if (ctu_end || rst) begin
