@@ -2004,7 +2004,8 @@ module mrg_sched #(
       batch_ended = ended_in(batch_quarter, op_end, op_quarter, op_mask);
       batch_named = ended_in(batch_quarter, end_valid, end_slot[9:2], 4'd1 << end_slot[1:0]);
       batch_next_ended = ended_in(batch_quarter, next_op_end, next_quarter_op, next_mask_op);
-      slot = direct_go ? dependant_slot : (serial_direct ? serial_slot : rq_slot[rq_head]);
+      // Test the queued slot apart from the choice of a direct rebuild, which the commit port reaches
+      slot = serial_direct ? serial_slot : rq_slot[rq_head];
       rb_valid <= 1'b1;
       if (direct_go) begin
         rb_dead <= batch_ended[dependant_index] | batch_named[dependant_index] | batch_next_ended[dependant_index] |
@@ -2014,7 +2015,7 @@ module mrg_sched #(
                    ends_slot(slot, next_op_end, next_quarter_op, next_mask_op);
       end
       rb_lane <= standby_lane;
-      rb_slot <= slot;
+      rb_slot <= direct_go ? dependant_slot : slot;
       rb_desc <= direct_go ? batch_build_desc[dependant_index][32:0] : rebuild_desc;
     end else begin
       if (rb_go) begin
