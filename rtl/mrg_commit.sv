@@ -60,34 +60,36 @@ module mrg_commit (
   localparam logic [1:0] KIND_RELEASE = 2'd1;
   localparam logic [1:0] KIND_CTU_END = 2'd2;
 
-  // Region box of a rectangle, {ry1, rx1, ry0, rx0}; the far edge includes the next region
-  function automatic logic [11:0] rect_box(
-    input logic [4:0] x,
-    input logic [4:0] y,
-    input logic [2:0] lw,
-    input logic [2:0] lh
+  // Far region edge of a rectangle as a thermometer, bit v set when the edge reaches region v. The
+  // far edge includes the next region. Each size is compared with the start on its own, and the
+  // size, which arrives late, only selects.
+  function automatic logic [7:1] far_reach(
+    input logic [4:0] start,
+    input logic [2:0] size_log
   );
-    logic [3:0] x_end;
-    logic [3:0] y_end;
-    logic [2:0] rx1;
-    logic [2:0] ry1;
-    x_end = 4'(({1'b0, x} + (6'd1 << lw)) >> 2);
-    y_end = 4'(({1'b0, y} + (6'd1 << lh)) >> 2);
-    rx1 = x_end[3] ? 3'd7 : x_end[2:0];
-    ry1 = y_end[3] ? 3'd7 : y_end[2:0];
-    return {ry1, rx1, y[4:2], x[4:2]};
+    logic [7:1] reach;
+    reach = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (size_log == 3'(k)) begin
+        for (int v = 1; v < 8; v++) begin
+          reach[v] = ({1'b0, start} + (6'd1 << k)) >= 6'(4 * v);
+        end
+      end
+    end
+    return reach;
   endfunction
 
-  function automatic logic [11:0] box_union(
-    input logic [11:0] a,
-    input logic [11:0] b
-  );
-    logic [11:0] u;
-    u[2:0] = (a[2:0] < b[2:0]) ? a[2:0] : b[2:0];
-    u[5:3] = (a[5:3] < b[5:3]) ? a[5:3] : b[5:3];
-    u[8:6] = (a[8:6] > b[8:6]) ? a[8:6] : b[8:6];
-    u[11:9] = (a[11:9] > b[11:9]) ? a[11:9] : b[11:9];
-    return u;
+  function automatic logic [7:1] region_reach(input logic [2:0] region);
+    logic [7:1] reach;
+    for (int v = 1; v < 8; v++) begin
+      reach[v] = region >= 3'(v);
+    end
+    return reach;
+  endfunction
+
+  function automatic logic [2:0] reach_region(input logic [7:1] reach);
+    return {reach[4], reach[6] | (reach[2] & ~reach[4]),
+            reach[7] | (reach[5] & ~reach[6]) | (reach[3] & ~reach[4]) | (reach[1] & ~reach[2])};
   endfunction
 
   // Regions whose 6x6 window overlaps a rectangle, as masks over the region columns (bits 7:0)
@@ -95,21 +97,22 @@ module mrg_commit (
   function automatic logic [15:0] touch_masks(input logic [15:0] rect);
     logic [6:0]  x;
     logic [6:0]  y;
-    logic [6:0]  x_last;
-    logic [6:0]  y_last;
     logic [15:0] masks;
     x = {2'b00, rect[4:0]};
     y = {2'b00, rect[9:5]};
-    x_last = x + (7'd1 << rect[12:10]) - 7'd1;
-    y_last = y + (7'd1 << rect[15:13]) - 7'd1;
+    masks = '0;
     for (int g = 0; g < 8; g++) begin
-      logic [6:0] low;
-      logic [6:0] high;
-      // Window g spans 4g-1 .. 4g+4; compared one higher to stay unsigned
-      low = 7'(4 * g);
-      high = 7'(4 * g + 5);
-      masks[g] = (x_last + 7'd1 >= low) & (x + 7'd1 <= high);
-      masks[8+g] = (y_last + 7'd1 >= low) & (y + 7'd1 <= high);
+      // Window g spans 4g-1 .. 4g+4; the far edge is tested for each size apart
+      for (int k = 0; k < 8; k++) begin
+        if (rect[12:10] == 3'(k)) begin
+          masks[g] = x + (7'd1 << k) >= 7'(4 * g);
+        end
+        if (rect[15:13] == 3'(k)) begin
+          masks[8+g] = y + (7'd1 << k) >= 7'(4 * g);
+        end
+      end
+      masks[g] = masks[g] & (x <= 7'(4 * g + 4));
+      masks[8+g] = masks[8+g] & (y <= 7'(4 * g + 4));
     end
     return masks;
   endfunction
@@ -131,16 +134,31 @@ module mrg_commit (
     return {(last == 7'd0) ? 7'd1 : last, last, part, rows};
   endfunction
 
+  // Select the plan of the size pair among constants, since the sizes arrive late
+  function automatic logic [16:0] size_plan(
+    input logic [2:0] lw,
+    input logic [2:0] lh
+  );
+    logic [16:0] plan;
+    plan = '0;
+    for (int w = 0; w < 8; w++) begin
+      for (int h = 0; h < 8; h++) begin
+        if (lw == 3'(w) && lh == 3'(h)) begin
+          plan = write_plan(3'(w), 3'(h));
+        end
+      end
+    end
+    return plan;
+  endfunction
+
   // Input port fields
   logic [1:0]  in_kind;
   logic        take;
   logic        in_cu_last;
-  logic [11:0] in_box;
   logic [11:0] in_commit_box;
 
   assign in_kind = cmt_data[1:0];
   assign take = cmt_valid & cmt_accept;
-  assign in_box = rect_box(cmt_data[16:12], cmt_data[21:17], cmt_data[24:22], cmt_data[27:25]);
 
   // Commit being received
   logic        open_cu;
@@ -149,7 +167,23 @@ module mrg_commit (
   logic [7:0]  accept_number;
   logic        accept_epoch;
 
-  assign in_commit_box = (open_cu && in_kind == KIND_CU) ? box_union(open_box, in_box) : (open_cu ? open_box : in_box);
+  // Box of the commit with this beat, {ry1, rx1, ry0, rx0}. The far edges are joined as thermometers,
+  // so that the union takes no compare after the sums.
+  logic       in_joins;
+  logic [7:1] in_x_reach;
+  logic [7:1] in_y_reach;
+  logic [7:1] open_x_reach;
+  logic [7:1] open_y_reach;
+
+  assign in_joins = ~open_cu | (in_kind == KIND_CU);
+  assign open_x_reach = open_cu ? region_reach(open_box[8:6]) : 7'd0;
+  assign open_y_reach = open_cu ? region_reach(open_box[11:9]) : 7'd0;
+  assign in_x_reach = in_joins ? far_reach(cmt_data[16:12], cmt_data[24:22]) : 7'd0;
+  assign in_y_reach = in_joins ? far_reach(cmt_data[21:17], cmt_data[27:25]) : 7'd0;
+  assign in_commit_box[2:0] = (open_cu && !(in_kind == KIND_CU && open_box[2:0] >= cmt_data[16:14])) ? open_box[2:0] : cmt_data[16:14];
+  assign in_commit_box[5:3] = (open_cu && !(in_kind == KIND_CU && open_box[5:3] >= cmt_data[21:19])) ? open_box[5:3] : cmt_data[21:19];
+  assign in_commit_box[8:6] = reach_region(open_x_reach | in_x_reach);
+  assign in_commit_box[11:9] = reach_region(open_y_reach | in_y_reach);
   assign in_cu_last = cmt_last & (open_cu | (in_kind == KIND_CU));
   assign take_commit = take & in_cu_last;
   assign take_ctu_end = take & (in_kind == KIND_CTU_END);
@@ -268,7 +302,7 @@ module mrg_commit (
       for (int e = 0; e < 2; e++) begin
         if (queue_kept == 2'(e)) begin
           queue_data[e] <= {(in_kind == KIND_CTU_END) ? {53'd0, cmt_data[38:28]} : cmt_data[127:64], cmt_data[27:12], in_kind};
-          queue_plan[e] <= write_plan(cmt_data[24:22], cmt_data[27:25]);
+          queue_plan[e] <= size_plan(cmt_data[24:22], cmt_data[27:25]);
           queue_cu_last[e] <= in_cu_last;
           queue_first[e] <= open_first & (in_kind == KIND_CU);
           queue_epoch[e] <= accept_epoch;
@@ -687,7 +721,8 @@ module mrg_commit (
       ctu_x <= 5'd0;
       ctu_y <= 6'd0;
     end else begin
-      ctu_pending <= ctu_pending + {1'b0, take_ctu_end} - {1'b0, state == STATE_CTU_FINISH};
+      ctu_pending <= take_ctu_end ? (ctu_pending + 2'd1 - {1'b0, state == STATE_CTU_FINISH}) :
+                                    (ctu_pending - {1'b0, state == STATE_CTU_FINISH});
       seq_start <= (state == STATE_CTU_WAIT) & ~store_busy;
       if (state == STATE_CTU_FINISH) begin
         ctu_x <= queue_data[0][22:18];
