@@ -228,9 +228,13 @@ module mrg_list_out #(
     logic [415:0]    chosen;
     logic [9:0]      chosen_origin;
     logic            skid_valid;
+    logic            skid_list;
+    logic            skid_ended;
     logic [415:0]    skid_data;
     logic [9:0]      skid_origin;
     logic            held;
+    logic            held_list;
+    logic            held_ended;
     logic [415:0]    held_n;
     logic            load;
     logic            move;
@@ -239,9 +243,8 @@ module mrg_list_out #(
     logic [1:0]      source_seq;
     logic [9:0]      source_origin;
     logic            source_killed;
-    logic            source_ended;
+    logic            source_ended_now;
     logic            source_ended_before;
-    logic            source_live;
     logic            taken_sure;
     logic            taken_unless_beat;
     logic [9:0]      taken_origin;
@@ -303,9 +306,7 @@ module mrg_list_out #(
       end
     end
 
-    assign source_ended = source_ended_before | (beat_now & ends_list(cmt_data, source_slot, source_origin));
-
-    assign source_live = source_valid & ~source_killed & ~source_ended;
+    assign source_ended_now = beat_now & ends_list(cmt_data, source_slot, source_origin);
 
     // Fill the skid register from the lanes while it is free
     always_ff @(posedge clk) begin
@@ -319,17 +320,26 @@ module mrg_list_out #(
     assign load = ~held | port_ready[p];
     assign move = load & ~hold_back;
 
+    // Keep the verdict of the beat at this edge in flops of their own, so that the commit port
+    // reaches the two registers through its compare alone. A list that it ends counts as absent.
     always_ff @(posedge clk) begin
       if (rst) begin
-        held <= 1'b0;
-        skid_valid <= 1'b0;
+        held_list <= 1'b0;
+        held_ended <= 1'b0;
+        skid_list <= 1'b0;
+        skid_ended <= 1'b0;
       end else begin
         if (load) begin
-          held <= source_live & ~hold_back;
+          held_list <= source_valid & ~source_killed & ~source_ended_before & ~hold_back;
+          held_ended <= source_ended_now;
         end
-        skid_valid <= source_live & ~move;
+        skid_list <= source_valid & ~source_killed & ~source_ended_before & ~move;
+        skid_ended <= source_ended_now;
       end
     end
+
+    assign held = held_list & ~held_ended;
+    assign skid_valid = skid_list & ~skid_ended;
 
     // Hold the port register inverted, so that the port needs no inverters
     always_ff @(posedge clk) begin
