@@ -292,6 +292,7 @@ module alphorn_mrg #(
   logic [15:0]    rect_live;
   logic [9:0]     rect_base;
   logic [9:0]     beat_serial;
+  logic [9:0]     beat_serial_more;
   logic           search_done;
   logic [7:0]     commit_count;
   logic           ctu_busy;
@@ -347,6 +348,7 @@ module alphorn_mrg #(
     .rect_live      (rect_live),
     .rect_base      (rect_base),
     .beat_serial    (beat_serial),
+    .beat_serial_more (beat_serial_more),
     .search_done    (search_done),
     .commit_count   (commit_count),
     .commit_pulse   (commit_pulse),
@@ -406,6 +408,7 @@ module alphorn_mrg #(
     .take_commit    (take_commit),
     .take_cu        (take_cu),
     .beat_serial    (beat_serial),
+    .beat_serial_more (beat_serial_more),
     .take_ctu_end   (take_ctu_end),
     .ctu_end        (ctu_end),
     .search_start   (search_start),

@@ -35,6 +35,7 @@ module mrg_commit (
   output logic [15:0]    rect_live,
   output logic [9:0]     rect_base,
   output logic [9:0]     beat_serial,
+  output logic [9:0]     beat_serial_more,
   input  logic           search_done,
   output logic [7:0]     commit_count,
   output logic           commit_pulse,
@@ -228,12 +229,15 @@ module mrg_commit (
   end
 
   // Number the CU beats as they are accepted. A request stamped with this number at its acceptance
-  // is older than a beat exactly when its stamp is below the beat's number.
+  // is older than a beat exactly when its stamp is below the beat's number. The next number is
+  // kept in flops too, so that the intake's stamp of a request taken with a beat only selects it.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_serial <= 10'd0;
+      beat_serial_more <= 10'd1;
     end else if (take_cu) begin
       beat_serial <= beat_serial + 10'd1;
+      beat_serial_more <= beat_serial + 10'd2;
     end
   end
 

@@ -13,6 +13,7 @@ module mrg_hyp_in (
   input  logic           take_commit,
   input  logic           take_cu,
   input  logic [9:0]     beat_serial,
+  input  logic [9:0]     beat_serial_more,
   input  logic           take_ctu_end,
   input  logic           ctu_end,
   input  logic           search_start,
@@ -85,21 +86,43 @@ module mrg_hyp_in (
   logic [1:0] ctu_flushed;
   logic [1:0] ctu_flushed_next;
 
-  // The commit port's transfer arrives late, so it only selects between two counts
-  assign commits_taken_next = take_commit ? commits_taken + 8'd1 : commits_taken;
-  assign stamp_next = take_cu ? beat_serial + 10'd1 : beat_serial;
+  // The commit port's transfer arrives late, so it only selects between two counts. Each count
+  // keeps its successor in flops of its own, because a select between a count and its increment
+  // is otherwise built as a sum with the transfer as the carry in.
+  logic [7:0] commits_taken_more;
+  logic [1:0] ctu_taken_more;
+
+  assign commits_taken_next = take_commit ? commits_taken_more : commits_taken;
+  assign stamp_next = take_cu ? beat_serial_more : beat_serial;
+  assign ctu_taken_next = take_ctu_end ? ctu_taken_more : ctu_taken;
   assign searches_started_next = searches_started + {7'd0, search_start | search_skip};
-  assign ctu_taken_next = take_ctu_end ? ctu_taken + 2'd1 : ctu_taken;
   assign ctu_flushed_next = ctu_flushed + {1'b0, ctu_end};
 
   // CU beats of the open commit; a request may lose only to the beats accepted after it. The
-  // count stops at 16, where the rectangle store ends.
+  // count stops at 16, where the rectangle store ends, and its successor is held in flops too.
   logic [4:0] beats_open;
   logic [4:0] beats_more;
   logic [4:0] beats_open_next;
 
-  assign beats_more = beats_open + {4'd0, ~beats_open[4]};
   assign beats_open_next = take_commit ? 5'd0 : (take_cu ? beats_more : beats_open);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commits_taken_more <= 8'd1;
+      ctu_taken_more <= 2'd1;
+      beats_more <= 5'd1;
+    end else begin
+      if (take_commit) begin
+        commits_taken_more <= commits_taken + 8'd2;
+        beats_more <= 5'd1;
+      end else if (take_cu) begin
+        beats_more <= (beats_open >= 5'd15) ? 5'd16 : beats_open + 5'd2;
+      end
+      if (take_ctu_end) begin
+        ctu_taken_more <= ctu_taken + 2'd2;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,7 +144,8 @@ module mrg_hyp_in (
   // counts are compared ahead, so the commit port's transfer only selects.
   logic port_ctu_lost;
 
-  assign port_ctu_lost = ctu_end & (take_ctu_end ? ((ctu_taken + 2'd1) != ctu_flushed_next) : (ctu_taken != ctu_flushed_next));
+  assign port_ctu_lost = ctu_end & ((take_ctu_end & (ctu_taken_more != ctu_flushed_next)) |
+                                    (~take_ctu_end & (ctu_taken != ctu_flushed_next)));
 
   // Request queues, entry 0 is the oldest
   logic        port_valid [2];
