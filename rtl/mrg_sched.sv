@@ -2461,7 +2461,25 @@ module mrg_sched #(
   logic [LANES-1:0] lane_snap_ok;
   logic [LANES-1:0] lane_stream_ok;
   logic [5:0]       choice_region [2];
+  logic [7:0]       choice_row [2];
+  logic [7:0]       choice_column [2];
   logic             choice_context [2];
+  logic [7:0]       context_row [16][2];
+  logic [7:0]       context_column [16][2];
+
+  // Decode the region of every context ahead of the choice
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      for (int c = 0; c < 2; c++) begin
+        context_row[l][c] = '0;
+        context_column[l][c] = '0;
+        if (l < LANES) begin
+          context_row[l][c] = 8'd1 << ctx_region[l][c][5:3];
+          context_column[l][c] = 8'd1 << ctx_region[l][c][2:0];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -2524,6 +2542,8 @@ module mrg_sched #(
       choice_large <= ~choice_snap;
       choice_lane <= choice_snap ? snap_lane : stream_pick;
       choice_region[h] <= ctx_region[snap_lane][active[snap_lane]];
+      choice_row[h] <= context_row[snap_lane][active[snap_lane]];
+      choice_column[h] <= context_column[snap_lane][active[snap_lane]];
       choice_context[h] <= active[snap_lane];
     end
 
@@ -2532,9 +2552,14 @@ module mrg_sched #(
     assign context_ok = (ctx_state[choice_lane][choice_context[h]] == CTX_READY) &
                         ~ctx_retire[choice_lane][choice_context[h]] & (active[choice_lane] == choice_context[h]);
 
+    // Read the pending word through the decoded region, which keeps the region bits off the
+    // select tree of the 64 words
     always_comb begin
       snap_region = choice_region[h];
-      snap_mask = pend_word[snap_region];
+      snap_mask = '0;
+      for (int r = 0; r < 64; r++) begin
+        snap_mask = snap_mask | (pend_word[r] & {16{choice_row[h][r / 8] & choice_column[h][r % 8]}});
+      end
       // Skip the slots that the slot operation ends in this cycle
       if (op_end && op_quarter[7:2] == snap_region) begin
         snap_mask = snap_mask & ~op_bits;
@@ -2934,6 +2959,8 @@ module mrg_sched #(
   logic        large_pick_found;
   logic        large_scan_valid;
   logic [5:0]  large_scan_region;
+  logic [63:0] large_pick_hot;
+  logic [63:0] large_scan_hot;
   logic        large_found;
   logic [9:0]  large_found_slot;
   logic        move_valid;
@@ -2963,7 +2990,8 @@ module mrg_sched #(
     end
   end
 
-  // Pick a region with waiting large CUs, in turn from the one after the last pick
+  // Pick a region with waiting large CUs, in turn from the one after the last pick. The start
+  // register holds the last pick itself, to keep an increment off the pick.
   always_comb begin
     logic [63:0] later;
     logic        later_found;
@@ -2971,7 +2999,7 @@ module mrg_sched #(
     for (int r = 0; r < 64; r++) begin
       any_large[r] = |large_word[r];
     end
-    later = any_large & ~((64'd1 << large_start) - 64'd1);
+    later = any_large & ~((64'd2 << large_start) - 64'd1);
     later_found = 1'b0;
     later_pick = 6'd0;
     large_pick_found = 1'b0;
@@ -2989,26 +3017,33 @@ module mrg_sched #(
     if (later_found) begin
       large_pick = later_pick;
     end
+    // Give the pick one-hot as well, as the lowest set bit of each mask
+    large_pick_hot = later_found ? (later & (~later + 64'd1)) : (any_large & (~any_large + 64'd1));
   end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       large_scan_valid <= 1'b0;
-      large_start <= 6'd0;
+      large_start <= 6'd63;
     end else begin
       large_scan_valid <= large_pick_found;
       if (large_pick_found) begin
-        large_start <= large_pick + 6'd1;
+        large_start <= large_pick;
       end
     end
     large_scan_region <= large_pick;
+    large_scan_hot <= large_pick_hot;
   end
 
   // Find the lowest waiting slot of the region picked in the last cycle, skipping the slots that
   // the slot operation ends now and the slot of the move register, whose bit is still set
   always_comb begin
     logic [15:0] word;
-    word = large_word[large_scan_region];
+    // Read the word through the one-hot region, which keeps the region bits off a 64-way select
+    word = '0;
+    for (int r = 0; r < 64; r++) begin
+      word = word | (large_word[r] & {16{large_scan_hot[r]}});
+    end
     if (op_end && op_quarter[7:2] == large_scan_region) begin
       word = word & ~op_bits;
     end
