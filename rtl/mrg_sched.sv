@@ -434,8 +434,12 @@ module mrg_sched #(
   logic [LANES-1:0] job_take_snapshot;
   logic [LANES-1:0] job_take_context;
   logic [LANES-1:0] reserve_now;
+  logic             d0_go [2];
+  logic [3:0]       d0_lane [2];
   logic             standby_valid;
   logic [3:0]       standby_lane;
+  logic             dispatch_standby_valid;
+  logic [3:0]       dispatch_standby_lane;
   logic             dispatch_open;
   logic             jr_leave [2];
   logic             rb_valid;
@@ -2367,41 +2371,87 @@ module mrg_sched #(
     end
   end
 
-  // Rebuild lane chosen one cycle ahead among idle lanes
-  logic [3:0] standby_start;
+  // Rebuild lane chosen one cycle ahead among idle lanes. A spare choice also keeps the standby's
+  // row out, and the dispatch sees it in place of the standby in the cycle after a rebuild starts.
+  // No rebuild can use the standby in that cycle, because the rebuild register is full, so
+  // rebuild_go stays off the choice.
+  logic [3:0]            standby_start;
+  logic [3:0]            rebuild_row_held;
+  logic                  rebuild_started;
+  logic                  standby_spare_valid;
+  logic [3:0]            standby_spare_lane;
+  (* keep *) logic [7:0][4:0] standby_pick;
+  (* keep *) logic [3:0][4:0] standby_pick_first;
+
+  // Keep the row of the waiting rebuild, as rb_valid and the row of rb_lane
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (rst || ctu_end) begin
+        rebuild_row_held[r] <= 1'b0;
+      end else if (rebuild_go) begin
+        rebuild_row_held[r] <= standby_lane[3:2] == 2'(r);
+      end else if (rb_go) begin
+        rebuild_row_held[r] <= 1'b0;
+      end
+    end
+  end
+
+  // Pick for every outcome of the two dispatch choices, which come late, with and without the
+  // standby's row. The picks and the first step of their select are kept as nets, so that each
+  // dispatch choice passes a single 2-to-1 select per step.
+  always_comb begin
+    logic [15:0] eligible;
+    logic [15:0] standby_row;
+    logic [15:0] dispatch_lane [2];
+    // Keep out a lane with both entries in use before this edge. Entries freed at this edge count
+    // from the next pick.
+    for (int l = 0; l < 16; l++) begin
+      eligible[l] = 1'b0;
+      standby_row[l] = 1'b0;
+      if (l < LANES) begin
+        eligible[l] = job_ready[l] & ~reserved[l] & ~lane_streaming[l] & ~lane_stalled[l] &
+                      ~(entry_valid[2*l] & entry_valid[2*l + 1]) & rebuild_room[l/4] & ~rebuild_row_held[l/4];
+        standby_row[l] = standby_lane[3:2] == 2'(l/4);
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      dispatch_lane[h] = 16'd1 << d0_lane[h];
+    end
+    for (int c = 0; c < 8; c++) begin
+      standby_pick[c] = rotate_pick(eligible & ~(c[0] ? dispatch_lane[0] : 16'd0) & ~(c[1] ? dispatch_lane[1] : 16'd0) &
+                                    ~(c[2] ? standby_row : 16'd0), standby_start);
+    end
+    for (int c = 0; c < 4; c++) begin
+      standby_pick_first[c] = d0_go[0] ? standby_pick[2*c + 1] : standby_pick[2*c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       standby_valid <= 1'b0;
       standby_lane <= 4'd0;
+      standby_spare_valid <= 1'b0;
+      standby_spare_lane <= 4'd0;
       standby_start <= 4'd0;
+      rebuild_started <= 1'b0;
     end else begin
-      logic [15:0] eligible;
-      logic        found_lane;
-      logic [3:0]  lane_pick;
-      for (int l = 0; l < 16; l++) begin
-        eligible[l] = 1'b0;
-        if (l < LANES) begin
-          eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
-                        ~lane_full[l] & rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
-                        ~(rb_valid & (rb_lane[3:2] == 2'(l/4)));
-        end
-      end
-      {found_lane, lane_pick} = rotate_pick(eligible, standby_start);
-      standby_valid <= found_lane;
-      standby_lane <= lane_pick;
+      {standby_valid, standby_lane} <= d0_go[1] ? standby_pick_first[1] : standby_pick_first[0];
+      {standby_spare_valid, standby_spare_lane} <= d0_go[1] ? standby_pick_first[3] : standby_pick_first[2];
+      rebuild_started <= rebuild_go;
       if (rebuild_go) begin
         standby_start <= standby_lane + 4'd1;
       end
     end
   end
 
+  // Standby lane as the dispatch sees it
+  assign dispatch_standby_valid = rebuild_started ? standby_spare_valid : standby_valid;
+  assign dispatch_standby_lane = rebuild_started ? standby_spare_lane : standby_lane;
+
   // ---------------------------------------------------------------------------
   // Dispatch pipelines, one per half of the lanes: choose, read the descriptor, form the job
 
   logic        d0_valid [2];
-  logic        d0_go [2];
-  logic [3:0]  d0_lane [2];
   logic [1:0]  d0_kind [2];
   logic [9:0]  d0_slot [2];
   logic        d0_context [2];
@@ -2524,7 +2574,7 @@ module mrg_sched #(
         if (l >= FIRST && l < FIRST + HALF) begin
           logic free;
           free = ~reserved[l] & ~(choice_valid & (choice_lane == 4'(l))) &
-                 ~(standby_valid & (standby_lane == 4'(l)) & rebuild_near);
+                 ~(dispatch_standby_valid & (dispatch_standby_lane == 4'(l)) & rebuild_near);
           snap_pick[l] = free & lane_snap_ok[l] & (job_ready[l] | (ready_in[l] <= 4'd4));
           stream_pick_ok[l] = free & lane_stream_ok[l] & job_ready[l];
         end
@@ -2547,7 +2597,7 @@ module mrg_sched #(
       choice_context[h] <= active[snap_lane];
     end
 
-    assign standby_chosen[h] = choice_valid & standby_valid & (choice_lane == standby_lane);
+    assign standby_chosen[h] = choice_valid & dispatch_standby_valid & (choice_lane == dispatch_standby_lane);
 
     assign context_ok = (ctx_state[choice_lane][choice_context[h]] == CTX_READY) &
                         ~ctx_retire[choice_lane][choice_context[h]] & (active[choice_lane] == choice_context[h]);
