@@ -435,7 +435,7 @@ module mrg_sched #(
   logic [LANES-1:0] job_take_context;
   logic [LANES-1:0] reserve_now;
   logic             d0_go [2];
-  logic [3:0]       d0_lane [2];
+  logic [15:0]      choice_lane_hot [2];
   logic             standby_valid;
   logic [3:0]       standby_lane;
   logic             dispatch_standby_valid;
@@ -2402,7 +2402,6 @@ module mrg_sched #(
   always_comb begin
     logic [15:0] eligible;
     logic [15:0] standby_row;
-    logic [15:0] dispatch_lane [2];
     // Keep out a lane with both entries in use before this edge. Entries freed at this edge count
     // from the next pick.
     for (int l = 0; l < 16; l++) begin
@@ -2414,11 +2413,8 @@ module mrg_sched #(
         standby_row[l] = standby_lane[3:2] == 2'(l/4);
       end
     end
-    for (int h = 0; h < 2; h++) begin
-      dispatch_lane[h] = 16'd1 << d0_lane[h];
-    end
     for (int c = 0; c < 8; c++) begin
-      standby_pick[c] = rotate_pick(eligible & ~(c[0] ? dispatch_lane[0] : 16'd0) & ~(c[1] ? dispatch_lane[1] : 16'd0) &
+      standby_pick[c] = rotate_pick(eligible & ~(c[0] ? choice_lane_hot[0] : 16'd0) & ~(c[1] ? choice_lane_hot[1] : 16'd0) &
                                     ~(c[2] ? standby_row : 16'd0), standby_start);
     end
     for (int c = 0; c < 4; c++) begin
@@ -2452,6 +2448,7 @@ module mrg_sched #(
   // Dispatch pipelines, one per half of the lanes: choose, read the descriptor, form the job
 
   logic        d0_valid [2];
+  logic [3:0]  d0_lane [2];
   logic [1:0]  d0_kind [2];
   logic [9:0]  d0_slot [2];
   logic        d0_context [2];
@@ -2591,6 +2588,7 @@ module mrg_sched #(
       end
       choice_large <= ~choice_snap;
       choice_lane <= choice_snap ? snap_lane : stream_pick;
+      choice_lane_hot[h] <= 16'd1 << (choice_snap ? snap_lane : stream_pick);
       choice_region[h] <= ctx_region[snap_lane][active[snap_lane]];
       choice_row[h] <= context_row[snap_lane][active[snap_lane]];
       choice_column[h] <= context_column[snap_lane][active[snap_lane]];
