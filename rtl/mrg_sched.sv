@@ -435,8 +435,12 @@ module mrg_sched #(
   logic [LANES-1:0] job_take_snapshot;
   logic [LANES-1:0] job_take_context;
   logic [LANES-1:0] reserve_now;
+  logic             d0_go [2];
+  logic [15:0]      choice_lane_hot [2];
   logic             standby_valid;
   logic [3:0]       standby_lane;
+  logic             dispatch_standby_valid;
+  logic [3:0]       dispatch_standby_lane;
   logic             dispatch_open;
   logic             jr_leave [2];
   logic             rb_valid;
@@ -2469,40 +2473,83 @@ module mrg_sched #(
     end
   end
 
-  // Rebuild lane chosen one cycle ahead among idle lanes
-  logic [3:0] standby_start;
+  // Rebuild lane chosen one cycle ahead among idle lanes. A spare choice also keeps the standby's
+  // row out, and the dispatch sees it in place of the standby in the cycle after a rebuild starts.
+  // No rebuild can use the standby in that cycle, because the rebuild register is full, so
+  // rebuild_go stays off the choice.
+  logic [3:0]            standby_start;
+  logic [3:0]            rebuild_row_held;
+  logic                  rebuild_started;
+  logic                  standby_spare_valid;
+  logic [3:0]            standby_spare_lane;
+  (* keep *) logic [7:0][4:0] standby_pick;
+  (* keep *) logic [3:0][4:0] standby_pick_first;
+
+  // Keep the row of the waiting rebuild, as rb_valid and the row of rb_lane
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (rst || ctu_end) begin
+        rebuild_row_held[r] <= 1'b0;
+      end else if (rebuild_go) begin
+        rebuild_row_held[r] <= standby_lane[3:2] == 2'(r);
+      end else if (rb_go) begin
+        rebuild_row_held[r] <= 1'b0;
+      end
+    end
+  end
+
+  // Pick for every outcome of the two dispatch choices, which come late, with and without the
+  // standby's row. The picks and the first step of their select are kept as nets, so that each
+  // dispatch choice passes a single 2-to-1 select per step.
+  always_comb begin
+    logic [15:0] eligible;
+    logic [15:0] standby_row;
+    // Keep out a lane with both entries in use before this edge. Entries freed at this edge count
+    // from the next pick.
+    for (int l = 0; l < 16; l++) begin
+      eligible[l] = 1'b0;
+      standby_row[l] = 1'b0;
+      if (l < LANES) begin
+        eligible[l] = job_ready[l] & ~reserved[l] & ~lane_streaming[l] & ~lane_stalled[l] &
+                      ~(entry_valid[2*l] & entry_valid[2*l + 1]) & rebuild_room[l/4] & ~rebuild_row_held[l/4];
+        standby_row[l] = standby_lane[3:2] == 2'(l/4);
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      standby_pick[c] = rotate_pick(eligible & ~(c[0] ? choice_lane_hot[0] : 16'd0) & ~(c[1] ? choice_lane_hot[1] : 16'd0) &
+                                    ~(c[2] ? standby_row : 16'd0), standby_start);
+    end
+    for (int c = 0; c < 4; c++) begin
+      standby_pick_first[c] = d0_go[0] ? standby_pick[2*c + 1] : standby_pick[2*c];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       standby_valid <= 1'b0;
       standby_lane <= 4'd0;
+      standby_spare_valid <= 1'b0;
+      standby_spare_lane <= 4'd0;
       standby_start <= 4'd0;
+      rebuild_started <= 1'b0;
     end else begin
-      logic [15:0] eligible;
-      logic        found_lane;
-      logic [3:0]  lane_pick;
-      for (int l = 0; l < 16; l++) begin
-        eligible[l] = 1'b0;
-        if (l < LANES) begin
-          eligible[l] = job_ready[l] & ~reserved[l] & ~reserve_now[l] & ~lane_streaming[l] & ~lane_stalled[l] &
-                        ~lane_full[l] & rebuild_room[l/4] & ~(rebuild_go & (standby_lane[3:2] == 2'(l/4))) &
-                        ~(rb_valid & (rb_lane[3:2] == 2'(l/4)));
-        end
-      end
-      {found_lane, lane_pick} = rotate_pick(eligible, standby_start);
-      standby_valid <= found_lane;
-      standby_lane <= lane_pick;
+      {standby_valid, standby_lane} <= d0_go[1] ? standby_pick_first[1] : standby_pick_first[0];
+      {standby_spare_valid, standby_spare_lane} <= d0_go[1] ? standby_pick_first[3] : standby_pick_first[2];
+      rebuild_started <= rebuild_go;
       if (rebuild_go) begin
         standby_start <= standby_lane + 4'd1;
       end
     end
   end
 
+  // Standby lane as the dispatch sees it
+  assign dispatch_standby_valid = rebuild_started ? standby_spare_valid : standby_valid;
+  assign dispatch_standby_lane = rebuild_started ? standby_spare_lane : standby_lane;
+
   // ---------------------------------------------------------------------------
   // Dispatch pipelines, one per half of the lanes: choose, read the descriptor, form the job
 
   logic        d0_valid [2];
-  logic        d0_go [2];
   logic [3:0]  d0_lane [2];
   logic [1:0]  d0_kind [2];
   logic [9:0]  d0_slot [2];
@@ -2563,7 +2610,25 @@ module mrg_sched #(
   logic [LANES-1:0] lane_snap_ok;
   logic [LANES-1:0] lane_stream_ok;
   logic [5:0]       choice_region [2];
+  logic [7:0]       choice_row [2];
+  logic [7:0]       choice_column [2];
   logic             choice_context [2];
+  logic [7:0]       context_row [16][2];
+  logic [7:0]       context_column [16][2];
+
+  // Decode the region of every context ahead of the choice
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      for (int c = 0; c < 2; c++) begin
+        context_row[l][c] = '0;
+        context_column[l][c] = '0;
+        if (l < LANES) begin
+          context_row[l][c] = 8'd1 << ctx_region[l][c][5:3];
+          context_column[l][c] = 8'd1 << ctx_region[l][c][2:0];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -2608,7 +2673,7 @@ module mrg_sched #(
         if (l >= FIRST && l < FIRST + HALF) begin
           logic free;
           free = ~reserved[l] & ~(choice_valid & (choice_lane == 4'(l))) &
-                 ~(standby_valid & (standby_lane == 4'(l)) & rebuild_near);
+                 ~(dispatch_standby_valid & (dispatch_standby_lane == 4'(l)) & rebuild_near);
           snap_pick[l] = free & lane_snap_ok[l] & (job_ready[l] | (ready_in[l] <= 4'd4));
           stream_pick_ok[l] = free & lane_stream_ok[l] & job_ready[l];
         end
@@ -2625,18 +2690,26 @@ module mrg_sched #(
       end
       choice_large <= ~choice_snap;
       choice_lane <= choice_snap ? snap_lane : stream_pick;
+      choice_lane_hot[h] <= 16'd1 << (choice_snap ? snap_lane : stream_pick);
       choice_region[h] <= ctx_region[snap_lane][active[snap_lane]];
+      choice_row[h] <= context_row[snap_lane][active[snap_lane]];
+      choice_column[h] <= context_column[snap_lane][active[snap_lane]];
       choice_context[h] <= active[snap_lane];
     end
 
-    assign standby_chosen[h] = choice_valid & standby_valid & (choice_lane == standby_lane);
+    assign standby_chosen[h] = choice_valid & dispatch_standby_valid & (choice_lane == dispatch_standby_lane);
 
     assign context_ok = (ctx_state[choice_lane][choice_context[h]] == CTX_READY) &
                         ~ctx_retire[choice_lane][choice_context[h]] & (active[choice_lane] == choice_context[h]);
 
+    // Read the pending word through the decoded region, which keeps the region bits off the
+    // select tree of the 64 words
     always_comb begin
       snap_region = choice_region[h];
-      snap_mask = pend_word[snap_region];
+      snap_mask = '0;
+      for (int r = 0; r < 64; r++) begin
+        snap_mask = snap_mask | (pend_word[r] & {16{choice_row[h][r / 8] & choice_column[h][r % 8]}});
+      end
       // Skip the slots that the slot operation ends in this cycle
       if (op_end && op_quarter[7:2] == snap_region) begin
         snap_mask = snap_mask & ~op_bits;
@@ -3036,6 +3109,8 @@ module mrg_sched #(
   logic        large_pick_found;
   logic        large_scan_valid;
   logic [5:0]  large_scan_region;
+  logic [63:0] large_pick_hot;
+  logic [63:0] large_scan_hot;
   logic        large_found;
   logic [9:0]  large_found_slot;
   logic        move_valid;
@@ -3065,7 +3140,8 @@ module mrg_sched #(
     end
   end
 
-  // Pick a region with waiting large CUs, in turn from the one after the last pick
+  // Pick a region with waiting large CUs, in turn from the one after the last pick. The start
+  // register holds the last pick itself, to keep an increment off the pick.
   always_comb begin
     logic [63:0] later;
     logic        later_found;
@@ -3073,7 +3149,7 @@ module mrg_sched #(
     for (int r = 0; r < 64; r++) begin
       any_large[r] = |large_word[r];
     end
-    later = any_large & ~((64'd1 << large_start) - 64'd1);
+    later = any_large & ~((64'd2 << large_start) - 64'd1);
     later_found = 1'b0;
     later_pick = 6'd0;
     large_pick_found = 1'b0;
@@ -3091,26 +3167,33 @@ module mrg_sched #(
     if (later_found) begin
       large_pick = later_pick;
     end
+    // Give the pick one-hot as well, as the lowest set bit of each mask
+    large_pick_hot = later_found ? (later & (~later + 64'd1)) : (any_large & (~any_large + 64'd1));
   end
 
   always_ff @(posedge clk) begin
     if (rst || ctu_end) begin
       large_scan_valid <= 1'b0;
-      large_start <= 6'd0;
+      large_start <= 6'd63;
     end else begin
       large_scan_valid <= large_pick_found;
       if (large_pick_found) begin
-        large_start <= large_pick + 6'd1;
+        large_start <= large_pick;
       end
     end
     large_scan_region <= large_pick;
+    large_scan_hot <= large_pick_hot;
   end
 
   // Find the lowest waiting slot of the region picked in the last cycle, skipping the slots that
   // the slot operation ends now and the slot of the move register, whose bit is still set
   always_comb begin
     logic [15:0] word;
-    word = large_word[large_scan_region];
+    // Read the word through the one-hot region, which keeps the region bits off a 64-way select
+    word = '0;
+    for (int r = 0; r < 64; r++) begin
+      word = word | (large_word[r] & {16{large_scan_hot[r]}});
+    end
     if (op_end && op_quarter[7:2] == large_scan_region) begin
       word = word & ~op_bits;
     end
