@@ -118,11 +118,14 @@ flow-image: $(FLOW_BUILD)/$(IMAGE_STAGE).png
 	@echo "doc/images/layout.png drawn from $(IMAGE_STAGE), $$(stat -c %s doc/images/layout.png) bytes"
 
 # The project's own checks of the placed block
-flow-checks: $(FLOW_BUILD)/3_place.def
+flow-checks: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/4_cts.def
 	CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_NETLIST=$(FLOW_BUILD)/synth.v \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
-	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/synth.v
-	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/3_place.def
+	# Synthesis and placement may lean on SLVT, since the tree stage caps its share (flow/vt.tcl):
+	# report theirs, and hold the layout from the tree stage on to the limit
+	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/synth.v 100
+	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/3_place.def 100
+	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/4_cts.def
 	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/$$(bash scripts/latest_stage.sh $(FLOW_BUILD) def).def
 
 # The same checks on their failing cases, which must fail
