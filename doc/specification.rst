@@ -291,16 +291,16 @@ Lane count
 ``LANES`` is even and lies between 8 and 16, and its default is 8. The sign-off's size bar is
 165,000 synthesized cells. At 8 lanes the block lies below it, and at 16 lanes it would be far over
 it. The cause is the scheduler, which is far over its estimate (see `Units and pipeline`_), and not
-the lanes. The figures below are standard-cell counts after synthesis of commit 9c8e1e5, the block
+the lanes. The figures below are standard-cell counts after synthesis of commit 70e62a7, the block
 by the layout flow's synthesis and each unit alone by ``make unit-timing``.
 
 ==================  ========  ===========================
 synthesized         lanes     cells
 ==================  ========  ===========================
-block               8         149,182 (35,915 um2 with the macros)
-scheduler alone     8         65,353
-scheduler alone     16        73,017
-context hub alone   16        23,805
+block               8         161,769 (37,464 um2 with the macros)
+scheduler alone     8         68,819
+scheduler alone     16        76,658
+context hub alone   16        23,768
 one build lane      any       5,520
 ==================  ========  ===========================
 

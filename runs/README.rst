@@ -651,6 +651,38 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 41827
+   * - grt-43
+     - global route after the first of this round's timing repairs of the RTL: the core ports closed by the reset pin, the commit port's kill and rebuild paths, the search's bank claim from registers, the commit port held while losers wait (152,434 cells; units-6)
+     - -37
+     - -3.12
+     - +6.9
+     - 2593
+     - -
+     - 41500
+   * - route-33
+     - grt-43's RTL with the intake's side-by-side pick, the hub's late abort and the rest of the commit port's repairs (150,669 cells; units-6)
+     - -40
+     - -1.26
+     - +12.0
+     - -
+     - 0
+     - 42388
+   * - route-34
+     - route-33's RTL with the rebuild lane's pick for every dispatch outcome (161,769 cells), the RTL of this round (units-6)
+     - -6
+     - -0.01
+     - +1.3
+     - -
+     - 0
+     - 42618
+   * - route-35
+     - route-34 with up to three delay buffers for a port register far ahead of the mean clock arrival, not kept (units-6)
+     - -17
+     - -0.11
+     - -0.8
+     - -
+     - 0
+     - 42502
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -706,3 +738,5 @@ Records
 - ``signoff-9.rst``: the whole sign-off run of route-31, after the repairs of list entries, the
   waiting-beat drop and intake, the retiming that was not kept, and the exact STATUS count that
   did not fit the size bar (grt-41, grt-42, route-31 and route-32).
+- ``units-6.rst``: this round's timing repairs of the RTL by path group, what each gained, and the
+  delay buffers for early port registers that were not kept (grt-43, route-33 to route-35).
