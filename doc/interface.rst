@@ -293,7 +293,12 @@ cycles after the counted event includes it. LIST_COUNT and REBUILD_COUNT count a
 edge of its transfer, COMMIT_COUNT counts a commit at the edge that closes the cycle in which its
 last beat reaches the head of the commit unit, and the live count of STATUS follows the slot table,
 which counts a slot at its allocation and drops it one cycle after the slot operation that ends it
-(so 6 cycles for an end). ``pic_load`` copies all picture registers (0x008 to 0x03C) into the core
+(so 6 cycles for an end by name). A loser's slot operation comes from its commit's search, which
+starts at the commit's last beat and reads one slot group a cycle, later while it waits for the
+slot operation port or the evaluators. A loser therefore stays in the count from its CU beat until
+the search has read its group, and the losers of a commit's earlier beats until the last beat's
+search reaches them; the block keeps no fixed bound on that lag (a read over back-to-back commits of
+4x8 losers counted up to 63 of them). A loser gets no list and no rebuild after its beat. ``pic_load`` copies all picture registers (0x008 to 0x03C) into the core
 at one core clock edge, the second ``clk`` edge after the edge at which ``bvalid`` of the CTRL write
 rises, and restarts the scale table (STATUS bit 0 low until it is complete). Writes to these
 registers without a later ``pic_load`` do not reach the core. After a core reset the core holds the

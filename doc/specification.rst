@@ -881,9 +881,8 @@ trees, scan chains, pin sides and macro orientation) are measured by scripts of 
 Limitations
 ===========
 
-* A loser leaves the live count in ``STATUS`` only when the search reads its slot group, one group
-  a cycle from the commit's last beat on. It is counted meanwhile, although it gets no list and no
-  rebuild after its own beat.
+* The live count in ``STATUS`` drops a loser only when its commit's search reads its slot group
+  (see the interface's Registers).
 * History is kept at CTU granularity. VVC updates the history table after every CU, so a list whose
   history candidates would include a CU of the same CTU differs from a decoder's. In return a list
   never depends on a commit through its history.
@@ -964,10 +963,8 @@ Status of the RTL
 The RTL is complete and is not frozen. The points below are open. Their figures change with each
 layout and bench run, so the README's table of targets gives them, with the run that made each.
 
-* The scheduler synthesizes to several times its estimate (see `Lane count`_). After routing the
-  block misses the period of ``clk`` at SS. The worst paths run from the commit unit's search box
-  through the first cycle of a search and the descriptor bank arbitration into a dispatch ring, and
-  from the intake's pick into the slot index.
+* The scheduler synthesizes to several times its estimate (see `Lane count`_). The README gives
+  the block's setup and hold after routing and its worst paths.
 * The sustained list rate of test=workload and the rebuild latency under load miss their bounds.
   Larger CUs and CUs that cross a region's edge are built from streams, one large-CU stream a row
   at a time, and a rebuild under load waits for earlier searches and for a free lane.
