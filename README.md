@@ -55,7 +55,7 @@ figure is an estimate.
 | Electrical: slew, capacitance, fanout and a buffer at every port | pass | pass on every item | signoff-10 |
 | Gate-level simulation of the netlists | every run | 22 of 24: both netlists fail test=lifecycle's `STATUS` cases, as the RTL does | signoff-10 |
 | LVS (traced to the cells' pins) | clean | pass | signoff-10 |
-| DRC (sign-off deck) and routing rules | clean | DRC_ROUTING | signoff-10 |
+| DRC (sign-off deck) and routing rules | clean | not read on route-34: the run was killed for lack of memory before both reported, and routing alone had not reported when the session ended (signoff-9 passed both on route-31) | signoff-10 |
 | IR drop, static, per rail | 2.5% | pass; VDD 1.71%, VSS 1.70% (worst cell terminal in the check's voltage files) | signoff-10 |
 | IR drop at the sensor's supply pins | 1.5% | VDD 0.71%, VSS 0.63% | `make sensor-ir` on signoff-10 |
 | Size, equivalence, structure, crossings, placement, macros, grid, power, parasitics and corners | pass | pass (power 191.3 mW on test=workload at TT) | signoff-10 |
@@ -144,10 +144,10 @@ Open, each in `signoff/pending` or in the run records:
   case, seen only in scratch traffic: a first list waits at a held port when a CTU-end beat ends
   its hypothesis, the slot goes to a new request, and the old list is then delivered with its own
   tag.
-- The RTL check of sign-off cannot pair many registers of the RTL and the netlist (5,807 of
-  30,194 registers differ by its reading in signoff-9; signoff-10's RTL check did not report
-  before the end of the working session); the equivalence check proves the routed netlist equal to
-  the RTL (`make equivalence` in CI, and sign-off's equiv check against the synthesized netlist).
+- The RTL check of sign-off cannot pair many registers of the RTL and the netlist (5,827 of
+  30,754 registers differ by its reading in signoff-10, while all outputs, clocks and resets are
+  proved equal); the equivalence check proves the routed netlist equal to the RTL (`make
+  equivalence` in CI, and sign-off's equiv check against the synthesized netlist).
 - The block is 161,769 synthesized cells against the planned 82,000 (the sign-off size bar of
   165,000 passes); the scheduler alone is about 69,000. It has 8 lanes and 28 memories; the
   architecture's 36 memories come with 16 lanes, which would add far more cells.
