@@ -426,6 +426,8 @@ module mrg_sched #(
   logic             ctx_retire [LANES][2];
   logic             active [LANES];
   logic             reserved [LANES];
+  logic [LANES-1:0] stream_quiet;
+  logic [LANES-1:0] streamed_last;
   logic [3:0]       hold [LANES];
   logic             hold_context [LANES];
   logic [3:0]       ready_in [LANES];
@@ -1976,7 +1978,6 @@ module mrg_sched #(
   logic            pipe_issue;
   logic [9:0]      pipe_issue_slot;
   logic [32:0]     pipe_issue_desc;
-  logic            pipe_issue_dead;
 
   assign number_reached = (commit_count - scan_number) < 8'd128;
   // A dispatch choice of the standby lane and a rebuild must not reserve it together. The rebuild
@@ -2173,9 +2174,7 @@ module mrg_sched #(
       wq_push = 1'b1;
       wq_push_slot = rb_slot;
       wq_push_data = {30'd0, 1'b0, rb_seq, rb_desc[30:0]};
-    end else if (pipe_issue && !pipe_issue_dead) begin
-      // A superseded marked rebuild writes nothing, because a later rebuild of its slot may
-      // already have written a newer sequence
+    end else if (pipe_issue) begin
       wq_push = 1'b1;
       wq_push_slot = pipe_issue_slot;
       wq_push_data = {30'd0, 1'b0, pipe_rebuild_seq, pipe_issue_desc[30:0]};
@@ -2473,6 +2472,19 @@ module mrg_sched #(
     end
   end
 
+  // Keep a lane from new streamed jobs until two cycles after its stream ends. The hub's last
+  // record reaches the lane a cycle after lane_streaming falls, and a dropped job's records still
+  // arrive after its lane was freed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streamed_last <= '0;
+      stream_quiet <= '0;
+    end else begin
+      streamed_last <= lane_streaming;
+      stream_quiet <= ~lane_streaming & ~streamed_last;
+    end
+  end
+
   // Rebuild lane chosen one cycle ahead among idle lanes. A spare choice also keeps the standby's
   // row out, and the dispatch sees it in place of the standby in the cycle after a rebuild starts.
   // No rebuild can use the standby in that cycle, because the rebuild register is full, so
@@ -2510,7 +2522,7 @@ module mrg_sched #(
       eligible[l] = 1'b0;
       standby_row[l] = 1'b0;
       if (l < LANES) begin
-        eligible[l] = job_ready[l] & ~reserved[l] & ~lane_streaming[l] & ~lane_stalled[l] &
+        eligible[l] = job_ready[l] & ~reserved[l] & ~lane_streaming[l] & stream_quiet[l] & ~lane_stalled[l] &
                       ~(entry_valid[2*l] & entry_valid[2*l + 1]) & rebuild_room[l/4] & ~rebuild_row_held[l/4];
         standby_row[l] = standby_lane[3:2] == 2'(l/4);
       end
@@ -2867,6 +2879,8 @@ module mrg_sched #(
   logic            form_room [2];
   logic            form_done [2];
   logic            form_dead [2];
+  logic            form_skip [2];
+  logic [LANES-1:0] stream_take_ok;
   logic [6:0]      form_usable [2];
   logic [41:0]     form_words [2];
 
@@ -2882,22 +2896,27 @@ module mrg_sched #(
       form_usable[h] = job_usable_of(form_desc[h][25:10], form_desc[h][30:26], limit_x, limit_y, ctu_x != 5'd0, ctu_y != 6'd0, cfg_tmvp_enable);
       form_words[h] = job_words_of(form_desc[h][25:10], form_stage[h].slot[9:4]);
     end
-    // A stream starts only for a lane that takes its job in the next cycle
-    large_claim[0] = form_valid[0] & ~form_snapshot[0] & form_room[0] & job_ready[form_stage[0].lane];
-    large_claim[1] = form_valid[1] & ~form_snapshot[1] & form_room[1] & job_ready[form_stage[1].lane] & ~large_claim[0];
+    // A stream starts only for a lane that takes its job in the next cycle. A streamed job already
+    // marked dead is dropped without a claim, so that it neither streams nor clears a pending bit
+    // of a slot that may have been given to a new hypothesis.
+    stream_take_ok = job_ready & stream_quiet;
+    for (int h = 0; h < 2; h++) begin
+      form_skip[h] = form_valid[h] & ~form_snapshot[h] & form_stage[h].dead;
+    end
+    large_claim[0] = form_valid[0] & ~form_snapshot[0] & ~form_stage[0].dead & form_room[0] & stream_take_ok[form_stage[0].lane];
+    large_claim[1] = form_valid[1] & ~form_snapshot[1] & ~form_stage[1].dead & form_room[1] & stream_take_ok[form_stage[1].lane] &
+                     ~large_claim[0];
     large_stream_valid = 1'b0;
     large_stream_lane = form_stage[0].lane;
     large_stream_geometry = {form_desc[0][25:20], form_desc[0][19:15], form_desc[0][14:10]};
     pipe_issue_slot = form_stage[0].slot;
     pipe_issue_desc = form_desc[0][32:0];
-    pipe_issue_dead = form_stage[0].dead;
     for (int h = 0; h < 2; h++) begin
       if (large_claim[h]) begin
         large_stream_lane = form_stage[h].lane;
         large_stream_geometry = {form_desc[h][25:20], form_desc[h][19:15], form_desc[h][14:10]};
         pipe_issue_slot = form_stage[h].slot;
         pipe_issue_desc = form_desc[h][32:0];
-        pipe_issue_dead = form_stage[h].dead;
         if (form_rebuild[h]) begin
           large_stream_valid = ~rb_go & wb_room;
         end else begin
@@ -2950,7 +2969,7 @@ module mrg_sched #(
         logic pop;
         logic push;
         logic [2:0] target;
-        pop = form_from_queue[h] & form_done[h];
+        pop = form_from_queue[h] & (form_done[h] | form_skip[h]);
         push = d2_valid[h];
         target = aq_count[h] - {2'b00, pop};
         aq_count[h] <= aq_count[h] + {2'b00, push} - {2'b00, pop};
@@ -3075,7 +3094,7 @@ module mrg_sched #(
       if (jr_gone[h]) begin
         job_drop[jr_lane[h]] = 1'b1;
       end
-      if (form_done[h] && form_dead[h]) begin
+      if ((form_done[h] && form_dead[h]) || form_skip[h]) begin
         job_drop[form_stage[h].lane] = 1'b1;
       end
       if (rb_go && !rb_issue && rb_half == 1'(h)) begin
