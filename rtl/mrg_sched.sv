@@ -457,6 +457,10 @@ module mrg_sched #(
   logic [9:0]       rb_slot;
   logic [32:0]      rb_desc;
   logic [1:0]       rb_seq;
+  logic [7:0]       rb_number;
+  logic             rb_boxed;
+  logic             rb_merge;
+  logic             search_idle;
 
   assign dispatch_open = ~ctu_busy & col_complete & scale_ready;
 
@@ -2004,11 +2008,18 @@ module mrg_sched #(
   // The first dependant of a batch goes straight to the rebuild register when nothing waits before it
   assign direct_go = direct_candidate & dep_use & standby_ok & (rq_count == 3'd0);
   assign rebuild_go = serial_direct | rebuild_from_queue | direct_go;
-  assign serial_queue = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & (serial_known | ~rq_full);
-  assign serial_overflow = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & ~serial_known & rq_full & wb_room &
-                           ~rb_go & ~pipe_issue;
+
+  // A dependant whose rebuild waits in the register merges there. The register is full, so the
+  // dependant cannot go direct.
+  logic serial_in_register;
+
+  assign serial_in_register = rb_valid & ~rb_dead & (rb_slot == serial_slot);
+  assign serial_queue = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & (serial_known | serial_in_register | ~rq_full);
+  assign serial_overflow = serial_ready & ~serial_covered & ~serial_ended & ~serial_direct & ~serial_known & ~serial_in_register &
+                           rq_full & wb_room & ~rb_go & ~pipe_issue;
   assign serial_take = serial_direct | serial_queue | serial_overflow | serial_discard;
-  assign rq_push = serial_queue & ~serial_known;
+  assign rq_push = serial_queue & ~serial_known & ~serial_in_register;
+  assign rb_merge = serial_queue & serial_in_register;
   assign rq_pop = rebuild_from_queue | ((rq_count != 3'd0) & (~rq_valid[rq_head] | (rq_head_covered & ~serial_direct)));
 
   assign rebuild_desc = serial_direct ? serial_desc[32:0] : rq_desc[rq_head][32:0];
@@ -2017,7 +2028,22 @@ module mrg_sched #(
 
   assign rb_half = rb_lane >= 4'(HALF);
   assign rb_seq = rb_desc[32:31] + 2'd1;
-  assign rb_go = rb_valid & jr_leave[rb_half] & wb_room & rb_row_room;
+  assign rb_go = rb_valid & jr_leave[rb_half] & wb_room & rb_row_room & ~rb_boxed &
+                 ~(search_start & in_box(rb_slot[9:4], search_box));
+
+  // Hold a rebuild of an earlier commit in the register while a search of its region runs, from the
+  // search's first cycle, because the search reads the descriptor before the rebuild writes it. At
+  // a search start every rebuild in the register is of an earlier commit. A held rebuild does not
+  // keep the search from ending.
+  always_ff @(posedge clk) begin
+    if (rst || ctu_end) begin
+      rb_boxed <= 1'b0;
+    end else if (search_start) begin
+      rb_boxed <= rb_valid & (rb_number != search_number) & in_box(rb_slot[9:4], search_box);
+    end else if (rebuild_go || rb_merge || !scan_active || search_idle) begin
+      rb_boxed <= 1'b0;
+    end
+  end
 
   // Hold the rebuild until its row has a free channel, so that the hub takes every stream issued.
   // The hub's room flags come from registers.
@@ -2078,11 +2104,17 @@ module mrg_sched #(
       rb_lane <= standby_lane;
       rb_slot <= direct_go ? dependant_slot : slot;
       rb_desc <= direct_go ? batch_build_desc[dependant_index][32:0] : rebuild_desc;
+      rb_number <= (direct_go | serial_direct) ? scan_number : rq_number[rq_head];
     end else begin
       if (rb_go) begin
         rb_valid <= 1'b0;
       end
       rb_dead <= rb_dead | rb_ending;
+      // Merge a dependant of a later commit into the waiting rebuild
+      if (rb_merge) begin
+        rb_desc[32:31] <= rb_desc[32:31] + 2'd1;
+        rb_number <= scan_number;
+      end
     end
   end
 
@@ -2220,9 +2252,7 @@ module mrg_sched #(
   end
 
   // Search completion: the walk, the batches, the losers and the marks are all done
-  logic search_idle;
-
-  assign search_idle = ~rb_valid & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & ~batch_valid &
+  assign search_idle = ~(rb_valid & ~rb_boxed) & ~op_valid & ~scan_walking & ~read_valid[0] & ~read_valid[1] & (hold_count == 2'd0) & ~batch_valid &
                        ~result_valid & (loser_count == 3'd0) & ~lk_valid[0] & ~wq_valid[0] & ~mark_busy & (hyp_pending == 2'b00);
 
   // The first batch of a search goes ahead of the intake requests, for the rebuild latency
