@@ -2681,6 +2681,17 @@ module mrg_sched #(
     end
   end
 
+  // Hold the front while its slot's rebuild waits in the rebuild queue or register, because a first
+  // list formed ahead of that rebuild's issue would follow the rebuilt list on the same port
+  logic lq_front_rebuild;
+
+  always_comb begin
+    lq_front_rebuild = rb_valid & (rb_slot == lq_front_slot);
+    for (int e = 0; e < REBUILD_DEPTH; e++) begin
+      lq_front_rebuild = lq_front_rebuild | (rq_valid[e] & (rq_slot[e] == lq_front_slot));
+    end
+  end
+
   // A large CU's descriptor may still wait in the intake when it reaches the head of the queue
   assign lq_head_buffered = desc_wr_valid[lq_front_slot[1:0]] & (desc_wr_addr[8*lq_front_slot[1:0] +: 8] == lq_front_slot[9:2]);
 
@@ -2794,7 +2805,7 @@ module mrg_sched #(
               !(lock_active && in_box(snap_region, lock_box))) begin
             d0_valid[h] = 1'b1;
           end
-        end else if (shared_turn == 1'(h) && lq_front_valid && !lq_head_buffered &&
+        end else if (shared_turn == 1'(h) && lq_front_valid && !lq_head_buffered && !lq_front_rebuild &&
                      !ends_slot(lq_front_slot, op_end, op_quarter, op_mask) &&
                      !lane_streaming[choice_lane] && job_ready[choice_lane] &&
                      !(lock_active && in_box(lq_front_slot[9:4], lock_box))) begin
