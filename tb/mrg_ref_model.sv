@@ -212,6 +212,7 @@ package mrg_ref_model;
     int answered = 0;
     int ranks[$];
     longint rank_valid[$];
+    int rank_port[$];
 
     function int w();
       return 1 << lw;
@@ -979,7 +980,9 @@ package mrg_ref_model;
       if (hy.slot >= 0) begin
         return;
       end
-      if (by_slot[slot] != null) begin
+      // A word presented when its hypothesis ended can be taken after the slot's next owner
+      // has its own list, so only a live hypothesis can clash with the slot's owner
+      if (by_slot[slot] != null && !hy.ended) begin
         if (by_slot[slot] != hy && !by_slot[slot].ended) begin
           error($sformatf("slot %0d given to %s while %s is live", slot, hy.describe(),
                           by_slot[slot].describe()));
@@ -1164,15 +1167,16 @@ package mrg_ref_model;
         end
       end
 
-      // An older list never appears after a newer one of the same hypothesis
+      // On one port an older list never follows a newer one of the same hypothesis
       foreach (hy.ranks[i]) begin
-        if (hy.ranks[i] > rank && first_valid > hy.rank_valid[i]) begin
-          error($sformatf("%s: list of build %0d presented at edge %0d after build %0d at edge %0d",
-                          hy.describe(), rank, first_valid, hy.ranks[i], hy.rank_valid[i]));
+        if (hy.rank_port[i] == port && hy.ranks[i] > rank && first_valid > hy.rank_valid[i]) begin
+          error($sformatf("%s slot %0d: list of build %0d (sequence %0d, count %0d) presented on lst%0d at edge %0d after build %0d at edge %0d",
+                          hy.describe(), slot, rank, seq, n, port, first_valid, hy.ranks[i], hy.rank_valid[i]));
         end
       end
       hy.ranks.push_back(rank);
       hy.rank_valid.push_back(first_valid);
+      hy.rank_port.push_back(port);
       hy.lists++;
       if (n > hy.newest_count) begin
         hy.newest_count = n;
@@ -1236,14 +1240,28 @@ package mrg_ref_model;
       end
     endfunction
 
+    // Final list still owed: none yet, or none with the sequence and count of the last dependence
+    function bit owes_final(mrg_hyp hy);
+      return !hy.ended && (hy.lists == 0 || hy.pending() > 0);
+    endfunction
+
+    function string owed(mrg_hyp hy);
+      int deps;
+      deps = hy.event_numbers.size();
+      if (hy.lists == 0) begin
+        return $sformatf("%s (accepted at edge %0d, %0d dependences) got no list", hy.describe(), hy.accept_cycle,
+                         deps);
+      end
+      return $sformatf("%s slot %0d got no final list (build sequence %0d, commit count at least %0d) for its %0d dependences; %0d lists seen, newest answers dependence %0d, newest count %0d",
+                       hy.describe(), hy.slot, deps & 3, hy.event_numbers[deps - 1], deps, hy.lists, hy.answered,
+                       hy.newest_count);
+    endfunction
+
     // At the end of a run every live hypothesis has its final list
     function void final_check();
       foreach (live[i]) begin
-        if (live[i].lists == 0) begin
-          error($sformatf("%s (accepted at edge %0d) got no list", live[i].describe(), live[i].accept_cycle));
-        end else if (live[i].pending() > 0) begin
-          error($sformatf("%s (slot %0d) got no rebuild for commit %0d", live[i].describe(),
-                          live[i].slot, live[i].event_numbers[live[i].answered]));
+        if (owes_final(live[i])) begin
+          error(owed(live[i]));
         end
       end
     endfunction
