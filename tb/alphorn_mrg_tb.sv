@@ -1447,6 +1447,23 @@ module alphorn_mrg_tb;
     return lst_valid === 2'b00;
   endfunction
 
+  // Name every live hypothesis whose final list has not come
+  function automatic void report_owed();
+    int shown;
+    shown = 0;
+    foreach (model.live[i]) begin
+      if (model.owes_final(model.live[i])) begin
+        shown++;
+        if (shown <= 8) begin
+          fail($sformatf("  %s", model.owed(model.live[i])));
+        end
+      end
+    end
+    if (shown > 8) begin
+      fail($sformatf("  and %0d more live hypotheses without their final list", shown - 8));
+    end
+  endfunction
+
   task automatic wait_settled(int quiet = 40, int timeout = 8000);
     longint start;
     int calm;
@@ -1456,13 +1473,7 @@ module alphorn_mrg_tb;
       calm = core_settled() ? calm + 1 : 0;
       if (cycle - start > timeout) begin
         fail("core never settled");
-        foreach (model.live[i]) begin
-          if (model.live[i].lists == 0 || model.live[i].pending() > 0) begin
-            fail($sformatf("  %s lists %0d pending rebuilds %0d", model.live[i].describe(),
-                           model.live[i].lists, model.live[i].pending()));
-            break;
-          end
-        end
+        report_owed();
         finish_run();
       end
       @(tick_ev);
@@ -1736,6 +1747,9 @@ module alphorn_mrg_tb;
     figures.push_back($sformatf("FIGURE %s %s", name, value));
   endfunction
 
+  // Runs whose commits do not wait for the lists of their dependants measure no rebuild time
+  bit time_rebuilds = 1;
+
   function automatic void finish_run();
     if (finished) begin
       return;
@@ -1753,7 +1767,7 @@ module alphorn_mrg_tb;
              model.source_count[SRC_HISTORY], model.source_count[SRC_PAIRWISE], model.source_count[SRC_ZERO]);
     $display("rebuilds timed: %0d uncontended (longest %0d cycles), %0d contended", model.rebuild_samples,
              model.rebuild_max, model.contended_samples);
-    if (model.rebuild_samples > 0) begin
+    if (model.rebuild_samples > 0 && time_rebuilds) begin
       figure("rebuild_cycles", $sformatf("%0d", model.rebuild_max));
     end
     foreach (figures[i]) begin
@@ -2172,6 +2186,7 @@ module alphorn_mrg_tb;
   longint window_spread = 0;
   int search_commits = 0;
   int search_releases = 0;
+  bit search_waits_listed = 1;
 
   function automatic bit spread_cu(mrg_hyp h);
     return h.lw > 2 || h.lh > 2 || (h.x % 4) + h.w() > 4 || (h.y % 4) + h.h() > 4;
@@ -2317,7 +2332,7 @@ module alphorn_mrg_tb;
         group_size++;
       end
     end
-    if (!dependants_listed()) begin
+    if (search_waits_listed && !dependants_listed()) begin
       return;
     end
 
@@ -2387,6 +2402,14 @@ module alphorn_mrg_tb;
     mrg_hyp h;
     int r;
     full = '0;
+
+    // Mark every full region when the tags run out, so that their losers are released
+    if (tag_pool.size() <= 40) begin
+      for (int r = 0; r < 64; r++) begin
+        full[r] = model.live_in_region(r) + queued_in_region(r) >= 16;
+      end
+    end
+
     for (int i = search_low; i < search_hyp.size() && i < search_low + 256; i++) begin
       if (queued_hyps() >= 8 || tag_pool.size() <= 40) begin
         break;
@@ -2432,6 +2455,7 @@ module alphorn_mrg_tb;
       release_losers(full);
       if (cycle - last_progress > 5000) begin
         fail("no progress in the split-tree search");
+        report_owed();
         finish_run();
       end
       @(tick_ev);
@@ -2492,6 +2516,81 @@ module alphorn_mrg_tb;
     note("snapshot reads per list and row-bus occupancy are internal and not measured at the ports");
     wait_commits();
     wait_settled();
+    end_ctu();
+    wait_cycles(50);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=partitions: the split-tree search of test=workload over several CTUs, each with
+  // its own drawn partition, and commits that do not wait for the lists of their dependants
+
+  task automatic test_partitions();
+    int ctus;
+    ctus = 3;
+    void'($value$plusargs("ctus=%d", ctus));
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = 20000 + 16000 * ctus;
+    end
+    load_picture(picture(384, 384));
+    for (int k = 0; k <= ctus; k++) begin
+      plan_ctu(k % 3, (k / 3) % 3);
+    end
+    col_enable = 1;
+    build_tree();
+
+    // Let rebuilds overlap the searches of later commits
+    search_waits_listed = 0;
+    time_rebuilds = 0;
+
+    for (int k = 0; k < ctus; k++) begin
+      search_ctu(max_cycles);
+      note($sformatf("CTU %0d searched: %0d commits, %0d releases so far", k, search_commits, search_releases));
+      wait_commits();
+      wait_settled(200, 12000);
+      end_ctu();
+    end
+    wait_cycles(50);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=random_commits: random requests of every shape, commits and releases of listed
+  // hypotheses while the requests go on, list ports always ready
+
+  task automatic test_random_commits();
+    mrg_hyp hs[$];
+    int rounds;
+    int large_pct;
+    int most_requests;
+    int longest_gap;
+    rounds = 240;
+    large_pct = 40;
+    most_requests = 20;
+    longest_gap = 60;
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("large_pct=%d", large_pct));
+    void'($value$plusargs("most_requests=%d", most_requests));
+    void'($value$plusargs("longest_gap=%d", longest_gap));
+    load_picture(picture(256, 256));
+    for (int k = 0; k <= rounds / 24 + 1; k++) begin
+      plan_ctu(k % 2, (k / 2) % 2);
+    end
+    col_enable = 1;
+    time_rebuilds = 0;
+
+    for (int r = 0; r < rounds; r++) begin
+      hs.delete();
+      send_random(urange(4, most_requests), large_pct, hs);
+      wait_cycles(urange(4, longest_gap));
+      random_commits(urange(1, 4), urange(0, 4));
+
+      // Check every final list before the CTU ends them
+      if (r % 24 == 23) begin
+        wait_settled(200, 12000);
+        end_ctu();
+        note($sformatf("round %0d: %0d lists, %0d commits", r + 1, model.lists_total, commits_sent));
+      end
+    end
+    wait_settled(200, 12000);
     end_ctu();
     wait_cycles(50);
   endtask
@@ -6192,6 +6291,8 @@ module alphorn_mrg_tb;
 
     case (test_name)
       "workload": test_workload();
+      "partitions": test_partitions();
+      "random_commits": test_random_commits();
       "rebuild": test_rebuild();
       "passthrough": test_passthrough();
       "resets": test_resets();
