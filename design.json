@@ -76,7 +76,9 @@
       "+test=directed",
       "+test=intake",
       "+test=streams",
-      "+test=lifecycle"
+      "+test=lifecycle",
+      "+test=partitions +ctus=5 +seed=5",
+      "+test=random_commits +seed=15 +rounds=400 +large_pct=60 +most_requests=32 +longest_gap=20"
     ]
   },
   "spec": "doc/specification.rst",
