@@ -414,6 +414,11 @@ module alphorn_mrg_tb;
   longint cmt_wait_start = -1;
   longint cmt_wait_max = 0;
 
+  // Requests and commit ends that the STATUS checks of test=lifecycle follow
+  bit status_watching = 0;
+  mrg_hyp status_hyps[$];
+  longint status_commit_ends[$];
+
   int plan_x[$];
   int plan_y[$];
   mrg_colset col_cur;
@@ -894,6 +899,9 @@ module alphorn_mrg_tb;
         beats_accepted++;
         if (cmt_last) begin
           commits_sent++;
+          if (status_watching) begin
+            status_commit_ends.push_back(cycle);
+          end
         end
         if (cycle - cmt_wait_start > cmt_wait_max) begin
           cmt_wait_max = cycle - cmt_wait_start;
@@ -915,6 +923,9 @@ module alphorn_mrg_tb;
       end
       if (hyp_valid[p] && hyp_ready[p] === 1'b1) begin
         model.hyp_accepted(hyp_cur[p], p, cycle);
+        if (status_watching) begin
+          status_hyps.push_back(hyp_cur[p]);
+        end
         if (tracing()) begin
           $display("[%0d] hyp%0d %s", cycle, p, hyp_cur[p].describe());
         end
@@ -5064,50 +5075,191 @@ module alphorn_mrg_tb;
     end
   endtask
 
-  // Read STATUS and compare its live count with the model's
-  task automatic check_status_live(longint beat_edge, int bound, bit report, output bit same);
+  // Losers ended at or before status_searched_upto[k] have left the count from edge
+  // status_searched_at[k] on
+  longint status_searched_upto[$];
+  longint status_searched_at[$];
+  int status_reads = 0;
+  int status_misses = 0;
+
+  // Follow the requests and commits of a case from here on
+  function automatic void status_watch_start();
+    status_hyps = model.live;
+    status_commit_ends.delete();
+    status_searched_upto.delete();
+    status_searched_at.delete();
+    status_reads = 0;
+    status_misses = 0;
+    status_watching = 1;
+  endfunction
+
+  function automatic void status_watch_stop();
+    status_watching = 0;
+    status_hyps.delete();
+    status_commit_ends.delete();
+    note($sformatf("%0d STATUS reads, %0d outside their bounds", status_reads, status_misses));
+  endfunction
+
+  // A search shown to be done by a later one
+  function automatic bit status_searched(longint ended, longint rise);
+    foreach (status_searched_upto[k]) begin
+      if (ended <= status_searched_upto[k] && status_searched_at[k] <= rise - 5) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A commit whose last beat was accepted between the end and the rise
+  function automatic bit status_commit_closed(longint ended, longint rise);
+    foreach (status_commit_ends[k]) begin
+      if (status_commit_ends[k] >= ended && status_commit_ends[k] <= rise) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Bounds on the live count of a STATUS read whose rvalid rose at edge rise, which shows every
+  // event 5 or more cycles before the rise. A slot counts from its allocation, which a list shows,
+  // until one cycle after its slot operation: 6 cycles after an end by name, and for a loser only
+  // once its commit's search, which starts at the commit's last beat, has read its group.
+  function automatic void status_bounds(longint rise, output int least, output int most);
+    mrg_hyp h;
+    bit named;
+    bit listed;
+    least = 0;
+    most = 0;
+    foreach (status_hyps[i]) begin
+      h = status_hyps[i];
+      if (h.accept_cycle > rise) begin
+        continue;
+      end
+      named = h.end_reason == "winner" || h.end_reason == "released";
+      listed = h.rank_valid.size() > 0 && h.rank_valid[0] <= rise - 5;
+      if (!h.ended || (named && h.end_cycle > rise - 11) || (!named && !status_searched(h.end_cycle, rise))) begin
+        most++;
+      end
+      if (listed && (!h.ended || h.end_cycle > rise ||
+                     (h.end_reason == "loser" && !status_commit_closed(h.end_cycle, rise)))) begin
+        least++;
+      end
+    end
+  endfunction
+
+  // Read STATUS once and hold its live count to its bounds
+  task automatic status_read(string when, output int shown, output int least, output int most);
     logic [31:0] v;
     bit ok;
-    longint issued;
-    issued = cycle;
-    axi_read(REG_STATUS, v, ok);
-    same = ok && int'(v[26:16]) == model.live.size();
-    if (!ok) begin
+    longint seen;
+    longint rise;
+    shown = -1;
+    least = 0;
+    most = 0;
+    axi_read_seen(REG_STATUS, v, ok, seen);
+    if (!ok || seen < 0) begin
       fail($sformatf("%s: STATUS read aborted", lifecycle_case));
-    end else if (!same && report && issued - beat_edge >= bound) begin
-      fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read issued %0d cycles after the CU beat at edge %0d, expected %0d within %0d cycles; losers end at the edge that accepts the beat",
-                     lifecycle_case, v[26:16], issued - beat_edge, beat_edge, model.live.size(), bound));
+      return;
+    end
+
+    // rvalid rises at the AXI edge two clk edges before the bench first sees it
+    rise = seen - 2;
+    shown = int'(v[26:16]);
+    status_bounds(rise, least, most);
+    status_reads++;
+    if (shown >= least && shown <= most) begin
+      return;
+    end
+    status_misses++;
+    if (status_misses <= 4) begin
+      fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses %s in a read whose rvalid rose at edge %0d, expected %0d to %0d; a slot counts from its allocation until one cycle after the slot operation that ends it, 6 cycles after an end by name, and a loser stays counted until its commit's search, which starts at the commit's last beat, has read its group",
+                     lifecycle_case, shown, when, rise, least, most));
     end
   endtask
 
-  // Poll STATUS after a beat; every read issued from the bound on must show the model's count
-  task automatic poll_status_live(longint beat_edge, int bound, longint stop_edge);
-    bit same;
-    bit report;
-    longint issued;
-    longint first_same;
-    first_same = -1;
-    report = 1;
+  // Read STATUS until the given edge
+  task automatic status_poll(string when, longint stop_edge);
+    int shown;
+    int least;
+    int most;
     while (cycle < stop_edge) begin
-      issued = cycle;
-      check_status_live(beat_edge, bound, report, same);
-      if (!same && issued - beat_edge >= bound) begin
-        report = 0;
-      end
-      if (same && first_same < 0) begin
-        first_same = cycle;
-      end
-      if (!same) begin
-        first_same = -1;
+      status_read(when, shown, least, most);
+    end
+  endtask
+
+  // Origin of a 4x4 CU that no live or queued hypothesis holds
+  function automatic void free_origin(output int x, output int y);
+    bit [1023:0] used;
+    used = '0;
+    foreach (model.live[i]) begin
+      used[32 * model.live[i].y + model.live[i].x] = 1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      foreach (hyp_q[p][i]) begin
+        used[32 * hyp_q[p][i].y + hyp_q[p][i].x] = 1;
       end
     end
-    if (first_same >= 0) begin
-      note($sformatf("STATUS shows %0d live hypotheses from a read done %0d cycles after the beat", model.live.size(),
-                     first_same - beat_edge));
-    end else begin
-      note($sformatf("STATUS never showed %0d live hypotheses in the %0d cycles after the beat", model.live.size(),
-                     stop_edge - beat_edge));
+    for (y = 31; y >= 0; y--) begin
+      for (x = 31; x >= 0; x--) begin
+        if (!used[32 * y + x] && model.live_in_region((y / 4) * 8 + x / 4) < 15) begin
+          return;
+        end
+      end
     end
+  endfunction
+
+  // Commit a lone 4x4 CU and request another at its origin after the beat. The probe's search
+  // starts only once the earlier searches and their slot operations are done, and the request
+  // leaves its input buffer only after that start, so when the request is listed every earlier
+  // loser has left the count, and the reads after it must be exact.
+  task automatic status_after_searches(string when);
+    mrg_hyp probe;
+    mrg_hyp behind;
+    mrg_hyp one[$];
+    bit ok;
+    int x;
+    int y;
+    int shown;
+    int least;
+    int most;
+    free_origin(x, y);
+    probe = make_hyp(x, y, 0, 0);
+    one.push_back(probe);
+    send_hyp(probe);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for the probe %s", lifecycle_case, probe.describe()));
+      return;
+    end
+    commit_cus(one);
+    wait_commits();
+
+    // Request behind the probe's beat and wait for its list
+    behind = make_hyp(x, y, 0, 0);
+    one.delete();
+    one.push_back(behind);
+    send_hyp(behind);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s, requested after the probe's beat", lifecycle_case, behind.describe()));
+      return;
+    end
+    status_searched_upto.push_back(probe.end_cycle - 1);
+    status_searched_at.push_back(behind.rank_valid[0] - 1);
+    while (cycle < probe.end_cycle + 12) begin
+      @(tick_ev);
+    end
+
+    // Read the settled count
+    for (int k = 0; k < 3; k++) begin
+      status_read(when, shown, least, most);
+    end
+    if (least != most) begin
+      fail($sformatf("%s: bench: STATUS bounds %0d to %0d after the searches, where one count was expected",
+                     lifecycle_case, least, most));
+    end
+    note($sformatf("STATUS shows %0d live hypotheses %s, once the probe's request is listed at edge %0d (expected %0d)",
+                   shown, when, behind.rank_valid[0] - 1, least));
   endtask
 
   // A CU of the whole CTU commits while a burst of requests is being listed
@@ -5135,7 +5287,7 @@ module alphorn_mrg_tb;
     send_hyp(crossing);
     burst.push_back(crossing);
     send_random(38, 30, burst);
-    wait_cycles(delay);
+    status_poll("during the burst", cycle + delay);
 
     // Drop the requests not yet presented, as the CU covers them all
     for (int p = 0; p < 2; p++) begin
@@ -5152,8 +5304,9 @@ module alphorn_mrg_tb;
     beat_edge = last_beat_cycle;
     note($sformatf("128x128 beat at edge %0d, %0d requests accepted, %0d of them listed", beat_edge,
                    count_accepted(burst), count_listed(burst)));
-    poll_status_live(beat_edge, 10, beat_edge + 60);
-    wait_cycles(80);
+    status_poll("after the 128x128 beat", beat_edge + 60);
+    status_after_searches("after the 128x128 commit");
+    wait_cycles(20);
   endtask
 
   function automatic int count_accepted(mrg_hyp hs[$]);
@@ -5249,15 +5402,16 @@ module alphorn_mrg_tb;
     lst_hold = '{0, 0};
     note($sformatf("first beat at edge %0d ends %0d listed and %0d unlisted losers", beat_edge, listed.size(),
                    waiting.size() - count_listed(waiting)));
-    poll_status_live(beat_edge, 10, beat_edge + 60);
+    status_poll("between the beats", beat_edge + 60);
     while (cycle < beat_edge + 63) begin
       @(tick_ev);
     end
     queue_commit_beat(beat_cu(second, random_motion()), 1);
     wait_commits();
     note($sformatf("last beat at edge %0d", last_beat_cycle));
-    poll_status_live(last_beat_cycle, 10, last_beat_cycle + 40);
-    wait_cycles(100);
+    status_poll("after the last beat", last_beat_cycle + 40);
+    status_after_searches("after the two-beat commit");
+    wait_cycles(20);
   endtask
 
   // Dependants of a 128x4 CU are released, one a cycle, while the search runs
@@ -5439,55 +5593,6 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
-  // Live count of the model after each edge, while a case records it
-  int live_after[longint];
-  bit live_recording = 0;
-
-  task automatic record_live();
-    while (live_recording) begin
-      live_after[cycle] = model.live.size();
-      @(tick_ev);
-    end
-  endtask
-
-  // Read STATUS until the commits are sent and the given edges have passed after the last beat.
-  // rvalid rises at the AXI edge two clk edges before the bench first sees it. The ends here are
-  // the winners and losers of CU beats, and a read whose rvalid rises 11 or more cycles after
-  // the beat must leave them out, five cycles more than a named end takes, to find the losers.
-  task automatic status_against_ends(int after_last, output int reads, output int misses);
-    logic [31:0] v;
-    bit ok;
-    longint seen;
-    longint rise;
-    int shown;
-    int most;
-    int least;
-    reads = 0;
-    misses = 0;
-    while (!commit_idle() || cycle < last_beat_cycle + after_last) begin
-      axi_read_seen(REG_STATUS, v, ok, seen);
-      if (!ok || seen < 0) begin
-        fail($sformatf("%s: STATUS read aborted", lifecycle_case));
-        continue;
-      end
-      rise = seen - 2;
-      if (!live_after.exists(rise - 11) || !live_after.exists(rise)) begin
-        continue;
-      end
-      reads++;
-      shown = int'(v[26:16]);
-      most = live_after[rise - 11];
-      least = live_after[rise];
-      if (shown > most || shown < least) begin
-        misses++;
-        if (misses <= 4) begin
-          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 11 cycles after a CU beat leaves its winner and losers out",
-                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 11, least, rise));
-        end
-      end
-    end
-  endtask
-
   // Commits of one to four 32x32 CUs back to back over listed 4x8 CUs, which all lose, while
   // STATUS is read without pause
   task automatic losers_of_back_to_back_commits();
@@ -5498,6 +5603,9 @@ module alphorn_mrg_tb;
     int n;
     int reads;
     int misses;
+    int shown;
+    int least;
+    int most;
     bit ok;
     longint first_edge;
     for (int j = 0; j < 4; j++) begin
@@ -5539,19 +5647,19 @@ module alphorn_mrg_tb;
       n--;
       queue_commit_beat(beat_cu(winners[i], random_motion()), n == 0 || i == winners.size() - 1);
     end
-    live_after.delete();
-    live_recording = 1;
-    fork
-      record_live();
-    join_none
     first_edge = cycle;
-    status_against_ends(40, reads, misses);
-    live_recording = 0;
-    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d wrong",
-                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(), reads, misses));
+    reads = status_reads;
+    misses = status_misses;
+    while (!commit_idle() || cycle < last_beat_cycle + 40) begin
+      status_read("during the commits", shown, least, most);
+    end
+    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d outside their bounds",
+                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(),
+                   status_reads - reads, status_misses - misses));
     if (model.live.size() != 0) begin
       fail($sformatf("%s: bench: %0d hypotheses still live after the commits", lifecycle_case, model.live.size()));
     end
+    status_after_searches("after the commits");
     wait_cycles(20);
   endtask
 
@@ -5789,14 +5897,18 @@ module alphorn_mrg_tb;
     join_none
 
     lifecycle_begin("losers of a burst under a 128x128 CU");
+    status_watch_start();
     for (int k = 0; k < 6; k++) begin
       losers_of_whole_ctu(10 + 10 * k);
     end
+    status_watch_stop();
     lifecycle_end();
     end_ctu();
 
     lifecycle_begin("losers of the first beat of a two-beat commit");
+    status_watch_start();
     losers_before_last_beat();
+    status_watch_stop();
     lifecycle_end();
     end_ctu();
 
@@ -5817,7 +5929,9 @@ module alphorn_mrg_tb;
 
     lifecycle_begin("STATUS through back-to-back commits over 4x8 losers");
     for (int k = 0; k < 2; k++) begin
+      status_watch_start();
       losers_of_back_to_back_commits();
+      status_watch_stop();
       end_ctu();
     end
     lifecycle_end();
