@@ -5886,6 +5886,338 @@ module alphorn_mrg_tb;
     expect_final(beside, 300);
   endtask
 
+  // Requests inside and beside a CU of 4 << size samples at (0,0): one inside it unless it is
+  // 4x4, and one right of it and one below it, each a column or row away, so that neither depends
+  // on the CU and its first list is its only one
+  function automatic void entry_requests(int size, ref mrg_hyp sent[$], ref mrg_hyp beside[$]);
+    int reach;
+    reach = 1 << size;
+    sent.delete();
+    beside.delete();
+    if (size > 0) begin
+      sent.push_back(make_hyp(reach - 1, reach - 1, 0, 0));
+    end
+    beside.push_back(make_hyp(reach + 1, 0, 0, 0));
+    beside.push_back(make_hyp(0, reach + 1, 0, 0));
+    sent = {sent, beside};
+  endfunction
+
+  // Release the given hypotheses in one commit
+  task automatic release_all(mrg_hyp hs[$]);
+    logic [127:0] beats[$];
+    foreach (hs[i]) begin
+      if (!hs[i].ended) begin
+        beats.push_back(beat_release(hs[i]));
+      end
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+    wait_commits();
+    wait_cycles(20);
+  endtask
+
+  // The CU's beat lands at each edge around the first lists of the requests inside and beside it,
+  // and so meets each list as it enters a port register, or the skid register behind a held word.
+  // The sweep is centred on the first-list time of the same requests without a beat. A list of
+  // the loser must be dropped, and the lists of the two others must come.
+  task automatic beat_at_list_entry(int size, bit held);
+    mrg_hyp w;
+    mrg_hyp filler;
+    mrg_hyp beside[$];
+    mrg_hyp sent[$];
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    string port_state;
+    bit ok;
+    int reach;
+    int listed;
+    int first;
+    reach = 1 << size;
+    listed = 0;
+    port_state = held ? " behind held ports" : "";
+
+    // Time the first lists without a beat, once the CTU's collocated set is in
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    entry_requests(size, sent, beside);
+    foreach (sent[i]) begin
+      send_hyp(sent[i], i % 2);
+    end
+    await_lists(sent, 600, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    first = 1000;
+    foreach (sent[i]) begin
+      if (sent[i].rank_valid[0] - sent[0].accept_cycle < first) begin
+        first = int'(sent[i].rank_valid[0] - sent[0].accept_cycle);
+      end
+    end
+    release_all(sent);
+
+    for (int d = first - 12; d < first + 6; d++) begin
+      w = make_hyp(0, 0, size, size);
+      one.delete();
+      one.push_back(w);
+      send_hyp(w);
+      await_lists(one, 3000, ok);
+      if (!ok) begin
+        fail($sformatf("%s: no list for %s", lifecycle_case, w.describe()));
+        return;
+      end
+      wait_cycles(10);
+
+      // Hold the ports behind a presented word
+      filler = null;
+      if (held) begin
+        lst_hold = '{1, 1};
+        filler = make_hyp(28, 4 * (d % 8), 0, 0);
+        send_hyp(filler);
+        while (!filler.accepted || lst_valid === 2'b00) begin
+          @(tick_ev);
+        end
+      end
+
+      // Send the requests and the beat d edges after the first is accepted
+      entry_requests(size, sent, beside);
+      foreach (sent[i]) begin
+        send_hyp(sent[i], i % 2);
+      end
+      while (!sent[0].accepted) begin
+        @(tick_ev);
+      end
+      while (cycle < sent[0].accept_cycle + d - 2) begin
+        @(tick_ev);
+      end
+      while (!all_accepted(sent)) begin
+        @(tick_ev);
+      end
+      beats.delete();
+      beats.push_back(beat_cu(w, random_motion()));
+      send_commit(beats);
+      wait_commits();
+      wait_cycles(10);
+      lst_hold = '{0, 0};
+
+      // Expect the lists beside the rectangle
+      await_lists(beside, 400, ok);
+      if (!ok) begin
+        foreach (beside[i]) begin
+          if (beside[i].lists == 0) begin
+            fail($sformatf("%s: %s got no list after the %0dx%0d CU beat at (0,0), edge %0d, beside it; a CU beat ends only the named hypothesis and those whose origin lies inside its rectangle",
+                           lifecycle_case, beside[i].describe(), 4 * reach, 4 * reach, w.end_cycle));
+          end
+        end
+        end_ctu();
+        return;
+      end
+      if (size > 0) begin
+        listed += sent[0].lists > 0;
+      end
+      if (filler != null) begin
+        beside.push_back(filler);
+      end
+      release_all(beside);
+    end
+    note($sformatf("%0dx%0d CU beats%s from %0d to %0d edges after the requests, first lists %0d edges after them: %0d of 18 losers listed before the beat",
+                   4 * reach, 4 * reach, port_state, first - 12, first + 5, first, listed));
+  endtask
+
+  // A release beat waits behind a 32x128 CU's field writes while the rebuild of the hypothesis
+  // that it names is already in a lane. The lists of that hypothesis are killed while the beat
+  // waits, so none may enter an output register from a few cycles into the wait until the beat
+  // is taken. The beat starts to wait at a different point of the rebuild for each delay, from
+  // delay 5 on, because a beat that starts to wait in the cycle that loads the rebuild register
+  // (delay 4) does not stop that rebuild. That list is allowed at the ports, since the hypothesis
+  // is live until its beat is taken.
+  task automatic release_waiting_over_rebuild(int delay);
+    mrg_hyp h;
+    mrg_hyp left;
+    mrg_hyp tall;
+    mrg_hyp other;
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    longint commit_edge;
+    longint wait_start;
+    longint entered;
+    bit ok;
+    h = make_hyp(20, 4, 0, 0);
+    left = make_hyp(16, 4, 2, 0);
+    tall = make_hyp(0, 0, 3, 5);
+    other = make_hyp(28, 28, 0, 0);
+    all.push_back(h);
+    all.push_back(left);
+    all.push_back(tall);
+    all.push_back(other);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Commit the CU left of H, then fill the commit queue behind the tall CU
+    one.push_back(left);
+    commit_cus(one);
+    wait_commits();
+    commit_edge = left.end_cycle;
+    while (cycle < commit_edge + delay - 3) begin
+      @(tick_ev);
+    end
+    one.delete();
+    one.push_back(tall);
+    commit_cus(one);
+    queue_commit_beat(beat_release(other), 1);
+    queue_commit_beat(beat_release(h), 1);
+
+    // Find the first cycle in which the release waits
+    wait_start = -1;
+    while (!h.ended) begin
+      if (wait_start < 0 && cmt_valid && cmt_data[1:0] == 2'd1 && int'(cmt_data[11:2]) == h.slot &&
+          cmt_ready !== 1'b1) begin
+        wait_start = cycle;
+      end
+      @(tick_ev);
+    end
+    wait_cycles(40);
+    note($sformatf("%s: left CU beat at edge %0d, release waits from edge %0d to %0d, %0d lists",
+                   h.describe(), commit_edge, wait_start, h.end_cycle, h.lists));
+    if (h.event_numbers.size() == 0) begin
+      fail($sformatf("%s: bench: %s is no dependant of the CU left of it", lifecycle_case, h.describe()));
+    end
+    if (wait_start < 0) begin
+      fail($sformatf("%s: bench: the release of %s never waited", lifecycle_case, h.describe()));
+      return;
+    end
+    foreach (h.rank_valid[i]) begin
+      entered = h.rank_valid[i] - 1;
+      if (entered >= wait_start + 6 && entered < h.end_cycle) begin
+        fail($sformatf("%s: list of %s entered an output register at edge %0d while the release beat naming it had waited at the commit port since edge %0d (taken at edge %0d); the lists of a hypothesis that a waiting beat will end are killed while it waits",
+                       lifecycle_case, h.describe(), entered, wait_start, h.end_cycle));
+      end
+    end
+  endtask
+
+  // Region 9 holds 16 live hypotheses. The first beat of a two-beat commit ends the left half,
+  // whose slots stay taken until the search, so six requests sent after it wait in the input
+  // buffers when the search starts. The last beat covers the right half, so the three requests
+  // there lose, and the three in the left half stay and get lists. These sit at the region's
+  // corner, so that they do not depend on the commit.
+  task automatic requests_waiting_at_search();
+    mrg_hyp left;
+    mrg_hyp right;
+    mrg_hyp region[$];
+    mrg_hyp staying[$];
+    mrg_hyp losing[$];
+    bit ok;
+    left = make_hyp(4, 4, 1, 2);
+    right = make_hyp(6, 4, 1, 2);
+    region.push_back(left);
+    region.push_back(right);
+    for (int i = 0; i < 16; i++) begin
+      if (i != 0 && i != 2) begin
+        region.push_back(make_hyp(4 + i % 4, 4 + i / 4, 0, 0));
+      end
+    end
+    foreach (region[i]) begin
+      send_hyp(region[i]);
+    end
+    await_lists(region, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(20);
+
+    // End the left half, then send the requests
+    queue_commit_beat(beat_cu(left, random_motion()), 0);
+    wait_commits();
+    staying.push_back(make_hyp(4, 4, 1, 0));
+    staying.push_back(make_hyp(4, 4, 0, 1));
+    staying.push_back(make_hyp(4, 4, 0, 0));
+    for (int i = 0; i < 3; i++) begin
+      losing.push_back(make_hyp(6, 4 + i, 1, 0));
+      send_hyp(staying[i], 0);
+      send_hyp(losing[i], 1);
+    end
+    while (!all_accepted(staying) || !all_accepted(losing)) begin
+      @(tick_ev);
+    end
+    wait_cycles(10);
+    queue_commit_beat(beat_cu(right, random_motion()), 1);
+    wait_commits();
+    note($sformatf("beats at edges %0d and %0d, six requests accepted between them", left.end_cycle, right.end_cycle));
+
+    // Expect lists for the left three only; the model flags a list of a loser
+    await_lists(staying, 600, ok);
+    foreach (staying[i]) begin
+      if (staying[i].lists == 0) begin
+        fail($sformatf("%s: %s, accepted at edge %0d after the CU beat over its origin (edge %0d) and waiting in an input buffer when the search started, got no list; a request loses only to beats accepted after it",
+                       lifecycle_case, staying[i].describe(), staying[i].accept_cycle, left.end_cycle));
+      end
+    end
+    wait_cycles(60);
+    end_ctu();
+  endtask
+
+  // The first list of a dependant waits in a held port register while its rebuild is built. The
+  // ports open and a release beat ends it after that word is taken and before the rebuilt list is
+  // out, which must then never come.
+  task automatic release_between_lists(int delay);
+    mrg_hyp h;
+    mrg_hyp left;
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    longint commit_edge;
+    bit ok;
+    h = make_hyp(20, 4, 0, 0);
+    left = make_hyp(16, 4, 2, 0);
+    one.push_back(left);
+    send_hyp(left);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s", lifecycle_case, left.describe()));
+      return;
+    end
+    wait_cycles(10);
+
+    // Hold the ports until the first list of H is presented
+    lst_hold = '{1, 1};
+    send_hyp(h);
+    while (lst_valid === 2'b00) begin
+      @(tick_ev);
+    end
+    wait_cycles(4);
+    commit_cus(one);
+    wait_commits();
+    commit_edge = left.end_cycle;
+    while (cycle < commit_edge + delay - 1) begin
+      @(tick_ev);
+    end
+    lst_hold = '{0, 0};
+    while (h.lists == 0) begin
+      @(tick_ev);
+    end
+
+    // Release H
+    wait_cycles(1);
+    beats.push_back(beat_release(h));
+    send_commit(beats);
+    wait_commits();
+    wait_cycles(40);
+    note($sformatf("%s: left CU beat at edge %0d, ports open at edge %0d, first list at edge %0d, released at edge %0d, %0d lists",
+                   h.describe(), commit_edge, commit_edge + delay, h.rank_valid[0], h.end_cycle, h.lists));
+    if (h.event_numbers.size() == 0) begin
+      fail($sformatf("%s: bench: %s is no dependant of the CU left of it", lifecycle_case, h.describe()));
+    end
+  endtask
+
   task automatic test_lifecycle();
     for (int i = 0; i < 60; i++) begin
       plan_ctu(i % 15, i / 15);
@@ -5941,6 +6273,35 @@ module alphorn_mrg_tb;
       request_behind_queued_beat(3 + (k / 2) * 3 + (k / 4), 1 + k % 2);
     end
     lifecycle_end();
+
+    lifecycle_begin("CU beat as first lists enter a port or skid register");
+    for (int k = 0; k < 10; k++) begin
+      beat_at_list_entry(k % 5, 0);
+    end
+    beat_at_list_entry(1, 1);
+    beat_at_list_entry(3, 1);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("release beat waiting while its hypothesis is rebuilt");
+    for (int delay = 5; delay < 20; delay++) begin
+      release_waiting_over_rebuild(delay);
+    end
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("requests in the input buffers at the search start");
+    for (int k = 0; k < 4; k++) begin
+      requests_waiting_at_search();
+    end
+    lifecycle_end();
+
+    lifecycle_begin("release between the first and the rebuilt list of a dependant");
+    for (int k = 0; k < 24; k++) begin
+      release_between_lists(4 + k % 12);
+    end
+    lifecycle_end();
+    end_ctu();
 
     lifecycle_begin("idle rebuild of a 64x64 CU");
     idle_rebuilds(11, 7, 4, 4, 10, 22, 2, 1);
