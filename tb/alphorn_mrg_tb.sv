@@ -414,6 +414,11 @@ module alphorn_mrg_tb;
   longint cmt_wait_start = -1;
   longint cmt_wait_max = 0;
 
+  // Requests and commit ends that the STATUS checks of test=lifecycle follow
+  bit status_watching = 0;
+  mrg_hyp status_hyps[$];
+  longint status_commit_ends[$];
+
   int plan_x[$];
   int plan_y[$];
   mrg_colset col_cur;
@@ -894,6 +899,9 @@ module alphorn_mrg_tb;
         beats_accepted++;
         if (cmt_last) begin
           commits_sent++;
+          if (status_watching) begin
+            status_commit_ends.push_back(cycle);
+          end
         end
         if (cycle - cmt_wait_start > cmt_wait_max) begin
           cmt_wait_max = cycle - cmt_wait_start;
@@ -915,6 +923,9 @@ module alphorn_mrg_tb;
       end
       if (hyp_valid[p] && hyp_ready[p] === 1'b1) begin
         model.hyp_accepted(hyp_cur[p], p, cycle);
+        if (status_watching) begin
+          status_hyps.push_back(hyp_cur[p]);
+        end
         if (tracing()) begin
           $display("[%0d] hyp%0d %s", cycle, p, hyp_cur[p].describe());
         end
@@ -5163,50 +5174,191 @@ module alphorn_mrg_tb;
     end
   endtask
 
-  // Read STATUS and compare its live count with the model's
-  task automatic check_status_live(longint beat_edge, int bound, bit report, output bit same);
+  // Losers ended at or before status_searched_upto[k] have left the count from edge
+  // status_searched_at[k] on
+  longint status_searched_upto[$];
+  longint status_searched_at[$];
+  int status_reads = 0;
+  int status_misses = 0;
+
+  // Follow the requests and commits of a case from here on
+  function automatic void status_watch_start();
+    status_hyps = model.live;
+    status_commit_ends.delete();
+    status_searched_upto.delete();
+    status_searched_at.delete();
+    status_reads = 0;
+    status_misses = 0;
+    status_watching = 1;
+  endfunction
+
+  function automatic void status_watch_stop();
+    status_watching = 0;
+    status_hyps.delete();
+    status_commit_ends.delete();
+    note($sformatf("%0d STATUS reads, %0d outside their bounds", status_reads, status_misses));
+  endfunction
+
+  // A search shown to be done by a later one
+  function automatic bit status_searched(longint ended, longint rise);
+    foreach (status_searched_upto[k]) begin
+      if (ended <= status_searched_upto[k] && status_searched_at[k] <= rise - 5) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A commit whose last beat was accepted between the end and the rise
+  function automatic bit status_commit_closed(longint ended, longint rise);
+    foreach (status_commit_ends[k]) begin
+      if (status_commit_ends[k] >= ended && status_commit_ends[k] <= rise) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Bounds on the live count of a STATUS read whose rvalid rose at edge rise, which shows every
+  // event 5 or more cycles before the rise. A slot counts from its allocation, which a list shows,
+  // until one cycle after its slot operation: 6 cycles after an end by name, and for a loser only
+  // once its commit's search, which starts at the commit's last beat, has read its group.
+  function automatic void status_bounds(longint rise, output int least, output int most);
+    mrg_hyp h;
+    bit named;
+    bit listed;
+    least = 0;
+    most = 0;
+    foreach (status_hyps[i]) begin
+      h = status_hyps[i];
+      if (h.accept_cycle > rise) begin
+        continue;
+      end
+      named = h.end_reason == "winner" || h.end_reason == "released";
+      listed = h.rank_valid.size() > 0 && h.rank_valid[0] <= rise - 5;
+      if (!h.ended || (named && h.end_cycle > rise - 11) || (!named && !status_searched(h.end_cycle, rise))) begin
+        most++;
+      end
+      if (listed && (!h.ended || h.end_cycle > rise ||
+                     (h.end_reason == "loser" && !status_commit_closed(h.end_cycle, rise)))) begin
+        least++;
+      end
+    end
+  endfunction
+
+  // Read STATUS once and hold its live count to its bounds
+  task automatic status_read(string when, output int shown, output int least, output int most);
     logic [31:0] v;
     bit ok;
-    longint issued;
-    issued = cycle;
-    axi_read(REG_STATUS, v, ok);
-    same = ok && int'(v[26:16]) == model.live.size();
-    if (!ok) begin
+    longint seen;
+    longint rise;
+    shown = -1;
+    least = 0;
+    most = 0;
+    axi_read_seen(REG_STATUS, v, ok, seen);
+    if (!ok || seen < 0) begin
       fail($sformatf("%s: STATUS read aborted", lifecycle_case));
-    end else if (!same && report && issued - beat_edge >= bound) begin
-      fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read issued %0d cycles after the CU beat at edge %0d, expected %0d within %0d cycles; losers end at the edge that accepts the beat",
-                     lifecycle_case, v[26:16], issued - beat_edge, beat_edge, model.live.size(), bound));
+      return;
+    end
+
+    // rvalid rises at the AXI edge two clk edges before the bench first sees it
+    rise = seen - 2;
+    shown = int'(v[26:16]);
+    status_bounds(rise, least, most);
+    status_reads++;
+    if (shown >= least && shown <= most) begin
+      return;
+    end
+    status_misses++;
+    if (status_misses <= 4) begin
+      fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses %s in a read whose rvalid rose at edge %0d, expected %0d to %0d; a slot counts from its allocation until one cycle after the slot operation that ends it, 6 cycles after an end by name, and a loser stays counted until its commit's search, which starts at the commit's last beat, has read its group",
+                     lifecycle_case, shown, when, rise, least, most));
     end
   endtask
 
-  // Poll STATUS after a beat; every read issued from the bound on must show the model's count
-  task automatic poll_status_live(longint beat_edge, int bound, longint stop_edge);
-    bit same;
-    bit report;
-    longint issued;
-    longint first_same;
-    first_same = -1;
-    report = 1;
+  // Read STATUS until the given edge
+  task automatic status_poll(string when, longint stop_edge);
+    int shown;
+    int least;
+    int most;
     while (cycle < stop_edge) begin
-      issued = cycle;
-      check_status_live(beat_edge, bound, report, same);
-      if (!same && issued - beat_edge >= bound) begin
-        report = 0;
-      end
-      if (same && first_same < 0) begin
-        first_same = cycle;
-      end
-      if (!same) begin
-        first_same = -1;
+      status_read(when, shown, least, most);
+    end
+  endtask
+
+  // Origin of a 4x4 CU that no live or queued hypothesis holds
+  function automatic void free_origin(output int x, output int y);
+    bit [1023:0] used;
+    used = '0;
+    foreach (model.live[i]) begin
+      used[32 * model.live[i].y + model.live[i].x] = 1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      foreach (hyp_q[p][i]) begin
+        used[32 * hyp_q[p][i].y + hyp_q[p][i].x] = 1;
       end
     end
-    if (first_same >= 0) begin
-      note($sformatf("STATUS shows %0d live hypotheses from a read done %0d cycles after the beat", model.live.size(),
-                     first_same - beat_edge));
-    end else begin
-      note($sformatf("STATUS never showed %0d live hypotheses in the %0d cycles after the beat", model.live.size(),
-                     stop_edge - beat_edge));
+    for (y = 31; y >= 0; y--) begin
+      for (x = 31; x >= 0; x--) begin
+        if (!used[32 * y + x] && model.live_in_region((y / 4) * 8 + x / 4) < 15) begin
+          return;
+        end
+      end
     end
+  endfunction
+
+  // Commit a lone 4x4 CU and request another at its origin after the beat. The probe's search
+  // starts only once the earlier searches and their slot operations are done, and the request
+  // leaves its input buffer only after that start, so when the request is listed every earlier
+  // loser has left the count, and the reads after it must be exact.
+  task automatic status_after_searches(string when);
+    mrg_hyp probe;
+    mrg_hyp behind;
+    mrg_hyp one[$];
+    bit ok;
+    int x;
+    int y;
+    int shown;
+    int least;
+    int most;
+    free_origin(x, y);
+    probe = make_hyp(x, y, 0, 0);
+    one.push_back(probe);
+    send_hyp(probe);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for the probe %s", lifecycle_case, probe.describe()));
+      return;
+    end
+    commit_cus(one);
+    wait_commits();
+
+    // Request behind the probe's beat and wait for its list
+    behind = make_hyp(x, y, 0, 0);
+    one.delete();
+    one.push_back(behind);
+    send_hyp(behind);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s, requested after the probe's beat", lifecycle_case, behind.describe()));
+      return;
+    end
+    status_searched_upto.push_back(probe.end_cycle - 1);
+    status_searched_at.push_back(behind.rank_valid[0] - 1);
+    while (cycle < probe.end_cycle + 12) begin
+      @(tick_ev);
+    end
+
+    // Read the settled count
+    for (int k = 0; k < 3; k++) begin
+      status_read(when, shown, least, most);
+    end
+    if (least != most) begin
+      fail($sformatf("%s: bench: STATUS bounds %0d to %0d after the searches, where one count was expected",
+                     lifecycle_case, least, most));
+    end
+    note($sformatf("STATUS shows %0d live hypotheses %s, once the probe's request is listed at edge %0d (expected %0d)",
+                   shown, when, behind.rank_valid[0] - 1, least));
   endtask
 
   // A CU of the whole CTU commits while a burst of requests is being listed
@@ -5234,7 +5386,7 @@ module alphorn_mrg_tb;
     send_hyp(crossing);
     burst.push_back(crossing);
     send_random(38, 30, burst);
-    wait_cycles(delay);
+    status_poll("during the burst", cycle + delay);
 
     // Drop the requests not yet presented, as the CU covers them all
     for (int p = 0; p < 2; p++) begin
@@ -5251,8 +5403,9 @@ module alphorn_mrg_tb;
     beat_edge = last_beat_cycle;
     note($sformatf("128x128 beat at edge %0d, %0d requests accepted, %0d of them listed", beat_edge,
                    count_accepted(burst), count_listed(burst)));
-    poll_status_live(beat_edge, 10, beat_edge + 60);
-    wait_cycles(80);
+    status_poll("after the 128x128 beat", beat_edge + 60);
+    status_after_searches("after the 128x128 commit");
+    wait_cycles(20);
   endtask
 
   function automatic int count_accepted(mrg_hyp hs[$]);
@@ -5348,15 +5501,16 @@ module alphorn_mrg_tb;
     lst_hold = '{0, 0};
     note($sformatf("first beat at edge %0d ends %0d listed and %0d unlisted losers", beat_edge, listed.size(),
                    waiting.size() - count_listed(waiting)));
-    poll_status_live(beat_edge, 10, beat_edge + 60);
+    status_poll("between the beats", beat_edge + 60);
     while (cycle < beat_edge + 63) begin
       @(tick_ev);
     end
     queue_commit_beat(beat_cu(second, random_motion()), 1);
     wait_commits();
     note($sformatf("last beat at edge %0d", last_beat_cycle));
-    poll_status_live(last_beat_cycle, 10, last_beat_cycle + 40);
-    wait_cycles(100);
+    status_poll("after the last beat", last_beat_cycle + 40);
+    status_after_searches("after the two-beat commit");
+    wait_cycles(20);
   endtask
 
   // Dependants of a 128x4 CU are released, one a cycle, while the search runs
@@ -5538,55 +5692,6 @@ module alphorn_mrg_tb;
     end_ctu();
   endtask
 
-  // Live count of the model after each edge, while a case records it
-  int live_after[longint];
-  bit live_recording = 0;
-
-  task automatic record_live();
-    while (live_recording) begin
-      live_after[cycle] = model.live.size();
-      @(tick_ev);
-    end
-  endtask
-
-  // Read STATUS until the commits are sent and the given edges have passed after the last beat.
-  // rvalid rises at the AXI edge two clk edges before the bench first sees it. The ends here are
-  // the winners and losers of CU beats, and a read whose rvalid rises 11 or more cycles after
-  // the beat must leave them out, five cycles more than a named end takes, to find the losers.
-  task automatic status_against_ends(int after_last, output int reads, output int misses);
-    logic [31:0] v;
-    bit ok;
-    longint seen;
-    longint rise;
-    int shown;
-    int most;
-    int least;
-    reads = 0;
-    misses = 0;
-    while (!commit_idle() || cycle < last_beat_cycle + after_last) begin
-      axi_read_seen(REG_STATUS, v, ok, seen);
-      if (!ok || seen < 0) begin
-        fail($sformatf("%s: STATUS read aborted", lifecycle_case));
-        continue;
-      end
-      rise = seen - 2;
-      if (!live_after.exists(rise - 11) || !live_after.exists(rise)) begin
-        continue;
-      end
-      reads++;
-      shown = int'(v[26:16]);
-      most = live_after[rise - 11];
-      least = live_after[rise];
-      if (shown > most || shown < least) begin
-        misses++;
-        if (misses <= 4) begin
-          fail($sformatf("%s: STATUS [26:16] shows %0d live hypotheses in a read whose rvalid rose at edge %0d, expected %0d (%0d were live at edge %0d, %0d at edge %0d); a read whose rvalid rises 11 cycles after a CU beat leaves its winner and losers out",
-                         lifecycle_case, shown, rise, (shown > most) ? most : least, most, rise - 11, least, rise));
-        end
-      end
-    end
-  endtask
-
   // Commits of one to four 32x32 CUs back to back over listed 4x8 CUs, which all lose, while
   // STATUS is read without pause
   task automatic losers_of_back_to_back_commits();
@@ -5597,6 +5702,9 @@ module alphorn_mrg_tb;
     int n;
     int reads;
     int misses;
+    int shown;
+    int least;
+    int most;
     bit ok;
     longint first_edge;
     for (int j = 0; j < 4; j++) begin
@@ -5638,19 +5746,19 @@ module alphorn_mrg_tb;
       n--;
       queue_commit_beat(beat_cu(winners[i], random_motion()), n == 0 || i == winners.size() - 1);
     end
-    live_after.delete();
-    live_recording = 1;
-    fork
-      record_live();
-    join_none
     first_edge = cycle;
-    status_against_ends(40, reads, misses);
-    live_recording = 0;
-    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d wrong",
-                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(), reads, misses));
+    reads = status_reads;
+    misses = status_misses;
+    while (!commit_idle() || cycle < last_beat_cycle + 40) begin
+      status_read("during the commits", shown, least, most);
+    end
+    note($sformatf("%0d CU beats from edge %0d to %0d end %0d losers, %0d live; %0d STATUS reads, %0d outside their bounds",
+                   winners.size(), first_edge, last_beat_cycle, narrow.size(), model.live.size(),
+                   status_reads - reads, status_misses - misses));
     if (model.live.size() != 0) begin
       fail($sformatf("%s: bench: %0d hypotheses still live after the commits", lifecycle_case, model.live.size()));
     end
+    status_after_searches("after the commits");
     wait_cycles(20);
   endtask
 
@@ -5877,6 +5985,338 @@ module alphorn_mrg_tb;
     expect_final(beside, 300);
   endtask
 
+  // Requests inside and beside a CU of 4 << size samples at (0,0): one inside it unless it is
+  // 4x4, and one right of it and one below it, each a column or row away, so that neither depends
+  // on the CU and its first list is its only one
+  function automatic void entry_requests(int size, ref mrg_hyp sent[$], ref mrg_hyp beside[$]);
+    int reach;
+    reach = 1 << size;
+    sent.delete();
+    beside.delete();
+    if (size > 0) begin
+      sent.push_back(make_hyp(reach - 1, reach - 1, 0, 0));
+    end
+    beside.push_back(make_hyp(reach + 1, 0, 0, 0));
+    beside.push_back(make_hyp(0, reach + 1, 0, 0));
+    sent = {sent, beside};
+  endfunction
+
+  // Release the given hypotheses in one commit
+  task automatic release_all(mrg_hyp hs[$]);
+    logic [127:0] beats[$];
+    foreach (hs[i]) begin
+      if (!hs[i].ended) begin
+        beats.push_back(beat_release(hs[i]));
+      end
+    end
+    if (beats.size() > 0) begin
+      send_commit(beats);
+    end
+    wait_commits();
+    wait_cycles(20);
+  endtask
+
+  // The CU's beat lands at each edge around the first lists of the requests inside and beside it,
+  // and so meets each list as it enters a port register, or the skid register behind a held word.
+  // The sweep is centred on the first-list time of the same requests without a beat. A list of
+  // the loser must be dropped, and the lists of the two others must come.
+  task automatic beat_at_list_entry(int size, bit held);
+    mrg_hyp w;
+    mrg_hyp filler;
+    mrg_hyp beside[$];
+    mrg_hyp sent[$];
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    string port_state;
+    bit ok;
+    int reach;
+    int listed;
+    int first;
+    reach = 1 << size;
+    listed = 0;
+    port_state = held ? " behind held ports" : "";
+
+    // Time the first lists without a beat, once the CTU's collocated set is in
+    while (!set_done_cycle.exists(model.ctu.index)) begin
+      @(tick_ev);
+    end
+    entry_requests(size, sent, beside);
+    foreach (sent[i]) begin
+      send_hyp(sent[i], i % 2);
+    end
+    await_lists(sent, 600, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    first = 1000;
+    foreach (sent[i]) begin
+      if (sent[i].rank_valid[0] - sent[0].accept_cycle < first) begin
+        first = int'(sent[i].rank_valid[0] - sent[0].accept_cycle);
+      end
+    end
+    release_all(sent);
+
+    for (int d = first - 12; d < first + 6; d++) begin
+      w = make_hyp(0, 0, size, size);
+      one.delete();
+      one.push_back(w);
+      send_hyp(w);
+      await_lists(one, 3000, ok);
+      if (!ok) begin
+        fail($sformatf("%s: no list for %s", lifecycle_case, w.describe()));
+        return;
+      end
+      wait_cycles(10);
+
+      // Hold the ports behind a presented word
+      filler = null;
+      if (held) begin
+        lst_hold = '{1, 1};
+        filler = make_hyp(28, 4 * (d % 8), 0, 0);
+        send_hyp(filler);
+        while (!filler.accepted || lst_valid === 2'b00) begin
+          @(tick_ev);
+        end
+      end
+
+      // Send the requests and the beat d edges after the first is accepted
+      entry_requests(size, sent, beside);
+      foreach (sent[i]) begin
+        send_hyp(sent[i], i % 2);
+      end
+      while (!sent[0].accepted) begin
+        @(tick_ev);
+      end
+      while (cycle < sent[0].accept_cycle + d - 2) begin
+        @(tick_ev);
+      end
+      while (!all_accepted(sent)) begin
+        @(tick_ev);
+      end
+      beats.delete();
+      beats.push_back(beat_cu(w, random_motion()));
+      send_commit(beats);
+      wait_commits();
+      wait_cycles(10);
+      lst_hold = '{0, 0};
+
+      // Expect the lists beside the rectangle
+      await_lists(beside, 400, ok);
+      if (!ok) begin
+        foreach (beside[i]) begin
+          if (beside[i].lists == 0) begin
+            fail($sformatf("%s: %s got no list after the %0dx%0d CU beat at (0,0), edge %0d, beside it; a CU beat ends only the named hypothesis and those whose origin lies inside its rectangle",
+                           lifecycle_case, beside[i].describe(), 4 * reach, 4 * reach, w.end_cycle));
+          end
+        end
+        end_ctu();
+        return;
+      end
+      if (size > 0) begin
+        listed += sent[0].lists > 0;
+      end
+      if (filler != null) begin
+        beside.push_back(filler);
+      end
+      release_all(beside);
+    end
+    note($sformatf("%0dx%0d CU beats%s from %0d to %0d edges after the requests, first lists %0d edges after them: %0d of 18 losers listed before the beat",
+                   4 * reach, 4 * reach, port_state, first - 12, first + 5, first, listed));
+  endtask
+
+  // A release beat waits behind a 32x128 CU's field writes while the rebuild of the hypothesis
+  // that it names is already in a lane. The lists of that hypothesis are killed while the beat
+  // waits, so none may enter an output register from a few cycles into the wait until the beat
+  // is taken. The beat starts to wait at a different point of the rebuild for each delay, from
+  // delay 5 on, because a beat that starts to wait in the cycle that loads the rebuild register
+  // (delay 4) does not stop that rebuild. That list is allowed at the ports, since the hypothesis
+  // is live until its beat is taken.
+  task automatic release_waiting_over_rebuild(int delay);
+    mrg_hyp h;
+    mrg_hyp left;
+    mrg_hyp tall;
+    mrg_hyp other;
+    mrg_hyp all[$];
+    mrg_hyp one[$];
+    longint commit_edge;
+    longint wait_start;
+    longint entered;
+    bit ok;
+    h = make_hyp(20, 4, 0, 0);
+    left = make_hyp(16, 4, 2, 0);
+    tall = make_hyp(0, 0, 3, 5);
+    other = make_hyp(28, 28, 0, 0);
+    all.push_back(h);
+    all.push_back(left);
+    all.push_back(tall);
+    all.push_back(other);
+    foreach (all[i]) begin
+      send_hyp(all[i]);
+    end
+    await_lists(all, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(30);
+
+    // Commit the CU left of H, then fill the commit queue behind the tall CU
+    one.push_back(left);
+    commit_cus(one);
+    wait_commits();
+    commit_edge = left.end_cycle;
+    while (cycle < commit_edge + delay - 3) begin
+      @(tick_ev);
+    end
+    one.delete();
+    one.push_back(tall);
+    commit_cus(one);
+    queue_commit_beat(beat_release(other), 1);
+    queue_commit_beat(beat_release(h), 1);
+
+    // Find the first cycle in which the release waits
+    wait_start = -1;
+    while (!h.ended) begin
+      if (wait_start < 0 && cmt_valid && cmt_data[1:0] == 2'd1 && int'(cmt_data[11:2]) == h.slot &&
+          cmt_ready !== 1'b1) begin
+        wait_start = cycle;
+      end
+      @(tick_ev);
+    end
+    wait_cycles(40);
+    note($sformatf("%s: left CU beat at edge %0d, release waits from edge %0d to %0d, %0d lists",
+                   h.describe(), commit_edge, wait_start, h.end_cycle, h.lists));
+    if (h.event_numbers.size() == 0) begin
+      fail($sformatf("%s: bench: %s is no dependant of the CU left of it", lifecycle_case, h.describe()));
+    end
+    if (wait_start < 0) begin
+      fail($sformatf("%s: bench: the release of %s never waited", lifecycle_case, h.describe()));
+      return;
+    end
+    foreach (h.rank_valid[i]) begin
+      entered = h.rank_valid[i] - 1;
+      if (entered >= wait_start + 6 && entered < h.end_cycle) begin
+        fail($sformatf("%s: list of %s entered an output register at edge %0d while the release beat naming it had waited at the commit port since edge %0d (taken at edge %0d); the lists of a hypothesis that a waiting beat will end are killed while it waits",
+                       lifecycle_case, h.describe(), entered, wait_start, h.end_cycle));
+      end
+    end
+  endtask
+
+  // Region 9 holds 16 live hypotheses. The first beat of a two-beat commit ends the left half,
+  // whose slots stay taken until the search, so six requests sent after it wait in the input
+  // buffers when the search starts. The last beat covers the right half, so the three requests
+  // there lose, and the three in the left half stay and get lists. These sit at the region's
+  // corner, so that they do not depend on the commit.
+  task automatic requests_waiting_at_search();
+    mrg_hyp left;
+    mrg_hyp right;
+    mrg_hyp region[$];
+    mrg_hyp staying[$];
+    mrg_hyp losing[$];
+    bit ok;
+    left = make_hyp(4, 4, 1, 2);
+    right = make_hyp(6, 4, 1, 2);
+    region.push_back(left);
+    region.push_back(right);
+    for (int i = 0; i < 16; i++) begin
+      if (i != 0 && i != 2) begin
+        region.push_back(make_hyp(4 + i % 4, 4 + i / 4, 0, 0));
+      end
+    end
+    foreach (region[i]) begin
+      send_hyp(region[i]);
+    end
+    await_lists(region, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no first lists", lifecycle_case));
+      return;
+    end
+    wait_cycles(20);
+
+    // End the left half, then send the requests
+    queue_commit_beat(beat_cu(left, random_motion()), 0);
+    wait_commits();
+    staying.push_back(make_hyp(4, 4, 1, 0));
+    staying.push_back(make_hyp(4, 4, 0, 1));
+    staying.push_back(make_hyp(4, 4, 0, 0));
+    for (int i = 0; i < 3; i++) begin
+      losing.push_back(make_hyp(6, 4 + i, 1, 0));
+      send_hyp(staying[i], 0);
+      send_hyp(losing[i], 1);
+    end
+    while (!all_accepted(staying) || !all_accepted(losing)) begin
+      @(tick_ev);
+    end
+    wait_cycles(10);
+    queue_commit_beat(beat_cu(right, random_motion()), 1);
+    wait_commits();
+    note($sformatf("beats at edges %0d and %0d, six requests accepted between them", left.end_cycle, right.end_cycle));
+
+    // Expect lists for the left three only; the model flags a list of a loser
+    await_lists(staying, 600, ok);
+    foreach (staying[i]) begin
+      if (staying[i].lists == 0) begin
+        fail($sformatf("%s: %s, accepted at edge %0d after the CU beat over its origin (edge %0d) and waiting in an input buffer when the search started, got no list; a request loses only to beats accepted after it",
+                       lifecycle_case, staying[i].describe(), staying[i].accept_cycle, left.end_cycle));
+      end
+    end
+    wait_cycles(60);
+    end_ctu();
+  endtask
+
+  // The first list of a dependant waits in a held port register while its rebuild is built. The
+  // ports open and a release beat ends it after that word is taken and before the rebuilt list is
+  // out, which must then never come.
+  task automatic release_between_lists(int delay);
+    mrg_hyp h;
+    mrg_hyp left;
+    mrg_hyp one[$];
+    logic [127:0] beats[$];
+    longint commit_edge;
+    bit ok;
+    h = make_hyp(20, 4, 0, 0);
+    left = make_hyp(16, 4, 2, 0);
+    one.push_back(left);
+    send_hyp(left);
+    await_lists(one, 3000, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no list for %s", lifecycle_case, left.describe()));
+      return;
+    end
+    wait_cycles(10);
+
+    // Hold the ports until the first list of H is presented
+    lst_hold = '{1, 1};
+    send_hyp(h);
+    while (lst_valid === 2'b00) begin
+      @(tick_ev);
+    end
+    wait_cycles(4);
+    commit_cus(one);
+    wait_commits();
+    commit_edge = left.end_cycle;
+    while (cycle < commit_edge + delay - 1) begin
+      @(tick_ev);
+    end
+    lst_hold = '{0, 0};
+    while (h.lists == 0) begin
+      @(tick_ev);
+    end
+
+    // Release H
+    wait_cycles(1);
+    beats.push_back(beat_release(h));
+    send_commit(beats);
+    wait_commits();
+    wait_cycles(40);
+    note($sformatf("%s: left CU beat at edge %0d, ports open at edge %0d, first list at edge %0d, released at edge %0d, %0d lists",
+                   h.describe(), commit_edge, commit_edge + delay, h.rank_valid[0], h.end_cycle, h.lists));
+    if (h.event_numbers.size() == 0) begin
+      fail($sformatf("%s: bench: %s is no dependant of the CU left of it", lifecycle_case, h.describe()));
+    end
+  endtask
+
   task automatic test_lifecycle();
     for (int i = 0; i < 60; i++) begin
       plan_ctu(i % 15, i / 15);
@@ -5888,14 +6328,18 @@ module alphorn_mrg_tb;
     join_none
 
     lifecycle_begin("losers of a burst under a 128x128 CU");
+    status_watch_start();
     for (int k = 0; k < 6; k++) begin
       losers_of_whole_ctu(10 + 10 * k);
     end
+    status_watch_stop();
     lifecycle_end();
     end_ctu();
 
     lifecycle_begin("losers of the first beat of a two-beat commit");
+    status_watch_start();
     losers_before_last_beat();
+    status_watch_stop();
     lifecycle_end();
     end_ctu();
 
@@ -5916,7 +6360,9 @@ module alphorn_mrg_tb;
 
     lifecycle_begin("STATUS through back-to-back commits over 4x8 losers");
     for (int k = 0; k < 2; k++) begin
+      status_watch_start();
       losers_of_back_to_back_commits();
+      status_watch_stop();
       end_ctu();
     end
     lifecycle_end();
@@ -5926,6 +6372,35 @@ module alphorn_mrg_tb;
       request_behind_queued_beat(3 + (k / 2) * 3 + (k / 4), 1 + k % 2);
     end
     lifecycle_end();
+
+    lifecycle_begin("CU beat as first lists enter a port or skid register");
+    for (int k = 0; k < 10; k++) begin
+      beat_at_list_entry(k % 5, 0);
+    end
+    beat_at_list_entry(1, 1);
+    beat_at_list_entry(3, 1);
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("release beat waiting while its hypothesis is rebuilt");
+    for (int delay = 5; delay < 20; delay++) begin
+      release_waiting_over_rebuild(delay);
+    end
+    lifecycle_end();
+    end_ctu();
+
+    lifecycle_begin("requests in the input buffers at the search start");
+    for (int k = 0; k < 4; k++) begin
+      requests_waiting_at_search();
+    end
+    lifecycle_end();
+
+    lifecycle_begin("release between the first and the rebuilt list of a dependant");
+    for (int k = 0; k < 24; k++) begin
+      release_between_lists(4 + k % 12);
+    end
+    lifecycle_end();
+    end_ctu();
 
     lifecycle_begin("idle rebuild of a 64x64 CU");
     idle_rebuilds(11, 7, 4, 4, 10, 22, 2, 1);
