@@ -67,8 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rebuild",
-      "+test=passthrough",
-      "+test=resets",
+      "+test=resets +then=passthrough",
       "+test=axi_sensor +sensor_toggle_ps=100 +sensor_code_ps=3900 +sensor_droop_period=7 +sensor_droop_width=3",
       "+test=ctu_boundary",
       "+test=collision",
@@ -77,8 +76,7 @@
       "+test=intake",
       "+test=streams",
       "+test=lifecycle",
-      "+test=partitions +ctus=5 +seed=5",
-      "+test=random_commits +seed=15 +rounds=400 +large_pct=60 +most_requests=32 +longest_gap=20"
+      "+test=partitions +ctus=5 +seed=5 +then=random_commits +then_seed=15 +rounds=400 +large_pct=60 +most_requests=32 +longest_gap=20"
     ]
   },
   "spec": "doc/specification.rst",

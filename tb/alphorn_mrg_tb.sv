@@ -185,7 +185,10 @@ module alphorn_mrg_tb;
   endfunction
 
   // Random numbers (xorshift, so both simulators see the same stimulus)
-  longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
+  localparam longint unsigned rng_start = 64'h2545_F491_4F6C_DD1D;
+  longint unsigned rng = rng_start;
+  bit following;
+  string then_name;
 
   function automatic int unsigned rnd();
     rng = rng ^ (rng << 13);
@@ -2581,7 +2584,9 @@ module alphorn_mrg_tb;
     void'($value$plusargs("large_pct=%d", large_pct));
     void'($value$plusargs("most_requests=%d", most_requests));
     void'($value$plusargs("longest_gap=%d", longest_gap));
-    load_picture(picture(256, 256));
+    if (!following) begin
+      load_picture(picture(256, 256));
+    end
     for (int k = 0; k <= rounds / 24 + 1; k++) begin
       plan_ctu(k % 2, (k / 2) % 2);
     end
@@ -6764,7 +6769,18 @@ module alphorn_mrg_tb;
     repeat (4) @(tick_ev);
     core_enable = 1;
 
-    case (test_name)
+    run_test(test_name);
+
+    // A second test in the same run, from the CTU where the first one ended
+    if ($value$plusargs("then=%s", then_name)) begin
+      follow_with(then_name);
+    end
+    finish_run();
+  end
+
+  // Run one test by name
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "partitions": test_partitions();
       "random_commits": test_random_commits();
@@ -6779,9 +6795,30 @@ module alphorn_mrg_tb;
       "intake": test_intake();
       "streams": test_streams();
       "lifecycle": test_lifecycle();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  // Start a second test where the first one ended. The first test's rebuild figure is given
+  // here, and the second one's rebuilds are not timed, so that the run keeps the first test's
+  // figure. The CTU plan is cut after the current CTU, and the random draws restart from
+  // +then_seed so that the second test's traffic does not depend on the first one's length.
+  task automatic follow_with(string name);
+    int then_seed;
+    then_seed = seed;
+    void'($value$plusargs("then_seed=%d", then_seed));
+    note($sformatf("test %s follows, seed %0d", name, then_seed));
+    if (model.rebuild_samples > 0 && time_rebuilds) begin
+      figure("rebuild_cycles", $sformatf("%0d", model.rebuild_max));
+    end
+    time_rebuilds = 0;
+    while (plan_x.size() > model.ctu.index + 1) begin
+      void'(plan_x.pop_back());
+      void'(plan_y.pop_back());
+    end
+    rng = rng_start ^ (64'(then_seed) * 64'h9E37_79B9_7F4A_7C15);
+    following = 1;
+    run_test(name);
+  endtask
 
 endmodule
