@@ -19,10 +19,11 @@ its root, sized on the extracted wires, so that both trees end at the same inser
 
 Balance the divider's delay in your tree, so that the divided edge reaches ``axi_clk`` at the
 same time as the matching edge reaches ``clk``. Any skew between the two pins adds to the skew
-inside the block. The paths between the two domains keep at least 48.6 ps of hold
-slack at FF with both edges at the pins together (48.6 ps from ``clk`` to ``axi_clk``, 49.8 ps back;
-static timing of sign-off run signoff-9's extracted layout, hold uncertainty included), so keep
-the pins within 40 ps of each other at every corner. ``sns_clk`` (25 MHz) is
+inside the block. The paths between the two domains keep at least 23.3 ps of hold
+slack at FF with both edges at the pins together (56.9 ps from ``clk`` to ``axi_clk``, 23.3 ps back,
+into the core's copy of the picture registers; static timing of sign-off run signoff-11's extracted
+layout, route-36, hold uncertainty included), so keep the pins within 20 ps of each other at every
+corner. ``sns_clk`` (25 MHz) is
 asynchronous and feeds only the sensor.
 
 Port budgets

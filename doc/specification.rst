@@ -371,13 +371,19 @@ only when the arrival queue has a place for it. Large CUs go the same way to a l
 snapshot work, and their stream starts only when the lane can take the job in the next cycle. They
 wait in the slot table, not in the intake, so a large CU never holds up the requests behind it. A
 scan takes the regions with waiting large CUs in turn and moves the lowest such slot of one region
-a cycle into the two-place large queue, from which the dispatch pipelines take them. Large lists
+a cycle into the two-place large queue, from which the dispatch pipelines take them. The queue
+holds its front while a rebuild of that slot waits in the rebuild queue or register, so that the
+slot's first list cannot follow its rebuilt list on a port. Large lists
 therefore come at the rate of the streams, one per row at a time, while intake goes on at two
 requests per cycle.
 
 A first list read from a snapshot takes the commit count of the cycle in which its slot is taken
 from the pending word, and the context is checked to be ready and not retired in that cycle. A
-streamed job takes its commit count when its job register is loaded, before its first read.
+streamed job takes its commit count when its job register is loaded, before its first read. A
+streamed job that is marked dead when it is formed is dropped there, with no stream and no issue.
+A lane takes no streamed job until two cycles after its last stream ends, because the hub's last
+record reaches the lane after the stream flag falls, and the records of a job dropped after its
+stream was requested still arrive.
 Dispatch skips a hypothesis ended by a beat that has been accepted, also while the search for that
 beat still runs. A slot taken at the edge at which a rebuild of it is issued is dropped one cycle
 later, while it waits for its descriptor bank, because its job would read the rebuild's sequence. Rebuilds have the first claim on a lane. The rebuild lane is chosen one cycle
@@ -501,16 +507,19 @@ and loads the half's job register in the next cycle. Further dependants are kill
 then rebuilt directly or queued in a rebuild queue of four places. When the queue is full the
 descriptor is marked, and the dispatch pipeline streams the rebuild later. A new search starts only
 when the previous one, its slot operations, its descriptor updates and its rebuild register are
-done.
+done, apart from a rebuild that the register holds for a later search (below).
 
 A dependant that is already queued is not queued again. Its entry's build sequence advances by one,
 and the entry takes the new commit's number, so that its list counts that commit. A dependant whose
 descriptor is marked counts the marked rebuild's increment as well, so that its list carries the
 newer sequence whether or not the marked rebuild is issued first. A queued rebuild therefore stays
 when a marked rebuild of the same slot is issued, and a marked rebuild that was superseded in the
-dispatch pipeline does not write its descriptor. A queued rebuild of an earlier commit leaves the
-queue only when no search of a box that holds its region runs, counting from the search's first
-cycle, because the search reads the slot's descriptor before the rebuild writes the new sequence.
+dispatch pipeline is dropped without a stream and writes nothing. A queued rebuild of an earlier
+commit leaves the queue only when no search of a box that holds its region runs, counting from the
+search's first cycle, because the search reads the slot's descriptor before the rebuild writes the
+new sequence. The rebuild register keeps its commit's number and holds its rebuild in the same
+way, and a dependant found for the held slot advances the register's sequence by one and gives it
+the new commit's number, as in a queue entry.
 
 A beat that waits at the commit port will be taken, because ``cmt_valid`` holds until the
 transfer. The lists of the hypotheses that it will end are therefore killed while it waits. These

@@ -683,6 +683,30 @@ figure rests on the typical-only memory views, derated by 10%, and is an estimat
      - -
      - 0
      - 42502
+   * - grt-44
+     - global route of the next round's RTL: a dead streamed job dropped at formation, a lane kept from streamed jobs until its stream ends, the rebuild register held through a later search of its region, the large queue held while its front's rebuild waits (160,421 cells; signoff-11)
+     - -32
+     - -1.33
+     - +5.9
+     - 1628
+     - -
+     - 42330
+   * - route-36
+     - grt-44 routed, the layout of that round (signoff-11)
+     - -17
+     - -0.19
+     - +12.3
+     - -
+     - 0
+     - 42889
+   * - route-37
+     - route-36 with a closing repair of the routed block (six and more rounds, any gain routed, clock moves for late registers), not kept (signoff-11)
+     - -15
+     - -0.16
+     - +12.3
+     - -
+     - -
+     - not kept
 
 place-1 and place-2 ran on the netlist of the first synthesis (202,939 cells), cts-1 to grt-2 on
 later ones, and place-3 to final-2 on the netlist of 205,796 cells that the current RTL gives.
@@ -740,3 +764,6 @@ Records
   did not fit the size bar (grt-41, grt-42, route-31 and route-32).
 - ``units-6.rst``: this round's timing repairs of the RTL by path group, what each gained, and the
   delay buffers for early port registers that were not kept (grt-43, route-33 to route-35).
+- ``signoff-11.rst``: the repairs of dead streamed jobs, of the rebuild register during a later
+  search and of the large queue, their tests, the layout route-36 and sign-off's checks on it
+  (grt-44, route-36 and route-37).
